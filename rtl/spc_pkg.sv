@@ -3,7 +3,7 @@ package spc_pkg;
 
   // SIZING
   parameter int PIPES = 2;              // kernel-pair pipes per slice, 1 or 2
-  parameter int PASSES_PER_SET = 8 / (2 * PIPES);
+  parameter int PASSES_PER_SET = 8 / PIPES;   // kernel pairs over pairs a pass
 
   // FRAMES AND KERNELS
   parameter int BEAMS = 16;
@@ -12,6 +12,7 @@ package spc_pkg;
   parameter int KERNELS = 16;
   parameter int COLUMNS = 64;
   parameter int TAPS = 16;              // flank coefficients per column
+  parameter logic [63:0] FLANK_RESET = 64'h00FEDE47_74EDEF00;  // FLANK_HI, FLANK_LO at reset
 
   // LATENCIES
   parameter int NOISE_RMW = 3;          // noise bank read to write-back, odd

@@ -1,0 +1,66 @@
+// Event record buffer and the event port registers.
+module spc_event_fifo
+  import spc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        push,
+  input  logic [63:0] push_data,
+  output logic [4:0]  count,
+  output logic        empty,
+
+  output logic [63:0] event_data,
+  output logic        event_valid,
+  input  logic        event_ready
+);
+
+  logic [63:0] entry [EVENT_DEPTH];
+  logic [3:0]  read_pointer;
+  logic [3:0]  write_pointer;
+  logic        load;
+  logic [4:0]  count_kept;
+  logic [4:0]  count_taken;
+
+  // event_ready arrives late, so both counts are formed ahead and it only selects
+  assign count_kept = count + {4'd0, push};
+  assign count_taken = count_kept - 5'd1;
+
+  // OUTPUT REGISTER LOAD
+  assign load = (count != 5'd0) && (!event_valid || event_ready);
+  assign empty = (count == 5'd0) && !event_valid;
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 5'd0;
+      read_pointer <= 4'd0;
+      write_pointer <= 4'd0;
+      event_valid <= 1'b0;
+      event_data <= 64'd0;
+    end else begin
+      count <= load ? count_taken : count_kept;
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (load) begin
+        read_pointer <= read_pointer + 4'd1;
+        event_data <= entry[read_pointer];
+        event_valid <= 1'b1;
+      end else if (event_ready) begin
+        event_valid <= 1'b0;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> (count < 5'(EVENT_DEPTH)))
+    else $error("event buffer overflow");
+
+endmodule

@@ -1,0 +1,230 @@
+// Core-clock side of the register port with the register file.
+module spc_reg_core (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // CROSSING
+  input  logic        request_level,
+  input  logic        hold_write,
+  input  logic [11:0] hold_addr,
+  input  logic [31:0] hold_wdata,
+  output logic        acknowledge_level,
+  output logic        core_alive,
+  output logic [31:0] read_data,
+
+  // CONTROL REGISTERS
+  output logic        enable,
+  output logic [2:0]  alpha,
+  output logic [2:0]  shift,
+  output logic [31:0] threshold_on,
+  output logic [31:0] threshold_off,
+  output logic [7:0]  min_hops,
+  output logic [31:0] flank_low,
+  output logic [31:0] flank_high,
+  output logic [1:0]  flank_written,
+
+  // STATUS INPUTS
+  input  logic        frame_error,
+  input  logic        running,
+  input  logic        idle,
+  input  logic [13:0] hops_started,
+
+  // MEMORY WINDOWS
+  output logic        memory_write,
+  output logic [9:0]  memory_addr,
+  output logic [31:0] memory_wdata,
+  output logic        kernel_request,
+  output logic        noise_request,
+  output logic        state_request,
+  input  logic        kernel_done,
+  input  logic        noise_done,
+  input  logic        state_done,
+  input  logic [31:0] kernel_rdata,
+  input  logic [31:0] noise_rdata,
+  input  logic [31:0] state_rdata
+);
+
+  localparam logic [31:0] IDENTITY = 32'h5350_4331;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    DECODE,
+    MEMORY,
+    DONE
+  } state_t;
+
+  state_t      state;
+  logic        request_sync;
+  logic        write;
+  logic [11:0] addr;
+  logic [31:0] wdata;
+  logic        frame_error_flag;
+  logic        control_space;
+  logic        kernel_space;
+  logic        noise_space;
+  logic        state_space;
+  logic [31:0] control_rdata;
+  logic        memory_done;
+  logic [31:0] memory_rdata;
+
+  // REQUEST SYNCHRONIZER
+  spc_sync u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .data_in(request_level),
+    .data_out(request_sync)
+  );
+
+  // ADDRESS DECODE
+  assign control_space = addr[11:9] == 3'b000;
+  assign kernel_space = addr[11:9] == 3'b001;
+  assign noise_space = addr[11:10] == 2'b01;
+  assign state_space = addr[11:9] == 3'b100;
+
+  // CONTROL READ
+  always_comb begin
+    control_rdata = 32'd0;
+    if (control_space) begin
+      case (addr[8:0])
+        9'h000: control_rdata = IDENTITY;
+        9'h001: control_rdata = {31'd0, enable};
+        9'h002: control_rdata = {29'd0, idle, running, frame_error_flag};
+        9'h003: control_rdata = {25'd0, shift, 1'b0, alpha};
+        9'h004: control_rdata = threshold_on;
+        9'h005: control_rdata = threshold_off;
+        9'h006: control_rdata = {24'd0, min_hops};
+        9'h007: control_rdata = flank_low;
+        9'h008: control_rdata = flank_high;
+        9'h009: control_rdata = {18'd0, hops_started};
+        default: control_rdata = 32'd0;
+      endcase
+    end
+  end
+
+  // MEMORY COMPLETION
+  assign memory_done = kernel_done || noise_done || state_done;
+
+  always_comb begin
+    if (kernel_done) begin
+      memory_rdata = kernel_rdata;
+    end else if (noise_done) begin
+      memory_rdata = noise_rdata;
+    end else begin
+      memory_rdata = state_rdata;
+    end
+  end
+
+  assign memory_write = write;
+  assign memory_addr = addr[9:0];
+  assign memory_wdata = wdata;
+
+  // HANDSHAKE AND REGISTER FILE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      acknowledge_level <= 1'b0;
+      core_alive <= 1'b0;
+      write <= 1'b0;
+      addr <= 12'd0;
+      wdata <= 32'd0;
+      kernel_request <= 1'b0;
+      noise_request <= 1'b0;
+      state_request <= 1'b0;
+      enable <= 1'b0;
+      frame_error_flag <= 1'b0;
+      alpha <= 3'd4;
+      shift <= 3'd2;
+      threshold_on <= 32'h0000_1000;
+      threshold_off <= 32'h0000_0800;
+      min_hops <= 8'd4;
+      flank_low <= 32'h74ED_EF00;
+      flank_high <= 32'h00FE_DE47;
+      flank_written <= 2'b00;
+    end else begin
+      core_alive <= 1'b1;
+      flank_written <= 2'b00;
+
+      if (frame_error) begin
+        frame_error_flag <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (request_sync && !acknowledge_level) begin
+            write <= hold_write;
+            addr <= hold_addr;
+            wdata <= hold_wdata;
+            state <= DECODE;
+          end
+        end
+
+        DECODE: begin
+          if (kernel_space || noise_space || state_space) begin
+            kernel_request <= kernel_space;
+            noise_request <= noise_space;
+            state_request <= state_space;
+            state <= MEMORY;
+          end else begin
+            if (write && control_space) begin
+              case (addr[8:0])
+                9'h001: enable <= wdata[0];
+                9'h002: begin
+                  if (wdata[0] && !frame_error) begin
+                    frame_error_flag <= 1'b0;
+                  end
+                end
+                9'h003: begin
+                  alpha <= wdata[2:0];
+                  shift <= wdata[6:4];
+                end
+                9'h004: threshold_on <= wdata;
+                9'h005: threshold_off <= wdata;
+                9'h006: min_hops <= wdata[7:0];
+                9'h007: begin
+                  flank_low <= wdata;
+                  flank_written <= 2'b01;
+                end
+                9'h008: begin
+                  flank_high <= wdata;
+                  flank_written <= 2'b10;
+                end
+                default: begin
+                end
+              endcase
+            end
+            acknowledge_level <= 1'b1;
+            state <= DONE;
+          end
+        end
+
+        MEMORY: begin
+          if (memory_done) begin
+            kernel_request <= 1'b0;
+            noise_request <= 1'b0;
+            state_request <= 1'b0;
+            acknowledge_level <= 1'b1;
+            state <= DONE;
+          end
+        end
+
+        default: begin
+          if (!request_sync) begin
+            acknowledge_level <= 1'b0;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // READ DATA HOLD
+  // No reset, so the value seen by the control side stays stable through a core reset.
+  always_ff @(posedge clk) begin
+    if (state == DECODE && !(kernel_space || noise_space || state_space)) begin
+      read_data <= control_rdata;
+    end else if (state == MEMORY && memory_done) begin
+      read_data <= memory_rdata;
+    end
+  end
+
+endmodule
