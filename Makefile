@@ -1,0 +1,161 @@
+# Every level is built in stages: synthesis, then one place-and-route script a stage under flow/LEVEL/, each
+# leaving a checkpoint (.odb and .def) in build/DESIGN/. A stage reruns only when the content of its inputs
+# changes: build/DESIGN/stamps/STAGE.sum holds a hash of its scripts, its settings and the checkpoint before it,
+# and is rewritten only when that hash changes. Tool commands and options are in tools/tools.mk, and
+# tools/README.rst describes these conventions for new levels.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 5
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# The memories' fast view is characterized at -55 C, the cells' at -40 C.
+memory_corner = $(subst m40C,m55C,$(1))
+memory_lef = $(SRAM_DIR)/lef/$(1).lef
+
+# GRADED LIBERTY
+# Synthesis, the flow and its reports read copies of the kit's Liberty whose capacitance limits are cut to the
+# grade's share. Every stamp waits for them through FORCE.
+GRADED_DIR := build/kit
+MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+cell_lib = $(GRADED_DIR)/sg13g2_stdcell_$(1).lib
+memory_lib = $(GRADED_DIR)/$(1)_$(call memory_corner,$(2)).lib
+GRADED_LIBS := $(foreach c,$(CORNERS),$(call cell_lib,$(c)) $(foreach m,$(MEMORIES),$(call memory_lib,$(m),$(c))))
+grade_liberty = mkdir -p $(@D); echo 'set grade_procs_only 1; source constraints/grade.tcl; \
+    grade_write_liberty $(1) $@ $$grade_capacitance_share' | tclsh
+
+$(GRADED_DIR)/sg13g2_stdcell_%.lib: $(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib constraints/grade.tcl
+	@$(call grade_liberty,$<)
+
+$(GRADED_DIR)/RM_%.lib: $(SRAM_DIR)/lib/RM_%.lib constraints/grade.tcl
+	@$(call grade_liberty,$<)
+
+# STAMPS
+# $(call hash,STAMP,FILES,SETTINGS)
+hash = mkdir -p $(dir $(1)); { sha1sum $(2); echo '$(3)'; } | sha1sum > $(1).new; \
+       if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+FORCE: $(GRADED_LIBS)
+.PHONY: FORCE
+
+# STAGES
+# $(call pnr_stage,DESIGN,FLOW_DIR,STAGE,INPUT,FILES,SETTINGS): STAGE.odb from INPUT (a checkpoint or a netlist),
+# rerun when FILES, SETTINGS or the input's content change.
+define pnr_stage
+build/$(1)/stamps/$(3).sum: $(4) $(5) FORCE
+	@$$(call hash,$$@,$(if $(filter %.odb,$(4)),$(4:.odb=.def),$(4)) $(5),$(6) $$($(1)_ENV))
+
+build/$(1)/$(3).odb: build/$(1)/stamps/$(3).sum
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "$(1): $(3)"
+	@env $$($(1)_ENV) $(6) STAGE_IN=$(4) STAGE_OUT=build/$(1)/$(3) REPORTS=build/$(1)/reports \
+	    $$(PNR) $(2)/$(word 2,$(subst _, ,$(3))).tcl > build/$(1)/logs/$(3).log 2>&1 \
+	    || { tail -20 build/$(1)/logs/$(3).log; exit 1; }
+	@test -s build/$(1)/$(3).def
+endef
+
+# SLICE
+SLICE := spc_slice
+SLICE_DIR := build/$(SLICE)
+SLICE_FLOW := flow/slice
+SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLICE_RTL = rtl/spc_pkg.sv $(filter-out rtl/spc_pkg.sv,$(wildcard rtl/*.sv))
+SLICE_SDC := constraints/grade.tcl constraints/spc_slice.func.sdc
+SLICE_LIBS := $(call cell_lib,slow_1p08V_125C) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))
+SLICE_COMMON := flow/common/open.tcl flow/common/save.tcl $(SLICE_SDC) $(SLICE_LIBS)
+include $(SLICE_FLOW)/settings.mk
+
+spc_slice_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(SLICE) \
+    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(call memory_lef,$(m)))" \
+    LIB_SLOW="$(SLICE_LIBS)" SDC=constraints/spc_slice.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+
+SLICE_SYNTH_FILES = $(SLICE_RTL) tools/synth.tcl tools/tools.mk $(SLICE_SDC) $(SLICE_LIBS)
+
+$(SLICE_DIR)/stamps/synth.sum: $(SLICE_SYNTH_FILES) FORCE
+	@$(call hash,$@,$(SLICE_SYNTH_FILES),$(SLICE_SYNTH) $(spc_slice_ENV))
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/stamps/synth.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(SLICE): synthesis"
+	@env $(spc_slice_ENV) $(SLICE_SYNTH) SYNTH_TOP=$(SLICE) SYNTH_FILES="$(SLICE_RTL)" SYNTH_BLACKBOXES= \
+	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	    $(SYNTH) > $(@D)/logs/0_synth.log 2>&1 || { tail -20 $(@D)/logs/0_synth.log; exit 1; }
+
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),1_floorplan,$(SLICE_DIR)/synth.v,$(SLICE_COMMON) $(SLICE_FLOW)/floorplan.tcl,$(SLICE_FLOORPLAN)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),2_macros,$(SLICE_DIR)/1_floorplan.odb,$(SLICE_COMMON) $(SLICE_FLOW)/macros.tcl,$(SLICE_MACRO_PLACEMENT)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),3_pins,$(SLICE_DIR)/2_macros.odb,$(SLICE_COMMON) $(SLICE_FLOW)/pins.tcl,$(SLICE_PINS)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),4_scan,$(SLICE_DIR)/3_pins.odb,$(SLICE_COMMON) $(SLICE_FLOW)/scan.tcl,$(SLICE_SCAN)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),5_grid,$(SLICE_DIR)/4_scan.odb,$(SLICE_COMMON) $(SLICE_FLOW)/grid.tcl,$(SLICE_GRID)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),6_place,$(SLICE_DIR)/5_grid.odb,$(SLICE_COMMON) $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl,$(SLICE_PLACEMENT)))
+
+slice-synth: $(SLICE_DIR)/synth.v
+slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
+slice-macros: $(SLICE_DIR)/2_macros.odb
+slice-pins: $(SLICE_DIR)/3_pins.odb
+slice-scan: $(SLICE_DIR)/4_scan.odb
+slice-grid: $(SLICE_DIR)/5_grid.odb
+slice-place: $(SLICE_DIR)/6_place.odb
+slice: slice-place
+.PHONY: slice slice-synth slice-floorplan slice-macros slice-pins slice-scan slice-grid slice-place
+
+# Views of the placed slice for the top: one LEF, and Liberty for each corner from its own session, since a
+# session with several corners gives every view the slow clock-to-output.
+SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach c,$(CORNERS),$(SLICE_DIR)/views/$(SLICE)_$(c).lib)
+
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/6_place.odb $(SLICE_FLOW)/abstract.tcl
+	@mkdir -p $(@D) $(SLICE_DIR)/logs
+	@echo "$(SLICE): views at $*"
+	@env $(spc_slice_ENV) PORT_DRIVERS=0 SIGNOFF_CORNER=$* \
+	    SIGNOFF_ROLE=$(if $(findstring slow,$*),slow,$(if $(findstring fast,$*),fast,typical)) \
+	    LIB_SLOW="$(call cell_lib,$*) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),$*))" \
+	    STAGE_IN=$< VIEW_LIB=$@ VIEW_LEF=$(if $(findstring slow,$*),$(SLICE_DIR)/views/$(SLICE).lef) \
+	    $(PNR) $(SLICE_FLOW)/abstract.tcl > $(SLICE_DIR)/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/logs/views_$*.log; exit 1; }
+
+$(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/views/$(SLICE)_slow_1p08V_125C.lib
+
+slice-abstract: $(SLICE_VIEWS)
+.PHONY: slice-abstract
+
+# A checkpoint in the tool, for a look or a script: make slice-open STAGE=6_place [SCRIPT=file.tcl]
+slice-open:
+	@mkdir -p $(SLICE_DIR)/scratch
+	@env $(spc_slice_ENV) STAGE_IN=$(SLICE_DIR)/$(STAGE).odb STAGE_OUT=$(SLICE_DIR)/scratch REPORTS=$(SLICE_DIR)/scratch \
+	    $(if $(SCRIPT),$(PNR) $(SCRIPT),$(PNR_SHELL))
+.PHONY: slice-open
+
+# CHECKS
+early-slice: $(SLICE_DIR)/6_place.odb
+	signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/6_place.def --out build/signoff/$(SLICE).early
+
+check-floorplan-slice: $(SLICE_DIR)/6_place.odb
+	@env $(spc_slice_ENV) $(SLICE_SETTINGS) STAGE_IN=$< TARGETS=$(SLICE_FLOW)/targets.tcl \
+	    $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(SLICE_DIR)/reports/check_floorplan.rpt | grep -E '^(FAIL|PASS)'
+
+# The case's database has bank 1 turned to R0 in the south row. The check must run and fail on that bank.
+check-floorplan-fails: $(SLICE_DIR)/6_place.odb
+	@mkdir -p build/tests
+	@env $(spc_slice_ENV) STAGE_IN=$< STAGE_OUT=build/tests/bad_orientation \
+	    $(PNR) tests/cases/bad_orientation.tcl > build/tests/bad_orientation.log 2>&1
+	@env $(spc_slice_ENV) $(SLICE_SETTINGS) STAGE_IN=build/tests/bad_orientation.odb \
+	    TARGETS=$(SLICE_FLOW)/targets.tcl $(PNR) scripts/check_floorplan.tcl > build/tests/check_bad.log 2>&1; \
+	    status=$$?; grep '^FAIL' build/tests/check_bad.log; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL macro/g_sram\[1\]' build/tests/check_bad.log; \
+	    then echo "check failed on the turned bank, as expected"; \
+	    else echo "check did not fail on the turned bank"; exit 1; fi
+
+.PHONY: early-slice check-floorplan-slice check-floorplan-fails
+
+# TOP
+-include flow/top/top.mk

@@ -1,0 +1,45 @@
+# CLOCKS
+# Both clock ports shift at the same rate and phase, so chains cross between the domains through lockup latches.
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+create_clock -name clk_ctrl -period 50.0 [get_ports clk_ctrl]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_ctrl}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_ctrl}]
+
+# TEST INPUTS
+# Both are held high while shifting. scan_en selects every scan input and opens the clock gates, and test_mode takes the reset pins past the synchronizers so the tester controls every register's reset.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# GRADE
+source constraints/grade.tcl
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ctrl [at_mean_arrival clk_ctrl]
+
+# Scan chains
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.1 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# Core ports
+set core_in [get_ports {frame_data[*] frame_first frame_valid event_ready rst_core_n}]
+set core_out [get_ports {frame_ready event_data[*] event_valid}]
+set_input_delay {*}$core -max 10.0 $core_in
+set_input_delay {*}$core -min 0.1 $core_in
+set_output_delay {*}$core -max 10.0 $core_out
+set_output_delay {*}$core -min 0.0 $core_out
+
+# Register port
+set ctrl_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] rst_ctrl_n}]
+set ctrl_out [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay {*}$ctrl -max 10.0 $ctrl_in
+set_input_delay {*}$ctrl -min 0.1 $ctrl_in
+set_output_delay {*}$ctrl -max 10.0 $ctrl_out
+set_output_delay {*}$ctrl -min 0.0 $ctrl_out

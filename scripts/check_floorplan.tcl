@@ -1,0 +1,241 @@
+read_db $::env(STAGE_IN)
+source $::env(TARGETS)
+
+set block [ord::get_db_block]
+set failures 0
+proc microns {value} { ord::dbu_to_microns $value }
+proc result {name passed detail} {
+    puts "[expr {$passed ? {PASS} : {FAIL}}] $name $detail"
+    if {!$passed} { incr ::failures }
+}
+proc target {key} { dict get $::targets $key }
+proc rule_for {rules name} {
+    foreach rule $rules {
+        if {[string match [lindex $rule 0] $name]} { return $rule }
+    }
+    return ""
+}
+
+# FLOW SETTINGS
+dict for {name value} [target settings] {
+    set given [expr {[info exists ::env($name)] ? $::env($name) : "unset"}]
+    result setting/$name [expr {$given eq $value}] "flow $given, target $value"
+}
+lassign [split $::env(SIGNAL_LAYERS) -] low high
+lassign [target signal_layers] lowest highest
+proc level {name} { [[ord::get_db_tech] findLayer $name] getRoutingLevel }
+result signal_layers [expr {[level $low] >= [level $lowest] && [level $high] <= [level $highest]}] \
+    "flow $low-$high, target within $lowest-$highest"
+
+# PLACEMENT
+set unplaced 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} { incr unplaced }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+result placed [expr {$unplaced == 0}] "$unplaced instances not placed"
+
+# UTILIZATION
+# The rows are what the macros and their halos leave of the core.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+lassign [target utilization] least most
+set utilization [expr {$cell_area / $row_area}]
+result utilization [expr {$utilization >= $least && $utilization <= $most}] \
+    "[format %.3f $utilization] of [format %.0f $row_area] um2, target $least to $most"
+
+# MACROS AND KEEP-OUTS
+set core [$block getCoreArea]
+set halo [expr {round([target macro_halo] * [$block getDefUnits])}]
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+result macro_count [expr {[llength $macros] == [target macro_count]}] "[llength $macros] macros, target [target macro_count]"
+foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    set box [$inst getBBox]
+    set rule [rule_for [target macros] $name]
+    if {$rule eq ""} {
+        result macro/$name 0 "no target names it"
+        continue
+    }
+    lassign $rule pattern orientation edge half
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set at_edge [dict get [list \
+        north [expr {[$box yMax] == [$core yMax]}] south [expr {[$box yMin] == [$core yMin]}] \
+        east [expr {[$box xMax] == [$core xMax]}] west [expr {[$box xMin] == [$core xMin]}] any 1] $edge]
+    set in_half [dict get [list west [expr {$centre_x < $core_x}] east [expr {$centre_x > $core_x}] any 1] $half]
+    result macro/$name [expr {[$inst getOrient] eq $orientation && $at_edge && $in_half}] \
+        "[$inst getOrient] at [format %.2f [microns [$box xMin]]] [format %.2f [microns [$box yMin]]], target $orientation on the $edge edge, $half half"
+
+    # Halo
+    set want [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+        [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set keep_out [$blockage getBBox]
+        if {[$keep_out xMin] <= [lindex $want 0] && [$keep_out yMin] <= [lindex $want 1] &&
+            [$keep_out xMax] >= [lindex $want 2] && [$keep_out yMax] >= [lindex $want 3]} {
+            set covered 1
+        }
+    }
+    set intruders 0
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        set cell [$other getBBox]
+        if {[$cell xMax] > [lindex $want 0] && [$cell xMin] < [lindex $want 2] &&
+            [$cell yMax] > [lindex $want 1] && [$cell yMin] < [lindex $want 3]} {
+            incr intruders
+        }
+    }
+    result halo/$name [expr {$covered && $intruders == 0}] \
+        "keep-out [expr {$covered ? {present} : {missing}}], $intruders cells inside the [target macro_halo] um halo"
+}
+
+# PINS
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set kind [$bterm getSigType]
+    set pins [$bterm getBPins]
+    if {$kind in {POWER GROUND}} {
+        set layers [lsort -unique [lmap pin $pins { lmap shape [$pin getBoxes] { [$shape getTechLayer] getName } }]]
+        result supply_pin/$name [expr {[lsort -unique [join $layers]] eq [target supply_pin_layer]}] \
+            "on [lsort -unique [join $layers]], target [target supply_pin_layer]"
+        continue
+    }
+    set rule [rule_for [target pins] $name]
+    if {$rule eq ""} {
+        result pin/$name 0 "no target names it"
+        continue
+    }
+    lassign $rule pattern side allowed
+    set problems {}
+    if {![llength $pins]} { lappend problems "no pin shape" }
+    foreach pin $pins {
+        foreach shape [$pin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni $allowed} { lappend problems "on $layer" }
+            set on_side [dict get [list east [expr {[$shape xMax] == [$die xMax]}] west [expr {[$shape xMin] == [$die xMin]}] \
+                north [expr {[$shape yMax] == [$die yMax]}] south [expr {[$shape yMin] == [$die yMin]}]] $side]
+            if {!$on_side} { lappend problems "not on the $side edge" }
+        }
+    }
+    if {[llength $problems]} {
+        result pin/$name 0 [join [lsort -unique $problems] ", "]
+    } else {
+        dict incr pins_passed $side
+    }
+}
+dict for {side count} [expr {[info exists pins_passed] ? $pins_passed : {}}] {
+    result pins/$side 1 "$count signal pins on the $side edge, on their layers"
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in port, flop by flop from Q to the next SCD, to its scan_out port. Repair
+# may have put buffers or inverters on the way, so each step follows the net through cells of one input and one
+# output.
+proc buffered_nets {net} {
+    set found [list $net]
+    for {set i 0} {$i < [llength $found]} {incr i} {
+        foreach iterm [[lindex $found $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set outputs [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }]
+            set inputs [lmap pin [$inst getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+            if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+            set next [[lindex $outputs 0] getNet]
+            if {$next ne "NULL" && $next ni $found} { lappend found $next }
+        }
+    }
+    return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { dict set scan_flops [$inst getName] 0 }
+}
+set lengths {}
+for {set chain 0} {$chain < [target scan_chains]} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set end [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || $end eq "NULL" || [$port getNet] eq "NULL"} {
+        result chain/$chain 0 "no scan_in or scan_out port for it"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set reached 0
+    set problem ""
+    set passed {}
+    while {1} {
+        set nets [buffered_nets $net]
+        if {[$end getNet] in $nets} {
+            set reached 1
+            break
+        }
+        # A hardened block's chain is a segment of its own, from its scan_in pin to its scan_out pin.
+        set next {}
+        set blocks {}
+        foreach tree_net $nets {
+            foreach iterm [$tree_net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} { lappend next [$iterm getInst] }
+                if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+                    lappend blocks [list [$iterm getInst] $bit]
+                }
+            }
+        }
+        if {[llength $next] + [llength $blocks] != 1} {
+            set problem ", [expr {[llength $next] + [llength $blocks]}] scan inputs after flop $length"
+            break
+        }
+        if {[llength $blocks]} {
+            lassign [lindex $blocks 0] inst bit
+            if {[$inst getName] in $passed} {
+                set problem ", a loop through [$inst getName]"
+                break
+            }
+            lappend passed [$inst getName]
+            set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
+            if {$net eq "NULL"} {
+                set problem ", [$inst getName] scan_out\[$bit\] is open"
+                break
+            }
+            continue
+        }
+        set next [lindex $next 0]
+        if {[dict get $scan_flops [$next getName]]} {
+            set problem ", a loop at [$next getName]"
+            break
+        }
+        dict set scan_flops [$next getName] 1
+        incr length
+        set net [[$next findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set problem ", [$next getName] has no Q net"
+            break
+        }
+    }
+    lappend lengths $length
+    set through [expr {[llength $passed] ? " and [llength $passed] blocks" : ""}]
+    result chain/$chain $reached "$length flops$through[expr {$reached ? {} : ", does not reach scan_out$problem"}]"
+}
+set missing [llength [lmap {name seen} $scan_flops { if {$seen} continue; set name }]]
+result chains/coverage [expr {$missing == 0 && [dict size $scan_flops] > 0}] "[dict size $scan_flops] scan flops, $missing in no chain"
+if {[llength $lengths]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    result chains/balance [expr {$longest - $shortest <= max(1, [target chain_spread] * $longest)}] \
+        "lengths $shortest to $longest"
+}
+
+puts "[expr {$failures ? {FAIL} : {PASS}}] floorplan check, $failures failed"
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,65 @@
+include = "signoff/spc_slice.limits.toml"
+design = "designs/spc_slice.json"
+
+[files]
+synth = "build/spc_slice/synth.v"
+def = "build/spc_slice/6_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spc_slice.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan, and the chains are stitched after the first global placement"
+
+# PORT BUDGETS
+# The slice keeps a share of the period at its pins, as the functional SDC derives from the top's floorplan.
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.1, 6.25]
+
+[[timing.port]]
+name = "ret_ready"
+modes = ["func"]
+input_ns = [0.1, 5.0]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 3.125]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.1, 6.25]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
