@@ -1,0 +1,82 @@
+{
+  "top": "spc_slice",
+  "files": [
+    "rtl/spc_pkg.sv",
+    "rtl/spc_acc_loop.sv",
+    "rtl/spc_clock_gate.sv",
+    "rtl/spc_column_sum.sv",
+    "rtl/spc_flank_reg.sv",
+    "rtl/spc_frame_buffer.sv",
+    "rtl/spc_window_select.sv",
+    "rtl/spc_pipe.sv",
+    "rtl/spc_return_fifo.sv",
+    "rtl/spc_slice_ingress.sv",
+    "rtl/spc_slot_valid.sv",
+    "rtl/spc_sram_512x64.sv",
+    "rtl/spc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "spc_tb",
+    "files": [
+      "rtl/spc_pkg.sv",
+      "rtl/spc_broadcast.sv",
+      "rtl/spc_sram_256x48.sv",
+      "rtl/spc_detector.sv",
+      "rtl/spc_sram_256x64.sv",
+      "rtl/spc_equalizer.sv",
+      "rtl/spc_event_fifo.sv",
+      "rtl/spc_frame_input.sv",
+      "rtl/spc_kernel_store.sv",
+      "rtl/spc_sync.sv",
+      "rtl/spc_reg_core.sv",
+      "rtl/spc_reg_ctrl.sv",
+      "rtl/spc_reset_sync.sv",
+      "rtl/spc_return_arbiter.sv",
+      "rtl/spc_sequencer.sv",
+      "rtl/spc_top.sv",
+      "tb/spc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 1,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/spc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/spc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hop_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
