@@ -1,0 +1,130 @@
+# SCAN CHAINS
+# The top's flops form the head of each chain, ahead of chain k of u_slice0 to u_slice3 that the RTL already
+# joins. They are cut into as many bands of equal count as there are chains, by height. The segment of chain k
+# runs east along the upper half of band k and back west along the lower half, so it starts near the scan
+# inputs' channel and ends beside S0's scan pins on T's west edge.
+set chains $::env(SCAN_CHAINS)
+set ctrl_flops {}
+foreach cell [all_registers -clock clk_ctrl -edge_triggered] {
+    dict set ctrl_flops [get_full_name $cell] 1
+}
+proc domain {inst} {
+    expr {[dict exists $::ctrl_flops [$inst getName]] ? "ctrl" : "core"}
+}
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        $q connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    }
+    $q getNet
+}
+
+# The cell that really drives a net, past buffers and inverters: a flop, a tie, or none for a port.
+proc source_cell {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# SYNCHRONIZERS
+# A first stage takes its data from the other clock, a constant or a port, and feeds only the next flop on its
+# own clock. It is kept right ahead of that flop in the chain, so it still feeds nothing else and no segment
+# ends on it.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend flops $inst }
+}
+set second_of {}
+foreach inst $flops {
+    set sinks [lmap iterm [[output_net $inst] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $sinks] != 1 || [[lindex $sinks 0] getMTerm] eq "NULL"} continue
+    set sink [lindex $sinks 0]
+    set next [$sink getInst]
+    if {[[$sink getMTerm] getName] ne "D" || [[$next getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[domain $next] ne [domain $inst]} continue
+    set source [source_cell [[$inst findITerm D] getNet]]
+    if {$source eq "" || [string match sg13g2_tie* [[$source getMaster] getName]] ||
+        ([[$source getMaster] findMTerm SCD] ne "NULL" && [domain $source] ne [domain $inst])} {
+        dict set second_of [$inst getName] $next
+    }
+}
+set seconds [lmap {first second} $second_of { $second getName }]
+
+# BANDS
+set units {}
+foreach inst $flops {
+    if {[$inst getName] in $seconds} continue
+    lassign [$inst getLocation] x y
+    set unit [list $inst]
+    if {[dict exists $second_of [$inst getName]]} { lappend unit [dict get $second_of [$inst getName]] }
+    lappend units [list $unit $x $y [domain $inst]]
+}
+set units [lsort -integer -index 2 $units]
+set count [llength $units]
+
+set report [open $::env(REPORTS)/scan_chains.rpt w]
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $units [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set upper [lsort -integer -index 1 [lrange $band $half end]]
+    set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set ordered [concat $upper $lower]
+
+    # Control-clock flops lead, and a lockup latch on their clock hands over to the core-clock flops.
+    set order {}
+    foreach side {ctrl core} {
+        foreach unit $ordered {
+            if {[lindex $unit 3] eq $side} { lappend order {*}[lindex $unit 0] }
+        }
+        if {$side eq "ctrl" && [llength $order]} { lappend order lockup }
+    }
+    if {[lindex $order end] eq "lockup"} { set order [lrange $order 0 end-1] }
+
+    # The scan input's net moves from u_slice0 to the head of the segment.
+    set slice_pin [[$block findInst u_slice0] findITerm "scan_in\[$chain\]"]
+    set net [$slice_pin getNet]
+    $slice_pin disconnect
+    set last ""
+    foreach inst $order {
+        if {$inst eq "lockup"} {
+            set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$chain"]
+            set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$chain"]
+            set high [odb::dbNet_create $block "scan_lockup_high_$chain"]
+            [$tie findITerm L_HI] connect $high
+            [$latch findITerm RESET_B] connect $high
+            [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+            [$latch findITerm D] connect $net
+            set net [odb::dbNet_create $block "scan_lockup_q_$chain"]
+            [$latch findITerm Q] connect $net
+            lassign [$last getLocation] x y
+            foreach cell [list $latch $tie] {
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            incr lockups
+            continue
+        }
+        set scd [$inst findITerm SCD]
+        if {[$scd getNet] ne "NULL"} { $scd disconnect }
+        $scd connect $net
+        set net [output_net $inst]
+        set last $inst
+    }
+    $slice_pin connect $net
+
+    set flop_count [llength [lsearch -all -not $order lockup]]
+    puts $report "chain $chain top_flops $flop_count lockup [expr {"lockup" in $order}] first [[lindex $order 0] getName] last [$last getName]"
+}
+dict for {first second} $second_of {
+    puts $report "synchronizer $first [$second getName]"
+}
+puts $report "lockup_latches $lockups"
+close $report

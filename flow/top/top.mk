@@ -1,0 +1,73 @@
+# TOP
+TOP := spc_top
+TOP_DIR := build/$(TOP)
+TOP_FLOW := flow/top
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+TOP_RTL = $(SLICE_RTL)
+TOP_SDC := constraints/grade.tcl constraints/spc_top.func.sdc
+TOP_COMMON := flow/common/open.tcl flow/common/save.tcl $(TOP_SDC)
+TOP_THREADS ?= 4
+
+# The notch-side channel may fill at most this share of its upright tracks.
+NOTCH_TRACK_SHARE ?= 0.5
+
+# The slices enter as the placed slice's views. Other views can be named on the command line.
+TOP_SLICE_LEF ?= $(SLICE_DIR)/views/$(SLICE).lef
+TOP_SLICE_LIB ?= $(SLICE_DIR)/views/$(SLICE)_slow_1p08V_125C.lib
+
+spc_top_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) \
+    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)" \
+    LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C)) $(TOP_SLICE_LIB)" \
+    SDC=constraints/spc_top.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+
+include $(TOP_FLOW)/settings.mk
+
+# SYNTHESIS
+# The slices are black boxes here; their timing comes from the placed slice's views in the layout.
+$(TOP_DIR)/stamps/synth.sum: $(TOP_RTL) tools/synth.tcl tools/tools.mk $(TOP_SDC) FORCE
+	@$(call hash,$@,$(TOP_RTL) tools/synth.tcl tools/tools.mk $(TOP_SDC),$(TOP_SYNTH) $(spc_top_ENV))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(TOP): synthesis"
+	@env $(spc_top_ENV) LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))" \
+	    $(TOP_SYNTH) SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=$(SLICE) \
+	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	    $(SYNTH) > $(@D)/logs/0_synth.log 2>&1 || { tail -20 $(@D)/logs/0_synth.log; exit 1; }
+
+# LAYOUT
+TOP_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),1_floorplan,$(TOP_DIR)/synth.v,$(TOP_COMMON) $(TOP_VIEWS) $(TOP_FLOW)/floorplan.tcl,$(TOP_FLOORPLAN)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),2_macros,$(TOP_DIR)/1_floorplan.odb,$(TOP_COMMON) $(TOP_FLOW)/macros.tcl,$(TOP_MACRO_PLACEMENT)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),3_pins,$(TOP_DIR)/2_macros.odb,$(TOP_COMMON) $(TOP_FLOW)/pins.tcl,$(TOP_PINS)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),4_scan,$(TOP_DIR)/3_pins.odb,$(TOP_COMMON) $(TOP_FLOW)/scan.tcl,$(TOP_SCAN)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),5_grid,$(TOP_DIR)/4_scan.odb,$(TOP_COMMON) $(TOP_FLOW)/grid.tcl,$(TOP_GRID)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),6_place,$(TOP_DIR)/5_grid.odb,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl,$(TOP_PLACEMENT)))
+
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-macros: $(TOP_DIR)/2_macros.odb
+top-pins: $(TOP_DIR)/3_pins.odb
+top-scan: $(TOP_DIR)/4_scan.odb
+top-grid: $(TOP_DIR)/5_grid.odb
+top-place: $(TOP_DIR)/6_place.odb
+top: top-place
+.PHONY: top top-synth top-floorplan top-macros top-pins top-scan top-grid top-place
+
+# A checkpoint in the tool, for a look or a script: make top-open STAGE=6_place [SCRIPT=file.tcl]
+top-open:
+	@env $(spc_top_ENV) STAGE_IN=$(TOP_DIR)/$(STAGE).odb STAGE_OUT=$(TOP_DIR)/scratch REPORTS=$(TOP_DIR)/scratch \
+	    $(if $(SCRIPT),$(PNR) $(SCRIPT),$(PNR_SHELL))
+.PHONY: top-open
+
+# CHECKS
+# Until the slice's views exist, the early check reads the synthesized netlist.
+early-top: $(if $(wildcard $(TOP_SLICE_LEF)),$(TOP_DIR)/6_place.odb,$(TOP_DIR)/synth.v)
+	signoff run signoff/$(TOP).toml --early $(if $(filter %.odb,$<),$(<:.odb=.def),$<) --out build/signoff/$(TOP).early
+
+notch-channel: $(TOP_DIR)/6_place.odb
+	@env $(spc_top_ENV) NOTCH_TRACK_SHARE=$(NOTCH_TRACK_SHARE) STAGE_IN=$< REPORTS=$(TOP_DIR)/reports $(PNR) scripts/notch_channel.tcl \
+	    2>&1 | tee $(TOP_DIR)/reports/notch_channel.rpt | grep -E '^(notch|FAIL|PASS)'
+
+.PHONY: early-top notch-channel
