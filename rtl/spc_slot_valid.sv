@@ -1,0 +1,24 @@
+// Slot-valid flags: a slot counts once its column 0 has been written since the last clear.
+module spc_slot_valid (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        pass_start,
+  input  logic [5:0]  pass_slot,
+  output logic [63:0] flags
+);
+
+  logic [63:0] cleared;
+
+  // A start in the clear cycle belongs to the new run, so its flag survives the clear.
+  assign cleared = clear ? '0 : flags;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      flags <= cleared | ({63'd0, pass_start} << pass_slot);
+    end
+  end
+
+endmodule
