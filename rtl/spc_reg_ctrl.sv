@@ -2,6 +2,7 @@
 module spc_reg_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // REGISTER PORT
   input  logic        reg_req,
@@ -33,6 +34,7 @@ module spc_reg_ctrl (
   logic   alive_sync;
   logic   launch;
   logic   session_rst_n;
+  logic   handshake_rst_n;
 
   // SYNCHRONIZERS
   spc_sync u_acknowledge_sync (
@@ -54,6 +56,9 @@ module spc_reg_ctrl (
     .data_out(alive_sync)
   );
 
+  // Scan takes the handshake's reset from the pin, since shifting moves the synchronizer's output
+  assign handshake_rst_n = test_mode ? rst_n : alive_sync;
+
   // A new request waits for the core and for the previous acknowledge to fall
   assign launch = alive_sync && (state == IDLE) && reg_req && !acknowledge_sync;
 
@@ -69,8 +74,8 @@ module spc_reg_ctrl (
   // HANDSHAKE
   // A core reset forces this side idle, so a request still high afterwards
   // is launched again and performed once more.
-  always_ff @(posedge clk or negedge alive_sync) begin
-    if (!alive_sync) begin
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       state <= IDLE;
       request_level <= 1'b0;
       reg_ack <= 1'b0;

@@ -177,6 +177,7 @@ module spc_top (
   spc_reg_ctrl u_reg_ctrl (
     .clk(clk_ctrl),
     .rst_n(ctrl_rst_n),
+    .test_mode(test_mode),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
