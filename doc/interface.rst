@@ -162,7 +162,7 @@ Event stream
      - value
      - start: the correlation that confirmed the detection. End: the largest correlation of the detection. Signed.
 
-Records of one beam and kernel leave in hop order. The order between records of different beams or kernels is free. Nothing is dropped: while ``event_ready`` is low the block stops at a pass boundary, and ``frame_ready`` falls once the frame buffers are full.
+A record, once offered, stays offered and unchanged until it is taken. Records of one beam and kernel leave in hop order. The order between records of different beams or kernels is free. Nothing is dropped: while ``event_ready`` is low the block stops at a pass boundary, and ``frame_ready`` falls once the frame buffers are full.
 
 Register port
 ~~~~~~~~~~~~~
@@ -193,7 +193,7 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``FRAME_ERR`` (sticky, write 1 to clear), bit 1 ``RUNNING`` (RO, a hop has started since the last start), bit 2 ``IDLE`` (RO, no pass in flight and the event FIFO empty)
+     - bit 0 ``FRAME_ERR`` (sticky, write 1 to clear), bit 1 ``RUNNING`` (RO, a hop has started since the last start), bit 2 ``IDLE`` (RO, no pass in flight, no lag in the return path or the detector, and no record waiting; loaded sets that wait for their passes do not count)
    * - 0x003
      - ``EQ``
      - RW
@@ -228,7 +228,7 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - ``HOP``
      - RO
      - 0
-     - bits 13:0, hops started since the last start
+     - bits 13:0, hops started since the last start, so it reads t + 1 during hop t
    * - 0x200 to 0x3FF
      - kernel store
      - RW
@@ -251,7 +251,7 @@ Memory windows are 64-bit words seen as two 32-bit halves, half 0 being bits 31:
 
 - Kernel store word {g, c} holds column c of kernels 4g to 4g+3. Kernel 4g+k uses bits 16k+15:16k: bits 6:0 the contour bin, bit 7 the enable, bits 15:8 reserved (stored and read back, not used).
 - Noise estimate of beam b, bin 4i+k is bits 16k+15:16k of word {b, i}.
-- Detector state of beam b, kernel k is word {b, k}. Half 1 has 16 bits, and bits 31:16 read 0. The layout is given in the plan.
+- Detector state of beam b, kernel k is word {b, k}. Half 1 has 16 bits, and bits 31:16 read 0. The layout is given in the plan. A phase value of 3, which only a register write can make, acts as idle. A write during the clearing sweep can be overwritten by the sweep.
 
 Requests that meet on one resource
 ----------------------------------
@@ -271,8 +271,8 @@ Each register access to a memory goes through a request register in the core dom
      - 70 ``clk_core`` cycles
    * - flank profile (``FLANK_LO``, ``FLANK_HI``)
      - column computation in the slices
-     - as the kernel store: the write reaches the slices between passes
-     - 70 ``clk_core`` cycles
+     - the register is written and acknowledged at once. Its value reaches the slices after the pass in progress, and the next pass waits for it, so it takes effect from the first pass started after that
+     - 2 ``clk_core`` cycles
    * - noise banks
      - the equalizer's read-modify-write of each beat
      - new beats are held back, updates in flight finish, then the access is made. A write takes effect for the next beat of that word. A read returns the estimate after every update of beats issued before it.
@@ -293,13 +293,13 @@ Start, restart and enable
 
 A start happens when ``CTRL.ENABLE`` rises, and a restart after a framing error. In both:
 
-1. Passes already started, and those of sets loaded before the event, are completed and their results pass the detector.
+1. Passes already started, and those of sets loaded before the event, are completed and their results pass the detector. The frame stream is held meanwhile, so ``frame_ready`` can fall for up to about 800 cycles.
 2. The slot-valid flags of the slices are cleared, the detector state is swept to zero (256 cycles), and the hop count is set to 0.
 3. Loading continues: after ``CTRL.ENABLE`` rises, from the next ``frame_first``. After a framing error, as that error says.
 
 A start also clears every beam's seeded flag, so the first complete frame of each beam seeds its estimates. A restart keeps them. A detection that is active at a start or restart ends without an end record. The first complete correlation, and so the first possible record, comes at hop 63 after the start.
 
-When ``CTRL.ENABLE`` falls, the set being loaded is discarded and later beats are dropped. Sets already loaded are correlated and their records delivered.
+``CTRL.ENABLE`` is sampled as each beat reaches the framing check, a few cycles after the pins. When it falls, the set being loaded is discarded and later beats are dropped. Sets already loaded are correlated and their records delivered.
 
 Resets
 ------
@@ -312,7 +312,7 @@ Resets
      - effect
    * - ``rst_core_n`` alone
      - 4 ``clk_ctrl`` periods (125 ns), both clocks running
-     - Every core register, both slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low until two cycles after the release. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. A register access in flight is either acknowledged as performed before the reset, or is performed again after the release and then acknowledged, so a write can be performed twice. No access is acknowledged while the core domain is in reset.
+     - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low until two cycles after the release. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. A register access in flight is either acknowledged as performed before the reset, or is performed again after the release and then acknowledged, so a write can be performed twice. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request still high then counts as in flight.
    * - ``rst_ctrl_n`` alone
      - 2 ``clk_ctrl`` periods (62.5 ns)
      - ``reg_ack`` falls and the register port returns to idle. The master must lower ``reg_req`` while ``rst_ctrl_n`` is low. An access in flight is performed or not, and is never acknowledged. The core domain, frames and events are not affected.
@@ -432,5 +432,7 @@ Broadcast timing, as seen at the slice inputs:
 - ``bc_pass_start`` in cycle P, with the set, pair, slot and half. The column entries of column c are on ``bc_kernel`` in cycle P + c, for c from 0 to 63, and ``bc_pass_start`` is next high in cycle P + 64 or later.
 - The top keeps (P + ``bc_pass_slot``) of the same parity for every pass, so each bank of the accumulator is read in cycles of one parity.
 - The frame buffer half a pass reads is not written from P until 8 cycles after its last column, and the flank profile is not written from P until 8 cycles after the last column.
-- ``bc_clear`` comes only when no pass has been started for 16 cycles.
+- ``bc_clear`` comes only when no pass has been started for 16 cycles. A lag of a pass still in flight at a clear would return with its complete flag clear.
+- ``ret_ready`` is used without a pin register, so the top drives it from a register. The lags of a pass reach ``ret_valid`` 71 cycles after ``bc_pass_start``, the lower kernel of pipe 0 first.
+- The top counts 2 x ``PIPES`` lags for each pass against the 8 free entries of each return FIFO.
 - The top starts a pass only when the slice has room for four more lags in its 8-entry return FIFO.
