@@ -120,3 +120,101 @@ Throughput
 ~~~~~~~~~~
 
 A hop takes 1,024 cycles of passes and at most one cycle of parity alignment, against the goal of 1,152. The beamformer's 512 beats a hop take 512 cycles at most, and the frame buffer's second half lets loading overlap the passes.
+
+Sizes
+-----
+
+The first synthesis of each level, at the slow corner with the grade's derates, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cells without buffers
+     - registers
+     - cell area (um2)
+     - memories (um2)
+   * - ``spc_slice``, ``PIPES`` = 2
+     - 27,993
+     - 26,267
+     - 4,852
+     - 469,512
+     - 600,410
+   * - ``spc_slice``, ``PIPES`` = 1
+     - 16,635
+     -
+     - 3,855
+     - 320,268
+     - 600,410
+   * - ``spc_top``, slices as black boxes
+     - 13,710
+     -
+     - 3,221
+     - 252,726
+     - 350,391
+
+Cell counts include the memories. One pipe takes about 40% off the slice's cells but doubles the hop time (2,049 cycles measured on the bench at ``PIPES`` = 1), which misses the goal of 1,152. Two pipes is the only setting in the accepted range that meets the goal, so the release uses ``PIPES`` = 2, at 26,267 cells without buffers against the estimate of 25,000. The frame buffer holds 2,048 of the slice's registers, so the slice is register-heavy: registers are half of its cell area.
+
+Timing budget
+-------------
+
+The long-life grade adds 7% to the 5% late derate on cell delays at the slow corner, 1.12 in all, macros included. Of the 7.8125 ns period, 0.25 ns is setup uncertainty, which leaves 7.5625 ns.
+
+- The 512x64 read takes 6.42 ns at the table's corner and 6.48 to 6.52 ns at a realistic clock slew and load, so 7.26 to 7.30 ns derated. With a scan flop's setup of about 0.28 ns the read has no margin, so the banks' clock pins are clocked about 0.3 ns ahead of the registers by design, and each bank output goes straight into a capture register at the macro. At placement the read had +0.195 ns with the early clock (7.253 ns clock to data, derated), and about -0.10 ns without it.
+- The broadcast and the return are registered at both ends. The slice keeps 1.5625 ns (20% of the period) for its pin registers, and the top keeps 6.25 ns for its own register, the repeated run of about 2 mm to the farthest slice and the uncertainty. ``ret_ready`` is driven from a register at the top's arbiter and has 5.0 ns outside the slice. ``rst_n`` reaches some 4,800 flops in a slice, so the slice keeps 60% of the period for its reset tree.
+- Hold into the macros is large (1.05 ns on the 64-bit macros' data and mask pins at the slow corner). The early macro clock takes that much more hold off the paths into the banks, and the rest is met with delay cells after the tree.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is two rows of banks with the logic band between them. Banks 0 and 2 lie along the north edge (R0) and banks 1 and 3 along the south edge (MX), so all their pins face the band. Pipe 0 works between banks 0 and 1 on the west half, pipe 1 between banks 2 and 3 on the east half, and the frame buffer lies between them. All signal pins are on the east edge.
+
+Two banks side by side set the width, 2 x 784.48 um plus the gap and margins, 1,619.52 um. The band's height follows from the cell area at 62% of the area that the banks and their halos leave free. With every flop counted at its scan twin's area the cells take 539,940 um2, which gives a band of 544.32 um and a die of 1,619.52 x 963.90 um (1.561 mm2).
+
+Top
+~~~
+
+The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it in the west arm, and S1 is at the east end of the south arm, mirrored (MY) so that its pins face T. The top's own region T lies between S0 and S1. The notch is the north-east rectangle above T and S1 and east of S2 and S3. It holds no rows, cells or wires. T is as high as a slice and as wide as its cells need at 60% of the area that its memories and halos leave free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box
+     - 4,289.76 x 2,989.98 um, 12.826 mm2
+   * - notch
+     - 2,564.16 x 2,003.40 um
+   * - L area
+     - 7.689 mm2
+   * - T
+     - 1,030.56 x 963.90 um
+   * - channels between slices
+     - 37.80 um
+   * - notch-side channel
+     - 96.00 um
+
+The L is 0.69 mm2 over the die plan's 7 mm2. The four slices alone take 6.24 mm2, T takes 0.99 mm2 and the channels and margins the rest. We keep the die plan as the budget and list the overrun as open. A latch-based frame buffer would take about 0.1 mm2 off each slice, 0.43 mm2 in all, which is not enough on its own.
+
+The notch-side channel carries the broadcast (86 wires), the returns of S2 and S3 (47 each), the scan chains, the reset and test inputs, and the clock trunk. We widened it from 80 to 96 um after the first placement counted 231 wires through its mouth against 400 upright tracks on Metal2 and Metal4.
+
+Pins are placed from the data flow: frames on the notch's south edge over T next to the inner corner, the register port and events on T's south edge, and clocks, resets and scan in the channels between the slices on the west edge.
+
+Clocks
+------
+
+``clk_core`` enters on the west edge. Its trunk runs on Metal4 and Metal5 at double width and spacing to a tap at the inner corner of the L, then to the top's gating cells and to each slice's clock pin, with the legs balanced to the slice pins. Each slice carries its own trunk, on the same rule, from its pin to its gating cells. The macros' clock pins are taken from higher in the tree, about 0.3 ns ahead of the registers. Skew across the hierarchy is at most 0.7 ns over every core-clock sink, of which we budget 0.4 ns for the registers of all five blocks and 0.3 ns for the early macro clocks. The tree keeps every clock pin within the grade's 0.5 ns transition at the slow corner, and IHP's fanout limit of 8. ``clk_ctrl`` has a small tree in the register port region.
+
+Power
+-----
+
+The slice's grid is Metal5 and TopMetal1, with its supply pins on TopMetal1, and Metal5 straps over the banks join their Metal4 supply stripes. The top's grid is TopMetal1 and TopMetal2, and joins the slices' TopMetal1 pins from TopMetal2. The top's memories get TopMetal1 straps drawn over their Metal4 stripes with stacked vias. TopMetal2 straps stay under 5 um wide, so the 5 um spacing rule for wide TopMetal2 lines (TM2.bR) does not apply to them. The static drop limit of 2% a rail is shared as 1% in the slice and 1% at the top, since their drops add.
+
+Resets and test
+---------------
+
+Both resets assert asynchronously and release through a synchronizer in their own domain. ``test_mode`` bypasses the synchronizers for scan. The core reset reaches the slices as ``rst_n``. Scan has 8 chains at the top ports. Each runs through the top's own segment and then chain k of each slice in turn. A chain holding ``clk_ctrl`` flops has them first, followed by a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
