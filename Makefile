@@ -98,6 +98,23 @@ $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),3_pins,$(SLICE_DIR)/2_macros.odb,
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),4_scan,$(SLICE_DIR)/3_pins.odb,$(SLICE_COMMON) $(SLICE_FLOW)/scan.tcl,$(SLICE_SCAN)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),5_grid,$(SLICE_DIR)/4_scan.odb,$(SLICE_COMMON) $(SLICE_FLOW)/grid.tcl,$(SLICE_GRID)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),6_place,$(SLICE_DIR)/5_grid.odb,$(SLICE_COMMON) $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl,$(SLICE_PLACEMENT)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_CTS)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),8_groute,$(SLICE_DIR)/7_cts.odb,$(SLICE_COMMON) $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_GROUTE)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),9_route,$(SLICE_DIR)/8_groute.odb,$(SLICE_COMMON) $(SLICE_FLOW)/route.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_ROUTE)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),10_finish,$(SLICE_DIR)/9_route.odb,$(SLICE_COMMON) $(SLICE_FLOW)/finish.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_FINISH)))
+
+# The routed slice as one GDS, with the kit's layouts of the cells and banks merged in.
+SLICE_GDS := $(SLICE_DIR)/$(SLICE).gds
+SLICE_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(SLICE_GDS): $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/gds.py
+	@echo "$(SLICE): GDS"
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(SLICE_MACROS),$(call memory_lef,$(m)))" \
+	    CELL_GDS="$(SLICE_CELL_GDS)" $(PYTHON) $(SLICE_FLOW)/gds.py $(SLICE_DIR)/10_finish.def $(@:.gds=.tmp.gds) \
+	    $(PLATFORM_DIR)/sg13g2.lyt > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+	@mv $(@:.gds=.tmp.gds) $@
 
 slice-synth: $(SLICE_DIR)/synth.v
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
@@ -106,17 +123,22 @@ slice-pins: $(SLICE_DIR)/3_pins.odb
 slice-scan: $(SLICE_DIR)/4_scan.odb
 slice-grid: $(SLICE_DIR)/5_grid.odb
 slice-place: $(SLICE_DIR)/6_place.odb
-slice: slice-place
-.PHONY: slice slice-synth slice-floorplan slice-macros slice-pins slice-scan slice-grid slice-place
+slice-cts: $(SLICE_DIR)/7_cts.odb
+slice-groute: $(SLICE_DIR)/8_groute.odb
+slice-route: $(SLICE_DIR)/9_route.odb
+slice-finish: $(SLICE_DIR)/10_finish.odb
+slice-gds: $(SLICE_GDS)
+slice: slice-finish
+.PHONY: slice slice-synth slice-floorplan slice-macros slice-pins slice-scan slice-grid slice-place slice-cts slice-groute slice-route slice-finish slice-gds
 
-# Views of the placed slice for the top: one LEF, and Liberty for each corner from its own session, since a
+# Views of the routed slice for the top: one LEF, and Liberty for each corner from its own session, since a
 # session with several corners gives every view the slow clock-to-output.
 SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach c,$(CORNERS),$(SLICE_DIR)/views/$(SLICE)_$(c).lib)
 
-$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/6_place.odb $(SLICE_FLOW)/abstract.tcl
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl
 	@mkdir -p $(@D) $(SLICE_DIR)/logs
 	@echo "$(SLICE): views at $*"
-	@env $(spc_slice_ENV) PORT_DRIVERS=0 SIGNOFF_CORNER=$* \
+	@env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 SIGNOFF_CORNER=$* \
 	    SIGNOFF_ROLE=$(if $(findstring slow,$*),slow,$(if $(findstring fast,$*),fast,typical)) \
 	    LIB_SLOW="$(call cell_lib,$*) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),$*))" \
 	    STAGE_IN=$< VIEW_LIB=$@ VIEW_LEF=$(if $(findstring slow,$*),$(SLICE_DIR)/views/$(SLICE).lef) \
@@ -157,5 +179,41 @@ check-floorplan-fails: $(SLICE_DIR)/6_place.odb
 
 .PHONY: early-slice check-floorplan-slice check-floorplan-fails
 
+# Holds the routed slice to what CI asks of a landing, from the flow's own reports and logs: no unconstrained
+# endpoint, no constraint that matches nothing, legal macros, every supply pin on the grid, no unrouted net,
+# no router violation, and no negative slack that signoff/pending does not list.
+check-flow-slice: $(SLICE_DIR)/10_finish.odb
+	@tclsh $(SLICE_FLOW)/check_flow.tcl $(SLICE) $(SLICE_DIR)/reports $(SLICE_DIR)/logs signoff/pending
+
+# The case's database and constraints hold one fault of each kind, and an empty pending list stands in for
+# signoff/pending. The final stage's checks run on them, and the flow check must fail on every kind.
+SLICE_FAULTS := build/tests/flow_faults
+SLICE_FAULT_KINDS := constrained constraints macros supplies unrouted router slack
+
+check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
+	@rm -rf $(SLICE_FAULTS) && mkdir -p $(SLICE_FAULTS)/reports $(SLICE_FAULTS)/logs
+	@env $(spc_slice_ENV) THREADS=1 STAGE_IN=$< STAGE_OUT=$(SLICE_FAULTS)/faults \
+	    $(PNR) tests/cases/flow_faults.tcl > $(SLICE_FAULTS)/logs/faults.log 2>&1
+	@env $(spc_slice_ENV) $(SLICE_FINISH) THREADS=1 SDC=tests/cases/flow_faults.sdc \
+	    STAGE_IN=$(SLICE_FAULTS)/faults.odb STAGE_OUT=$(SLICE_FAULTS)/10_finish REPORTS=$(SLICE_FAULTS)/reports \
+	    $(PNR) $(SLICE_FLOW)/finish.tcl > $(SLICE_FAULTS)/logs/10_finish.log 2>&1 || true
+	@cp $(SLICE_DIR)/reports/route_summary.rpt $(SLICE_FAULTS)/reports/
+	@tclsh $(SLICE_FLOW)/check_flow.tcl $(SLICE) $(SLICE_FAULTS)/reports $(SLICE_FAULTS)/logs /dev/null \
+	    > $(SLICE_FAULTS)/check.log; status=$$?; cat $(SLICE_FAULTS)/check.log; \
+	    missed=$$(for kind in $(SLICE_FAULT_KINDS); do grep -q "^FAIL $$kind " $(SLICE_FAULTS)/check.log || echo $$kind; done); \
+	    if [ $$status -ne 0 ] && [ -z "$$missed" ]; then echo "the flow check failed on every kind of fault, as expected"; \
+	    else echo "the flow check missed: $$missed"; exit 1; fi
+
+.PHONY: check-flow-slice check-flow-fails-slice
+
 # TOP
 -include flow/top/top.mk
+
+# CHECKS
+include tools/checks.mk
+
+# LANDING CHECKS
+# The test command: function at both levels beside the flow, then the checks on its databases.
+ci:
+	@scripts/ci.sh
+.PHONY: ci

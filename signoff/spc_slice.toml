@@ -3,7 +3,12 @@ design = "designs/spc_slice.json"
 
 [files]
 synth = "build/spc_slice/synth.v"
-def = "build/spc_slice/6_place.def"
+def = "build/spc_slice/10_finish.def"
+gds = "build/spc_slice/spc_slice.gds"
+
+# The slice has over 10,000 cells, so its runs leave out the kit's extra rules, as a release does.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -22,6 +27,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The slice has no synchronizer or other logic that test mode bypasses, so its test_mode port is read by
+# nothing. The port stays so that the slice's ports are those of the architecture, and the top drives it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no logic that test mode bypasses; the port is kept for the architecture's port list"
 
 [[inserted]]
 hold = { scan_en = 0 }

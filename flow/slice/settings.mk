@@ -31,5 +31,37 @@ SLICE_GRID := STRAP_TM1_WIDTH=3.0 STRAP_TM1_PITCH=60.0 BANK_STRAP_WIDTH=2.0 BANK
 # The banks' clock pins are planned 0.3 ns ahead of the registers' mean.
 SLICE_PLACEMENT := PLACE_DENSITY=0.80 MACRO_CLOCK_LEAD=0.3 CAP_MARGIN=0 SLEW_MARGIN=0 $(SLICE_SCAN) $(SLICE_LAYERS)
 
+# CELLS FOR REPAIR
+# Repair and the tree add buffers, sizes and delay cells only. Latches, tristates, the bus keeper and the
+# antenna diode never serve there, and fill and decap cells come in at the end.
+SLICE_DONT_USE := DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*"
+
+# WIRES
+# Sign-off extracts once and scales capacitance by corner, 1.12 at the slow corner and 0.88 at the fast one.
+# Estimates and extractions from the tree on take the same scale.
+SLICE_WIRES := WIRE_CAP_SCALES="slow 1.12 typical 1.0 fast 0.88" RCX_RULES=rcx_patterns.rules
+
+# CLOCK TREE
+# Leaves drive at most 8 pins, the Liberty fanout limit. The tree aims well under the grade's 0.5 ns so that
+# clock pins stay sharp at the typical corner too. The banks' clock buffers are placed at their pins and
+# clocked 0.3 ns ahead of the registers' mean.
+SLICE_CTS := CTS_CLUSTER_SIZE=8 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.3 TRUNK_LAYERS=Metal4-Metal5 \
+    MACRO_CLOCK_LEAD=0.3 PORT_BUFFER=sg13g2_buf_8 \
+    BANK_HOLD_MARGIN=0.25 HOLD_MARGIN=0.03 SETUP_MARGIN=0.1 CAP_MARGIN=0 SLEW_MARGIN=0 \
+    $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
+
+# GLOBAL ROUTE
+# Capacity is cut most on Metal2 and Metal3, where pin access crowds the detailed router. Repair here aims a
+# fifth of a nanosecond past the clock, which routing and extraction have taken back so far.
+SLICE_GROUTE := GRT_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ANTENNA_MARGIN=10 \
+    BANK_HOLD_MARGIN=0.25 HOLD_MARGIN=0.03 SETUP_MARGIN=0.2 CAP_MARGIN=0 SLEW_MARGIN=0 \
+    $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
+
+# DETAILED ROUTE
+SLICE_ROUTE := DRT_END_ITER=64 $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
+
+# FINISH
+SLICE_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" $(SLICE_WIRES) $(SLICE_LAYERS)
+
 # ALL STAGES
-SLICE_SETTINGS := $(SLICE_FLOORPLAN) $(SLICE_PINS) $(SLICE_SCAN) $(SLICE_GRID) $(SLICE_PLACEMENT)
+SLICE_SETTINGS := $(SLICE_FLOORPLAN) $(SLICE_PINS) $(SLICE_SCAN) $(SLICE_GRID) $(SLICE_PLACEMENT) $(SLICE_CTS) $(SLICE_GROUTE) $(SLICE_ROUTE) $(SLICE_FINISH)

@@ -1,0 +1,34 @@
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/slice/wires.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set reports $::env(REPORTS)
+
+# DETAILED ROUTE
+# The router cures antenna violations at its end, with the global stage's diodes already in place.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+detailed_route -check_only -output_drc $reports/route_check_drc.rpt
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $reports/route_check_drc.rpt]]]]
+
+# ROUTED TIMING
+extract_scaled $wire_scale $::env(STAGE_OUT).spef
+source flow/slice/clocks.tcl
+clock_figures $reports/route_clocks.rpt
+report_checks -path_delay max -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+    > $reports/route_setup.rpt
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -format end -digits 3 \
+    >> $reports/route_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $reports/route_hold.rpt
+set antennas [check_antennas -report_file $reports/route_antenna.rpt]
+
+set summary [open $reports/route_summary.rpt w]
+puts $summary "router_violations $violations"
+puts $summary "antenna_violations $antennas"
+puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+close $summary
+
+source flow/common/save.tcl
