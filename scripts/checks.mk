@@ -1,0 +1,207 @@
+# LAYOUT CHECKS
+# The project's own checks of what sign-off does not measure, on the final databases of both levels. Every input
+# is a variable, so that a check can be pointed at any run: make skew SLICE_SIGNED=build/signoff/other.
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 2
+CHECK_PYTHON ?= python3
+
+# Sign-off runs of each level: netlist, parasitics, report and supply currents
+SIGNOFF_RUNS ?= build/signoff
+SLICE_SIGNED ?= $(SIGNOFF_RUNS)/$(SLICE)
+TOP_SIGNED ?= $(SIGNOFF_RUNS)/$(TOP)
+SLICE_FINAL_NETLIST ?= $(SLICE_SIGNED)/layout/final.v
+TOP_FINAL_NETLIST ?= $(TOP_SIGNED)/layout/final.v
+SLICE_PARASITICS ?= $(SLICE_SIGNED)/parasitics
+TOP_PARASITICS ?= $(TOP_SIGNED)/parasitics
+SLICE_SIGNOFF_REPORT ?= $(SLICE_SIGNED)/report.json
+TOP_SIGNOFF_REPORT ?= $(TOP_SIGNED)/report.json
+SLICE_IR ?= $(SLICE_SIGNED)/ir
+TOP_IR ?= $(TOP_SIGNED)/ir
+SLICE_SIGNED_DEF ?= $(SLICE_SIGNED)/layout/final.def
+TOP_SIGNED_DEF ?= $(TOP_SIGNED)/layout/final.def
+
+# Routed databases and GDS of the flow
+SLICE_FINAL_DEF ?= $(SLICE_DIR)/10_finish.def
+TOP_FINAL_DEF ?= $(TOP_DIR)/10_finish.def
+TOP_FINAL_GDS ?= $(TOP_DIR)/$(TOP).gds
+SLICE_MACRO_LEFS = $(foreach m,$(SLICE_MACROS),$(call memory_lef,$(m)))
+TOP_MACRO_LEFS = $(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)
+
+# Limits
+FLAT_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+SKEW_LIMIT := 0.7
+SKEW_REGISTERS := 0.4
+SKEW_MACROS := 0.3
+CLOCK_SLEW_LIMIT := 0.5
+CLOCK_SLEW_MODES := func shift
+IR_SUM_LIMIT := 2.0
+TM2_SPACE := 5.0
+TM2_WIDE := 5.0
+TM2_RUN := 50.0
+TRUNK_LAYERS := Metal4 Metal5
+TRUNK_GATES := sg13g2_slgcp_* sg13g2_lgcp_*
+
+# TopMetal2 drawing and fill, in the GDS
+TM2_LAYERS := 134/0 134/22
+
+# Clocks are ideal only to look at a database that has no tree yet.
+FLAT_CLOCKS ?= propagated
+
+# The last stretch of a trunk net at a pin, where the router tapers it to the pin's layer and width.
+TRUNK_ACCESS ?= 2.0
+
+# $(call run_check,LOG,COMMAND): prints the verdict lines, and fails unless the command ended well with passes only.
+run_check = { $(2) > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|    )' $(1); \
+    [ $$status -eq 0 ] && grep -q '^PASS' $(1) && ! grep -q '^FAIL' $(1); }
+
+# $(call expect_failure,LOG,PATTERN,COMMAND): the check must fail, with a line that names the fault.
+expect_failure = $(3) > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|    )' $(1); \
+    if [ $$status -ne 0 ] && grep -qE '$(2)' $(1); then echo "failed on the fault, as expected"; \
+    else echo "did not fail on the fault"; exit 1; fi
+
+# FLAT HIERARCHY
+# $(call flat_env,CORNER,MODE): the whole hierarchy from each level's netlist and parasitics, with the top's SDC.
+flat_role = $(if $(findstring slow,$(1)),slow,$(if $(findstring fast,$(1)),fast,typical))
+flat_env = THREADS=$(CHECK_THREADS) REPORTS=$(CHECKS_DIR) TOP_DESIGN=$(TOP) BLOCK_DESIGN=$(SLICE) \
+    FLAT_LIBS="$(call cell_lib,$(1)) $(foreach m,$(MEMORIES),$(call memory_lib,$(m),$(1)))" \
+    SLICE_NETLIST=$(SLICE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+    SLICE_SPEF=$(SLICE_PARASITICS)/$(1).spef TOP_SPEF=$(TOP_PARASITICS)/$(1).spef \
+    SDC=constraints/$(TOP).$(2).sdc SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(call flat_role,$(1)) \
+    FLAT_CLOCKS=$(FLAT_CLOCKS)
+
+flat-timing: $(GRADED_LIBS)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; $(foreach c,$(FLAT_CORNERS),$(call run_check,$(CHECKS_DIR)/flat_timing_$(c).log,\
+	    env $(call flat_env,$(c),func) $(PNR) scripts/flat_timing.tcl) || failed=1;) exit $$failed
+
+skew: $(GRADED_LIBS)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; $(foreach c,$(CORNERS),$(call run_check,$(CHECKS_DIR)/skew_$(c).log,\
+	    env $(call flat_env,$(c),func) SKEW_CLOCK=clk_core SKEW_LIMIT=$(SKEW_LIMIT) SKEW_REGISTERS=$(SKEW_REGISTERS) \
+	    SKEW_MACROS=$(SKEW_MACROS) $(PNR) scripts/clock_skew.tcl) || failed=1;) exit $$failed
+
+clock-slew: $(GRADED_LIBS)
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; $(foreach m,$(CLOCK_SLEW_MODES),$(foreach c,$(CORNERS),$(call run_check,$(CHECKS_DIR)/clock_slew_$(m)_$(c).log,\
+	    env $(call flat_env,$(c),$(m)) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(PNR) scripts/clock_slew.tcl) || failed=1;)) \
+	    exit $$failed
+
+# POWER GRID
+ir-sum:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,$(CHECKS_DIR)/ir_sum.log,\
+	    $(CHECK_PYTHON) scripts/ir_sum.py $(IR_SUM_LIMIT) $(SLICE_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT))
+
+# $(call current_env,LEVEL,DEF,MACRO_LEFS,IR_DIR)
+current_env = LEVEL=$(1) LEVEL_DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" IR_DIR=$(4)
+
+current-density:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	$(call run_check,$(CHECKS_DIR)/current_density_$(SLICE).log,\
+	    env $(call current_env,$(SLICE),$(SLICE_SIGNED_DEF),$(SLICE_MACRO_LEFS),$(SLICE_IR)) \
+	    $(PNR) scripts/current_density.tcl) || failed=1; \
+	$(call run_check,$(CHECKS_DIR)/current_density_$(TOP).log,\
+	    env $(call current_env,$(TOP),$(TOP_SIGNED_DEF),$(TOP_MACRO_LEFS),$(TOP_IR)) \
+	    $(PNR) scripts/current_density.tcl) || failed=1; \
+	exit $$failed
+
+# A DEF serves in place of the GDS, read with the platform's layer map.
+tm2_env = TM2_SPACE=$(TM2_SPACE) TM2_WIDE=$(TM2_WIDE) TM2_RUN=$(TM2_RUN) TM2_LAYERS="$(TM2_LAYERS)" \
+    LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map
+
+tm2-spacing:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,$(CHECKS_DIR)/tm2_spacing.log,\
+	    env $(tm2_env) $(CHECK_PYTHON) scripts/tm2_spacing.py $(TOP_FINAL_GDS) $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS))
+
+# CLOCK TRUNKS
+# $(call trunk_env,LEVEL,DEF,MACRO_LEFS)
+trunk_env = LEVEL=$(1) LEVEL_DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" \
+    BLOCK_DESIGN=$(SLICE) TRUNK_CLOCK=clk_core TRUNK_GATES="$(TRUNK_GATES)" TRUNK_GATE_PIN=CLK \
+    TRUNK_LAYERS="$(TRUNK_LAYERS)" TRUNK_ACCESS=$(TRUNK_ACCESS)
+
+trunk-check:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	$(call run_check,$(CHECKS_DIR)/trunk_$(SLICE).log,\
+	    env $(call trunk_env,$(SLICE),$(SLICE_FINAL_DEF),$(SLICE_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl) || failed=1; \
+	$(call run_check,$(CHECKS_DIR)/trunk_$(TOP).log,\
+	    env $(call trunk_env,$(TOP),$(TOP_FINAL_DEF),$(TOP_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl) || failed=1; \
+	exit $$failed
+
+layout-checks: flat-timing skew clock-slew ir-sum current-density tm2-spacing trunk-check
+
+.PHONY: flat-timing skew clock-slew ir-sum current-density tm2-spacing trunk-check layout-checks
+
+# FAULT CASES
+# Each check is run once on an input with a fault of the kind it looks for, and must fail and name the fault.
+CASES_DIR := $(CHECKS_DIR)/cases
+# The fast corner, where the flat checks pass on the databases that we have, so that only the fault can fail them.
+CASE_CORNER := fast_1p32V_m40C
+
+# A register's data pin in the slice gets a 10 Mohm resistor in front of it, in all four copies.
+flat-timing-fails: $(GRADED_LIBS)
+	@mkdir -p $(CASES_DIR)
+	@register=$$($(CHECK_PYTHON) tests/cases/layout/spef_resistor.py $(SLICE_PARASITICS)/$(CASE_CORNER).spef \
+	    $(CASES_DIR)/data_pin.spef D 1e7) || exit 1; echo "fault at $$register/D"; \
+	$(call expect_failure,$(CASES_DIR)/flat_timing.log,^FAIL setup/,\
+	    env $(call flat_env,$(CASE_CORNER),func) SLICE_SPEF=$(CASES_DIR)/data_pin.spef $(PNR) scripts/flat_timing.tcl); \
+	grep -qF "$$register/D" $(CASES_DIR)/flat_timing.log || { echo "no failing path ends at the fault"; exit 1; }
+
+# A register's clock pin in the slice gets a 0.5 Mohm resistor in front of it, which makes it late and slow.
+$(CASES_DIR)/clock_pin.spef: FORCE
+	@mkdir -p $(@D)
+	@$(CHECK_PYTHON) tests/cases/layout/spef_resistor.py $(SLICE_PARASITICS)/$(CASE_CORNER).spef $@ CLK 5e5 > $@.register
+
+skew-fails: $(CASES_DIR)/clock_pin.spef
+	@echo "fault at $$(cat $<.register)/CLK"; \
+	$(call expect_failure,$(CASES_DIR)/skew.log,^FAIL skew/,\
+	    env $(call flat_env,$(CASE_CORNER),func) SLICE_SPEF=$< SKEW_CLOCK=clk_core SKEW_LIMIT=$(SKEW_LIMIT) \
+	    SKEW_REGISTERS=$(SKEW_REGISTERS) SKEW_MACROS=$(SKEW_MACROS) $(PNR) scripts/clock_skew.tcl); \
+	grep -E '^    latest' $(CASES_DIR)/skew.log | grep -qF "$$(cat $<.register)/CLK" \
+	    || { echo "the fault is not the latest sink"; exit 1; }
+
+clock-slew-fails: $(CASES_DIR)/clock_pin.spef
+	@echo "fault at $$(cat $<.register)/CLK"; \
+	$(call expect_failure,$(CASES_DIR)/clock_slew.log,^FAIL slew/,\
+	    env $(call flat_env,$(CASE_CORNER),func) SLICE_SPEF=$< CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    $(PNR) scripts/clock_slew.tcl); \
+	grep -qF "$$(cat $<.register)/CLK" $(CASES_DIR)/clock_slew.log || { echo "the fault is not among the slowest pins"; exit 1; }
+
+# The slice drops 0.96% on VDD and the top 1.12%.
+ir-sum-fails:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,$(CASES_DIR)/ir_sum.log,^FAIL ir/VDD 2.080,\
+	    $(CHECK_PYTHON) scripts/ir_sum.py $(IR_SUM_LIMIT) tests/cases/layout/ir_over.$(SLICE).json tests/cases/layout/ir_over.$(TOP).json)
+
+# The slice's grid carries twenty times its currents.
+current-density-fails:
+	@mkdir -p $(CASES_DIR)/ir
+	@$(CHECK_PYTHON) tests/cases/layout/scale_currents.py 20 $(CASES_DIR)/ir $(wildcard $(SLICE_IR)/*.current.csv) || exit 1; \
+	$(call expect_failure,$(CASES_DIR)/current_density.log,^FAIL $(SLICE)/density/,\
+	    env $(call current_env,$(SLICE),$(SLICE_SIGNED_DEF),$(SLICE_MACRO_LEFS),$(CASES_DIR)/ir) \
+	    $(PNR) scripts/current_density.tcl)
+
+tm2-spacing-fails:
+	@mkdir -p $(CASES_DIR)
+	@$(CHECK_PYTHON) tests/cases/layout/tm2_pair.py $(CASES_DIR)/tm2_pair.gds
+	@$(call expect_failure,$(CASES_DIR)/tm2_spacing.log,^FAIL tm2/tm2_pair 1 places.*,\
+	    env $(tm2_env) $(CHECK_PYTHON) scripts/tm2_spacing.py $(CASES_DIR)/tm2_pair.gds); \
+	grep -qF '(0.00, 6.00) to (100.00, 10.00), 4.00 um apart' $(CASES_DIR)/tm2_spacing.log \
+	    || { echo "the place is not that of the close pair"; exit 1; }
+
+# The slice's root clock net is rerouted with a 30 um Metal3 segment away from any pin.
+trunk-check-fails:
+	@mkdir -p $(CASES_DIR)
+	@env $(call trunk_env,$(SLICE),$(SLICE_FINAL_DEF),$(SLICE_MACRO_LEFS)) CASE_DEF=$(CASES_DIR)/trunk_metal3.def \
+	    $(PNR) tests/cases/layout/trunk_metal3.tcl > $(CASES_DIR)/trunk_metal3_make.log 2>&1 \
+	    || { tail -5 $(CASES_DIR)/trunk_metal3_make.log; exit 1; }
+	@$(call expect_failure,$(CASES_DIR)/trunk.log,^    clk_core: 30.000 um on Metal3,\
+	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_metal3.def,$(SLICE_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl)
+
+layout-checks-fail: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
+    trunk-check-fails
+
+.PHONY: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
+    trunk-check-fails layout-checks-fail

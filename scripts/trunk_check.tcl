@@ -1,0 +1,260 @@
+set failures 0
+proc result {name passed detail {offenders {}}} {
+    puts "[expr {$passed ? {PASS} : {FAIL}}] $name $detail"
+    foreach line [lrange $offenders 0 39] { puts "    $line" }
+    if {!$passed} { incr ::failures }
+}
+proc missing {what file} {
+    puts "FAIL input/$what missing: '$file'"
+    exit 1
+}
+
+# LAYOUT
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    if {![file isfile $lef]} { missing lef $lef }
+    read_lef $lef
+}
+if {![file isfile $::env(LEVEL_DEF)]} { missing def $::env(LEVEL_DEF) }
+read_def $::env(LEVEL_DEF)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDefUnits]
+set level $::env(LEVEL)
+set trunk_layers $::env(TRUNK_LAYERS)
+proc um {value} { format %.3f [expr {double($value) / $::units}] }
+proc name {object} { string map {\\ {}} [$object getName] }
+
+# TRUNK NETS
+# From the clock port through buffers and inverters to the clock pins of the gating cells and of the hardened
+# blocks. Every net on such a path is a trunk net; the trees below the gates are not.
+set port [$block findBTerm $::env(TRUNK_CLOCK)]
+if {$port eq "NULL"} {
+    result $level/trunk/root 0 "no port $::env(TRUNK_CLOCK)"
+    exit 1
+}
+proc is_target {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $::env(BLOCK_DESIGN)} { return [expr {[[$iterm getMTerm] getName] eq $::env(TRUNK_CLOCK)}] }
+    foreach pattern $::env(TRUNK_GATES) {
+        if {[string match $pattern [$master getName]]} { return [expr {[[$iterm getMTerm] getName] eq $::env(TRUNK_GATE_PIN)}] }
+    }
+    return 0
+}
+proc passes {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+    }
+    if {[[$inst getMaster] isBlock] || [llength $inputs] != 1 || [llength $outputs] != 1} { return "" }
+    return [[lindex $outputs 0] getNet]
+}
+set root [$port getNet]
+set parent [dict create $root ""]
+set queue [list $root]
+set targets {}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_target $iterm]} {
+            lappend targets [list $net "[name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+            continue
+        }
+        set next [passes [$iterm getInst]]
+        if {$next ne "" && $next ne "NULL" && ![dict exists $parent $next]} {
+            dict set parent $next $net
+            lappend queue $next
+        }
+    }
+}
+set trunk {}
+foreach entry $targets {
+    for {set net [lindex $entry 0]} {$net ne ""} {set net [dict get $parent $net]} {
+        dict set trunk $net 1
+    }
+}
+set trunk [dict keys $trunk]
+result $level/trunk/nets [expr {[llength $targets] > 0}] \
+    "[llength $trunk] nets from $::env(TRUNK_CLOCK) to [llength $targets] gate and block clock pins" \
+    [lmap entry [lrange $targets 0 3] { lindex $entry 1 }]
+
+# TRUNK SHAPES
+# Segments and via metal of each trunk net. Within the access distance of a pin the router tapers to the pin's
+# layer and width, so only shapes away from the pins are held to the trunk's layers, width and spacing.
+set access [expr {round($::env(TRUNK_ACCESS) * $units)}]
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set unrouted {}
+set off_layer {}
+set narrow {}
+set rules {}
+set trunk_boxes {}
+set at_pins 0
+proc near_pin {net x0 y0 x1 y1} {
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    foreach box $boxes {
+        if {$x0 >= [$box xMin] - $::access && $x1 <= [$box xMax] + $::access
+            && $y0 >= [$box yMin] - $::access && $y1 <= [$box yMax] + $::access} { return 1 }
+    }
+    return 0
+}
+proc via_metal {via x y} {
+    set found {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend found [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $found
+}
+foreach net $trunk {
+    set label [name $net]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        lappend unrouted $label
+        continue
+    }
+    set rule [$net getNonDefaultRule]
+    foreach layer_name $trunk_layers {
+        set layer [$tech findLayer $layer_name]
+        set needed_width [expr {2 * [$layer getWidth]}]
+        set needed_space [expr {2 * [$layer getSpacing]}]
+        set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+        if {$layer_rule eq "NULL" || [$layer_rule getWidth] < $needed_width || [$layer_rule getSpacing] < $needed_space} {
+            lappend rules "$label on $layer_name: [expr {$rule eq "NULL" ? "no non-default rule" : "rule [$rule getName] below double width or spacing"}]"
+        }
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            foreach entry [via_metal $via $x $y] {
+                if {[lindex $entry 0] in $trunk_layers && ![near_pin $net {*}[lrange $entry 1 end]]} {
+                    lappend trunk_boxes [list $net {*}$entry]
+                }
+            }
+            continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[near_pin $net {*}$box]} {
+            incr at_pins
+            continue
+        }
+        if {$layer ni $trunk_layers} {
+            lappend off_layer "$label: [um [$shape getLength]] um on $layer at ([um [lindex $box 0]], [um [lindex $box 1]])"
+            continue
+        }
+        lappend trunk_boxes [list $net $layer {*}$box]
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        if {$width < 2 * [[$shape getTechLayer] getWidth]} {
+            lappend narrow "$label: [um $width] um wide on $layer at ([um [lindex $box 0]], [um [lindex $box 1]])"
+        }
+    }
+}
+result $level/trunk/routed [expr {![llength $unrouted]}] "[llength $unrouted] of [llength $trunk] trunk nets have no wires" $unrouted
+result $level/trunk/layers [expr {![llength $off_layer]}] \
+    "[llength $off_layer] segments off $trunk_layers, $at_pins within $::env(TRUNK_ACCESS) um of a pin left out" $off_layer
+result $level/trunk/width [expr {![llength $narrow]}] "[llength $narrow] segments under double width" $narrow
+result $level/trunk/rule [expr {![llength $rules]}] "[llength $rules] trunk layers without a double-width, double-spacing rule" $rules
+
+# SPACING
+# Every other shape on the trunk layers (signal wires and vias, supply wires, pins and obstructions of cells and
+# macros) must keep twice the layer's spacing from the trunk.
+set bucket [expr {10 * $units}]
+set index {}
+foreach entry $trunk_boxes {
+    lassign $entry net layer x0 y0 x1 y1
+    set halo [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+    for {set bx [expr {($x0 - $halo) / $bucket}]} {$bx <= ($x1 + $halo) / $bucket} {incr bx} {
+        for {set by [expr {($y0 - $halo) / $bucket}]} {$by <= ($y1 + $halo) / $bucket} {incr by} {
+            dict lappend index $layer,$bx,$by $entry
+        }
+    }
+}
+set close {}
+proc against {owner layer x0 y0 x1 y1} {
+    global index bucket close tech
+    if {$owner eq "NULL"} { set owner "" }
+    if {$layer ni $::trunk_layers} return
+    set seen {}
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+            if {![dict exists $index $layer,$bx,$by]} continue
+            foreach entry [dict get $index $layer,$bx,$by] {
+                if {$entry in $seen} continue
+                lappend seen $entry
+                lassign $entry net - tx0 ty0 tx1 ty1
+                if {$owner eq $net} continue
+                set dx [expr {max(0, $x0 - $tx1, $tx0 - $x1)}]
+                set dy [expr {max(0, $y0 - $ty1, $ty0 - $y1)}]
+                set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+                set needed [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+                if {$gap < $needed} {
+                    lappend close "[name $net] [um $gap] um from [expr {$owner eq "" ? "an obstruction or pin" : [name $owner]}]\
+ on $layer at ([um $tx0], [um $ty0])"
+                }
+            }
+        }
+    }
+}
+if {[llength $trunk_boxes]} {
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    if {$via eq "NULL"} { set via [$sbox getTechVia] }
+                    lassign [$sbox getViaXY] x y
+                    foreach entry [via_metal $via $x $y] { against $net {*}$entry }
+                } else {
+                    against $net [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [$shape getViaXY] x y
+                foreach entry [via_metal $via $x $y] { against $net {*}$entry }
+            } else {
+                against $net [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set transform [$inst getTransform]
+        foreach obstruction [$master getObstructions] {
+            set layer [$obstruction getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni $trunk_layers} continue
+            set rect [odb::Rect]
+            $rect init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
+            $transform apply $rect
+            against "" [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        }
+        foreach iterm [$inst getITerms] {
+            foreach entry [$iterm getGeometries] {
+                lassign $entry layer rect
+                against [$iterm getNet] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+            }
+        }
+    }
+}
+set close [lsort -unique $close]
+result $level/trunk/spacing [expr {[llength $trunk_boxes] > 0 && ![llength $close]}] \
+    "[llength $close] places under double spacing on [llength $trunk_boxes] trunk shapes" $close
+
+if {$failures} { exit 1 }
