@@ -6,8 +6,8 @@ EQUIV_CMD := eqcheck
 
 # Each tool is run from the project's root, with its settings in the environment.
 SYNTH = $(SYNTH_CMD) --run-record $(@D)/synth.run.json tools/synth.tcl
-PNR = $(PNR_CMD) -exit
-PNR_SHELL = $(PNR_CMD)
+PNR = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_CMD) -exit
+PNR_SHELL = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR_CMD)
 SIM = $(SIM_CMD)
 EQUIV = $(EQUIV_CMD)
 

@@ -1,0 +1,39 @@
+# CLOCK TREE
+# The layout tool's tree builder takes a slew and skew target of its own. Options: buffers_only leaves
+# inverters out of the tree, and latency_as_lead builds set_clock_latency on sink pins into the tree.
+proc build_clock_tree {standard slew skew {features {}}} {
+    set options [list -max_slew $slew -max_skew $skew]
+    if {"buffers_only" in $features} {
+        lappend options -no_inverters
+    }
+    if {"latency_as_lead" in $features} {
+        lappend options -latency_as_skew
+    }
+    clock_tree_synthesis {*}$standard {*}$options
+}
+
+# ROUTING
+proc keep_on_layers {net layers} {
+    set_net_routing -layers $layers $net
+}
+
+proc check_routing_rules {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# EXTRACTION
+# Opens and shorts do not stop the extraction: the router's checks and the flow check report them.
+proc extract_despite_faults {rules} {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
+
+proc extract_for_timing {rules} {
+    set_extraction_rules_file $rules
+    extract_parasitics -for_timing
+}
+
+# REPAIR
+# The layout tool's repair also sizes the drivers of ports under case analysis when told to.
+proc repair_design_with_case_ports {args} {
+    repair_design {*}$args -case_ports
+}
