@@ -72,7 +72,7 @@ SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLICE_RTL = rtl/spc_pkg.sv $(filter-out rtl/spc_pkg.sv,$(wildcard rtl/*.sv))
 SLICE_SDC := constraints/grade.tcl constraints/spc_slice.func.sdc
 SLICE_LIBS := $(call cell_lib,slow_1p08V_125C) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))
-SLICE_COMMON := flow/common/open.tcl flow/common/save.tcl $(SLICE_SDC) $(SLICE_LIBS)
+SLICE_COMMON := flow/common/open.tcl flow/common/save.tcl tools/layout_hooks.tcl $(SLICE_SDC) $(SLICE_LIBS)
 include $(SLICE_FLOW)/settings.mk
 
 spc_slice_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(SLICE) \

@@ -1,6 +1,10 @@
 # THREADS
 set_thread_count $::env(THREADS)
 
+# TOOL HOOKS
+# Steps that need options of the layout tool's own call these procedures, which tools/ supplies.
+source $::env(LAYOUT_HOOKS)
+
 # LIBRARIES
 foreach library $::env(LIB_SLOW) {
     read_liberty $library

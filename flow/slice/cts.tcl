@@ -80,8 +80,8 @@ set bank_clocks [get_pins -of_objects $banks -filter "name == A_CLK"]
 set_clock_latency -$::env(MACRO_CLOCK_LEAD) $bank_clocks
 
 # TREE
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_slew $::env(CTS_MAX_SLEW) \
-    -max_skew $::env(CTS_MAX_SKEW) -no_inverters -apply_ndr none -latency_as_skew
+build_clock_tree [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none] \
+    $::env(CTS_MAX_SLEW) $::env(CTS_MAX_SKEW) {buffers_only latency_as_lead}
 set ::clock_tree_built 1
 
 # TRUNK
@@ -105,7 +105,7 @@ foreach gate [get_cells -filter "is_clock_gate == 1" *] {
 }
 foreach net $trunk {
     assign_ndr -ndr $trunk_rule -net [$net getName]
-    set_net_routing -layers $::env(TRUNK_LAYERS) [get_nets [$net getName]]
+    keep_on_layers [get_nets [$net getName]] $::env(TRUNK_LAYERS)
 }
 
 # CONSTRAINTS AFTER THE TREE

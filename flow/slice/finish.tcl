@@ -87,7 +87,7 @@ puts $report "macros [llength $banks]"
 puts $report "illegal_macros $illegal"
 
 # Router and antenna checks
-detailed_route -check_only -output_drc $reports/finish_drc.rpt
+check_routing_rules $reports/finish_drc.rpt
 puts $report "router_violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $reports/finish_drc.rpt]]]]"
 puts $report "antenna_violations [check_antennas -report_file $reports/finish_antenna.rpt]"
 close $report

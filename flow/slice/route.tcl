@@ -8,7 +8,7 @@ set reports $::env(REPORTS)
 # DETAILED ROUTE
 # The router cures antenna violations at its end, with the global stage's diodes already in place.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
-detailed_route -check_only -output_drc $reports/route_check_drc.rpt
+check_routing_rules $reports/route_check_drc.rpt
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $reports/route_check_drc.rpt]]]]
 
 # ROUTED TIMING

@@ -13,9 +13,8 @@ proc scale_estimates {scale} {
     close $file
 }
 
-# Opens and shorts do not stop the extraction: the router's checks and the flow check report them.
 proc extract_scaled {scale spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::env(RCX_RULES) -allow_connection_faults
+    extract_despite_faults $::env(PLATFORM_DIR)/$::env(RCX_RULES)
     write_spef $spef
     set file [open $spef]
     set text [read $file]
