@@ -79,6 +79,7 @@ class SpcModel:
         self.slot_valid = [False] * SLOTS
         self.acc = [[[0] * SLOTS for _ in range(KERNELS)] for _ in range(BEAMS)]
         self.loading = [[0] * BINS for _ in range(BEAMS)]
+        self.pass_writes = []
 
     def _restart(self):
         self.slot_valid = [False] * SLOTS
@@ -144,19 +145,28 @@ class SpcModel:
         word = self.regs["flank_lo"] | (self.regs["flank_hi"] << 32)
         return [signed(word >> (4 * i), 4) for i in range(TAPS)]
 
+    def write_in_pass(self, address, data, beam_set, group):
+        """A flank write performed while pass group - 1 of the next correlation of
+        beam_set runs, so that it takes effect from pass group (4 is the next set)."""
+        if address not in (0x007, 0x008) or not 1 <= group <= KERNELS // 4:
+            raise ValueError("only a flank write can be placed inside a set's passes")
+        self.pass_writes.append((beam_set, group, address, data))
+
     def kernel_entry(self, kernel, column):
         half = self.kernel_store[2 * ((kernel // 4) * COLUMNS + column) + (kernel % 4) // 2]
         if half is None:
             raise UndefinedRead("kernel store, kernel %d column %d" % (kernel, column))
         return (half >> (16 * (kernel % 2))) & MASK16
 
-    def column_sums(self, frame, entries):
-        """S(k, c) of every kernel and column against one equalized frame."""
-        flank = self.flank()
+    def column_sums(self, frame, entries, flanks):
+        """S(k, c) of every kernel and column against one equalized frame, with
+        the flank profile of each kernel's pass."""
         padded = [0] * 8 + frame + [0] * 8
-        filtered = [sum(flank[i] * padded[b + i] for i in range(TAPS)) for b in range(BINS)]
-        return [[signed(filtered[entry & 0x7F], 16) if entry & 0x80 else 0 for entry in row]
-                for row in entries]
+        filtered = {}
+        for flank in set(flanks):
+            filtered[flank] = [sum(flank[i] * padded[b + i] for i in range(TAPS)) for b in range(BINS)]
+        return [[signed(filtered[flank][entry & 0x7F], 16) if entry & 0x80 else 0 for entry in row]
+                for row, flank in zip(entries, flanks)]
 
     def _correlate_set(self, beam_set):
         if beam_set == 0:
@@ -168,9 +178,16 @@ class SpcModel:
         self.slot_valid[(hop - 1) % SLOTS] = True
         entries = [[self.kernel_entry(kernel, column) for column in range(COLUMNS)]
                    for kernel in range(KERNELS)]
+        flanks = []
+        for group in range(KERNELS // 4 + 1):
+            for write in [w for w in self.pass_writes if w[:2] == (beam_set, group)]:
+                self.pass_writes.remove(write)
+                self.write(write[2], write[3])
+            flanks.extend([tuple(self.flank())] * 4)
+        flanks = flanks[:KERNELS]
         for slice_index in range(4):
             beam = 4 * beam_set + slice_index
-            sums = self.column_sums(self.loading[beam], entries)
+            sums = self.column_sums(self.loading[beam], entries, flanks)
             for kernel in range(KERNELS):
                 slots = self.acc[beam][kernel]
                 for column in range(COLUMNS):

@@ -37,8 +37,16 @@ module spc_tb;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
   // DUT
-  logic        rst_core_n = 1'b0;
-  logic        rst_ctrl_n = 1'b0;
+  // Both resets fall just after time zero, so their asynchronous clear acts before the first clock edge
+  // whatever state the registers start in.
+  logic        rst_core_n = 1'b1;
+  logic        rst_ctrl_n = 1'b1;
+
+  initial begin
+    #0.05;
+    rst_core_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+  end
   logic [63:0] frame_data = '0;
   logic        frame_first = 1'b0;
   logic        frame_valid = 1'b0;
@@ -228,6 +236,10 @@ module spc_tb;
     span = first_times[count - 1] - first_times[0];
     $display("FIGURE hop_cycles %0d", (span + (count - 1) / 2) / (count - 1));
     $display("hop_cycles over %0d hops: %0d core cycles", count - 1, span);
+    // A hop is 1,024 cycles of passes and at most one of parity alignment. The
+    // allowance covers where the two measured frame_first beats fall in their hops.
+    if (span > longint'(count - 1) * 1025 + 16)
+      fail($sformatf("%0d hops took %0d cycles, more than 1,025 a hop", count - 1, span));
   endtask
 
   always @(posedge clk_core) begin
@@ -332,6 +344,9 @@ module spc_tb;
   bit cut_request = 0;
   bit held_valid = 0;
   logic [63:0] held_data;
+  bit sink_hold = 0;
+  bit idle_window = 0;
+  longint idle_window_end = 0;
 
   function automatic int pending_records();
     int total;
@@ -405,6 +420,9 @@ module spc_tb;
       if (held_valid && (!event_valid || event_data != held_data))
         fail($sformatf("record %h withdrawn before it was taken", held_data));
       if (event_valid && event_ready) begin
+        if (idle_window && core_cycle < idle_window_end)
+          fail($sformatf("record %h delivered %0d cycles before a pass started after STATUS.IDLE read 1 could finish",
+                         event_data, idle_window_end - core_cycle));
         check_record(event_data);
         last_progress = core_cycle;
       end
@@ -412,7 +430,8 @@ module spc_tb;
       held_data = event_data;
     end
 
-    case (sink_mode)
+    if (sink_hold) event_ready <= #0.5 1'b0;
+    else case (sink_mode)
       SINK_RANDOM: event_ready <= #0.5 ($urandom % 100) < sink_first;
       SINK_HOLDOFF: begin
         sink_phase++;
@@ -463,12 +482,16 @@ module spc_tb;
   localparam int R_RESET = 6;
   localparam int R_RESET_ACCESS = 7;
   localparam int R_READ_OUTCOME = 8;
+  localparam int R_IDLE_PROBE = 9;
 
   localparam logic [7:0] FLAG_CORE = 8'h01;
   localparam logic [7:0] FLAG_CTRL = 8'h02;
   localparam logic [7:0] FLAG_QUIET = 8'h04;
+  localparam logic [7:0] FLAG_DELAY = 8'h08;
   localparam logic [7:0] FLAG_HOLD = 8'h80;
 
+  int idle_probes = 0;
+  int idle_hits = 0;
   bit acked_after_reset = 0;
   bit outcome_after_reset = 0;
   real longest_wait [0:2];
@@ -569,6 +592,36 @@ module spc_tb;
     if (!reset_done || rst_core_n !== 1'b1) wait (rst_core_n === 1'b1 && rst_ctrl_n === 1'b1);
   endtask
 
+  // A STATUS read with the event sink held from before the request until the
+  // acknowledge. A record that was in flight when IDLE was sampled is then
+  // delivered after the acknowledge, sooner than a pass started after the
+  // sample can finish a lag (its 64 columns), which the sink check catches.
+  task automatic idle_probe(output logic [31:0] rdata);
+    longint start;
+    int cycle;
+    sink_hold = 1;
+    idle_window = 0;
+    @(posedge clk_ctrl);
+    start = core_cycle;
+    reg_req <= #1 1'b1;
+    reg_write <= #1 1'b0;
+    reg_addr <= #1 12'h002;
+    reg_wdata <= #1 32'h0;
+    cycle = 0;
+    while (reg_ack !== 1'b1 && cycle < 4000) begin
+      @(posedge clk_ctrl);
+      cycle++;
+    end
+    rdata = reg_rdata;
+    if (cycle >= 4000) fail("no acknowledge for a STATUS probe");
+    idle_window = rdata[2];
+    idle_window_end = start + 64;
+    sink_hold = 0;
+    last_progress = core_cycle;
+    drive_idle();
+    while (reg_ack !== 1'b0) @(posedge clk_ctrl);
+  endtask
+
   task automatic plain_reset(input logic [7:0] kind);
     real when;
     @(posedge clk_ctrl);
@@ -636,6 +689,11 @@ module spc_tb;
       bound_cycles = int'(op[31:0]);
       if (code == R_END) break;
 
+      // A delayed operation starts a counted number of core cycles after its beat.
+      if (flags & FLAG_DELAY) begin
+        while (accepted < trigger) @(posedge clk_core);
+        repeat (aux) @(posedge clk_core);
+      end
       while (accepted < trigger) @(posedge clk_ctrl);
       if (flags & FLAG_HOLD) repeat (24) @(posedge clk_core);
 
@@ -682,6 +740,11 @@ module spc_tb;
             check_wait(70, wait_ns, 12'h200 + 12'(i));
           end
         end
+        R_IDLE_PROBE: begin
+          idle_probe(rdata);
+          idle_probes++;
+          if (rdata[2]) idle_hits++;
+        end
         R_RESET: plain_reset(flags);
         R_RESET_ACCESS: begin
           access(1'b1, address, data, rdata, wait_ns, aux, flags);
@@ -703,6 +766,7 @@ module spc_tb;
       rp++;
     end
     regs_done = 1;
+    if (idle_probes > 0) $display("STATUS probes: %0d, IDLE read 1 in %0d", idle_probes, idle_hits);
     $display("register program done: %0d operations; longest waits %0.1f ns (control, %0d), %0.1f ns (memory, %0d), %0.1f ns (kernel store, %0d)",
              rp, longest_wait[0], wait_counts[0], longest_wait[1], wait_counts[1], longest_wait[2], wait_counts[2]);
   end

@@ -20,10 +20,11 @@ SINK_READY, SINK_RANDOM, SINK_HOLDOFF = range(3)
 
 # REGISTER PROGRAM OPCODES
 (R_END, R_WRITE, R_READ, R_READ2, R_POLL, R_KLOAD, R_RESET, R_RESET_ACCESS,
- R_READ_OUTCOME) = range(9)
+ R_READ_OUTCOME, R_IDLE_PROBE) = range(10)
 FLAG_CORE = 0x01
 FLAG_CTRL = 0x02
 FLAG_QUIET = 0x04
+FLAG_DELAY = 0x08
 FLAG_HOLD = 0x80
 NO_DEADLINE = M32
 
@@ -192,7 +193,7 @@ class Case:
 
     @staticmethod
     def wait_class(address):
-        if 0x200 <= address < 0x400 or address in (0x007, 0x008):
+        if 0x200 <= address < 0x400:
             return WAIT_KERNEL
         if 0x400 <= address < 0xA00:
             return WAIT_MEMORY
@@ -491,6 +492,19 @@ def kernel_reserved_write(case, rng):
     case.read(address)
 
 
+# CORE CYCLES FROM THE LAST BEAT OF A SET, INTO AN IDLE BLOCK
+PASS_START_DELAY = 3        # to a register access performed as its first pass starts
+IDLE_PROBE_DELAY = 301      # to a STATUS read as the last lag of the set is in the detector
+
+THR_LOWEST = 0x80000000
+THR_HIGHEST = 0x7FFFFFFF
+
+
+def every_lag_recorded():
+    """Settings under which every complete lag makes a record."""
+    return [(0x004, THR_LOWEST), (0x005, THR_HIGHEST), (0x006, 1)]
+
+
 def signed32(value):
     value &= M32
     return value - (1 << 32) if value >> 31 else value
@@ -516,17 +530,44 @@ def case_workload():
     rng = random.Random(11)
     case = Case("workload", 0x1001, sweep_tracks(rng, 12, 0, 16))
     power_up(case)
-    case.configure(eq=0x23)
+
+    # Until hop 63 no lag is complete, so thresholds that any value passes
+    # must give no record. The usual ones are back long before hop 63.
+    case.configure(eq=0x23, thr_on=THR_LOWEST, thr_off=THR_LOWEST, min_hops=1)
     case.enable()
     case.gap(GAP_NONE)
     case.sink(SINK_READY)
-    case.hops(0, 16)
+    case.hops(0, 8)
+    case.configure(thr_on=0x1000, thr_off=0x800, min_hops=4)
+    case.hops(8, 8)
     case.mark(True)
     case.hops(16, 64)
     case.mark(False)
     case.hops(80, 2)
     case.wait_idle()
     case.read(0x009)
+    case.read(0x002, case.model.status_bits(idle=True))
+
+    # Every complete lag alternately starts and ends, which puts the exact
+    # value of every other one into a record, here under the complement of the
+    # reset flank profile and then with the event port held off
+    held_change(case, [(0x007, 0x74EDEF00 ^ M32), (0x008, 0x00FEDE47 ^ M32)] + every_lag_recorded())
+    case.hops(82, 4)
+    case.sink(SINK_HOLDOFF, 1500, 300)
+    case.hops(86, 2)
+    case.sink(SINK_RANDOM, 12)
+    case.hops(88, 1)
+    case.sink(SINK_READY)
+    case.hops(89, 1)
+
+    # One hop ends every detection. Every key then counts 64 complete hops in a
+    # row before its start record, so a hop whose lags lost their complete flag
+    # moves every record.
+    held_change(case, [(0x004, THR_HIGHEST), (0x005, THR_HIGHEST)])
+    case.hops(90, 1)
+    held_change(case, [(0x004, THR_LOWEST), (0x005, THR_LOWEST), (0x006, 64)])
+    case.hops(91, 64)
+    case.wait_idle()
     case.read(0x002, case.model.status_bits(idle=True))
     case.finish()
     return case
@@ -667,6 +708,7 @@ def case_registers():
             held_change(case, [(0x004, 6000), (0x005, 5000), (0x006, 4)])
     case.gap(GAP_NONE)
     case.run_to(75, 0)
+    flank_and_idle_in_passes(case)
     case.finish()
     print("registers: %d detector races" % race)
     return case
@@ -831,6 +873,66 @@ def case_resets():
     case.check_reset_values(first_cycle=True)
     case.finish()
     return case
+
+
+def flank_in_pass(case, address, data, group):
+    """Loads the next set into an idle block and writes a flank half halfway
+    through the set's pass of the given group."""
+    hop, index = case.cursor
+    case.wait_idle()
+    case.model.write_in_pass(address, data, index // 128, group + 1)
+    write = case.op(R_WRITE, address, data, flags=FLAG_DELAY, aux=PASS_START_DELAY + 64 * group + 32,
+                    trigger=case.beats + 128)
+    case.run_to(hop, index + 128)
+    case.wait_reg(write)
+
+
+def idle_probe(case, delay, lead, peak):
+    """Loads the next set into an idle block with one key active, and reads
+    STATUS with the event port held a given time after the set's last beat.
+    The lead cycles before the set move the read against the control clock."""
+    hop, index = case.cursor
+    beam_set = index // 128
+    case.wait_idle()
+    case.write(0x800 | ((4 * beam_set + 3) << 5) | (15 << 1), 2 | (7 << 2) | (peak << 10), hold=True)
+    case.idle(lead)
+    probe = case.op(R_IDLE_PROBE, 0x002, flags=FLAG_DELAY, aux=delay, bound=False, trigger=case.beats + 128)
+    case.run_to(hop, index + 128)
+    case.wait_reg(probe)
+
+
+def flank_and_idle_in_passes(case):
+    """Flank writes and STATUS reads placed inside the passes of one set."""
+    hop = case.cursor[0]
+    case.sink(SINK_READY)
+    case.gap(GAP_NONE)
+
+    # A hop at the highest thresholds ends every detection. Then every complete
+    # lag alternately starts and ends, so the records of every other hop carry
+    # every lag's value. Flank writes inside a pass take effect from the next pass.
+    held_change(case, [(0x004, THR_HIGHEST), (0x005, THR_HIGHEST), (0x006, 1)])
+    case.hops(hop, 1)
+    held_change(case, every_lag_recorded())
+    case.run_to(hop + 1, 128)
+    flank_in_pass(case, 0x007, 0x5A3C_E1F2, 1)
+    case.run_to(hop + 3, 0)
+    flank_in_pass(case, 0x008, 0x1FE2_3C4D, 0)
+    case.run_to(hop + 3, 256)
+    flank_in_pass(case, 0x007, 0x74ED_EF00, 2)
+    case.run_to(hop + 3, 384)
+    flank_in_pass(case, 0x008, 0x00FE_DE47, 3)
+    case.run_to(hop + 5, 0)
+    held_change(case, [(0x004, THR_HIGHEST), (0x005, THR_HIGHEST)])
+    case.hops(hop + 5, 1)
+
+    # STATUS.IDLE while the last lag of a set is in the detector. Its key is
+    # the only one that makes a record. A read starts on a control clock edge,
+    # so the delay moves it in steps of four cycles and the lead fills them in,
+    # over 16 cycles, twice.
+    for trial in range(32):
+        step, lead = divmod(trial % 16, 4)
+        idle_probe(case, IDLE_PROBE_DELAY - 8 + 4 * step, lead, 0x1000 + trial)
+    case.run_to(case.cursor[0] + 1, 0)
 
 
 CASES = {
