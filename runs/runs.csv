@@ -10,3 +10,11 @@ slice-08,spc_slice,detailed route,-0.403,-5.299,,,0,,tie trees removed; port buf
 slice-09,spc_slice,detailed route,-0.025,-0.025,,,0,,wires scaled as sign-off scales them; test inputs free in repair_design; flow figures only
 slice-10,spc_slice,GDS,0.114,0.000,0.047,,0,671074,port buffers of eight drives; first full sign-off
 slice-11,spc_slice,GDS,0.098,0.000,0.054,388,0,672591,bank hold margin 0.25 ns at slow; full sign-off SIGNOFF OPEN on gatesim
+top-01,spc_top,placement,1.275,0.000,,,,,stand-in slice views; notch mouth 231 of 400 tracks
+top-02,spc_top,placement,1.303,0.000,-0.231,,,,placed-slice views; T utilization 0.660; notch mouth 196 of 400 tracks; L 7.688 mm2
+top-03,spc_top,global route,-3.205,,-0.332,23844,,,memories flush against S1; repair added 35606 buffers; stopped
+top-04,spc_top,detailed route,0.618,0.000,-0.010,204,4,,channel of 100 um beside S1; four rail shorts on the slices' edges
+top-05,spc_top,detailed route,0.802,0.000,-0.013,275,0,,rows touching the slices cut
+top-06,spc_top,GDS,0.391,0.000,0.014,0,0,409310,routed-slice views; channel 130 um; full sign-off FAIL on crossings names; scan_en slews; levels
+top-07,spc_top,GDS,0.266,0.000,0.044,0,0,412827,crossings named in full; scan_en trees repaired with case analysis lifted; full sign-off OPEN on levels only
+top-08,spc_top,GDS,0.507,0.000,0.001,0,0,405760,trunks kept to Metal4 and Metal5; legs evened out in passes; flat skew 0.637 ns; full sign-off OPEN on levels only

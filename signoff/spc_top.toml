@@ -7,7 +7,12 @@ slice = "build/spc_slice"
 
 [files]
 synth = "build/spc_top/synth.v"
-def = "build/spc_top/6_place.def"
+def = "build/spc_top/10_finish.def"
+gds = "build/spc_top/spc_top.gds"
+
+# The release leaves IHP's extra rules out above 10,000 cells, and with them a run on this die takes over an hour.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -37,7 +42,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "spc_slice"
 lef = "$slice/views/spc_slice.lef"
-gds = "$slice/final.gds"
+gds = "$slice/spc_slice.gds"
 lib = { slow = "$slice/views/spc_slice_slow_1p08V_125C.lib", typical = "$slice/views/spc_slice_typ_1p20V_25C.lib", fast = "$slice/views/spc_slice_fast_1p32V_m40C.lib" }
 
 [[crossing]]
@@ -52,37 +57,52 @@ from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "test_mode takes both reset pins past their synchronizers, and the tester holds them released while shifting"
 
+# The chains end on the register port's control-clock flops in two of the eight chains. scan_out is false-pathed
+# in use and only shifts at the shared 50 ns clock.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_ctrl.*"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of its chain, which reaches it only while shifting, when both clocks share one 50 ns edge; in use the port is false-pathed"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_level"]
+from = ["u_reg_ctrl.request_level"]
 reason = "register port request, a level held until the synchronized acknowledge comes back"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["acknowledge_level"]
+from = ["u_reg_core.acknowledge_level"]
 reason = "register port acknowledge, a level that falls only after the request has fallen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_alive"]
-gated_by = ["core_rst_n"]
+from = ["u_reg_core.core_alive"]
+gated_by = ["u_core_reset.released"]
 reason = "the core domain's reset state; the core reset clears this synchronizer at once so no acknowledge rises during it"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.released"]
+to = ["u_reg_ctrl.u_alive_sync.*"]
+modes = ["func"]
+reason = "the core's synchronized reset clears the control side's alive synchronizer at once; its release is harmless because core_alive is still low then"
+
+[[crossing]]
 scheme = "qualified"
-from = ["hold_write", "hold_addr", "hold_wdata"]
+from = ["u_reg_ctrl.hold_write", "u_reg_ctrl.hold_addr", "u_reg_ctrl.hold_wdata"]
 reason = "held in the control domain from launch until the acknowledge falls, and read in the core only after the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_rdata"]
+from = ["u_reg_core.read_data"]
 reason = "held in the core domain while the acknowledge level is high, and taken in the control domain only on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops become scan flops after the floorplan and are stitched ahead of u_slice0 after global placement"
+reason = "the top's own flops become scan flops after the floorplan and are stitched behind u_slice3, ahead of the scan outputs, after global placement"
 
 [[allow]]
 what = "latch"

@@ -25,8 +25,9 @@ lassign [memories u_equalizer.*] noise0 noise1
 set kernels [memories u_kernel_store.*]
 set state [memories u_detector.*]
 
-# The memories keep to T's east side, so its west side stays free from S0 up to the channel mouth for the
-# broadcast registers. Their pins face the logic: noise bank 0 down and noise bank 1 up onto the equalizer
+# The memories stand in one column with a channel of rows on either side, since no upright layer crosses a memory
+# and every upright wire of T runs in those channels. The channel next to S1 is the wider, because S1's pins face
+# it. Their pins face the logic: noise bank 0 down and noise bank 1 up onto the equalizer
 # between them, the kernel store down onto the sequencer, and the detector state up from the south edge.
 set halo $::env(MACRO_HALO)
 set memory_height [microns [[$noise0 getMaster] getHeight]]
@@ -37,7 +38,7 @@ proc place_east {inst east y orient} {
     place_macro -macro_name [$inst getName] -location [list [expr {$east - $width}] $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
-set east [expr {$top_x1 - $halo}]
+set east [expr {$top_x1 - $halo - $::env(EAST_CHANNEL)}]
 set y [expr {$top_y1 - $halo - $memory_height}]
 place_east $noise0 $east $y R0
 set y [expr {$y - $equalizer_band - $memory_height}]
@@ -47,8 +48,9 @@ place_east $state $east [expr {$top_y0 + $halo}] MX
 
 # HALOS
 # Rows stop a halo short of each memory, but only one site short of a slice, so the channels between slices
-# keep theirs.
-cut_rows -halo_width_x 0.48 -halo_width_y 0.0 -row_min_width 10.0
+# keep theirs. The rows that touch a slice's north or south edge go too, since their rails would lie half on the
+# slice.
+cut_rows -halo_width_x 0.48 -halo_width_y 0.5 -row_min_width 10.0
 set site_width [[lindex [$block getRows] 0] getSpacing]
 foreach inst [list $noise0 $noise1 $kernels $state] {
     lassign [lmap value [box $inst] sign {-1 -1 1 1} { dbu [expr {$value + $sign * $halo}] }] x0 y0 x1 y1

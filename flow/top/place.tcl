@@ -15,6 +15,20 @@ set slice0 [[$block findInst u_slice0] getBBox]
 set notch_x [[[lindex [$block getObstructions] 0] getBBox] xMin]
 set channels [odb::dbBlockage_create $block [$slice0 xMin] [$slice0 yMax] $notch_x [[$block getDieArea] yMax]]
 
+# PORT AND SLICE BUFFERS
+# Every port that switches gets a buffer of its own, which setup repair must not take out again. So does every slice output, which then drives no long wire:
+# the slice's views allow half the load at the typical corner that they allow at the slow one.
+buffer_ports
+foreach slice [lmap k {0 1 2 3} { $block findInst u_slice$k }] {
+    foreach iterm [$slice getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(SLICE_OUTPUT_BUFFER) -net [$net getName] \
+            -location [list [microns $x] [microns $y]] -buffer_name slice_output -net_name slice_output
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
@@ -27,10 +41,12 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -pad
 # REPAIR
 odb::dbBlockage_destroy $channels
 estimate_parasitics -placement
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+# scan_en and test_mode are held by case analysis, which repair leaves alone unless told, and each reaches
+# every flop or every reset.
+repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -1,15 +1,16 @@
 # SCAN CHAINS
-# The top's flops form the head of each chain, ahead of chain k of u_slice0 to u_slice3 that the RTL already
-# joins. They are cut into as many bands of equal count as there are chains, by height. The segment of chain k
-# runs east along the upper half of band k and back west along the lower half, so it starts near the scan
-# inputs' channel and ends beside S0's scan pins on T's west edge.
+# The top's flops form the tail of each chain, behind chain k of u_slice0 to u_slice3 that the RTL already joins,
+# so the slices' scan inputs keep the nets that synthesis gave them. The flops are cut into as many bands of equal
+# count as there are chains, by height. The segment of chain k runs east along the upper half of band k and back
+# west along the lower half, so both its ends lie on T's west side, towards S3's chain ends and the scan outputs.
 set chains $::env(SCAN_CHAINS)
+# Names are compared without the escapes that the database keeps before brackets.
 set ctrl_flops {}
 foreach cell [all_registers -clock clk_ctrl -edge_triggered] {
-    dict set ctrl_flops [get_full_name $cell] 1
+    dict set ctrl_flops [string map {\\ ""} [get_full_name $cell]] 1
 }
 proc domain {inst} {
-    expr {[dict exists $::ctrl_flops [$inst getName]] ? "ctrl" : "core"}
+    expr {[dict exists $::ctrl_flops [string map {\\ ""} [$inst getName]]] ? "ctrl" : "core"}
 }
 proc output_net {inst} {
     set q [$inst findITerm Q]
@@ -78,18 +79,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set ordered [concat $upper $lower]
 
-    # Control-clock flops lead, and a lockup latch on their clock hands over to the core-clock flops.
+    # Core-clock flops lead, and a lockup latch on their clock hands over to the control-clock flops.
     set order {}
-    foreach side {ctrl core} {
+    foreach side {core ctrl} {
         foreach unit $ordered {
             if {[lindex $unit 3] eq $side} { lappend order {*}[lindex $unit 0] }
         }
-        if {$side eq "ctrl" && [llength $order]} { lappend order lockup }
+        if {$side eq "core" && [llength $order]} { lappend order lockup }
     }
     if {[lindex $order end] eq "lockup"} { set order [lrange $order 0 end-1] }
 
-    # The scan input's net moves from u_slice0 to the head of the segment.
-    set slice_pin [[$block findInst u_slice0] findITerm "scan_in\[$chain\]"]
+    # The segment goes in ahead of the scan output's buffer, so the chain's end at u_slice3 now feeds its head.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set slice_pin ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} { set slice_pin [[$iterm getInst] findITerm A] }
+    }
+    if {$slice_pin eq "" || $slice_pin eq "NULL"} { error "stitch: no buffer drives scan_out\[$chain\]" }
     set net [$slice_pin getNet]
     $slice_pin disconnect
     set last ""

@@ -5,7 +5,7 @@ TOP_FLOW := flow/top
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 TOP_RTL = $(SLICE_RTL)
 TOP_SDC := constraints/grade.tcl constraints/spc_top.func.sdc
-TOP_COMMON := flow/common/open.tcl flow/common/save.tcl $(TOP_SDC)
+TOP_COMMON := flow/common/open.tcl flow/common/save.tcl tools/layout_hooks.tcl $(TOP_SDC)
 TOP_THREADS ?= 4
 
 # The notch-side channel may fill at most this share of its upright tracks.
@@ -44,6 +44,10 @@ $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),3_pins,$(TOP_DIR)/2_macros.odb,$(TOP_
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),4_scan,$(TOP_DIR)/3_pins.odb,$(TOP_COMMON) $(TOP_FLOW)/scan.tcl,$(TOP_SCAN)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),5_grid,$(TOP_DIR)/4_scan.odb,$(TOP_COMMON) $(TOP_FLOW)/grid.tcl,$(TOP_GRID)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),6_place,$(TOP_DIR)/5_grid.odb,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl,$(TOP_PLACEMENT)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),7_cts,$(TOP_DIR)/6_place.odb,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold.tcl,$(TOP_CTS)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),8_groute,$(TOP_DIR)/7_cts.odb,$(TOP_COMMON) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/hold.tcl,$(TOP_GROUTE)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),9_route,$(TOP_DIR)/8_groute.odb,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold.tcl,$(TOP_ROUTE)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),10_finish,$(TOP_DIR)/9_route.odb,$(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/hold.tcl,$(TOP_FINISH)))
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -52,8 +56,31 @@ top-pins: $(TOP_DIR)/3_pins.odb
 top-scan: $(TOP_DIR)/4_scan.odb
 top-grid: $(TOP_DIR)/5_grid.odb
 top-place: $(TOP_DIR)/6_place.odb
-top: top-place
-.PHONY: top top-synth top-floorplan top-macros top-pins top-scan top-grid top-place
+# The routed top as one GDS, with the kit's cells, the memories and the slices merged in.
+TOP_GDS := $(TOP_DIR)/$(TOP).gds
+TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(TOP_GDS): $(TOP_DIR)/10_finish.odb $(TOP_FLOW)/gds.py $(SLICE_GDS)
+	@echo "$(TOP): GDS"
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)" \
+	    CELL_GDS="$(TOP_CELL_GDS)" BLOCK_GDS="$(SLICE_GDS)" $(PYTHON) $(TOP_FLOW)/gds.py $(TOP_DIR)/10_finish.def \
+	    $(@:.gds=.tmp.gds) $(PLATFORM_DIR)/sg13g2.lyt > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@mv $(@:.gds=.tmp.gds) $@
+
+# A small picture of the routed top for the documents.
+doc/layout_top.png: $(TOP_GDS) $(TOP_FLOW)/picture.py
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) $(TOP_FLOW)/picture.py $< $(PLATFORM_DIR)/sg13g2.lyp $@ > $(TOP_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+top-picture: doc/layout_top.png
+top-cts: $(TOP_DIR)/7_cts.odb
+top-groute: $(TOP_DIR)/8_groute.odb
+top-route: $(TOP_DIR)/9_route.odb
+top-finish: $(TOP_DIR)/10_finish.odb
+top-gds: $(TOP_GDS)
+top: top-route
+.PHONY: top top-synth top-floorplan top-macros top-pins top-scan top-grid top-place top-cts top-groute top-route top-finish top-gds top-picture
 
 # A checkpoint in the tool, for a look or a script: make top-open STAGE=6_place [SCRIPT=file.tcl]
 top-open:
@@ -70,4 +97,19 @@ notch-channel: $(TOP_DIR)/6_place.odb
 	@env $(spc_top_ENV) NOTCH_TRACK_SHARE=$(NOTCH_TRACK_SHARE) STAGE_IN=$< REPORTS=$(TOP_DIR)/reports $(PNR) scripts/notch_channel.tcl \
 	    2>&1 | tee $(TOP_DIR)/reports/notch_channel.rpt | grep -E '^(notch|FAIL|PASS)'
 
-.PHONY: early-top notch-channel
+# The landing check of the routed top: constraints that match nothing or leave endpoints untimed, illegal macros,
+# unconnected supplies, unrouted nets, router violations and negative slack that signoff/pending does not list.
+# CHECK_DB=FILE.odb and CHECK_SDC=FILE.sdc hold another checkpoint or constraints to the same checks.
+check-flow-top: $(TOP_DIR)/9_route.odb
+	@mkdir -p $(TOP_DIR)/reports
+	@env $(spc_top_ENV) $(TOP_ROUTE) $(if $(CHECK_SDC),SDC=$(CHECK_SDC)) PENDING=signoff/pending STAGE_IN=$(or $(CHECK_DB),$<) REPORTS=$(TOP_DIR)/reports \
+	    $(PNR) $(TOP_FLOW)/check.tcl > $(TOP_DIR)/logs/check_flow.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|slack)' $(TOP_DIR)/logs/check_flow.log; \
+	    grep -q '^check-flow-top: every check passed' $(TOP_DIR)/logs/check_flow.log || status=1; \
+	    unmatched=$$(grep -cE 'STA-[0-9]+\] .*(not found|does nothing)' $(TOP_DIR)/logs/check_flow.log); \
+	    if [ $$unmatched -ne 0 ]; then grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(TOP_DIR)/logs/check_flow.log | sort -u | head; \
+	        echo "FAIL unmatched: $$unmatched messages of constraints that match nothing"; status=1; \
+	    else echo "PASS unmatched"; fi; \
+	    if [ $$status -ne 0 ]; then echo "check-flow-top: FAIL"; exit 1; fi; echo "check-flow-top: PASS"
+
+.PHONY: early-top notch-channel check-flow-top

@@ -1,0 +1,142 @@
+# The tree is built, so the SDC's port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/top/hold.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE)
+set reports $::env(REPORTS)
+
+# DIODES AT THE SLICES
+# The slices' views carry no antenna figures, so the checker cannot see the gates behind their inputs, nor the
+# drivers behind their outputs. A diode goes beside each slice input that the top drives and beside each cell
+# input of the top that a slice drives. The clock legs are left out: their last buffer stands at the pin.
+set diode [$db findMaster $::env(ANTENNA_CELL)]
+set count 0
+proc diode_at {net x y} {
+    upvar #0 diode diode count count block block
+    set inst [odb::dbInst_create $block $diode "slice_diode_$count"]
+    incr count
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+foreach slice [lmap k {0 1 2 3} { $block findInst u_slice$k }] {
+    foreach iterm [$slice getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isInputSignal]} {
+            set box [$slice getBBox]
+            set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [dbu 3] : [$box xMax] + [dbu 1]}]
+            diode_at $net $x $y
+            continue
+        }
+        foreach sink [$net getITerms] {
+            set cell [$sink getInst]
+            if {![$sink isInputSignal] || [[$cell getMaster] isBlock]} continue
+            lassign [$cell getLocation] x y
+            diode_at $net $x $y
+        }
+    }
+}
+global_connect
+detailed_placement
+puts "slice diodes $count"
+
+# LAYER ADJUSTMENTS
+# Most of the cut is on Metal2 and Metal3, where pin access crowds the detailed router.
+foreach {layer share} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The port budgets' reference register is picked again from the routed clock arrivals, as sign-off does.
+read_sdc $::env(SDC)
+source flow/top/hold.tcl
+set summary [open $reports/groute_summary.rpt w]
+puts $summary "slice_diodes $count"
+puts $summary "first_route_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "first_route_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $summary "first_route_hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+
+# REPAIR ON GLOBAL ROUTES
+# Each tie load gets its own tie cell beside it; shared ties were buffered across the memories. The trees of
+# scan_en and test_mode are repaired with their case analysis lifted, under which the timer gives them no slew.
+global_route -start_incremental
+repair_tie_fanout -separation 1.0
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Timing repair's own buffers can be weak for the wires they are left with.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# FINAL ROUTE
+# The repairs' updates leave a few edges over the adjusted capacity, which a route from scratch spreads out,
+# given rounds enough to clear the last one.
+global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_final.rpt -verbose
+
+# ANTENNAS
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $reports/groute_antenna.rpt
+
+# NOTCH CHANNEL
+# Guides that cross the channel's mouth, level with S2's south edge, on the upright layers, against the tracks
+# that the channel between S2 and the notch holds on each.
+write_guides $::env(STAGE_OUT).guide
+set slice2 [[$block findInst u_slice2] getBBox]
+set mouth [$slice2 yMin]
+set channel_x0 [$slice2 xMax]
+set channel_x1 [[[lindex [$block getObstructions] 0] getBBox] xMin]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box yMin] > $mouth - [dbu 100] && [$box xMin] < $channel_x1} { set channel_x1 [$box xMin] }
+}
+set guides [open $::env(STAGE_OUT).guide]
+set crossings {}
+while {[gets $guides line] >= 0} {
+    if {[llength $line] == 5} {
+        lassign $line x0 y0 x1 y1 layer
+        if {$y0 < $mouth && $y1 > $mouth && $x1 > $channel_x0 && $x0 < $channel_x1} { dict incr crossings $layer }
+    }
+}
+close $guides
+set width [microns [expr {$channel_x1 - $channel_x0}]]
+set used 0
+set tracks 0
+foreach layer {Metal2 Metal4} {
+    set pitch [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+    set layer_tracks [expr {int($width / $pitch)}]
+    set layer_used [expr {[dict exists $crossings $layer] ? [dict get $crossings $layer] : 0}]
+    puts $summary "notch_guides_$layer $layer_used of $layer_tracks tracks"
+    incr used $layer_used
+    incr tracks $layer_tracks
+}
+puts $summary "notch_channel_um [format %.2f $width]"
+puts $summary "notch_guides $used"
+puts $summary "notch_congestion [format %.3f [expr {double($used) / $tracks}]]"
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+    > $reports/groute_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/groute_hold.rpt
+report_checks -path_delay max -to [get_pins u_slice3/bc_*] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/groute_broadcast_s3.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+close $summary
+
+source flow/common/save.tcl
