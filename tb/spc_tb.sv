@@ -445,18 +445,23 @@ module spc_tb;
   // RESET CHECKS AT THE CORE PORTS
   int core_released = 0;
   real core_reset_time = 0.0;
+  bit core_reset_acted = 1'b0;
 
+  // The ports are judged from the first clock edge in reset on, since a simulated asynchronous clear acts only on
+  // an edge of the reset net, and a register that starts at random may see none before that clock edge.
   always @(posedge clk_core) begin
     if (!rst_core_n) core_released = 0;
     else if (core_released < 8) core_released++;
-    if (core_released <= 2) begin
+    if (core_released <= 2 && core_reset_acted) begin
       if (frame_ready === 1'b1) fail($sformatf("frame_ready high %0d cycles after a core reset", core_released));
       if (event_valid === 1'b1) fail($sformatf("event_valid high %0d cycles after a core reset", core_released));
     end
+    if (!rst_core_n) core_reset_acted = 1'b1;
   end
 
-  logic ack_before = 1'b0;
-  logic req_before = 1'b0;
+  // A rise needs a low seen first, so a value from the random start is not taken for one.
+  logic ack_before = 1'b1;
+  logic req_before = 1'b1;
   always @(posedge clk_ctrl) begin
     if (!rst_core_n && reg_ack && !ack_before)
       fail($sformatf("reg_ack rose while the core domain is in reset (low since %0.1f ns)", core_reset_time));
