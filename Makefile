@@ -218,3 +218,13 @@ include scripts/checks.mk
 ci:
 	@scripts/ci.sh
 .PHONY: ci
+
+# SIGN-OFF
+# Every level from its sources to GDS, the whole sign-off run at each level (the slice first, since the top's
+# check of levels needs its pass), then our own checks on the results. A miss of any of them fails the target.
+signoff:
+	$(MAKE) slice-gds slice-abstract top-gds
+	signoff run signoff/$(SLICE).toml --out build/signoff/$(SLICE)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	$(MAKE) -k layout-checks checks check-floorplan-slice notch-channel
+.PHONY: signoff

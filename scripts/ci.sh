@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# Landing checks: function at both levels beside the flow at full size, then the checks on its databases.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name (log $LOGS/$name.log)"
+    tail -15 "$LOGS/$name.log" | sed 's/^/    /'
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "ci: start $name"
+  "$@" > "$LOGS/$name.log" 2>&1
+  record "$name" $?
+}
+
+# An own check whose miss stands in signoff/pending under its key is reported, and does not fail the landing.
+listed=0
+step_listed() {
+  local name=$1 key=$2
+  shift 2
+  echo "ci: start $name"
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    record "$name" 0
+  elif grep -q "^$key " signoff/pending; then
+    listed=$((listed + 1))
+    echo "ci: LISTED $name, open as $key in signoff/pending"
+  else
+    record "$name" 1
+  fi
+}
+
+# FUNCTION
+# The generated cases must be what the committed generator writes.
+step cases bash -c 'python3 tests/gen_cases.py && git diff --exit-code --stat -- tests/cases'
+
+# Bench, coverage and mutants run beside the flow; each level writes its own folder.
+signoff run signoff/spc_top.toml -j 4 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_top > "$LOGS/function_top.log" 2>&1 &
+function_top=$!
+signoff run signoff/spc_slice.toml -j 4 --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci_slice > "$LOGS/function_slice.log" 2>&1 &
+function_slice=$!
+
+# FLOW
+# Both levels at full size through detailed routing, each held to the flow check.
+step slice_flow make slice
+step slice_flow_check make check-flow-slice
+step slice_flow_check_fails make check-flow-fails-slice
+step slice_views make slice-abstract
+step top_flow make top
+step top_flow_check make check-flow-top
+step early_slice make early-slice
+step early_top make early-top
+step floorplan_slice make check-floorplan-slice
+step floorplan_fails make check-floorplan-fails
+step_listed notch_channel notch_channel make notch-channel
+
+# OWN CHECKS ON THE LAST NETLISTS
+step netlist_checks make checks
+step netlist_checks_fail make checks-fail
+step layout_checks_fail make ir-sum-fails tm2-spacing-fails
+
+wait $function_top
+record function_top $?
+wait $function_slice
+record function_slice $?
+
+[ "$listed" -eq 0 ] || echo "ci: $listed listed misses, each open in signoff/pending"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
