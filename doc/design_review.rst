@@ -16,7 +16,7 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - With a read-to-write distance of 3, a one-cycle gap in the frame stream put a beat's read of a noise bank in the cycle of another beat's write-back, two accesses on a single-port macro.
      - high
      - One rule for every memory updated in place: bank b is read only on cycles of parity b and written back an odd number of cycles later. An operation on the wrong parity waits a cycle.
-     - bench run with gaps of 1 to 4 cycles; RTL assertions on every macro
+     - bench run ``gaps`` (gaps of 0 to 4 cycles); RTL assertions on every macro
    * - O2
      - With one pipe, half the kernel pairs had no storage, because the bank address had no pair bit.
      - medium
@@ -26,67 +26,67 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - For 63 hops after a start, single-column sums came out as finished lags and reached the thresholds.
      - medium
      - Each lag carries a complete flag from slot-valid, and the detector ignores incomplete lags. The first record can come at hop 63.
-     - bench checks that no record comes before hop 63 after reset, enable and a framing error
+     - every bench run checks that no record comes before hop 63; runs ``enable``, ``framing`` and ``resets`` restart it
    * - L1
      - A reset of one domain broke a toggle handshake on the register port, giving false or replayed accesses.
      - high
      - A four-phase level handshake inside, hold registers without reset, and the core's reset state synchronized into the control side, which then returns to idle.
-     - bench run with each reset alone in every cycle of a transfer, both together, at the minimum lengths
+     - bench run ``resets``
    * - L3
      - A register write to a noise bank between a read and its write-back was overwritten by the update, yet acknowledged.
      - medium
      - A register access is made only with no update to that memory in flight (see R1 for the wait).
-     - bench run with register reads and writes to each memory under traffic
+     - bench run ``registers``
    * - L4
      - The detector state had no start-up rule, so random content gave end records for detections that never started, and X on ``event_valid`` in four-state simulation.
      - medium
      - A clearing sweep of the 256 words after every start.
-     - gate simulation from random starts; four-state simulation of the outputs after reset
+     - sign-off's gate simulation from random starts; ``make xcheck``
    * - L5
      - An early ``frame_first`` left stale sums in the slots of the sets that the cut hop never reached.
      - medium
      - Beats are dropped until the first ``frame_first``. A misplaced or missing one is a framing error that abandons the hop and restarts the correlation.
-     - bench run with ``frame_first`` early, late and missing
+     - bench run ``framing``
    * - B1
      - The notch-side channel to S2 and S3 would have carried about 275 wires in 80 um.
      - high
      - The flank profile is held in each slice and the slices count columns, so the broadcast carries 8 bits a kernel.
-     - wire count through the channel from the placed top
+     - 199 wires through the channel's mouth against 400 upright tracks at placement, 264 global routes and no overflow (run top-08)
    * - B2
      - The top's region at 0.92 mm2 left too little area a cell at 60% utilization.
      - high
      - The region is sized from the kit's cell areas and the outline from the synthesized area.
-     - synthesis figures and the utilization check on the placed design
+     - T at 60% from the synthesized area with scan flops, 66.6% after placement (runs top-02 to top-08)
    * - B3
      - Useful skew on the capture registers used up the skew target, and without it the 512x64 read had no slack.
      - medium
      - The macros' clock pins are clocked early instead, 0.3 ns of the 0.7 ns skew budget.
-     - placed timing of the accumulator read; flat skew over every core-clock sink
+     - the routed 512x64 read meets setup by +0.098 ns with the banks' clocks 0.31 to 0.36 ns early (slice-11); flat skew 0.637 ns over every core-clock sink (top-08)
    * - B4
      - The top's macros had no grid layer reaching their Metal4 supply stripes.
      - medium
      - TopMetal1 straps over the stripes with stacked vias.
-     - grid and drop checks of the top; layout picture
+     - sign-off's grid check of the top passes; drop of slice and top together 0.169% on VDD; layout picture
    * - B5
      - Hold into the macros was understated and needed delay cells on some 1,300 pins.
      - low
      - Figures corrected, the early macro clock reduces the need, and the delay cells are budgeted.
-     - hold after routing at both corners, and the hold cell count
+     - hold met at both corners after routing; 627 hold cells in each slice (249 at bank pins, against about 300 estimated) and 262 at the top (slice-11, top-08)
    * - R1
      - Beats spread evenly over the hop keep an update of a noise bank in flight in every cycle, so a register access that waits for a free cycle is never made and the register port hangs.
      - high
      - A waiting register access holds back new updates to that memory until those in flight are written, then is made. The longest waits are in the interface notes.
-     - bench run with beats every 2.25 cycles and noise reads under it
+     - bench run ``gaps`` (beats every 2.25 cycles for 20 hops, 230 noise reads)
    * - R2
      - A framing error cleared slot-valid while the previous good hop was still being processed, losing its results and marking a slot valid one hop early.
      - high
      - On an error, sets already loaded are still correlated and delivered. The restart drains them, then clears slot-valid and the detector state.
-     - bench run with a framing error while the previous hop's passes are running
+     - bench run ``framing`` (error in beam 9 of hop 68)
    * - R3
      - A core reset during a register access left the control side unable to tell whether the access was made, so the outcome was open.
      - medium
      - A request still high after a core reset is made again and acknowledged, so a write can be made twice. The master lowers ``reg_req`` during ``rst_ctrl_n``, and that access is not acknowledged.
-     - bench run with each reset in every cycle of a transfer
+     - bench run ``resets`` (each reset in control cycles 0 to 12 of a write)
    * - R4
      - An asynchronous core reset can change a macro's inputs inside its hold window and damage the kernel store, while simulation keeps it intact.
      - medium
@@ -96,9 +96,9 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - A framing error in the first hop after enable left a beam marked as seeded although its frame was cut short, so later bins were equalized against power-up content.
      - medium
      - A seeded flag for each beam, set only by beat 31 of a seeding frame.
-     - bench run with a framing error in the first hop
+     - bench run ``framing`` (error in the first hop, then noise reads)
    * - R6
      - The first floorplan cut added up to about 7.6 mm2 against the die plan's 7 mm2, and nothing brought it back.
      - medium
      - The die plan is a budget. The outline follows from the synthesized area and the utilization targets, and the plan records the result against it.
-     - synthesis figures and the placed outline in the plan
+     - open: the L covers 7.689 mm2 (top-08), listed in signoff/pending

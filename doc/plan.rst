@@ -217,4 +217,24 @@ The slice's grid is Metal5 and TopMetal1, with its supply pins on TopMetal1, and
 Resets and test
 ---------------
 
-Both resets assert asynchronously and release through a synchronizer in their own domain. ``test_mode`` bypasses the synchronizers for scan. The core reset reaches the slices as ``rst_n``. Scan has 8 chains at the top ports. Each runs through the top's own segment and then chain k of each slice in turn. A chain holding ``clk_ctrl`` flops has them first, followed by a lockup latch, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
+Both resets assert asynchronously and release through a synchronizer in their own domain. ``test_mode`` bypasses the synchronizers for scan. The core reset reaches the slices as ``rst_n``. Scan has 8 chains at the top ports. Chain k runs from ``scan_in[k]`` through chain k of S0, S1, S2 and S3 in turn and then through the top's own segment to ``scan_out[k]``. We put the top's segment last so that each slice's scan inputs stay wired to the top ports as in the RTL. Inside the top's segment the core-clock flops come first, then a lockup latch, then the ``clk_ctrl`` flops, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen from the landing that carries this section. The outline that the utilization targets give at freeze is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - area
+   * - ``spc_slice``
+     - 1,619.52 x 963.90 um
+     - 1.561 mm2
+   * - ``spc_top``
+     - L in a bounding box of 4,289.76 x 2,989.98 um, notch 2,564.16 x 2,003.40 um
+     - 7.689 mm2, against the die plan's 7 mm2
+
+A later RTL change needs a reason from a report, a review or a failing test. The overrun of the die plan is such a report, and the latch-based frame buffer is the change it points to first.
