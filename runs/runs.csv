@@ -18,3 +18,4 @@ top-05,spc_top,detailed route,0.802,0.000,-0.013,275,0,,rows touching the slices
 top-06,spc_top,GDS,0.391,0.000,0.014,0,0,409310,routed-slice views; channel 130 um; full sign-off FAIL on crossings names; scan_en slews; levels
 top-07,spc_top,GDS,0.266,0.000,0.044,0,0,412827,crossings named in full; scan_en trees repaired with case analysis lifted; full sign-off OPEN on levels only
 top-08,spc_top,GDS,0.507,0.000,0.001,0,0,405760,trunks kept to Metal4 and Metal5; legs evened out in passes; flat skew 0.637 ns; full sign-off OPEN on levels only
+slice-12,spc_slice,GDS,0.098,0.000,0.054,388,0,672591,bench judges ports from the first clock edge in reset; full sign-off SIGNOFF PASS
