@@ -19,3 +19,5 @@ top-06,spc_top,GDS,0.391,0.000,0.014,0,0,409310,routed-slice views; channel 130 
 top-07,spc_top,GDS,0.266,0.000,0.044,0,0,412827,crossings named in full; scan_en trees repaired with case analysis lifted; full sign-off OPEN on levels only
 top-08,spc_top,GDS,0.507,0.000,0.001,0,0,405760,trunks kept to Metal4 and Metal5; legs evened out in passes; flat skew 0.637 ns; full sign-off OPEN on levels only
 slice-12,spc_slice,GDS,0.098,0.000,0.054,388,0,672591,bench judges ports from the first clock edge in reset; full sign-off SIGNOFF PASS
+top-09,spc_top,GDS,0.507,0.000,0.001,0,0,405760,top-08's database after the slice passed; full sign-off FAIL only on the stale pending row for levels
+top-10,spc_top,GDS,0.507,0.000,0.001,0,0,405760,same database with the row removed; full sign-off SIGNOFF PASS
