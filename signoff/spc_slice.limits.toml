@@ -23,3 +23,8 @@ uncertainty_ns = [0.05, 0.25]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at RTL freeze, from the utilization target of 62%
+[[goal]]
+figure = "die_area_um2"
+max = 1561100

@@ -71,3 +71,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_hop_cycles"
 max = 1152
+
+# Bounding box of the L at RTL freeze; the L's own area against the die plan is measured by the project
+[[goal]]
+figure = "die_area_um2"
+max = 12826300
