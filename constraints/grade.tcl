@@ -47,9 +47,10 @@ if {[info exists ::grade_procs_only]} {
 }
 
 # DERATES
-# The long-life grade adds 7% aging to the 5% OCV on cell delays at the slow corner, macros included.
+# The long-life grade's 7% aging multiplies the 5% OCV on cell delays at the slow corner, macros included,
+# which is the stricter of the two readings of "over the OCV".
 if {$::env(SIGNOFF_ROLE) eq "slow"} {
-    set grade_late_cell 1.12
+    set grade_late_cell [expr {1.05 * 1.07}]
 } else {
     set grade_late_cell 1.05
 }
