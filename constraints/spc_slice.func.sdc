@@ -3,6 +3,12 @@ create_clock -name clk_core -period 7.8125 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+# LATCHES
+# The frame buffer's word latches open in the high phase of the cycle after a write and take write_held, which is
+# launched at the same edge, so they borrow. The borrow is held to 2 ns of the 3.9 ns high phase, and the paths
+# onward from the latches are timed from there.
+set_max_time_borrow 2.0 [get_clocks clk_core]
+
 # TEST INPUTS
 # Both are held low in use. scan_en then closes every scan mux and the clock gates' test enable.
 set_case_analysis 0 [get_ports scan_en]

@@ -3,6 +3,11 @@ create_clock -name clk_core -period 50.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+# LATCHES
+# In shift every gate is open and the frame buffer's word latches follow write_held in each high phase. Their borrow
+# is held to 2 ns, as in the functional mode.
+set_max_time_borrow 2.0 [get_clocks clk_core]
+
 # TEST INPUTS
 # Both are held high while shifting. scan_en selects every scan input and opens the clock gates.
 set_case_analysis 1 [get_ports scan_en]

@@ -4,6 +4,12 @@ create_clock -name clk_ctrl -period 31.25 [get_ports clk_ctrl]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_ctrl}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_ctrl}]
 
+# LATCHES
+# The event buffer's entry latches open in the high phase of the cycle after a write and take push_held, which is
+# launched at the same edge, so they borrow. The borrow is held to 2 ns of the 3.9 ns high phase, and the paths
+# onward from the latches are timed from there.
+set_max_time_borrow 2.0 [get_clocks {clk_core clk_ctrl}]
+
 # TEST INPUTS
 # Both are held low in use. scan_en then closes every scan mux and the clock gates' test enable, and test_mode keeps the reset synchronizers in the reset paths.
 set_case_analysis 0 [get_ports scan_en]

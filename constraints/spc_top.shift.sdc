@@ -5,6 +5,11 @@ create_clock -name clk_ctrl -period 50.0 [get_ports clk_ctrl]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_ctrl}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_ctrl}]
 
+# LATCHES
+# In shift every gate is open and the event buffer's entry latches follow push_held in each high phase. Their borrow
+# is held to 2 ns, as in the functional mode.
+set_max_time_borrow 2.0 [get_clocks {clk_core clk_ctrl}]
+
 # TEST INPUTS
 # Both are held high while shifting. scan_en selects every scan input and opens the clock gates, and test_mode takes the reset pins past the synchronizers so the tester controls every register's reset.
 set_case_analysis 1 [get_ports scan_en]

@@ -4,6 +4,7 @@ module spc_event_fifo
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [63:0] push_data,
@@ -16,6 +17,7 @@ module spc_event_fifo
 );
 
   logic [63:0] entry [EVENT_DEPTH];
+  logic [63:0] push_held;
   logic [3:0]  read_pointer;
   logic [3:0]  write_pointer;
   logic        load;
@@ -31,9 +33,26 @@ module spc_event_fifo
   assign empty = (count == 5'd0) && !event_valid;
 
   // STORAGE
+  // Each entry is a latch behind its own clock gate, open in the high phase of the cycle after the push, so
+  // the record is held for it. An entry is read no earlier than the cycle after its push.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+    push_held <= push_data;
+  end
+
+  for (genvar e = 0; e < EVENT_DEPTH; e++) begin : g_entry
+    logic clk_entry;
+
+    spc_clock_gate u_gate (
+      .clk(clk),
+      .enable(push && write_pointer == 4'(e)),
+      .scan_en(scan_en),
+      .clk_gated(clk_entry)
+    );
+
+    always_latch begin
+      if (clk_entry) begin
+        entry[e] = push_held;
+      end
     end
   end
 

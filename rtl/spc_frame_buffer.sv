@@ -1,4 +1,4 @@
-// Frame buffer of two 128-byte halves, one loading while the other is read.
+// Frame buffer of two 128-byte halves in latches, one loading while the other is read.
 module spc_frame_buffer (
   input  logic          clk_core,
   input  logic          rst_n,
@@ -11,15 +11,22 @@ module spc_frame_buffer (
 
   input  logic          pass_start,
   input  logic          pass_half,
-  output logic [1023:0] frame              // bin n in bits 8n+7:8n
+  output logic          read_half,
+  output logic [1023:0] frame              // bin n in bits 8n+7:8n, from the cycle after pass_start
 );
 
   logic [1023:0] half_frame [2];
-  logic          held_half;
-  logic          read_half;
+  logic [31:0]   write_held;
+
+  // WRITE DATA
+  // The word's latch is open in the high phase of the cycle after the write, so the data is held for it.
+  always_ff @(posedge clk_core) begin
+    write_held <= write_data;
+  end
 
   // HALVES
-  // Each four-byte word has its own clock gate, which replaces a load enable on all 2,048 bits.
+  // Each four-byte word is a latch behind its own clock gate. In scan shift every gate is open, so the
+  // latches follow write_held, which is in a chain.
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar w = 0; w < 32; w++) begin : g_word
       logic        clk_word;
@@ -32,8 +39,10 @@ module spc_frame_buffer (
         .clk_gated(clk_word)
       );
 
-      always_ff @(posedge clk_word) begin
-        word <= write_data;
+      always_latch begin
+        if (clk_word) begin
+          word = write_held;
+        end
       end
 
       assign half_frame[h][32*w +: 32] = word;
@@ -41,16 +50,14 @@ module spc_frame_buffer (
   end
 
   // READ HALF
-  // The half is taken from the pin register on the start cycle itself, so column 0 sees it too.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      held_half <= 1'b0;
+      read_half <= 1'b0;
     end else if (pass_start) begin
-      held_half <= pass_half;
+      read_half <= pass_half;
     end
   end
 
-  assign read_half = pass_start ? pass_half : held_half;
   assign frame = read_half ? half_frame[1] : half_frame[0];
 
 endmodule

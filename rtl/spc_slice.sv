@@ -49,6 +49,7 @@ module spc_slice
 
   logic [63:0]   coefficients;
   logic [1023:0] frame;
+  logic          frame_read_half;
   logic [63:0]   slot_flags;
 
   logic          sram_enable [4];
@@ -119,6 +120,7 @@ module spc_slice
     .write_data(frame_data),
     .pass_start(pass_start),
     .pass_half(pass_half),
+    .read_half(frame_read_half),
     .frame(frame)
   );
 
@@ -263,5 +265,11 @@ module spc_slice
   pipes_in_step: assert property (@(posedge clk_core) disable iff (!rst_n)
     lag_push[0] == lag_push[PIPES-1])
     else $error("pipes finished their passes apart");
+
+  // The shifters read the frame one cycle after the column, and a write shows in the latches one cycle after
+  // it is taken.
+  frame_read_clear: assert property (@(posedge clk_core) disable iff (!rst_n)
+    frame_we |=> !(g_pipe[0].issue_valid && frame_read_half == $past(frame_half)))
+    else $error("frame write into the half that a pass is reading");
 
 endmodule

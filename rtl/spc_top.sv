@@ -424,6 +424,7 @@ module spc_top (
   spc_event_fifo u_event_fifo (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .push(record_valid),
     .push_data(record_data),
     .count(event_count),

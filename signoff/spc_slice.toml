@@ -35,6 +35,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no logic that test mode bypasses; the port is kept for the architecture's port list"
 
+[[allow]]
+what = "latch"
+names = ["u_frame.g_half*"]
+reason = "the frame buffer is a latch array, a 32-bit word behind each clock gate; the plan gives its timing and test"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

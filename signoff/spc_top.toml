@@ -98,6 +98,11 @@ scheme = "qualified"
 from = ["u_reg_core.read_data"]
 reason = "held in the core domain while the acknowledge level is high, and taken in the control domain only on the synchronized acknowledge"
 
+[[allow]]
+what = "latch"
+names = ["u_event_fifo.entry*"]
+reason = "the event buffer is a latch array, a 64-bit entry behind each clock gate; the plan gives its timing and test"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,7 +1,8 @@
 # SYNTHESIS
-# Scan flops come in after the floorplan, and only the RTL's own clock gates are used.
+# Scan flops come in after the floorplan, and only the RTL's own clock gates are used. The frame buffer is
+# the only latch array, and takes the plain high-transparent latch.
 SLICE_SYNTH := SYNTH_EFFORT=high \
-    SYNTH_DONT_USE="sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1"
+    SYNTH_DONT_USE="sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1"
 
 # LAYERS
 # Signals and clocks route on Metal2 to Metal5 over the cells' own Metal1, and never above Metal5.

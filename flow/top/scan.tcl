@@ -23,9 +23,15 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Only the latch arrays that the settings name stay out of the chains; their write registers are in them.
 set left {}
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_(dfrbp|dl)} [[$inst getMaster] getName]]} { lappend left [$inst getName] }
+    if {![regexp {^sg13g2_(dfrbp|dl)} [[$inst getMaster] getName]]} continue
+    set array 0
+    foreach pattern $::env(LATCH_ARRAYS) {
+        if {[string match $pattern [$inst getName]]} { set array 1 }
+    }
+    if {!$array} { lappend left [$inst getName] }
 }
 if {[llength $left]} { error "scan: registers without a scan twin: [lrange $left 0 9]" }
 

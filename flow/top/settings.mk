@@ -1,26 +1,32 @@
 # SYNTHESIS
-# Scan flops come in after the floorplan, and only the RTL's own clock gates are used.
+# Scan flops come in after the floorplan, and only the RTL's own clock gates are used. The event buffer is
+# a latch array, and takes the plain high-transparent latch.
 TOP_SYNTH := SYNTH_EFFORT=high \
-    SYNTH_DONT_USE="sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1"
+    SYNTH_DONT_USE="sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1"
 
 # FLOORPLAN
 # T is sized for 60% utilization of what its memories and their halos leave free, with flops at their scan
-# twins' area. Channels between slices are at most 40 um. The one beside the notch carries the broadcast (86),
-# the returns of S2 and S3 (47 each), scan, resets, test and the clock, about 192 wires, which at half of the
-# upright tracks on Metal2 and Metal4 (0.48 um pitch) need 92 um.
-TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=10.0 CHANNEL=40.0 NOTCH_CHANNEL=96.0 \
+# twins' area. Channels between slices are at most 40 um. The one beside the notch carries the broadcast, the
+# returns of S2 and S3, scan, resets, test and the clock. At 88.80 um it has 370 upright tracks on Metal2 and
+# Metal4 (0.48 um pitch), 367 beside the trunk's double width and spacing, so the 293 global routes that crossed
+# the mouth of an 80.64 um channel would take 80% of them. The die margins carry no wires, since every pin
+# enters straight into rows or channels, and keep to the slice's own 5 um.
+TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=88.80 \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # MACROS
 # The channel of rows between the memories and S1 takes S1's pins and half of T's upright wires. At 100 to 120 um
 # the global route overflowed at the kernel store's south-east corner, and at 140 um in the narrower west channel.
-TOP_MACRO_PLACEMENT := MACRO_HALO=20.0 EQUALIZER_SHARE=0.4 EAST_CHANNEL=130.0
+# With the lower slices of the second freeze T is 38 um wider and 110 um lower, 130 um overflowed at that corner
+# again, and 150 um routes.
+TOP_MACRO_PLACEMENT := MACRO_HALO=20.0 EQUALIZER_SHARE=0.4 EAST_CHANNEL=150.0
 
 # PINS
 TOP_PINS := EDGE_PIN_LAYERS="Metal2 Metal4" EDGE_PIN_PITCH=0.96 SIDE_PIN_LAYERS="Metal3 Metal5" SIDE_PIN_PITCH=1.26
 
 # SCAN
-TOP_SCAN :=
+# The event buffer's latches stay out of the chains.
+TOP_SCAN := LATCH_ARRAYS="u_event_fifo.entry*"
 
 # POWER GRID
 # TopMetal2 straps stay under 5 um wide, so TM2.bR never asks for more than their own spacing.
