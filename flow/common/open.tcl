@@ -35,3 +35,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 proc microns {value} { ord::dbu_to_microns $value }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
+
+# SETUP SLACK
+# A latch that borrows ends its path at zero slack, so the worst slack of the other paths is taken past it.
+proc setup_wns {} {
+    set worst [sta::worst_slack_cmd max]
+    if {$worst < 0} { return $worst }
+    set others {}
+    foreach path [find_timing_paths -path_delay max -slack_min 0.0005 -group_path_count 1 -sort_by_slack] {
+        lappend others [$path slack]
+    }
+    if {[llength $others]} { set worst [tcl::mathfunc::min {*}$others] }
+    return $worst
+}

@@ -149,7 +149,7 @@ report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_cl
     > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 set summary [open $reports/cts_summary.rpt w]
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts $summary "hold_cells $hold_cells"

@@ -16,7 +16,7 @@ foreach {layer share} $::env(GRT_ADJUSTMENTS) {
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set summary [open $reports/groute_summary.rpt w]
-puts $summary "first_route_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "first_route_wns [sta::format_time [setup_wns] 3]"
 puts $summary "first_route_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "first_route_hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 
@@ -53,7 +53,7 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 3 \
     > $reports/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 close $summary

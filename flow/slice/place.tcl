@@ -39,7 +39,7 @@ report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 3 > $re
 check_setup -verbose > $reports/place_check_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 set summary [open $reports/place_summary.rpt w]
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 close $summary

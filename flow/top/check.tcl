@@ -76,7 +76,7 @@ verdict router_drc $violations "router violations in $reports/check_drc.rpt"
 # Negative slack passes only while signoff/pending lists the top's slack.
 extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
 read_sdc $::env(SDC)
-set setup [sta::worst_slack_cmd max]
+set setup [setup_wns]
 set hold [sta::worst_slack_cmd min]
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $reports/check_hold.rpt
 set listed 0

@@ -488,7 +488,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_cts -out_file $reports/cts.rpt
 
 set summary [open $reports/cts_summary.rpt w]
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts $summary "trunk_stages $trunk_stages ctrl_stages $ctrl_stages leg_stages $leg_stages"

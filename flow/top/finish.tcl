@@ -42,7 +42,7 @@ report_clock_skew > $reports/finish_clocks.rpt
 report_clock_latency -include_internal_latency >> $reports/finish_clocks.rpt
 
 set summary [open $reports/finish_summary.rpt w]
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 close $summary

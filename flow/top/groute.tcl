@@ -58,7 +58,7 @@ read_sdc $::env(SDC)
 source flow/top/hold.tcl
 set summary [open $reports/groute_summary.rpt w]
 puts $summary "slice_diodes $count"
-puts $summary "first_route_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "first_route_wns [sta::format_time [setup_wns] 3]"
 puts $summary "first_route_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "first_route_hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 
@@ -83,6 +83,7 @@ estimate_parasitics -global_routing
 # FINAL ROUTE
 # The repairs' updates leave a few edges over the adjusted capacity, which a route from scratch spreads out,
 # given rounds enough to clear the last one.
+file delete -force $reports/groute_congestion_final.rpt
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_final.rpt -verbose
 
 # ANTENNAS
@@ -134,7 +135,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay max -to [get_pins u_slice3/bc_*] -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $reports/groute_broadcast_s3.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 close $summary

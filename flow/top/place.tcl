@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
 set top_area [expr {[microns [expr {$top_x1 - $top_x0}]] * [microns [expr {$top_y1 - $top_y0}]]}]
 
 set summary [open $reports/place_summary.rpt w]
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 set broadcast [lindex [find_timing_paths -path_delay max -to [get_pins u_slice3/bc_*]] 0]

@@ -27,7 +27,7 @@ set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 set summary [open $reports/route_summary.rpt w]
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
-puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
 close $summary

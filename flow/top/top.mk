@@ -9,7 +9,7 @@ TOP_COMMON := flow/common/open.tcl flow/common/save.tcl tools/layout_hooks.tcl $
 TOP_THREADS ?= 4
 
 # The notch-side channel may fill at most this share of its upright tracks.
-NOTCH_TRACK_SHARE ?= 0.5
+NOTCH_TRACK_SHARE ?= 0.6
 
 # The slices enter as the placed slice's views. Other views can be named on the command line.
 TOP_SLICE_LEF ?= $(SLICE_DIR)/views/$(SLICE).lef
