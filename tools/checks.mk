@@ -190,3 +190,23 @@ xcheck-fails: tb/xcheck_tb.sv $(CHECK_RTL) tests/cases/unreset_event_valid.patch
 checks: equiv-slice equiv-top scan-slice scan-top xcheck
 checks-fail: equiv-fails scan-fails xcheck-fails
 .PHONY: checks checks-fail
+
+# AREA BUDGET
+# Each unit's cells, with flops at their scan twins' area, from a synthesis that keeps every module's border.
+AREA_DIR := build/area
+SLICE_UNITS := frame buffer=spc_frame_buffer;window selectors=spc_window_select;column sums=spc_column_sum;pipe control=spc_pipe;accumulator loops=spc_acc_loop;slot-valid flags=spc_slot_valid;return FIFO=spc_return_fifo;ingress=spc_slice_ingress;flank profile=spc_flank_reg
+TOP_UNITS := frame input=spc_frame_input;equalizer=spc_equalizer;broadcast=spc_broadcast;sequencer=spc_sequencer;kernel store=spc_kernel_store;return arbiter=spc_return_arbiter;detector=spc_detector;event buffer=spc_event_fifo;register port=spc_reg_core,spc_reg_ctrl,spc_sync;reset synchronizers=spc_reset_sync
+
+$(AREA_DIR)/%/unit_cells.rpt: $(SLICE_RTL) tools/unit_area.tcl $(GRADED_LIBS)
+	@mkdir -p $(@D)
+	@env $($*_ENV) $(if $(filter $(SLICE),$*),$(SLICE_SYNTH) SYNTH_BLACKBOXES=,$(TOP_SYNTH) SYNTH_BLACKBOXES=$(SLICE)) \
+	    $(if $(filter $(TOP),$*),LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))") \
+	    SYNTH_TOP=$* SYNTH_FILES="$(SLICE_RTL)" SYNTH_REPORTS=$(@D) \
+	    $(SYNTH_CMD) tools/unit_area.tcl > $(@D)/unit_area.log 2>&1 || { tail -20 $(@D)/unit_area.log; exit 1; }
+
+area-budget: $(AREA_DIR)/$(SLICE)/unit_cells.rpt $(AREA_DIR)/$(TOP)/unit_cells.rpt
+	@python3 scripts/area_budget.py $(AREA_DIR)/$(SLICE)/unit_cells.rpt $(SLICE) $(call cell_lib,slow_1p08V_125C) \
+	    '$(SLICE_UNITS)' | tee $(AREA_DIR)/$(SLICE).budget
+	@python3 scripts/area_budget.py $(AREA_DIR)/$(TOP)/unit_cells.rpt $(TOP) $(call cell_lib,slow_1p08V_125C) \
+	    '$(TOP_UNITS)' | tee $(AREA_DIR)/$(TOP).budget
+.PHONY: area-budget
