@@ -54,6 +54,15 @@ A pass is one local beam set j and one kernel group g (kernels 4g to 4g+3), 64 c
 
 With ``PIPES`` = 1 a slice has one pipe, which takes one pair a pass, so a set takes eight passes and a hop 2,048 cycles. That misses the throughput goal of 1,152 cycles a hop, so the release build uses ``PIPES`` = 2.
 
+Frame buffer and windows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half of a slice's frame buffer is 32 words of four bins. A word is a 32-bit latch behind its own clock gate. A write opens the word's gate for one cycle, so the latch is transparent in the high phase of the next cycle and takes ``write_held``, the write data registered at the write's edge. A word therefore shows its new bins from the cycle after the write, as a register would. The half that the passes read is registered when a pass starts.
+
+Each kernel of a pipe has a window selector. In the cycle of a column it registers the column's bin and enable. In the next cycle it shifts the frame of the pass's half by the bin, in seven 2:1 levels, and registers the 16 bytes from bin - 8 to bin + 7 (zero outside the frame). The frame is read one cycle after the column, so a half must stay unwritten until the cycle after its last column. Writes keep 8 clear cycles after a pass's last column at the slice pins, as the interface notes give, and an assertion in the slice checks that no write is taken into the half that a shift stage reads.
+
+The event buffer at the top (Detector) is a latch array of the same kind, 16 entries of 64 bits written from ``push_held``. An entry is read no earlier than the cycle after its latch was open, when the count first shows it.
+
 Accumulator
 ~~~~~~~~~~~
 
@@ -114,7 +123,7 @@ The detector keeps 48 bits of state for each beam and kernel in a 256x48 memory 
 
 The count saturates at 255. A start record carries the count as its duration and v as its value, and an end record the count and the peak. Comparisons are signed. The state memory obeys the read-modify-write rule, so it takes at most one lag every two cycles, which is twice the rate a hop needs. After every start and restart a sweep writes zero to all 256 words before the first pass.
 
-Records go into a 16-entry event FIFO and out through registers at the event port. The detector takes a lag only when the FIFO has room for every record that the lags in flight can make. A full FIFO holds the detector, the return FIFOs then fill, the sequencer stops at a pass boundary, the frame buffers fill, the equalizer stops and ``frame_ready`` falls.
+Records go into a 16-entry event buffer and out through registers at the event port. The detector takes a lag only when the FIFO has room for every record that the lags in flight can make. A full FIFO holds the detector, the return FIFOs then fill, the sequencer stops at a pass boundary, the frame buffers fill, the equalizer stops and ``frame_ready`` falls.
 
 Throughput
 ~~~~~~~~~~
@@ -124,7 +133,7 @@ A hop takes 1,024 cycles of passes and at most one cycle of parity alignment, ag
 Sizes
 -----
 
-The first synthesis of each level, at the slow corner with the grade's derates, gave:
+Synthesis at the slow corner with the grade's derates gives the figures below, memories not counted. The row for one pipe is from the first RTL freeze, before the latch arrays.
 
 .. list-table::
    :header-rows: 1
@@ -132,38 +141,133 @@ The first synthesis of each level, at the slow corner with the grade's derates, 
    * - level
      - cells
      - cells without buffers
-     - registers
+     - flops
+     - latches
      - cell area (um2)
      - memories (um2)
    * - ``spc_slice``, ``PIPES`` = 2
-     - 27,993
-     - 26,267
-     - 4,852
-     - 469,512
+     - 29,109
+     - 27,323
+     - 2,116
+     - 2,048
+     - 401,548
      - 600,410
-   * - ``spc_slice``, ``PIPES`` = 1
+   * - ``spc_slice``, ``PIPES`` = 1, first freeze
      - 16,635
      -
      - 3,855
+     - 0
      - 320,268
      - 600,410
    * - ``spc_top``, slices as black boxes
-     - 13,710
-     -
-     - 3,221
-     - 252,726
-     - 350,391
+     - 11,468
+     - 10,825
+     - 2,261
+     - 1,024
+     - 217,711
+     - 350,993
 
-Cell counts include the memories. One pipe takes about 40% off the slice's cells but doubles the hop time (2,049 cycles measured on the bench at ``PIPES`` = 1), which misses the goal of 1,152. Two pipes is the only setting in the accepted range that meets the goal, so the release uses ``PIPES`` = 2, at 26,267 cells without buffers against the estimate of 25,000. The frame buffer holds 2,048 of the slice's registers, so the slice is register-heavy: registers are half of its cell area.
+One pipe takes about 40% off the slice's cells but doubles the hop time (2,049 cycles measured on the bench at ``PIPES`` = 1), which misses the goal of 1,152. Two pipes is the only setting in the accepted range that meets the goal, so the release uses ``PIPES`` = 2.
+
+Area budget
+~~~~~~~~~~~
+
+The die plan gives the L 7 mm2, and we plan it at 6.9 mm2 at most. Repair buffers and hold cells come after the floorplan and raise the utilization of a fixed outline, so the 0.1 mm2 in hand is for a floorplan that must grow late. Cells are counted unit by unit by a synthesis that keeps every module's border (``make area-budget``), with flops at their scan twins' area and clock gates in their units. It comes out 2% above the flat netlist that sizes the outline.
+
+.. list-table:: Slice units (um2)
+   :header-rows: 1
+
+   * - unit
+     - first freeze
+     - now
+     - change
+   * - frame buffer
+     - 154,378
+     - 90,069
+     - latch array
+   * - window selectors (4)
+     - 177,120
+     - 127,213
+     - bin stage in place of the 184-bit coarse stage
+   * - column sums (4)
+     - 120,913
+     - 121,014
+     -
+   * - accumulator loops and slot-valid flags
+     - 52,135
+     - 51,731
+     -
+   * - return FIFO
+     - 31,192
+     - 31,096
+     -
+   * - ingress, flank profile, pipe control and the rest
+     - 19,997
+     - 19,595
+     -
+   * - total
+     - 555,734
+     - 440,718
+     - -21%
+
+.. list-table:: Top units (um2)
+   :header-rows: 1
+
+   * - unit
+     - first freeze
+     - now
+     - change
+   * - event buffer
+     - 101,704
+     - 54,554
+     - latch array
+   * - equalizer
+     - 69,538
+     - 68,555
+     -
+   * - register port
+     - 29,495
+     - 29,590
+     -
+   * - return arbiter
+     - 27,230
+     - 27,660
+     -
+   * - detector
+     - 27,515
+     - 27,428
+     -
+   * - frame input
+     - 24,315
+     - 24,280
+     -
+   * - sequencer, kernel store, broadcast and the rest
+     - 21,989
+     - 21,391
+     -
+   * - total
+     - 301,786
+     - 253,458
+     - -16%
+
+The frame buffer's 2,048 scan flops were the largest group. As latches (30.8 um2 against 63.5 for a scan flop) they take half the area, and 32 flops hold the write data for them. Each window selector kept 184 bits of its coarse shift in scan flops between two shift stages. Registering the 7-bit bin instead, and shifting all seven levels in the next cycle, keeps the pipe's latency and removes 736 flops a slice. The event buffer's 1,024 flops became latches in the same way. The column sums are 16 multiplies of 8 by 4 bits and an adder tree each, and we found no smaller form for them.
+
+The outline follows from the flat netlists:
+
+- Slice: 432,263 um2 of cells with scan twins at 62% over a core 1,608.96 um wide gives a band of 434.70 um, a core of 1,608.96 x 839.16 um and a die of 1,619.52 x 854.28 um (1.384 mm2).
+- T: 251,222 um2 at 60% plus 493,793 um2 of memories and halos, at the slice's height, is 1,068.48 um wide (0.913 mm2).
+- L: 4 x 1.384 + 0.913 mm2, with 0.349 mm2 of channels and margins, is 6.797 mm2, in a bounding box of 4,318.08 x 2,653.56 um.
 
 Timing budget
 -------------
 
-The long-life grade adds 7% to the 5% late derate on cell delays at the slow corner, 1.12 in all, macros included. Of the 7.8125 ns period, 0.25 ns is setup uncertainty, which leaves 7.5625 ns.
+The long-life grade's 7% aging derate applies over the 5% OCV on cell delays at the slow corner, macros included. Read as a sum that would be 1.12; we apply the product, 1.05 x 1.07 = 1.1235, which is the stricter reading, since the grade may only tighten the kit. Of the 7.8125 ns period, 0.25 ns is setup uncertainty, which leaves 7.5625 ns.
 
-- The 512x64 read takes 6.42 ns at the table's corner and 6.48 to 6.52 ns at a realistic clock slew and load, so 7.26 to 7.30 ns derated. With a scan flop's setup of about 0.28 ns the read has no margin, so the banks' clock pins are clocked about 0.3 ns ahead of the registers by design, and each bank output goes straight into a capture register at the macro. At placement the read had +0.195 ns with the early clock (7.253 ns clock to data, derated), and about -0.10 ns without it.
+- The 512x64 read takes 6.42 ns at the table's corner and 6.48 to 6.52 ns at a realistic clock slew and load, so 7.28 to 7.33 ns derated. With a scan flop's setup of about 0.28 ns the read has no margin, so the banks' clock pins are clocked about 0.3 ns ahead of the registers by design, and each bank output goes straight into a capture register at the macro. At placement the read had +0.195 ns with the early clock (7.253 ns clock to data, derated), and about -0.10 ns without it.
 - The broadcast and the return are registered at both ends. The slice keeps 1.5625 ns (20% of the period) for its pin registers, and the top keeps 6.25 ns for its own register, the repeated run of about 2 mm to the farthest slice and the uncertainty. ``ret_ready`` is driven from a register at the top's arbiter and has 5.0 ns outside the slice. ``rst_n`` reaches some 4,800 flops in a slice, so the slice keeps 60% of the period for its reset tree.
 - Hold into the macros is large (1.05 ns on the 64-bit macros' data and mask pins at the slow corner). The early macro clock takes that much more hold off the paths into the banks, and the rest is met with delay cells after the tree.
+- The latch arrays borrow. Their write data is launched at the edge that opens them, so it arrives in the open phase. The SDC holds the borrow to 2 ns of the 3.9 ns high phase, and the paths onward from a latch, into the window selectors or the event port register, are timed from the data's arrival. The slice's first layout borrowed 0.88 ns at most. Hold at a latch is checked at its closing edge, half a period after the data's launch.
+- The window selector's shift stage takes the frame from the latches, through the half select and seven 2:1 levels, to the window register in one period. Its bin register drives 632 selects of the first level through a buffer tree.
 
 Floorplan
 ---------
@@ -173,7 +277,7 @@ Slice
 
 The slice is two rows of banks with the logic band between them. Banks 0 and 2 lie along the north edge (R0) and banks 1 and 3 along the south edge (MX), so all their pins face the band. Pipe 0 works between banks 0 and 1 on the west half, pipe 1 between banks 2 and 3 on the east half, and the frame buffer lies between them. All signal pins are on the east edge.
 
-Two banks side by side set the width, 2 x 784.48 um plus the gap and margins, 1,619.52 um. The band's height follows from the cell area at 62% of the area that the banks and their halos leave free. With every flop counted at its scan twin's area the cells take 539,940 um2, which gives a band of 544.32 um and a die of 1,619.52 x 963.90 um (1.561 mm2).
+Two banks side by side set the width, 2 x 784.48 um plus the gap and margins, 1,619.52 um. The band's height follows from the cell area at 62% of the area that the banks and their halos leave free. With every flop counted at its scan twin's area the cells take 432,263 um2, which gives a band of 434.70 um and a die of 1,619.52 x 854.28 um (1.384 mm2). At the first freeze, with flops in the frame buffer and the selectors' coarse stage, the band was 544.32 um and the die 1.561 mm2.
 
 Top
 ~~~
@@ -186,21 +290,25 @@ The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it 
    * - figure
      - value
    * - bounding box
-     - 4,289.76 x 2,989.98 um, 12.826 mm2
+     - 4,318.08 x 2,653.56 um, 11.458 mm2
    * - notch
-     - 2,564.16 x 2,003.40 um
+     - 2,604.48 x 1,784.16 um, from (1,713.60, 869.40)
    * - L area
-     - 7.689 mm2
+     - 6.811 mm2
    * - T
-     - 1,030.56 x 963.90 um
+     - 1,068.48 x 854.28 um
    * - channels between slices
      - 37.80 um
    * - notch-side channel
-     - 96.00 um
+     - 88.80 um
+   * - die margins
+     - 5.00 um
 
-The L is 0.69 mm2 over the die plan's 7 mm2. The four slices alone take 6.24 mm2, T takes 0.99 mm2 and the channels and margins the rest. We keep the die plan as the budget and list the overrun as open. A latch-based frame buffer would take about 0.1 mm2 off each slice, 0.43 mm2 in all, which is not enough on its own.
+The L is within the die plan's 7 mm2 and its own budget of 6.9 mm2. The four slices take 5.535 mm2, T 0.913 mm2, and the channels and margins 0.363 mm2.
 
-The notch-side channel carries the broadcast (86 wires), the returns of S2 and S3 (47 each), the scan chains, the reset and test inputs, and the clock trunk. We widened it from 80 to 96 um after the first placement counted 231 wires through its mouth against 400 upright tracks on Metal2 and Metal4.
+The notch-side channel carries the broadcast, the returns of S2 and S3, the scan chains, the reset and test inputs, and the clock trunk. Its width is set by the routes through its mouth, level with S2's south edge, on the upright layers Metal2 and Metal4. At a first width of 80.64 um the placement put 209 wires through the mouth, and the global route 293 guides on 336 tracks (87%), more than the detailed router should be asked to fill. We size the channel so that the guides take at most 80% of the tracks left beside the trunk, whose double width and spacing on Metal4 take 3 tracks: 293 guides need 367 tracks, 370 with the trunk, which at two layers of 0.48 um pitch is 88.80 um. At that width the placement counts 208 wires (57%) and the global route 270 guides (73%). The first freeze had 96 um, sized for half the tracks at placement.
+
+The die margins carry no wires. Every pin enters straight into rows or a channel, and the top's grid needs no ring, so the margins are 5 um, as in the slice. The first freeze had 10 um, which cost 0.05 mm2 around the L's perimeter.
 
 Pins are placed from the data flow: frames on the notch's south edge over T next to the inner corner, the register port and events on T's south edge, and clocks, resets and scan in the channels between the slices on the west edge.
 
@@ -219,10 +327,12 @@ Resets and test
 
 Both resets assert asynchronously and release through a synchronizer in their own domain. ``test_mode`` bypasses the synchronizers for scan. The core reset reaches the slices as ``rst_n``. Scan has 8 chains at the top ports. Chain k runs from ``scan_in[k]`` through chain k of S0, S1, S2 and S3 in turn and then through the top's own segment to ``scan_out[k]``. We put the top's segment last so that each slice's scan inputs stay wired to the top ports as in the RTL. Inside the top's segment the core-clock flops come first, then a lockup latch, then the ``clk_ctrl`` flops, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
 
+The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains. While shifting, ``scan_en`` opens every gate, so each latch follows its write register (``write_held`` or ``push_held``), which is in a chain. After the last shift every word of an array holds that register's value, and a capture cycle reads it through the array's read logic into chain flops: the window registers through the half select and the shifter, or the event port register through the entry select. The latches' data pins, their outputs and the read logic are therefore tested by single-capture patterns. What they cost is the write selection: a word's gate enable and its decode act only through a write in one capture cycle and a read in the next, so they need two-cycle patterns, which we have not generated. That is 64 gate enables and about 130 decode cells in a slice and 16 and about 40 at the top, under 1% of the cells.
+
 RTL freeze
 ----------
 
-The RTL is frozen from the landing that carries this section. The outline that the utilization targets give at freeze is:
+The RTL was frozen with the first full layout. The L then covered 7.689 mm2, over the die plan's 7 mm2, and that report is the reason for the one change since: the two latch arrays and the window selectors' bin stage, which keep the function, ``PIPES`` = 2 and the hop time. The outline that the utilization targets give at this second freeze is:
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +341,10 @@ The RTL is frozen from the landing that carries this section. The outline that t
      - outline
      - area
    * - ``spc_slice``
-     - 1,619.52 x 963.90 um
-     - 1.561 mm2
+     - 1,619.52 x 854.28 um
+     - 1.384 mm2
    * - ``spc_top``
-     - L in a bounding box of 4,289.76 x 2,989.98 um, notch 2,564.16 x 2,003.40 um
-     - 7.689 mm2, against the die plan's 7 mm2
+     - L in a bounding box of 4,318.08 x 2,653.56 um, notch 2,604.48 x 1,784.16 um
+     - 6.811 mm2, against the die plan's 7 mm2
 
-A later RTL change needs a reason from a report, a review or a failing test. The overrun of the die plan is such a report, and the latch-based frame buffer is the change it points to first.
+A later RTL change needs a reason from a report, a review or a failing test.
