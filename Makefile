@@ -147,6 +147,13 @@ $(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/abst
 
 $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/views/$(SLICE)_slow_1p08V_125C.lib
 
+doc/layout_slice.png: $(SLICE_GDS) flow/common/picture.py
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/common/picture.py $< $(PLATFORM_DIR)/sg13g2.lyp $@ 1200 640 > $(SLICE_DIR)/logs/picture.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/logs/picture.log; exit 1; }
+
+slice-picture: doc/layout_slice.png
+.PHONY: slice-picture
+
 slice-abstract: $(SLICE_VIEWS)
 .PHONY: slice-abstract
 

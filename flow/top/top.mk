@@ -69,8 +69,8 @@ $(TOP_GDS): $(TOP_DIR)/10_finish.odb $(TOP_FLOW)/gds.py $(SLICE_GDS)
 	@mv $(@:.gds=.tmp.gds) $@
 
 # A small picture of the routed top for the documents.
-doc/layout_top.png: $(TOP_GDS) $(TOP_FLOW)/picture.py
-	@QT_QPA_PLATFORM=offscreen $(PYTHON) $(TOP_FLOW)/picture.py $< $(PLATFORM_DIR)/sg13g2.lyp $@ > $(TOP_DIR)/logs/picture.log 2>&1 \
+doc/layout_top.png: $(TOP_GDS) flow/common/picture.py
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/common/picture.py $< $(PLATFORM_DIR)/sg13g2.lyp $@ 1200 740 > $(TOP_DIR)/logs/picture.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
 top-picture: doc/layout_top.png

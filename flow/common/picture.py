@@ -4,8 +4,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 # ARGUMENTS
-gds_file, layer_file, png_file = sys.argv[1:4]
-width, height = 1200, 840
+gds_file, layer_file, png_file, width, height = sys.argv[1:6]
+width, height = int(width), int(height)
 
 # VIEW
 # Drawn offscreen, with the kit's layer colours. Cells are shown to the depth of the memories and the slices'
