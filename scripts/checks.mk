@@ -130,7 +130,7 @@ trunk-check:
 	    env $(call trunk_env,$(TOP),$(TOP_FINAL_DEF),$(TOP_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl) || failed=1; \
 	exit $$failed
 
-layout-checks: flat-timing skew clock-slew ir-sum current-density tm2-spacing trunk-check
+layout-checks: flat-timing skew clock-slew ir-sum current-density tm2-spacing trunk-check l-area
 
 .PHONY: flat-timing skew clock-slew ir-sum current-density tm2-spacing trunk-check layout-checks
 
@@ -201,7 +201,28 @@ trunk-check-fails:
 	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_metal3.def,$(SLICE_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl)
 
 layout-checks-fail: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
-    trunk-check-fails
+    trunk-check-fails l-area-fails
 
 .PHONY: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
     trunk-check-fails layout-checks-fail
+
+# L AREA
+# The top's outline less the notch, against the die plan.
+DIE_PLAN_MM2 := 7.0
+l_area_env = LEVEL_DEF=$(1) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+    DIE_PLAN_MM2=$(DIE_PLAN_MM2)
+
+l-area:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,$(CHECKS_DIR)/l_area.log,env $(call l_area_env,$(TOP_FINAL_DEF)) $(PNR) scripts/l_area.tcl)
+
+# The notch's blockage is narrowed and lowered by 500 um.
+l-area-fails:
+	@mkdir -p $(CASES_DIR)
+	@env $(call l_area_env,$(TOP_FINAL_DEF)) CASE_DEF=$(CASES_DIR)/notch_narrowed.def \
+	    $(PNR) tests/cases/layout/notch_narrowed.tcl > $(CASES_DIR)/notch_narrowed_make.log 2>&1 \
+	    || { tail -5 $(CASES_DIR)/notch_narrowed_make.log; exit 1; }
+	@$(call expect_failure,$(CASES_DIR)/l_area.log,^FAIL l_area: .* over the die plan,\
+	    env $(call l_area_env,$(CASES_DIR)/notch_narrowed.def) $(PNR) scripts/l_area.tcl)
+
+.PHONY: l-area l-area-fails

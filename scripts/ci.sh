@@ -71,6 +71,8 @@ step early_top make early-top
 step floorplan_slice make check-floorplan-slice
 step floorplan_fails make check-floorplan-fails
 step_listed notch_channel notch_channel make notch-channel
+step l_area make l-area TOP_FINAL_DEF=build/spc_top/9_route.def
+step l_area_fails make l-area-fails TOP_FINAL_DEF=build/spc_top/9_route.def
 
 # OWN CHECKS ON THE LAST NETLISTS
 step netlist_checks make checks
