@@ -2,6 +2,7 @@
 # The project's own checks of what sign-off does not measure, on the final databases of both levels. Every input
 # is a variable, so that a check can be pointed at any run: make skew SLICE_SIGNED=build/signoff/other.
 CHECKS_DIR := build/checks
+GRADE_REPORTS := build/reports
 CHECK_THREADS ?= 2
 CHECK_PYTHON ?= python3
 
@@ -116,18 +117,20 @@ tm2-spacing:
 	    env $(tm2_env) $(CHECK_PYTHON) scripts/tm2_spacing.py $(TOP_FINAL_GDS) $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS))
 
 # CLOCK TRUNKS
-# $(call trunk_env,LEVEL,DEF,MACRO_LEFS)
+# $(call trunk_env,LEVEL,DEF,MACRO_LEFS,REPORT)
 trunk_env = LEVEL=$(1) LEVEL_DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" \
     BLOCK_DESIGN=$(SLICE) TRUNK_CLOCK=clk_core TRUNK_GATES="$(TRUNK_GATES)" TRUNK_GATE_PIN=CLK \
-    TRUNK_LAYERS="$(TRUNK_LAYERS)" TRUNK_ACCESS=$(TRUNK_ACCESS)
+    TRUNK_LAYERS="$(TRUNK_LAYERS)" TRUNK_ACCESS=$(TRUNK_ACCESS) TRUNK_REPORT=$(4)
 
 trunk-check:
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(CHECKS_DIR) $(GRADE_REPORTS)
 	@failed=0; \
 	$(call run_check,$(CHECKS_DIR)/trunk_$(SLICE).log,\
-	    env $(call trunk_env,$(SLICE),$(SLICE_FINAL_DEF),$(SLICE_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl) || failed=1; \
+	    env $(call trunk_env,$(SLICE),$(SLICE_FINAL_DEF),$(SLICE_MACRO_LEFS),$(GRADE_REPORTS)/trunk_$(SLICE).rpt) \
+	    $(PNR) scripts/trunk_check.tcl) || failed=1; \
 	$(call run_check,$(CHECKS_DIR)/trunk_$(TOP).log,\
-	    env $(call trunk_env,$(TOP),$(TOP_FINAL_DEF),$(TOP_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl) || failed=1; \
+	    env $(call trunk_env,$(TOP),$(TOP_FINAL_DEF),$(TOP_MACRO_LEFS),$(GRADE_REPORTS)/trunk_$(TOP).rpt) \
+	    $(PNR) scripts/trunk_check.tcl) || failed=1; \
 	exit $$failed
 
 layout-checks: flat-timing skew clock-slew ir-sum current-density tm2-spacing trunk-check
@@ -198,7 +201,9 @@ trunk-check-fails:
 	    $(PNR) tests/cases/layout/trunk_metal3.tcl > $(CASES_DIR)/trunk_metal3_make.log 2>&1 \
 	    || { tail -5 $(CASES_DIR)/trunk_metal3_make.log; exit 1; }
 	@$(call expect_failure,$(CASES_DIR)/trunk.log,^    clk_core: 30.000 um on Metal3,\
-	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_metal3.def,$(SLICE_MACRO_LEFS)) $(PNR) scripts/trunk_check.tcl)
+	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_metal3.def,$(SLICE_MACRO_LEFS),$(CASES_DIR)/trunk.rpt) \
+	    $(PNR) scripts/trunk_check.tcl); \
+	grep -E '^clk_core .*FAIL Metal3' $(CASES_DIR)/trunk.rpt || { echo "the report does not fail the root net"; exit 1; }
 
 layout-checks-fail: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
     trunk-check-fails

@@ -113,11 +113,27 @@ proc via_metal {via x y} {
     }
     return $found
 }
+proc note {net key value} {
+    dict set ::figures $net $key $value
+}
+proc add_length {net layer length} {
+    set key length,$layer
+    set sum [expr {[dict exists $::figures $net] && [dict exists [dict get $::figures $net] $key] ? [dict get $::figures $net $key] : 0}]
+    note $net $key [expr {$sum + $length}]
+}
+proc fault {net text} {
+    dict lappend ::net_faults $net $text
+}
+set figures {}
+set pin_layers {}
+set net_faults {}
 foreach net $trunk {
     set label [name $net]
+    note $net pins 0
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         lappend unrouted $label
+        fault $net "no wires"
         continue
     }
     set rule [$net getNonDefaultRule]
@@ -127,6 +143,7 @@ foreach net $trunk {
         set needed_space [expr {2 * [$layer getSpacing]}]
         set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
         if {$layer_rule eq "NULL" || [$layer_rule getWidth] < $needed_width || [$layer_rule getSpacing] < $needed_space} {
+            fault $net "rule on $layer_name"
             lappend rules "$label on $layer_name: [expr {$rule eq "NULL" ? "no non-default rule" : "rule [$rule getName] below double width or spacing"}]"
         }
     }
@@ -147,15 +164,24 @@ foreach net $trunk {
         set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         if {[near_pin $net {*}$box]} {
             incr at_pins
+            note $net pins [expr {[dict get $figures $net pins] + [$shape getLength]}]
+            dict set pin_layers $net $layer 1
             continue
         }
+        add_length $net $layer [$shape getLength]
         if {$layer ni $trunk_layers} {
+            fault $net "$layer"
             lappend off_layer "$label: [um [$shape getLength]] um on $layer at ([um [lindex $box 0]], [um [lindex $box 1]])"
             continue
         }
         lappend trunk_boxes [list $net $layer {*}$box]
         set width [expr {min([$shape getDX], [$shape getDY])}]
-        if {$width < 2 * [[$shape getTechLayer] getWidth]} {
+        set needed_width [expr {2 * [[$shape getTechLayer] getWidth]}]
+        if {![dict exists [dict get $figures $net] width] || $width - $needed_width < [lindex [dict get $figures $net width] 0]} {
+            note $net width [list [expr {$width - $needed_width}] $width $needed_width $layer]
+        }
+        if {$width < $needed_width} {
+            fault $net "width"
             lappend narrow "$label: [um $width] um wide on $layer at ([um [lindex $box 0]], [um [lindex $box 1]])"
         }
     }
@@ -168,12 +194,13 @@ result $level/trunk/rule [expr {![llength $rules]}] "[llength $rules] trunk laye
 
 # SPACING
 # Every other shape on the trunk layers (signal wires and vias, supply wires, pins and obstructions of cells and
-# macros) must keep twice the layer's spacing from the trunk.
+# macros) must keep twice the layer's spacing from the trunk. Shapes up to twice that distance are looked at, so
+# that each net's closest neighbour can be reported.
 set bucket [expr {10 * $units}]
 set index {}
 foreach entry $trunk_boxes {
     lassign $entry net layer x0 y0 x1 y1
-    set halo [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+    set halo [expr {4 * [[$tech findLayer $layer] getSpacing]}]
     for {set bx [expr {($x0 - $halo) / $bucket}]} {$bx <= ($x1 + $halo) / $bucket} {incr bx} {
         for {set by [expr {($y0 - $halo) / $bucket}]} {$by <= ($y1 + $halo) / $bucket} {incr by} {
             dict lappend index $layer,$bx,$by $entry
@@ -198,7 +225,12 @@ proc against {owner layer x0 y0 x1 y1} {
                 set dy [expr {max(0, $y0 - $ty1, $ty0 - $y1)}]
                 set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
                 set needed [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+                if {$gap < 2 * $needed && (![dict exists [dict get $::figures $net] gap]
+                        || $gap - $needed < [lindex [dict get $::figures $net gap] 0])} {
+                    note $net gap [list [expr {$gap - $needed}] $gap $needed $layer]
+                }
                 if {$gap < $needed} {
+                    fault $net "spacing"
                     lappend close "[name $net] [um $gap] um from [expr {$owner eq "" ? "an obstruction or pin" : [name $owner]}]\
  on $layer at ([um $tx0], [um $ty0])"
                 }
@@ -256,5 +288,75 @@ if {[llength $trunk_boxes]} {
 set close [lsort -unique $close]
 result $level/trunk/spacing [expr {[llength $trunk_boxes] > 0 && ![llength $close]}] \
     "[llength $close] places under double spacing on [llength $trunk_boxes] trunk shapes" $close
+
+# REPORT
+# One line a trunk net, from the root down: where it is driven, its routed length by layer away from the pins and
+# within reach of them, its narrowest and closest shapes against double the layer's width and spacing, and the
+# verdict with what failed.
+proc driver {net} {
+    foreach bterm [$net getBTerms] { return [name $bterm] }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return "[name [$iterm getInst]]/[[$iterm getMTerm] getName]" }
+    }
+    return "-"
+}
+proc depth {net} {
+    set count 0
+    while {[set net [dict get $::parent $net]] ne ""} { incr count }
+    return $count
+}
+proc against_double {entry} {
+    if {![llength $entry]} { return "-" }
+    lassign $entry - value needed layer
+    format "%s %.3f/%.3f" $layer [expr {$value / double($::units)}] [expr {$needed / double($::units)}]
+}
+if {[info exists ::env(TRUNK_REPORT)] && $::env(TRUNK_REPORT) ne ""} {
+    set ordered {}
+    foreach net [dict keys $parent] {
+        if {$net in $trunk} { lappend ordered $net }
+    }
+    set lines {}
+    foreach net $ordered {
+        set entry [dict get $figures $net]
+        set layers {}
+        foreach key [lsort [dict keys $entry length,*]] {
+            lappend layers "[string range $key 7 end] [um [dict get $entry $key]]"
+        }
+        set width [expr {[dict exists $entry width] ? [dict get $entry width] : {}}]
+        set gap [expr {[dict exists $entry gap] ? [against_double [dict get $entry gap]] : {}}]
+        if {$gap eq "" && [llength $layers]} {
+            set gap "none within [format %.3f [expr {4 * [[$tech findLayer [lindex $trunk_layers 0]] getSpacing] / double($units)}]]"
+        }
+        set faults [expr {[dict exists $net_faults $net] ? [lsort -unique [dict get $net_faults $net]] : {}}]
+        lappend lines [list [name $net] [depth $net] [driver $net] [expr {[llength $layers] ? [join $layers ", "] : "-"}] \
+            [expr {[dict exists $pin_layers $net] ? "[um [dict get $entry pins]] on [join [lsort [dict keys [dict get $pin_layers $net]]] {, }]" : "-"}] \
+            [against_double $width] [expr {$gap eq "" ? "-" : $gap}] \
+            [expr {[llength $faults] ? "FAIL [join $faults {, }]" : "PASS"}]]
+    }
+    set file [open $::env(TRUNK_REPORT) w]
+    puts $file "trunk compliance of $level, [file tail $::env(LEVEL_DEF)]"
+    puts $file "root $::env(TRUNK_CLOCK), [llength $ordered] trunk nets to [llength $targets] gate and block clock pins"
+    foreach layer_name $trunk_layers {
+        set layer [$tech findLayer $layer_name]
+        puts $file [format "%s: width %.3f um, spacing %.3f um (double the layer's %.3f and %.3f)" $layer_name \
+            [expr {2.0 * [$layer getWidth] / $units}] [expr {2.0 * [$layer getSpacing] / $units}] \
+            [expr {double([$layer getWidth]) / $units}] [expr {double([$layer getSpacing]) / $units}]]
+    }
+    puts $file "shapes within $::env(TRUNK_ACCESS) um of a pin are held to no layer, width or spacing"
+    puts $file ""
+    set header {net depth driver {layers away from pins (um)} {within reach of pins (um)} {narrowest: width/needed} {closest: gap/needed} verdict}
+    set widths {}
+    foreach column $header { lappend widths [string length $column] }
+    foreach line $lines {
+        set widths [lmap width $widths column $line { expr {max($width, [string length $column])} }]
+    }
+    foreach line [concat [list $header] $lines] {
+        puts $file [string trimright [join [lmap width $widths column $line { format "%-${width}s" $column }] "  "]]
+    }
+    set failed [llength [lsearch -all -index end -glob $lines FAIL*]]
+    puts $file ""
+    puts $file "[expr {$failed || $failures ? "FAIL" : "PASS"}] $level: [expr {[llength $lines] - $failed}] of [llength $lines] trunk nets comply"
+    close $file
+}
 
 if {$failures} { exit 1 }
