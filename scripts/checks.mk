@@ -93,17 +93,27 @@ ir-sum:
 	@$(call run_check,$(CHECKS_DIR)/ir_sum.log,\
 	    $(CHECK_PYTHON) scripts/ir_sum.py $(IR_SUM_LIMIT) $(SLICE_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT))
 
-# $(call current_env,LEVEL,DEF,MACRO_LEFS,IR_DIR)
-current_env = LEVEL=$(1) LEVEL_DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" IR_DIR=$(4)
+# Grid currents come from sign-off's ir check, which solves the grid of the routed DEF at the workload's power
+# and leaves each supply net's segment currents in ir/NET.current.csv, beside the DEF it solved (layout/final.def).
+# A level whose sign-off run is missing or older than its routed DEF gets a run of that check alone.
+$(SLICE_SIGNOFF_REPORT): $(SLICE_FINAL_DEF)
+	signoff run signoff/$(SLICE).toml --only ir -j $(CHECK_THREADS) --out $(SLICE_SIGNED)
 
-current-density:
-	@mkdir -p $(CHECKS_DIR)
+$(TOP_SIGNOFF_REPORT): $(TOP_FINAL_DEF)
+	signoff run signoff/$(TOP).toml --only ir -j $(CHECK_THREADS) --out $(TOP_SIGNED)
+
+# $(call current_env,LEVEL,DEF,MACRO_LEFS,IR_DIR,REPORT)
+current_env = LEVEL=$(1) LEVEL_DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" IR_DIR=$(4) \
+    DENSITY_REPORT=$(5)
+
+current-density: $(SLICE_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT)
+	@mkdir -p $(CHECKS_DIR) $(GRADE_REPORTS)
 	@failed=0; \
 	$(call run_check,$(CHECKS_DIR)/current_density_$(SLICE).log,\
-	    env $(call current_env,$(SLICE),$(SLICE_SIGNED_DEF),$(SLICE_MACRO_LEFS),$(SLICE_IR)) \
+	    env $(call current_env,$(SLICE),$(SLICE_SIGNED_DEF),$(SLICE_MACRO_LEFS),$(SLICE_IR),$(GRADE_REPORTS)/current_density_$(SLICE).rpt) \
 	    $(PNR) scripts/current_density.tcl) || failed=1; \
 	$(call run_check,$(CHECKS_DIR)/current_density_$(TOP).log,\
-	    env $(call current_env,$(TOP),$(TOP_SIGNED_DEF),$(TOP_MACRO_LEFS),$(TOP_IR)) \
+	    env $(call current_env,$(TOP),$(TOP_SIGNED_DEF),$(TOP_MACRO_LEFS),$(TOP_IR),$(GRADE_REPORTS)/current_density_$(TOP).rpt) \
 	    $(PNR) scripts/current_density.tcl) || failed=1; \
 	exit $$failed
 
@@ -179,12 +189,13 @@ ir-sum-fails:
 	    $(CHECK_PYTHON) scripts/ir_sum.py $(IR_SUM_LIMIT) tests/cases/layout/ir_over.$(SLICE).json tests/cases/layout/ir_over.$(TOP).json)
 
 # The slice's grid carries twenty times its currents.
-current-density-fails:
+current-density-fails: $(SLICE_SIGNOFF_REPORT)
 	@mkdir -p $(CASES_DIR)/ir
 	@$(CHECK_PYTHON) tests/cases/layout/scale_currents.py 20 $(CASES_DIR)/ir $(wildcard $(SLICE_IR)/*.current.csv) || exit 1; \
 	$(call expect_failure,$(CASES_DIR)/current_density.log,^FAIL $(SLICE)/density/,\
-	    env $(call current_env,$(SLICE),$(SLICE_SIGNED_DEF),$(SLICE_MACRO_LEFS),$(CASES_DIR)/ir) \
-	    $(PNR) scripts/current_density.tcl)
+	    env $(call current_env,$(SLICE),$(SLICE_SIGNED_DEF),$(SLICE_MACRO_LEFS),$(CASES_DIR)/ir,$(CASES_DIR)/current_density.rpt) \
+	    $(PNR) scripts/current_density.tcl); \
+	grep -E '^[A-Za-z0-9]+ .* FAIL ' $(CASES_DIR)/current_density.rpt || { echo "the report fails no layer"; exit 1; }
 
 tm2-spacing-fails:
 	@mkdir -p $(CASES_DIR)

@@ -27,6 +27,7 @@ set units [$block getDefUnits]
 set level $::env(LEVEL)
 
 set files [lsort [glob -nocomplain -directory $::env(IR_DIR) *.current.csv]]
+set grid_layers {}
 if {![llength $files]} { missing current_csv $::env(IR_DIR)/NET.current.csv }
 
 # SHAPES
@@ -76,6 +77,7 @@ proc load_net {net} {
         foreach sbox [$swire getWires] {
             if {![$sbox isVia]} {
                 add_box wire [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+                dict set ::grid_layers [[$sbox getTechLayer] getName] wires
                 continue
             }
             set via [$sbox getBlockVia]
@@ -84,8 +86,10 @@ proc load_net {net} {
             if {![dict exists $vias $name]} { dict set vias $name [via_shapes $via] }
             lassign [dict get $vias $name] metal cut cuts box
             lassign [$sbox getViaXY] x y
+            dict set ::grid_layers $cut wires
             foreach entry $metal {
                 lassign $entry layer x0 y0 x1 y1
+                if {![dict exists $::grid_layers $layer]} { dict set ::grid_layers $layer landings }
                 add_box wire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
             }
             lassign $box x0 y0 x1 y1
@@ -244,12 +248,56 @@ foreach file $files {
 }
 
 # PER LAYER
+set lines {}
 foreach layer [lsort [dict keys $worst]] {
     lassign [dict get $worst $layer] ratio density where
     set unit [expr {[[$tech findLayer $layer] getType] eq "CUT" ? "mA a cut" : "mA/um"}]
     result $level/density/$layer [expr {$ratio <= 1.0}] [format "worst %.3f of the limit, %.4g %s against %.4g, at %s" \
         $ratio $density $unit [dict get $limits $layer] $where]
+    lappend lines [list [[$tech findLayer $layer] getNumber] $layer $ratio $density $unit $where]
 }
 if {![dict size $worst]} { result $level/density 0 "no segment was judged" }
+
+# A grid layer with wires of its own must have solved segments. Metal that only lands a via stack carries its
+# current through the stack, which its cut layers account for.
+set landings {}
+dict for {layer kind} $grid_layers {
+    if {[dict exists $worst $layer]} continue
+    if {$kind eq "wires"} {
+        result $level/density/$layer 0 "the grid has wires on $layer, but the solution has no segment there"
+        lappend lines [list [[$tech findLayer $layer] getNumber] $layer - - - "no solved segment"]
+    } else {
+        lappend landings $layer
+        lappend lines [list [[$tech findLayer $layer] getNumber] $layer - - - "via landings only"]
+    }
+}
+
+# REPORT
+# One line a layer of the grid, metal and cut, in the order of the stack: the worst segment's density as a share
+# of the grade's limit, and where it is.
+if {[info exists ::env(DENSITY_REPORT)] && $::env(DENSITY_REPORT) ne ""} {
+    set file [open $::env(DENSITY_REPORT) w]
+    puts $file "current density of $level, [file tail $::env(LEVEL_DEF)], currents from $::env(IR_DIR)"
+    puts $file "limit: $grade_current_share of the technology LEF's DCCURRENTDENSITY AVERAGE"
+    puts $file ""
+    puts $file [format "%-10s %-9s %10s %12s %10s %7s  %-8s %s" layer unit worst "grade limit" "LEF limit" share verdict \
+        "where (net, um)"]
+    foreach line [lsort -integer -index 0 $lines] {
+        lassign $line - layer ratio density unit where
+        if {$ratio eq "-"} {
+            set verdict [expr {$where eq "via landings only" ? "-" : "FAIL"}]
+            puts $file [format "%-10s %-9s %10s %12s %10s %7s  %-8s %s" $layer - - - - - $verdict $where]
+            continue
+        }
+        set limit [dict get $limits $layer]
+        puts $file [format "%-10s %-9s %10.4g %12.4g %10.4g %7.3f  %-8s %s" $layer $unit $density $limit \
+            [expr {$limit / $grade_current_share}] $ratio [expr {$ratio <= 1.0 ? "PASS" : "FAIL"}] $where]
+    }
+    set judged [lsearch -all -inline -not -index 2 $lines -]
+    puts $file ""
+    puts $file "[expr {$failures ? "FAIL" : "PASS"}] $level: [llength $judged] layers judged, worst share\
+ [format %.3f [tcl::mathfunc::max 0 {*}[lmap line $judged { lindex $line 2 }]]]"
+    close $file
+}
 
 if {$failures} { exit 1 }
