@@ -212,6 +212,7 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 # CHECKS
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # LANDING CHECKS
 # The test command: function at both levels beside the flow, then the checks on its databases.
