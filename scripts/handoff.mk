@@ -1,3 +1,101 @@
+# HAND-OFF VIEWS
+# Views of both routed levels for chip integration, in build/views/LEVEL. They read the routed databases and
+# GDS that the flow left (make top-gds, or make signoff) and never rebuild them: a view is made again when its
+# level's routed DEF is newer. Every timing view, parasitics file and clock report is written in a session of
+# its own corner, from the SDC without port drivers.
+VIEWS_DIR := build/views
+SLICE_VIEWS_DIR := $(VIEWS_DIR)/$(SLICE)
+TOP_VIEWS_DIR := $(VIEWS_DIR)/$(TOP)
+SLICE_ROUTED ?= $(SLICE_DIR)/10_finish
+TOP_ROUTED ?= $(TOP_DIR)/10_finish
+SLICE_ROUTED_GDS ?= $(SLICE_DIR)/$(SLICE).gds
+TOP_ROUTED_GDS ?= $(TOP_DIR)/$(TOP).gds
+VIEW_MODES := func shift
+VIEW_CORNER := slow_1p08V_125C
+view_role = $(if $(findstring slow,$(1)),slow,$(if $(findstring fast,$(1)),fast,typical))
+
+# $(call view_session,LOG,COMMAND)
+view_session = mkdir -p $(@D); $(2) > $(@D)/$(1) 2>&1 || { tail -20 $(@D)/$(1); exit 1; }
+
+# SLICE
+SLICE_VIEW_LIBS := $(foreach c,$(CORNERS),$(SLICE_VIEWS_DIR)/$(SLICE)_$(c).lib)
+
+$(SLICE_VIEWS_DIR)/$(SLICE)_%.lib: $(SLICE_ROUTED).def $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/clocks.tcl \
+    $(SLICE_FLOW)/wires.tcl $(SLICE_SDC) | $(GRADED_LIBS)
+	@echo "$(SLICE): views at $*"
+	@$(call view_session,views_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 \
+	    SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(call view_role,$*) \
+	    LIB_SLOW="$(call cell_lib,$*) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),$*))" \
+	    STAGE_IN=$(SLICE_ROUTED).odb VIEW_LIB=$@ VIEW_LEF=$(if $(findstring slow,$*),$(@D)/$(SLICE).lef) \
+	    $(PNR) $(SLICE_FLOW)/abstract.tcl)
+
+$(SLICE_VIEWS_DIR)/$(SLICE).lef: $(SLICE_VIEWS_DIR)/$(SLICE)_$(VIEW_CORNER).lib
+
+$(SLICE_VIEWS_DIR)/$(SLICE).%.sdc: $(SLICE_ROUTED).def flow/common/mode_views.tcl $(SLICE_FLOW)/wires.tcl \
+    constraints/grade.tcl constraints/$(SLICE).%.sdc | $(GRADED_LIBS)
+	@echo "$(SLICE): constraints of $*"
+	@$(call view_session,mode_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 \
+	    SDC=constraints/$(SLICE).$*.sdc SIGNOFF_MODE=$* STAGE_IN=$(SLICE_ROUTED).odb VIEW_SDC=$@ \
+	    VIEW_NETLIST=$(if $(filter func,$*),$(@D)/$(SLICE)) $(PNR) flow/common/mode_views.tcl)
+
+$(SLICE_VIEWS_DIR)/$(SLICE).v: $(SLICE_VIEWS_DIR)/$(SLICE).func.sdc
+
+# TOP
+# Each corner's session reads the slices' view of that corner.
+TOP_VIEW_LIBS := $(foreach c,$(CORNERS),$(TOP_VIEWS_DIR)/$(TOP)_$(c).lib)
+top_view_env = $(spc_top_ENV) $(TOP_FINISH) $(SLICE_WIRES) PORT_DRIVERS=0 BLOCK_DESIGN=$(SLICE) \
+    SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(call view_role,$(1)) \
+    LIB_SLOW="$(call cell_lib,$(1)) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),$(1))) $(SLICE_VIEWS_DIR)/$(SLICE)_$(1).lib" \
+    STAGE_IN=$(TOP_ROUTED).odb
+
+$(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_ROUTED).def $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/outline.tcl \
+    $(SLICE_FLOW)/wires.tcl $(TOP_SDC) $(SLICE_VIEWS_DIR)/$(SLICE)_%.lib | $(GRADED_LIBS)
+	@echo "$(TOP): views at $*"
+	@$(call view_session,views_$*.log,env $(call top_view_env,$*) \
+	    SLICE_CLOCKS=$(SLICE_VIEWS_DIR)/$(SLICE)_$*_clocks.rpt VIEW_LIB=$@ \
+	    VIEW_LEF=$(if $(findstring slow,$*),$(@D)/$(TOP).lef) VIEW_OUTLINE=$(@D)/$(TOP).outline \
+	    $(PNR) $(TOP_FLOW)/abstract.tcl)
+
+$(TOP_VIEWS_DIR)/$(TOP).lef $(TOP_VIEWS_DIR)/$(TOP).outline: $(TOP_VIEWS_DIR)/$(TOP)_$(VIEW_CORNER).lib
+
+$(TOP_VIEWS_DIR)/$(TOP).%.sdc: $(TOP_ROUTED).def flow/common/mode_views.tcl $(SLICE_FLOW)/wires.tcl \
+    constraints/grade.tcl constraints/$(TOP).%.sdc $(SLICE_VIEWS_DIR)/$(SLICE)_$(VIEW_CORNER).lib | $(GRADED_LIBS)
+	@echo "$(TOP): constraints of $*"
+	@$(call view_session,mode_$*.log,env $(call top_view_env,$(VIEW_CORNER)) \
+	    SDC=constraints/$(TOP).$*.sdc SIGNOFF_MODE=$* VIEW_SDC=$@ \
+	    VIEW_NETLIST=$(if $(filter func,$*),$(@D)/$(TOP)) $(PNR) flow/common/mode_views.tcl)
+
+$(TOP_VIEWS_DIR)/$(TOP).v: $(TOP_VIEWS_DIR)/$(TOP).func.sdc
+
+# The top's GDS with its boundary drawn as the L, since the flow's DEF gives the die as the bounding box.
+$(TOP_VIEWS_DIR)/$(TOP).gds: $(TOP_VIEWS_DIR)/$(TOP).outline scripts/gds_outline.py
+	@test -f $(TOP_ROUTED_GDS) || { echo "no GDS at $(TOP_ROUTED_GDS): make top-gds first"; exit 1; }
+	@$(PYTHON) scripts/gds_outline.py $(TOP_ROUTED_GDS) $< $(@:.gds=.tmp.gds) > $(@D)/gds.log 2>&1 \
+	    || { cat $(@D)/gds.log; exit 1; }
+	@mv $(@:.gds=.tmp.gds) $@
+
+# DATABASES
+# The routed DEF, database and slice GDS are those of the flow, linked.
+LINKED_VIEWS := $(foreach e,def odb,$(SLICE_VIEWS_DIR)/$(SLICE).$(e) $(TOP_VIEWS_DIR)/$(TOP).$(e)) \
+    $(SLICE_VIEWS_DIR)/$(SLICE).gds
+link_view = test -f $(1) || { echo "no $(1): run the flow first"; exit 1; }; mkdir -p $(@D); ln -sfr $(1) $@
+
+$(SLICE_VIEWS_DIR)/$(SLICE).def $(SLICE_VIEWS_DIR)/$(SLICE).odb: $(SLICE_ROUTED).def
+	@$(call link_view,$(SLICE_ROUTED)$(suffix $@))
+$(TOP_VIEWS_DIR)/$(TOP).def $(TOP_VIEWS_DIR)/$(TOP).odb: $(TOP_ROUTED).def
+	@$(call link_view,$(TOP_ROUTED)$(suffix $@))
+$(SLICE_VIEWS_DIR)/$(SLICE).gds: $(SLICE_ROUTED).def
+	@$(call link_view,$(SLICE_ROUTED_GDS))
+
+VIEWS := $(LINKED_VIEWS) $(SLICE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(TOP_VIEWS_DIR)/$(TOP).gds \
+    $(foreach l,$(SLICE) $(TOP),$(VIEWS_DIR)/$(l)/$(l).lef $(VIEWS_DIR)/$(l)/$(l).v \
+        $(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/$(l)/$(l).$(m).sdc))
+
+views: $(VIEWS)
+	@for level in $(SLICE) $(TOP); do echo "$(VIEWS_DIR)/$$level:"; ls $(VIEWS_DIR)/$$level | grep -v '\.log$$' | column -c 110; done
+
+.PHONY: views
+
 # GRADE REPORTS
 # Trunk compliance and grid current density of both levels, one line a net or layer, in build/reports.
 grade-reports: trunk-check current-density
