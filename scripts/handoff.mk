@@ -91,10 +91,30 @@ VIEWS := $(LINKED_VIEWS) $(SLICE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(TOP_VIEWS_DIR)/$(
     $(foreach l,$(SLICE) $(TOP),$(VIEWS_DIR)/$(l)/$(l).lef $(VIEWS_DIR)/$(l)/$(l).v \
         $(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/$(l)/$(l).$(m).sdc))
 
-views: $(VIEWS)
+# NOTCH
+# The top's GDS and LEF must leave the notch free for the chip's memories.
+notch-free: $(TOP_VIEWS_DIR)/$(TOP).gds $(TOP_VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,$(CHECKS_DIR)/notch_free.log,\
+	    $(PYTHON) scripts/notch_free.py $(TOP_VIEWS_DIR)/$(TOP).outline $^)
+
+# A fill shape at the notch's middle in a copy of the GDS, and a Metal5 obstruction there in a copy of the LEF.
+# Each copy is checked beside the good view of the other kind, and must fail on its own fault.
+notch-free-fails: $(TOP_VIEWS_DIR)/$(TOP).gds $(TOP_VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(CASES_DIR)
+	@$(PYTHON) tests/cases/layout/notch_fill.py $(TOP_VIEWS_DIR)/$(TOP).gds $(TOP_VIEWS_DIR)/$(TOP).outline \
+	    $(PLATFORM_DIR)/sg13g2.lyp $(CASES_DIR)/notch_fill.gds
+	@$(call expect_failure,$(CASES_DIR)/notch_gds.log,^FAIL notch/gds 1 shapes,\
+	    $(PYTHON) scripts/notch_free.py $(TOP_VIEWS_DIR)/$(TOP).outline $(CASES_DIR)/notch_fill.gds $(TOP_VIEWS_DIR)/$(TOP).lef)
+	@$(CHECK_PYTHON) tests/cases/layout/notch_obstruction.py $(TOP_VIEWS_DIR)/$(TOP).lef $(TOP_VIEWS_DIR)/$(TOP).outline \
+	    $(CASES_DIR)/notch_obstruction.lef
+	@$(call expect_failure,$(CASES_DIR)/notch_lef.log,^FAIL notch/lef 1 of,\
+	    $(PYTHON) scripts/notch_free.py $(TOP_VIEWS_DIR)/$(TOP).outline $(TOP_VIEWS_DIR)/$(TOP).gds $(CASES_DIR)/notch_obstruction.lef)
+
+views: $(VIEWS) notch-free
 	@for level in $(SLICE) $(TOP); do echo "$(VIEWS_DIR)/$$level:"; ls $(VIEWS_DIR)/$$level | grep -v '\.log$$' | column -c 110; done
 
-.PHONY: views
+.PHONY: views notch-free notch-free-fails
 
 # GRADE REPORTS
 # Trunk compliance and grid current density of both levels, one line a net or layer, in build/reports.
