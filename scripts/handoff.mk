@@ -116,6 +116,26 @@ views: $(VIEWS) notch-free
 
 .PHONY: views notch-free notch-free-fails
 
+# INTEGRATION FIGURES
+# Outline, notch, pins by side and layer, supply pins and clock latencies of each routed level, for the
+# integration notes.
+# $(call figures,LEVEL)
+define figures
+$(VIEWS_DIR)/$(1)/figures.txt: $(VIEWS_DIR)/$(1)/$(1).odb $(foreach c,$(CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(c).lib) \
+    scripts/handoff_figures.tcl flow/top/outline.tcl
+	@env LEVEL=$(1) STAGE_IN=$(VIEWS_DIR)/$(1)/$(1).odb \
+	    CLOCK_REPORTS="$(foreach c,$(CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(c)_clocks.rpt)" \
+	    $$(PNR) scripts/handoff_figures.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	@grep -v '^\[\|^read \|generated-by' $$@.log > $$@
+endef
+$(eval $(call figures,$(SLICE)))
+$(eval $(call figures,$(TOP)))
+
+integration-figures: $(VIEWS_DIR)/$(SLICE)/figures.txt $(VIEWS_DIR)/$(TOP)/figures.txt
+	@cat $(VIEWS_DIR)/$(SLICE)/figures.txt $(VIEWS_DIR)/$(TOP)/figures.txt
+
+.PHONY: integration-figures
+
 # GRADE REPORTS
 # Trunk compliance and grid current density of both levels, one line a net or layer, in build/reports.
 grade-reports: trunk-check current-density
