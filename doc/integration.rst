@@ -1,0 +1,326 @@
+Peipus-SPC integration notes
+============================
+
+Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
+
+Every figure below was measured on the routed databases of runs slice-12 and top-10 with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from whatever databases the flow holds, and ``make grade-reports`` gives the trunk and current density reports. Both will be run on the release databases, and the figures here refreshed from them.
+
+Outline
+-------
+
+The origin is the die's south-west corner. The outline is the bounding box less the notch, and the block draws nothing in the notch: no shape of the GDS on any layer, fill included, and no pin, obstruction or outline shape of the LEF (``make notch-free``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box
+     - (0, 0) to (4,289.760, 2,989.980) um
+   * - notch
+     - (1,725.600, 986.580) to (4,289.760, 2,989.980) um, 2,564.160 x 2,003.400 um
+   * - area of the L
+     - 7.689 mm2
+   * - ``spc_slice`` inside it
+     - 1,619.520 x 963.900 um, four times
+
+The LEF draws the L on the OVERLAP layer and its obstructions cover Metal1 to TopMetal2 over the L only. The GDS boundary (189/4) is the same L. We draw no metal fill in the block.
+
+Pins
+----
+
+Signal pins are 0.20 x 0.72 um and their outer end lies 0.64 um inside the outline, as the pin placer leaves them. Pins alternate between the two layers of their edge, so neighbours on one layer are two pitches apart. Positions are pin centres along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layers
+     - position (um)
+     - pitch (um)
+   * - frame stream
+     - ``frame_valid``, ``frame_ready``, ``frame_first``, ``frame_data[63:0]`` (67)
+     - notch south edge, y = 986.580
+     - Metal2, Metal4
+     - x 1,735.200 to 1,798.560
+     - 0.96
+   * - event stream
+     - ``event_valid``, ``event_ready``, ``event_data[63:0]`` (66)
+     - south
+     - Metal2, Metal4
+     - x 1,724.640 to 1,787.040
+     - 0.96
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]`` (79)
+     - south
+     - Metal2, Metal4
+     - x 1,639.200 to 1,714.080
+     - 0.96
+   * - clocks, resets and test
+     - ``clk_core`` (Metal3), ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``, ``test_mode``, ``scan_en``
+     - west, between S0 and S2
+     - Metal3, Metal5
+     - y 985.950 to 992.250
+     - 1.26
+   * - scan inputs
+     - ``scan_in[7:0]``
+     - west, between S0 and S2
+     - Metal3, Metal5
+     - y 993.510 to 1,002.330
+     - 1.26
+   * - scan outputs
+     - ``scan_out[7:0]``
+     - west, between S2 and S3
+     - Metal3, Metal5
+     - y 1,991.430 to 2,000.250
+     - 1.26
+
+The frame pins face the FFT memories across the notch's south edge, starting 9.6 um east of its inner corner.
+
+Port budgets
+------------
+
+Each budget is counted from the clock's mean arrival at the block's own registers, since the SDC names a reference register for it. The chip's launching or capturing register must therefore be clocked level with the block's register latency at that corner (see Clocks), not with the clock pin. Both clocks have 0.25 ns setup and 0.05 ns hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode
+     - shift mode
+   * - ``frame_data``, ``frame_first``, ``frame_valid``
+     - ``clk_core``, 7.8125 ns
+     - input delay 3.1 ns max, 0.1 ns min
+     - 10.0 ns max, 0.1 ns min
+   * - ``frame_ready``
+     - ``clk_core``
+     - output delay 3.1 ns max, 0.0 ns min
+     - 10.0 ns max
+   * - ``event_data``, ``event_valid``
+     - ``clk_core``
+     - output delay 3.9 ns max, 0.0 ns min
+     - 10.0 ns max
+   * - ``event_ready``
+     - ``clk_core``
+     - input delay 3.9 ns max, 0.1 ns min
+     - 10.0 ns max
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_ctrl``, 31.25 ns
+     - input delay 14.0 ns max, 0.1 ns min
+     - 10.0 ns max
+   * - ``reg_rdata``, ``reg_ack``
+     - ``clk_ctrl``
+     - output delay 14.0 ns max, 0.0 ns min
+     - 10.0 ns max
+   * - ``scan_in``
+     - ``clk_core``
+     - 3.1 ns, closed by ``scan_en`` in use
+     - 10.0 ns max, 0.1 ns min
+   * - ``scan_out``
+     - ``clk_core``
+     - false path
+     - 10.0 ns max, 0.0 ns min
+   * - ``rst_core_n``, ``rst_ctrl_n``
+     -
+     - 7.8125 ns from the pin to the synchronizers, no hold check
+     - input delay 10.0 ns on the pin's own clock
+
+The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on every output. The hand-off SDC leaves the drivers out and keeps the loads.
+
+Clocks
+------
+
+``clk_core`` enters on Metal3 at the west edge, y = 985.950 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (43 nets at the top and 30 in each slice, all compliant in ``build/reports/trunk_*.rpt``) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+
+The memories' clock pins are taken from higher in the tree, so they are clocked ahead of the registers on purpose. The chip must not balance its own clock against them.
+
+Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - slow
+     - typical
+     - fast
+   * - top registers, mean (range)
+     - 2.985 (2.940 to 3.059) ns
+     - 1.783 (1.749 to 1.827) ns
+     - 1.175 (1.146 to 1.214) ns
+   * - slice clock pins
+     - 1.474 to 1.570 ns
+     - 0.885 to 0.940 ns
+     - 0.592 to 0.627 ns
+   * - slice registers
+     - 2.713 to 3.045 ns
+     - 1.626 to 1.826 ns
+     - 1.077 to 1.205 ns
+   * - register skew, every level
+     - 0.345 ns
+     - 0.200 ns
+     - 0.137 ns
+   * - skew with the memory clocks
+     - 0.587 ns
+     - 0.346 ns
+     - 0.233 ns
+   * - top memories ahead of the top registers' mean
+     - 0.303 to 0.506 ns
+     - 0.188 to 0.281 ns
+     - 0.118 to 0.165 ns
+   * - slice memories ahead of the slice registers' mean
+     - 0.308 to 0.361 ns
+     - 0.188 to 0.219 ns
+     - 0.120 to 0.141 ns
+   * - ``clk_ctrl`` registers, mean
+     - 1.537 ns
+     - 0.915 ns
+     - 0.604 ns
+
+The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
+
+Supplies
+--------
+
+The block has one supply, VDD at 1.2 V nominal, and VSS. Its pins are the top's TopMetal2 straps, 4.0 um wide along x at a 50.4 um step (60 VDD and 59 VSS shapes). They run from 10.08 um inside the west edge to 2 um short of the notch in the west arm and to 10.08 um short of the east edge in the south arm. TopMetal1 straps run across them, and each slice's TopMetal1 supply pins are joined from above by 1,026 TopVia2 cuts a net (999 on VDD of S3).
+
+TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMetal2 at their ends or through its own rings. The block's drop was solved with every strap held at the supply over its whole length, so the chip's drop up to the straps comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - slice
+     - top
+     - block
+     - budget
+   * - VDD
+     - 0.039%
+     - 0.152%
+     - 0.191%
+     - 2% (1% a level)
+   * - VSS
+     - 0.035%
+     - 0.092%
+     - 0.128%
+     - 2% (1% a level)
+
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from sign-off's ir check run alone on each database, summed by ``make ir-sum``. The worst grid current density is 0.380 of the grade's limit (60% of the technology LEF's), on Metal1 at the top.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released through a two-flop synchronizer in their own clock domain. The core reset reaches the slices as ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+   * - ``rst_core_n``
+     - 4 ``clk_ctrl`` periods (125 ns), both clocks running
+     - the core domain, the slices and every FIFO
+   * - ``rst_ctrl_n``
+     - 2 ``clk_ctrl`` periods (62.5 ns)
+     - the register port
+   * - both
+     - the longer of the two
+     - the whole block, to its power-up state
+
+The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. ``frame_ready`` and ``event_valid`` stay low until two cycles after the core reset is released. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
+
+Register port
+-------------
+
+The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit word addresses and 32-bit data. ``reg_addr``, ``reg_write`` and ``reg_wdata`` are held from the rise of ``reg_req`` until ``reg_ack`` rises. Every access is made in the core domain, and the longest waits are in the interface notes. The ``ID`` register reads 0x53504331.
+
+Scan
+----
+
+Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain k of S0, S1, S2 and S3 and then through the top's own segment. In chains 0 and 1 a lockup latch stands between the top's ``clk_core`` and ``clk_ctrl`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - chains
+     - 8
+   * - flops a chain
+     - 2,826 to 2,831 (a slice's segment 606 or 607, the top's 402 to 405)
+   * - shift clock
+     - 50 ns (20 MHz) on both ``clk_core`` and ``clk_ctrl``, same phase
+   * - shift
+     - ``scan_en`` = 1 and ``test_mode`` = 1
+   * - use
+     - ``scan_en`` = 0 and ``test_mode`` = 0
+   * - ``test_mode``
+     - takes both reset pins past their synchronizers, so the tester drives every register's reset
+
+The chain lengths are those of the flow's scan report of run top-10 and of the slice in run slice-12 (``scripts/chain_lengths.tcl``).
+
+Views
+-----
+
+``make views`` writes the views of both levels to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.def``, ``LEVEL.odb``
+     - the routed database (linked to the flow's)
+   * - ``LEVEL.gds``
+     - the layout with the kit's cells, memories and slices merged. The top's copy has its boundary drawn as the L
+   * - ``LEVEL.lef``
+     - the abstract, with the notch free at the top
+   * - ``LEVEL_CORNER.lib``
+     - the timing view at each corner
+   * - ``LEVEL_CORNER.spef``
+     - the level's own parasitics at each corner
+   * - ``LEVEL_CORNER_clocks.rpt``
+     - the clock figures of that corner
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the final netlist without and with supply pins
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, written back from the routed level at the slow corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - memories
+     - late cell derate
+     - capacitance scale
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.1235 (OCV 1.05 times aging 1.07)
+     - 1.12
+   * - ``typ_1p20V_25C``
+     - 1.2 V, 25 C
+     - 1.2 V, 25 C
+     - 1.05
+     - 1.0
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 1.05
+     - 0.88
+
+Early delays are derated by 0.95 and late net delays by 1.05 at every corner. The mode SDCs carry the slow corner's derates, so a tool that reads them at another corner must set that corner's. The timing views leave out exceptions that end on a point or pass through one, which makes them tighter, never looser. ``scan_out`` therefore keeps its timing arcs in the views although the functional SDC false-paths it.
+
+Not signed off
+--------------
+
+- The L covers 7.689 mm2 against the die plan's 7 mm2. This is an open item of the sign-off.
+- Sign-off judged the flow's GDS, whose boundary is the bounding box. The hand-off GDS differs from it only in that boundary shape.
+- The views, the mode SDCs and the figures above are not judged by sign-off.
+- The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
+- Hold at the fast corner is thin at the top, into a noise bank's data pins, as the record of run top-10 shows.
+- The memory clock lead at the top reaches 0.506 ns at the slow corner on the equalizer's banks, against about 0.3 ns in the plan.
