@@ -44,7 +44,7 @@ Figures come from the sign-off runs slice-12 and top-10 (`runs/runs.csv`, `runs/
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), interface notes, design review |
+| `doc/` | the plan (specification, floorplan, clocking), interface notes, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/` | reference model, case generator, generated cases and faulty inputs for our own checks |
 | `tb/` | the self-checking testbench, the scan flush and the four-state bench |
@@ -64,3 +64,15 @@ The test command is
     make ci
 
 which runs the bench, coverage and mutants at both levels, the flow of both levels at full size through detailed routing with its checks, the early sign-off, and our own netlist checks, in about 10 minutes on 15 cores. `make signoff` rebuilds every level and runs the whole sign-off and our checks. Results go to `build/`, which is never committed.
+
+## Hand-off
+
+The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of the current databases.
+
+| target | builds | on runs slice-12 and top-10 |
+|---|---|---|
+| `make views` | `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | 34 s; notch free in the top's GDS and LEF |
+| `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 11 s, or 9 minutes with the sign-off ir runs that it needs; 30 and 43 trunk nets comply, worst current density 0.219 and 0.380 of the grade's limit |
+| `make integration-figures` | outline, notch, pins, supply pins and clock latencies of both levels, for the integration notes | under 1 s after `make views` |
+| `make notch-free-fails`, `trunk-check-fails`, `current-density-fails` | each check on a faulty input from `tests/cases/layout/`, which must fail | each fails as expected |
+
