@@ -1,7 +1,9 @@
 # CLOCK
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
-set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+set setup_uncertainty 0.25
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_core]
+set hold_uncertainty 0.05
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk_core]
 
 # LATCHES
 # In shift every gate is open and the frame buffer's word latches follow write_held in each high phase. Their borrow

@@ -1,8 +1,10 @@
 # CLOCKS
 create_clock -name clk_core -period 7.8125 [get_ports clk_core]
 create_clock -name clk_ctrl -period 31.25 [get_ports clk_ctrl]
-set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_ctrl}]
-set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_ctrl}]
+set setup_uncertainty 0.25
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk_core clk_ctrl}]
+set hold_uncertainty 0.05
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {clk_core clk_ctrl}]
 
 # LATCHES
 # The event buffer's entry latches open in the high phase of the cycle after a write and take push_held, which is

@@ -2,8 +2,10 @@
 # Both clock ports shift at the same rate and phase, so chains cross between the domains through lockup latches.
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 create_clock -name clk_ctrl -period 50.0 [get_ports clk_ctrl]
-set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_ctrl}]
-set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_ctrl}]
+set setup_uncertainty 0.25
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk_core clk_ctrl}]
+set hold_uncertainty 0.05
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {clk_core clk_ctrl}]
 
 # LATCHES
 # In shift every gate is open and the event buffer's entry latches follow push_held in each high phase. Their borrow

@@ -48,3 +48,23 @@ proc setup_wns {} {
     if {[llength $others]} { set worst [tcl::mathfunc::min {*}$others] }
     return $worst
 }
+
+# SETUP REPAIR
+# A latch that borrows sits at zero slack, so a repair margin would count every such latch as a miss and the
+# repair would stall on them. The margin goes into the clocks' setup uncertainty instead, which the borrow
+# absorbs, and the SDC's own value comes back afterwards.
+proc repair_setup {margin args} {
+    set_clock_uncertainty -setup [expr {$::setup_uncertainty + $margin}] [all_clocks]
+    repair_timing -setup -setup_margin 0 {*}$args
+    set_clock_uncertainty -setup $::setup_uncertainty [all_clocks]
+}
+
+# HOLD REPAIR
+# The margin goes into the clocks' hold uncertainty, and the repair aims just under zero beyond it. Aimed at a
+# margin of its own, the repair also pads paths that it judges close for coupling, which took the input pin
+# registers past their setup budget.
+proc repair_hold {margin args} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+    repair_timing -hold -hold_margin -0.001 {*}$args
+    set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+}

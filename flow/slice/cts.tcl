@@ -124,9 +124,9 @@ repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 set_clock_uncertainty -hold [expr {0.05 + $::env(BANK_HOLD_MARGIN)}] $bank_clocks
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 set hold_cells [expr {[llength [$block getInsts]] - $before}]
 
 # DETAILED PLACEMENT

@@ -31,8 +31,8 @@ read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 set bank_clocks [get_pins -of_objects [get_cells -filter "is_memory == 1" *] -filter "name == A_CLK"]
 set_clock_uncertainty -hold [expr {0.05 + $::env(BANK_HOLD_MARGIN)}] $bank_clocks
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_setup $::env(SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -55,7 +55,7 @@ SLICE_CTS := CTS_CLUSTER_SIZE=8 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.3 TRUNK_LAYERS=M
 # Capacity is cut most on Metal2 and Metal3, where pin access crowds the detailed router. Repair here aims a
 # fifth of a nanosecond past the clock, which routing and extraction have taken back so far.
 SLICE_GROUTE := GRT_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ANTENNA_MARGIN=10 \
-    BANK_HOLD_MARGIN=0.25 HOLD_MARGIN=0.03 SETUP_MARGIN=0.2 CAP_MARGIN=0 SLEW_MARGIN=0 \
+    BANK_HOLD_MARGIN=0.25 HOLD_MARGIN=0.03 SETUP_MARGIN=0.2 CAP_MARGIN=0 SLEW_MARGIN=10 \
     $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
 
 # DETAILED ROUTE

@@ -470,7 +470,7 @@ repair_tie_fanout -separation 1.0
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+repair_setup $::env(SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

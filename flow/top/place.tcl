@@ -46,7 +46,7 @@ estimate_parasitics -placement
 repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+repair_setup $::env(SETUP_MARGIN) -skip_buffer_removal
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -7,11 +7,11 @@ TOP_SYNTH := SYNTH_EFFORT=high \
 # FLOORPLAN
 # T is sized for 60% utilization of what its memories and their halos leave free, with flops at their scan
 # twins' area. Channels between slices are at most 40 um. The one beside the notch carries the broadcast, the
-# returns of S2 and S3, scan, resets, test and the clock. At 88.80 um it has 370 upright tracks on Metal2 and
-# Metal4 (0.48 um pitch), 367 beside the trunk's double width and spacing, so the 293 global routes that crossed
-# the mouth of an 80.64 um channel would take 80% of them. The die margins carry no wires, since every pin
-# enters straight into rows or channels, and keep to the slice's own 5 um.
-TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=88.80 \
+# returns of S2 and S3, scan, resets, test and the clock. At 89.76 um it has 374 upright tracks on Metal2 and
+# Metal4 (0.48 um pitch), 368 beside the two trunk legs to S2 and S3 at double width and spacing, so the 293
+# global routes that crossed the mouth of an 80.64 um channel would take 80% of them. The die margins carry no
+# wires, since every pin enters straight into rows or channels, and keep to the slice's own 5 um.
+TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=89.76 \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # MACROS
