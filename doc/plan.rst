@@ -57,7 +57,7 @@ With ``PIPES`` = 1 a slice has one pipe, which takes one pair a pass, so a set t
 Frame buffer and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each half of a slice's frame buffer is 32 words of four bins. A word is a 32-bit latch behind its own clock gate. A write opens the word's gate for one cycle, so the latch is transparent in the high phase of the next cycle and takes ``write_held``, the write data registered at the write's edge. A word therefore shows its new bins from the cycle after the write, as a register would. The half that the passes read is registered when a pass starts.
+Each half of a slice's frame buffer is 32 words of four bins. A word is a 32-bit latch behind its own clock gate. A write opens the word's gate for one cycle, so the latch is transparent in the high phase of the next cycle and takes ``write_held``, the write data registered at the write's edge. A word therefore shows its new bins from the cycle after the write, as a register would. The half that the passes read is a register loaded at the end of a pass's first cycle, so it changes in the same cycle as the shift stage moves to the new pass.
 
 Each kernel of a pipe has a window selector. In the cycle of a column it registers the column's bin and enable. In the next cycle it shifts the frame of the pass's half by the bin, in seven 2:1 levels, and registers the 16 bytes from bin - 8 to bin + 7 (zero outside the frame). The frame is read one cycle after the column, so a half must stay unwritten until the cycle after its last column. Writes keep 8 clear cycles after a pass's last column at the slice pins, as the interface notes give, and an assertion in the slice checks that no write is taken into the half that a shift stage reads.
 
@@ -172,7 +172,7 @@ One pipe takes about 40% off the slice's cells but doubles the hop time (2,049 c
 Area budget
 ~~~~~~~~~~~
 
-The die plan gives the L 7 mm2, and we plan it at 6.9 mm2 at most. Repair buffers and hold cells come after the floorplan and raise the utilization of a fixed outline, so the 0.1 mm2 in hand is for a floorplan that must grow late. Cells are counted unit by unit by a synthesis that keeps every module's border (``make area-budget``), with flops at their scan twins' area and clock gates in their units. It comes out 2% above the flat netlist that sizes the outline.
+The die plan gives the L 7 mm2, and we plan it at 6.9 mm2 at most. Repair buffers and hold cells come after the floorplan and raise the utilization of a fixed outline, so the 0.1 mm2 in hand is for a floorplan that must grow late. Cells are counted unit by unit by a synthesis that keeps every module's border (``make area-budget``), with flops at their scan twins' area and clock gates in their units. It comes out 2% above the flat netlist that sizes the outline in the slice, and 1% at the top.
 
 .. list-table:: Slice units (um2)
    :header-rows: 1
@@ -256,7 +256,9 @@ The outline follows from the flat netlists:
 
 - Slice: 432,263 um2 of cells with scan twins at 62% over a core 1,608.96 um wide gives a band of 434.70 um, a core of 1,608.96 x 839.16 um and a die of 1,619.52 x 854.28 um (1.384 mm2).
 - T: 251,222 um2 at 60% plus 493,793 um2 of memories and halos, at the slice's height, is 1,068.48 um wide (0.913 mm2).
-- L: 4 x 1.384 + 0.913 mm2, with 0.349 mm2 of channels and margins, is 6.797 mm2, in a bounding box of 4,318.08 x 2,653.56 um.
+- L: 4 x 1.384 + 0.913 mm2, with 0.365 mm2 of channels and margins, is 6.811 mm2, in a bounding box of 4,318.08 x 2,653.56 um.
+
+The tree, repair and hold cells come after the floorplan and fill the band, not the outline. If a band must grow, each row of 3.78 um in the slices adds 0.025 mm2 to the L, so the 0.09 mm2 between 6.811 and 6.9 mm2 is three rows a slice.
 
 Timing budget
 -------------
@@ -264,9 +266,9 @@ Timing budget
 The long-life grade's 7% aging derate applies over the 5% OCV on cell delays at the slow corner, macros included. Read as a sum that would be 1.12; we apply the product, 1.05 x 1.07 = 1.1235, which is the stricter reading, since the grade may only tighten the kit. Of the 7.8125 ns period, 0.25 ns is setup uncertainty, which leaves 7.5625 ns.
 
 - The 512x64 read takes 6.42 ns at the table's corner and 6.48 to 6.52 ns at a realistic clock slew and load, so 7.28 to 7.33 ns derated. With a scan flop's setup of about 0.28 ns the read has no margin, so the banks' clock pins are clocked about 0.3 ns ahead of the registers by design, and each bank output goes straight into a capture register at the macro. At placement the read had +0.195 ns with the early clock (7.253 ns clock to data, derated), and about -0.10 ns without it.
-- The broadcast and the return are registered at both ends. The slice keeps 1.5625 ns (20% of the period) for its pin registers, and the top keeps 6.25 ns for its own register, the repeated run of about 2 mm to the farthest slice and the uncertainty. ``ret_ready`` is driven from a register at the top's arbiter and has 5.0 ns outside the slice. ``rst_n`` reaches some 4,800 flops in a slice, so the slice keeps 60% of the period for its reset tree.
+- The broadcast and the return are registered at both ends. The slice keeps 1.5625 ns (20% of the period) for its pin registers, and the top keeps 6.25 ns for its own register, the repeated run of about 2 mm to the farthest slice and the uncertainty. ``ret_ready`` is driven from a register at the top's arbiter and has 5.0 ns outside the slice. ``rst_n`` reaches some 2,100 flops in a slice, so the slice keeps 60% of the period for its reset tree.
 - Hold into the macros is large (1.05 ns on the 64-bit macros' data and mask pins at the slow corner). The early macro clock takes that much more hold off the paths into the banks, and the rest is met with delay cells after the tree.
-- The latch arrays borrow. Their write data is launched at the edge that opens them, so it arrives in the open phase. The SDC holds the borrow to 2 ns of the 3.9 ns high phase, and the paths onward from a latch, into the window selectors or the event port register, are timed from the data's arrival. The slice's first layout borrowed 0.88 ns at most. Hold at a latch is checked at its closing edge, half a period after the data's launch.
+- The latch arrays borrow. Their write data is launched at the edge that opens them, so it arrives in the open phase, and the setup check is against the closing edge. The SDC holds the borrow to 2 ns of the 3.9 ns high phase, and the paths onward from a latch, into the window selectors or the event port register, are timed from the data's arrival. The slice's first layout borrowed 0.88 ns at most. The next write data is launched a full period after the last, half a period after the latch has closed, which is the hold check at the latch.
 - The window selector's shift stage takes the frame from the latches, through the half select and seven 2:1 levels, to the window register in one period. Its bin register drives 632 selects of the first level through a buffer tree.
 
 Floorplan
@@ -302,13 +304,13 @@ The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it 
    * - notch-side channel
      - 88.80 um
    * - die margins
-     - 5.00 um
+     - 5.28 um east and west, 7.56 um north and south
 
 The L is within the die plan's 7 mm2 and its own budget of 6.9 mm2. The four slices take 5.535 mm2, T 0.913 mm2, and the channels and margins 0.363 mm2.
 
 The notch-side channel carries the broadcast, the returns of S2 and S3, the scan chains, the reset and test inputs, and the clock trunk. Its width is set by the routes through its mouth, level with S2's south edge, on the upright layers Metal2 and Metal4. At a first width of 80.64 um the placement put 209 wires through the mouth, and the global route 293 guides on 336 tracks (87%), more than the detailed router should be asked to fill. We size the channel so that the guides take at most 80% of the tracks left beside the trunk, whose double width and spacing on Metal4 take 3 tracks: 293 guides need 367 tracks, 370 with the trunk, which at two layers of 0.48 um pitch is 88.80 um. At that width the placement counts 208 wires (57%) and the global route 270 guides (73%). The first freeze had 96 um, sized for half the tracks at placement.
 
-The die margins carry no wires. Every pin enters straight into rows or a channel, and the top's grid needs no ring, so the margins are 5 um, as in the slice. The first freeze had 10 um, which cost 0.05 mm2 around the L's perimeter.
+The die margins carry no wires. Every pin enters straight into rows or a channel, and the top's grid needs no ring, so the margins are 5 um, as in the slice, rounded up to the site width and the row height. The first freeze had 10 um, which cost 0.05 mm2 around the L's perimeter.
 
 Pins are placed from the data flow: frames on the notch's south edge over T next to the inner corner, the register port and events on T's south edge, and clocks, resets and scan in the channels between the slices on the west edge.
 
