@@ -73,6 +73,7 @@ SLICE_RTL = rtl/spc_pkg.sv $(filter-out rtl/spc_pkg.sv,$(wildcard rtl/*.sv))
 SLICE_SDC := constraints/grade.tcl constraints/spc_slice.func.sdc
 SLICE_LIBS := $(call cell_lib,slow_1p08V_125C) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))
 SLICE_COMMON := flow/common/open.tcl flow/common/save.tcl tools/layout_hooks.tcl $(SLICE_SDC) $(SLICE_LIBS)
+SLICE_FAST_LIBS := $(call cell_lib,fast_1p32V_m40C) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),fast_1p32V_m40C))
 include $(SLICE_FLOW)/settings.mk
 
 spc_slice_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(SLICE) \
@@ -98,10 +99,10 @@ $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),3_pins,$(SLICE_DIR)/2_macros.odb,
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),4_scan,$(SLICE_DIR)/3_pins.odb,$(SLICE_COMMON) $(SLICE_FLOW)/scan.tcl,$(SLICE_SCAN)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),5_grid,$(SLICE_DIR)/4_scan.odb,$(SLICE_COMMON) $(SLICE_FLOW)/grid.tcl,$(SLICE_GRID)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),6_place,$(SLICE_DIR)/5_grid.odb,$(SLICE_COMMON) $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl,$(SLICE_PLACEMENT)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_CTS)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),8_groute,$(SLICE_DIR)/7_cts.odb,$(SLICE_COMMON) $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_GROUTE)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),9_route,$(SLICE_DIR)/8_groute.odb,$(SLICE_COMMON) $(SLICE_FLOW)/route.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_ROUTE)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),10_finish,$(SLICE_DIR)/9_route.odb,$(SLICE_COMMON) $(SLICE_FLOW)/finish.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_FINISH)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_CTS)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),8_groute,$(SLICE_DIR)/7_cts.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_GROUTE)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),9_route,$(SLICE_DIR)/8_groute.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/route.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_ROUTE)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),10_finish,$(SLICE_DIR)/9_route.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/finish.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_FINISH)))
 
 # The routed slice as one GDS, with the kit's layouts of the cells and banks merged in.
 SLICE_GDS := $(SLICE_DIR)/$(SLICE).gds
@@ -132,13 +133,14 @@ slice: slice-finish
 .PHONY: slice slice-synth slice-floorplan slice-macros slice-pins slice-scan slice-grid slice-place slice-cts slice-groute slice-route slice-finish slice-gds
 
 # Views of the routed slice for the top: one LEF, and Liberty for each corner from its own session, since a
-# session with several corners gives every view the slow clock-to-output.
+# session with several corners gives every view the slow clock-to-output. The final stage's fast corner is
+# therefore left out here.
 SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach c,$(CORNERS),$(SLICE_DIR)/views/$(SLICE)_$(c).lib)
 
 $(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl
 	@mkdir -p $(@D) $(SLICE_DIR)/logs
 	@echo "$(SLICE): views at $*"
-	@env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 SIGNOFF_CORNER=$* \
+	@env $(spc_slice_ENV) $(SLICE_FINISH) LIB_FAST= PORT_DRIVERS=0 SIGNOFF_CORNER=$* \
 	    SIGNOFF_ROLE=$(if $(findstring slow,$*),slow,$(if $(findstring fast,$*),fast,typical)) \
 	    LIB_SLOW="$(call cell_lib,$*) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),$*))" \
 	    STAGE_IN=$< VIEW_LIB=$@ VIEW_LEF=$(if $(findstring slow,$*),$(SLICE_DIR)/views/$(SLICE).lef) \

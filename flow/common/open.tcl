@@ -6,8 +6,22 @@ set_thread_count $::env(THREADS)
 source $::env(LAYOUT_HOOKS)
 
 # LIBRARIES
-foreach library $::env(LIB_SLOW) {
-    read_liberty $library
+# Stages that repair timing load the fast corner beside the slow one, so that hold is repaired at both corners
+# that sign-off judges. Other stages, and every timing view, keep to one corner.
+set corners {}
+if {[info exists ::env(LIB_FAST)] && $::env(LIB_FAST) ne ""} {
+    set corners {slow fast}
+    define_corners {*}$corners
+    foreach library $::env(LIB_SLOW) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(LIB_FAST) {
+        read_liberty -corner fast $library
+    }
+} else {
+    foreach library $::env(LIB_SLOW) {
+        read_liberty $library
+    }
 }
 
 # DESIGN
@@ -35,3 +49,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 proc microns {value} { ord::dbu_to_microns $value }
 proc dbu {value} { expr {round($value * [[ord::get_db_block] getDefUnits])} }
+
+# Worst slack of each corner, as report lines with the corner appended to the name.
+proc corner_slacks {channel name side} {
+    foreach corner $::corners {
+        puts $channel "${name}_$corner [format %.3f [worst_slack -$side -corner $corner]]"
+    }
+}

@@ -12,7 +12,10 @@ clock_figures [file rootname $::env(VIEW_LIB)]_clocks.rpt
 
 # TIMING VIEW
 # One corner a session, and an SDC without port drivers, so that no arc carries the slow corner's or the
-# driver's delay.
+# driver's delay. With a second corner loaded the fast view would get the slow clock-to-output.
+if {[llength $corners]} {
+    error "timing views are written with one corner loaded, not [join $corners { and }]"
+}
 write_timing_model -library_name $::env(DESIGN)_$::env(SIGNOFF_CORNER) -cell_name $::env(DESIGN) $::env(VIEW_LIB)
 
 # LAYOUT VIEW

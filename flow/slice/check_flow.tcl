@@ -86,7 +86,7 @@ check slack {
     set setup [figure $reports/finish_summary.rpt wns]
     set hold [figure $reports/finish_summary.rpt hold_wns]
     set listed [regexp -line "^$design:slack(:\\S*)?\\s" [slurp $pending]]
-    set text "setup $setup ns, hold $hold ns at the slow corner"
+    set text "setup $setup ns, hold $hold ns, the worst of the final stage's corners"
     if {$setup < 0 || $hold < 0} {
         verdict slack $listed "$text, [expr {$listed ? "listed" : "not listed"} ] in pending"
     } else {

@@ -1,13 +1,26 @@
 # CLOCK FIGURES
 # Register latencies are midway between the early and the late arrival, as sign-off takes them. Macros and
 # clock gates are no registers here. Slew is the worst at any pin of the tree, register and bank pins too.
+# With two corners loaded the latencies are those of the slow corner, since the pin's own figures would pair
+# the slow late arrival with the fast early one.
+proc clock_arrival {pin} {
+    if {![llength $::corners]} {
+        return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no arrival of clk_core at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
 proc clock_figures {file} {
     set registers {}
     set banks {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_clock_gate]} continue
-        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        set arrival [clock_arrival $pin]
         if {[get_property $cell is_memory]} {
             lappend banks [list [get_full_name $pin] $arrival]
         } else {

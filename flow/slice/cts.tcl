@@ -152,6 +152,8 @@ set summary [open $reports/cts_summary.rpt w]
 puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary wns max
+corner_slacks $summary hold_wns min
 puts $summary "hold_cells $hold_cells"
 puts $summary "trunk_nets [llength $trunk]"
 close $summary

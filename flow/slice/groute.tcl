@@ -19,6 +19,7 @@ set summary [open $reports/groute_summary.rpt w]
 puts $summary "first_route_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "first_route_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "first_route_hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary first_route_hold_wns min
 
 # REPAIR ON GLOBAL ROUTES
 # The test inputs are free while repair_design runs, and hold into the banks keeps its own margin, as in the
@@ -56,6 +57,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary wns max
+corner_slacks $summary hold_wns min
 close $summary
 
 source flow/common/save.tcl

@@ -29,6 +29,8 @@ puts $summary "antenna_violations $antennas"
 puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary wns max
+corner_slacks $summary hold_wns min
 close $summary
 
 source flow/common/save.tcl

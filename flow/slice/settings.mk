@@ -41,27 +41,34 @@ SLICE_DONT_USE := DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_e
 # Estimates and extractions from the tree on take the same scale.
 SLICE_WIRES := WIRE_CAP_SCALES="slow 1.12 typical 1.0 fast 0.88" RCX_RULES=rcx_patterns.rules
 
+# HOLD
+# From the tree on, every stage times the slow and the fast corner together, and repair keeps these margins at
+# both. Registers keep 0.05 ns for the routed wires, which take about 0.02 ns from the global route's figure.
+# The banks keep 0.1 ns more, since the early bank clock leaves their 1 ns of hold (0.4 ns at fast) to delay cells.
+SLICE_HOLD := LIB_FAST="$(SLICE_FAST_LIBS)" HOLD_MARGIN=0.05 BANK_HOLD_MARGIN=0.1
+
 # CLOCK TREE
 # Leaves drive at most 8 pins, the Liberty fanout limit. The tree aims well under the grade's 0.5 ns so that
 # clock pins stay sharp at the typical corner too. The banks' clock buffers are placed at their pins and
 # clocked 0.3 ns ahead of the registers' mean.
 SLICE_CTS := CTS_CLUSTER_SIZE=8 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.3 TRUNK_LAYERS=Metal4-Metal5 \
     MACRO_CLOCK_LEAD=0.3 PORT_BUFFER=sg13g2_buf_8 \
-    BANK_HOLD_MARGIN=0.25 HOLD_MARGIN=0.03 SETUP_MARGIN=0.1 CAP_MARGIN=0 SLEW_MARGIN=0 \
-    $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
+    SETUP_MARGIN=0.1 CAP_MARGIN=0 SLEW_MARGIN=0 \
+    $(SLICE_HOLD) $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
 
 # GLOBAL ROUTE
 # Capacity is cut most on Metal2 and Metal3, where pin access crowds the detailed router. Repair here aims a
-# fifth of a nanosecond past the clock, which routing and extraction have taken back so far.
+# fifth of a nanosecond past the clock, which routing and extraction have taken back so far, and keeps 10% of
+# the slew limit for the routed wires, which took a weak driver 4% over it.
 SLICE_GROUTE := GRT_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15" ANTENNA_MARGIN=10 \
-    BANK_HOLD_MARGIN=0.25 HOLD_MARGIN=0.03 SETUP_MARGIN=0.2 CAP_MARGIN=0 SLEW_MARGIN=0 \
-    $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
+    SETUP_MARGIN=0.2 CAP_MARGIN=0 SLEW_MARGIN=10 \
+    $(SLICE_HOLD) $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
 
 # DETAILED ROUTE
-SLICE_ROUTE := DRT_END_ITER=64 $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
+SLICE_ROUTE := DRT_END_ITER=64 $(SLICE_HOLD) $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
 
 # FINISH
-SLICE_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" $(SLICE_WIRES) $(SLICE_LAYERS)
+SLICE_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" $(SLICE_HOLD) $(SLICE_WIRES) $(SLICE_LAYERS)
 
 # ALL STAGES
 SLICE_SETTINGS := $(SLICE_FLOORPLAN) $(SLICE_PINS) $(SLICE_SCAN) $(SLICE_GRID) $(SLICE_PLACEMENT) $(SLICE_CTS) $(SLICE_GROUTE) $(SLICE_ROUTE) $(SLICE_FINISH)
