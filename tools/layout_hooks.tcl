@@ -37,3 +37,10 @@ proc extract_for_timing {rules} {
 proc repair_design_with_case_ports {args} {
     repair_design {*}$args -case_ports
 }
+
+# Hold repair on the extracted wires of a routed design. The layout tool routes the cells that it adds,
+# extracts again and takes back a round that ends worse. Design repair is left out, since it sharpens the
+# edges into the memories by taking hold cells out.
+proc repair_hold_on_routes {margin rules} {
+    repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -skip_design
+}
