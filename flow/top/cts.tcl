@@ -106,9 +106,12 @@ proc loads_of {inst} {
     return $loads
 }
 
-# Rising arrival of the clock at a pin, midway between early and late, as the port budgets count it.
+# Rising arrival of the clock at a pin, midway between early and late, as the port budgets count it. The tree is
+# balanced at the slow corner, where the budgets were derived.
+set balance_corner [expr {[llength $corners] ? "slow" : ""}]
 proc arrival {pin {clock clk_core}} {
-    with_output_to_variable text { report_arrival -digits 6 $pin }
+    set scene [expr {$::balance_corner eq "" ? {} : [list -scene $::balance_corner]}]
+    with_output_to_variable text { report_arrival {*}$scene -digits 6 $pin }
     if {![regexp "\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} { error "no arrival of $clock at $pin" }
     expr {($early + $late) / 2}
 }
@@ -345,7 +348,7 @@ foreach library $::env(LIB_SLOW) {
     if {[string match *spc_slice* [file tail $library]]} { set slice_latency [view_latency $library] }
 }
 set ::clock_tree_built 1
-proc register_mean {} { mean_clock_arrival clk_core }
+proc register_mean {} { mean_clock_arrival clk_core $::balance_corner }
 proc delay_ahead {inst cell {pin A}} {
     lassign [box $inst] x y
     set new [buffer_ahead [list [$inst findITerm $pin]] $cell [list $x $y] clock_trim]
@@ -491,6 +494,8 @@ set summary [open $reports/cts_summary.rpt w]
 puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary wns max
+corner_slacks $summary hold_wns min
 puts $summary "trunk_stages $trunk_stages ctrl_stages $ctrl_stages leg_stages $leg_stages"
 puts $summary "slice_view_latency [format %.3f $slice_latency]"
 set mean [register_mean]
@@ -517,7 +522,7 @@ foreach port {clk_core clk_ctrl} {
 }
 puts $summary "worst_clock_slew [format %.3f $worst]"
 puts $summary "trunk_nets [llength $trunk_nets]"
-puts $summary "ctrl_mean_arrival [format %.3f [mean_clock_arrival clk_ctrl]]"
+puts $summary "ctrl_mean_arrival [format %.3f [mean_clock_arrival clk_ctrl $balance_corner]]"
 close $summary
 report_clock_skew >> $reports/cts_summary.rpt
 report_clock_latency -include_internal_latency >> $reports/cts_summary.rpt

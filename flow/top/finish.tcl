@@ -45,6 +45,8 @@ set summary [open $reports/finish_summary.rpt w]
 puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary wns max
+corner_slacks $summary hold_wns min
 close $summary
 report_design_area >> $reports/finish_summary.rpt
 

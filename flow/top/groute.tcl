@@ -61,6 +61,7 @@ puts $summary "slice_diodes $count"
 puts $summary "first_route_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "first_route_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "first_route_hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary first_route_hold_wns min
 
 # REPAIR ON GLOBAL ROUTES
 # Each tie load gets its own tie cell beside it; shared ties were buffered across the memories. The trees of
@@ -71,11 +72,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-# Timing repair's own buffers can be weak for the wires they are left with.
+# Setup repair's own buffers can be weak for the wires they are left with.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Hold comes last. Design repair sharpens the edges into the memories, and after hold repair it took the delay
+# cells at their data pins back to plain buffers.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -137,6 +141,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 puts $summary "wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary wns max
+corner_slacks $summary hold_wns min
 close $summary
 
 source flow/common/save.tcl

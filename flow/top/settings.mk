@@ -37,9 +37,10 @@ TOP_PLACEMENT := PLACE_DENSITY=0.70 SLICE_OUTPUT_BUFFER=sg13g2_buf_4 SCAN_CHAINS
 TOP_DONT_USE := DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*"
 
 # HOLD
-# The memories' inputs keep 0.1 ns of hold in hand, the registers 0.08 ns, which extraction takes down to
-# about 0.05 ns.
-TOP_HOLD := HOLD_MARGIN=0.08 MEMORY_HOLD_MARGIN=0.1
+# From the tree on, every stage times the slow and the fast corner together, and repair keeps these margins at
+# both. Registers keep 0.05 ns and the memories' inputs 0.1 ns, for the routed wires and the memories' 1 ns of
+# hold (0.4 ns at fast), which delay cells meet.
+TOP_HOLD := LIB_FAST="$(TOP_FAST_LIBS)" HOLD_MARGIN=0.05 MEMORY_HOLD_MARGIN=0.1
 
 # CLOCK TREE
 # The trunk and the legs to the slices are repeated every 400 um at most. The memories' clocks lead the registers'

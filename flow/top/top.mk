@@ -14,6 +14,8 @@ NOTCH_TRACK_SHARE ?= 0.5
 # The slices enter as the placed slice's views. Other views can be named on the command line.
 TOP_SLICE_LEF ?= $(SLICE_DIR)/views/$(SLICE).lef
 TOP_SLICE_LIB ?= $(SLICE_DIR)/views/$(SLICE)_slow_1p08V_125C.lib
+TOP_SLICE_FAST_LIB ?= $(SLICE_DIR)/views/$(SLICE)_fast_1p32V_m40C.lib
+TOP_FAST_LIBS = $(call cell_lib,fast_1p32V_m40C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),fast_1p32V_m40C)) $(TOP_SLICE_FAST_LIB)
 
 spc_top_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
@@ -44,10 +46,10 @@ $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),3_pins,$(TOP_DIR)/2_macros.odb,$(TOP_
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),4_scan,$(TOP_DIR)/3_pins.odb,$(TOP_COMMON) $(TOP_FLOW)/scan.tcl,$(TOP_SCAN)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),5_grid,$(TOP_DIR)/4_scan.odb,$(TOP_COMMON) $(TOP_FLOW)/grid.tcl,$(TOP_GRID)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),6_place,$(TOP_DIR)/5_grid.odb,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl,$(TOP_PLACEMENT)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),7_cts,$(TOP_DIR)/6_place.odb,$(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold.tcl,$(TOP_CTS)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),8_groute,$(TOP_DIR)/7_cts.odb,$(TOP_COMMON) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/hold.tcl,$(TOP_GROUTE)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),9_route,$(TOP_DIR)/8_groute.odb,$(TOP_COMMON) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold.tcl,$(TOP_ROUTE)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),10_finish,$(TOP_DIR)/9_route.odb,$(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/hold.tcl,$(TOP_FINISH)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),7_cts,$(TOP_DIR)/6_place.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold.tcl,$(TOP_CTS)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),8_groute,$(TOP_DIR)/7_cts.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/hold.tcl,$(TOP_GROUTE)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),9_route,$(TOP_DIR)/8_groute.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold.tcl,$(TOP_ROUTE)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),10_finish,$(TOP_DIR)/9_route.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/hold.tcl,$(TOP_FINISH)))
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
