@@ -164,6 +164,7 @@ The long-life grade adds 7% to the 5% late derate on cell delays at the slow cor
 - The 512x64 read takes 6.42 ns at the table's corner and 6.48 to 6.52 ns at a realistic clock slew and load, so 7.26 to 7.30 ns derated. With a scan flop's setup of about 0.28 ns the read has no margin, so the banks' clock pins are clocked about 0.3 ns ahead of the registers by design, and each bank output goes straight into a capture register at the macro. At placement the read had +0.195 ns with the early clock (7.253 ns clock to data, derated), and about -0.10 ns without it.
 - The broadcast and the return are registered at both ends. The slice keeps 1.5625 ns (20% of the period) for its pin registers, and the top keeps 6.25 ns for its own register, the repeated run of about 2 mm to the farthest slice and the uncertainty. ``ret_ready`` is driven from a register at the top's arbiter and has 5.0 ns outside the slice. ``rst_n`` reaches some 4,800 flops in a slice, so the slice keeps 60% of the period for its reset tree.
 - Hold into the macros is large (1.05 ns on the 64-bit macros' data and mask pins at the slow corner). The early macro clock takes that much more hold off the paths into the banks, and the rest is met with delay cells after the tree.
+- The fast corner decides hold. There the macros ask 0.38 to 0.41 ns, while the early clock's lead shrinks from about 0.3 ns to about 0.13 ns and the data paths to about 40% of their slow delay. Hold is therefore repaired at the slow and fast corners together, with 0.1 ns kept at the macros' pins and 0.05 ns at registers.
 
 Floorplan
 ---------

@@ -21,3 +21,9 @@ top-08,spc_top,GDS,0.507,0.000,0.001,0,0,405760,trunks kept to Metal4 and Metal5
 slice-12,spc_slice,GDS,0.098,0.000,0.054,388,0,672591,bench judges ports from the first clock edge in reset; full sign-off SIGNOFF PASS
 top-09,spc_top,GDS,0.507,0.000,0.001,0,0,405760,top-08's database after the slice passed; full sign-off FAIL only on the stale pending row for levels
 top-10,spc_top,GDS,0.507,0.000,0.001,0,0,405760,same database with the row removed; full sign-off SIGNOFF PASS
+hold-01,spc_top,detailed route,0.580,0.000,0.035,,0,407647,top-10's flow from the tree at the 1.1235 grade; memory hold margin 0.1; sign-off slack and electrical only; flat skew 0.708 ns
+hold-02,spc_top,detailed route,0.501,0.000,-0.011,,0,406692,memory hold margin 0.2; design repair after hold repair takes the delay cells at the detector state's data pins back to buffers
+hold-03,spc_slice,GDS,0.125,0.000,0.085,,0,676359,hold repaired at slow and fast together; electrical fails on one slew of 1.039 ns
+hold-04,spc_slice,GDS,0.106,0.000,0.091,,0,675795,global-route repair keeps 10% of the slew limit; slack and electrical pass
+hold-05,spc_top,detailed route,0.744,0.000,0.009,,0,356103,two corners; hold repair last at global route; extracted register trees 0.1 ns earlier at fast
+hold-06,spc_top,GDS,0.729,0.000,0.100,,0,358175,hold repaired again on routed wires; slack and electrical pass; flat hold +0.083 ns at fast; flat skew 0.799 ns
