@@ -44,7 +44,8 @@ SLICE_WIRES := WIRE_CAP_SCALES="slow 1.12 typical 1.0 fast 0.88" RCX_RULES=rcx_p
 # HOLD
 # From the tree on, every stage times the slow and the fast corner together, and repair keeps these margins at
 # both. Registers keep 0.05 ns for the routed wires, which take about 0.02 ns from the global route's figure.
-# The banks keep 0.1 ns more, since the early bank clock leaves their 1 ns of hold (0.4 ns at fast) to delay cells.
+# The banks keep 0.1 ns more, since the early bank clock leaves their 1 ns of hold (0.4 ns at fast) to delay
+# cells.
 SLICE_HOLD := LIB_FAST="$(SLICE_FAST_LIBS)" HOLD_MARGIN=0.05 BANK_HOLD_MARGIN=0.1
 
 # CLOCK TREE

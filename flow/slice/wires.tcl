@@ -25,7 +25,8 @@ proc write_scaled {source scale spef} {
     close $file
 }
 
-# With two corners, SPEF keeps the session's own corner scale and each corner reads a copy at its scale.
+# The stage's SPEF keeps the scale of the session's corner. With two corners loaded, each corner reads a copy
+# at its own scale.
 proc extract_scaled {scale spef} {
     extract_despite_faults $::env(PLATFORM_DIR)/$::env(RCX_RULES)
     write_spef $spef
