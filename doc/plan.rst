@@ -1,6 +1,5 @@
 Peipus-SPC plan
-===============
-
+========
 Peipus-SPC correlates equalized spectrogram frames of 16 beams against 16 sweep kernels and reports detections as 64-bit event records. It is built on IHP SG13G2 as two levels with one core clock of 128 MHz (7.8125 ns) at the slow corner: ``spc_slice``, a hardened partition placed four times, and ``spc_top``, which holds the front end, the kernel store, the sequencer, the detector and the register port. The ports and registers are in the interface notes. This document is the specification of the function, and of the floorplan and clocking that implement it.
 
 Function
@@ -270,6 +269,8 @@ The long-life grade's 7% aging derate applies over the 5% OCV on cell delays at 
 - Hold into the macros is large (1.05 ns on the 64-bit macros' data and mask pins at the slow corner). The early macro clock takes that much more hold off the paths into the banks, and the rest is met with delay cells after the tree.
 - The latch arrays borrow. Their write data is launched at the edge that opens them, so it arrives in the open phase, and the setup check is against the closing edge. The SDC holds the borrow to 2 ns of the 3.9 ns high phase, and the paths onward from a latch, into the window selectors or the event port register, are timed from the data's arrival. The slice's first layout borrowed 0.88 ns at most. The next write data is launched a full period after the last, half a period after the latch has closed, which is the hold check at the latch.
 - The window selector's shift stage takes the frame from the latches, through the half select and seven 2:1 levels, to the window register in one period. Its bin register drives 632 selects of the first level through a buffer tree.
+=======
+- The fast corner decides hold. There the macros ask 0.38 to 0.41 ns, while the early clock's lead shrinks from about 0.3 ns to about 0.13 ns and the data paths to about 40% of their slow delay. Hold is therefore repaired at the slow and fast corners together, with 0.1 ns kept at the macros' pins and 0.05 ns at registers.
 
 Floorplan
 ---------

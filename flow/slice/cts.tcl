@@ -123,7 +123,7 @@ estimate_parasitics -placement
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-set_clock_uncertainty -hold [expr {0.05 + $::env(BANK_HOLD_MARGIN)}] $bank_clocks
+set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::env(HOLD_MARGIN) + $::env(BANK_HOLD_MARGIN)}] $bank_clocks
 repair_setup $::env(SETUP_MARGIN)
 set before [llength [$block getInsts]]
 repair_hold $::env(HOLD_MARGIN)
@@ -152,6 +152,8 @@ set summary [open $reports/cts_summary.rpt w]
 puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+corner_slacks $summary wns max
+corner_slacks $summary hold_wns min
 puts $summary "hold_cells $hold_cells"
 puts $summary "trunk_nets [llength $trunk]"
 close $summary
