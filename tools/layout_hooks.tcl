@@ -44,3 +44,15 @@ proc repair_design_with_case_ports {args} {
 proc repair_hold_on_routes {margin rules} {
     repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -skip_design
 }
+
+# Setup, hold and limits on the extracted wires of a routed design, with a round for any gain, since the last
+# misses are a few endpoints close to zero.
+proc repair_all_on_routes {margin rules} {
+    repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -all_gains
+}
+
+# The layout tool's repair weighs area against period, and by default stops on paths that a little area would
+# mend. The setting is stored in the design, so later stages keep it.
+proc weigh_period_over_area {area_per_period} {
+    set_opt_config -area_per_period $area_per_period -effort high
+}
