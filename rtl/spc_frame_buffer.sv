@@ -17,6 +17,7 @@ module spc_frame_buffer (
 
   logic [1023:0] half_frame [2];
   logic [31:0]   write_held;
+  logic [7:0]    half_copy;                // one copy of the read half for each 16 bytes
 
   // WRITE DATA
   // The word's latch is open in the high phase of the cycle after the write, so the data is held for it.
@@ -50,14 +51,20 @@ module spc_frame_buffer (
   end
 
   // READ HALF
+  // The select reaches 1,024 bits in the cycle after a pass starts, so it is held in eight copies, each
+  // driving 128 of them.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      read_half <= 1'b0;
+      half_copy <= '0;
     end else if (pass_start) begin
-      read_half <= pass_half;
+      half_copy <= {8{pass_half}};
     end
   end
 
-  assign frame = read_half ? half_frame[1] : half_frame[0];
+  for (genvar c = 0; c < 8; c++) begin : g_select
+    assign frame[128*c +: 128] = half_copy[c] ? half_frame[1][128*c +: 128] : half_frame[0][128*c +: 128];
+  end
+
+  assign read_half = half_copy[0];
 
 endmodule

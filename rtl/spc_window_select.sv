@@ -9,6 +9,7 @@ module spc_window_select (
 );
 
   logic [6:0]    bin_held;
+  logic [6:0]    bin_copy;                 // drives the upper half of each level
   logic          enable_held;
   logic [1143:0] padded;
   logic [631:0]  shift_64;
@@ -20,8 +21,10 @@ module spc_window_select (
   logic [127:0]  shift_1;
 
   // BIN STAGE
+  // Each level's select reaches up to 632 bits, so the bin is held twice and each copy drives half of them.
   always_ff @(posedge clk) begin
     bin_held <= bin;
+    bin_copy <= bin;
     enable_held <= enable;
   end
 
@@ -29,13 +32,20 @@ module spc_window_select (
   // Zero bytes either side make byte n + i of the padded frame bin n - 8 + i.
   assign padded = {56'd0, frame, 64'd0};
 
-  assign shift_64 = bin_held[6] ? padded[512 +: 632] : padded[0 +: 632];
-  assign shift_32 = bin_held[5] ? shift_64[256 +: 376] : shift_64[0 +: 376];
-  assign shift_16 = bin_held[4] ? shift_32[128 +: 248] : shift_32[0 +: 248];
-  assign shift_8 = bin_held[3] ? shift_16[64 +: 184] : shift_16[0 +: 184];
-  assign shift_4 = bin_held[2] ? shift_8[32 +: 152] : shift_8[0 +: 152];
-  assign shift_2 = bin_held[1] ? shift_4[16 +: 136] : shift_4[0 +: 136];
-  assign shift_1 = bin_held[0] ? shift_2[8 +: 128] : shift_2[0 +: 128];
+  assign shift_64[0 +: 316] = bin_held[6] ? padded[512 +: 316] : padded[0 +: 316];
+  assign shift_64[316 +: 316] = bin_copy[6] ? padded[828 +: 316] : padded[316 +: 316];
+  assign shift_32[0 +: 188] = bin_held[5] ? shift_64[256 +: 188] : shift_64[0 +: 188];
+  assign shift_32[188 +: 188] = bin_copy[5] ? shift_64[444 +: 188] : shift_64[188 +: 188];
+  assign shift_16[0 +: 124] = bin_held[4] ? shift_32[128 +: 124] : shift_32[0 +: 124];
+  assign shift_16[124 +: 124] = bin_copy[4] ? shift_32[252 +: 124] : shift_32[124 +: 124];
+  assign shift_8[0 +: 92] = bin_held[3] ? shift_16[64 +: 92] : shift_16[0 +: 92];
+  assign shift_8[92 +: 92] = bin_copy[3] ? shift_16[156 +: 92] : shift_16[92 +: 92];
+  assign shift_4[0 +: 76] = bin_held[2] ? shift_8[32 +: 76] : shift_8[0 +: 76];
+  assign shift_4[76 +: 76] = bin_copy[2] ? shift_8[108 +: 76] : shift_8[76 +: 76];
+  assign shift_2[0 +: 68] = bin_held[1] ? shift_4[16 +: 68] : shift_4[0 +: 68];
+  assign shift_2[68 +: 68] = bin_copy[1] ? shift_4[84 +: 68] : shift_4[68 +: 68];
+  assign shift_1[0 +: 64] = bin_held[0] ? shift_2[8 +: 64] : shift_2[0 +: 64];
+  assign shift_1[64 +: 64] = bin_copy[0] ? shift_2[72 +: 64] : shift_2[64 +: 64];
 
   always_ff @(posedge clk) begin
     window <= shift_1;

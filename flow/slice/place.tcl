@@ -1,6 +1,10 @@
 source flow/common/open.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# REPAIR WEIGHTS
+# The window selectors' shift stage and the banks' reads fill the period, so repair may spend area on them.
+weigh_period_over_area $::env(AREA_PER_PERIOD)
+
 # EARLY BANK CLOCK
 # The banks' clock pins will be taken from higher in the tree, 0.3 ns ahead of the registers' mean. Until the
 # tree is built that lead stands here as a pin latency, which only the flow reads.
