@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second. No requirement was eased.
+The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, and rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan). No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -101,4 +101,44 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - The first floorplan cut added up to about 7.6 mm2 against the die plan's 7 mm2, and nothing brought it back.
      - medium
      - The die plan is a budget. The outline follows from the synthesized area and the utilization targets, and the plan records the result against it.
-     - open: the L covers 7.689 mm2 (top-08), listed in signoff/pending
+     - closed at the second freeze: the L covers 6.813 mm2, measured by ``make l-area`` on every routed top
+   * - V1
+     - The plan said hold at a latch is checked at its closing edge half a period after the data's launch. Read that way, every write would show -3 ns of hold, and repair would delay the data past the closing edge.
+     - high as read
+     - The wording was wrong, not the timing. The timer checks setup at the closing edge with the borrow measured from the opening edge, and hold of the next write, launched a full period later, against that closing edge. The plan now says so.
+     - sign-off slack at the latches' data pins, both corners and modes; borrow at most 2 ns in the SDC
+   * - V2
+     - After a scan shift every word of an array holds the same value, so the selectors' word-level levels and the half select, about 5,000 cells of a slice, and the event buffer's entry select cannot be tested by single-capture patterns. The plan claimed under 1% was lost.
+     - medium
+     - The plan states the loss as it is. The arrays' read and write selection needs two-cycle patterns, which have not been generated, and is listed as untested by scan.
+     - none; open
+   * - V3
+     - With passes back to back on different halves, a half register that changes at the start of the new pass would send the old pass's last column through the new half.
+     - medium as read
+     - The register loads at the end of the pass's first cycle, in step with the bin stage, so the last column of the old pass is shifted from the old half. The plan says so.
+     - every bench run, ``workload`` among them (90 hops, passes back to back over both halves); assertion ``frame_read_clear``
+   * - V4
+     - The skew budget of 0.4 ns for registers and 0.3 ns for the early macro clocks adds up to the 0.7 ns limit, with nothing for the macro pins' own spread.
+     - medium
+     - The limit is measured on the routed layouts over every core-clock sink, the macros' pins included.
+     - ``make skew`` on the sign-off runs of both levels
+   * - V5
+     - The notch-side channel was sized with the trunk taking 3 tracks, but the legs to S2 and S3 both cross the channel's mouth.
+     - medium
+     - 6 tracks for the two legs, so the channel is 89.76 um. The strip that rows keep clear along the notch is routing space.
+     - ``make notch-channel`` (205 wires, 55% of 374 tracks) and the global route's 237 guides (63%)
+   * - V6
+     - The 6.9 mm2 budget leaves three rows a slice for cells that come after the floorplan, and the plan did not say where the tree, repair and hold cells go.
+     - medium
+     - They fill the band, not the outline, which the flow fixes at the floorplan. The plan gives the rows in hand.
+     - routed slice at 85% of its core with every cell, no router violation
+   * - V7
+     - The die margins are 5.28 and 7.56 um, not the 5.00 um the plan gave.
+     - low
+     - Corrected: 5 um rounded up to the site width and the row height.
+     - ``make l-area``, floorplan report
+   * - V8
+     - Figures left from earlier revisions: the L's total, the budget's distance from the flat netlist at the top, the reset fanout.
+     - low
+     - Corrected.
+     - this plan

@@ -253,11 +253,11 @@ The frame buffer's 2,048 scan flops were the largest group. As latches (30.8 um2
 
 The outline follows from the flat netlists:
 
-- Slice: 432,263 um2 of cells with scan twins at 62% over a core 1,608.96 um wide gives a band of 434.70 um, a core of 1,608.96 x 839.16 um and a die of 1,619.52 x 854.28 um (1.384 mm2).
+- Slice: 433,132 um2 of cells with scan twins at 62% over a core 1,608.96 um wide gives a band of 434.70 um, a core of 1,608.96 x 839.16 um and a die of 1,619.52 x 854.28 um (1.384 mm2).
 - T: 251,222 um2 at 60% plus 493,793 um2 of memories and halos, at the slice's height, is 1,068.48 um wide (0.913 mm2).
-- L: 4 x 1.384 + 0.913 mm2, with 0.365 mm2 of channels and margins, is 6.811 mm2, in a bounding box of 4,318.08 x 2,653.56 um.
+- L: 4 x 1.384 + 0.913 mm2, with 0.366 mm2 of channels and margins, is 6.813 mm2, in a bounding box of 4,318.08 x 2,653.56 um.
 
-The tree, repair and hold cells come after the floorplan and fill the band, not the outline. If a band must grow, each row of 3.78 um in the slices adds 0.025 mm2 to the L, so the 0.09 mm2 between 6.811 and 6.9 mm2 is three rows a slice.
+The tree, repair and hold cells come after the floorplan and fill the band, not the outline. If a band must grow, each row of 3.78 um in the slices adds 0.025 mm2 to the L, so the 0.09 mm2 between 6.813 and 6.9 mm2 is three rows a slice.
 
 Timing budget
 -------------
@@ -268,7 +268,7 @@ The long-life grade's 7% aging derate applies over the 5% OCV on cell delays at 
 - The broadcast and the return are registered at both ends. The slice keeps 1.5625 ns (20% of the period) for its pin registers, and the top keeps 6.25 ns for its own register, the repeated run of about 2 mm to the farthest slice and the uncertainty. ``ret_ready`` is driven from a register at the top's arbiter and has 5.0 ns outside the slice. ``rst_n`` reaches some 2,100 flops in a slice, so the slice keeps 60% of the period for its reset tree.
 - Hold into the macros is large (1.05 ns on the 64-bit macros' data and mask pins at the slow corner). The early macro clock takes that much more hold off the paths into the banks, and the rest is met with delay cells after the tree.
 - The latch arrays borrow. Their write data is launched at the edge that opens them, so it arrives in the open phase, and the setup check is against the closing edge. The SDC holds the borrow to 2 ns of the 3.9 ns high phase, and the paths onward from a latch, into the window selectors or the event port register, are timed from the data's arrival. The slice's first layout borrowed 0.88 ns at most. The next write data is launched a full period after the last, half a period after the latch has closed, which is the hold check at the latch.
-- The window selector's shift stage takes the frame from the latches, through the half select and seven 2:1 levels, to the window register in one period. Its bin register drives 632 selects of the first level through a buffer tree.
+- The window selector's shift stage takes the frame from the latches, through the half select and seven 2:1 levels, to the window register in one period. With one register, the read half reached its 1,024 selects through ten buffers and the stage missed by 0.25 ns after routing. The read half is therefore held in eight copies and each selector's bin in two, so that no select drives more than 316 bits.
 =======
 - The fast corner decides hold. There the macros ask 0.38 to 0.41 ns, while the early clock's lead shrinks from about 0.3 ns to about 0.13 ns and the data paths to about 40% of their slow delay. Hold is therefore repaired at the slow and fast corners together, with 0.1 ns kept at the macros' pins and 0.05 ns at registers.
 
@@ -280,7 +280,7 @@ Slice
 
 The slice is two rows of banks with the logic band between them. Banks 0 and 2 lie along the north edge (R0) and banks 1 and 3 along the south edge (MX), so all their pins face the band. Pipe 0 works between banks 0 and 1 on the west half, pipe 1 between banks 2 and 3 on the east half, and the frame buffer lies between them. All signal pins are on the east edge.
 
-Two banks side by side set the width, 2 x 784.48 um plus the gap and margins, 1,619.52 um. The band's height follows from the cell area at 62% of the area that the banks and their halos leave free. With every flop counted at its scan twin's area the cells take 432,263 um2, which gives a band of 434.70 um and a die of 1,619.52 x 854.28 um (1.384 mm2). At the first freeze, with flops in the frame buffer and the selectors' coarse stage, the band was 544.32 um and the die 1.561 mm2.
+Two banks side by side set the width, 2 x 784.48 um plus the gap and margins, 1,619.52 um. The band's height follows from the cell area at 62% of the area that the banks and their halos leave free. With every flop counted at its scan twin's area the cells take 433,132 um2, which gives a band of 434.70 um and a die of 1,619.52 x 854.28 um (1.384 mm2). At the first freeze, with flops in the frame buffer and the selectors' coarse stage, the band was 544.32 um and the die 1.561 mm2.
 
 Top
 ~~~
@@ -295,21 +295,21 @@ The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it 
    * - bounding box
      - 4,318.08 x 2,653.56 um, 11.458 mm2
    * - notch
-     - 2,604.48 x 1,784.16 um, from (1,713.60, 869.40)
+     - 2,603.52 x 1,784.16 um, from (1,714.56, 869.40)
    * - L area
-     - 6.811 mm2
+     - 6.813 mm2
    * - T
      - 1,068.48 x 854.28 um
    * - channels between slices
      - 37.80 um
    * - notch-side channel
-     - 88.80 um
+     - 89.76 um
    * - die margins
      - 5.28 um east and west, 7.56 um north and south
 
-The L is within the die plan's 7 mm2 and its own budget of 6.9 mm2. The four slices take 5.535 mm2, T 0.913 mm2, and the channels and margins 0.363 mm2.
+The L is within the die plan's 7 mm2 and its own budget of 6.9 mm2. The four slices take 5.534 mm2, T 0.913 mm2, and the channels and margins 0.366 mm2.
 
-The notch-side channel carries the broadcast, the returns of S2 and S3, the scan chains, the reset and test inputs, and the clock trunk. Its width is set by the routes through its mouth, level with S2's south edge, on the upright layers Metal2 and Metal4. At a first width of 80.64 um the placement put 209 wires through the mouth, and the global route 293 guides on 336 tracks (87%), more than the detailed router should be asked to fill. We size the channel so that the guides take at most 80% of the tracks left beside the trunk, whose double width and spacing on Metal4 take 3 tracks: 293 guides need 367 tracks, 370 with the trunk, which at two layers of 0.48 um pitch is 88.80 um. At that width the placement counts 208 wires (57%) and the global route 270 guides (73%). The first freeze had 96 um, sized for half the tracks at placement.
+The notch-side channel carries the broadcast, the returns of S2 and S3, the scan chains, the reset and test inputs, and the clock trunk. Its width is set by the routes through its mouth, level with S2's south edge, on the upright layers Metal2 and Metal4. At a first width of 80.64 um the placement put 209 wires through the mouth, and the global route 293 guides on 336 tracks (87%), more than the detailed router should be asked to fill. We size the channel so that the guides take at most 80% of the tracks left beside the trunk's two legs to S2 and S3, whose double width and spacing on Metal4 take 3 tracks each: 293 guides need 367 tracks, 373 with the legs, which at two layers of 0.48 um pitch is 89.76 um. The strip that rows keep clear along the notch's edge is routing space and counts. At that width the placement counts 205 wires (55%) and the global route 237 guides (63%). The first freeze had 96 um, sized for half the tracks at placement.
 
 The die margins carry no wires. Every pin enters straight into rows or a channel, and the top's grid needs no ring, so the margins are 5 um, as in the slice, rounded up to the site width and the row height. The first freeze had 10 um, which cost 0.05 mm2 around the L's perimeter.
 
@@ -330,7 +330,7 @@ Resets and test
 
 Both resets assert asynchronously and release through a synchronizer in their own domain. ``test_mode`` bypasses the synchronizers for scan. The core reset reaches the slices as ``rst_n``. Scan has 8 chains at the top ports. Chain k runs from ``scan_in[k]`` through chain k of S0, S1, S2 and S3 in turn and then through the top's own segment to ``scan_out[k]``. We put the top's segment last so that each slice's scan inputs stay wired to the top ports as in the RTL. Inside the top's segment the core-clock flops come first, then a lockup latch, then the ``clk_ctrl`` flops, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
 
-The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains. While shifting, ``scan_en`` opens every gate, so each latch follows its write register (``write_held`` or ``push_held``), which is in a chain. After the last shift every word of an array holds that register's value, and a capture cycle reads it through the array's read logic into chain flops: the window registers through the half select and the shifter, or the event port register through the entry select. The latches' data pins, their outputs and the read logic are therefore tested by single-capture patterns. What they cost is the write selection: a word's gate enable and its decode act only through a write in one capture cycle and a read in the next, so they need two-cycle patterns, which we have not generated. That is 64 gate enables and about 130 decode cells in a slice and 16 and about 40 at the top, under 1% of the cells.
+The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains. While shifting, ``scan_en`` opens every gate, so each latch follows its write register (``write_held`` or ``push_held``), which is in a chain. After the last shift every word of an array holds that register's value, and a capture cycle reads it through the array's read logic into chain flops: the window registers through the half select and the shifter, or the event port register through the entry select. Every word then holds the same value, so single-capture patterns test the latches' data pins and outputs and the selection levels that tell a word from zero padding, but not those that choose between equal words: the half select and the word-level shift levels of the selectors in a slice (about 5,000 cells, 17% of its cells) and the entry select at the top (about 960 cells). Nor do they test the write selection, since a word's gate enable acts only through a write in one capture cycle and a read in the next. All of these need two-cycle patterns, which we have not generated, so the arrays' read and write selection is the part of the design that scan leaves untested.
 
 RTL freeze
 ----------
@@ -347,7 +347,7 @@ The RTL was frozen with the first full layout. The L then covered 7.689 mm2, ove
      - 1,619.52 x 854.28 um
      - 1.384 mm2
    * - ``spc_top``
-     - L in a bounding box of 4,318.08 x 2,653.56 um, notch 2,604.48 x 1,784.16 um
-     - 6.811 mm2, against the die plan's 7 mm2
+     - L in a bounding box of 4,318.08 x 2,653.56 um, notch 2,603.52 x 1,784.16 um
+     - 6.813 mm2, against the die plan's 7 mm2
 
 A later RTL change needs a reason from a report, a review or a failing test.
