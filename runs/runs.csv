@@ -27,3 +27,10 @@ hold-03,spc_slice,GDS,0.125,0.000,0.085,,0,676359,hold repaired at slow and fast
 hold-04,spc_slice,GDS,0.106,0.000,0.091,,0,675795,global-route repair keeps 10% of the slew limit; slack and electrical pass
 hold-05,spc_top,detailed route,0.744,0.000,0.009,,0,356103,two corners; hold repair last at global route; extracted register trees 0.1 ns earlier at fast
 hold-06,spc_top,GDS,0.729,0.000,0.100,,0,358175,hold repaired again on routed wires; slack and electrical pass; flat hold +0.083 ns at fast; flat skew 0.799 ns
+slice-13,spc_slice,GDS,-0.039,-0.056,0.006,,0,554680,latch arrays and bin stage; band 434.70 um; die 1.384 mm2; full sign-off FAIL on one window path and a slew of 1.005 ns
+slice-14,spc_slice,GDS,-0.251,-1.936,0.047,,0,,repair margin in the clock uncertainty past the latches; one read-half register drives 1024 selects through ten buffers
+slice-15,spc_slice,GDS,0.051,0.000,0.059,,0,,read half in eight copies and bin in two; repair weighs period over area; routed repair; sign-off slack electrical and clocks pass
+top-11,spc_top,placement,,,,,,,notch-side channel 80.64 um: 209 wires over 62% of 336 tracks at placement and 293 guides (87%) at global route
+top-12,spc_top,global route,0.245,0.000,0.139,3,,,channel 88.80 um: 251 guides (68%); T 38 um wider and 110 um lower overflows at the kernel store's south-east corner
+top-13,spc_top,detailed route,0.582,0.000,0.047,0,0,,east channel in T 150 um routes; L 6.811 mm2
+top-14,spc_top,GDS,0.609,0.000,0.122,0,0,,channel 89.76 um for both trunk legs; hold at slow and fast together; L 6.813 mm2
