@@ -232,9 +232,17 @@ ci:
 # SIGN-OFF
 # Every level from its sources to GDS, the whole sign-off run at each level (the slice first, since the top's
 # check of levels needs its pass), then our own checks on the results. A miss of any of them fails the target.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) slice-gds slice-abstract top-gds
-	signoff run signoff/$(SLICE).toml --out build/signoff/$(SLICE)
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) -k layout-checks checks check-floorplan-slice notch-channel
-.PHONY: signoff
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SLICE)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
+	$(MAKE) -k layout-checks checks check-floorplan-slice notch-channel grade-reports views
+
+# RELEASE
+# The same run with sign-off's release bars, under which nothing may stand open.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+.PHONY: signoff release

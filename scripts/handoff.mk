@@ -23,7 +23,7 @@ SLICE_VIEW_LIBS := $(foreach c,$(CORNERS),$(SLICE_VIEWS_DIR)/$(SLICE)_$(c).lib)
 $(SLICE_VIEWS_DIR)/$(SLICE)_%.lib: $(SLICE_ROUTED).def $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/clocks.tcl \
     $(SLICE_FLOW)/wires.tcl $(SLICE_SDC) | $(GRADED_LIBS)
 	@echo "$(SLICE): views at $*"
-	@$(call view_session,views_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 \
+	@$(call view_session,views_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 LIB_FAST= \
 	    SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(call view_role,$*) \
 	    LIB_SLOW="$(call cell_lib,$*) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),$*))" \
 	    STAGE_IN=$(SLICE_ROUTED).odb VIEW_LIB=$@ VIEW_LEF=$(if $(findstring slow,$*),$(@D)/$(SLICE).lef) \
@@ -34,7 +34,7 @@ $(SLICE_VIEWS_DIR)/$(SLICE).lef: $(SLICE_VIEWS_DIR)/$(SLICE)_$(VIEW_CORNER).lib
 $(SLICE_VIEWS_DIR)/$(SLICE).%.sdc: $(SLICE_ROUTED).def flow/common/mode_views.tcl $(SLICE_FLOW)/wires.tcl \
     constraints/grade.tcl constraints/$(SLICE).%.sdc | $(GRADED_LIBS)
 	@echo "$(SLICE): constraints of $*"
-	@$(call view_session,mode_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 \
+	@$(call view_session,mode_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 LIB_FAST= \
 	    SDC=constraints/$(SLICE).$*.sdc SIGNOFF_MODE=$* STAGE_IN=$(SLICE_ROUTED).odb VIEW_SDC=$@ \
 	    VIEW_NETLIST=$(if $(filter func,$*),$(@D)/$(SLICE)) $(PNR) flow/common/mode_views.tcl)
 
@@ -43,7 +43,7 @@ $(SLICE_VIEWS_DIR)/$(SLICE).v: $(SLICE_VIEWS_DIR)/$(SLICE).func.sdc
 # TOP
 # Each corner's session reads the slices' view of that corner.
 TOP_VIEW_LIBS := $(foreach c,$(CORNERS),$(TOP_VIEWS_DIR)/$(TOP)_$(c).lib)
-top_view_env = $(spc_top_ENV) $(TOP_FINISH) $(SLICE_WIRES) PORT_DRIVERS=0 BLOCK_DESIGN=$(SLICE) \
+top_view_env = $(spc_top_ENV) $(TOP_FINISH) $(SLICE_WIRES) PORT_DRIVERS=0 LIB_FAST= BLOCK_DESIGN=$(SLICE) \
     SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(call view_role,$(1)) \
     LIB_SLOW="$(call cell_lib,$(1)) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),$(1))) $(SLICE_VIEWS_DIR)/$(SLICE)_$(1).lib" \
     STAGE_IN=$(TOP_ROUTED).odb
