@@ -93,6 +93,9 @@ set narrow {}
 set rules {}
 set trunk_boxes {}
 set at_pins 0
+# A shape is pin access if it lies within the access distance of one pin, or if it only joins two pins that
+# stand at most three access distances apart, each of its ends within that distance of one. The top's clock
+# trims stand in rows, and the router joins neighbours on Metal3.
 proc near_pin {net x0 y0 x1 y1} {
     set boxes {}
     foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
@@ -101,7 +104,23 @@ proc near_pin {net x0 y0 x1 y1} {
         if {$x0 >= [$box xMin] - $::access && $x1 <= [$box xMax] + $::access
             && $y0 >= [$box yMin] - $::access && $y1 <= [$box yMax] + $::access} { return 1 }
     }
-    return 0
+    if {$x1 - $x0 > $y1 - $y0} {
+        set y [expr {($y0 + $y1) / 2}]
+        set ends [list $x0 $y $x1 $y]
+    } else {
+        set x [expr {($x0 + $x1) / 2}]
+        set ends [list $x $y0 $x $y1]
+    }
+    if {max($x1 - $x0, $y1 - $y0) > 3 * $::access} { return 0 }
+    foreach {x y} $ends {
+        set near 0
+        foreach box $boxes {
+            if {$x >= [$box xMin] - $::access && $x <= [$box xMax] + $::access
+                && $y >= [$box yMin] - $::access && $y <= [$box yMax] + $::access} { set near 1 }
+        }
+        if {!$near} { return 0 }
+    }
+    return 1
 }
 proc via_metal {via x y} {
     set found {}
