@@ -219,7 +219,20 @@ foreach gate $gates {
 }
 set x [expr {[tcl::mathop::+ {*}[lmap gate $gates { lindex [box $gate] 0 }]] / [llength $gates]}]
 set y [expr {[tcl::mathop::+ {*}[lmap gate $gates { lindex [box $gate] 1 }]] / [llength $gates]}]
-set gate_root [buffer_ahead [lmap gate $gates { $gate findITerm CLK }] $::env(TRUNK_CELL) [list $x [clear_y $y]] clock_gate_root]
+
+# A buffer drives at most 8 pins, the Liberty fanout limit, so the gates hang in groups by position under
+# buffers of their own, and those groups under the gates' root.
+set by_x [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $gates]
+set size [expr {int(ceil([llength $by_x] / ceil([llength $by_x] / 8.0)))}]
+set group_heads {}
+for {set first 0} {$first < [llength $by_x]} {incr first $size} {
+    set group [lrange $by_x $first [expr {$first + $size - 1}]]
+    set group_x [expr {[tcl::mathop::+ {*}[lmap gate $group { lindex [box $gate] 0 }]] / [llength $group]}]
+    set group_y [expr {[tcl::mathop::+ {*}[lmap gate $group { lindex [box $gate] 1 }]] / [llength $group]}]
+    lappend group_heads [buffer_ahead [lmap gate $group { $gate findITerm CLK }] $::env(TRUNK_CELL) \
+        [list $group_x [clear_y $group_y]] clock_gate_group]
+}
+set gate_root [buffer_ahead [lmap head $group_heads { $head findITerm A }] $::env(TRUNK_CELL) [list $x [clear_y $y]] clock_gate_root]
 set heads [concat [dict values $leg_heads] $memory_root $gate_root]
 set loads [lmap iterm [loads_of $tap_cell] { if {[$iterm getInst] in $heads} continue; set iterm }]
 set top_root [buffer_ahead $loads $::env(TRUNK_CELL) [list [expr {[lindex $tap 0] + 10}] [expr {$top_y1 - 10}]] clock_top_root]
