@@ -61,7 +61,7 @@ reason = "test_mode takes both reset pins past their synchronizers, and the test
 # in use and only shifts at the shared 50 ns clock.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_ctrl.*"]
+from = ["u_reg_ctrl.*", "u_ctrl_reset.released"]
 to = ["scan_out"]
 reason = "scan_out carries the last flop of its chain, which reaches it only while shifting, when both clocks share one 50 ns edge; in use the port is false-pathed"
 
