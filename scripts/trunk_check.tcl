@@ -100,6 +100,12 @@ proc near_pin {net x0 y0 x1 y1} {
     set boxes {}
     foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
     foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    # A net that only links two neighbouring cells, such as the trims of a delay line, is access as a whole.
+    if {[llength $boxes] == 2} {
+        lassign $boxes a b
+        set gap [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax], [$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
+        if {$gap <= 3 * $::access} { return 1 }
+    }
     foreach box $boxes {
         if {$x0 >= [$box xMin] - $::access && $x1 <= [$box xMax] + $::access
             && $y0 >= [$box yMin] - $::access && $y1 <= [$box yMax] + $::access} { return 1 }
