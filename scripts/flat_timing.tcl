@@ -12,7 +12,16 @@ foreach {side check} {max setup min hold} {
     with_output_to_variable failing {
         report_checks -path_delay $side -slack_max 0 -format end -group_path_count 10 -sort_by_slack
     }
-    result $check/$scene [expr {$worst >= 0}] "worst [format %.3f $worst] ns"
+    set detail "worst [format %.3f $worst] ns"
+    # A latch that borrows ends its path at zero slack; the worst of the other paths is given beside it.
+    if {$side eq "max" && $worst >= 0} {
+        set others [lmap path [find_timing_paths -path_delay max -slack_min 0.0005 -group_path_count 1 -sort_by_slack] {
+            $path slack }]
+        if {[llength $others]} {
+            append detail ", [sta::format_time [tcl::mathfunc::min {*}$others] 3] ns past borrowing latches"
+        }
+    }
+    result $check/$scene [expr {$worst >= 0}] $detail
     foreach line [split $failing \n] {
         if {[string match *VIOLATED* $line]} { puts "    [string trim $line]" }
     }
