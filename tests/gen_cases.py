@@ -935,6 +935,48 @@ def flank_and_idle_in_passes(case):
     case.run_to(case.cursor[0] + 1, 0)
 
 
+# The first complete lags come at hop 63, and every lag of hops 63 and 65 is recorded with its value.
+LATCH_HOPS = 66
+
+# Every flank tap is positive, so a stuck frame buffer bit moves every column sum that reads it the same way.
+FLANK_POSITIVE = [1, 1, 2, 2, 3, 3, 4, 4, 4, 4, 3, 3, 2, 2, 1, 1]
+
+
+def flank_words(taps):
+    word = 0
+    for index, tap in enumerate(taps):
+        word |= (tap & 15) << (4 * index)
+    return word & M32, word >> 32
+
+
+def case_latches():
+    case = Case("latches", 0x9009, [])
+    power_up(case)
+
+    # No kernel of the table reaches bins 104 to 109, so the last columns of kernel 0 are moved there.
+    for column in range(56, 64):
+        address = 0x200 + 2 * column
+        entry = (case.model.read(address) & 0xFF00) | 0x80 | (column + 48)
+        case.write(address, (case.model.read(address) & 0xFFFF0000) | entry)
+
+    # With ALPHA and SHIFT at 0 each bin equalizes to its rise since the last hop, which sets every bit of a
+    # byte in some frames and clears it in others.
+    low, high = flank_words(FLANK_POSITIVE)
+    case.configure(eq=0x00)
+    case.write(0x007, low)
+    case.write(0x008, high)
+    for address, data in every_lag_recorded():
+        case.write(address, data)
+    case.enable()
+    case.sink(SINK_READY)
+    case.gap(GAP_NONE)
+    case.hops(0, LATCH_HOPS)
+    case.wait_idle()
+    case.read(0x002, case.model.status_bits(idle=True))
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -944,6 +986,7 @@ CASES = {
     "enable": case_enable,
     "waits": case_waits,
     "resets": case_resets,
+    "latches": case_latches,
 }
 
 
