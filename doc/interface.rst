@@ -429,10 +429,11 @@ Slice ports
 
 Broadcast timing, as seen at the slice inputs:
 
-- ``bc_pass_start`` in cycle P, with the set, pair, slot and half. The column entries of column c are on ``bc_kernel`` in cycle P + c, for c from 0 to 63, and ``bc_pass_start`` is next high in cycle P + 64 or later.
+- ``bc_pass_start`` in cycle P, with the set, pair, slot and half, which are read in that cycle only. The column entries of column c are on ``bc_kernel`` in cycle P + c, for c from 0 to 63, and ``bc_pass_start`` is next high in cycle P + 64 or later.
 - The top keeps (P + ``bc_pass_slot``) of the same parity for every pass, so each bank of the accumulator is read in cycles of one parity.
 - The frame buffer half a pass reads is not written from P until 8 cycles after its last column, and the flank profile is not written from P until 8 cycles after the last column.
 - ``bc_clear`` comes only when no pass has been started for 16 cycles. A lag of a pass still in flight at a clear would return with its complete flag clear.
 - ``ret_ready`` is used without a pin register, so the top drives it from a register. The lags of a pass reach ``ret_valid`` 71 cycles after ``bc_pass_start``, the lower kernel of pipe 0 first.
 - The top counts 2 x ``PIPES`` lags for each pass against the 8 free entries of each return FIFO.
 - The top starts a pass only when the slice has room for four more lags in its 8-entry return FIFO.
+- The slice takes no input while ``rst_n`` is low, whatever the broadcast carries then.

@@ -87,3 +87,10 @@ input_ns = [0.1, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The slice alone, with noise on the inputs that its interface leaves free: every input in reset, and the pass
+# fields and kernel columns outside the cycles that give them. The top never drives them so, and its bench can't.
+[[extra_bench]]
+top = "spc_slice_tb"
+files = ["tb/spc_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
