@@ -56,7 +56,8 @@
     "seconds": 1,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latches"
     ]
   },
   "spec": "doc/plan.rst",
