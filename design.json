@@ -73,7 +73,8 @@
       "+test=framing",
       "+test=enable",
       "+test=resets",
-      "+test=waits"
+      "+test=waits",
+      "+test=latches"
     ]
   },
   "spec": "doc/plan.rst",
