@@ -47,7 +47,7 @@ Figures come from the sign-off runs slice-12 and top-10 (`runs/runs.csv`, `runs/
 | `doc/` | the plan (specification, floorplan, clocking), interface notes, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/` | reference model, case generator, generated cases and faulty inputs for our own checks |
-| `tb/` | the self-checking testbench, the scan flush and the four-state bench |
+| `tb/` | the self-checking testbench, the slice's own bench, the scan flush and the four-state bench |
 | `constraints/` | SDC by level and mode, and the long-life grade script |
 | `flow/` | one script a stage for each level, with its settings |
 | `scripts/` | our own checks on the layouts and the landing script |
