@@ -244,5 +244,5 @@ signoff:
 # RELEASE
 # The same run with sign-off's release bars, under which nothing may stand open.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 .PHONY: signoff release
