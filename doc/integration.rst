@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of runs slice-12 and top-10 with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from whatever databases the flow holds, and ``make grade-reports`` gives the trunk and current density reports. Both will be run on the release databases, and the figures here refreshed from them.
+Every figure below was measured on the routed databases of runs slice-15 and top-15, the release candidates, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from whatever databases the flow holds, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -16,13 +16,13 @@ The origin is the die's south-west corner. The outline is the bounding box less 
    * - figure
      - value
    * - bounding box
-     - (0, 0) to (4,289.760, 2,989.980) um
+     - (0, 0) to (4,318.080, 2,653.560) um
    * - notch
-     - (1,725.600, 986.580) to (4,289.760, 2,989.980) um, 2,564.160 x 2,003.400 um
+     - (1,714.560, 869.400) to (4,318.080, 2,653.560) um, 2,603.520 x 1,784.160 um
    * - area of the L
-     - 7.689 mm2
+     - 6.813 mm2
    * - ``spc_slice`` inside it
-     - 1,619.520 x 963.900 um, four times
+     - 1,619.520 x 854.280 um, four times
 
 The LEF draws the L on the OVERLAP layer and its obstructions cover Metal1 to TopMetal2 over the L only. The GDS boundary (189/4) is the same L. We draw no metal fill in the block.
 
@@ -42,39 +42,39 @@ Signal pins are 0.20 x 0.72 um and their outer end lies 0.64 um inside the outli
      - pitch (um)
    * - frame stream
      - ``frame_valid``, ``frame_ready``, ``frame_first``, ``frame_data[63:0]`` (67)
-     - notch south edge, y = 986.580
+     - notch south edge, y = 869.400
      - Metal2, Metal4
-     - x 1,735.200 to 1,798.560
+     - x 1,724.160 to 1,787.520
      - 0.96
    * - event stream
      - ``event_valid``, ``event_ready``, ``event_data[63:0]`` (66)
      - south
      - Metal2, Metal4
-     - x 1,724.640 to 1,787.040
+     - x 1,719.840 to 1,782.240
      - 0.96
    * - register port
      - ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]`` (79)
      - south
      - Metal2, Metal4
-     - x 1,639.200 to 1,714.080
+     - x 1,634.400 to 1,709.280
      - 0.96
    * - clocks, resets and test
      - ``clk_core`` (Metal3), ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n``, ``test_mode``, ``scan_en``
      - west, between S0 and S2
      - Metal3, Metal5
-     - y 985.950 to 992.250
+     - y 872.550 to 878.850
      - 1.26
    * - scan inputs
      - ``scan_in[7:0]``
      - west, between S0 and S2
      - Metal3, Metal5
-     - y 993.510 to 1,002.330
+     - y 880.110 to 888.930
      - 1.26
    * - scan outputs
      - ``scan_out[7:0]``
      - west, between S2 and S3
      - Metal3, Metal5
-     - y 1,991.430 to 2,000.250
+     - y 1,768.410 to 1,777.230
      - 1.26
 
 The frame pins face the FFT memories across the notch's south edge, starting 9.6 um east of its inner corner.
@@ -133,7 +133,7 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 985.950 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (43 nets at the top and 30 in each slice, all compliant in ``build/reports/trunk_*.rpt``) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (107 nets at the top and 32 in each slice, all compliant in ``build/reports/trunk_*.rpt``) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
 
 The memories' clock pins are taken from higher in the tree, so they are clocked ahead of the registers on purpose. The chip must not balance its own clock against them.
 
@@ -147,44 +147,44 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 2.985 (2.940 to 3.059) ns
-     - 1.783 (1.749 to 1.827) ns
-     - 1.175 (1.146 to 1.214) ns
+     - 3.010 (2.890 to 3.122) ns
+     - 1.802 (1.736 to 1.873) ns
+     - 1.190 (1.146 to 1.241) ns
    * - slice clock pins
-     - 1.474 to 1.570 ns
-     - 0.885 to 0.940 ns
-     - 0.592 to 0.627 ns
+     - 1.572 to 1.663 ns
+     - 0.946 to 0.998 ns
+     - 0.635 to 0.667 ns
    * - slice registers
-     - 2.713 to 3.045 ns
-     - 1.626 to 1.826 ns
-     - 1.077 to 1.205 ns
+     - 2.749 to 3.038 ns
+     - 1.658 to 1.820 ns
+     - 1.105 to 1.195 ns
    * - register skew, every level
-     - 0.345 ns
-     - 0.200 ns
-     - 0.137 ns
+     - 0.373 ns
+     - 0.215 ns
+     - 0.136 ns
    * - skew with the memory clocks
-     - 0.587 ns
-     - 0.346 ns
-     - 0.233 ns
+     - 0.676 ns
+     - 0.394 ns
+     - 0.257 ns
    * - top memories ahead of the top registers' mean
-     - 0.303 to 0.506 ns
-     - 0.188 to 0.281 ns
-     - 0.118 to 0.165 ns
+     - 0.225 to 0.564 ns
+     - 0.146 to 0.321 ns
+     - 0.092 to 0.194 ns
    * - slice memories ahead of the slice registers' mean
-     - 0.308 to 0.361 ns
-     - 0.188 to 0.219 ns
-     - 0.120 to 0.141 ns
+     - 0.301 to 0.380 ns
+     - 0.186 to 0.228 ns
+     - 0.128 to 0.150 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.537 ns
-     - 0.915 ns
-     - 0.604 ns
+     - 1.304 ns
+     - 0.777 ns
+     - 0.512 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
 
 Supplies
 --------
 
-The block has one supply, VDD at 1.2 V nominal, and VSS. Its pins are the top's TopMetal2 straps, 4.0 um wide along x at a 50.4 um step (60 VDD and 59 VSS shapes). They run from 10.08 um inside the west edge to 2 um short of the notch in the west arm and to 10.08 um short of the east edge in the south arm. TopMetal1 straps run across them, and each slice's TopMetal1 supply pins are joined from above by 1,026 TopVia2 cuts a net (999 on VDD of S3).
+The block has one supply, VDD at 1.2 V nominal, and VSS. Its pins are the top's TopMetal2 straps, 4.0 um wide along x at a 50.4 um step (54 VDD and 53 VSS shapes). They run from 5.28 um inside the west edge to 2 um short of the notch in the west arm and to 5.28 um short of the east edge in the south arm. The two VDD straps in the channels between the slices (y = 890.0 and 1,766.0 um) end 56.58 um short of the notch. TopMetal1 straps run across them, and each slice's TopMetal1 supply pins are joined from above by 918 TopVia2 cuts a net (864 on VDD of S2 and 891 on VSS of S3).
 
 TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMetal2 at their ends or through its own rings. The block's drop was solved with every strap held at the supply over its whole length, so the chip's drop up to the straps comes on top of it.
 
@@ -197,17 +197,17 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - block
      - budget
    * - VDD
-     - 0.039%
-     - 0.152%
-     - 0.191%
+     - 0.046%
+     - 0.101%
+     - 0.147%
      - 2% (1% a level)
    * - VSS
-     - 0.035%
-     - 0.092%
-     - 0.128%
+     - 0.037%
+     - 0.095%
+     - 0.132%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from sign-off's ir check run alone on each database, summed by ``make ir-sum``. The worst grid current density is 0.380 of the grade's limit (60% of the technology LEF's), on Metal1 at the top.
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.328 of the grade's limit (60% of the technology LEF's), on Metal1 at the top.
 
 Resets
 ------
@@ -240,7 +240,7 @@ The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit wo
 Scan
 ----
 
-Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain k of S0, S1, S2 and S3 and then through the top's own segment. In chains 0 and 1 a lockup latch stands between the top's ``clk_core`` and ``clk_ctrl`` flops.
+Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain k of S0, S1, S2 and S3 and then through the top's own segment. In chains 1, 2 and 3 a lockup latch stands between the top's ``clk_core`` and ``clk_ctrl`` flops. The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains, and patterns of a single capture leave their read and write selection untested.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - chains
      - 8
    * - flops a chain
-     - 2,826 to 2,831 (a slice's segment 606 or 607, the top's 402 to 405)
+     - 1,354 to 1,361 (a slice's segment 268 or 269, the top's 282 to 285)
    * - shift clock
      - 50 ns (20 MHz) on both ``clk_core`` and ``clk_ctrl``, same phase
    * - shift
@@ -260,7 +260,7 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - ``test_mode``
      - takes both reset pins past their synchronizers, so the tester drives every register's reset
 
-The chain lengths are those of the flow's scan report of run top-10 and of the slice in run slice-12 (``scripts/chain_lengths.tcl``).
+The chain lengths are those of the flow's scan report of run top-15 and of the slice in run slice-15 (``scripts/chain_lengths.tcl``).
 
 Views
 -----
@@ -318,9 +318,10 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 Not signed off
 --------------
 
-- The L covers 7.689 mm2 against the die plan's 7 mm2. This is an open item of the sign-off.
+Both levels give SIGNOFF PASS in full sign-off runs on slice-15 and top-15, with hold at the fast corner at +0.109 ns in the slice and +0.115 ns at the top. The project's own checks pass on the same databases: flat skew 0.690 ns at slow against 0.7, flat timing +0.057 ns setup past the borrowing latches at slow and +0.101 ns hold at fast, clock pin slew at most 0.370 ns. The following are outside what the two runs and those checks judged:
+
 - Sign-off judged the flow's GDS, whose boundary is the bounding box. The hand-off GDS differs from it only in that boundary shape.
 - The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
-- Hold at the fast corner is thin at the top, into a noise bank's data pins, as the record of run top-10 shows.
-- The memory clock lead at the top reaches 0.506 ns at the slow corner on the equalizer's banks, against about 0.3 ns in the plan.
+- Flat skew is 0.690 ns at the slow corner against the 0.7 ns limit, so 10 ps are in hand.
+- The memory clock lead at the top reaches 0.564 ns at the slow corner on the equalizer's banks, against about 0.3 ns in the plan.

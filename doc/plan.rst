@@ -269,7 +269,6 @@ The long-life grade's 7% aging derate applies over the 5% OCV on cell delays at 
 - Hold into the macros is large (1.05 ns on the 64-bit macros' data and mask pins at the slow corner). The early macro clock takes that much more hold off the paths into the banks, and the rest is met with delay cells after the tree.
 - The latch arrays borrow. Their write data is launched at the edge that opens them, so it arrives in the open phase, and the setup check is against the closing edge. The SDC holds the borrow to 2 ns of the 3.9 ns high phase, and the paths onward from a latch, into the window selectors or the event port register, are timed from the data's arrival. The slice's first layout borrowed 0.88 ns at most. The next write data is launched a full period after the last, half a period after the latch has closed, which is the hold check at the latch.
 - The window selector's shift stage takes the frame from the latches, through the half select and seven 2:1 levels, to the window register in one period. With one register, the read half reached its 1,024 selects through ten buffers and the stage missed by 0.25 ns after routing. The read half is therefore held in eight copies and each selector's bin in two, so that no select drives more than 316 bits.
-=======
 - The fast corner decides hold. There the macros ask 0.38 to 0.41 ns, while the early clock's lead shrinks from about 0.3 ns to about 0.13 ns and the data paths to about 40% of their slow delay. Hold is therefore repaired at the slow and fast corners together, with 0.1 ns kept at the macros' pins and 0.05 ns at registers.
 
 Floorplan
