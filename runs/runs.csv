@@ -34,3 +34,6 @@ top-11,spc_top,placement,,,,,,,notch-side channel 80.64 um: 209 wires over 62% o
 top-12,spc_top,global route,0.245,0.000,0.139,3,,,channel 88.80 um: 251 guides (68%); T 38 um wider and 110 um lower overflows at the kernel store's south-east corner
 top-13,spc_top,detailed route,0.582,0.000,0.047,0,0,,east channel in T 150 um routes; L 6.811 mm2
 top-14,spc_top,GDS,0.609,0.000,0.122,0,0,,channel 89.76 um for both trunk legs; hold at slow and fast together; L 6.813 mm2
+top-14-signoff,spc_top,GDS,0.609,0.000,0.122,0,0,,full sign-off FAIL: crossings on a chain ending at the control reset's released flop; fanout 19 at the clock gates' root with the event buffer's 16 gates
+top-15,spc_top,GDS,0.211,0.000,0.112,0,0,309577,clock gates in groups of at most eight; crossing listed; full sign-off SIGNOFF PASS; flat skew 0.690 ns
+slice-15-signoff,spc_slice,GDS,0.051,0.000,0.059,,0,544569,full sign-off SIGNOFF PASS; survivors 9 28 96 later caught by the latches case and the slice bench

@@ -96,4 +96,22 @@ slack, electrical and clocks checks passed.
      - 0.059
      - slack, electrical and clocks pass
 
-The full sign-off runs of the final databases are in ``signoff.csv`` and the README.
+Top sign-off
+------------
+
+The first full sign-off of the new top (top-14) failed on two checks that the layout's own reports did not show:
+
+::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ctrl_reset.released (clk_ctrl) to scan_out[3] (clk_core)
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clock_gate_root5571/X 19 (at most 8)
+
+The new chain order ends chain 3 on the control reset's released flop, which reaches ``scan_out`` only while
+shifting, as the register port's flops already listed there do; it joined that entry. The event buffer's
+sixteen clock gates brought the top's gates to twenty, all on one root buffer. They now hang in groups of at
+most eight under the root, by position, before the trees are balanced. Top-15 gave SIGNOFF PASS, and our
+checks passed on it: flat skew 0.690 ns at slow, flat setup +0.057 ns past the borrowing latches, flat hold
++0.101 ns at fast. The trunk check had to learn that a hop between two neighbouring pins, as in the top's
+delay lines of clock trims, is pin access; a 30 um run on Metal3 still fails it.
+
+The full sign-off runs of the final databases are in ``signoff.csv``, the release record and the README.
