@@ -242,7 +242,10 @@ signoff:
 	$(MAKE) -k layout-checks checks check-floorplan-slice notch-channel grade-reports views
 
 # RELEASE
-# The same run with sign-off's release bars, under which nothing may stand open.
+# A release run compares its figures with the record, so the whole sign-off first records them, and each level
+# is then run again under the release bars, under which nothing may stand open.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$(SLICE).release
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$(TOP).release
 .PHONY: signoff release
