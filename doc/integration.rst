@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of runs slice-15 and top-15, the release candidates, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from whatever databases the flow holds, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of runs slice-15 and top-15, which release 1.0 (commit aeec81f) rebuilt identically, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from whatever databases the flow holds, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------

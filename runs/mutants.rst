@@ -141,3 +141,6 @@ The slice's bench check took 21 s before the change and 50 s after, which includ
 
 The figures are those that sign-off prints, caught of drawn, after the mutants that it proved equivalent or set
 aside by rule were drawn again.
+
+The release run's draw of the slice, which counts the top-level bench alone, left 9 and 96 and one more, 31,
+whose argument is in the release record.

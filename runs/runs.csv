@@ -37,3 +37,4 @@ top-14,spc_top,GDS,0.609,0.000,0.122,0,0,,channel 89.76 um for both trunk legs; 
 top-14-signoff,spc_top,GDS,0.609,0.000,0.122,0,0,,full sign-off FAIL: crossings on a chain ending at the control reset's released flop; fanout 19 at the clock gates' root with the event buffer's 16 gates
 top-15,spc_top,GDS,0.211,0.000,0.112,0,0,309577,clock gates in groups of at most eight; crossing listed; full sign-off SIGNOFF PASS; flat skew 0.690 ns
 slice-15-signoff,spc_slice,GDS,0.051,0.000,0.059,,0,544569,full sign-off SIGNOFF PASS; survivors 9 28 96 later caught by the latches case and the slice bench
+release-1.0,both,GDS,0.057,0.000,0.101,0,0,,make release from a clean clone of aeec81f: recording runs and release-bar runs SIGNOFF PASS at both levels; own checks pass; identical to slice-15 and top-15

@@ -1,28 +1,28 @@
 name,figure,value
 spc_slice,bench_hop_cycles,1025
-spc_slice,cell_area_um2,672591
-spc_slice,core_area_um2,869707
-spc_slice,die_area_um2,1.56106e+06
+spc_slice,cell_area_um2,544569
+spc_slice,core_area_um2,693333
+spc_slice,die_area_um2,1.38352e+06
 spc_slice,excepted_endpoints,0
-spc_slice,exceptions,4
-spc_slice,hold_slack_ns,0.054289
+spc_slice,exceptions,6
+spc_slice,hold_slack_ns,0.108995
 spc_slice,period_ns,7.8125
-spc_slice,power_mw,42.6057
-spc_slice,setup_slack_ns,0.098155
-spc_slice,synth_cells,27993
-spc_slice,timed_endpoints,21026
-spc_slice,wire_length_um,2.52038e+06
+spc_slice,power_mw,38.6
+spc_slice,setup_slack_ns,0
+spc_slice,synth_cells,28149
+spc_slice,timed_endpoints,14332
+spc_slice,wire_length_um,2.14094e+06
 spc_top,bench_hop_cycles,1025
-spc_top,cell_area_um2,405758
-spc_top,core_area_um2,7.86216e+06
-spc_top,die_area_um2,1.28263e+07
-spc_top,excepted_endpoints,270
-spc_top,exceptions,13
-spc_top,hold_slack_ns,0.001297
+spc_top,cell_area_um2,309577
+spc_top,core_area_um2,7.09086e+06
+spc_top,die_area_um2,1.14583e+07
+spc_top,excepted_endpoints,272
+spc_top,exceptions,15
+spc_top,hold_slack_ns,0.115284
 spc_top,max_delays_ns,7.8125
 spc_top,period_ns,7.8125
-spc_top,power_mw,200.641
-spc_top,setup_slack_ns,0.506716
-spc_top,synth_cells,13702
-spc_top,timed_endpoints,16319
-spc_top,wire_length_um,1.89838e+06
+spc_top,power_mw,178.925
+spc_top,setup_slack_ns,0
+spc_top,synth_cells,11468
+spc_top,timed_endpoints,14561
+spc_top,wire_length_um,1.76252e+06

@@ -8,17 +8,17 @@ Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic
 
 ## Status
 
-Release 1.0 is built from commit 894164a by `make release` (the whole flow from a clean checkout, sign-off with its release bars at both levels, then our own checks, grade reports and hand-off views). Its record is `runs/release-1.0.rst`.
+Release 1.0 is commit aeec81f, built by `make release` from a clean checkout: the whole flow, a recording sign-off run of each level, our own checks, the grade reports and the hand-off views, then each level under sign-off's release bars. Both levels gave SIGNOFF PASS under the release bars. Its record is `runs/release-1.0.rst`.
 
-- `spc_slice`: **SIGNOFF PASS** (run slice-15, and the release run).
-- `spc_top`: **SIGNOFF PASS** (run top-15, and the release run), the hardened slices' level check included.
+- `spc_slice`: **SIGNOFF PASS** (runs slice-15 and release 1.0).
+- `spc_top`: **SIGNOFF PASS** (runs top-15 and release 1.0), the hardened slices' level check included.
 - Our own checks pass on the same databases: flat timing, skew, clock pin slew, summed IR drop, current density, TopMetal2 spacing, the trunk rule, the L's area against the die plan, the notch channel, equivalence, the scan flush and the four-state reset check.
 - Since the first release candidate the RTL has changed once, for the die plan: the frame buffer and the event buffer are latch arrays and the window selectors shift in one stage. The plan's RTL freeze section gives the reason and the review table its second review.
 - Weaknesses that we know of: flat skew has 10 ps in hand (0.690 ns against 0.7); scan does not test the latch arrays' read and write selection (about 17% of a slice's cells) without two-cycle patterns, which we have not generated.
 
 ## Targets and results
 
-Figures come from the sign-off runs slice-15 and top-15 (`runs/signoff.csv`, `runs/runs.csv`) and from our own checks on the same databases. Their design sources are those of commit 894164a, from which release 1.0 was built.
+Figures come from the sign-off runs slice-15 and top-15 (`runs/signoff.csv`, `runs/runs.csv`) and from our own checks on the same databases. Their design sources are those of commit aeec81f (release 1.0), whose own run gave the same figures.
 
 | target | specification | measured |
 |---|---|---|
@@ -37,7 +37,7 @@ Figures come from the sign-off runs slice-15 and top-15 (`runs/signoff.csv`, `ru
 | die plan | 7 mm2 | L of 6.813 mm2 (bounding box 4,318.08 x 2,653.56 um, notch 2,603.52 x 1,784.16 um) |
 | slice outline | | 1,619.52 x 854.28 um, 1.384 mm2 |
 | cells | about 121,000 | 4 x 28,149 + 11,468 = 124,064 at synthesis |
-| mutants caught | 85% and 70% | slice 30/30 and 20/20, top 30/30 and 20/20 (runs/mutants.rst) |
+| mutants caught | 85% and 70% | slice 30/30 and 20/20 with its own bench, 28/30 and 19/20 by the top-level bench alone at the release; top 30/30 and 20/20 (runs/mutants.rst, runs/release-1.0.rst) |
 | coverage | 90% of lines and branches | top 99.7% and 99.2%, slice 98.6% and 99.0% |
 | equivalence of the last netlists | proved | both levels proved |
 | scan | 8 chains, flushed | slice chains of 268 to 269, top chains of 1,354 to 1,361 |
