@@ -67,10 +67,14 @@ proc setup_wns {} {
 # A latch that borrows sits at zero slack, so a repair margin would count every such latch as a miss and the
 # repair would stall on them. The margin goes into the clocks' setup uncertainty instead, which the borrow
 # absorbs, and the SDC's own value comes back afterwards.
-proc repair_setup {margin args} {
+proc with_setup_margin {margin body} {
     set_clock_uncertainty -setup [expr {$::setup_uncertainty + $margin}] [all_clocks]
-    repair_timing -setup -setup_margin 0 {*}$args
+    uplevel 1 $body
     set_clock_uncertainty -setup $::setup_uncertainty [all_clocks]
+}
+
+proc repair_setup {margin args} {
+    with_setup_margin $margin { repair_timing -setup -setup_margin 0 {*}$args }
 }
 
 # HOLD REPAIR

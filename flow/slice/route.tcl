@@ -8,13 +8,14 @@ set reports $::env(REPORTS)
 # DETAILED ROUTE
 # The router cures antenna violations at its end, with the global stage's diodes already in place.
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+
 # REPAIR ON ROUTED WIRES
 # Setup and hold are repaired once more on the extracted wires, with the setup margin again in the clocks'
 # uncertainty, past the borrowing latches. The repair extracts at nominal capacitance, 12% under sign-off's at
 # the slow corner, which the margin covers.
-set_clock_uncertainty -setup [expr {$::setup_uncertainty + $::env(ROUTE_SETUP_MARGIN)}] [all_clocks]
-repair_all_on_routes $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES)
-set_clock_uncertainty -setup $::setup_uncertainty [all_clocks]
+with_setup_margin $::env(ROUTE_SETUP_MARGIN) {
+    repair_all_on_routes $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+}
 
 check_routing_rules $reports/route_check_drc.rpt
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $reports/route_check_drc.rpt]]]]
