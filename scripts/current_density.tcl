@@ -15,15 +15,7 @@ if {![file isfile $::env(TECH_LEF)]} { missing tech_lef $::env(TECH_LEF) }
 set limits [grade_current_limits $::env(TECH_LEF) $grade_current_share]
 
 # LAYOUT
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    if {![file isfile $lef]} { missing lef $lef }
-    read_lef $lef
-}
-if {![file isfile $::env(LEVEL_DEF)]} { missing def $::env(LEVEL_DEF) }
-read_def $::env(LEVEL_DEF)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set units [$block getDefUnits]
+source scripts/layout_open.tcl
 set level $::env(LEVEL)
 
 set files [lsort [glob -nocomplain -directory $::env(IR_DIR) *.current.csv]]

@@ -1,17 +1,4 @@
-proc missing {what file} {
-    puts "FAIL input/$what missing: '$file'"
-    exit 1
-}
-
-# LAYOUT
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    if {![file isfile $lef]} { missing lef $lef }
-    read_lef $lef
-}
-if {![file isfile $::env(LEVEL_DEF)]} { missing def $::env(LEVEL_DEF) }
-read_def $::env(LEVEL_DEF)
-set block [ord::get_db_block]
-set units [$block getDefUnits]
+source scripts/layout_open.tcl
 proc mm2 {value} { expr {double($value) / $::units / $::units / 1e6} }
 
 # NOTCH

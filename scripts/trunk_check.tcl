@@ -4,21 +4,9 @@ proc result {name passed detail {offenders {}}} {
     foreach line [lrange $offenders 0 39] { puts "    $line" }
     if {!$passed} { incr ::failures }
 }
-proc missing {what file} {
-    puts "FAIL input/$what missing: '$file'"
-    exit 1
-}
 
 # LAYOUT
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    if {![file isfile $lef]} { missing lef $lef }
-    read_lef $lef
-}
-if {![file isfile $::env(LEVEL_DEF)]} { missing def $::env(LEVEL_DEF) }
-read_def $::env(LEVEL_DEF)
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set units [$block getDefUnits]
+source scripts/layout_open.tcl
 set level $::env(LEVEL)
 set trunk_layers $::env(TRUNK_LAYERS)
 proc um {value} { format %.3f [expr {double($value) / $::units}] }
@@ -96,6 +84,10 @@ set at_pins 0
 # A shape is pin access if it lies within the access distance of one pin, or if it only joins two pins that
 # stand at most three access distances apart, each of its ends within that distance of one. The top's clock
 # trims stand in rows, and the router joins neighbours on Metal3.
+proc within_reach {box x0 y0 x1 y1} {
+    expr {$x0 >= [$box xMin] - $::access && $x1 <= [$box xMax] + $::access
+        && $y0 >= [$box yMin] - $::access && $y1 <= [$box yMax] + $::access}
+}
 proc near_pin {net x0 y0 x1 y1} {
     set boxes {}
     foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
@@ -107,9 +99,9 @@ proc near_pin {net x0 y0 x1 y1} {
         if {$gap <= 3 * $::access} { return 1 }
     }
     foreach box $boxes {
-        if {$x0 >= [$box xMin] - $::access && $x1 <= [$box xMax] + $::access
-            && $y0 >= [$box yMin] - $::access && $y1 <= [$box yMax] + $::access} { return 1 }
+        if {[within_reach $box $x0 $y0 $x1 $y1]} { return 1 }
     }
+    if {max($x1 - $x0, $y1 - $y0) > 3 * $::access} { return 0 }
     if {$x1 - $x0 > $y1 - $y0} {
         set y [expr {($y0 + $y1) / 2}]
         set ends [list $x0 $y $x1 $y]
@@ -117,12 +109,10 @@ proc near_pin {net x0 y0 x1 y1} {
         set x [expr {($x0 + $x1) / 2}]
         set ends [list $x $y0 $x $y1]
     }
-    if {max($x1 - $x0, $y1 - $y0) > 3 * $::access} { return 0 }
     foreach {x y} $ends {
         set near 0
         foreach box $boxes {
-            if {$x >= [$box xMin] - $::access && $x <= [$box xMax] + $::access
-                && $y >= [$box yMin] - $::access && $y <= [$box yMax] + $::access} { set near 1 }
+            if {[within_reach $box $x $y $x $y]} { set near 1 }
         }
         if {!$near} { return 0 }
     }
