@@ -59,25 +59,26 @@ def main():
             sys.exit(f'FAIL no area for {twin} in {liberty}')
         return areas[twin]
 
-    memo = {}
-
-    def total(name):
-        if name in memo:
-            return memo[name]
+    # A module's own cells: area, flops and latches.
+    def own(name):
         module = modules.get(name)
         if module is None:
             sys.exit(f'FAIL no module {name} in {usage}')
-        area = sum(count * cell_area(cell) for cell, count in module['cells'].items())
-        flops = sum(count for cell, count in module['cells'].items() if 'dfrbp' in cell)
-        latches = sum(count for cell, count in module['cells'].items() if cell.startswith('sg13g2_dlh'))
-        for child, count in module['children'].items():
-            if child.startswith('spc_sram'):
-                continue
-            child_area, child_flops, child_latches = total(child)
-            area += count * child_area
-            flops += count * child_flops
-            latches += count * child_latches
-        memo[name] = (area, flops, latches)
+        cells = module['cells'].items()
+        return (sum(count * cell_area(cell) for cell, count in cells),
+                sum(count for cell, count in cells if 'dfrbp' in cell),
+                sum(count for cell, count in cells if cell.startswith('sg13g2_dlh')))
+
+    def children(name):
+        return [(child, count) for child, count in modules[name]['children'].items()
+                if not child.startswith('spc_sram')]
+
+    # The design's area by a separate sum over the hierarchy, against which the units are checked.
+    memo = {}
+
+    def total(name):
+        if name not in memo:
+            memo[name] = own(name)[0] + sum(count * total(child) for child, count in children(name))
         return memo[name]
 
     # Units are module name patterns with a label; a module matches the first unit whose pattern it starts with.
@@ -97,14 +98,10 @@ def main():
 
     # Each module's own cells go to its unit, or to that of the nearest unit above it.
     def walk(name, count, label):
-        module = modules[name]
         row = rows[label]
-        row[0] += count * sum(c * cell_area(cell) for cell, c in module['cells'].items())
-        row[1] += count * sum(c for cell, c in module['cells'].items() if 'dfrbp' in cell)
-        row[2] += count * sum(c for cell, c in module['cells'].items() if cell.startswith('sg13g2_dlh'))
-        for child, child_count in module['children'].items():
-            if child.startswith('spc_sram'):
-                continue
+        for index, value in enumerate(own(name)):
+            row[index] += count * value
+        for child, child_count in children(name):
             child_label = label_of(child, label)
             if child_label != label:
                 rows[child_label][3] += count * child_count
@@ -112,7 +109,7 @@ def main():
 
     walk(top, 1, 'other')
     grand = sum(row[0] for row in rows.values())
-    expected = total(top)[0]
+    expected = total(top)
     if abs(grand - expected) > 1.0:
         sys.exit(f'FAIL units add up to {grand:.0f} um2, the design to {expected:.0f}')
     print(f'{"unit":<28} {"instances":>9} {"area_um2":>10} {"flops":>6} {"latches":>7} {"share":>6}')
