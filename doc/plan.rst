@@ -171,7 +171,7 @@ One pipe takes about 40% off the slice's cells but doubles the hop time (2,049 c
 Area budget
 ~~~~~~~~~~~
 
-The die plan gives the L 7 mm2, and we plan it at 6.9 mm2 at most. Repair buffers and hold cells come after the floorplan and raise the utilization of a fixed outline, so the 0.1 mm2 in hand is for a floorplan that must grow late. Cells are counted unit by unit by a synthesis that keeps every module's border (``make area-budget``), with flops at their scan twins' area and clock gates in their units. It comes out 2% above the flat netlist that sizes the outline in the slice, and 1% at the top.
+The die plan gives the L 7 mm2, and we plan it at 6.9 mm2 at most. Repair buffers and hold cells come after the floorplan and raise the utilization of a fixed outline, so the 0.1 mm2 in hand is for a floorplan that must grow late. Cells are counted unit by unit by a synthesis that keeps every module's border (``make area-budget``), with flops at their scan twins' area and clock gates in their units. It comes out 3% above the flat netlist that sizes the outline in the slice, and 1% at the top.
 
 .. list-table:: Slice units (um2)
    :header-rows: 1
@@ -182,32 +182,32 @@ The die plan gives the L 7 mm2, and we plan it at 6.9 mm2 at most. Repair buffer
      - change
    * - frame buffer
      - 154,378
-     - 90,069
+     - 89,877
      - latch array
    * - window selectors (4)
      - 177,120
-     - 127,213
-     - bin stage in place of the 184-bit coarse stage
+     - 133,206
+     - bin stage in place of the 184-bit coarse stage, selects held in copies
    * - column sums (4)
      - 120,913
-     - 121,014
+     - 119,655
      -
    * - accumulator loops and slot-valid flags
      - 52,135
-     - 51,731
+     - 51,907
      -
    * - return FIFO
      - 31,192
-     - 31,096
+     - 31,050
      -
    * - ingress, flank profile, pipe control and the rest
      - 19,997
-     - 19,595
+     - 19,491
      -
    * - total
      - 555,734
-     - 440,718
-     - -21%
+     - 445,188
+     - -20%
 
 .. list-table:: Top units (um2)
    :header-rows: 1

@@ -26,6 +26,7 @@ sized for 539,940 um2 of cells. The budget by unit (``make area-budget``) showed
      - 301,786
      - 253,458
 
+The copies of the selects that slice-15 added later bring the slice to 445,188 um2 (window selectors 133,206).
 The frame buffer and the event buffer became latch arrays, and the selectors register the bin in place of a
 184-bit coarse shift. The bench passed at both levels with 1,025 cycles a hop before any layout.
 
