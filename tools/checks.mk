@@ -151,6 +151,7 @@ scan-fails: $(SLICE_NETLIST) $(SLICE_CHAINS) $(SCAN_MODELS) $(SCAN_BENCH) script
 # FOUR-STATE RESET
 # The RTL top runs from X through both resets at their shortest, then idles and makes register accesses. No
 # control output may be unknown once the resets have ended.
+XCHECK_BENCH ?= tb/xcheck_tb.sv
 XCHECK_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_MEMORIES)
 
@@ -160,21 +161,21 @@ define xcheck_job
 	@mkdir -p $(1)
 	@echo "$(TOP): four-state reset check of $(firstword $(2)) and the rest of its RTL"
 	@start=$$(date +%s); \
-	    $(SIM_CMD) sim --top xcheck_tb --seed 1 --threads 1 -nospecify tb/xcheck_tb.sv $(2) $(XCHECK_MODELS) \
+	    $(SIM_CMD) sim --top xcheck_tb --seed 1 --threads 1 -nospecify $(XCHECK_BENCH) $(2) $(XCHECK_MODELS) \
 	        > $(1)/sim.log 2>&1; status=$$?; \
 	    grep -E '^xcheck: |^(ERROR|FATAL)' $(1)/sim.log | head -n 20; \
 	    echo "$(TOP): exit $$status after $$(( $$(date +%s) - start )) s"; \
 	    if [ "$$status" -eq 0 ] && grep -q '^xcheck: PASS' $(1)/sim.log; then echo pass; else echo fail; fi > $(1)/verdict
 endef
 
-xcheck: tb/xcheck_tb.sv $(CHECK_RTL)
+xcheck: $(XCHECK_BENCH) $(CHECK_RTL)
 	$(call xcheck_job,$(CHECKS_DIR)/xcheck,$(CHECK_RTL))
 	@test "$$(cat $(CHECKS_DIR)/xcheck/verdict)" = pass
 
 # The case patches a copy of the RTL so that event_valid has no reset.
 XCHECK_CASE := $(CHECKS_DIR)/cases/unreset_event_valid
 
-xcheck-fails: tb/xcheck_tb.sv $(CHECK_RTL) tests/cases/unreset_event_valid.patch
+xcheck-fails: $(XCHECK_BENCH) $(CHECK_RTL) tests/cases/unreset_event_valid.patch
 	@rm -rf $(XCHECK_CASE)
 	@mkdir -p $(XCHECK_CASE)
 	@cp -r rtl $(XCHECK_CASE)/

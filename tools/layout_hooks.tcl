@@ -51,6 +51,13 @@ proc repair_all_on_routes {margin rules} {
     repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -all_gains
 }
 
+# As above, with the slew and capacitance repair aiming the given percentages under the limits, for the wires of
+# an ECO that extraction reads longer than the router's estimate.
+proc repair_all_on_routes_with_margins {margin rules slew_margin cap_margin} {
+    repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -all_gains \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
+
 # The layout tool's repair weighs area against period, and by default stops on paths that a little area would
 # mend. The setting is stored in the design, so later stages keep it.
 proc weigh_period_over_area {area_per_period} {
