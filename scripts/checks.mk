@@ -99,8 +99,10 @@ ir-sum:
 $(SLICE_SIGNOFF_REPORT): $(SLICE_FINAL_DEF)
 	signoff run signoff/$(SLICE).toml --only ir -j $(CHECK_THREADS) --out $(SLICE_SIGNED)
 
+TOP_SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
 $(TOP_SIGNOFF_REPORT): $(TOP_FINAL_DEF)
-	signoff run signoff/$(TOP).toml --only ir -j $(CHECK_THREADS) --out $(TOP_SIGNED)
+	signoff run $(TOP_SIGNOFF_CONFIG) --only ir -j $(CHECK_THREADS) --out $(TOP_SIGNED)
 
 # $(call current_env,LEVEL,DEF,MACRO_LEFS,IR_DIR,REPORT)
 current_env = LEVEL=$(1) LEVEL_DEF=$(2) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(3)" IR_DIR=$(4) \
