@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, and rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan). No requirement was eased.
+The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), and rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,53 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - low
      - Corrected.
      - this plan
+   * - E1
+     - Software cannot tell release 1.0 from 1.1: ``ID`` is the same, and 1.0 reads 0 at 0x00A, which 1.1 also reads after a clear, a reset or before hop 63. A driver would report no records on a 1.0 part.
+     - medium
+     - None in the block: the change asked for is ``EVENTS`` alone. The integration notes say that the chip's own revision tells the block's release.
+     - integration notes
+   * - E2
+     - A read followed by a clearing write loses the records taken between the two accesses (at least about 20 core cycles, up to the event buffer's 16 records).
+     - medium
+     - The interface notes tell software to keep ``EVENTS`` free-running, take differences modulo 2\ :sup:`32` and clear it only at start-up.
+     - bench run ``events`` (reads in mid-traffic, exact or within the access's window)
+   * - E3
+     - A core reset clears the count, which a reader of differences takes for a wrap.
+     - medium
+     - The interface notes tell software to trust a difference only while ``CTRL.ENABLE`` reads 1, since it reads 0 after a core reset.
+     - bench run ``events`` (cleared by ``rst_core_n`` alone in mid-traffic, kept over a control reset)
+   * - E4
+     - The counter's cells raise T's utilization above the 60% that its floorplan was sized for.
+     - medium
+     - The target sizes the floorplan, which an ECO on the routed top keeps. The ECO adds 4,979 um2 of cells with its clock tree and repair (sign-off's cell area 309,577 to 314,555 um2), 1.2% of the area that T's memories leave free. The release record gives the utilization before and after.
+     - ECO sign-off figures, release 1.1 record
+   * - E5
+     - The plan did not say where the new flops join scan; appended after the ``clk_ctrl`` flops they would need a lockup latch, and left out they would go untested.
+     - medium
+     - They join chain 3 between two core-clock flops of the register port, ahead of the lockup latch. The chain report and the scan flush take the new length.
+     - ``make eco-scan`` (flush through the changed chain)
+   * - E6
+     - The change loads ``event_ready``, whose budget the plan did not state, with 32 more gates.
+     - low
+     - ``event_ready`` has the event port's 3.9 ns input budget of the specification. The count holds a take one cycle, so the pin reaches one gate.
+     - ECO sign-off slack
+   * - E7
+     - "``EVENTS`` then reads 1" is wrong whenever records follow the clear before the read.
+     - low
+     - Reworded: the count after that cycle is 1, and later records add to it. The cycle in which a record counts is defined.
+     - bench run ``events`` (clear probes one cycle before, in and after the take)
+   * - E8
+     - A clearing write in flight at ``rst_ctrl_n`` may or may not be performed.
+     - low
+     - The interface notes tell software to write it again after that reset.
+     - bench run ``events`` (kept over a control reset)
+   * - E9
+     - The plan did not mention release 1.1, its RTL change or its sign-off.
+     - low
+     - The plan's section on release 1.1 gives the change, its shape, the ECO stage and its sign-off.
+     - this plan
+   * - E10
+     - Silent on the wrap time, counting while ``CTRL.ENABLE`` is low, odd counts, and reads during unbroken takes.
+     - low
+     - The interface notes give each. The bench reads during unbroken takes and expects the exact count.
+     - bench runs ``events`` and ``event_count``

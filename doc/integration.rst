@@ -237,6 +237,8 @@ Register port
 
 The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit word addresses and 32-bit data. ``reg_addr``, ``reg_write`` and ``reg_wdata`` are held from the rise of ``reg_req`` until ``reg_ack`` rises. Every access is made in the core domain, and the longest waits are in the interface notes. The ``ID`` register reads 0x53504331.
 
+Release 1.1 adds ``EVENTS`` at 0x00A, the number of records taken at the event port since it was last cleared, modulo 2\ :sup:`32`. A write of any value clears it, and so does ``rst_core_n``. Release 1.0 reads 0 there, and ``ID`` is the same in both releases, so the chip's own revision tells software which release it has. The interface notes say how software keeps the count without losing records.
+
 Scan
 ----
 

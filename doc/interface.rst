@@ -171,6 +171,12 @@ The port is a four-phase handshake on ``clk_ctrl``. The master raises ``reg_req`
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
 
+An access is performed in one core cycle. When ``reg_req`` and ``reg_ack`` were low at the last four rising ``clk_ctrl`` edges and ``rst_core_n`` rose at least four ``clk_ctrl`` cycles before, the request is taken at the first rising ``clk_ctrl`` edge at which ``reg_req`` is high. It is then performed in the core cycle that ends with the fourth rising ``clk_core`` edge after that edge: two edges pass the synchronizer, one captures the request and the fourth ends the cycle that performs it. A metastable synchronizer can add one cycle in silicon. In simulation it adds none, as long as no ``clk_core`` edge falls at the instant of the ``clk_ctrl`` edge.
+
+``EVENTS`` counts the core cycles in which ``event_valid`` and ``event_ready`` are both high, that is, the records taken, each counted in the cycle that ends with the edge that takes it. It counts whatever is taken, also while ``CTRL.ENABLE`` is low, and records of a detection that a start or restart ends without an end record are counted as taken, so the count need not be even. It is cleared by a write and by ``rst_core_n``. A start or a restart leaves it as it is.
+
+Software that must not miss a record reads ``EVENTS`` as a free-running count and takes the difference of two reads modulo 2\ :sup:`32`, and clears it only at start-up: a read followed by a clearing write loses the records taken between the two accesses. The count wraps after 2\ :sup:`32` records, which takes at least 2\ :sup:`34` core cycles (about 134 s), since at most one record leaves per lag and a hop of 256 lags takes at least 1,024 cycles. A core reset clears the count. Software tells that from ``CTRL.ENABLE``, which reads 0 after a core reset, and a read of ``EVENTS`` is trusted as a difference only if ``CTRL.ENABLE`` read 1 before and after it. A clearing write in flight at ``rst_ctrl_n`` may or may not be performed (see Resets), so it is written again after that reset.
+
 .. list-table:: Register map
    :header-rows: 1
 
@@ -229,6 +235,11 @@ Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
      - RO
      - 0
      - bits 13:0, hops started since the last start, so it reads t + 1 during hop t
+   * - 0x00A
+     - ``EVENTS``
+     - RO, W clears
+     - 0
+     - records taken at the event port since the last clear, modulo 2\ :sup:`32`. A write of any value clears it. From release 1.1; release 1.0 reads 0 here and ignores writes
    * - 0x200 to 0x3FF
      - kernel store
      - RW
@@ -285,6 +296,10 @@ Each register access to a memory goes through a request register in the core dom
      - the datapath
      - a write takes effect in the core cycle after it is performed. ``THR_ON``, ``THR_OFF`` and ``MIN_HOPS`` apply to values reaching the detector after that cycle. ``EQ`` applies to beats issued after it.
      - 2 ``clk_core`` cycles
+   * - ``EVENTS``
+     - records taken at the event port
+     - a record taken in the core cycle in which a clearing write is performed is counted after the clear, so the count after that cycle is 1, and later records add to it. A read returns the records taken before the core cycle in which it is performed, and not one taken in that cycle
+     - none
 
 The return FIFOs, the frame buffers and the skid buffer absorb these waits, so no data is lost.
 
@@ -315,7 +330,7 @@ Resets
      - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low until two cycles after the release. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. A register access in flight is either acknowledged as performed before the reset, or is performed again after the release and then acknowledged, so a write can be performed twice. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request still high then counts as in flight.
    * - ``rst_ctrl_n`` alone
      - 2 ``clk_ctrl`` periods (62.5 ns)
-     - ``reg_ack`` falls and the register port returns to idle. The master must lower ``reg_req`` while ``rst_ctrl_n`` is low. An access in flight is performed or not, and is never acknowledged. The core domain, frames and events are not affected.
+     - ``reg_ack`` falls and the register port returns to idle. The master must lower ``reg_req`` while ``rst_ctrl_n`` is low. An access in flight is performed or not, and is never acknowledged. The core domain, frames, events and ``EVENTS`` are not affected.
    * - both
      - the longer of the two
      - as each alone. The block is in its power-up state.

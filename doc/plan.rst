@@ -350,3 +350,23 @@ The RTL was frozen with the first full layout. The L then covered 7.689 mm2, ove
      - 6.813 mm2, against the die plan's 7 mm2
 
 A later RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.1: the event count
+----------------------------
+
+After release 1.0 the register ``EVENTS`` (0x00A) was asked for, so that software can tell that it has taken every record. Its behaviour is given in the interface notes. We make it as an ECO on release 1.0's routed top: the RTL, bench, model and case generator of release 1.0 stay as they are, and the change is a patch in ``eco/`` that make applies to a copy of the sources in ``build/eco/src``. The slice is not touched.
+
+The RTL change is small and is shaped by the routed top that it must fit:
+
+- The count is 32 bits in four bytes, each stepped when all bytes below it read 0xFF. Flags held beside the count tell that, so no carry runs through 32 bits in one cycle. A first form with a plain incrementer came out of synthesis as a 23-level ripple, 2.1 ns over the period after routing.
+- A take (``event_valid`` and ``event_ready`` both high) and a clearing write are held one cycle before they act, and the count that a read sees adds the held take. ``event_ready`` has the event port's 3.9 ns input budget and so reaches only one gate. Taking it straight into the 32 bits left the count 0.62 ns short.
+- The read data register keeps its release 1.0 logic: the count joins its next value by an OR, since every other choice of that value reads 0 at 0x00A. The old next value keeps its name (``read_kept``) in the patched netlist, and the ECO takes it from the routed design at the register's data pin. Replacing the read data register's whole fan-in cone (700 gates reading registers across T) and adding a held copy of the count for the read (32 more flops) were tried first. Both left T's read paths, release 1.0's narrowest at +0.056 ns in sign-off, short by 0.2 to 0.9 ns, since the new wires ran beside them.
+
+T has no room to spare near the register port. Its rows there are 75 to 85% full, and gaps wide enough for a scan flop (16.8 um) are a few in each 100 um square, so legalization takes some of the 37 new flops up to 400 um from where the placer wanted them. The ECO stage therefore:
+
+- places the new gates by connectivity into the gaps left by the fill, with every release 1.0 cell locked,
+- gives the new flops a small clock tree of their own (a root and 18 buffers) and joins its root to the ungated core tree at the net, among those below the fanout limit, that brings their mean arrival nearest the middle of the top's own registers (3.26 against 3.27 ns at placement), so that the skew stays within its budget,
+- puts them on scan chain 3 between two core-clock flops of the register port, ahead of the chain's lockup latch (283 to 320 flops in the top's segment of that chain),
+- repairs slew, capacitance, setup and hold only on nets that reach new cells, except for the paths into the read data registers, which it may buffer and repairs with 0.4 ns more margin, since sign-off's extraction reads them about 0.35 ns slower than the flow's.
+
+The ECO's sign-off configuration holds the top's limits, a [frozen] table against release 1.0's routed top, and goals on the cells added, removed and moved and the nets rerouted. Those goals were set before the first ECO run from that run's patch (757 cells added, 624 swept); the smaller final patch stays well inside them.

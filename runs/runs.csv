@@ -38,3 +38,9 @@ top-14-signoff,spc_top,GDS,0.609,0.000,0.122,0,0,,full sign-off FAIL: crossings 
 top-15,spc_top,GDS,0.211,0.000,0.112,0,0,309577,clock gates in groups of at most eight; crossing listed; full sign-off SIGNOFF PASS; flat skew 0.690 ns
 slice-15-signoff,spc_slice,GDS,0.051,0.000,0.059,,0,544569,full sign-off SIGNOFF PASS; survivors 9 28 96 later caught by the latches case and the slice bench
 release-1.0,both,GDS,0.057,0.000,0.101,0,0,,make release from a clean clone of aeec81f: recording runs and release-bar runs SIGNOFF PASS at both levels; own checks pass; identical to slice-15 and top-15
+eco-01,spc_top_eco,GDS,-2.116,,0.122,,0,,whole read-data cone copied (725 gates) with a plain incrementer: a 23-gate ripple in the count
+eco-02,spc_top_eco,GDS,-0.624,,0.122,,0,,count in bytes with flags; event_ready straight into the count: 12 levels after the pin
+eco-03,spc_top_eco,GDS,-0.378,,0.108,,0,,take and clear held; flow +0.116 but sign-off short on release 1.0's read path; 1109 cells added and 3375 nets rerouted over the goals
+eco-04,spc_top_eco,GDS,-0.047,,0.115,,0,,count read through 32 new flops beside read_data: far flops after legalization; sign-off -0.047 to -0.921 ns over variants; clock slew over at typical
+eco-05,spc_top_eco,GDS,-0.225,,0.106,,0,,read_kept OR on the read data register's own next value; own clock tree; read path short by the OR's delay
+eco-06,spc_top_eco,GDS,0.000,0.000,0.106,,0,314555,paths into read_data repaired with 0.4 ns more margin; sign-off PASS on every layout check; 296 cells added 0 removed 0 moved 801 nets rerouted

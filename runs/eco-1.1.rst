@@ -1,0 +1,69 @@
+Release 1.1 ECO: runs eco-01 to eco-06
+======================================
+
+The ``EVENTS`` register is brought into release 1.0's routed top (run top-15, rebuilt by release 1.0) by the ECO
+stage in ``eco/``. Every run below starts from the same routed top, locks all of its cells, and is judged by the
+ECO's sign-off configuration (``--only frozen,electrical,goals,slack,clocks``, 30 to 60 s a run) before anything
+else. The patch changed three times on the way, each time for a cause that these runs showed.
+
+Counter
+-------
+
+Run eco-01 copied the read data register's whole fan-in cone from the patched netlist (725 gates) and a plain
+32-bit counter. The flow ended 2.116 ns short from ``count[1]`` to ``count[31]``: synthesis had made the
+increment a ripple of 23 gates. The count became four bytes, each stepped when a flag beside it says that all
+bytes below read 0xFF.
+
+Run eco-02 then missed by 0.624 ns from ``event_ready``, which arrives 3.9 ns into the cycle and went through 12
+levels to the count. The take and the clear are now held one cycle, so the pin reaches one gate, and a read adds
+the held take, which keeps the interface's ordering.
+
+.. code-block:: text
+
+   eco-01  flow  -2.116 ns  count[1] -> count[31], 23 gates of the increment
+   eco-02  flow  -0.624 ns  event_ready -> total[31], 12 levels after the pin
+   eco-03  flow  +0.116 ns  (held take and clear)
+
+Read path
+---------
+
+From eco-03 on the flow met its own timing, but sign-off did not. The copied cone reads registers across T (the
+equalizer's and detector's captures, the kernel store) and its 736 gates were placed near the register port, so
+their wires ran beside T's read path from ``u_reg_core.addr`` to ``read_data``, which had +0.056 ns in release
+1.0's sign-off. Sign-off read -0.37 ns there, 1,109 cells added (over the goal of 1,000) and 3,375 nets rerouted
+(over 2,850). Capturing the count in 32 new flops beside ``read_data`` (eco-04) kept the cone small, but T has
+few gaps wide enough for a scan flop near the register port, and legalization took flops up to 600 um away. The
+long wires to them, and the repair's buffers on those wires, coupled to the same read path: sign-off read -0.05
+to -0.92 ns over several variants of placement, clocking and repair, and the leaves that fed the far flops broke
+the clock slew limit at the typical corner.
+
+.. code-block:: text
+
+   eco-03  sign-off  setup -0.378 ns  addr[0] -> read_data[9]   cells added 1,109  nets rerouted 3,375
+   eco-04  sign-off  setup -0.047 to -0.921 ns  addr[0] -> read_data[25], clear_held -> total[26]
+                     clock slew 369 to 542 ps at typical (limit 150 ps) on leaves of far flops
+
+The aggressors on the read path's nets, from the two sign-off runs' parasitics, were new nets: chains of repair
+buffers to the far flops and the read data's new loads. Double spacing for the new nets (eco-04b) made the
+router move 5,033 nets and broke hold on the scan paths, so it was dropped.
+
+Final form (eco-05, eco-06)
+---------------------------
+
+The read data register keeps its release 1.0 logic, and the count joins its next value by an OR, since every
+other choice reads 0 at 0x00A. The patched RTL names the old next value ``read_kept``, and the ECO stage takes
+it from the routed design at the register's data pin. That leaves 187 gates and 37 flops, nothing to sweep, and
+the read path's only change is the OR. The new flops get a clock tree of their own, joined to the ungated core
+tree where their mean arrival meets the middle of the top's registers, and the scan enable through a buffer of
+its own.
+
+Run eco-05 then failed only on the read path, by 0.225 ns: the OR is one more gate on a path that had 0.056 ns.
+The flow saw +0.137 ns there, since its extraction reads those wires about 0.35 ns faster than sign-off's. In
+eco-06 the repair keeps 0.4 ns more setup margin on the paths into ``read_data`` and may buffer their nets, which
+it did with five buffers.
+
+.. code-block:: text
+
+   eco-05  sign-off  setup -0.225 ns  addr[0] -> read_data[25]   cells added 287  nets rerouted 778
+   eco-06  sign-off  frozen, electrical, slack, clocks, equiv PASS   cells added 296, removed 0, moved 0
+                     nets rerouted 801, hold +0.106 ns
