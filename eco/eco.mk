@@ -67,8 +67,8 @@ eco_ENV = $(spc_top_ENV)
 ECO_COMMON := $(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/hold.tcl
 # The new cells are placed at the top's placement density. Their registers' tree follows the top's tree settings,
 # with leaves of at most 8 pins, the Liberty fanout limit.
-ECO_EDIT := ECO_CONES=$(ECO_DIR)/cones.tcl SCAN_CHAINS=$(TOP_DIR)/reports/scan_chains.rpt PLACE_DENSITY=0.70 \
-    ECO_CLOCK_ROOT=sg13g2_buf_8 ECO_BUFFER=sg13g2_buf_4 CTS_CLUSTER_SIZE=8 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.15 \
+ECO_EDIT := ECO_CONES=$(ECO_DIR)/cones.tcl SCAN_CHAINS=$(TOP_DIR)/reports/scan_chains.rpt PLACE_DENSITY=0.70 RCX_RULES=rcx_patterns.rules \
+    ECO_CLOCK_ROOT=sg13g2_buf_16 ECO_BUFFER=sg13g2_buf_4 CTS_CLUSTER_SIZE=8 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.15 \
     DRT_END_ITER=64 $(TOP_HOLD) $(TOP_DONT_USE) SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # Repair keeps 30% of the slew limit and 20% of the capacitance limit in hand, as the top's global route does,

@@ -224,17 +224,17 @@ set new_sinks [lmap inst $registers { $inst findITerm CLK }]
 set arrivals [lsort -real [lmap iterm $leaf_sinks { get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise }]]
 if {![llength $arrivals]} { error "eco: no register of the ungated core tree to compare with" }
 set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set best ""
-set best_gap inf
+set joint ""
+set joint_gap inf
 foreach net $joints {
     join_tree $root $net
     set gap [expr {abs([mean_arrival $new_sinks] - $target)}]
-    if {$gap < $best_gap} {
-        set best $net
-        set best_gap $gap
+    if {$gap < $joint_gap} {
+        set joint $net
+        set joint_gap $gap
     }
 }
-join_tree $root $best
+join_tree $root $joint
 set clock_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_places [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} { lappend clock_cells $inst }
@@ -245,8 +245,8 @@ foreach net [$block getNets] {
         lappend eco_touched [$net getName]
     }
 }
-lappend eco_touched [$best getName]
-puts "eco: the new registers' tree joins [$best getName], [llength $clock_cells] cells, mean arrival [format %.3f [mean_arrival $new_sinks]] against [format %.3f $target]"
+lappend eco_touched [$joint getName]
+puts "eco: the new registers' tree joins [$joint getName], [llength $clock_cells] cells, mean arrival [format %.3f [mean_arrival $new_sinks]] against [format %.3f $target]"
 
 detailed_placement
 check_placement -verbose -report_file_name $reports/eco_placement.rpt
@@ -392,6 +392,33 @@ foreach name [lsort -unique $eco_touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+
+# The placement's estimate leaves out much of the wire to the spread registers, so the joint is chosen again on
+# the extracted wires, and if it changes the root's input is routed again.
+extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+set arrivals [lsort -real [lmap iterm $leaf_sinks { get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise }]]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set placed_joint $joint
+set joint_gap inf
+foreach net $joints {
+    join_tree $root $net
+    set gap [expr {abs([mean_arrival $new_sinks] - $target)}]
+    if {$gap < $joint_gap} {
+        set joint $net
+        set joint_gap $gap
+    }
+}
+join_tree $root $joint
+if {$joint ne $placed_joint} {
+    global_route -start_incremental
+    foreach net [list $placed_joint $joint] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+    extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+}
+puts "eco: on routed wires the tree joins [$joint getName], mean arrival [format %.3f [mean_arrival $new_sinks]] against [format %.3f $target]"
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 
 set report [open $reports/eco_edit.rpt w]
@@ -404,6 +431,7 @@ puts $report "scan_after [$after getName]"
 puts $report "scan_before [$before getName]"
 puts $report "scan_joined [llength $order]"
 puts $report "scan_chain $joined"
+puts $report "clock_joint [$joint getName]"
 puts $report "wires_removed $rerouted"
 puts $report "antenna_violations $antennas"
 close $report
