@@ -68,9 +68,9 @@ $(TOP_VIEWS_DIR)/$(TOP).%.sdc: $(TOP_ROUTED).def flow/common/mode_views.tcl $(SL
 $(TOP_VIEWS_DIR)/$(TOP).v: $(TOP_VIEWS_DIR)/$(TOP).func.sdc
 
 # The top's GDS with its boundary drawn as the L, since the flow's DEF gives the die as the bounding box.
-$(TOP_VIEWS_DIR)/$(TOP).gds: $(TOP_VIEWS_DIR)/$(TOP).outline scripts/gds_outline.py
+$(TOP_VIEWS_DIR)/$(TOP).gds: $(TOP_VIEWS_DIR)/$(TOP)_$(VIEW_CORNER).lib $(TOP_VIEWS_DIR)/$(TOP).outline scripts/gds_outline.py
 	@test -f $(TOP_ROUTED_GDS) || { echo "no GDS at $(TOP_ROUTED_GDS): make top-gds first"; exit 1; }
-	@$(PYTHON) scripts/gds_outline.py $(TOP_ROUTED_GDS) $< $(@:.gds=.tmp.gds) > $(@D)/gds.log 2>&1 \
+	@$(PYTHON) scripts/gds_outline.py $(TOP_ROUTED_GDS) $(TOP_VIEWS_DIR)/$(TOP).outline $(@:.gds=.tmp.gds) > $(@D)/gds.log 2>&1 \
 	    || { cat $(@D)/gds.log; exit 1; }
 	@mv $(@:.gds=.tmp.gds) $@
 
