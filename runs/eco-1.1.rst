@@ -1,4 +1,4 @@
-Release 1.1 ECO: runs eco-01 to eco-06
+Release 1.1 ECO: runs eco-01 to eco-07
 ======================================
 
 The ``EVENTS`` register is brought into release 1.0's routed top (run top-15, rebuilt by release 1.0) by the ECO
@@ -67,3 +67,28 @@ it did with five buffers.
    eco-05  sign-off  setup -0.225 ns  addr[0] -> read_data[25]   cells added 287  nets rerouted 778
    eco-06  sign-off  frozen, electrical, slack, clocks, equiv PASS   cells added 296, removed 0, moved 0
                      nets rerouted 801, hold +0.106 ns
+
+Clock tree (eco-07)
+-------------------
+
+Our own flat checks on eco-06 failed where sign-off's clock checks, which see only the top's registers, passed:
+
+.. code-block:: text
+
+   eco-06  skew/func/slow_1p08V_125C 0.781 ns over 20054 sinks (at most 0.7), latest 3.682 u_reg_core.u_event_count.total[25]
+           slew/func/slow_1p08V_125C 0.651 ns at clkbuf_1_4__f_eco_clock_net/A (at most 0.5)
+
+The new flops' tree had been joined where the placement's estimate put their mean arrival at the middle of the
+top's registers (3.26 against 3.27 ns), but its wires to the spread flops, 1,425 um at the root alone, came out
+0.4 ns slower once routed, and the root, a buf_8, drove them with a slow edge. In eco-07 the root is a buf_16,
+and the joint is chosen again on the routed, extracted wires, which moved it one level up the tree:
+
+.. code-block:: text
+
+   eco-07  placement: joins clknet_2_2_0_clock_top_root5385, mean arrival 3.418 against 3.291 ns
+           routed:    joins clknet_0_clock_top_root5385,     mean arrival 3.198 against 3.246 ns
+           skew/func/slow_1p08V_125C 0.681 ns over 20054 sinks, latest 3.580 u_equalizer.s3_estimate[12]
+           slew/func/slow_1p08V_125C worst 0.382 ns at clkbuf_leaf_9_eco_clock_net/A
+
+Release 1.0 had 0.690 ns of flat skew at slow. The ECO's flops now lie inside the registers' spread, and the
+joint's one more load moved the equalizer's latest flops by 6 ps.
