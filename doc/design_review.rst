@@ -160,7 +160,7 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
    * - E4
      - The counter's cells raise T's utilization above the 60% that its floorplan was sized for.
      - medium
-     - The target sizes the floorplan, which an ECO on the routed top keeps. The ECO adds 4,979 um2 of cells with its clock tree and repair (sign-off's cell area 309,577 to 314,555 um2), 1.2% of the area that T's memories leave free. The release record gives the utilization before and after.
+     - The target sizes the floorplan, which an ECO on the routed top keeps. The ECO adds 5,011 um2 of cells with its clock tree and repair (sign-off's cell area 309,577 to 314,588 um2), 1.2% of the area that T's memories leave free. The release record gives the utilization before and after.
      - ECO sign-off figures, release 1.1 record
    * - E5
      - The plan did not say where the new flops join scan; appended after the ``clk_ctrl`` flops they would need a lockup latch, and left out they would go untested.

@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of runs slice-15 and top-15, which release 1.0 (commit aeec81f) rebuilt identically, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from whatever databases the flow holds, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.1, the slice of run slice-15 and the top of run eco-07, which the release 1.1 run rebuilt identically, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.1 differs from release 1.0 (runs slice-15 and top-15) only inside T: the register ``EVENTS``, 300 cells, a clock branch and a longer scan chain 3. ``make integration-figures VIEWS_DIR=build/eco/views`` prints the outline, pins, supply pins and clock figures again from the views of ``make eco-views``, and ``make eco-grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -133,11 +133,11 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (107 nets at the top and 32 in each slice, all compliant in ``build/reports/trunk_*.rpt``) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (107 nets at the top and 32 in each slice, all compliant in ``build/eco/grade_reports/trunk_*.rpt``) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
 
 The memories' clock pins are taken from higher in the tree, so they are clocked ahead of the registers on purpose. The chip must not balance its own clock against them.
 
-Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
+Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make eco-views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
 
 .. list-table::
    :header-rows: 1
@@ -147,37 +147,37 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.010 (2.890 to 3.122) ns
-     - 1.802 (1.736 to 1.873) ns
-     - 1.190 (1.146 to 1.241) ns
+     - 3.009 (2.865 to 3.105) ns
+     - 1.801 (1.704 to 1.858) ns
+     - 1.191 (1.120 to 1.229) ns
    * - slice clock pins
-     - 1.572 to 1.663 ns
-     - 0.946 to 0.998 ns
-     - 0.635 to 0.667 ns
+     - 1.576 to 1.667 ns
+     - 0.949 to 1.001 ns
+     - 0.637 to 0.669 ns
    * - slice registers
-     - 2.749 to 3.038 ns
-     - 1.658 to 1.820 ns
-     - 1.105 to 1.195 ns
+     - 2.753 to 3.042 ns
+     - 1.661 to 1.823 ns
+     - 1.107 to 1.197 ns
    * - register skew, every level
-     - 0.373 ns
-     - 0.215 ns
-     - 0.136 ns
+     - 0.352 ns
+     - 0.197 ns
+     - 0.122 ns
    * - skew with the memory clocks
-     - 0.676 ns
-     - 0.394 ns
-     - 0.257 ns
+     - 0.642 ns
+     - 0.376 ns
+     - 0.243 ns
    * - top memories ahead of the top registers' mean
-     - 0.225 to 0.564 ns
-     - 0.146 to 0.321 ns
-     - 0.092 to 0.194 ns
+     - 0.352 to 0.542 ns
+     - 0.220 to 0.306 ns
+     - 0.143 to 0.184 ns
    * - slice memories ahead of the slice registers' mean
      - 0.301 to 0.380 ns
      - 0.186 to 0.228 ns
      - 0.128 to 0.150 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.304 ns
-     - 0.777 ns
-     - 0.512 ns
+     - 1.324 ns
+     - 0.788 ns
+     - 0.518 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
 
@@ -252,7 +252,7 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - chains
      - 8
    * - flops a chain
-     - 1,354 to 1,361 (a slice's segment 268 or 269, the top's 282 to 285)
+     - 1,354 to 1,361, and 1,396 in chain 3 (a slice's segment 268 or 269, the top's 282 to 285, and 320 in chain 3, which holds release 1.1's 37 new flops)
    * - shift clock
      - 50 ns (20 MHz) on both ``clk_core`` and ``clk_ctrl``, same phase
    * - shift
@@ -262,12 +262,12 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - ``test_mode``
      - takes both reset pins past their synchronizers, so the tester drives every register's reset
 
-The chain lengths are those of the flow's scan report of run top-15 and of the slice in run slice-15 (``scripts/chain_lengths.tcl``).
+The chain lengths are those of the flow's scan report of run top-15, updated by the ECO stage for chain 3, and of the slice in run slice-15 (``scripts/chain_lengths.tcl``).
 
 Views
 -----
 
-``make views`` writes the views of both levels to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make eco-views`` writes release 1.1's views to ``build/eco/views/spc_top`` and ``build/eco/views/spc_slice``, the top's from the ECO's routed top and the slice's from its release 1.0 database. ``make views`` writes release 1.0's to ``build/views``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +320,10 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 Not signed off
 --------------
 
-Both levels give SIGNOFF PASS in full sign-off runs on slice-15 and top-15, with hold at the fast corner at +0.109 ns in the slice and +0.115 ns at the top. The project's own checks pass on the same databases: flat skew 0.690 ns at slow against 0.7, flat timing +0.057 ns setup past the borrowing latches at slow and +0.101 ns hold at fast, clock pin slew at most 0.370 ns. The following are outside what the two runs and those checks judged:
+Release 1.1 gives SIGNOFF PASS in full sign-off runs of the slice (slice-15), of release 1.0's top (top-15) and of the ECO's configuration (eco-07), and again under the release bars. At the changed top hold at the fast corner is +0.100 ns. The project's own checks pass on the same databases: flat skew 0.681 ns at slow against 0.7, flat timing +0.075 ns setup past the borrowing latches at slow and +0.101 ns hold at fast, clock pin slew at most 0.382 ns. The following are outside what those runs and checks judged:
 
-- Sign-off judged the flow's GDS, whose boundary is the bounding box. The hand-off GDS differs from it only in that boundary shape.
-- The views, the mode SDCs and the figures above are not judged by sign-off.
+- The views, the mode SDCs and the figures above are not judged by sign-off. For release 1.1 sign-off judged the hand-off GDS, with the boundary cut to the L.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
-- Flat skew is 0.690 ns at the slow corner against the 0.7 ns limit, so 10 ps are in hand.
-- The memory clock lead at the top reaches 0.564 ns at the slow corner on the equalizer's banks, against about 0.3 ns in the plan.
+- Flat skew is 0.681 ns at the slow corner against the 0.7 ns limit, so 19 ps are in hand.
+- The memory clock lead at the top reaches 0.542 ns at the slow corner on the equalizer's banks (0.564 ns in release 1.0), against about 0.3 ns in the plan.
+- The paths into ``u_reg_core.read_data``, release 1.0's narrowest, gained a gate in release 1.1 and were repaired with 0.4 ns more margin than the rest, since the flow reads them about 0.35 ns more optimistically than sign-off.

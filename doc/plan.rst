@@ -1,5 +1,5 @@
 Peipus-SPC plan
-========
+===============
 Peipus-SPC correlates equalized spectrogram frames of 16 beams against 16 sweep kernels and reports detections as 64-bit event records. It is built on IHP SG13G2 as two levels with one core clock of 128 MHz (7.8125 ns) at the slow corner: ``spc_slice``, a hardened partition placed four times, and ``spc_top``, which holds the front end, the kernel store, the sequencer, the detector and the register port. The ports and registers are in the interface notes. This document is the specification of the function, and of the floorplan and clocking that implement it.
 
 Function

@@ -162,3 +162,11 @@ eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json
 	@python3 scripts/eco_mutant_table.py $(foreach s,$(ECO_MUTANT_SEEDS),build/signoff/eco_mutants_$(s)/mutants/mutants.csv)
 
 .PHONY: eco-mutants
+
+# A small picture of release 1.1's routed top for the documents.
+doc/layout_eco.png: $(ECO_GDS) flow/common/picture.py
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/common/picture.py $< $(PLATFORM_DIR)/sg13g2.lyp $@ 1200 740 \
+	    > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+
+eco-picture: doc/layout_eco.png
+.PHONY: eco-picture

@@ -92,3 +92,27 @@ and the joint is chosen again on the routed, extracted wires, which moved it one
 
 Release 1.0 had 0.690 ns of flat skew at slow. The ECO's flops now lie inside the registers' spread, and the
 joint's one more load moved the equalizer's latest flops by 6 ps.
+
+Mutants in the count's logic
+----------------------------
+
+Sign-off's draw over the whole design lands a few mutants in the new lines. ``make eco-mutants`` keeps every other
+module free of mutants and draws three times (seeds 1 to 3) with the patched bench:
+
+.. code-block:: text
+
+   draw    mutants  in the new logic  caught  survived
+   seed 1       51                 9       8         1
+   seed 2       53                14      13         1
+   seed 3       55                13      10         3
+
+The five survivors all lie in the stepping of the count's fourth byte: ``step[2]`` and ``step[3]`` stuck or
+inverted, ``byte_full[0]`` stuck at 0 where it enables the fourth byte, and one bit of the fourth byte's
+increment. Each changes the count only once 2^24 records have been taken since a clear. The block makes at most
+256 records a hop of at least 1,024 cycles, so that takes about 65,000 hops or 67 million core cycles, where the
+bench's runs together have 40 s. The bench's ``event_count`` run takes 66,560 records without a clear and reads
+the count densely across 0xFFFF, so every mutant of the first three bytes and of their flags is caught; before
+that run a flag of the second byte survived. The five stay open in ``signoff/pending`` as ``eco_mutants``.
+
+Before the patch, the same bench fails on release 1.0's RTL in 10 of its 11 runs (``EVENTS read 0, the port took
+2872 records since the clear``); the resets run passes there, since it reads ``EVENTS`` only right after resets.

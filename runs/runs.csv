@@ -45,3 +45,4 @@ eco-04,spc_top_eco,GDS,-0.047,,0.115,,0,,count read through 32 new flops beside 
 eco-05,spc_top_eco,GDS,-0.225,,0.106,,0,,read_kept OR on the read data register's own next value; own clock tree; read path short by the OR's delay
 eco-06,spc_top_eco,GDS,0.000,0.000,0.106,,0,314555,paths into read_data repaired with 0.4 ns more margin; sign-off PASS on every layout check; 296 cells added 0 removed 0 moved 801 nets rerouted
 eco-07,spc_top_eco,GDS,0.000,0.000,0.100,,0,,clock root buf_16 and joint chosen again on routed wires; flat skew 0.681 ns (eco-06 0.781) and clock pin slew 0.382 ns (eco-06 0.651)
+release-1.1,both,GDS,0.075,0.000,0.100,0,0,314588,make release from a clean clone of eb3f781 with the lock compared: spc_slice spc_top spc_top_eco SIGNOFF PASS under the release bars; own checks pass on both tops; identical to slice-15 top-15 and eco-07

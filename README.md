@@ -2,46 +2,47 @@
 
 Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic monitoring processor. Sixteen beams of 128-bin log-power frames arrive on a 64-bit stream. The block equalizes each bin against a decaying noise estimate, correlates the frames of every beam against sixteen sweep kernels over 64 hops, and reports detections as 64-bit event records. It is built on IHP SG13G2 at 128 MHz as four hardened `spc_slice` partitions and the `spc_top` around them, with 20 SRAMs, closed to a long-life grade.
 
-![Routed top: four slices and T in the L, the notch at the north-east](doc/layout_top.png)
+![Routed top of release 1.1: four slices and T in the L, the notch at the north-east](doc/layout_eco.png)
 
 ![Routed slice: banks along the north and south edges, the logic band between them](doc/layout_slice.png)
 
 ## Status
 
-Release 1.0 is commit aeec81f, built by `make release` from a clean checkout: the whole flow, a recording sign-off run of each level, our own checks, the grade reports and the hand-off views, then each level under sign-off's release bars. Both levels gave SIGNOFF PASS under the release bars. Its record is `runs/release-1.0.rst`.
+Release 1.1 is commit eb3f781. It adds the register `EVENTS` (0x00A), the number of records taken at the event port since it was last cleared, as an ECO on release 1.0's routed top: the change is a patch in `eco/` that make applies to a copy of the sources, and a stage on the routed top brings it in (plan, section on release 1.1; `runs/eco-1.1.rst`). Release 1.0 (commit aeec81f) is unchanged and still builds: `make` rebuilds its databases of both levels bit for bit, then the ECO. `make release`, run on a clean checkout in which the lock check compared the locked files, gave SIGNOFF PASS under the release bars for all three configurations, in 61 minutes. Its record is `runs/release-1.1.rst`.
 
-- `spc_slice`: **SIGNOFF PASS** (runs slice-15 and release 1.0).
-- `spc_top`: **SIGNOFF PASS** (runs top-15 and release 1.0), the hardened slices' level check included.
-- Our own checks pass on the same databases: flat timing, skew, clock pin slew, summed IR drop, current density, TopMetal2 spacing, the trunk rule, the L's area against the die plan, the notch channel, equivalence, the scan flush and the four-state reset check.
-- Since the first release candidate the RTL has changed once, for the die plan: the frame buffer and the event buffer are latch arrays and the window selectors shift in one stage. The plan's RTL freeze section gives the reason and the review table its second review.
-- Weaknesses that we know of: flat skew has 10 ps in hand (0.690 ns against 0.7); scan does not test the latch arrays' read and write selection (about 17% of a slice's cells) without two-cycle patterns, which we have not generated.
+- `spc_slice`: **SIGNOFF PASS** (release 1.0's database, untouched).
+- `spc_top`: **SIGNOFF PASS** (release 1.0's top).
+- `spc_top_eco`: **SIGNOFF PASS** (release 1.1's top), with a frozen table against release 1.0's routed top: 300 cells added, none removed, moved or resized, 774 nets rerouted. Sign-off judged the hand-off GDS itself, with its boundary cut to the L.
+- Our own checks pass on release 1.1's top: flat timing, skew, clock pin slew, summed IR drop, current density, TopMetal2 spacing, the trunk rule, the L's area, the notch left free, equivalence of the ECO's netlist with the patched RTL, the scan flush through the changed chain and the four-state reset check.
+- Weaknesses that we know of: 5 of the 36 mutants drawn in the count's logic over three draws survive (all in the stepping of its fourth byte, which needs 2^24 records, far past what a bench run reaches; listed in `signoff/pending`); scan does not test the latch arrays' read and write selection without two-cycle patterns; a read path of release 1.0 that the ECO lengthened is held by the repair's margin on those paths, which the flow reads about 0.35 ns more optimistically than sign-off.
 
 ## Targets and results
 
-Figures come from the sign-off runs slice-15 and top-15 (`runs/signoff.csv`, `runs/runs.csv`) and from our own checks on the same databases. Their design sources are those of commit aeec81f (release 1.0), whose own run gave the same figures.
+Release 1.0's figures come from runs slice-15 and top-15, which its release rebuilt identically; release 1.1's from run eco-07 (`runs/signoff.csv`, `runs/runs.csv`), which the release 1.1 run rebuilt identically, and from our own checks on it. Only the top changed.
 
-| target | specification | measured |
-|---|---|---|
-| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack at either level; flop-to-flop worst +0.057 ns flat, the latch arrays borrowing at most 2 ns |
-| hold at every corner | 50 ps uncertainty | slice +0.169 slow, +0.109 fast; top +0.285 slow, +0.123 fast; flat +0.261 slow, +0.101 fast |
-| throughput | at most 1,152 cycles a hop | 1,025 (bench workload) |
-| skew over every core-clock sink | 0.7 ns | 0.690 ns at slow, 0.395 typical, 0.260 fast (flat, 20,017 sinks) |
-| clock pin transition, both modes, every corner | 0.5 ns | 0.370 ns worst over 28,696 pins |
-| data transition, capacitance at 80% | 1.0 ns, 80% of Liberty | met at every corner (sign-off electrical) |
-| static IR drop, slice plus top | 2% a rail | VDD 0.147%, VSS 0.132% |
-| grid current density | 60% of the LEF's limit | at most 0.328 of that share (top Metal1) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide |
-| clock trunks | Metal4 and Metal5, double width and spacing | met on 32 slice and 107 top trunk nets |
-| utilization | 62% slice, 60% top | 61.6% and 60% at the floorplan, 67% at both after placement |
-| channels between slices | at most 40 um | 37.80 um |
-| die plan | 7 mm2 | L of 6.813 mm2 (bounding box 4,318.08 x 2,653.56 um, notch 2,603.52 x 1,784.16 um) |
-| slice outline | | 1,619.52 x 854.28 um, 1.384 mm2 |
-| cells | about 121,000 | 4 x 28,149 + 11,468 = 124,064 at synthesis |
-| mutants caught | 85% and 70% | slice 30/30 and 20/20 with its own bench, 28/30 and 19/20 by the top-level bench alone at the release; top 30/30 and 20/20 (runs/mutants.rst, runs/release-1.0.rst) |
-| coverage | 90% of lines and branches | top 99.7% and 99.2%, slice 98.6% and 99.0% |
-| equivalence of the last netlists | proved | both levels proved |
-| scan | 8 chains, flushed | slice chains of 268 to 269, top chains of 1,354 to 1,361 |
-| power at the workload | | slice 38.6 mW, top 178.9 mW with the slices (typical corner) |
+| target | specification | release 1.0 | release 1.1 |
+|---|---|---|---|
+| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack at either level; flop-to-flop worst +0.057 ns flat, the latch arrays borrowing at most 2 ns | no negative slack; flop-to-flop worst +0.075 ns flat |
+| hold at every corner | 50 ps uncertainty | slice +0.169 slow, +0.109 fast; top +0.285 slow, +0.211 typical, +0.115 fast; flat +0.261 slow, +0.101 fast | top +0.291 slow, +0.190 typical, +0.100 fast; flat +0.218 slow, +0.101 fast |
+| throughput | at most 1,152 cycles a hop | 1,025 (bench workload) | 1,025 |
+| skew over every core-clock sink | 0.7 ns | 0.690 ns at slow, 0.395 typical, 0.260 fast (flat, 20,017 sinks) | 0.681 ns at slow, 0.392 typical, 0.268 fast (flat, 20,054 sinks) |
+| clock pin transition, both modes, every corner | 0.5 ns | 0.370 ns worst over 28,696 pins | 0.382 ns worst over 28,761 pins |
+| data transition, capacitance at 80% | 1.0 ns, 80% of Liberty | met at every corner (sign-off electrical) | met |
+| static IR drop, slice plus top | 2% a rail | VDD 0.147%, VSS 0.132% | VDD 0.147%, VSS 0.132% |
+| grid current density | 60% of the LEF's limit | at most 0.328 of that share (top Metal1) | at most 0.436 (top Metal1, beside the new cells) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | same |
+| clock trunks | Metal4 and Metal5, double width and spacing | met on 32 slice and 107 top trunk nets | same |
+| utilization | 62% slice, 60% top | 61.6% and 60% at the floorplan, 67% at both after placement; top cells 309,577 um2 (sign-off's 87.35% of its rows) | floorplan unchanged; top cells 314,588 um2 (87.42%) |
+| channels between slices | at most 40 um | 37.80 um | same |
+| die plan | 7 mm2 | L of 6.813 mm2 (bounding box 4,318.08 x 2,653.56 um, notch 2,603.52 x 1,784.16 um) | same outline |
+| slice outline | | 1,619.52 x 854.28 um, 1.384 mm2 | same |
+| cells | about 121,000 | 4 x 28,149 + 11,468 = 124,064 at synthesis | top 11,553 at synthesis; 18,343 placed at the top (18,043 before) |
+| mutants caught | 85% and 70% | slice 30/30 and 20/20 with its own bench, 28/30 and 19/20 by the top-level bench alone; top 30/30 and 20/20 | 30/30 and 20/20; in the count's own logic 31 of 36 over three draws |
+| coverage | 90% of lines and branches | top 99.7% and 99.2%, slice 98.6% and 99.0% | 99.7% and 99.3% |
+| equivalence of the last netlists | proved | both levels proved | the ECO's netlist against the patched RTL proved; against release 1.0's RTL it fails, as it must |
+| scan | 8 chains, flushed | slice chains of 268 to 269, top chains of 1,354 to 1,361 | chain 3 1,396 (the top's segment 283 to 320), the others unchanged |
+| power at the workload | | slice 38.6 mW, top 178.9 mW with the slices (typical corner) | top 179.4 mW |
+| ECO size | own goals | | 300 cells added (at most 1,000), 0 removed (700), 0 moved (0), 774 nets rerouted (2,850) |
 
 ## Layout of the repository
 
@@ -55,6 +56,7 @@ Figures come from the sign-off runs slice-15 and top-15 (`runs/signoff.csv`, `ru
 | `flow/` | one script a stage for each level, with its settings |
 | `scripts/` | our own checks on the layouts and the landing script |
 | `signoff/` | sign-off configurations, locked limits and the open items |
+| `eco/` | release 1.1's change: the patch on a copy of the sources, the ECO stage's scripts and its make include |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 
@@ -66,11 +68,11 @@ The test command is
 
     make ci
 
-which runs the bench, coverage and mutants at both levels, the flow of both levels at full size through detailed routing with its checks, the early sign-off, and our own netlist checks, in about 10 minutes on 15 cores. `make signoff` rebuilds every level and runs the whole sign-off, our checks, the grade reports and the hand-off views; `make release` does the same with sign-off's release bars and records its figures. Results go to `build/`, which is never committed.
+which runs the bench, coverage and mutants at both levels and on release 1.1's patched copy, the flow of both levels at full size through detailed routing with its checks, the ECO stage with the equivalence of its netlist, the early sign-off, and our own netlist checks, in about 17 minutes on 15 cores. `make` builds release 1.0's databases of both levels and release 1.1's top. `make signoff` rebuilds every level and the ECO, and runs the whole sign-off of the three configurations, our checks on both tops, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make eco-mutants` draws mutants in the count's logic alone, three times. Results go to `build/`, which is never committed.
 
 ## Hand-off
 
-The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of the current databases.
+The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. Release 1.1's views are those of `make eco-views` (`build/eco/views/LEVEL/`) and its grade reports those of `make eco-grade-reports` (`build/eco/grade_reports/`), from the changed top beside the unchanged slice; the targets below give release 1.0's. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.1's databases.
 
 | target | builds | on runs slice-15 and top-15 |
 |---|---|---|
