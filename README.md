@@ -74,10 +74,12 @@ which runs the bench, coverage and mutants at both levels and on release 1.1's p
 
 The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. Release 1.1's views are those of `make eco-views` (`build/eco/views/LEVEL/`) and its grade reports those of `make eco-grade-reports` (`build/eco/grade_reports/`), from the changed top beside the unchanged slice; the targets below give release 1.0's. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.1's databases.
 
-| target | builds | on runs slice-15 and top-15 |
+| target | builds | result |
 |---|---|---|
-| `make views` | `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | 34 s; notch free in the top's GDS and LEF |
+| `make views` | release 1.0's views in `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | 34 s; notch free in the top's GDS and LEF |
 | `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 11 s, or 9 minutes with the sign-off ir runs that it needs; 32 and 107 trunk nets comply, worst current density 0.257 and 0.328 of the grade's limit |
+| `make eco-views` | release 1.1's views in `build/eco/views/LEVEL/`, the same kinds of file; the top's GDS with the L-cut boundary is the one that sign-off judged | notch free in the top's GDS and LEF (release 1.1 run) |
+| `make eco-grade-reports` | `build/eco/grade_reports/`, the same reports for release 1.1 | 32 and 107 trunk nets comply, worst current density 0.257 and 0.436 of the grade's limit |
 | `make integration-figures` | outline, notch, pins, supply pins and clock latencies of both levels, for the integration notes | under 1 s after `make views` |
 | `make notch-free-fails`, `trunk-check-fails`, `current-density-fails` | each check on a faulty input from `tests/cases/layout/`, which must fail | each fails as expected |
 
