@@ -72,7 +72,7 @@ which runs the bench, coverage and mutants at both levels and on release 1.1's p
 
 ## Hand-off
 
-The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. Release 1.1's views are those of `make eco-views` (`build/eco/views/LEVEL/`) and its grade reports those of `make eco-grade-reports` (`build/eco/grade_reports/`), from the changed top beside the unchanged slice; the targets below give release 1.0's. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.1's databases.
+The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. Release 1.1's views are those of `make eco-views` (`build/eco/views/LEVEL/`) and its grade reports those of `make eco-grade-reports` (`build/eco/grade_reports/`), from the changed top beside the unchanged slice. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.1's databases.
 
 | target | builds | result |
 |---|---|---|
