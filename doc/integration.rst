@@ -207,7 +207,7 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - 0.132%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.328 of the grade's limit (60% of the technology LEF's), on Metal1 at the top.
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.436 of the grade's limit (60% of the technology LEF's), on Metal1 at the top beside release 1.1's new cells (0.328 in release 1.0).
 
 Resets
 ------
