@@ -365,7 +365,7 @@ The RTL change is small and is shaped by the routed top that it must fit:
 T has no room to spare near the register port. Its rows there are 75 to 85% full, and gaps wide enough for a scan flop (16.8 um) are a few in each 100 um square, so legalization takes some of the 37 new flops up to 400 um from where the placer wanted them. The ECO stage therefore:
 
 - places the new gates by connectivity into the gaps left by the fill, with every release 1.0 cell locked,
-- gives the new flops a small clock tree of their own (a root and 13 buffers) and joins its root to the ungated core tree at the net, among those below the fanout limit, that brings their mean arrival nearest the middle of the top's own registers, so that the skew stays within its budget. The choice is made again on the routed wires, since at placement the tree's wires to the spread flops are mostly unseen: there the new flops read 3.42 ns against 3.29 ns, and on the routed wires 3.20 against 3.25 ns, one level higher in the tree,
+- gives the new flops a small clock tree of their own (a root and 13 buffers) and joins its root to the ungated core tree at the net, among those below the fanout limit, that brings their mean arrival nearest the middle of the top's own registers, so that the skew stays within its budget. The choice is made again on the routed wires, since at placement the tree's wires to the spread flops are mostly unseen: there the new flops read 3.42 ns against 3.29 ns, and on the routed wires 3.20 against 3.25 ns, two levels higher in the tree,
 - puts them on scan chain 3 between two core-clock flops of the register port, ahead of the chain's lockup latch (283 to 320 flops in the top's segment of that chain),
 - repairs slew, capacitance, setup and hold only on nets that reach new cells, except for the paths into the read data registers, which it may buffer and repairs with 0.4 ns more margin, since sign-off's extraction reads them about 0.35 ns slower than the flow's.
 

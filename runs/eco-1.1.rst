@@ -81,7 +81,7 @@ Our own flat checks on eco-06 failed where sign-off's clock checks, which see on
 The new flops' tree had been joined where the placement's estimate put their mean arrival at the middle of the
 top's registers (3.26 against 3.27 ns), but its wires to the spread flops, 1,425 um at the root alone, came out
 0.4 ns slower once routed, and the root, a buf_8, drove them with a slow edge. In eco-07 the root is a buf_16,
-and the joint is chosen again on the routed, extracted wires, which moved it one level up the tree:
+and the joint is chosen again on the routed, extracted wires, which moved it two levels up the tree:
 
 .. code-block:: text
 
