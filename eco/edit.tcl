@@ -173,15 +173,19 @@ if {![llength $joints]} { error "eco: no net of the ungated core tree has room f
 set registers {}
 foreach name $eco_new_registers { lappend registers [$block findInst $name] }
 
-set sx 0
-set sy 0
-foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
+proc centre {insts} {
+    set sx 0
+    set sy 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
 }
+
 set root [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_ROOT)] eco_clock_root]
-$root setLocation [expr {$sx / [llength $registers]}] [expr {$sy / [llength $registers]}]
+$root setLocation {*}[centre $registers]
 $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block eco_clock_net]
 $root_net setSigType CLOCK
@@ -213,6 +217,28 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
+# The joint whose trial brings the new registers' mean arrival nearest the median of the top's own registers, with
+# the root left on it; returns the joint and that median.
+proc choose_joint {root joints leaf_sinks new_sinks} {
+    set arrivals [lsort -real [lmap iterm $leaf_sinks {
+        get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise
+    }]]
+    if {![llength $arrivals]} { error "eco: no register of the ungated core tree to compare with" }
+    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set joint ""
+    set joint_gap inf
+    foreach net $joints {
+        join_tree $root $net
+        set gap [expr {abs([mean_arrival $new_sinks] - $target)}]
+        if {$gap < $joint_gap} {
+            set joint $net
+            set joint_gap $gap
+        }
+    }
+    join_tree $root $joint
+    return [list $joint $target]
+}
+
 join_tree $root [lindex $joints 0]
 set_max_fanout 8 [current_design]
 build_clock_tree [list -clk_nets [list eco_clock_net] -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none] \
@@ -221,20 +247,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set new_sinks [lmap inst $registers { $inst findITerm CLK }]
-set arrivals [lsort -real [lmap iterm $leaf_sinks { get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise }]]
-if {![llength $arrivals]} { error "eco: no register of the ungated core tree to compare with" }
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-set joint ""
-set joint_gap inf
-foreach net $joints {
-    join_tree $root $net
-    set gap [expr {abs([mean_arrival $new_sinks] - $target)}]
-    if {$gap < $joint_gap} {
-        set joint $net
-        set joint_gap $gap
-    }
-}
-join_tree $root $joint
+lassign [choose_joint $root $joints $leaf_sinks $new_sinks] joint target
 set clock_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $start_places [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} { lappend clock_cells $inst }
@@ -273,15 +286,7 @@ proc core_scan_flop {inst} {
     return [ungated_core_net [[$inst findITerm CLK] getNet]]
 }
 
-set sx 0
-set sy 0
-foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-}
-set cx [expr {$sx / [llength $registers]}]
-set cy [expr {$sy / [llength $registers]}]
+lassign [centre $registers] cx cy
 set best ""
 set best_distance inf
 dict for {name location} $start_places {
@@ -396,19 +401,8 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DR
 # The placement's estimate leaves out much of the wire to the spread registers, so the joint is chosen again on
 # the extracted wires, and if it changes the root's input is routed again.
 extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
-set arrivals [lsort -real [lmap iterm $leaf_sinks { get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise }]]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set placed_joint $joint
-set joint_gap inf
-foreach net $joints {
-    join_tree $root $net
-    set gap [expr {abs([mean_arrival $new_sinks] - $target)}]
-    if {$gap < $joint_gap} {
-        set joint $net
-        set joint_gap $gap
-    }
-}
-join_tree $root $joint
+lassign [choose_joint $root $joints $leaf_sinks $new_sinks] joint target
 if {$joint ne $placed_joint} {
     global_route -start_incremental
     foreach net [list $placed_joint $joint] {
