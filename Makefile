@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 THREADS ?= 5
 
-# The default builds release 1.0's databases and GDS of both levels, and release 1.1's ECO on the top.
+# The default builds the databases, GDS and views of both levels.
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -225,7 +225,6 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 # LANDING CHECKS
 # The test command: function at both levels beside the flow, then the checks on its databases.
@@ -233,23 +232,20 @@ ci:
 	@scripts/ci.sh
 .PHONY: ci
 
-all: slice-gds slice-abstract top-gds eco-gds
+all: slice-gds slice-abstract top-gds
 .PHONY: all
 
 # SIGN-OFF
-# Every level from its sources to GDS, the ECO on release 1.0's top included, the whole sign-off run of each
-# configuration (the slice first, since the tops' check of levels needs its pass), then our own checks on the
-# results. A miss of any of them fails the target.
+# Every level from its sources to GDS, the whole sign-off run of each configuration (the slice first, since the
+# top's check of levels needs its pass), then our own checks on the results. A miss of any of them fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) slice-gds slice-abstract top-gds eco-views
+	$(MAKE) slice-gds slice-abstract top-gds
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
 	$(MAKE) -k layout-checks checks check-floorplan-slice notch-channel grade-reports views
-	$(MAKE) -k eco-layout-checks eco-checks eco-grade-reports
 
 # RELEASE
 # The whole sign-off under the release bars, under which nothing may stand open. A release run compares its

@@ -10,6 +10,7 @@
     "rtl/spc_detector.sv",
     "rtl/spc_sram_256x64.sv",
     "rtl/spc_equalizer.sv",
+    "rtl/spc_event_count.sv",
     "rtl/spc_event_fifo.sv",
     "rtl/spc_flank_reg.sv",
     "rtl/spc_frame_buffer.sv",
@@ -74,7 +75,9 @@
       "+test=enable",
       "+test=resets",
       "+test=waits",
-      "+test=latches"
+      "+test=latches",
+      "+test=events",
+      "+test=event_count"
     ]
   },
   "spec": "doc/plan.rst",

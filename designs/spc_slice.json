@@ -37,6 +37,7 @@
       "rtl/spc_detector.sv",
       "rtl/spc_sram_256x64.sv",
       "rtl/spc_equalizer.sv",
+      "rtl/spc_event_count.sv",
       "rtl/spc_event_fifo.sv",
       "rtl/spc_frame_input.sv",
       "rtl/spc_kernel_store.sv",

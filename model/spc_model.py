@@ -58,7 +58,9 @@ class UndefinedRead(Exception):
 
 class SpcModel:
     """Driven in stream order with every beat taken and every register access
-    at the point of the stream where it is performed."""
+    at the point of the stream where it is performed. EVENTS is the count of
+    records made since the last clear, which is what the block reads once
+    every record made has been taken."""
 
     def __init__(self):
         self.records = []
@@ -80,6 +82,7 @@ class SpcModel:
         self.acc = [[[0] * SLOTS for _ in range(KERNELS)] for _ in range(BEAMS)]
         self.loading = [[0] * BINS for _ in range(BEAMS)]
         self.pass_writes = []
+        self.events_base = len(self.records)
 
     def _restart(self):
         self.slot_valid = [False] * SLOTS
@@ -240,6 +243,11 @@ class SpcModel:
     def _emit(self, kind, beam, kernel, hop, duration, value):
         self.records.append(make_record(kind, beam, kernel, hop, duration, value))
 
+    def clear_events_in_flight(self):
+        """An EVENTS clear performed while records wait at the port, which
+        leaves the count unknown until the next clear or core reset."""
+        self.events_base = None
+
     # REGISTER PORT
 
     def write(self, address, data):
@@ -275,6 +283,8 @@ class SpcModel:
             base = beam * BINS + 4 * beat + 2 * half
             self.noise[base] = data & MASK16
             self.noise[base + 1] = data >> 16
+        elif address == 0x00A:
+            self.events_base = len(self.records)
         elif 0x800 <= address < 0xA00:
             self._write_state(address - 0x800, data)
 
@@ -299,6 +309,10 @@ class SpcModel:
             return self.regs["flank_hi"]
         if address == 0x009:
             return self.hops_started & 0x3FFF
+        if address == 0x00A:
+            if self.events_base is None:
+                raise UndefinedRead("EVENTS after a clear among records in flight")
+            return (len(self.records) - self.events_base) & MASK32
         if 0x200 <= address < 0x400:
             value = self.kernel_store[address - 0x200]
             if value is None:

@@ -29,6 +29,10 @@ module spc_reg_core (
   input  logic        idle,
   input  logic [13:0] hops_started,
 
+  // EVENT PORT
+  input  logic        event_valid,
+  input  logic        event_ready,
+
   // MEMORY WINDOWS
   output logic        memory_write,
   output logic [9:0]  memory_addr,
@@ -66,6 +70,10 @@ module spc_reg_core (
   logic [31:0] control_rdata;
   logic        memory_done;
   logic [31:0] memory_rdata;
+  logic        events_clear;
+  logic [31:0] events;
+  logic [31:0] events_read;
+  (* keep *) logic [31:0] read_kept;  // next read value without the count
 
   // REQUEST SYNCHRONIZER
   spc_sync u_request_sync (
@@ -100,6 +108,18 @@ module spc_reg_core (
       endcase
     end
   end
+
+  // EVENT COUNT
+  assign events_clear = state == DECODE && write && control_space && addr[8:0] == 9'h00A;
+
+  spc_event_count u_event_count (
+    .clk(clk),
+    .rst_n(rst_n),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .clear(events_clear),
+    .count(events)
+  );
 
   // MEMORY COMPLETION
   assign memory_done = kernel_done || noise_done || state_done;
@@ -219,12 +239,21 @@ module spc_reg_core (
 
   // READ DATA HOLD
   // No reset, so the value seen by the control side stays stable through a core reset.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    read_kept = read_data;
     if (state == DECODE && !(kernel_space || noise_space || state_space)) begin
-      read_data <= control_rdata;
+      read_kept = control_rdata;
     end else if (state == MEMORY && memory_done) begin
-      read_data <= memory_rdata;
+      read_kept = memory_rdata;
     end
+  end
+
+  // Every other choice of the read value is 0 where the count is read, so the count joins it by an OR. The
+  // register's next value without the count keeps its name, and is then that of release 1.0.
+  assign events_read = (state == DECODE && control_space && addr[8:0] == 9'h00A) ? events : 32'd0;
+
+  always_ff @(posedge clk) begin
+    read_data <= read_kept | events_read;
   end
 
 endmodule

@@ -217,6 +217,8 @@ module spc_top (
     .running(running),
     .idle(idle),
     .hops_started(hops_started),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
     .memory_write(memory_write),
     .memory_addr(memory_addr),
     .memory_wdata(memory_wdata),

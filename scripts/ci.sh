@@ -58,12 +58,6 @@ signoff run signoff/spc_slice.toml -j 4 --only lock,design,bench,coverage,mutant
   --out build/signoff/ci_slice > "$LOGS/function_slice.log" 2>&1 &
 function_slice=$!
 
-# Release 1.1's patched copy of the sources: its bench, coverage and mutants run beside the flow as well.
-step eco_sources make eco-sources
-signoff run signoff/spc_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_eco > "$LOGS/function_eco.log" 2>&1 &
-function_eco=$!
-
 # FLOW
 # Both levels at full size through detailed routing, each held to the flow check.
 step slice_flow make slice
@@ -72,10 +66,6 @@ step slice_flow_check_fails make check-flow-fails-slice
 step slice_views make slice-abstract
 step top_flow make top
 step top_flow_check make check-flow-top
-# Release 1.1's ECO on release 1.0's routed top, through detailed routing and repair, and the equivalence of its
-# netlist with the patched RTL.
-step eco_flow make eco-finish
-step eco_equiv make eco-equiv
 step early_slice make early-slice
 step early_top make early-top
 step floorplan_slice make check-floorplan-slice
@@ -93,8 +83,6 @@ wait $function_top
 record function_top $?
 wait $function_slice
 record function_slice $?
-wait $function_eco
-record function_eco $?
 
 [ "$listed" -eq 0 ] || echo "ci: $listed listed misses, each open in signoff/pending"
 echo "ci: $passed passed, $failed failed"

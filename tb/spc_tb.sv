@@ -4,10 +4,11 @@ module spc_tb;
 
   // CASE FILES
   string test_name;
+  string case_dir = "tests/cases/";
   logic [63:0]  track_list [0:63];
   logic [63:0]  frame_prog [0:8191];
   logic [255:0] reg_prog [0:8191];
-  logic [63:0]  event_list [0:65535];
+  logic [63:0]  event_list [0:131071];
   logic [31:0]  kernel_halves [0:511];
 
   // CLOCKS
@@ -113,11 +114,13 @@ module spc_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    $readmemh({"tests/cases/", test_name, ".tracks.hex"}, track_list);
-    $readmemh({"tests/cases/", test_name, ".frames.hex"}, frame_prog);
-    $readmemh({"tests/cases/", test_name, ".regs.hex"}, reg_prog);
-    $readmemh({"tests/cases/", test_name, ".events.hex"}, event_list);
-    $readmemh("tests/cases/kernels.hex", kernel_halves);
+    void'($value$plusargs("cases=%s", case_dir));
+    if (case_dir.getc(case_dir.len() - 1) != "/") case_dir = {case_dir, "/"};
+    $readmemh({case_dir, test_name, ".tracks.hex"}, track_list);
+    $readmemh({case_dir, test_name, ".frames.hex"}, frame_prog);
+    $readmemh({case_dir, test_name, ".regs.hex"}, reg_prog);
+    $readmemh({case_dir, test_name, ".events.hex"}, event_list);
+    $readmemh({case_dir, "kernels.hex"}, kernel_halves);
     seed = track_list[0][31:0];
     track_count = int'(track_list[0][39:32]);
     budget_cycles = longint'(track_list[0][63:48]) * 1000;
@@ -347,6 +350,15 @@ module spc_tb;
   bit sink_hold = 0;
   bit idle_window = 0;
   longint idle_window_end = 0;
+  longint probe_edge = -1;            // core edge at which a held sink takes one record
+
+  // Records taken at the port, kept for every core edge, so that an EVENTS
+  // access can be checked at the core cycle in which it is performed.
+  int unsigned taken_total = 0;
+  int unsigned taken_after [0:4095];
+  int unsigned events_base_low = 0;   // taken_total at the last clear, a range when its cycle is unknown
+  int unsigned events_base_high = 0;
+  logic [31:0] final_events = '0;
 
   function automatic int pending_records();
     int total;
@@ -364,6 +376,7 @@ module spc_tb;
       event_pointer++;
       if (word[63:62] == 2'd3) begin
         segment_kind = int'(word[3:0]);
+        final_events = word[47:16];
         break;
       end
       if (word[63:62] == 2'd0) begin
@@ -425,12 +438,17 @@ module spc_tb;
                          event_data, idle_window_end - core_cycle));
         check_record(event_data);
         last_progress = core_cycle;
+        taken_total++;
       end
       held_valid = event_valid && !event_ready;
       held_data = event_data;
+    end else begin
+      events_base_low = taken_total;
+      events_base_high = taken_total;
     end
+    taken_after[(core_cycle + 1) % 4096] = taken_total;
 
-    if (sink_hold) event_ready <= #0.5 1'b0;
+    if (sink_hold) event_ready <= #0.5 (core_cycle + 2 == probe_edge);
     else case (sink_mode)
       SINK_RANDOM: event_ready <= #0.5 ($urandom % 100) < sink_first;
       SINK_HOLDOFF: begin
@@ -477,6 +495,72 @@ module spc_tb;
     if (reg_ack !== 1'b0) fail("reg_ack still high when a control reset ends");
   end
 
+  // REGISTER PORT TIMING
+  int idle_edges = 0;                 // control edges in a row with reg_req and reg_ack low
+  real core_rise = 0.0;
+  real core_rise_before = 0.0;
+  real core_release = 0.0;
+
+  always @(posedge clk_ctrl)
+    idle_edges <= (reg_req === 1'b0 && reg_ack === 1'b0 && rst_ctrl_n) ? idle_edges + 1 : 0;
+
+  always @(posedge clk_core) begin
+    core_rise_before = core_rise;
+    core_rise = $realtime;
+  end
+
+  always @(posedge rst_core_n) core_release = $realtime;
+
+  function automatic real core_edge_distance(input real when);
+    real period;
+    real phase;
+    period = core_rise - core_rise_before;
+    phase = when - core_rise;
+    while (phase >= period) phase -= period;
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
+  // An access is performed in the core cycle ending with the fourth core edge
+  // after the control edge that takes it, when the port and the core domain
+  // have been idle and out of reset for four control cycles. That edge is
+  // known only where no core edge lies within 0.2 ns of the control edge.
+  function automatic bit performed_known();
+    return idle_edges >= 4 && rst_core_n === 1'b1 && $realtime - core_release >= 4.0 * ctrl_period
+           && core_edge_distance($realtime) >= 0.2;
+  endfunction
+
+  // EVENTS CHECK
+  int events_exact = 0;
+  int events_ranged = 0;
+
+  task automatic check_events(input bit write, input logic [31:0] rdata, input bit known, input longint taken_edge,
+                              input int unsigned at_take, input int unsigned at_ack);
+    int unsigned low;
+    int unsigned high;
+    int unsigned least;
+    int unsigned most;
+    if (known) begin
+      low = taken_after[(taken_edge + 3) % 4096];
+      high = low;
+      events_exact++;
+    end else begin
+      low = at_take;
+      high = at_ack;
+      events_ranged++;
+    end
+    if (write) begin
+      events_base_low = low;
+      events_base_high = high;
+      return;
+    end
+    least = low - events_base_high;
+    most = high - events_base_low;
+    if (rdata - least > most - least) begin
+      if (least == most) fail($sformatf("EVENTS read %0d, the port took %0d records since the clear", rdata, least));
+      else fail($sformatf("EVENTS read %0d, the port took %0d to %0d records since the clear", rdata, least, most));
+    end
+  endtask
+
   // REGISTER MASTER
   localparam int R_END = 0;
   localparam int R_WRITE = 1;
@@ -488,6 +572,8 @@ module spc_tb;
   localparam int R_RESET_ACCESS = 7;
   localparam int R_READ_OUTCOME = 8;
   localparam int R_IDLE_PROBE = 9;
+  localparam int R_EVENTS_READ = 10;
+  localparam int R_EVENTS_CLEAR = 11;
 
   localparam logic [7:0] FLAG_CORE = 8'h01;
   localparam logic [7:0] FLAG_CTRL = 8'h02;
@@ -532,15 +618,22 @@ module spc_tb;
 
   // One four-phase access. A reset of either domain can be placed at a
   // control cycle counted from the request; a control reset ends the access.
+  // A placed access waits for an idle port and a control edge clear of the
+  // core clock, so that the core cycle that performs it is known.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output real wait_ns,
-                        input int reset_at = -1, input logic [7:0] reset_kind = 8'h00);
+                        input int reset_at = -1, input logic [7:0] reset_kind = 8'h00,
+                        input bit placed = 1'b0, input int probe = -2);
     real start;
     real reset_time;
     int cycle;
     bit acked;
     bit reset_done;
     bit ctrl_reset;
+    bit known;
+    longint take_edge;
+    int unsigned at_take;
+    int unsigned at_ack;
     rdata = '0;
     wait_ns = 0.0;
     acked = 0;
@@ -548,8 +641,21 @@ module spc_tb;
     ctrl_reset = (reset_kind & FLAG_CTRL) != 0;
     reset_time = 0.0;
     acked_after_reset = 0;
+    known = 0;
+    take_edge = 0;
+    at_take = 0;
+    at_ack = 0;
 
-    @(posedge clk_ctrl);
+    // The counts seen here are those of the edge before, so three idle edges
+    // and this one make four before the taking edge.
+    if (placed) begin
+      do @(posedge clk_ctrl);
+      while (!(idle_edges >= 3 && reg_req === 1'b0 && reg_ack === 1'b0 && rst_core_n === 1'b1
+               && $realtime + ctrl_period - core_release >= 4.0 * ctrl_period
+               && core_edge_distance($realtime + ctrl_period) >= 0.3));
+    end else begin
+      @(posedge clk_ctrl);
+    end
     reg_req <= #1 1'b1;
     reg_write <= #1 write;
     reg_addr <= #1 address;
@@ -568,6 +674,13 @@ module spc_tb;
     forever begin
       @(posedge clk_ctrl);
       cycle++;
+      if (cycle == 1) begin
+        known = performed_known();
+        take_edge = core_cycle;
+        at_take = taken_total;
+        if (placed && !known) fail($sformatf("access to 0x%03h could not be placed", address));
+        if (probe > -2) probe_edge = take_edge + 4 + probe;
+      end
       if (cycle > 4000) begin
         fail($sformatf("no acknowledge for access to 0x%03h", address));
         drive_idle();
@@ -578,6 +691,7 @@ module spc_tb;
         acked_after_reset = reset_time > 0.0;
         rdata = reg_rdata;
         wait_ns = $realtime - start;
+        at_ack = taken_total;
         last_progress = core_cycle;
         drive_idle();
       end else if (acked && reg_ack && !write && reg_rdata != rdata) begin
@@ -595,6 +709,47 @@ module spc_tb;
       end
     end
     if (!reset_done || rst_core_n !== 1'b1) wait (rst_core_n === 1'b1 && rst_ctrl_n === 1'b1);
+    if (address == 12'h00A && reset_at < 0) check_events(write, rdata, known, take_edge, at_take, at_ack);
+  endtask
+
+  // A clear and then a read with the sink held, in each of which one record is
+  // taken at a core edge counted from the one that performs the access. A
+  // second read, with no record taken, shows on which side of each access the
+  // record fell. The expected reads are in the low and high halves.
+  task automatic events_probe(input int offset, input logic [31:0] wdata, input logic [31:0] expected);
+    logic [31:0] first;
+    logic [31:0] second;
+    real wait_ns;
+    longint clear_edge;
+    longint read_edge;
+    sink_hold = 1;
+    await_record();
+    access(1'b1, 12'h00A, wdata, first, wait_ns, -1, 8'h00, 1'b1, offset);
+    clear_edge = probe_edge;
+    await_record();
+    access(1'b0, 12'h00A, 32'h0, first, wait_ns, -1, 8'h00, 1'b1, offset);
+    read_edge = probe_edge;
+    access(1'b0, 12'h00A, 32'h0, second, wait_ns, -1, 8'h00, 1'b1);
+
+    if (taken_after[clear_edge % 4096] - taken_after[(clear_edge - 1) % 4096] != 1)
+      fail($sformatf("the record of a clear probe was not taken at core edge %0d", clear_edge));
+    if (taken_after[read_edge % 4096] - taken_after[(read_edge - 1) % 4096] != 1)
+      fail($sformatf("the record of a read probe was not taken at core edge %0d", read_edge));
+    if (first != expected[15:0] || second != expected[31:16])
+      fail($sformatf("EVENTS read %0d and %0d around records taken %0d cycles from a clear and a read, expected %0d and %0d",
+                     first, second, offset, expected[15:0], expected[31:16]));
+    probe_edge = -1;
+    sink_hold = 0;
+  endtask
+
+  task automatic await_record();
+    int cycles;
+    cycles = 0;
+    while (!(event_valid === 1'b1 && event_ready === 1'b0) && cycles < 20000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (cycles >= 20000) fail("no record waits at the event port for a probe");
   endtask
 
   // A STATUS read with the event sink held from before the request until the
@@ -750,6 +905,16 @@ module spc_tb;
           idle_probes++;
           if (rdata[2]) idle_hits++;
         end
+        R_EVENTS_READ: begin
+          access(1'b0, 12'h00A, 32'h0, rdata, wait_ns, -1, 8'h00, 1'b1);
+          check_wait(bound_cycles, wait_ns, address);
+          if ((rdata & mask) != (data & mask))
+            fail($sformatf("EVENTS read %0d, expected %0d", rdata, data));
+        end
+        R_EVENTS_CLEAR: begin
+          if (aux == 0) access(1'b1, 12'h00A, data, rdata, wait_ns, -1, 8'h00, 1'b1);
+          else events_probe(aux - 2, data, alt);
+        end
         R_RESET: plain_reset(flags);
         R_RESET_ACCESS: begin
           access(1'b1, address, data, rdata, wait_ns, aux, flags);
@@ -779,6 +944,8 @@ module spc_tb;
   // END OF RUN AND WATCHDOG
   initial begin
     longint quiet_since;
+    logic [31:0] events;
+    real wait_ns;
     wait (frames_done && regs_done);
     $display("stimulus done at core cycle %0d: %0d beats taken, %0d records received", core_cycle, accepted, received);
     while (pending_records() > 0) begin
@@ -789,6 +956,12 @@ module spc_tb;
     if (segment_kind != 2) fail("the case expects a core reset that never came");
     if (pending_records() != 0) fail("records missing at the end");
     $display("records received %0d, core cycles %0d", received, core_cycle);
+
+    // EVENTS against the model
+    access(1'b0, 12'h00A, 32'h0, events, wait_ns, -1, 8'h00, 1'b1);
+    if (events != final_events) fail($sformatf("EVENTS reads %0d at the end, the model counts %0d", events, final_events));
+    $display("EVENTS %0d at the end; %0d reads and clears checked at their core cycle, %0d within a range",
+             events, events_exact, events_ranged);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;

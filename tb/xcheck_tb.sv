@@ -158,6 +158,9 @@ module xcheck_tb;
     access(1'b1, 12'h004, 32'h0000_1234, value);
     access(1'b0, 12'h004, 32'd0, value);
     if (value !== 32'h0000_1234) fail($sformatf("THR_ON reads %h after writing 00001234", value));
+    access(1'b0, 12'h00A, 32'd0, value);
+    if ($isunknown(value)) fail($sformatf("EVENTS reads %b", value));
+    else if (value !== 32'd0) fail($sformatf("EVENTS reads %h with no record taken", value));
 
     repeat (64) @(posedge clk_core);
 

@@ -20,7 +20,7 @@ SINK_READY, SINK_RANDOM, SINK_HOLDOFF = range(3)
 
 # REGISTER PROGRAM OPCODES
 (R_END, R_WRITE, R_READ, R_READ2, R_POLL, R_KLOAD, R_RESET, R_RESET_ACCESS,
- R_READ_OUTCOME, R_IDLE_PROBE) = range(10)
+ R_READ_OUTCOME, R_IDLE_PROBE, R_EVENTS_READ, R_EVENTS_CLEAR) = range(12)
 FLAG_CORE = 0x01
 FLAG_CTRL = 0x02
 FLAG_QUIET = 0x04
@@ -29,6 +29,7 @@ FLAG_HOLD = 0x80
 NO_DEADLINE = M32
 
 # EVENT FILE MARKERS
+# The end marker also carries the model's EVENTS count in bits 47:16.
 MARK_CUT = (3 << 62) | 1
 MARK_END = (3 << 62) | 2
 
@@ -257,6 +258,39 @@ class Case:
         self.poll(0x002, 4, 4)
         self.cycles += 600
 
+    def events_read(self, expected=None, hold=False, **kw):
+        """Reads EVENTS from a port idle for four control cycles, so that the
+        bench knows the core cycle in which it is performed and checks it
+        against its own count. An expected value is checked as well."""
+        mask = M32 if expected is not None else 0
+        index = self.op(R_EVENTS_READ, 0x00A, expected or 0, mask=mask,
+                        flags=FLAG_HOLD if hold else 0, **kw)
+        if hold:
+            self.wait_reg(index)
+        return index
+
+    def events_clear(self, data, probe=None, drained=False, hold=False):
+        """Clears EVENTS from an idle port. A probe holds the event port, and
+        lets one record be taken in the given core cycle from the one that
+        performs the clear, then one more in the same place around a read, and
+        reads again. Without drained, records may be in flight, and the model
+        no longer knows the count."""
+        # A record taken in the clearing cycle or later is counted after the
+        # clear, and a read counts only the records taken before its cycle.
+        cleared = 0 if probe is None or probe < 0 else 1
+        first = cleared + (1 if probe is not None and probe < 0 else 0)
+        expected = first | ((cleared + 1) << 16)
+        aux = 0 if probe is None else probe + 2
+        index = self.op(R_EVENTS_CLEAR, 0x00A, data, alt=expected, aux=aux,
+                        flags=FLAG_HOLD if hold else 0)
+        if drained:
+            self.model.write(0x00A, data)
+        else:
+            self.model.clear_events_in_flight()
+        if hold:
+            self.wait_reg(index)
+        return index
+
     def kernel_load(self, table=None):
         table = table or KERNEL_TABLE
         index = self.op(R_KLOAD, bound=False)
@@ -297,7 +331,7 @@ class Case:
         for address in (0x001, 0x003, 0x004, 0x005, 0x006, 0x007, 0x008, 0x009):
             self.read(address)
         self.read(0x002, self.model.status_bits(idle=True))
-        self.read(0x00A, 0)
+        self.read(0x00A)
         self.read(0xA00, 0)
         self.read(0xFFF, 0)
 
@@ -334,7 +368,7 @@ class Case:
         self.regs.append(R_END << 224)
         self.frames.append(F_END << 60)
         self.events.extend(self.model.records[self.segment_start:])
-        self.events.append(MARK_END)
+        self.events.append(MARK_END | (self.model.read(0x00A) << 16))
 
     def write_files(self):
         os.makedirs(CASE_DIR, exist_ok=True)
@@ -977,6 +1011,125 @@ def case_latches():
     return case
 
 
+def case_events():
+    rng = random.Random(99)
+    case = Case("events", 0xA00A, sweep_tracks(rng, 8, 0, 10))
+    power_up(case)
+
+    # Every complete lag makes a record, 256 a hop from hop 63 on.
+    for address, data in every_lag_recorded():
+        case.write(address, data)
+    case.enable()
+    case.sink(SINK_READY)
+    case.hops(0, 63)
+
+    # reads and clears while records flow, the sink toggling
+    case.sink(SINK_RANDOM, 45)
+    for hop in range(63, 66):
+        for index in (70, 200, 330, 460):
+            case.run_to(hop, index)
+            case.events_read()
+            case.read(0x000)
+            case.read(0x00A, 0, mask=0)
+        case.run_to(hop, 500)
+        case.events_clear(rng.randrange(1 << 32))
+        case.events_read()
+
+    # the same with the sink held low in stretches
+    case.sink(SINK_HOLDOFF, 1800, 250)
+    for hop in range(66, 69):
+        for index in (40, 150, 260, 370, 480):
+            case.run_to(hop, index)
+            case.events_read()
+            case.read(0x00A, 0, mask=0)
+        case.events_clear(rng.randrange(1 << 32))
+        case.events_read()
+    case.expect_stall()
+
+    # one record taken a cycle before, in and after the cycle of a clear, and then of a read
+    case.sink(SINK_RANDOM, 45)
+    for hop in range(69, 71):
+        for index, probe in zip((60, 230, 400), (-1, 0, 1)):
+            case.run_to(hop, index)
+            case.events_clear(rng.randrange(1 << 32), probe=probe, hold=True)
+            case.events_read()
+
+    # a clear with every record taken, then writes to its aliases in the memory windows and the unmapped space
+    case.sink(SINK_READY)
+    case.run_to(71, 0)
+    case.wait_idle()
+    case.events_clear(M32, drained=True, hold=True)
+    case.events_read(0, hold=True)
+    case.hops(71, 2)
+    case.wait_idle()
+    case.events_read(case.model.read(0x00A), hold=True)
+    # The control space aliases are 0x00A with one address bit inverted. Of
+    # them, STATUS and FLANK_HI are written with values that change nothing.
+    aliases = [0x00A ^ (1 << bit) for bit in range(9) if 0x00A ^ (1 << bit) not in (0x002, 0x008)]
+    for address in (0x20A, 0x40A, 0x60A, 0x80A):
+        case.write(address, case.model.read(address), hold=True)
+    for address in [0xA0A, 0xC0A, 0xE0A, 0x1FF] + aliases:
+        case.write(address, rng.randrange(1 << 32), hold=True)
+    case.write(0x002, 0, hold=True)
+    case.write(0x008, case.model.read(0x008), hold=True)
+    for address in [0x1FF] + aliases:
+        case.read(address)
+    case.events_read(case.model.read(0x00A), hold=True)
+
+    # kept over a control reset, a restart after a framing error and a start
+    case.reset(ctrl=True, hold=True)
+    case.events_read(case.model.read(0x00A), hold=True)
+    case.run_to(73, 9 * 32 + 7)
+    case.cursor = (74, 0)
+    case.run_to(74, 64)
+    case.wait_idle()
+    case.read(0x002, 1, mask=1)
+    case.events_read(case.model.read(0x00A), hold=True)
+    case.write(0x001, 0, hold=True)
+    case.run_to(75, 0)
+    case.wait_idle()
+    case.events_read(case.model.read(0x00A), hold=True)
+    case.enable()
+    case.events_read(case.model.read(0x00A), hold=True)
+
+    # cleared by a core reset alone in mid-traffic
+    case.sink(SINK_RANDOM, 50)
+    case.hops(75, 1)
+    case.run_to(76, 200)
+    case.reset(core=True)
+    case.check_reset_values(first_cycle=True)
+    case.events_read(0)
+    case.finish()
+    return case
+
+
+def case_event_count():
+    case = Case("event_count", 0xB00B, [])
+    power_up(case)
+
+    # With every complete lag recorded and no clear, the count passes 2^16
+    # in the last hops, so its low two bytes carry into the third.
+    for address, data in every_lag_recorded():
+        case.write(address, data)
+    case.enable()
+    case.sink(SINK_READY)
+    case.hops(0, 63)
+    for hop in range(63, 316, 23):
+        case.hops(hop, 23)
+        case.events_read()
+
+    # reads every 64 beats while the count runs from 0xFE00 past 0x10100
+    for hop in range(316, 323):
+        for index in range(0, HOP_BEATS, 64):
+            case.run_to(hop, index)
+            case.events_read()
+    case.run_to(323, 0)
+    case.wait_idle()
+    case.events_read(case.model.read(0x00A), hold=True)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -987,6 +1140,8 @@ CASES = {
     "waits": case_waits,
     "resets": case_resets,
     "latches": case_latches,
+    "events": case_events,
+    "event_count": case_event_count,
 }
 
 
