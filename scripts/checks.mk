@@ -244,3 +244,23 @@ l-area-fails:
 	    env $(call l_area_env,$(CASES_DIR)/notch_narrowed.def) $(PNR) scripts/l_area.tcl)
 
 .PHONY: l-area l-area-fails
+
+# POWER
+# Each level's sign-off power by group, unit and kind of cell, in tables for the documents.
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	$(call run_check,$(CHECKS_DIR)/power_$(SLICE).txt,$(CHECK_PYTHON) scripts/power_breakdown.py $(SLICE_SIGNED)) || failed=1; \
+	$(call run_check,$(CHECKS_DIR)/power_$(TOP).txt,\
+	    $(CHECK_PYTHON) scripts/power_breakdown.py $(TOP_SIGNED) --block $(SLICE)=$(SLICE_SIGNED)) || failed=1; \
+	exit $$failed
+
+# The slice's instance table is cut off in the middle of a line halfway through.
+power-breakdown-fails:
+	@mkdir -p $(CASES_DIR)/power
+	@line=$$($(CHECK_PYTHON) tests/cases/power/truncated_table.py $(SLICE_SIGNED) $(CASES_DIR)/power) || exit 1; \
+	$(call expect_failure,$(CASES_DIR)/power_breakdown.log,^FAIL input .*instances.tsv line [0-9]+: cut off,\
+	    $(CHECK_PYTHON) scripts/power_breakdown.py $(CASES_DIR)/power); \
+	grep -q "instances.tsv line $$line: cut off" $(CASES_DIR)/power_breakdown.log || { echo "the failure is not at the cut"; exit 1; }
+
+.PHONY: power-breakdown power-breakdown-fails
