@@ -260,19 +260,40 @@ def strip_synthesis(leaf):
     return leaf.split("$", 1)[0]
 
 
-def unit_of(name, depth):
-    parts = scopes(name)
-    if len(parts) == 1:
+def unit_of(name, depth, merged=frozenset()):
+    parts = scopes(name)[:-1]
+    if not parts:
         return None
-    unit = []
+    end = len(parts)
     levels = 0
-    for part in parts[:-1]:
-        unit.append(part)
+    for index, part in enumerate(parts):
         if not part.startswith("g_"):
             levels += 1
+            end = index + 1
             if levels == depth:
                 break
+    unit = []
+    key = []
+    for part in parts[:end]:
+        scope = re.sub(r"\[\d+\]$", "", part)
+        unit.append(f"{scope}[*]" if ".".join(key + [scope]) in merged else part)
+        key.append(f"{scope}[*]" if scope != part else part)
     return ".".join(unit)
+
+
+# A generate scope of more than four copies makes one unit, such as the frame buffer's words.
+def merged_scopes(names):
+    copies = defaultdict(set)
+    for name in names:
+        prefix = []
+        for part in scopes(name)[:-1]:
+            found = re.match(r"(g_\w+)\[(\d+)\]$", part)
+            if found:
+                copies[".".join(prefix + [found.group(1)])].add(found.group(2))
+                prefix.append(found.group(1) + "[*]")
+            else:
+                prefix.append(part)
+    return frozenset(scope for scope, indices in copies.items() if len(indices) > 4)
 
 
 def register_group(name):
@@ -499,8 +520,10 @@ def main():
     print()
 
     # UNITS
+    merged = merged_scopes(rows)
+
     def unit_row(name, kind):
-        unit = unit_of(name, arguments.depth)
+        unit = unit_of(name, arguments.depth, merged)
         if unit is not None:
             return unit
         if rows[name][0] in blocks:
