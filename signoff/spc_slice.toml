@@ -94,3 +94,14 @@ load_ff = 20
 top = "spc_slice_tb"
 files = ["tb/spc_slice_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# POWER
+# Release 1.2 is to take power and workload energy at least 15% below release 1.1's (38.6 mW and 57,674 nJ), on the
+# same workload at the same corner and period.
+[[goal]]
+figure = "power_mw"
+max = 32.8
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 49020

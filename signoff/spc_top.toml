@@ -113,3 +113,14 @@ reason = "the top's own flops become scan flops after the floorplan and are stit
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain hands over from clk_ctrl flops to clk_core flops"
+
+# POWER
+# Release 1.2 is to take power and workload energy, the slices included, at least 15% below release 1.1's
+# (179.4 mW and 268,052 nJ), on the same workload at the same corner and period.
+[[goal]]
+figure = "power_mw"
+max = 152.5
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 227840
