@@ -370,3 +370,132 @@ T has no room to spare near the register port. Its rows there are 75 to 85% full
 - repairs slew, capacitance, setup and hold only on nets that reach new cells, except for the paths into the read data registers, which it may buffer and repairs with 0.4 ns more margin, since sign-off's extraction reads them about 0.35 ns slower than the flow's.
 
 The ECO's sign-off configuration holds the top's limits, a [frozen] table against release 1.0's routed top, and goals on the cells added, removed and moved and the nets rerouted. Those goals were set before the first ECO run from that run's patch (757 cells added, 624 swept); the smaller final patch stays well inside them.
+
+Release 1.2 takes the change into the sources. The patch, the ECO stage and the ECO's configuration stay at release 1.1's commit, from which make still builds release 1.1.
+
+Release 1.2: power at the workload
+----------------------------------
+
+Release 1.2 takes release 1.1's change into the sources and recovers power. The function, the ports, the partition into four slices and a top, the outline, the throughput of 1,025 cycles a hop and every target of release 1.1 stay. Power is judged as sign-off computes it, at the typical corner with the activity of the bench's workload run (155 hops in 191,280 cycles, of which 83% are pass cycles), over the whole run. The goals, set in both sign-off configurations before any measure ran, are 15% under release 1.1: the slice at most 32.8 mW and 49,020 nJ, the top with its four slices at most 152.5 mW and 227,840 nJ.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline is the first run on the folded sources (runs slice-16 and top-16). The slice's database is release 1.0's, cell for cell. The breakdown comes from sign-off's instance table, summed by ``scripts/power_breakdown.py`` (``make power-breakdown``). Clock cells are traced from the clock ports through the netlist, and the traced clock and sequential totals equal sign-off's groups.
+
+.. list-table:: Sign-off power at the workload, baseline (mW)
+   :header-rows: 1
+
+   * - kind
+     - slice
+     - top's own cells
+   * - memories
+     - 18.78 (four 512x64 banks, 4.67 to 4.72 each)
+     - 7.44 (kernel store 4.43, noise banks 1.32 each, detector 0.36)
+   * - flops
+     - 9.64 (2,151)
+     - 10.22 (2,298)
+   * - latches and clock gates
+     - 0.36
+     - 0.08
+   * - clock buffers
+     - 4.47 (830)
+     - 5.32 (699)
+   * - data buffers
+     - 3.69 (8,159)
+     - 1.46
+   * - other gates
+     - 1.66
+     - 0.46
+   * - total
+     - 38.59
+     - 24.97, and 179.4 with the slices
+
+Half of a slice is its banks, a quarter its flops. The pipes' own gate (``clk_gated``) is open in 83% of the cycles of the run, in every pass cycle, so the windows (512 flops, 2.83 mW), column sums, captures and write data of the accumulator loop run on it nearly all the time that they work. The leaves of the clock tree take 2.8 mW for 4,275 clock pins in a slice, about 0.66 uW a pin, and the rest of the tree 1.7 mW. At the top, flops are 41% of its own power, and most of them are on the ungated clock.
+
+Sign-off computes a memory's clock power from the share of cycles that each of ``A_MEN``, ``A_REN`` and ``A_WEN`` is high, as if they were independent. In this design every selected cycle is exactly one read or one write, so per access the banks would draw about 29 mW a slice rather than 18.8. That per-access figure is an estimate from the Liberty's scalar access energies. The goals are judged by sign-off's figure, so each memory measure below is estimated by sign-off's model first, with the per-access figure beside it.
+
+Memories: selected against used
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counts a hop are in steady operation, from the schedule; the run's counts from the activity agree with them to 0.4%. Counts of zero sums and of flagless slots come from the reference model on the workload case, which sends the same 79,360 beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - selected a hop
+     - data used
+   * - slice bank (each)
+     - 504 reads, 504 writes
+     - Every read is used. In the 63 hops after a start, columns c > t of hop t write into slots whose column 0 came before the start: those words are never read, since a read needs the slot's flag, and their lags leave incomplete and are dropped. That is 20% of the run's writes, and none in steady operation. Another 6% of writes put back the word just read, since both column sums of the pair are zero (7.6% of read-modify-writes)
+   * - kernel store
+     - 1,024 reads
+     - every read is used, but only 32 of its 64 bits; the other bytes are the entries' reserved bytes, which only register access reads
+   * - noise bank (each)
+     - 256 reads, 256 writes
+     - all but the first frame of a beam after a start (0.65% of reads)
+   * - detector state
+     - 256 reads, 256 writes from hop 63
+     - every read is used; 3% of writes leave the state as it was in this workload
+
+Registers clocked without loading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An idle scan flop on the free-running clock costs 4.2 to 4.5 uW and about 0.7 uW of leaf buffer. From the activity, the slice has 295 such bits (1.30 mW) whose output changes in under 2% of its edges, all on the ungated clock: the slot flags, the flank coefficients, the return FIFO's output register, the frame buffer's write register, the lag tags of the accumulator loops and the frame half's copy. The top has 1,090 such bits (4.75 mW): the return arbiter's entries, the equalizer's output entries, the frame input's skid entries, the event buffer's write and load registers, the register block's configuration, write data and count, and the sequencer's hop counts. The accumulator loop's capture registers load in every pass cycle, though each bank is read in only 39% of them, and the equalizer's stages and captures load in every cycle of its gate.
+
+Logic whose result is dropped: a column whose entry is disabled (5.9% of columns in the bench's kernel set) still shifts a new window and multiplies it, and only its sum is forced to zero. Every slice takes every beat's 32 bits into its frame buffer's write register, though a quarter of the beats are its own, and that register drives the data pins of all 2,048 latches.
+
+Measures
+~~~~~~~~
+
+Estimates are from the baseline's tables: a gated group saves its power times the share of edges that the gate removes, with its leaf buffers' share, less about 2 uW a gate. Memory savings are by sign-off's model, with the per-access figure in parentheses. The slice's saving counts four times in the top's total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - estimated saving, slice
+     - estimated saving, top total
+     - cost
+   * - A1. No accumulator write into a slot whose flag is clear (the word is never read, and its lag is dropped)
+     - 3.6 mW (3.4) in this workload; none in steady operation, where it pays for 63 hops after each start, restart or framing error
+     - 14.6 mW
+     - one AND into the write issue from a stage register; the skipped write changes nothing at the ports, so its mutants are equivalent
+   * - A2. No write-back when the word was read and both column sums are zero
+     - 1.1 mW (1.0)
+     - 4.5 mW
+     - a zero detect on the two sum registers into the bank control registers, about 20 cells a pipe; the detect loads the sum registers, which also feed the 32-bit add
+   * - A3. Clock gates on the slice's holding groups: capture of each bank opened by its read, slot flags, flank coefficients, return output, frame write register, lag tags, half copy
+     - 2.2 mW
+     - 8.9 mW
+     - one gate a group, each with ``scan_en`` as its test enable; the capture registers end the slice's tightest path, and a gate in their clock moves their capture edge; the enable mutants of gates on plain registers are equivalent
+   * - A4. Window and bin registers hold on a disabled column
+     - 0.46 mW
+     - 1.8 mW
+     - a gate on each window selector's registers; the window register ends the shift stage, which once missed by 0.25 ns after routing
+   * - T1. Clock gates on the top's holding groups: return arbiter entries, equalizer output entries and stages, frame input skid and token entries, event buffer registers, register block and count, sequencer counts
+     - 
+     - 6.2 mW
+     - about 23 gates, each replacing the hold multiplexers of its group; the register block sits beside release 1.0's narrowest path
+   * - F1. Smaller cells where setup has room after repair, within the grade's transition and capacitance limits
+     - 0.6 mW (a third of the repair and synthesis buffers' 2.1 mW, most of them sg13g2_buf_8)
+     - 2.7 mW
+     - setup slack given back down to the flow's margins; needs the flow to read timing as sign-off does first (Timing after routing)
+   * - F2. Clock tree with smaller leaf buffers where the slew aim allows
+     - 0.5 mW (a third of the leaves' buf_8 share)
+     - 2.5 mW
+     - slower edges at the clock pins, within the grade's 0.5 ns at the slow corner; skew across the hierarchy stays within 0.7 ns
+
+Together A1 to A4 and F1, F2 come to about 8.5 mW a slice (30.1 mW) and 41 mW at the top total (138 mW), against goals of 32.8 and 152.5 mW. Without A1, as in steady operation, the slice would save about 4.9 mW (13%), so A2 to A4 and the flow's measures alone would not reach the slice's goal there.
+
+We leave out:
+
+- the kernel store as two 256x32 macros, one for the entries and one for the reserved bytes (2.1 mW at the top), since it adds a macro and about 6,000 um2 in T, which has no room near the register port,
+- each 512x64 bank as two 256x64 (1.7 mW a bank per access), which adds 0.58 mm2 and takes the L over the die plan's 7 mm2,
+- the detector's unchanged-state write (0.01 mW in this workload), the noise banks' writes and reads (under 0.02 mW), and a write register for each bank's data pins (64 flops a pipe for about 0.4 mW).
+
+Timing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+Before any cell is made smaller, the flow must read timing as sign-off does. At release 1.1 it read the paths into the register block's read data register about 0.35 ns more optimistically than sign-off, and a repair margin held them.
