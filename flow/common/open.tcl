@@ -45,6 +45,22 @@ foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# CUT RESISTANCE
+# The platform's RC script gives each cut a tenth of the technology LEF's resistance (2 ohm for 20 on Via1 to
+# Via4), and the database keeps it for every later estimate and extraction. Sign-off takes the LEF's, so its
+# values are put back.
+set lef [open $::env(TECH_LEF)]
+set cut 0
+while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} { set cut 0 }
+    if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+    if {[regexp {^\s*END\s} $line]} { set cut 0 }
+    if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+}
+close $lef
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 proc microns {value} { ord::dbu_to_microns $value }
