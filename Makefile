@@ -22,6 +22,9 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# Routed wires are extracted for timing by OpenROAD, as sign-off extracts them.
+EXTRACT := openroad -no_splash -no_init -exit
+
 # The memories' fast view is characterized at -55 C, the cells' at -40 C.
 memory_corner = $(subst m40C,m55C,$(1))
 memory_lef = $(SRAM_DIR)/lef/$(1).lef
@@ -75,14 +78,15 @@ SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLICE_RTL = rtl/spc_pkg.sv $(filter-out rtl/spc_pkg.sv,$(wildcard rtl/*.sv))
 SLICE_SDC := constraints/grade.tcl constraints/spc_slice.func.sdc
 SLICE_LIBS := $(call cell_lib,slow_1p08V_125C) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))
-SLICE_COMMON := flow/common/open.tcl flow/common/save.tcl tools/layout_hooks.tcl $(SLICE_SDC) $(SLICE_LIBS)
+SLICE_COMMON := flow/common/open.tcl flow/common/save.tcl flow/common/extract.tcl tools/layout_hooks.tcl $(SLICE_SDC) $(SLICE_LIBS)
 SLICE_FAST_LIBS := $(call cell_lib,fast_1p32V_m40C) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),fast_1p32V_m40C))
 include $(SLICE_FLOW)/settings.mk
 
 spc_slice_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(SLICE) \
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(call memory_lef,$(m)))" \
-    LIB_SLOW="$(SLICE_LIBS)" SDC=constraints/spc_slice.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+    LIB_SLOW="$(SLICE_LIBS)" SDC=constraints/spc_slice.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+    EXTRACT="$(EXTRACT)"
 
 SLICE_SYNTH_FILES = $(SLICE_RTL) tools/synth.tcl tools/tools.mk $(SLICE_SDC) $(SLICE_LIBS)
 
@@ -102,10 +106,10 @@ $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),3_pins,$(SLICE_DIR)/2_macros.odb,
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),4_scan,$(SLICE_DIR)/3_pins.odb,$(SLICE_COMMON) $(SLICE_FLOW)/scan.tcl,$(SLICE_SCAN)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),5_grid,$(SLICE_DIR)/4_scan.odb,$(SLICE_COMMON) $(SLICE_FLOW)/grid.tcl,$(SLICE_GRID)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),6_place,$(SLICE_DIR)/5_grid.odb,$(SLICE_COMMON) $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl,$(SLICE_PLACEMENT)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_CTS)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),8_groute,$(SLICE_DIR)/7_cts.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_GROUTE)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),9_route,$(SLICE_DIR)/8_groute.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/route.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_ROUTE)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),10_finish,$(SLICE_DIR)/9_route.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/finish.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl,$(SLICE_FINISH)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_CTS)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),8_groute,$(SLICE_DIR)/7_cts.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_GROUTE)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),9_route,$(SLICE_DIR)/8_groute.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/route.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_ROUTE)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),10_finish,$(SLICE_DIR)/9_route.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/finish.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_FINISH)))
 
 # The routed slice as one GDS, with the kit's layouts of the cells and banks merged in.
 SLICE_GDS := $(SLICE_DIR)/$(SLICE).gds
@@ -140,7 +144,8 @@ slice: slice-finish
 # therefore left out here.
 SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach c,$(CORNERS),$(SLICE_DIR)/views/$(SLICE)_$(c).lib)
 
-$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/clocks.tcl $(SLICE_FLOW)/wires.tcl
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/clocks.tcl \
+    flow/common/wires.tcl flow/common/extract.tcl
 	@mkdir -p $(@D) $(SLICE_DIR)/logs
 	@echo "$(SLICE): views at $*"
 	@env $(spc_slice_ENV) $(SLICE_FINISH) LIB_FAST= PORT_DRIVERS=0 SIGNOFF_CORNER=$* \

@@ -21,7 +21,7 @@ view_session = mkdir -p $(@D); $(2) > $(@D)/$(1) 2>&1 || { tail -20 $(@D)/$(1); 
 SLICE_VIEW_LIBS := $(foreach c,$(CORNERS),$(SLICE_VIEWS_DIR)/$(SLICE)_$(c).lib)
 
 $(SLICE_VIEWS_DIR)/$(SLICE)_%.lib: $(SLICE_ROUTED).def $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/clocks.tcl \
-    $(SLICE_FLOW)/wires.tcl $(SLICE_SDC) | $(GRADED_LIBS)
+    flow/common/wires.tcl flow/common/extract.tcl $(SLICE_SDC) | $(GRADED_LIBS)
 	@echo "$(SLICE): views at $*"
 	@$(call view_session,views_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 LIB_FAST= \
 	    SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(call view_role,$*) \
@@ -31,7 +31,7 @@ $(SLICE_VIEWS_DIR)/$(SLICE)_%.lib: $(SLICE_ROUTED).def $(SLICE_FLOW)/abstract.tc
 
 $(SLICE_VIEWS_DIR)/$(SLICE).lef: $(SLICE_VIEWS_DIR)/$(SLICE)_$(VIEW_CORNER).lib
 
-$(SLICE_VIEWS_DIR)/$(SLICE).%.sdc: $(SLICE_ROUTED).def flow/common/mode_views.tcl $(SLICE_FLOW)/wires.tcl \
+$(SLICE_VIEWS_DIR)/$(SLICE).%.sdc: $(SLICE_ROUTED).def flow/common/mode_views.tcl flow/common/wires.tcl flow/common/extract.tcl \
     constraints/grade.tcl constraints/$(SLICE).%.sdc | $(GRADED_LIBS)
 	@echo "$(SLICE): constraints of $*"
 	@$(call view_session,mode_$*.log,env $(spc_slice_ENV) $(SLICE_FINISH) PORT_DRIVERS=0 LIB_FAST= \
@@ -49,7 +49,7 @@ top_view_env = $(spc_top_ENV) $(TOP_FINISH) $(SLICE_WIRES) PORT_DRIVERS=0 LIB_FA
     STAGE_IN=$(TOP_ROUTED).odb
 
 $(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_ROUTED).def $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/outline.tcl \
-    $(SLICE_FLOW)/wires.tcl $(TOP_SDC) $(SLICE_VIEWS_DIR)/$(SLICE)_%.lib | $(GRADED_LIBS)
+    flow/common/wires.tcl flow/common/extract.tcl $(TOP_SDC) $(SLICE_VIEWS_DIR)/$(SLICE)_%.lib | $(GRADED_LIBS)
 	@echo "$(TOP): views at $*"
 	@$(call view_session,views_$*.log,env $(call top_view_env,$*) \
 	    SLICE_CLOCKS=$(SLICE_VIEWS_DIR)/$(SLICE)_$*_clocks.rpt VIEW_LIB=$@ \
@@ -58,7 +58,7 @@ $(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_ROUTED).def $(TOP_FLOW)/abstract.tcl $(TOP_
 
 $(TOP_VIEWS_DIR)/$(TOP).lef $(TOP_VIEWS_DIR)/$(TOP).outline: $(TOP_VIEWS_DIR)/$(TOP)_$(VIEW_CORNER).lib
 
-$(TOP_VIEWS_DIR)/$(TOP).%.sdc: $(TOP_ROUTED).def flow/common/mode_views.tcl $(SLICE_FLOW)/wires.tcl \
+$(TOP_VIEWS_DIR)/$(TOP).%.sdc: $(TOP_ROUTED).def flow/common/mode_views.tcl flow/common/wires.tcl flow/common/extract.tcl \
     constraints/grade.tcl constraints/$(TOP).%.sdc $(SLICE_VIEWS_DIR)/$(SLICE)_$(VIEW_CORNER).lib | $(GRADED_LIBS)
 	@echo "$(TOP): constraints of $*"
 	@$(call view_session,mode_$*.log,env $(call top_view_env,$(VIEW_CORNER)) \

@@ -2,7 +2,7 @@
 # in the functional mode the final netlist with and without supply pins.
 set ::clock_tree_built 1
 source flow/common/open.tcl
-source flow/slice/wires.tcl
+source flow/common/wires.tcl
 
 # PARASITICS
 # Extraction moves the clock arrivals, so the port budgets' reference register is picked again after it.

@@ -1,7 +1,7 @@
 # The views come from the routed slice, with the tree built, so its clock latency is in every arc.
 set ::clock_tree_built 1
 source flow/common/open.tcl
-source flow/slice/wires.tcl
+source flow/common/wires.tcl
 
 # PARASITICS
 extract_scaled $wire_scale [file rootname $::env(VIEW_LIB)].spef

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
-source flow/slice/wires.tcl
+source flow/common/wires.tcl
 set reports $::env(REPORTS)
 
 # FILL

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
-source flow/slice/wires.tcl
+source flow/common/wires.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)

@@ -2,7 +2,7 @@
 # written in a session of its own, which reads the slices' view of that corner.
 set ::clock_tree_built 1
 source flow/common/open.tcl
-source flow/slice/wires.tcl
+source flow/common/wires.tcl
 source flow/top/outline.tcl
 set view [file rootname $::env(VIEW_LIB)]
 

@@ -5,7 +5,7 @@ TOP_FLOW := flow/top
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 TOP_RTL = $(SLICE_RTL)
 TOP_SDC := constraints/grade.tcl constraints/spc_top.func.sdc
-TOP_COMMON := flow/common/open.tcl flow/common/save.tcl tools/layout_hooks.tcl $(TOP_SDC)
+TOP_COMMON := flow/common/open.tcl flow/common/save.tcl flow/common/extract.tcl tools/layout_hooks.tcl $(TOP_SDC)
 TOP_THREADS ?= 4
 
 # The notch-side channel may fill at most this share of its upright tracks.
@@ -21,7 +21,8 @@ spc_top_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) 
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)" \
     LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C)) $(TOP_SLICE_LIB)" \
-    SDC=constraints/spc_top.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+    SDC=constraints/spc_top.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+    EXTRACT="$(EXTRACT)"
 
 include $(TOP_FLOW)/settings.mk
 

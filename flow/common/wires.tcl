@@ -25,11 +25,28 @@ proc write_scaled {source scale spef} {
     close $file
 }
 
+# ROUTED PARASITICS
+# The routed wires are extracted from the database's DEF by OpenROAD's extractor, with the kit's rules and the
+# technology LEF's cut resistances, as sign-off extracts them. The layout tool's own extraction reads short nets
+# 4 to 14% heavier, which took up to 0.1 ns from a long path at the top. OpenROAD's extractor stops at a short,
+# and the layout tool's then stands in, so that a faulty layout still gets its timing reports.
+proc extract_routed {spef} {
+    set def [file rootname $spef].extract.def
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    if {[catch {exec {*}$::env(EXTRACT) flow/common/extract.tcl >@ stdout 2>@ stderr}]} {
+        puts "WARNING: OpenROAD's extraction failed, the layout tool's own stands in"
+        extract_despite_faults $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+        write_spef $spef
+    }
+    file delete $def
+}
+
 # The stage's SPEF keeps the scale of the session's corner. With two corners loaded, each corner reads a copy
 # at its own scale.
 proc extract_scaled {scale spef} {
-    extract_despite_faults $::env(PLATFORM_DIR)/$::env(RCX_RULES)
-    write_spef $spef
+    extract_routed $spef
     if {![llength $::corners]} {
         write_scaled $spef $scale $spef
         read_spef $spef
