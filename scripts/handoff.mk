@@ -43,7 +43,7 @@ $(SLICE_VIEWS_DIR)/$(SLICE).v: $(SLICE_VIEWS_DIR)/$(SLICE).func.sdc
 # TOP
 # Each corner's session reads the slices' view of that corner.
 TOP_VIEW_LIBS := $(foreach c,$(CORNERS),$(TOP_VIEWS_DIR)/$(TOP)_$(c).lib)
-top_view_env = $(spc_top_ENV) $(TOP_FINISH) $(SLICE_WIRES) PORT_DRIVERS=0 LIB_FAST= BLOCK_DESIGN=$(SLICE) \
+top_view_env = $(spc_top_ENV) $(TOP_FINISH) PORT_DRIVERS=0 LIB_FAST= BLOCK_DESIGN=$(SLICE) \
     SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(call view_role,$(1)) \
     LIB_SLOW="$(call cell_lib,$(1)) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),$(1))) $(SLICE_VIEWS_DIR)/$(SLICE)_$(1).lib" \
     STAGE_IN=$(TOP_ROUTED).odb

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
+source flow/common/wires.tcl
 set reports $::env(REPORTS)
 set failed 0
 proc verdict {name count text} {
@@ -74,7 +75,7 @@ verdict router_drc $violations "router violations in $reports/check_drc.rpt"
 
 # SLACK
 # Negative slack passes only while signoff/pending lists the top's slack.
-extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+extract_scaled $wire_scale $::env(REPORTS)/check.spef
 read_sdc $::env(SDC)
 set setup [setup_wns]
 set hold [sta::worst_slack_cmd min]

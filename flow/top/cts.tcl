@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/common/wires.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 

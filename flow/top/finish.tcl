@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
+source flow/common/wires.tcl
 source flow/top/hold.tcl
 set reports $::env(REPORTS)
 
@@ -22,7 +23,7 @@ check_routing_rules $reports/finish_drc.rpt
 check_antennas -report_file $reports/finish_antenna.rpt
 
 # ROUTED TIMING
-extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+extract_scaled $wire_scale $::env(STAGE_OUT).spef
 
 # The port budgets' reference register is picked again from the extracted clock arrivals, as sign-off does.
 read_sdc $::env(SDC)

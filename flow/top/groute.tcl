@@ -1,6 +1,7 @@
 # The tree is built, so the SDC's port budgets count from the registers' mean arrival.
 set ::clock_tree_built 1
 source flow/common/open.tcl
+source flow/common/wires.tcl
 source flow/top/hold.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
+source flow/common/wires.tcl
 source flow/top/hold.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
@@ -24,7 +25,7 @@ set violations [regexp -all -line {^violation type} [read $file]]
 close $file
 
 # ROUTED TIMING
-extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+extract_scaled $wire_scale $::env(STAGE_OUT).spef
 
 # The port budgets' reference register is picked again from the extracted clock arrivals, as sign-off does.
 read_sdc $::env(SDC)

@@ -42,6 +42,10 @@ TOP_PLACEMENT := PLACE_DENSITY=0.70 SLICE_OUTPUT_BUFFER=sg13g2_buf_4 SCAN_CHAINS
 # antenna diode never serve there, and fill comes in at the end.
 TOP_DONT_USE := DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*"
 
+# WIRES
+# As in the slice, estimates and extractions from the tree on take sign-off's capacitance scale for each corner.
+TOP_WIRES := WIRE_CAP_SCALES="slow 1.12 typical 1.0 fast 0.88" RCX_RULES=rcx_patterns.rules
+
 # HOLD
 # From the tree on, every stage times the slow and the fast corner together, and repair keeps these margins at
 # both. Registers keep 0.05 ns and the memories' inputs 0.1 ns, for the routed wires and the memories' 1 ns of
@@ -54,7 +58,7 @@ TOP_HOLD := LIB_FAST="$(TOP_FAST_LIBS)" HOLD_MARGIN=0.05 MEMORY_HOLD_MARGIN=0.1
 TOP_CTS := TAP_OFFSET=10.0 LEG_OFFSET=12.0 TRUNK_STEP=400 LEG_STEP=400 TRUNK_CELL=sg13g2_buf_16 \
     LEG_CELL=sg13g2_buf_16 MEMORY_CELL=sg13g2_buf_8 CTRL_CELL=sg13g2_buf_8 TRIM_CELL=sg13g2_buf_4 \
     CTS_CLUSTER_SIZE=8 TRUNK_LAYERS=Metal4-Metal5 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.15 CLOCK_TOLERANCE=0.06 MACRO_HALO=20.0 \
-    MACRO_CLOCK_LEAD=0.3 CAP_MARGIN=20 SLEW_MARGIN=40 SETUP_MARGIN=0.0 $(TOP_HOLD) $(TOP_DONT_USE) \
+    MACRO_CLOCK_LEAD=0.3 CAP_MARGIN=20 SLEW_MARGIN=40 SETUP_MARGIN=0.0 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # GLOBAL ROUTE
@@ -62,12 +66,12 @@ TOP_CTS := TAP_OFFSET=10.0 LEG_OFFSET=12.0 TRUNK_STEP=400 LEG_STEP=400 TRUNK_CEL
 # slice, since every upright wire between T's north and south halves shares the channels beside the memories.
 # Repair here keeps 30% of the slew limit in hand, which extraction takes.
 TOP_GROUTE := GRT_ADJUSTMENTS="Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05" ANTENNA_CELL=sg13g2_antennanp \
-    ANTENNA_MARGIN=10 CAP_MARGIN=20 SLEW_MARGIN=30 SETUP_MARGIN=0.05 $(TOP_HOLD) $(TOP_DONT_USE) \
+    ANTENNA_MARGIN=10 CAP_MARGIN=20 SLEW_MARGIN=30 SETUP_MARGIN=0.05 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # DETAILED ROUTE
-TOP_ROUTE := DRT_END_ITER=64 RCX_RULES=rcx_patterns.rules $(TOP_HOLD) $(TOP_DONT_USE) \
+TOP_ROUTE := DRT_END_ITER=64 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # FINISH
-TOP_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" RCX_RULES=rcx_patterns.rules $(TOP_HOLD)
+TOP_FINISH := FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" $(TOP_HOLD) $(TOP_WIRES)
