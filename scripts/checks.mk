@@ -224,6 +224,53 @@ layout-checks-fail: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails c
 .PHONY: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
     trunk-check-fails layout-checks-fail
 
+# TIMING AGAINST SIGN-OFF
+# The flow's routed slack of sign-off's worst endpoints, setup at the slow corner and hold at the fast one, beside
+# sign-off's own from a run of its slack check in a folder of its own. Sign-off's verdict on the slack is only
+# printed: the comparison fails on a pair further apart than the limit, and on a report that can't be read.
+COMPARE_COUNT ?= 50
+COMPARE_LIMIT ?= 0.05
+COMPARE_JOBS ?= 4
+COMPARE_SLOW := slow_1p08V_125C
+COMPARE_FAST := fast_1p32V_m40C
+
+# $(call timing_compare,FLOW_REPORT,SIGN-OFF OUT,SLOW REPORT,FAST REPORT)
+timing_compare = $(CHECK_PYTHON) scripts/timing_compare.py --count $(COMPARE_COUNT) --limit $(COMPARE_LIMIT) $(1) \
+    $(or $(3),$(2)/timing/func/$(COMPARE_SLOW)/sta.tsv) $(or $(4),$(2)/timing/func/$(COMPARE_FAST)/sta.tsv)
+
+# $(call signoff_slack,LEVEL): sign-off's slack check of a level, in LEVEL.compare
+signoff_slack = signoff run signoff/$(1).toml --only slack -j $(COMPARE_JOBS) --out $(SIGNOFF_RUNS)/$(1).compare \
+    > $(CHECKS_DIR)/signoff_slack_$(1).log 2>&1; echo "sign-off's slack check of $(1) ended with status $$?"; \
+    grep -E '^(PASS|FAIL|SIGNOFF)' $(CHECKS_DIR)/signoff_slack_$(1).log
+
+timing-compare-slice: $(SLICE_DIR)/10_finish.odb
+	@mkdir -p $(CHECKS_DIR)
+	@$(call signoff_slack,$(SLICE))
+	@$(call timing_compare,$(SLICE_DIR)/reports/finish_endpoints.rpt,$(SIGNOFF_RUNS)/$(SLICE).compare) \
+	    | tee $(CHECKS_DIR)/timing_compare_$(SLICE).log
+
+timing-compare-top: $(TOP_DIR)/10_finish.odb $(SLICE_VIEWS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call signoff_slack,$(TOP))
+	@$(call timing_compare,$(TOP_DIR)/reports/finish_endpoints.rpt,$(SIGNOFF_RUNS)/$(TOP).compare) \
+	    | tee $(CHECKS_DIR)/timing_compare_$(TOP).log
+
+# On the slice's last comparison: its worst setup endpoint moved by 0.1 ns in a copy of the flow's report, and
+# sign-off's fast report cut short.
+timing-compare-fails:
+	@mkdir -p $(CASES_DIR)
+	@pin=$$($(CHECK_PYTHON) tests/cases/layout/timing_moved.py $(SLICE_DIR)/reports/finish_endpoints.rpt \
+	    $(SIGNOFF_RUNS)/$(SLICE).compare/timing/func/$(COMPARE_SLOW)/sta.tsv $(CASES_DIR)/endpoints_moved.rpt 0.1) \
+	    || exit 1; echo "moved $$pin"; \
+	$(call expect_failure,$(CASES_DIR)/timing_moved.log,^FAIL setup .*apart,\
+	    $(call timing_compare,$(CASES_DIR)/endpoints_moved.rpt,$(SIGNOFF_RUNS)/$(SLICE).compare)); \
+	grep -qF "FAIL setup $$pin:" $(CASES_DIR)/timing_moved.log || { echo "the moved pair is not the one named"; exit 1; }
+	@head -n 5000 $(SIGNOFF_RUNS)/$(SLICE).compare/timing/func/$(COMPARE_FAST)/sta.tsv > $(CASES_DIR)/fast_cut.tsv
+	@$(call expect_failure,$(CASES_DIR)/timing_cut.log,^FAIL .*cut short,\
+	    $(call timing_compare,$(SLICE_DIR)/reports/finish_endpoints.rpt,$(SIGNOFF_RUNS)/$(SLICE).compare,,$(CASES_DIR)/fast_cut.tsv))
+
+.PHONY: timing-compare-slice timing-compare-top timing-compare-fails
+
 # L AREA
 # The top's outline less the notch, against the die plan.
 DIE_PLAN_MM2 := 7.0

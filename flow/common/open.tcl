@@ -103,6 +103,18 @@ proc repair_hold {margin args} {
     set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
 }
 
+# Worst slack of every timed endpoint, setup at the slow corner and hold at the fast one, one line each.
+proc endpoint_slacks {file} {
+    set report [open $file w]
+    foreach {check side corner} {setup max slow hold min fast} {
+        set option [expr {$corner in $::corners ? [list -corner $corner] : {}}]
+        foreach end [find_timing_paths -path_delay $side {*}$option -group_path_count 10000000 -endpoint_path_count 1] {
+            puts $report "$check\t[get_full_name [$end pin]]\t[sta::format_time [$end slack] 4]"
+        }
+    }
+    close $report
+}
+
 # Worst slack of each corner, as report lines with the corner appended to the name.
 proc corner_slacks {channel name side} {
     foreach corner $::corners {
