@@ -46,3 +46,5 @@ eco-05,spc_top_eco,GDS,-0.225,,0.106,,0,,read_kept OR on the read data register'
 eco-06,spc_top_eco,GDS,0.000,0.000,0.106,,0,314555,paths into read_data repaired with 0.4 ns more margin; sign-off PASS on every layout check; 296 cells added 0 removed 0 moved 801 nets rerouted
 eco-07,spc_top_eco,GDS,0.000,0.000,0.100,,0,,clock root buf_16 and joint chosen again on routed wires; flat skew 0.681 ns (eco-06 0.781) and clock pin slew 0.382 ns (eco-06 0.651)
 release-1.1,both,GDS,0.075,0.000,0.100,0,0,314588,make release from a clean clone of eb3f781 with the lock compared: spc_slice spc_top spc_top_eco SIGNOFF PASS under the release bars; own checks pass on both tops; identical to slice-15 top-15 and eco-07
+timing-slice-01,spc_slice,finish,0.167,0.000,0.089,,0,,cut resistances from the LEF and routed wires extracted as sign-off extracts them; sign-off slack PASS; against sign-off at its 50 worst: setup within 0.000 ns and hold 0.034 ns; WNS at ret_value[15] where the port budget's reference register reads 0.19 ns pessimistic
+timing-top-01,spc_top,finish,0.290,0.000,0.076,,0,,as timing-slice-01 with the corner capacitance scale at the top; sign-off slack PASS; read_data[25] flow 1.002 sign-off 1.003 ns; 34 of 50 setup pairs +0.061 ns from event_ready (reference register) and the others within 0.015 ns; hold within 0.039 ns
