@@ -5,7 +5,7 @@ TOP_FLOW := flow/top
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 TOP_RTL = $(SLICE_RTL)
 TOP_SDC := constraints/grade.tcl constraints/spc_top.func.sdc
-TOP_COMMON := flow/common/open.tcl flow/common/save.tcl tools/layout_hooks.tcl $(TOP_SDC)
+TOP_COMMON := flow/common/open.tcl flow/common/save.tcl flow/common/extract.tcl tools/layout_hooks.tcl $(TOP_SDC)
 TOP_THREADS ?= 4
 
 # The notch-side channel may fill at most this share of its upright tracks.
@@ -21,7 +21,8 @@ spc_top_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(TOP) 
     TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)" \
     LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C)) $(TOP_SLICE_LIB)" \
-    SDC=constraints/spc_top.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow
+    SDC=constraints/spc_top.func.sdc SIGNOFF_MODE=func SIGNOFF_CORNER=slow_1p08V_125C SIGNOFF_ROLE=slow \
+    EXTRACT="$(EXTRACT)"
 
 include $(TOP_FLOW)/settings.mk
 
@@ -46,10 +47,10 @@ $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),3_pins,$(TOP_DIR)/2_macros.odb,$(TOP_
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),4_scan,$(TOP_DIR)/3_pins.odb,$(TOP_COMMON) $(TOP_FLOW)/scan.tcl,$(TOP_SCAN)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),5_grid,$(TOP_DIR)/4_scan.odb,$(TOP_COMMON) $(TOP_FLOW)/grid.tcl,$(TOP_GRID)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),6_place,$(TOP_DIR)/5_grid.odb,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl,$(TOP_PLACEMENT)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),7_cts,$(TOP_DIR)/6_place.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold.tcl,$(TOP_CTS)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),8_groute,$(TOP_DIR)/7_cts.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/hold.tcl,$(TOP_GROUTE)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),9_route,$(TOP_DIR)/8_groute.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold.tcl,$(TOP_ROUTE)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),10_finish,$(TOP_DIR)/9_route.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/hold.tcl,$(TOP_FINISH)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),7_cts,$(TOP_DIR)/6_place.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl,$(TOP_CTS)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),8_groute,$(TOP_DIR)/7_cts.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl,$(TOP_GROUTE)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),9_route,$(TOP_DIR)/8_groute.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl,$(TOP_ROUTE)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),10_finish,$(TOP_DIR)/9_route.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl,$(TOP_FINISH)))
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
