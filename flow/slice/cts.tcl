@@ -80,7 +80,7 @@ set bank_clocks [get_pins -of_objects $banks -filter "name == A_CLK"]
 set_clock_latency -$::env(MACRO_CLOCK_LEAD) $bank_clocks
 
 # TREE
-build_clock_tree [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none] \
+build_clock_tree [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -buf_list $::env(CTS_BUFFERS) -apply_ndr none] \
     $::env(CTS_MAX_SLEW) $::env(CTS_MAX_SKEW) {buffers_only latency_as_lead}
 set ::clock_tree_built 1
 
