@@ -46,5 +46,7 @@ eco-05,spc_top_eco,GDS,-0.225,,0.106,,0,,read_kept OR on the read data register'
 eco-06,spc_top_eco,GDS,0.000,0.000,0.106,,0,314555,paths into read_data repaired with 0.4 ns more margin; sign-off PASS on every layout check; 296 cells added 0 removed 0 moved 801 nets rerouted
 eco-07,spc_top_eco,GDS,0.000,0.000,0.100,,0,,clock root buf_16 and joint chosen again on routed wires; flat skew 0.681 ns (eco-06 0.781) and clock pin slew 0.382 ns (eco-06 0.651)
 release-1.1,both,GDS,0.075,0.000,0.100,0,0,314588,make release from a clean clone of eb3f781 with the lock compared: spc_slice spc_top spc_top_eco SIGNOFF PASS under the release bars; own checks pass on both tops; identical to slice-15 top-15 and eco-07
+slice-16,spc_slice,GDS,0.000,0.000,0.109,0,0,544569,baseline of release 1.2: folded sources; the routed slice is release 1.0's cell for cell (same DEF checksum); SIGNOFF PASS; 38.59 mW and 57672 nJ at the workload
+top-16,spc_top,GDS,-0.345,,0.085,0,0,314174,baseline of release 1.2: folded sources with release 1.1's flow; SIGNOFF FAIL: setup -0.345 ns into a noise bank address; 12 reset pins of the event buffer at 1.11 ns slew; a scan crossing entry that matches nothing; 179.40 mW and 268091 nJ with the slices
 timing-slice-01,spc_slice,finish,0.167,0.000,0.089,,0,,cut resistances from the LEF and routed wires extracted as sign-off extracts them; sign-off slack PASS; against sign-off at its 50 worst: setup within 0.000 ns and hold 0.034 ns; WNS at ret_value[15] where the port budget's reference register reads 0.19 ns pessimistic
 timing-top-01,spc_top,finish,0.290,0.000,0.076,,0,,as timing-slice-01 with the corner capacitance scale at the top; sign-off slack PASS; read_data[25] flow 1.002 sign-off 1.003 ns; 34 of 50 setup pairs +0.061 ns from event_ready (reference register) and the others within 0.015 ns; hold within 0.039 ns
