@@ -480,9 +480,12 @@ source flow/top/hold.tcl
 set_propagated_clock [all_clocks]
 
 # REPAIR
-# Each tie load gets its own tie cell beside it, since repair buffers a shared tie across the die. The timer
-# gives the trees of scan_en and test_mode no slew while case analysis holds them, so they are repaired with it
-# lifted, as they are while shifting, and with room for the routes and the diodes still to come.
+# Buffer trees behind ties are taken out, and each tie load gets its own tie cell beside it, since repair
+# buffers a shared tie across the die. The timer gives the trees of scan_en and test_mode no slew while case
+# analysis holds them, so they are repaired with it lifted, as they are while shifting, and with room for the
+# routes and the diodes still to come.
+source flow/common/ties.tcl
+remove_tie_trees
 repair_tie_fanout -separation 1.0
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)

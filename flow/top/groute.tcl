@@ -65,9 +65,12 @@ puts $summary "first_route_hold_wns [sta::format_time [sta::worst_slack_cmd min]
 corner_slacks $summary first_route_hold_wns min
 
 # REPAIR ON GLOBAL ROUTES
-# Each tie load gets its own tie cell beside it; shared ties were buffered across the memories. The trees of
+# Buffer trees behind ties go, and each tie load gets its own tie cell beside it; shared ties were buffered
+# across the memories. The trees of
 # scan_en and test_mode are repaired with their case analysis lifted, under which the timer gives them no slew.
 global_route -start_incremental
+source flow/common/ties.tcl
+remove_tie_trees
 repair_tie_fanout -separation 1.0
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_with_case_ports -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
