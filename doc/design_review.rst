@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), and rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes. No requirement was eased.
+The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, and rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,53 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - low
      - The interface notes give each. The bench reads during unbroken takes and expects the exact count.
      - bench runs ``events`` and ``event_count``
+   * - P1
+     - A1 as first written (no write where the slot's flag is clear) drops column 0's write, which is what sets the flag: after a start every slot keeps a stale word under its first column 0, and every complete lag of hops 63 to 126 of the first set's pairs is wrong.
+     - high
+     - A1 skips only writes of columns other than column 0 into a flagless slot, the condition that already skips the read. An assertion checks that every column 0 writes its bank.
+     - every bench run (records from hop 63 on against the model, restarts in ``enable``, ``framing``, ``resets``); RTL assertion
+   * - P2
+     - One gate on a window selector's bin and window registers cannot hold both: they load one cycle apart, so a column beside a disabled one takes a wrong window or bin.
+     - high
+     - A4 gates the window register alone, on the column's registered enable; the bin registers and the enable keep loading.
+     - bench runs (the kernel set has disabled columns singly and in rows); slice bench
+   * - P3
+     - A1's saving rests on the 63 hops after a start, 41% of the workload's hops, and without it the slice's goal is missed; a register read of a flagless accumulator word would show the skipped write.
+     - medium
+     - The accumulator banks have no register window (interface notes, register map), so the skipped write is not seen at any port. The plan gives each level's estimate without A1, and the release record gives A1's measured share.
+     - release 1.2 record, power by measure
+   * - P4
+     - The leaf buffers' share a flop was averaged over 4,275 clock pins, 2,048 of them latches that open in 0.2% of cycles: 0.7 uW where a flop clocked every cycle takes about 1.7 uW, and F2 counted leaves that the gates remove.
+     - medium
+     - Estimates taken again with 1.7 uW a bit, F2 after the gates.
+     - this plan; release 1.2 record
+   * - P5
+     - A gate whose enable comes from a port's ready or valid moves the port path's end to the gate's early clock pin; the event count's take already had only one gate of room.
+     - medium
+     - Every new gate takes its enable from registered state.
+     - sign-off setup with clock gating checks at both levels; flat timing
+   * - P6
+     - A gate on the frame half's copy sits on the launch clock of the shift stage, which once missed by 0.25 ns, to save 0.04 mW.
+     - medium
+     - The half's copy stays ungated.
+     - slice sign-off setup
+   * - P7
+     - The frame write register follows every beat, and the equalizer's output entries are on a gated clock, against the text; the top's idle flops cost up to 5.4 uW.
+     - low
+     - Corrected.
+     - this plan
+   * - P8
+     - F1 was a third of 2.1 mW given as 0.6, and the top's own F2 share did not follow from its basis.
+     - low
+     - Corrected to 0.7 mW, and F2 taken again.
+     - this plan
+   * - P9
+     - The plan's column for the top's own cells did not match the baseline's breakdown.
+     - low
+     - Taken again from run top-16.
+     - ``make power-breakdown``
+   * - P10
+     - The breakdown's memory counts "a hop" are the duty times 1,025 cycles, while the workload averages 1,234 cycles a hop with its idle and warm-up.
+     - low
+     - The column now says what it counts.
+     - ``make power-breakdown``

@@ -394,24 +394,24 @@ The baseline is the first run on the folded sources (runs slice-16 and top-16). 
      - 7.44 (kernel store 4.43, noise banks 1.32 each, detector 0.36)
    * - flops
      - 9.64 (2,151)
-     - 10.22 (2,298)
+     - 10.20 (2,298)
    * - latches and clock gates
      - 0.36
-     - 0.08
+     - 0.09
    * - clock buffers
      - 4.47 (830)
-     - 5.32 (699)
+     - 5.19 (732)
    * - data buffers
      - 3.69 (8,159)
-     - 1.46
+     - 1.64 (7,162)
    * - other gates
      - 1.66
      - 0.46
    * - total
      - 38.59
-     - 24.97, and 179.4 with the slices
+     - 25.03, and 179.40 with the slices
 
-Half of a slice is its banks, a quarter its flops. The pipes' own gate (``clk_gated``) is open in 83% of the cycles of the run, in every pass cycle, so the windows (512 flops, 2.83 mW), column sums, captures and write data of the accumulator loop run on it nearly all the time that they work. The leaves of the clock tree take 2.8 mW for 4,275 clock pins in a slice, about 0.66 uW a pin, and the rest of the tree 1.7 mW. At the top, flops are 41% of its own power, and most of them are on the ungated clock.
+Half of a slice is its banks, a quarter its flops. The pipes' own gate (``clk_gated``) is open in 83% of the cycles of the run, in every pass cycle, so the windows (512 flops, 2.83 mW), column sums, captures and write data of the accumulator loop run on it nearly all the time that they work. The leaves of the clock tree take 2.8 mW in a slice and the rest of the tree 1.7 mW. Of the 4,275 clock pins behind the leaves, 2,048 are latches that open in 0.2% of cycles, so the leaves' power goes to about 1,650 pin edges a cycle, about 1.7 uW for a flop clocked in every cycle. At the top, flops are 41% of its own power, and most of them are on the ungated clock.
 
 Sign-off computes a memory's clock power from the share of cycles that each of ``A_MEN``, ``A_REN`` and ``A_WEN`` is high, as if they were independent. In this design every selected cycle is exactly one read or one write, so per access the banks would draw about 29 mW a slice rather than 18.8. That per-access figure is an estimate from the Liberty's scalar access energies. The goals are judged by sign-off's figure, so each memory measure below is estimated by sign-off's model first, with the per-access figure beside it.
 
@@ -442,14 +442,14 @@ Counts a hop are in steady operation, from the schedule; the run's counts from t
 Registers clocked without loading
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An idle scan flop on the free-running clock costs 4.2 to 4.5 uW and about 0.7 uW of leaf buffer. From the activity, the slice has 295 such bits (1.30 mW) whose output changes in under 2% of its edges, all on the ungated clock: the slot flags, the flank coefficients, the return FIFO's output register, the frame buffer's write register, the lag tags of the accumulator loops and the frame half's copy. The top has 1,090 such bits (4.75 mW): the return arbiter's entries, the equalizer's output entries, the frame input's skid entries, the event buffer's write and load registers, the register block's configuration, write data and count, and the sequencer's hop counts. The accumulator loop's capture registers load in every pass cycle, though each bank is read in only 39% of them, and the equalizer's stages and captures load in every cycle of its gate.
+An idle scan flop on the free-running clock costs 4.2 to 5.4 uW and about 1.7 uW of leaf buffer. From the activity, the slice has 263 bits (1.12 mW) whose output changes in under 2% of their edges, all on the ungated clock: the slot flags, the flank coefficients, the return FIFO's output register, the lag tags of the accumulator loops and the frame half's copy. The frame buffer's write register follows every beat (10% of edges) though a quarter of the beats are the slice's own. The top has 1,090 such bits (4.75 mW), most of them on the free-running clock: the return arbiter's entries, the frame input's skid entries, the event buffer's write and load registers, the register block's configuration, write data and count, and the sequencer's hop counts, and on the equalizer's gate its output entries. The accumulator loop's capture registers load in every pass cycle, though each bank is read in only 39% of them, and the equalizer's stages and captures load in every cycle of its gate.
 
 Logic whose result is dropped: a column whose entry is disabled (5.9% of columns in the bench's kernel set) still shifts a new window and multiplies it, and only its sum is forced to zero. Every slice takes every beat's 32 bits into its frame buffer's write register, though a quarter of the beats are its own, and that register drives the data pins of all 2,048 latches.
 
 Measures
 ~~~~~~~~
 
-Estimates are from the baseline's tables: a gated group saves its power times the share of edges that the gate removes, with its leaf buffers' share, less about 2 uW a gate. Memory savings are by sign-off's model, with the per-access figure in parentheses. The slice's saving counts four times in the top's total.
+Estimates are from the baseline's tables: a gated group saves its power times the share of edges that the gate removes, with about 1.7 uW a bit of leaf buffer for each removed edge a cycle, less about 2 uW a gate. A gate's enable comes from registered state, never from a port's ready or valid, so that no port budget pays for the gate's early clock pin. Memory savings are by sign-off's model, with the per-access figure in parentheses. The slice's saving counts four times in the top's total.
 
 .. list-table::
    :header-rows: 1
@@ -458,36 +458,36 @@ Estimates are from the baseline's tables: a gated group saves its power times th
      - estimated saving, slice
      - estimated saving, top total
      - cost
-   * - A1. No accumulator write into a slot whose flag is clear (the word is never read, and its lag is dropped)
+   * - A1. No accumulator write by a column other than column 0 into a slot whose flag is clear (the word is never read before column 0 writes it, and its lag is dropped). Column 0 always writes, since it sets the flag
      - 3.6 mW (3.4) in this workload; none in steady operation, where it pays for 63 hops after each start, restart or framing error
      - 14.6 mW
-     - one AND into the write issue from a stage register; the skipped write changes nothing at the ports, so its mutants are equivalent
+     - one AND into the write issue from stage registers; the accumulator banks have no register window, so the skipped write changes nothing at the ports and its mutants are equivalent; an assertion checks that every column 0 writes
    * - A2. No write-back when the word was read and both column sums are zero
      - 1.1 mW (1.0)
      - 4.5 mW
      - a zero detect on the two sum registers into the bank control registers, about 20 cells a pipe; the detect loads the sum registers, which also feed the 32-bit add
-   * - A3. Clock gates on the slice's holding groups: capture of each bank opened by its read, slot flags, flank coefficients, return output, frame write register, lag tags, half copy
-     - 2.2 mW
-     - 8.9 mW
+   * - A3. Clock gates on the slice's holding groups: capture of each bank opened by its read, slot flags, flank coefficients, return output, frame write register (loading the slice's own beats only), lag tags. The frame half's copy stays ungated: it launches the shift stage, and gating it saves 0.04 mW
+     - 2.6 mW
+     - 10.4 mW
      - one gate a group, each with ``scan_en`` as its test enable; the capture registers end the slice's tightest path, and a gate in their clock moves their capture edge; the enable mutants of gates on plain registers are equivalent
-   * - A4. Window and bin registers hold on a disabled column
-     - 0.46 mW
+   * - A4. The window register holds on a disabled column, on a gate opened by the column's registered enable; the bin registers and that enable keep loading, since they act one cycle earlier
+     - 0.44 mW
      - 1.8 mW
-     - a gate on each window selector's registers; the window register ends the shift stage, which once missed by 0.25 ns after routing
+     - a gate on each window selector's window register; the window register ends the shift stage, which once missed by 0.25 ns after routing
    * - T1. Clock gates on the top's holding groups: return arbiter entries, equalizer output entries and stages, frame input skid and token entries, event buffer registers, register block and count, sequencer counts
      - 
      - 6.2 mW
      - about 23 gates, each replacing the hold multiplexers of its group; the register block sits beside release 1.0's narrowest path
    * - F1. Smaller cells where setup has room after repair, within the grade's transition and capacitance limits
-     - 0.6 mW (a third of the repair and synthesis buffers' 2.1 mW, most of them sg13g2_buf_8)
-     - 2.7 mW
+     - 0.7 mW (a third of the timing repair buffers' 2.1 mW, most of them sg13g2_buf_8)
+     - 3.0 mW
      - setup slack given back down to the flow's margins; needs the flow to read timing as sign-off does first (Timing after routing)
    * - F2. Clock tree with smaller leaf buffers where the slew aim allows
-     - 0.5 mW (a third of the leaves' buf_8 share)
-     - 2.5 mW
+     - 0.4 mW (a third of the leaves' buf_8 share, after the gates of A3 take about a quarter of the leaves' edges)
+     - 1.8 mW
      - slower edges at the clock pins, within the grade's 0.5 ns at the slow corner; skew across the hierarchy stays within 0.7 ns
 
-Together A1 to A4 and F1, F2 come to about 8.5 mW a slice (30.1 mW) and 41 mW at the top total (138 mW), against goals of 32.8 and 152.5 mW. Without A1, as in steady operation, the slice would save about 4.9 mW (13%), so A2 to A4 and the flow's measures alone would not reach the slice's goal there.
+Together A1 to A4 and F1, F2 come to about 8.8 mW a slice (29.8 mW) and 42 mW at the top total (137 mW), against goals of 32.8 and 152.5 mW. A1 pays only in the 63 hops after a start, which are 41% of the workload's hops. Without it, as in steady operation, the slice would save about 5.2 mW (13%) and miss its goal, while the top would save about 28 mW and reach about 151.7 mW, just under its goal.
 
 We leave out:
 

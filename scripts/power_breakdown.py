@@ -732,11 +732,12 @@ def main():
         memory_rows.append(values)
     columns = ["memory", "cell", "mW"]
     for pin in ("MEN", "REN", "WEN"):
-        columns += [f"{pin} duty"] + ([f"{pin}/hop"] if hop else [])
+        columns += [f"{pin} duty"] + ([f"{pin}/{hop:.0f}"] if hop else [])
     if memory_rows:
         table("Memories: power and the share of cycles each control pin is high", columns, memory_rows)
         if hop:
-            print(f"A count a hop is the duty times {hop:.0f} cycles, averaged over the whole workload run.")
+            print(f"A count in {hop:.0f} cycles, the hop's length in steady operation, is the duty times {hop:.0f}, averaged over the whole "
+                  "workload run, whose idle and warm-up cycles make it lower than a count a hop.")
             print()
 
     # VERDICT
