@@ -2,6 +2,7 @@
 module spc_broadcast (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // EQUALIZED TOKENS
   input  logic        in_valid,
@@ -42,6 +43,7 @@ module spc_broadcast (
   logic       can_write;
   logic       write_beat;
   logic       set_complete;
+  logic       clk_data;
 
   // TOKEN STEPS
   // A token is taken in order: abandon the set being loaded, wait for the
@@ -120,21 +122,36 @@ module spc_broadcast (
     if (!rst_n) begin
       bc_frame_we <= 4'd0;
       bc_frame_half <= 1'b0;
-      bc_frame_beat <= 5'd0;
-      bc_frame_data <= 32'd0;
       bc_flank_we <= 1'b0;
     end else begin
       bc_frame_we <= 4'd0;
       bc_flank_we <= flank_write;
-      if (flank_write) begin
-        bc_frame_beat <= {4'd0, flank_half};
-        bc_frame_data <= flank_data;
-      end else if (write_beat) begin
+      if (write_beat) begin
         bc_frame_we[in_beam[1:0]] <= 1'b1;
         bc_frame_half <= half_select;
-        bc_frame_beat <= in_index;
-        bc_frame_data <= in_bins;
       end
+    end
+  end
+
+  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind it
+  // only at a clock edge.
+  spc_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(flank_write || write_beat || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_data)
+  );
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_frame_beat <= 5'd0;
+      bc_frame_data <= 32'd0;
+    end else if (flank_write) begin
+      bc_frame_beat <= {4'd0, flank_half};
+      bc_frame_data <= flank_data;
+    end else begin
+      bc_frame_beat <= in_index;
+      bc_frame_data <= in_bins;
     end
   end
 

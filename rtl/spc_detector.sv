@@ -86,6 +86,8 @@ module spc_detector
   logic [31:0] record_value;
 
   // stage 3: write-back and record
+  logic        clk_record;
+  logic        record_load;
   logic        s3_valid;
   logic [7:0]  s3_addr;
   logic [47:0] s3_state;
@@ -298,15 +300,31 @@ module spc_detector
   end
 
   // RECORD OUTPUT
+  // The record register loads only with a record, since the event buffer reads it only with record_valid.
+  assign record_load = s2_valid && (record_type != 2'd0);
+
   always_ff @(posedge clk_unit or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
+    end else begin
+      record_valid <= record_load;
+    end
+  end
+
+  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind it
+  // only at a clock edge.
+  spc_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_load || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_record)
+  );
+
+  always_ff @(posedge clk_record or negedge rst_n) begin
+    if (!rst_n) begin
       record_data <= 64'd0;
     end else begin
-      record_valid <= s2_valid && (record_type != 2'd0);
-      if (s2_valid) begin
-        record_data <= {record_type, s2_addr, s2_hop, record_duration, record_value};
-      end
+      record_data <= {record_type, s2_addr, s2_hop, record_duration, record_value};
     end
   end
 

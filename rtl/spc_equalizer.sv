@@ -325,10 +325,22 @@ module spc_equalizer (
 
   assign {out_beat, out_abandon, out_start, out_beam, out_index, out_bins} = out_head;
 
-  always_ff @(posedge clk_unit) begin
-    if (s3_valid) begin
-      out_entry[out_write] <= {s3_beat, s3_abandon, s3_start, s3_beam, s3_index, s3_bins};
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    logic        clk_entry;
+    logic [43:0] word;
+
+    spc_clock_gate u_gate (
+      .clk(clk),
+      .enable(s3_valid && (out_write == 3'(e))),
+      .scan_en(scan_en),
+      .clk_gated(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      word <= {s3_beat, s3_abandon, s3_start, s3_beam, s3_index, s3_bins};
     end
+
+    assign out_entry[e] = word;
   end
 
   always_ff @(posedge clk_unit or negedge rst_n) begin

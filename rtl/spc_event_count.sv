@@ -2,6 +2,7 @@
 module spc_event_count (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   input  logic        event_ready,
   input  logic        clear,
@@ -15,6 +16,7 @@ module spc_event_count (
   logic [3:0]  step;
   logic [31:0] total_stepped;
   logic [2:0]  full_stepped;
+  logic        clk_total;
 
   // event_ready arrives late and would reach every bit of the total, so a take and a clear are held for one
   // cycle before they act, and the count seen adds the held take
@@ -52,15 +54,24 @@ module spc_event_count (
     end
   end
 
+  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind it
+  // only at a clock edge.
+  spc_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(clear_held || taken || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_total)
+  );
+
   // A record taken in the clearing cycle is the first one counted after it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_total or negedge rst_n) begin
     if (!rst_n) begin
       total <= 32'd0;
       byte_full <= 3'd0;
     end else if (clear_held) begin
       total <= {31'd0, taken};
       byte_full <= 3'd0;
-    end else if (taken) begin
+    end else begin
       total <= total_stepped;
       byte_full <= full_stepped;
     end

@@ -2,6 +2,7 @@
 module spc_frame_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FRAME PORT
   input  logic [63:0] frame_data,
@@ -49,6 +50,8 @@ module spc_frame_input (
   logic [8:0]  position;
   logic        token_free;
   logic        enable_change;
+  logic        token_load;
+  logic        clk_token;
 
   // PIN REGISTERS
   assign pin_valid_next = frame_valid && frame_ready;
@@ -76,11 +79,25 @@ module spc_frame_input (
   assign skid_push = pin_valid && !(head_pop && (skid_count == 2'd0));
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_write] <= pin_data;
-      skid_first[skid_write] <= pin_first;
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic        clk_entry;
+    logic [63:0] word;
+    logic        first;
+
+    spc_clock_gate u_gate (
+      .clk(clk),
+      .enable(skid_push && (skid_write == 1'(i))),
+      .scan_en(scan_en),
+      .clk_gated(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      word <= pin_data;
+      first <= pin_first;
     end
+
+    assign skid_data[i] = word;
+    assign skid_first[i] = first;
   end
 
   // Ready leaves room for one beat in the pin register and one more on its way.
@@ -106,6 +123,24 @@ module spc_frame_input (
   assign token_free = !token_valid || token_ready;
   assign enable_change = enable != enable_seen;
   assign head_pop = head_valid && token_free && !enable_change;
+  assign token_load = head_pop && enable_seen;
+
+  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind it
+  // only at a clock edge.
+  spc_clock_gate u_token_gate (
+    .clk(clk),
+    .enable(token_load || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_token)
+  );
+
+  always_ff @(posedge clk_token or negedge rst_n) begin
+    if (!rst_n) begin
+      token_data <= 64'd0;
+    end else begin
+      token_data <= head_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +151,6 @@ module spc_frame_input (
       token_seed_clear <= 1'b0;
       token_beam <= 4'd0;
       token_index <= 5'd0;
-      token_data <= 64'd0;
       enable_seen <= 1'b0;
       synced <= 1'b0;
       position <= 9'd0;
@@ -138,8 +172,7 @@ module spc_frame_input (
         token_seed_clear <= enable;
       end
 
-      if (head_pop && enable_seen) begin
-        token_data <= head_data;
+      if (token_load) begin
         token_seed_clear <= 1'b0;
         if (!synced) begin
           if (head_first) begin

@@ -2,6 +2,7 @@
 module spc_reg_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // CROSSING
   input  logic        request_level,
@@ -49,6 +50,8 @@ module spc_reg_core (
 );
 
   localparam logic [31:0] IDENTITY = 32'h5350_4331;
+  localparam int CONFIGS = 5;
+  localparam logic [8:0] CONFIG_ADDR [CONFIGS] = '{9'h004, 9'h005, 9'h006, 9'h007, 9'h008};
 
   typedef enum logic [1:0] {
     IDLE,
@@ -73,7 +76,14 @@ module spc_reg_core (
   logic        events_clear;
   logic [31:0] events;
   logic [31:0] events_read;
-  (* keep *) logic [31:0] read_kept;  // next read value without the count
+  logic        memory_space;
+  logic        request_take;
+  logic        control_write;
+  logic        read_load;
+  logic [31:0] read_next;
+  logic        clk_request;
+  logic        clk_read;
+  logic [CONFIGS-1:0] clk_config;  // THR_ON, THR_OFF, MIN_HOPS, FLANK_LO, FLANK_HI
 
   // REQUEST SYNCHRONIZER
   spc_sync u_request_sync (
@@ -88,6 +98,7 @@ module spc_reg_core (
   assign kernel_space = addr[11:9] == 3'b001;
   assign noise_space = addr[11:10] == 2'b01;
   assign state_space = addr[11:9] == 3'b100;
+  assign memory_space = kernel_space || noise_space || state_space;
 
   // CONTROL READ
   always_comb begin
@@ -115,6 +126,7 @@ module spc_reg_core (
   spc_event_count u_event_count (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .event_valid(event_valid),
     .event_ready(event_ready),
     .clear(events_clear),
@@ -138,15 +150,89 @@ module spc_reg_core (
   assign memory_addr = addr[9:0];
   assign memory_wdata = wdata;
 
-  // HANDSHAKE AND REGISTER FILE
+  // REQUEST REGISTERS
+  assign request_take = (state == IDLE) && request_sync && !acknowledge_level;
+
+  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind
+  // these gates only at a clock edge.
+  spc_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_take || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_request)
+  );
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      addr <= 12'd0;
+      wdata <= 32'd0;
+    end else begin
+      write <= hold_write;
+      addr <= hold_addr;
+      wdata <= hold_wdata;
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  // Each sits behind its own gate, opened by a write to its address.
+  assign control_write = (state == DECODE) && write && control_space;
+
+  for (genvar k = 0; k < CONFIGS; k++) begin : g_config
+    spc_clock_gate u_gate (
+      .clk(clk),
+      .enable((control_write && (addr[8:0] == CONFIG_ADDR[k])) || !rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_config[k])
+    );
+  end
+
+  always_ff @(posedge clk_config[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_on <= 32'h0000_1000;
+    end else begin
+      threshold_on <= wdata;
+    end
+  end
+
+  always_ff @(posedge clk_config[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_off <= 32'h0000_0800;
+    end else begin
+      threshold_off <= wdata;
+    end
+  end
+
+  always_ff @(posedge clk_config[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      min_hops <= 8'd4;
+    end else begin
+      min_hops <= wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge clk_config[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      flank_low <= 32'h74ED_EF00;
+    end else begin
+      flank_low <= wdata;
+    end
+  end
+
+  always_ff @(posedge clk_config[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      flank_high <= 32'h00FE_DE47;
+    end else begin
+      flank_high <= wdata;
+    end
+  end
+
+  // HANDSHAKE AND CONTROL REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge_level <= 1'b0;
       core_alive <= 1'b0;
-      write <= 1'b0;
-      addr <= 12'd0;
-      wdata <= 32'd0;
       kernel_request <= 1'b0;
       noise_request <= 1'b0;
       state_request <= 1'b0;
@@ -154,11 +240,6 @@ module spc_reg_core (
       frame_error_flag <= 1'b0;
       alpha <= 3'd4;
       shift <= 3'd2;
-      threshold_on <= 32'h0000_1000;
-      threshold_off <= 32'h0000_0800;
-      min_hops <= 8'd4;
-      flank_low <= 32'h74ED_EF00;
-      flank_high <= 32'h00FE_DE47;
       flank_written <= 2'b00;
     end else begin
       core_alive <= 1'b1;
@@ -170,16 +251,13 @@ module spc_reg_core (
 
       case (state)
         IDLE: begin
-          if (request_sync && !acknowledge_level) begin
-            write <= hold_write;
-            addr <= hold_addr;
-            wdata <= hold_wdata;
+          if (request_take) begin
             state <= DECODE;
           end
         end
 
         DECODE: begin
-          if (kernel_space || noise_space || state_space) begin
+          if (memory_space) begin
             kernel_request <= kernel_space;
             noise_request <= noise_space;
             state_request <= state_space;
@@ -197,17 +275,8 @@ module spc_reg_core (
                   alpha <= wdata[2:0];
                   shift <= wdata[6:4];
                 end
-                9'h004: threshold_on <= wdata;
-                9'h005: threshold_off <= wdata;
-                9'h006: min_hops <= wdata[7:0];
-                9'h007: begin
-                  flank_low <= wdata;
-                  flank_written <= 2'b01;
-                end
-                9'h008: begin
-                  flank_high <= wdata;
-                  flank_written <= 2'b10;
-                end
+                9'h007: flank_written <= 2'b01;
+                9'h008: flank_written <= 2'b10;
                 default: begin
                 end
               endcase
@@ -239,21 +308,21 @@ module spc_reg_core (
 
   // READ DATA HOLD
   // No reset, so the value seen by the control side stays stable through a core reset.
-  always_comb begin
-    read_kept = read_data;
-    if (state == DECODE && !(kernel_space || noise_space || state_space)) begin
-      read_kept = control_rdata;
-    end else if (state == MEMORY && memory_done) begin
-      read_kept = memory_rdata;
-    end
-  end
+  assign read_load = ((state == DECODE) && !memory_space) || ((state == MEMORY) && memory_done);
+  assign read_next = (state == MEMORY) ? memory_rdata : control_rdata;
 
-  // Every other choice of the read value is 0 where the count is read, so the count joins it by an OR. The
-  // register's next value without the count keeps its name, and is then that of release 1.0.
+  // Every other choice of the read value is 0 where the count is read, so the count joins it by an OR.
   assign events_read = (state == DECODE && control_space && addr[8:0] == 9'h00A) ? events : 32'd0;
 
-  always_ff @(posedge clk) begin
-    read_data <= read_kept | events_read;
+  spc_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_load),
+    .scan_en(scan_en),
+    .clk_gated(clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    read_data <= read_next | events_read;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module spc_return_arbiter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // SLICE RETURNS
   input  logic [3:0]   ret_valid,
@@ -32,6 +33,13 @@ module spc_return_arbiter (
   logic [1:0]  last;
   logic [3:0]  grant_next;
   logic        room;
+  logic        clk_capture;
+  logic [1:0]  granted_slice;
+  logic [31:0] granted_value;
+  logic        granted_complete;
+  logic [3:0]  granted_kernel;
+  logic [1:0]  granted_set;
+  logic [5:0]  granted_slot;
 
   logic        capture_valid;
   logic [1:0]  capture_slice;
@@ -93,17 +101,41 @@ module spc_return_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The capture opens on every grant and selects by it, so the slices' late valid reaches neither the gate nor
+  // the select. A grant whose lag is not taken leaves capture_valid low, and what it loaded is not used.
+  always_comb begin
+    granted_slice = 2'd0;
+    granted_value = 32'd0;
+    granted_complete = 1'b0;
+    granted_kernel = 4'd0;
+    granted_set = 2'd0;
+    granted_slot = 6'd0;
     for (int s = 0; s < 4; s++) begin
-      if (lag_taken[s]) begin
-        capture_slice <= 2'(s);
-        capture_value <= ret_value[32*s +: 32];
-        capture_complete <= ret_complete[s];
-        capture_kernel <= ret_kernel[4*s +: 4];
-        capture_set <= ret_set[2*s +: 2];
-        capture_slot <= ret_slot[6*s +: 6];
+      if (ret_ready[s]) begin
+        granted_slice = 2'(s);
+        granted_value = ret_value[32*s +: 32];
+        granted_complete = ret_complete[s];
+        granted_kernel = ret_kernel[4*s +: 4];
+        granted_set = ret_set[2*s +: 2];
+        granted_slot = ret_slot[6*s +: 6];
       end
     end
+  end
+
+  spc_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(ret_ready != 4'd0),
+    .scan_en(scan_en),
+    .clk_gated(clk_capture)
+  );
+
+  always_ff @(posedge clk_capture) begin
+    capture_slice <= granted_slice;
+    capture_value <= granted_value;
+    capture_complete <= granted_complete;
+    capture_kernel <= granted_kernel;
+    capture_set <= granted_set;
+    capture_slot <= granted_slot;
   end
 
   // HOP REBUILD
@@ -118,11 +150,22 @@ module spc_return_arbiter (
   assign {lag_complete, lag_beam, lag_kernel, lag_hop, lag_value} = entry[read_pointer];
   assign busy = capture_valid || lag_valid;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      entry[write_pointer] <= {capture_complete, capture_set, capture_slice, capture_kernel,
-                               capture_hop, capture_value};
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        clk_entry;
+    logic [54:0] word;
+
+    spc_clock_gate u_gate (
+      .clk(clk),
+      .enable(capture_valid && (write_pointer == 2'(e))),
+      .scan_en(scan_en),
+      .clk_gated(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      word <= {capture_complete, capture_set, capture_slice, capture_kernel, capture_hop, capture_value};
     end
+
+    assign entry[e] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module spc_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cycle_bit,
 
   // LOADED SETS
@@ -101,6 +102,10 @@ module spc_sequencer
   logic [1:0]  pass_set;
   logic [2:0]  pass_pair;
 
+  logic        hop_load;
+  logic        clk_hop;
+  logic        clk_pass;
+
   // LOADED-SET QUEUE
   assign head_set = queue_set[queue_read];
   assign head_half = queue_half[queue_read];
@@ -171,15 +176,9 @@ module spc_sequencer
       start_done <= 1'b0;
       sweep_request <= 1'b0;
       running <= 1'b0;
-      hops_started <= 14'd0;
-      hop_current <= 14'd0;
       start_stage1 <= 1'b0;
       start_stage2 <= 1'b0;
       bc_pass_start <= 1'b0;
-      bc_pass_set <= 2'd0;
-      bc_pass_pair <= 3'd0;
-      bc_pass_slot <= 6'd0;
-      bc_pass_half <= 1'b0;
       bc_clear <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         credit[s] <= CREDITS;
@@ -210,8 +209,6 @@ module spc_sequencer
         pass_half <= head_half;
         if (hop_step) begin
           running <= 1'b1;
-          hops_started <= hops_started + 14'd1;
-          hop_current <= hops_started;
           pass_slot <= candidate_slot;
         end
       end else if (column_valid) begin
@@ -254,12 +251,6 @@ module spc_sequencer
       start_stage1 <= decide;
       start_stage2 <= start_stage1;
       bc_pass_start <= start_stage2;
-      if (start_stage2) begin
-        bc_pass_set <= pass_set;
-        bc_pass_pair <= pass_pair;
-        bc_pass_slot <= pass_slot;
-        bc_pass_half <= pass_half;
-      end
 
       // start: clear, sweep, hop 0
       case (state)
@@ -268,8 +259,6 @@ module spc_sequencer
             bc_clear <= 1'b1;
             sweep_request <= 1'b1;
             running <= 1'b0;
-            hops_started <= 14'd0;
-            hop_current <= 14'd0;
             pass_count <= 3'd0;
             state <= SWEEP;
           end
@@ -282,6 +271,54 @@ module spc_sequencer
           end
         end
       endcase
+    end
+  end
+
+  // HOP COUNT
+  // A hop starts with the first pass of set 0, and a start sets the count back to hop 0.
+  assign hop_load = (decide && hop_step) || start_ready;
+
+  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind
+  // these gates only at a clock edge.
+  spc_clock_gate u_hop_gate (
+    .clk(clk),
+    .enable(hop_load || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_hop)
+  );
+
+  always_ff @(posedge clk_hop or negedge rst_n) begin
+    if (!rst_n) begin
+      hops_started <= 14'd0;
+      hop_current <= 14'd0;
+    end else if (start_ready) begin
+      hops_started <= 14'd0;
+      hop_current <= 14'd0;
+    end else begin
+      hops_started <= hops_started + 14'd1;
+      hop_current <= hops_started;
+    end
+  end
+
+  // PASS BROADCAST
+  spc_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(start_stage2 || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_pass)
+  );
+
+  always_ff @(posedge clk_pass or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_pass_set <= 2'd0;
+      bc_pass_pair <= 3'd0;
+      bc_pass_slot <= 6'd0;
+      bc_pass_half <= 1'b0;
+    end else begin
+      bc_pass_set <= pass_set;
+      bc_pass_pair <= pass_pair;
+      bc_pass_slot <= pass_slot;
+      bc_pass_half <= pass_half;
     end
   end
 

@@ -197,6 +197,7 @@ module spc_top (
   spc_reg_core u_reg_core (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request_level(request_level),
     .hold_write(hold_write),
     .hold_addr(hold_addr),
@@ -239,6 +240,7 @@ module spc_top (
   spc_frame_input u_frame_input (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .frame_data(frame_data),
     .frame_first(frame_first),
     .frame_valid(frame_valid),
@@ -293,6 +295,7 @@ module spc_top (
   spc_broadcast u_broadcast (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(equalized_valid),
     .in_beat(equalized_beat),
     .in_abandon(equalized_abandon),
@@ -321,6 +324,7 @@ module spc_top (
   spc_sequencer u_sequencer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cycle_bit(cycle_bit),
     .load_push(load_push),
     .load_set(load_set),
@@ -373,6 +377,7 @@ module spc_top (
   spc_return_arbiter u_return_arbiter (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ret_valid(ret_valid),
     .ret_ready(ret_ready),
     .ret_value(ret_value),
