@@ -57,6 +57,7 @@ module spc_detector
   logic        discard;
 
   // stage 1: read in flight
+  logic        clk_s1;
   logic        s1_valid;
   logic [7:0]  s1_addr;
   logic [13:0] s1_hop;
@@ -66,6 +67,8 @@ module spc_detector
   logic [7:0]  s1_min_hops;
 
   // stage 2: capture and table
+  logic        clk_s2;
+  logic        clk_capture;
   logic        s2_valid;
   logic [7:0]  s2_addr;
   logic [13:0] s2_hop;
@@ -86,6 +89,7 @@ module spc_detector
   logic [31:0] record_value;
 
   // stage 3: write-back and record
+  logic        clk_s3;
   logic        clk_record;
   logic        record_load;
   logic        s3_valid;
@@ -213,7 +217,15 @@ module spc_detector
     .rdata(memory_rdata)
   );
 
-  always_ff @(posedge clk_unit) begin
+  // the capture loads only in the cycle after a lag's read or a register access
+  spc_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(s1_valid || (access_state == 2'd1)),
+    .scan_en(scan_en),
+    .clk_gated(clk_capture)
+  );
+
+  always_ff @(posedge clk_capture) begin
     capture <= memory_rdata;
   end
 
@@ -230,22 +242,48 @@ module spc_detector
     end
   end
 
+  // Each stage loads only when a lag enters it.
+  spc_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .clk_gated(clk_s1)
+  );
+
+  spc_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_s2)
+  );
+
+  spc_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s2_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_s3)
+  );
+
   // threshold compares are made at issue, away from the memory read
-  always_ff @(posedge clk_unit) begin
+  always_ff @(posedge clk_s1) begin
     s1_addr <= issue_addr;
     s1_hop <= lag_hop;
     s1_value <= lag_value;
     s1_above_on <= $signed(lag_value) >= $signed(threshold_on);
     s1_above_off <= $signed(lag_value) >= $signed(threshold_off);
     s1_min_hops <= (min_hops == 8'd0) ? 8'd1 : min_hops;
+  end
 
+  always_ff @(posedge clk_s2) begin
     s2_addr <= s1_addr;
     s2_hop <= s1_hop;
     s2_value <= s1_value;
     s2_above_on <= s1_above_on;
     s2_above_off <= s1_above_off;
     s2_min_hops <= s1_min_hops;
+  end
 
+  always_ff @(posedge clk_s3) begin
     s3_addr <= s2_addr;
     s3_state <= state_next;
   end

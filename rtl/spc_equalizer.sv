@@ -51,6 +51,7 @@ module spc_equalizer (
   logic        issue_read;
 
   // stage 1: read in flight
+  logic        clk_s1;
   logic        s1_valid;
   logic        s1_beat;
   logic        s1_abandon;
@@ -65,6 +66,7 @@ module spc_equalizer (
   logic [2:0]  s1_shift;
 
   // stage 2: capture and arithmetic
+  logic        clk_s2;
   logic        s2_valid;
   logic        s2_beat;
   logic        s2_abandon;
@@ -86,6 +88,7 @@ module spc_equalizer (
   logic        beam_seeded;
 
   // stage 3: write-back
+  logic        clk_s3;
   logic        s3_valid;
   logic        s3_beat;
   logic        s3_abandon;
@@ -205,9 +208,22 @@ module spc_equalizer (
       .rdata(bank_rdata[b])
     );
 
-    always_ff @(posedge clk_unit) begin
-      capture[b] <= bank_rdata[b];
+    // the capture loads only in the cycle after a read of its bank or a register access to it
+    logic        clk_capture;
+    logic [63:0] word;
+
+    spc_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable((s1_valid && s1_beat && (s1_bank == 1'(b))) || ((access_state == 2'd1) && (access_bank == 1'(b)))),
+      .scan_en(scan_en),
+      .clk_gated(clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
+      word <= bank_rdata[b];
     end
+
+    assign capture[b] = word;
   end
 
   // PIPELINE
@@ -223,7 +239,29 @@ module spc_equalizer (
     end
   end
 
-  always_ff @(posedge clk_unit) begin
+  // Each stage loads only when a token enters it.
+  spc_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .clk_gated(clk_s1)
+  );
+
+  spc_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_s2)
+  );
+
+  spc_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s2_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_s3)
+  );
+
+  always_ff @(posedge clk_s1) begin
     s1_beat <= token_beat;
     s1_abandon <= token_abandon;
     s1_start <= token_start;
@@ -235,7 +273,9 @@ module spc_equalizer (
     s1_data <= token_data;
     s1_alpha <= alpha;
     s1_shift <= shift;
+  end
 
+  always_ff @(posedge clk_s2) begin
     s2_beat <= s1_beat;
     s2_abandon <= s1_abandon;
     s2_start <= s1_start;
@@ -248,7 +288,9 @@ module spc_equalizer (
     s2_data <= s1_data;
     s2_alpha <= s1_alpha;
     s2_shift <= s1_shift;
+  end
 
+  always_ff @(posedge clk_s3) begin
     s3_beat <= s2_beat;
     s3_abandon <= s2_abandon;
     s3_start <= s2_start;

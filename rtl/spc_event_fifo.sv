@@ -23,6 +23,7 @@ module spc_event_fifo
   logic        load;
   logic [4:0]  count_kept;
   logic [4:0]  count_taken;
+  logic        clk_push;
   logic        clk_load;
 
   // event_ready arrives late, so both counts are formed ahead and it only selects
@@ -36,7 +37,14 @@ module spc_event_fifo
   // STORAGE
   // Each entry is a latch behind its own clock gate, open in the high phase of the cycle after the push, so
   // the record is held for it. An entry is read no earlier than the cycle after its push.
-  always_ff @(posedge clk) begin
+  spc_clock_gate u_push_gate (
+    .clk(clk),
+    .enable(push),
+    .scan_en(scan_en),
+    .clk_gated(clk_push)
+  );
+
+  always_ff @(posedge clk_push) begin
     push_held <= push_data;
   end
 

@@ -26,6 +26,7 @@ module spc_frame_input (
   input  logic        token_ready
 );
 
+  logic        clk_pin;
   logic [63:0] pin_data;
   logic        pin_first;
   logic        pin_valid;
@@ -56,7 +57,15 @@ module spc_frame_input (
   // PIN REGISTERS
   assign pin_valid_next = frame_valid && frame_ready;
 
-  always_ff @(posedge clk) begin
+  // The pin registers load only with a beat, since nothing reads them without pin_valid.
+  spc_clock_gate u_pin_gate (
+    .clk(clk),
+    .enable(pin_valid_next),
+    .scan_en(scan_en),
+    .clk_gated(clk_pin)
+  );
+
+  always_ff @(posedge clk_pin) begin
     pin_data <= frame_data;
     pin_first <= frame_first;
   end

@@ -21,6 +21,8 @@ module spc_kernel_store (
   logic        clk_unit;
   logic        unit_enable;
   logic        column_trail;
+  logic        clk_column;
+  logic        clk_reserved;
   logic [1:0]  access_state;
   logic        access_go;
   logic        memory_enable;
@@ -30,6 +32,8 @@ module spc_kernel_store (
   logic [63:0] memory_wdata;
   logic [63:0] memory_wmask;
   logic [63:0] memory_rdata;
+  logic [31:0] capture_entries;   // low byte of each kernel's entry
+  logic [31:0] capture_reserved;  // high byte of each kernel's entry
   logic [63:0] capture;
 
   // CLOCK GATE
@@ -84,12 +88,35 @@ module spc_kernel_store (
   );
 
   // CAPTURE AND BROADCAST
-  always_ff @(posedge clk_unit) begin
-    capture <= memory_rdata;
+  // The column bytes load after a column read or an access, the reserved bytes only after an access, which alone
+  // reads them.
+  spc_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(column_trail || (access_state == 2'd1)),
+    .scan_en(scan_en),
+    .clk_gated(clk_column)
+  );
+
+  spc_clock_gate u_reserved_gate (
+    .clk(clk),
+    .enable(access_state == 2'd1),
+    .scan_en(scan_en),
+    .clk_gated(clk_reserved)
+  );
+
+  always_ff @(posedge clk_column) begin
+    capture_entries <= {memory_rdata[55:48], memory_rdata[39:32], memory_rdata[23:16], memory_rdata[7:0]};
   end
 
+  always_ff @(posedge clk_reserved) begin
+    capture_reserved <= {memory_rdata[63:56], memory_rdata[47:40], memory_rdata[31:24], memory_rdata[15:8]};
+  end
+
+  assign capture = {capture_reserved[31:24], capture_entries[31:24], capture_reserved[23:16], capture_entries[23:16],
+                    capture_reserved[15:8], capture_entries[15:8], capture_reserved[7:0], capture_entries[7:0]};
+
   // contour bin and enable of kernel 4g+k, the reserved byte stays home
-  assign bc_kernel = {capture[55:48], capture[39:32], capture[23:16], capture[7:0]};
+  assign bc_kernel = capture_entries;
 
   assert property (@(posedge clk) disable iff (!rst_n)
     access_go |-> !column_valid)
