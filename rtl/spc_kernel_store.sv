@@ -6,6 +6,7 @@ module spc_kernel_store (
 
   // COLUMN READS
   input  logic        column_valid,
+  input  logic        column_read,
   input  logic [7:0]  column_addr,
   output logic [31:0] bc_kernel,
 
@@ -37,7 +38,7 @@ module spc_kernel_store (
   logic [63:0] capture;
 
   // CLOCK GATE
-  assign unit_enable = column_valid || column_trail || access_request || (access_state != 2'd0);
+  assign unit_enable = column_read || column_trail || access_request || (access_state != 2'd0);
 
   spc_clock_gate u_clock_gate (
     .clk(clk),
@@ -57,7 +58,7 @@ module spc_kernel_store (
       access_state <= 2'd0;
       column_trail <= 1'b0;
     end else begin
-      column_trail <= column_valid;
+      column_trail <= column_read;
       if (access_go) begin
         access_state <= 2'd1;
       end else if (access_state == 2'd1) begin
@@ -70,7 +71,7 @@ module spc_kernel_store (
 
   // MEMORY
   assign memory_write = access_go && access_write;
-  assign memory_read = column_valid || (access_go && !access_write);
+  assign memory_read = column_read || (access_go && !access_write);
   assign memory_enable = memory_write || memory_read;
   assign memory_addr = column_valid ? column_addr : access_addr[8:1];
   assign memory_wdata = {access_wdata, access_wdata};
@@ -89,7 +90,7 @@ module spc_kernel_store (
 
   // CAPTURE AND BROADCAST
   // The column bytes load after a column read or an access, the reserved bytes only after an access, which alone
-  // reads them.
+  // reads them. A column that is not read leaves the last entries on the broadcast.
   spc_clock_gate u_column_gate (
     .clk(clk),
     .enable(column_trail || (access_state == 2'd1)),

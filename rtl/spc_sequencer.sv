@@ -34,6 +34,7 @@ module spc_sequencer
   // KERNEL STORE
   input  logic        kernel_request,
   output logic        column_valid,
+  output logic        column_read,
   output logic [7:0]  column_addr,
 
   // PASS BROADCAST
@@ -105,6 +106,7 @@ module spc_sequencer
   logic        hop_load;
   logic        clk_hop;
   logic        clk_pass;
+  logic        warm;          // hop 63 or later since the start
 
   // LOADED-SET QUEUE
   assign head_set = queue_set[queue_read];
@@ -154,6 +156,10 @@ module spc_sequencer
 
   // word {g, c} holds column c of kernel group g = pair / 2
   assign column_addr = {pass_pair[2:1], column_index};
+
+  // In hop t < 63 after a start, column c > t adds to a slot whose lag leaves without its complete flag and is
+  // dropped, so the kernel store is not read for it.
+  assign column_read = column_valid && (warm || (column_index <= hop_current[5:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,12 +297,15 @@ module spc_sequencer
     if (!rst_n) begin
       hops_started <= 14'd0;
       hop_current <= 14'd0;
+      warm <= 1'b0;
     end else if (start_ready) begin
       hops_started <= 14'd0;
       hop_current <= 14'd0;
+      warm <= 1'b0;
     end else begin
       hops_started <= hops_started + 14'd1;
       hop_current <= hops_started;
+      warm <= warm || (hops_started[5:0] == 6'd63);
     end
   end
 

@@ -105,6 +105,7 @@ module spc_top (
   logic        flank_half;
   logic [31:0] flank_data;
   logic        column_valid;
+  logic        column_read;
   logic [7:0]  column_addr;
   logic        running;
   logic [13:0] hops_started;
@@ -344,6 +345,7 @@ module spc_top (
     .return_busy(return_busy || detector_busy),
     .kernel_request(kernel_request),
     .column_valid(column_valid),
+    .column_read(column_read),
     .column_addr(column_addr),
     .bc_pass_start(bc_pass_start),
     .bc_pass_set(bc_pass_set),
@@ -363,6 +365,7 @@ module spc_top (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .column_valid(column_valid),
+    .column_read(column_read),
     .column_addr(column_addr),
     .bc_kernel(bc_kernel),
     .access_request(kernel_request),
