@@ -48,11 +48,13 @@ module spc_equalizer (
   logic        hazard;
   logic        room;
   logic        issue;
+  logic        estimate_used;
   logic        issue_read;
 
   // stage 1: read in flight
   logic        clk_s1;
   logic        s1_valid;
+  logic        s1_read;
   logic        s1_beat;
   logic        s1_abandon;
   logic        s1_start;
@@ -149,8 +151,14 @@ module spc_equalizer (
 
   assign issue = token_valid && room && !access_request
               && (!token_beat || ((cycle_bit == issue_bank) && !hazard));
-  assign issue_read = issue && token_beat;
   assign token_ready = issue;
+
+  // A beat of a beam that is not seeded does not use its estimate, so the bank is not read for it. A beat 31 of
+  // the same beam still in stage 1 or 2 may seed the beam before this beat gets there, and counts as seeded.
+  assign estimate_used = seeded[token_beam]
+                      || (s1_valid && s1_beat && (s1_index == 5'd31) && (s1_beam == token_beam))
+                      || (s2_valid && s2_beat && (s2_index == 5'd31) && (s2_beam == token_beam));
+  assign issue_read = issue && token_beat && estimate_used;
 
   // REGISTER ACCESS
   // The request holds back new beats and waits for every write-back in flight.
@@ -214,7 +222,7 @@ module spc_equalizer (
 
     spc_clock_gate u_capture_gate (
       .clk(clk),
-      .enable((s1_valid && s1_beat && (s1_bank == 1'(b))) || ((access_state == 2'd1) && (access_bank == 1'(b)))),
+      .enable((s1_valid && s1_read && (s1_bank == 1'(b))) || ((access_state == 2'd1) && (access_bank == 1'(b)))),
       .scan_en(scan_en),
       .clk_gated(clk_capture)
     );
@@ -263,6 +271,7 @@ module spc_equalizer (
 
   always_ff @(posedge clk_s1) begin
     s1_beat <= token_beat;
+    s1_read <= issue_read;
     s1_abandon <= token_abandon;
     s1_start <= token_start;
     s1_seed_clear <= token_seed_clear;
@@ -417,5 +426,8 @@ module spc_equalizer (
   assert property (@(posedge clk) disable iff (!rst_n)
     access_go |-> !(s1_valid || s2_valid || s3_valid))
     else $error("noise access with an update in flight");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (s1_valid && s1_beat && !s1_read) |=> !beam_seeded)
+    else $error("estimate left unread for a seeded beam");
 
 endmodule
