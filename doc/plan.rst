@@ -370,3 +370,17 @@ T has no room to spare near the register port. Its rows there are 75 to 85% full
 - repairs slew, capacitance, setup and hold only on nets that reach new cells, except for the paths into the read data registers, which it may buffer and repairs with 0.4 ns more margin, since sign-off's extraction reads them about 0.35 ns slower than the flow's.
 
 The ECO's sign-off configuration holds the top's limits, a [frozen] table against release 1.0's routed top, and goals on the cells added, removed and moved and the nets rerouted. Those goals were set before the first ECO run from that run's patch (757 cells added, 624 swept); the smaller final patch stays well inside them.
+
+Power measures
+--------------
+
+At release 1.1, sign-off's power of the top's own logic at the workload, typical corner, was about 25 mW, the slices not counted. Two causes stood out: the kernel store was read in almost every cycle, and some 1,300 registers that hold in most cycles were clocked in every cycle behind a feedback multiplexer. We changed the top's RTL as follows, with the function at the ports and every interface timing unchanged:
+
+- Register groups that hold in most cycles sit behind their own clock gates, which open on the group's load condition: the entries of the lag buffer, the equalizer's output buffer and the skid buffer, the pin, token and broadcast data registers, the pipeline stages of the equalizer and the detector, the record and event port registers, the request, configuration and read data registers of the register port, the event count, the hop count and the pass broadcast.
+- The capture registers at the memories load only in the cycle after a read. The kernel store's reserved bytes, which only the register port reads, load only after a register access.
+- In hop t < 63 after a start, the kernel store is not read for a column c > t. Such a column adds to a slot whose column 0 came before the start, so its lag returns without the complete flag and the detector drops it. The slices see the last column read instead.
+- A noise bank is not read for a beat of a beam that is not seeded, since the equalizer then takes the sample as the new estimate and the equalized bins are 0. A beat 31 of the same beam still in the pipeline counts as seeding it.
+
+Every gate takes ``scan_en`` as its test enable, so shifting clocks every flop. A gate in front of registers with a reset value is also open in reset, because a simulation that starts in reset clears such a register only at a clock edge. The register port's control-clock registers keep their multiplexers, since the clock tree script takes every gate as a core-clock gate. The read data register now loads only when an access completes, and its next value no longer keeps the name that release 1.1's ECO needed.
+
+After a write to the kernel store or a noise bank, ``reg_rdata`` shows that memory's last read word, as before, but that word can now come from another column or beat where a read was left out. The interface gives ``reg_rdata`` only after a read, so the specified function is unchanged.
