@@ -24,7 +24,8 @@ module spc_event_fifo
   logic [4:0]  count_kept;
   logic [4:0]  count_taken;
   logic        clk_push;
-  logic        clk_load;
+  logic        port_change;
+  logic        clk_port;
 
   // event_ready arrives late, so both counts are formed ahead and it only selects
   assign count_kept = count + {4'd0, push};
@@ -65,12 +66,25 @@ module spc_event_fifo
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // POINTERS AND EVENT PORT
+  // They change only with a push, a load or a take. The gate is also open in reset, since a simulation that
+  // starts in reset clears the registers behind it only at a clock edge.
+  assign port_change = push || load || (event_valid && event_ready);
+
+  spc_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_change || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_port)
+  );
+
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       count <= 5'd0;
       read_pointer <= 4'd0;
       write_pointer <= 4'd0;
       event_valid <= 1'b0;
+      event_data <= 64'd0;
     end else begin
       count <= load ? count_taken : count_kept;
       if (push) begin
@@ -78,28 +92,11 @@ module spc_event_fifo
       end
       if (load) begin
         read_pointer <= read_pointer + 4'd1;
+        event_data <= entry[read_pointer];
         event_valid <= 1'b1;
       end else if (event_ready) begin
         event_valid <= 1'b0;
       end
-    end
-  end
-
-  // EVENT PORT REGISTER
-  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind it
-  // only at a clock edge.
-  spc_clock_gate u_load_gate (
-    .clk(clk),
-    .enable(load || !rst_n),
-    .scan_en(scan_en),
-    .clk_gated(clk_load)
-  );
-
-  always_ff @(posedge clk_load or negedge rst_n) begin
-    if (!rst_n) begin
-      event_data <= 64'd0;
-    end else begin
-      event_data <= entry[read_pointer];
     end
   end
 
