@@ -376,7 +376,7 @@ Power measures
 
 At release 1.1, sign-off's power of the top's own logic at the workload, typical corner, was about 25 mW, the slices not counted. Two causes stood out: the kernel store was read in almost every cycle, and some 1,300 registers that hold in most cycles were clocked in every cycle behind a feedback multiplexer. We changed the top's RTL as follows, with the function at the ports and every interface timing unchanged:
 
-- Register groups that hold in most cycles sit behind their own clock gates, which open on the group's load condition: the entries of the lag buffer, the equalizer's output buffer and the skid buffer, the pin, token and broadcast data registers, the pipeline stages of the equalizer and the detector, the record and event port registers, the request, configuration and read data registers of the register port, the event count, the hop count and the pass broadcast.
+- Register groups that hold in most cycles sit behind their own clock gates, which open on the group's load condition: the entries of the lag buffer, the equalizer's output buffer and the skid buffer, the pin, token and broadcast data registers, the pipeline stages of the equalizer and the detector, the record register, the event buffer's pointers and port register, the request, configuration and read data registers of the register port, the event count, the hop count and the pass broadcast.
 - The capture registers at the memories load only in the cycle after a read. The kernel store's reserved bytes, which only the register port reads, load only after a register access.
 - In hop t < 63 after a start, the kernel store is not read for a column c > t. Such a column adds to a slot whose column 0 came before the start, so its lag returns without the complete flag and the detector drops it. The slices see the last column read instead.
 - A noise bank is not read for a beat of a beam that is not seeded, since the equalizer then takes the sample as the new estimate and the equalized bins are 0. A beat 31 of the same beam still in the pipeline counts as seeding it.
