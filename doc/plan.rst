@@ -478,6 +478,10 @@ Estimates are from the baseline's tables: a gated group saves its power times th
      - 
      - 6.2 mW
      - about 23 gates, each replacing the hold multiplexers of its group; the register block sits beside release 1.0's narrowest path
+   * - K1. No kernel store read for a column whose lags are dropped: in hop t < 63 after a start, column c > t adds to slots whose column 0 came before the start. The slices then see the last column read
+     - 
+     - 1.5 mW (0.9); none in steady operation
+     - a compare of the column with the hop count beside the sequencer's pass start; the slices' kernel input in those columns becomes a don't-care, which the interface notes give
    * - F1. Smaller cells where setup has room after repair, within the grade's transition and capacitance limits
      - 0.7 mW (a third of the timing repair buffers' 2.1 mW, most of them sg13g2_buf_8)
      - 3.0 mW
@@ -499,3 +503,19 @@ Timing after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 Before any cell is made smaller, the flow must read timing as sign-off does. At release 1.1 it read the paths into the register block's read data register about 0.35 ns more optimistically than sign-off, and a repair margin held them.
+
+Reading sign-off's own parasitics into the flow's session brought the flow's slack of those paths to sign-off's within 0.001 ns, so the wires were the cause, not the timer, the constraints or the models. There were three faults. The platform's RC script sets every cut to a tenth of the technology LEF's resistance (2 ohm where the LEF gives 20 on Via1 to Via4), so the flow's wires had about a quarter of sign-off's resistance. The top extracted at nominal capacitance for both corners, where sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. And the layout tool's own extractor read short nets 4 to 14% heavier than the extractor that sign-off runs on the same rules. The flow now restores the LEF's cut resistances, scales the top's wires by corner as the slice's, and extracts routed wires with the open extractor that sign-off uses. ``make timing-compare-slice`` and ``make timing-compare-top`` put the flow's and sign-off's slack of sign-off's 50 worst setup endpoints at the slow corner and 50 worst hold endpoints at the fast corner side by side after routing, and fail on a pair more than 0.05 ns apart. The one cause left is the port budget of ``event_ready``: the constraints count it from a reference register that sign-off's helper picks among all registers in sign-off's timer and among edge-triggered ones in the layout tool, 0.061 ns apart. The record of the comparison gives the report lines.
+
+Measures at the top
+~~~~~~~~~~~~~~~~~~~
+
+T1 and the top's memory selects are made as follows, with the function at the ports and every interface timing unchanged:
+
+- Register groups that hold in most cycles sit behind their own clock gates, which open on the group's load condition: the entries of the lag buffer, the equalizer's output buffer and the skid buffer, the pin, token and broadcast data registers, the pipeline stages of the equalizer and the detector, the record register, the event buffer's pointers and port register, the request, configuration and read data registers of the register port, the event count, the hop count and the pass broadcast.
+- The capture registers at the memories load only in the cycle after a read. The kernel store's reserved bytes, which only the register port reads, load only after a register access.
+- In hop t < 63 after a start, the kernel store is not read for a column c > t. Such a column adds to a slot whose column 0 came before the start, so its lag returns without the complete flag and the detector drops it. The slices see the last column read instead.
+- A noise bank is not read for a beat of a beam that is not seeded, since the equalizer then takes the sample as the new estimate and the equalized bins are 0. A beat 31 of the same beam still in the pipeline counts as seeding it.
+
+Every gate takes ``scan_en`` as its test enable, so shifting clocks every flop. A gate in front of registers with a reset value is also open in reset, because a simulation that starts in reset clears such a register only at a clock edge. The register port's control-clock registers keep their multiplexers, since the clock tree script takes every gate as a core-clock gate. The read data register now loads only when an access completes, and its next value no longer keeps the name that release 1.1's ECO needed.
+
+After a write to the kernel store or a noise bank, ``reg_rdata`` shows that memory's last read word, as before, but that word can now come from another column or beat where a read was left out. The interface gives ``reg_rdata`` only after a read, so the specified function is unchanged.

@@ -48,10 +48,13 @@ module spc_equalizer (
   logic        hazard;
   logic        room;
   logic        issue;
+  logic        estimate_used;
   logic        issue_read;
 
   // stage 1: read in flight
+  logic        clk_s1;
   logic        s1_valid;
+  logic        s1_read;
   logic        s1_beat;
   logic        s1_abandon;
   logic        s1_start;
@@ -65,6 +68,7 @@ module spc_equalizer (
   logic [2:0]  s1_shift;
 
   // stage 2: capture and arithmetic
+  logic        clk_s2;
   logic        s2_valid;
   logic        s2_beat;
   logic        s2_abandon;
@@ -86,6 +90,7 @@ module spc_equalizer (
   logic        beam_seeded;
 
   // stage 3: write-back
+  logic        clk_s3;
   logic        s3_valid;
   logic        s3_beat;
   logic        s3_abandon;
@@ -146,8 +151,14 @@ module spc_equalizer (
 
   assign issue = token_valid && room && !access_request
               && (!token_beat || ((cycle_bit == issue_bank) && !hazard));
-  assign issue_read = issue && token_beat;
   assign token_ready = issue;
+
+  // A beat of a beam that is not seeded does not use its estimate, so the bank is not read for it. A beat 31 of
+  // the same beam still in stage 1 or 2 may seed the beam before this beat gets there, and counts as seeded.
+  assign estimate_used = seeded[token_beam]
+                      || (s1_valid && s1_beat && (s1_index == 5'd31) && (s1_beam == token_beam))
+                      || (s2_valid && s2_beat && (s2_index == 5'd31) && (s2_beam == token_beam));
+  assign issue_read = issue && token_beat && estimate_used;
 
   // REGISTER ACCESS
   // The request holds back new beats and waits for every write-back in flight.
@@ -205,9 +216,22 @@ module spc_equalizer (
       .rdata(bank_rdata[b])
     );
 
-    always_ff @(posedge clk_unit) begin
-      capture[b] <= bank_rdata[b];
+    // the capture loads only in the cycle after a read of its bank or a register access to it
+    logic        clk_capture;
+    logic [63:0] word;
+
+    spc_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable((s1_valid && s1_read && (s1_bank == 1'(b))) || ((access_state == 2'd1) && (access_bank == 1'(b)))),
+      .scan_en(scan_en),
+      .clk_gated(clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
+      word <= bank_rdata[b];
     end
+
+    assign capture[b] = word;
   end
 
   // PIPELINE
@@ -223,8 +247,31 @@ module spc_equalizer (
     end
   end
 
-  always_ff @(posedge clk_unit) begin
+  // Each stage loads only when a token enters it.
+  spc_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .clk_gated(clk_s1)
+  );
+
+  spc_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_s2)
+  );
+
+  spc_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s2_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_s3)
+  );
+
+  always_ff @(posedge clk_s1) begin
     s1_beat <= token_beat;
+    s1_read <= issue_read;
     s1_abandon <= token_abandon;
     s1_start <= token_start;
     s1_seed_clear <= token_seed_clear;
@@ -235,7 +282,9 @@ module spc_equalizer (
     s1_data <= token_data;
     s1_alpha <= alpha;
     s1_shift <= shift;
+  end
 
+  always_ff @(posedge clk_s2) begin
     s2_beat <= s1_beat;
     s2_abandon <= s1_abandon;
     s2_start <= s1_start;
@@ -248,7 +297,9 @@ module spc_equalizer (
     s2_data <= s1_data;
     s2_alpha <= s1_alpha;
     s2_shift <= s1_shift;
+  end
 
+  always_ff @(posedge clk_s3) begin
     s3_beat <= s2_beat;
     s3_abandon <= s2_abandon;
     s3_start <= s2_start;
@@ -325,10 +376,22 @@ module spc_equalizer (
 
   assign {out_beat, out_abandon, out_start, out_beam, out_index, out_bins} = out_head;
 
-  always_ff @(posedge clk_unit) begin
-    if (s3_valid) begin
-      out_entry[out_write] <= {s3_beat, s3_abandon, s3_start, s3_beam, s3_index, s3_bins};
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+    logic        clk_entry;
+    logic [43:0] word;
+
+    spc_clock_gate u_gate (
+      .clk(clk),
+      .enable(s3_valid && (out_write == 3'(e))),
+      .scan_en(scan_en),
+      .clk_gated(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      word <= {s3_beat, s3_abandon, s3_start, s3_beam, s3_index, s3_bins};
     end
+
+    assign out_entry[e] = word;
   end
 
   always_ff @(posedge clk_unit or negedge rst_n) begin
@@ -363,5 +426,8 @@ module spc_equalizer (
   assert property (@(posedge clk) disable iff (!rst_n)
     access_go |-> !(s1_valid || s2_valid || s3_valid))
     else $error("noise access with an update in flight");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (s1_valid && s1_beat && !s1_read) |=> !beam_seeded)
+    else $error("estimate left unread for a seeded beam");
 
 endmodule

@@ -23,6 +23,9 @@ module spc_event_fifo
   logic        load;
   logic [4:0]  count_kept;
   logic [4:0]  count_taken;
+  logic        clk_push;
+  logic        port_change;
+  logic        clk_port;
 
   // event_ready arrives late, so both counts are formed ahead and it only selects
   assign count_kept = count + {4'd0, push};
@@ -35,7 +38,14 @@ module spc_event_fifo
   // STORAGE
   // Each entry is a latch behind its own clock gate, open in the high phase of the cycle after the push, so
   // the record is held for it. An entry is read no earlier than the cycle after its push.
-  always_ff @(posedge clk) begin
+  spc_clock_gate u_push_gate (
+    .clk(clk),
+    .enable(push),
+    .scan_en(scan_en),
+    .clk_gated(clk_push)
+  );
+
+  always_ff @(posedge clk_push) begin
     push_held <= push_data;
   end
 
@@ -56,7 +66,19 @@ module spc_event_fifo
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // POINTERS AND EVENT PORT
+  // They change only with a push, a load or a take. The gate is also open in reset, since a simulation that
+  // starts in reset clears the registers behind it only at a clock edge.
+  assign port_change = push || load || (event_valid && event_ready);
+
+  spc_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_change || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_port)
+  );
+
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       count <= 5'd0;
       read_pointer <= 4'd0;

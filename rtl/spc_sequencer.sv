@@ -4,6 +4,7 @@ module spc_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cycle_bit,
 
   // LOADED SETS
@@ -33,6 +34,7 @@ module spc_sequencer
   // KERNEL STORE
   input  logic        kernel_request,
   output logic        column_valid,
+  output logic        column_read,
   output logic [7:0]  column_addr,
 
   // PASS BROADCAST
@@ -101,6 +103,11 @@ module spc_sequencer
   logic [1:0]  pass_set;
   logic [2:0]  pass_pair;
 
+  logic        hop_load;
+  logic        clk_hop;
+  logic        clk_pass;
+  logic        warm;          // hop 63 or later since the start
+
   // LOADED-SET QUEUE
   assign head_set = queue_set[queue_read];
   assign head_half = queue_half[queue_read];
@@ -150,6 +157,10 @@ module spc_sequencer
   // word {g, c} holds column c of kernel group g = pair / 2
   assign column_addr = {pass_pair[2:1], column_index};
 
+  // In hop t < 63 after a start, column c > t adds to a slot whose lag leaves without its complete flag and is
+  // dropped, so the kernel store is not read for it.
+  assign column_read = column_valid && (warm || (column_index <= hop_current[5:0]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RUN;
@@ -171,15 +182,9 @@ module spc_sequencer
       start_done <= 1'b0;
       sweep_request <= 1'b0;
       running <= 1'b0;
-      hops_started <= 14'd0;
-      hop_current <= 14'd0;
       start_stage1 <= 1'b0;
       start_stage2 <= 1'b0;
       bc_pass_start <= 1'b0;
-      bc_pass_set <= 2'd0;
-      bc_pass_pair <= 3'd0;
-      bc_pass_slot <= 6'd0;
-      bc_pass_half <= 1'b0;
       bc_clear <= 1'b0;
       for (int s = 0; s < 4; s++) begin
         credit[s] <= CREDITS;
@@ -210,8 +215,6 @@ module spc_sequencer
         pass_half <= head_half;
         if (hop_step) begin
           running <= 1'b1;
-          hops_started <= hops_started + 14'd1;
-          hop_current <= hops_started;
           pass_slot <= candidate_slot;
         end
       end else if (column_valid) begin
@@ -254,12 +257,6 @@ module spc_sequencer
       start_stage1 <= decide;
       start_stage2 <= start_stage1;
       bc_pass_start <= start_stage2;
-      if (start_stage2) begin
-        bc_pass_set <= pass_set;
-        bc_pass_pair <= pass_pair;
-        bc_pass_slot <= pass_slot;
-        bc_pass_half <= pass_half;
-      end
 
       // start: clear, sweep, hop 0
       case (state)
@@ -268,8 +265,6 @@ module spc_sequencer
             bc_clear <= 1'b1;
             sweep_request <= 1'b1;
             running <= 1'b0;
-            hops_started <= 14'd0;
-            hop_current <= 14'd0;
             pass_count <= 3'd0;
             state <= SWEEP;
           end
@@ -282,6 +277,57 @@ module spc_sequencer
           end
         end
       endcase
+    end
+  end
+
+  // HOP COUNT
+  // A hop starts with the first pass of set 0, and a start sets the count back to hop 0.
+  assign hop_load = (decide && hop_step) || start_ready;
+
+  // The gate is also open in reset, since a simulation that starts in reset clears the registers behind
+  // these gates only at a clock edge.
+  spc_clock_gate u_hop_gate (
+    .clk(clk),
+    .enable(hop_load || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_hop)
+  );
+
+  always_ff @(posedge clk_hop or negedge rst_n) begin
+    if (!rst_n) begin
+      hops_started <= 14'd0;
+      hop_current <= 14'd0;
+      warm <= 1'b0;
+    end else if (start_ready) begin
+      hops_started <= 14'd0;
+      hop_current <= 14'd0;
+      warm <= 1'b0;
+    end else begin
+      hops_started <= hops_started + 14'd1;
+      hop_current <= hops_started;
+      warm <= warm || (hops_started[5:0] == 6'd63);
+    end
+  end
+
+  // PASS BROADCAST
+  spc_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(start_stage2 || !rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_pass)
+  );
+
+  always_ff @(posedge clk_pass or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_pass_set <= 2'd0;
+      bc_pass_pair <= 3'd0;
+      bc_pass_slot <= 6'd0;
+      bc_pass_half <= 1'b0;
+    end else begin
+      bc_pass_set <= pass_set;
+      bc_pass_pair <= pass_pair;
+      bc_pass_slot <= pass_slot;
+      bc_pass_half <= pass_half;
     end
   end
 

@@ -105,6 +105,7 @@ module spc_top (
   logic        flank_half;
   logic [31:0] flank_data;
   logic        column_valid;
+  logic        column_read;
   logic [7:0]  column_addr;
   logic        running;
   logic [13:0] hops_started;
@@ -197,6 +198,7 @@ module spc_top (
   spc_reg_core u_reg_core (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request_level(request_level),
     .hold_write(hold_write),
     .hold_addr(hold_addr),
@@ -239,6 +241,7 @@ module spc_top (
   spc_frame_input u_frame_input (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .frame_data(frame_data),
     .frame_first(frame_first),
     .frame_valid(frame_valid),
@@ -293,6 +296,7 @@ module spc_top (
   spc_broadcast u_broadcast (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(equalized_valid),
     .in_beat(equalized_beat),
     .in_abandon(equalized_abandon),
@@ -321,6 +325,7 @@ module spc_top (
   spc_sequencer u_sequencer (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cycle_bit(cycle_bit),
     .load_push(load_push),
     .load_set(load_set),
@@ -340,6 +345,7 @@ module spc_top (
     .return_busy(return_busy || detector_busy),
     .kernel_request(kernel_request),
     .column_valid(column_valid),
+    .column_read(column_read),
     .column_addr(column_addr),
     .bc_pass_start(bc_pass_start),
     .bc_pass_set(bc_pass_set),
@@ -359,6 +365,7 @@ module spc_top (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .column_valid(column_valid),
+    .column_read(column_read),
     .column_addr(column_addr),
     .bc_kernel(bc_kernel),
     .access_request(kernel_request),
@@ -373,6 +380,7 @@ module spc_top (
   spc_return_arbiter u_return_arbiter (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ret_valid(ret_valid),
     .ret_ready(ret_ready),
     .ret_value(ret_value),
