@@ -244,3 +244,39 @@ l-area-fails:
 	    env $(call l_area_env,$(CASES_DIR)/notch_narrowed.def) $(PNR) scripts/l_area.tcl)
 
 .PHONY: l-area l-area-fails
+
+# EVENT COUNT MUTANTS
+# Sign-off mutates a flattened copy of the top, where no bench of the top can take the 2^24 records that step the
+# count's fourth byte, and a second instance of the count in another bench stays unmutated. The count therefore
+# has a configuration of its own, with its own bench, and no mutant drawn in it may survive.
+COUNT_DIR := build/count_mutants
+COUNT_SEEDS := 1 2 3
+COUNT_JOBS ?= 4
+
+$(COUNT_DIR)/spc_event_count.toml: designs/spc_event_count.json
+	@mkdir -p $(@D)
+	@printf 'kind = "block"\nkit = "ihp-sg13g2"\ndesign = "%s"\n' $< > $@
+
+count-mutants: $(COUNT_DIR)/spc_event_count.toml
+	@mkdir -p $(COUNT_DIR)/logs
+	@signoff run $< -j $(COUNT_JOBS) --only design,bench --out build/signoff/count_bench \
+	    > $(COUNT_DIR)/logs/bench.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) ' $(COUNT_DIR)/logs/bench.log; \
+	    grep -q '^SIGNOFF PARTIAL' $(COUNT_DIR)/logs/bench.log
+	@for seed in $(COUNT_SEEDS); do \
+	    start=$$(date +%s); \
+	    signoff run $< -j $(COUNT_JOBS) --only mutants --seed $$seed --out build/signoff/count_mutants_$$seed \
+	        > $(COUNT_DIR)/logs/mutants_$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) ' $(COUNT_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
+	    echo "seed $$seed: $$(( $$(date +%s) - start )) s"; \
+	done
+	@python3 scripts/count_mutant_table.py $(foreach s,$(COUNT_SEEDS),build/signoff/count_mutants_$(s)/mutants/mutants.csv)
+
+# The case holds the count's rows of the top's draw with seed 2 and every other module kept, where mutant 98
+# survived.
+count-mutants-fails:
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,$(CASES_DIR)/count_mutants.log,^survived in .*mutant 98: rtl/spc_event_count.sv,\
+	    python3 scripts/count_mutant_table.py tests/cases/count_mutants_survivor.csv)
+
+.PHONY: count-mutants count-mutants-fails
