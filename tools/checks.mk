@@ -188,6 +188,31 @@ xcheck-fails: $(XCHECK_BENCH) $(CHECK_RTL) tests/cases/unreset_event_valid.patch
 
 .PHONY: xcheck xcheck-fails
 
+# EVENT COUNT BENCH
+# Each case patches a copy of the count with one of release 1.1's surviving mutants, each of which shows only once
+# the fourth byte steps. The count's own bench must fail on every one in its fourth_byte run.
+COUNT_BENCH_CASES := count_full2_step_stuck count_full2_step_inverted count_step3_full0_stuck count_byte3_step_stuck
+COUNT_BENCH_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module spc_event_count_tb
+
+count-bench-fails: tb/spc_event_count_tb.sv rtl/spc_event_count.sv $(foreach c,$(COUNT_BENCH_CASES),tests/cases/$(c).patch)
+	@for case in $(COUNT_BENCH_CASES); do \
+	    folder=$(CHECKS_DIR)/count_bench/$$case; \
+	    rm -rf $$folder; \
+	    mkdir -p $$folder; \
+	    cp -r rtl $$folder/; \
+	    patch -s -d $$folder -p1 < tests/cases/$$case.patch || exit 1; \
+	    $(SIM_CMD) verilate $(COUNT_BENCH_FLAGS) --Mdir $$folder/build -o bench \
+	        tb/spc_event_count_tb.sv $$folder/rtl/spc_event_count.sv > $$folder/build.log 2>&1 \
+	        || { tail -n 20 $$folder/build.log; exit 1; }; \
+	    $$folder/build/bench +test=fourth_byte +period_ns=7.8125 > $$folder/run.log 2>&1; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$folder/run.log | tail -n 1); \
+	    echo "$$case: $$(grep -m 1 '^ERROR' $$folder/run.log) $$last"; \
+	    case "$$last" in "BENCH FAIL"*) ;; *) echo "count-bench-fails: the bench passed $$case"; exit 1;; esac; \
+	done
+	@echo "count-bench-fails: the bench failed on every case, as expected"
+
+.PHONY: count-bench-fails
+
 checks: equiv-slice equiv-top scan-slice scan-top xcheck
 checks-fail: equiv-fails scan-fails xcheck-fails
 .PHONY: checks checks-fail
