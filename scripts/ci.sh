@@ -58,6 +58,10 @@ signoff run signoff/spc_slice.toml -j 4 --only lock,design,bench,coverage,mutant
   --out build/signoff/ci_slice > "$LOGS/function_slice.log" 2>&1 &
 function_slice=$!
 
+# The event count's own bench and mutant draw, one seed, beside the flow as well.
+make count-mutants COUNT_SEEDS=1 > "$LOGS/count_mutants.log" 2>&1 &
+count_mutants=$!
+
 # FLOW
 # Both levels at full size through detailed routing, each held to the flow check.
 step slice_flow make slice
@@ -87,6 +91,14 @@ wait $function_top
 record function_top $?
 wait $function_slice
 record function_slice $?
+wait $count_mutants
+status=$?
+if [ "$status" -ne 0 ] && grep -q "^count_mutants " signoff/pending; then
+  listed=$((listed + 1))
+  echo "ci: LISTED count_mutants, open as count_mutants in signoff/pending"
+else
+  record count_mutants "$status"
+fi
 
 [ "$listed" -eq 0 ] || echo "ci: $listed listed misses, each open in signoff/pending"
 echo "ci: $passed passed, $failed failed"
