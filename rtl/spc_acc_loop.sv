@@ -5,6 +5,7 @@ module spc_acc_loop #(
   input  logic               clk_core,
   input  logic               clk_gated,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               issue_valid,
   input  logic               issue_first,
@@ -108,6 +109,8 @@ module spc_acc_loop #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic read_here;
     logic write_here;
+    logic capture_enable;
+    logic clk_capture;
 
     assign read_here = read_issue && read_bank == 2'(b);
     assign write_here = write_issue && write_bank == 2'(b);
@@ -131,7 +134,18 @@ module spc_acc_loop #(
     end
 
     // Nothing may sit between the macro outputs and this register: the read uses nearly the whole period.
-    always_ff @(posedge clk_gated) begin
+    // The bank reads at the edge after bank_read and its word is taken one edge later, while the column is
+    // in stage 4, so the gate opens on stage 4's read of this bank.
+    assign capture_enable = stage_use_read[4] && bank_of(stage_pair[4][0], stage_slot[4][0]) == 2'(b);
+
+    spc_clock_gate u_capture_gate (
+      .clk(clk_core),
+      .enable(capture_enable),
+      .scan_en(scan_en),
+      .clk_gated(clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
       capture[b] <= bank_rdata[b];
     end
 

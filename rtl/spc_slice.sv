@@ -189,6 +189,7 @@ module spc_slice
       .clk_core(clk_core),
       .clk_gated(clk_gated),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .issue_valid(issue_valid),
       .issue_first(issue_first),
       .issue_last(issue_last),
