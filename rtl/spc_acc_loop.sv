@@ -54,6 +54,7 @@ module spc_acc_loop #(
   logic [1:0]  stage_set [3:5];
   logic [2:0]  stage_pair [3:5];
 
+  logic        unchanged;
   logic        write_issue;
   logic [1:0]  write_bank;
   logic [8:0]  write_address;
@@ -101,7 +102,10 @@ module spc_acc_loop #(
 
   // WRITE ISSUE
   // The word of column 63 is never written back: column 0 of the next hop overwrites that slot unread.
-  assign write_issue = stage_valid[5] && !stage_last[5];
+  // A word that was read and gets two zero sums would be written back as it is, so that write is left out.
+  // No write to the word can fall between its read and this stage (read_after_write below).
+  assign unchanged = stage_use_read[5] && sum_low == 16'sd0 && sum_high == 16'sd0;
+  assign write_issue = stage_valid[5] && !stage_last[5] && !unchanged;
   assign write_bank = bank_of(stage_pair[5][0], stage_slot[5][0]);
   assign write_address = address_of(stage_set[5], stage_pair[5][2:1], stage_slot[5][5:1]);
 
