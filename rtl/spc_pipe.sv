@@ -43,6 +43,7 @@ module spc_pipe
   logic [15:0] entries;
 
   logic [5:3]  stage_valid;
+  logic        clock_enable;
   logic [127:0] window [2];
   logic        window_enable [2];
 
@@ -95,9 +96,11 @@ module spc_pipe
 
   // CLOCK GATE
   // The gate stays open until the column has left the accumulator's add stage.
+  assign clock_enable = column_valid || issue_valid || (|stage_valid);
+
   spc_clock_gate u_gate (
     .clk(clk_core),
-    .enable(column_valid || issue_valid || (|stage_valid)),
+    .enable(clock_enable),
     .scan_en(scan_en),
     .clk_gated(clk_gated)
   );
@@ -110,7 +113,10 @@ module spc_pipe
   // WINDOWS AND COLUMN SUMS
   for (genvar k = 0; k < 2; k++) begin : g_kernel
     spc_window_select u_window (
+      .clk_core(clk_core),
       .clk(clk_gated),
+      .clock_enable(clock_enable),
+      .scan_en(scan_en),
       .frame(frame),
       .bin(entries[8*k +: 7]),
       .enable(entries[8*k+7]),

@@ -1,6 +1,9 @@
 // Sixteen-byte window of the frame around a contour bin, as a byte shifter one cycle after the bin.
 module spc_window_select (
-  input  logic          clk,
+  input  logic          clk_core,
+  input  logic          clk,               // the pipe's gated clock
+  input  logic          clock_enable,      // enable of the pipe's gate
+  input  logic          scan_en,
   input  logic [1023:0] frame,             // read in the cycle after the bin
   input  logic [6:0]    bin,
   input  logic          enable,
@@ -8,6 +11,8 @@ module spc_window_select (
   output logic          window_enable
 );
 
+  logic          clk_bin;
+  logic          clk_window;
   logic [6:0]    bin_held;
   logic [6:0]    bin_copy;                 // drives the upper half of each level
   logic          enable_held;
@@ -21,10 +26,22 @@ module spc_window_select (
   logic [127:0]  shift_1;
 
   // BIN STAGE
+  // A disabled column's sum is forced to zero, so its bin and window are not loaded, and the shifter and the
+  // products keep the last enabled column's values. Both gates open only with the pipe's own gate.
+  spc_clock_gate u_bin_gate (
+    .clk(clk_core),
+    .enable(clock_enable && enable),
+    .scan_en(scan_en),
+    .clk_gated(clk_bin)
+  );
+
   // Each level's select reaches up to 632 bits, so the bin is held twice and each copy drives half of them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_bin) begin
     bin_held <= bin;
     bin_copy <= bin;
+  end
+
+  always_ff @(posedge clk) begin
     enable_held <= enable;
   end
 
@@ -47,8 +64,18 @@ module spc_window_select (
   assign shift_1[0 +: 64] = bin_held[0] ? shift_2[8 +: 64] : shift_2[0 +: 64];
   assign shift_1[64 +: 64] = bin_copy[0] ? shift_2[72 +: 64] : shift_2[64 +: 64];
 
-  always_ff @(posedge clk) begin
+  spc_clock_gate u_window_gate (
+    .clk(clk_core),
+    .enable(clock_enable && enable_held),
+    .scan_en(scan_en),
+    .clk_gated(clk_window)
+  );
+
+  always_ff @(posedge clk_window) begin
     window <= shift_1;
+  end
+
+  always_ff @(posedge clk) begin
     window_enable <= enable_held;
   end
 
