@@ -3,7 +3,6 @@ module spc_acc_loop #(
   parameter int BANKS = 2                           // 2 per pipe with two pipes, 4 with one
 ) (
   input  logic               clk_core,
-  input  logic               clk_gated,
   input  logic               rst_n,
   input  logic               scan_en,
 
@@ -42,6 +41,8 @@ module spc_acc_loop #(
   endfunction
 
   logic        issue_flag;
+  logic        stage_enable;
+  logic        clk_stage;
   logic        read_issue;
   logic [1:0]  read_bank;
   logic [8:0]  read_address;
@@ -60,6 +61,10 @@ module spc_acc_loop #(
   logic [8:0]  write_address;
   logic [63:0] capture [BANKS];
   logic [63:0] operand;
+  logic        result_load;
+  logic        clk_result;
+  logic        lag_load;
+  logic        clk_lag;
 
   // READ ISSUE
   // A slot without its column 0 since the last clear reads as zero, so its word is not read at all.
@@ -69,7 +74,17 @@ module spc_acc_loop #(
   assign read_address = address_of(issue_set, issue_pair[2:1], issue_slot[5:1]);
 
   // COLUMN STAGES
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // The stages hold between passes, once the last column has left stage 5.
+  assign stage_enable = issue_valid || stage_valid[3] || stage_valid[4] || stage_valid[5];
+
+  spc_clock_gate u_stage_gate (
+    .clk(clk_core),
+    .enable(stage_enable),
+    .scan_en(scan_en),
+    .clk_gated(clk_stage)
+  );
+
+  always_ff @(posedge clk_stage or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 3; s <= 5; s++) begin
         stage_valid[s] <= 1'b0;
@@ -159,29 +174,51 @@ module spc_acc_loop #(
   end
 
   // ADD
+  // The result loads only for a write-back or a finished lag.
   assign operand = stage_use_read[5] ? capture[write_bank[BANKS/4:0]] : 64'd0;
+  assign result_load = write_issue || (stage_valid[5] && stage_last[5]);
 
-  always_ff @(posedge clk_gated) begin
+  spc_clock_gate u_result_gate (
+    .clk(clk_core),
+    .enable(result_load),
+    .scan_en(scan_en),
+    .clk_gated(clk_result)
+  );
+
+  always_ff @(posedge clk_result) begin
     bank_wdata[31:0] <= operand[31:0] + 32'(sum_low);
     bank_wdata[63:32] <= operand[63:32] + 32'(sum_high);
   end
 
   // FINISHED LAGS
+  assign lag_load = stage_valid[5] && stage_last[5];
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       lag_valid <= 1'b0;
+    end else begin
+      lag_valid <= lag_load;
+    end
+  end
+
+  spc_clock_gate u_lag_gate (
+    .clk(clk_core),
+    .enable(lag_load),
+    .scan_en(scan_en),
+    .clk_gated(clk_lag)
+  );
+
+  always_ff @(posedge clk_lag or negedge rst_n) begin
+    if (!rst_n) begin
       lag_complete <= 1'b0;
       lag_slot <= '0;
       lag_set <= '0;
       lag_pair <= '0;
     end else begin
-      lag_valid <= stage_valid[5] && stage_last[5];
-      if (stage_valid[5] && stage_last[5]) begin
-        lag_complete <= stage_complete[5];
-        lag_slot <= stage_slot[5];
-        lag_set <= stage_set[5];
-        lag_pair <= stage_pair[5];
-      end
+      lag_complete <= stage_complete[5];
+      lag_slot <= stage_slot[5];
+      lag_set <= stage_set[5];
+      lag_pair <= stage_pair[5];
     end
   end
 

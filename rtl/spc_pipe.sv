@@ -16,7 +16,6 @@ module spc_pipe
   input  logic [1023:0]      frame,
   input  logic [63:0]        coefficients,
 
-  output logic               clk_gated,
   output logic               issue_valid,    // column in the read issue stage
   output logic               issue_first,
   output logic               issue_last,
@@ -44,6 +43,7 @@ module spc_pipe
 
   logic [5:3]  stage_valid;
   logic        clock_enable;
+  logic        clk_gated;
   logic [127:0] window [2];
   logic        window_enable [2];
 

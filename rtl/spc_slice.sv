@@ -136,7 +136,6 @@ module spc_slice
 
   // PIPES AND ACCUMULATOR LOOPS
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
-    logic               clk_gated;
     logic               issue_valid;
     logic               issue_first;
     logic               issue_last;
@@ -172,7 +171,6 @@ module spc_slice
       .kernel(kernel),
       .frame(frame),
       .coefficients(coefficients),
-      .clk_gated(clk_gated),
       .issue_valid(issue_valid),
       .issue_first(issue_first),
       .issue_last(issue_last),
@@ -187,7 +185,6 @@ module spc_slice
       .BANKS(BANKS)
     ) u_loop (
       .clk_core(clk_core),
-      .clk_gated(clk_gated),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .issue_valid(issue_valid),
