@@ -29,14 +29,13 @@ module spc_pipe
   logic        active;
   logic [5:0]  column_count;
   logic [5:0]  slot_count;
-  logic [1:0]  set_held;
-  logic [2:0]  pair_held;
 
   logic        column_valid;
   logic [5:0]  column;
   logic [5:0]  slot;
-  logic [1:0]  set;
   logic [2:0]  pair;
+  logic        clk_column;
+  logic        clk_pass;
   logic        last;
   logic        entry_select;
   logic [15:0] entries;
@@ -48,26 +47,37 @@ module spc_pipe
   logic        window_enable [2];
 
   // COLUMN COUNTER
+  // The counters load in every column, and the set and pair only at the pass's start, so the issue stage
+  // holds them for the whole pass.
   assign column_valid = pass_start || active;
   assign column = pass_start ? 6'd0 : column_count;
   assign slot = pass_start ? pass_slot : slot_count;
-  assign set = pass_start ? pass_set : set_held;
-  assign pair = pass_start ? pass_pair + 3'(PIPE_INDEX) : pair_held;
+  assign pair = pass_start ? pass_pair + 3'(PIPE_INDEX) : issue_pair;
   assign last = column_valid && column == 6'd63;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  spc_clock_gate u_column_gate (
+    .clk(clk_core),
+    .enable(column_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_column)
+  );
+
+  spc_clock_gate u_pass_gate (
+    .clk(clk_core),
+    .enable(pass_start),
+    .scan_en(scan_en),
+    .clk_gated(clk_pass)
+  );
+
+  always_ff @(posedge clk_column or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       column_count <= '0;
       slot_count <= '0;
-      set_held <= '0;
-      pair_held <= '0;
-    end else if (column_valid) begin
+    end else begin
       active <= !last;
       column_count <= column + 6'd1;
       slot_count <= slot - 6'd1;
-      set_held <= set;
-      pair_held <= pair;
     end
   end
 
@@ -77,20 +87,30 @@ module spc_pipe
       issue_valid <= 1'b0;
       issue_first <= 1'b0;
       issue_last <= 1'b0;
-      issue_slot <= '0;
-      issue_set <= '0;
-      issue_pair <= '0;
       stage_valid <= '0;
     end else begin
       issue_valid <= column_valid;
       issue_first <= pass_start;
       issue_last <= last;
-      if (column_valid) begin
-        issue_slot <= slot;
-        issue_set <= set;
-        issue_pair <= pair;
-      end
       stage_valid <= {stage_valid[4:3], issue_valid};
+    end
+  end
+
+  always_ff @(posedge clk_column or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_slot <= '0;
+    end else begin
+      issue_slot <= slot;
+    end
+  end
+
+  always_ff @(posedge clk_pass or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_set <= '0;
+      issue_pair <= '0;
+    end else begin
+      issue_set <= pass_set;
+      issue_pair <= pass_pair + 3'(PIPE_INDEX);
     end
   end
 
