@@ -18,10 +18,19 @@ module spc_frame_buffer (
   logic [1023:0] half_frame [2];
   logic [31:0]   write_held;
   logic [7:0]    half_copy;                // one copy of the read half for each 16 bytes
+  logic          clk_held;
+  logic          clk_half;
 
   // WRITE DATA
   // The word's latch is open in the high phase of the cycle after the write, so the data is held for it.
-  always_ff @(posedge clk_core) begin
+  spc_clock_gate u_held_gate (
+    .clk(clk_core),
+    .enable(write),
+    .scan_en(scan_en),
+    .clk_gated(clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
     write_held <= write_data;
   end
 
@@ -53,10 +62,17 @@ module spc_frame_buffer (
   // READ HALF
   // The select reaches 1,024 bits in the cycle after a pass starts, so it is held in eight copies, each
   // driving 128 of them.
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  spc_clock_gate u_half_gate (
+    .clk(clk_core),
+    .enable(pass_start),
+    .scan_en(scan_en),
+    .clk_gated(clk_half)
+  );
+
+  always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
       half_copy <= '0;
-    end else if (pass_start) begin
+    end else begin
       half_copy <= {8{pass_half}};
     end
   end
