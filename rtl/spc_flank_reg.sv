@@ -4,20 +4,29 @@ module spc_flank_reg
 (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write,
   input  logic        half,
   input  logic [31:0] data,
   output logic [63:0] coefficients   // coefficient i in bits 4i+3:4i
 );
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      coefficients <= FLANK_RESET;
-    end else if (write) begin
-      if (half) begin
-        coefficients[63:32] <= data;
+  // HALVES
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic clk_half;
+
+    spc_clock_gate u_gate (
+      .clk(clk_core),
+      .enable(write && half == h[0]),
+      .scan_en(scan_en),
+      .clk_gated(clk_half)
+    );
+
+    always_ff @(posedge clk_half or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficients[32*h +: 32] <= FLANK_RESET[32*h +: 32];
       end else begin
-        coefficients[31:0] <= data;
+        coefficients[32*h +: 32] <= data;
       end
     end
   end

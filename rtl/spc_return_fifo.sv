@@ -28,6 +28,7 @@ module spc_return_fifo #(
   logic                 pop;
   logic                 load;
   logic                 head_done;
+  logic                 clk_head;
 
   // GROUP STORAGE
   // A pass's lags land in one slot at once, through that slot's clock gate.
@@ -54,10 +55,15 @@ module spc_return_fifo #(
   assign load = (!out_valid || pop) && slot_full[head_slot];
   assign head_done = head_lane == LANE_BITS'(GROUP - 1);
 
-  always_ff @(posedge clk_core) begin
-    if (load) begin
-      out_data <= stored[head_slot][head_lane];
-    end
+  spc_clock_gate u_head_gate (
+    .clk(clk_core),
+    .enable(load),
+    .scan_en(scan_en),
+    .clk_gated(clk_head)
+  );
+
+  always_ff @(posedge clk_head) begin
+    out_data <= stored[head_slot][head_lane];
   end
 
   // POINTERS

@@ -104,6 +104,7 @@ module spc_slice
   spc_flank_reg u_flank (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write(flank_we),
     .half(frame_beat[0]),
     .data(frame_data),
@@ -129,6 +130,7 @@ module spc_slice
   spc_slot_valid u_slot_valid (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .pass_start(pass_start),
     .pass_slot(pass_slot),

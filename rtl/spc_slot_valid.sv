@@ -2,6 +2,7 @@
 module spc_slot_valid (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        pass_start,
   input  logic [5:0]  pass_slot,
@@ -9,11 +10,19 @@ module spc_slot_valid (
 );
 
   logic [63:0] cleared;
+  logic        clk_flags;
 
   // A start in the clear cycle belongs to the new run, so its flag survives the clear.
   assign cleared = clear ? '0 : flags;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  spc_clock_gate u_gate (
+    .clk(clk_core),
+    .enable(clear || pass_start),
+    .scan_en(scan_en),
+    .clk_gated(clk_flags)
+  );
+
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       flags <= '0;
     end else begin
