@@ -146,7 +146,10 @@ module spc_pipe
   end
 
   spc_column_sum u_sum_low (
+    .clk_core(clk_core),
     .clk(clk_gated),
+    .clock_enable(clock_enable),
+    .scan_en(scan_en),
     .window(window[0]),
     .window_enable(window_enable[0]),
     .coefficients(coefficients),
@@ -154,7 +157,10 @@ module spc_pipe
   );
 
   spc_column_sum u_sum_high (
+    .clk_core(clk_core),
     .clk(clk_gated),
+    .clock_enable(clock_enable),
+    .scan_en(scan_en),
     .window(window[1]),
     .window_enable(window_enable[1]),
     .coefficients(coefficients),
