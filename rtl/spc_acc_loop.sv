@@ -59,7 +59,7 @@ module spc_acc_loop #(
   logic        write_issue;
   logic [1:0]  write_bank;
   logic [8:0]  write_address;
-  logic [63:0] capture [BANKS];
+  logic [63:0] capture [BANKS];           // from each bank's own capture register
   logic [63:0] operand;
   logic        result_load;
   logic        clk_result;
@@ -74,7 +74,21 @@ module spc_acc_loop #(
   assign read_address = address_of(issue_set, issue_pair[2:1], issue_slot[5:1]);
 
   // COLUMN STAGES
-  // The stages hold between passes, once the last column has left stage 5.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 3; s <= 5; s++) begin
+        stage_valid[s] <= 1'b0;
+      end
+    end else begin
+      stage_valid[3] <= issue_valid;
+      for (int s = 4; s <= 5; s++) begin
+        stage_valid[s] <= stage_valid[s-1];
+      end
+    end
+  end
+
+  // The rest of each stage holds between passes, once the last column has left stage 5. It has no reset,
+  // since every use of it is qualified by the stage's valid bit.
   assign stage_enable = issue_valid || stage_valid[3] || stage_valid[4] || stage_valid[5];
 
   spc_clock_gate u_stage_gate (
@@ -84,34 +98,20 @@ module spc_acc_loop #(
     .clk_gated(clk_stage)
   );
 
-  always_ff @(posedge clk_stage or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 3; s <= 5; s++) begin
-        stage_valid[s] <= 1'b0;
-        stage_last[s] <= 1'b0;
-        stage_use_read[s] <= 1'b0;
-        stage_complete[s] <= 1'b0;
-        stage_slot[s] <= '0;
-        stage_set[s] <= '0;
-        stage_pair[s] <= '0;
-      end
-    end else begin
-      stage_valid[3] <= issue_valid;
-      stage_last[3] <= issue_last;
-      stage_use_read[3] <= read_issue;
-      stage_complete[3] <= issue_flag;
-      stage_slot[3] <= issue_slot;
-      stage_set[3] <= issue_set;
-      stage_pair[3] <= issue_pair;
-      for (int s = 4; s <= 5; s++) begin
-        stage_valid[s] <= stage_valid[s-1];
-        stage_last[s] <= stage_last[s-1];
-        stage_use_read[s] <= stage_use_read[s-1];
-        stage_complete[s] <= stage_complete[s-1];
-        stage_slot[s] <= stage_slot[s-1];
-        stage_set[s] <= stage_set[s-1];
-        stage_pair[s] <= stage_pair[s-1];
-      end
+  always_ff @(posedge clk_stage) begin
+    stage_last[3] <= issue_last;
+    stage_use_read[3] <= read_issue;
+    stage_complete[3] <= issue_flag;
+    stage_slot[3] <= issue_slot;
+    stage_set[3] <= issue_set;
+    stage_pair[3] <= issue_pair;
+    for (int s = 4; s <= 5; s++) begin
+      stage_last[s] <= stage_last[s-1];
+      stage_use_read[s] <= stage_use_read[s-1];
+      stage_complete[s] <= stage_complete[s-1];
+      stage_slot[s] <= stage_slot[s-1];
+      stage_set[s] <= stage_set[s-1];
+      stage_pair[s] <= stage_pair[s-1];
     end
   end
 
@@ -128,8 +128,9 @@ module spc_acc_loop #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic read_here;
     logic write_here;
-    logic capture_enable;
-    logic clk_capture;
+    logic        capture_enable;
+    logic        clk_capture;
+    logic [63:0] capture_word;
 
     assign read_here = read_issue && read_bank == 2'(b);
     assign write_here = write_issue && write_bank == 2'(b);
@@ -155,7 +156,7 @@ module spc_acc_loop #(
     // Nothing may sit between the macro outputs and this register: the read uses nearly the whole period.
     // The bank reads at the edge after bank_read and its word is taken one edge later, while the column is
     // in stage 4, so the gate opens on stage 4's read of this bank.
-    assign capture_enable = stage_use_read[4] && bank_of(stage_pair[4][0], stage_slot[4][0]) == 2'(b);
+    assign capture_enable = stage_valid[4] && stage_use_read[4] && bank_of(stage_pair[4][0], stage_slot[4][0]) == 2'(b);
 
     spc_clock_gate u_capture_gate (
       .clk(clk_core),
@@ -165,8 +166,10 @@ module spc_acc_loop #(
     );
 
     always_ff @(posedge clk_capture) begin
-      capture[b] <= bank_rdata[b];
+      capture_word <= bank_rdata[b];
     end
+
+    assign capture[b] = capture_word;
 
     bank_single_access: assert property (@(posedge clk_core) disable iff (!rst_n)
       !(read_here && write_here))
@@ -208,18 +211,12 @@ module spc_acc_loop #(
     .clk_gated(clk_lag)
   );
 
-  always_ff @(posedge clk_lag or negedge rst_n) begin
-    if (!rst_n) begin
-      lag_complete <= 1'b0;
-      lag_slot <= '0;
-      lag_set <= '0;
-      lag_pair <= '0;
-    end else begin
-      lag_complete <= stage_complete[5];
-      lag_slot <= stage_slot[5];
-      lag_set <= stage_set[5];
-      lag_pair <= stage_pair[5];
-    end
+  // The fields are read only with lag_valid, so they need no reset.
+  always_ff @(posedge clk_lag) begin
+    lag_complete <= stage_complete[5];
+    lag_slot <= stage_slot[5];
+    lag_set <= stage_set[5];
+    lag_pair <= stage_pair[5];
   end
 
   assign lag_low = bank_wdata[31:0];

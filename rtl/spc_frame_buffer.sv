@@ -1,7 +1,6 @@
 // Frame buffer of two 128-byte halves in latches, one loading while the other is read.
 module spc_frame_buffer (
   input  logic          clk_core,
-  input  logic          rst_n,
   input  logic          scan_en,
 
   input  logic          write,
@@ -69,12 +68,8 @@ module spc_frame_buffer (
     .clk_gated(clk_half)
   );
 
-  always_ff @(posedge clk_half or negedge rst_n) begin
-    if (!rst_n) begin
-      half_copy <= '0;
-    end else begin
-      half_copy <= {8{pass_half}};
-    end
+  always_ff @(posedge clk_half) begin
+    half_copy <= {8{pass_half}};
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_select

@@ -48,7 +48,7 @@ module spc_pipe
 
   // COLUMN COUNTER
   // The counters load in every column, and the set and pair only at the pass's start, so the issue stage
-  // holds them for the whole pass.
+  // holds them for the whole pass. Both are read only within a pass, so they have no reset.
   assign column_valid = pass_start || active;
   assign column = pass_start ? 6'd0 : column_count;
   assign slot = pass_start ? pass_slot : slot_count;
@@ -69,16 +69,17 @@ module spc_pipe
     .clk_gated(clk_pass)
   );
 
-  always_ff @(posedge clk_column or negedge rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      column_count <= '0;
-      slot_count <= '0;
-    end else begin
+    end else if (column_valid) begin
       active <= !last;
-      column_count <= column + 6'd1;
-      slot_count <= slot - 6'd1;
     end
+  end
+
+  always_ff @(posedge clk_column) begin
+    column_count <= column + 6'd1;
+    slot_count <= slot - 6'd1;
   end
 
   // ISSUE STAGE
@@ -96,22 +97,13 @@ module spc_pipe
     end
   end
 
-  always_ff @(posedge clk_column or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_slot <= '0;
-    end else begin
-      issue_slot <= slot;
-    end
+  always_ff @(posedge clk_column) begin
+    issue_slot <= slot;
   end
 
-  always_ff @(posedge clk_pass or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_set <= '0;
-      issue_pair <= '0;
-    end else begin
-      issue_set <= pass_set;
-      issue_pair <= pass_pair + 3'(PIPE_INDEX);
-    end
+  always_ff @(posedge clk_pass) begin
+    issue_set <= pass_set;
+    issue_pair <= pass_pair + 3'(PIPE_INDEX);
   end
 
   // CLOCK GATE

@@ -114,7 +114,6 @@ module spc_slice
   // FRAME BUFFER
   spc_frame_buffer u_frame (
     .clk_core(clk_core),
-    .rst_n(rst_n),
     .scan_en(scan_en),
     .write(frame_we),
     .write_half(frame_half),

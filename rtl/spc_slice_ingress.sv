@@ -51,8 +51,8 @@ module spc_slice_ingress (
 
   // WRITE FIELDS
   // The beat, half and data are read only with a frame or flank write, and the pass fields only with a
-  // pass start, so each group loads only then. Both gates take their enables from the pins, within the
-  // pins' share of the period.
+  // pass start, so each group loads only then and has no reset. Both gates take their enables from the
+  // pins, within the pins' share of the period.
   spc_clock_gate u_write_gate (
     .clk(clk_core),
     .enable(bc_frame_we || bc_flank_we),
@@ -60,17 +60,9 @@ module spc_slice_ingress (
     .clk_gated(clk_write)
   );
 
-  always_ff @(posedge clk_write or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_half <= 1'b0;
-      frame_beat <= '0;
-    end else begin
-      frame_half <= bc_frame_half;
-      frame_beat <= bc_frame_beat;
-    end
-  end
-
   always_ff @(posedge clk_write) begin
+    frame_half <= bc_frame_half;
+    frame_beat <= bc_frame_beat;
     frame_data <= bc_frame_data;
   end
 
@@ -82,18 +74,11 @@ module spc_slice_ingress (
     .clk_gated(clk_pass)
   );
 
-  always_ff @(posedge clk_pass or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_set <= '0;
-      pass_pair <= '0;
-      pass_slot <= '0;
-      pass_half <= 1'b0;
-    end else begin
-      pass_set <= bc_pass_set;
-      pass_pair <= bc_pass_pair;
-      pass_slot <= bc_pass_slot;
-      pass_half <= bc_pass_half;
-    end
+  always_ff @(posedge clk_pass) begin
+    pass_set <= bc_pass_set;
+    pass_pair <= bc_pass_pair;
+    pass_slot <= bc_pass_slot;
+    pass_half <= bc_pass_half;
   end
 
   // KERNEL COLUMNS

@@ -10,10 +10,14 @@ module spc_slot_valid (
 );
 
   logic [63:0] cleared;
+  logic [63:0] started;
   logic        clk_flags;
 
-  // A start in the clear cycle belongs to the new run, so its flag survives the clear.
+  // A start in the clear cycle belongs to the new run, so its flag survives the clear. The pass fields have
+  // no reset, so the slot is decoded only under a start: a four-state simulation reads a shift by an unknown
+  // slot as unknown, even of zero.
   assign cleared = clear ? '0 : flags;
+  assign started = pass_start ? 64'd1 << pass_slot : 64'd0;
 
   spc_clock_gate u_gate (
     .clk(clk_core),
@@ -26,7 +30,7 @@ module spc_slot_valid (
     if (!rst_n) begin
       flags <= '0;
     end else begin
-      flags <= cleared | ({63'd0, pass_start} << pass_slot);
+      flags <= cleared | started;
     end
   end
 
