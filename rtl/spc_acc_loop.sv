@@ -3,8 +3,8 @@ module spc_acc_loop #(
   parameter int BANKS = 2                           // 2 per pipe with two pipes, 4 with one
 ) (
   input  logic               clk_core,
-  input  logic               clk_gated,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               issue_valid,
   input  logic               issue_first,
@@ -41,6 +41,8 @@ module spc_acc_loop #(
   endfunction
 
   logic        issue_flag;
+  logic        stage_enable;
+  logic        clk_stage;
   logic        read_issue;
   logic [1:0]  read_bank;
   logic [8:0]  read_address;
@@ -53,11 +55,16 @@ module spc_acc_loop #(
   logic [1:0]  stage_set [3:5];
   logic [2:0]  stage_pair [3:5];
 
+  logic        unchanged;
   logic        write_issue;
   logic [1:0]  write_bank;
   logic [8:0]  write_address;
-  logic [63:0] capture [BANKS];
+  logic [63:0] capture [BANKS];           // from each bank's own capture register
   logic [63:0] operand;
+  logic        result_load;
+  logic        clk_result;
+  logic        lag_load;
+  logic        clk_lag;
 
   // READ ISSUE
   // A slot without its column 0 since the last clear reads as zero, so its word is not read at all.
@@ -71,36 +78,49 @@ module spc_acc_loop #(
     if (!rst_n) begin
       for (int s = 3; s <= 5; s++) begin
         stage_valid[s] <= 1'b0;
-        stage_last[s] <= 1'b0;
-        stage_use_read[s] <= 1'b0;
-        stage_complete[s] <= 1'b0;
-        stage_slot[s] <= '0;
-        stage_set[s] <= '0;
-        stage_pair[s] <= '0;
       end
     end else begin
       stage_valid[3] <= issue_valid;
-      stage_last[3] <= issue_last;
-      stage_use_read[3] <= read_issue;
-      stage_complete[3] <= issue_flag;
-      stage_slot[3] <= issue_slot;
-      stage_set[3] <= issue_set;
-      stage_pair[3] <= issue_pair;
       for (int s = 4; s <= 5; s++) begin
         stage_valid[s] <= stage_valid[s-1];
-        stage_last[s] <= stage_last[s-1];
-        stage_use_read[s] <= stage_use_read[s-1];
-        stage_complete[s] <= stage_complete[s-1];
-        stage_slot[s] <= stage_slot[s-1];
-        stage_set[s] <= stage_set[s-1];
-        stage_pair[s] <= stage_pair[s-1];
       end
+    end
+  end
+
+  // The rest of each stage holds between passes, once the last column has left stage 5. It has no reset,
+  // since every use of it is qualified by the stage's valid bit.
+  assign stage_enable = issue_valid || stage_valid[3] || stage_valid[4] || stage_valid[5];
+
+  spc_clock_gate u_stage_gate (
+    .clk(clk_core),
+    .enable(stage_enable),
+    .scan_en(scan_en),
+    .clk_gated(clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
+    stage_last[3] <= issue_last;
+    stage_use_read[3] <= read_issue;
+    stage_complete[3] <= issue_flag;
+    stage_slot[3] <= issue_slot;
+    stage_set[3] <= issue_set;
+    stage_pair[3] <= issue_pair;
+    for (int s = 4; s <= 5; s++) begin
+      stage_last[s] <= stage_last[s-1];
+      stage_use_read[s] <= stage_use_read[s-1];
+      stage_complete[s] <= stage_complete[s-1];
+      stage_slot[s] <= stage_slot[s-1];
+      stage_set[s] <= stage_set[s-1];
+      stage_pair[s] <= stage_pair[s-1];
     end
   end
 
   // WRITE ISSUE
   // The word of column 63 is never written back: column 0 of the next hop overwrites that slot unread.
-  assign write_issue = stage_valid[5] && !stage_last[5];
+  // A word that was read and gets two zero sums would be written back as it is, so that write is left out.
+  // No write to the word can fall between its read and this stage (read_after_write below).
+  assign unchanged = stage_use_read[5] && sum_low == 16'sd0 && sum_high == 16'sd0;
+  assign write_issue = stage_valid[5] && !stage_last[5] && !unchanged;
   assign write_bank = bank_of(stage_pair[5][0], stage_slot[5][0]);
   assign write_address = address_of(stage_set[5], stage_pair[5][2:1], stage_slot[5][5:1]);
 
@@ -108,6 +128,9 @@ module spc_acc_loop #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic read_here;
     logic write_here;
+    logic        capture_enable;
+    logic        clk_capture;
+    logic [63:0] capture_word;
 
     assign read_here = read_issue && read_bank == 2'(b);
     assign write_here = write_issue && write_bank == 2'(b);
@@ -131,9 +154,22 @@ module spc_acc_loop #(
     end
 
     // Nothing may sit between the macro outputs and this register: the read uses nearly the whole period.
-    always_ff @(posedge clk_gated) begin
-      capture[b] <= bank_rdata[b];
+    // The bank reads at the edge after bank_read and its word is taken one edge later, while the column is
+    // in stage 4, so the gate opens on stage 4's read of this bank.
+    assign capture_enable = stage_valid[4] && stage_use_read[4] && bank_of(stage_pair[4][0], stage_slot[4][0]) == 2'(b);
+
+    spc_clock_gate u_capture_gate (
+      .clk(clk_core),
+      .enable(capture_enable),
+      .scan_en(scan_en),
+      .clk_gated(clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
+      capture_word <= bank_rdata[b];
     end
+
+    assign capture[b] = capture_word;
 
     bank_single_access: assert property (@(posedge clk_core) disable iff (!rst_n)
       !(read_here && write_here))
@@ -141,30 +177,46 @@ module spc_acc_loop #(
   end
 
   // ADD
+  // The result loads only for a write-back or a finished lag.
   assign operand = stage_use_read[5] ? capture[write_bank[BANKS/4:0]] : 64'd0;
+  assign result_load = write_issue || (stage_valid[5] && stage_last[5]);
 
-  always_ff @(posedge clk_gated) begin
+  spc_clock_gate u_result_gate (
+    .clk(clk_core),
+    .enable(result_load),
+    .scan_en(scan_en),
+    .clk_gated(clk_result)
+  );
+
+  always_ff @(posedge clk_result) begin
     bank_wdata[31:0] <= operand[31:0] + 32'(sum_low);
     bank_wdata[63:32] <= operand[63:32] + 32'(sum_high);
   end
 
   // FINISHED LAGS
+  assign lag_load = stage_valid[5] && stage_last[5];
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       lag_valid <= 1'b0;
-      lag_complete <= 1'b0;
-      lag_slot <= '0;
-      lag_set <= '0;
-      lag_pair <= '0;
     end else begin
-      lag_valid <= stage_valid[5] && stage_last[5];
-      if (stage_valid[5] && stage_last[5]) begin
-        lag_complete <= stage_complete[5];
-        lag_slot <= stage_slot[5];
-        lag_set <= stage_set[5];
-        lag_pair <= stage_pair[5];
-      end
+      lag_valid <= lag_load;
     end
+  end
+
+  spc_clock_gate u_lag_gate (
+    .clk(clk_core),
+    .enable(lag_load),
+    .scan_en(scan_en),
+    .clk_gated(clk_lag)
+  );
+
+  // The fields are read only with lag_valid, so they need no reset.
+  always_ff @(posedge clk_lag) begin
+    lag_complete <= stage_complete[5];
+    lag_slot <= stage_slot[5];
+    lag_set <= stage_set[5];
+    lag_pair <= stage_pair[5];
   end
 
   assign lag_low = bank_wdata[31:0];

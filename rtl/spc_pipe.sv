@@ -16,7 +16,6 @@ module spc_pipe
   input  logic [1023:0]      frame,
   input  logic [63:0]        coefficients,
 
-  output logic               clk_gated,
   output logic               issue_valid,    // column in the read issue stage
   output logic               issue_first,
   output logic               issue_last,
@@ -30,44 +29,57 @@ module spc_pipe
   logic        active;
   logic [5:0]  column_count;
   logic [5:0]  slot_count;
-  logic [1:0]  set_held;
-  logic [2:0]  pair_held;
 
   logic        column_valid;
   logic [5:0]  column;
   logic [5:0]  slot;
-  logic [1:0]  set;
   logic [2:0]  pair;
+  logic        clk_column;
+  logic        clk_pass;
   logic        last;
   logic        entry_select;
   logic [15:0] entries;
 
   logic [5:3]  stage_valid;
+  logic        clock_enable;
+  logic        clk_gated;
   logic [127:0] window [2];
   logic        window_enable [2];
 
   // COLUMN COUNTER
+  // The counters load in every column, and the set and pair only at the pass's start, so the issue stage
+  // holds them for the whole pass. Both are read only within a pass, so they have no reset.
   assign column_valid = pass_start || active;
   assign column = pass_start ? 6'd0 : column_count;
   assign slot = pass_start ? pass_slot : slot_count;
-  assign set = pass_start ? pass_set : set_held;
-  assign pair = pass_start ? pass_pair + 3'(PIPE_INDEX) : pair_held;
+  assign pair = pass_start ? pass_pair + 3'(PIPE_INDEX) : issue_pair;
   assign last = column_valid && column == 6'd63;
+
+  spc_clock_gate u_column_gate (
+    .clk(clk_core),
+    .enable(column_valid),
+    .scan_en(scan_en),
+    .clk_gated(clk_column)
+  );
+
+  spc_clock_gate u_pass_gate (
+    .clk(clk_core),
+    .enable(pass_start),
+    .scan_en(scan_en),
+    .clk_gated(clk_pass)
+  );
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      column_count <= '0;
-      slot_count <= '0;
-      set_held <= '0;
-      pair_held <= '0;
     end else if (column_valid) begin
       active <= !last;
-      column_count <= column + 6'd1;
-      slot_count <= slot - 6'd1;
-      set_held <= set;
-      pair_held <= pair;
     end
+  end
+
+  always_ff @(posedge clk_column) begin
+    column_count <= column + 6'd1;
+    slot_count <= slot - 6'd1;
   end
 
   // ISSUE STAGE
@@ -76,28 +88,31 @@ module spc_pipe
       issue_valid <= 1'b0;
       issue_first <= 1'b0;
       issue_last <= 1'b0;
-      issue_slot <= '0;
-      issue_set <= '0;
-      issue_pair <= '0;
       stage_valid <= '0;
     end else begin
       issue_valid <= column_valid;
       issue_first <= pass_start;
       issue_last <= last;
-      if (column_valid) begin
-        issue_slot <= slot;
-        issue_set <= set;
-        issue_pair <= pair;
-      end
       stage_valid <= {stage_valid[4:3], issue_valid};
     end
   end
 
+  always_ff @(posedge clk_column) begin
+    issue_slot <= slot;
+  end
+
+  always_ff @(posedge clk_pass) begin
+    issue_set <= pass_set;
+    issue_pair <= pass_pair + 3'(PIPE_INDEX);
+  end
+
   // CLOCK GATE
   // The gate stays open until the column has left the accumulator's add stage.
+  assign clock_enable = column_valid || issue_valid || (|stage_valid);
+
   spc_clock_gate u_gate (
     .clk(clk_core),
-    .enable(column_valid || issue_valid || (|stage_valid)),
+    .enable(clock_enable),
     .scan_en(scan_en),
     .clk_gated(clk_gated)
   );
@@ -110,7 +125,10 @@ module spc_pipe
   // WINDOWS AND COLUMN SUMS
   for (genvar k = 0; k < 2; k++) begin : g_kernel
     spc_window_select u_window (
+      .clk_core(clk_core),
       .clk(clk_gated),
+      .clock_enable(clock_enable),
+      .scan_en(scan_en),
       .frame(frame),
       .bin(entries[8*k +: 7]),
       .enable(entries[8*k+7]),
@@ -120,7 +138,10 @@ module spc_pipe
   end
 
   spc_column_sum u_sum_low (
+    .clk_core(clk_core),
     .clk(clk_gated),
+    .clock_enable(clock_enable),
+    .scan_en(scan_en),
     .window(window[0]),
     .window_enable(window_enable[0]),
     .coefficients(coefficients),
@@ -128,7 +149,10 @@ module spc_pipe
   );
 
   spc_column_sum u_sum_high (
+    .clk_core(clk_core),
     .clk(clk_gated),
+    .clock_enable(clock_enable),
+    .scan_en(scan_en),
     .window(window[1]),
     .window_enable(window_enable[1]),
     .coefficients(coefficients),

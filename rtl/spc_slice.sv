@@ -73,6 +73,7 @@ module spc_slice
   spc_slice_ingress u_ingress (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .bc_frame_we(bc_frame_we),
     .bc_frame_half(bc_frame_half),
     .bc_frame_beat(bc_frame_beat),
@@ -103,6 +104,7 @@ module spc_slice
   spc_flank_reg u_flank (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write(flank_we),
     .half(frame_beat[0]),
     .data(frame_data),
@@ -112,7 +114,6 @@ module spc_slice
   // FRAME BUFFER
   spc_frame_buffer u_frame (
     .clk_core(clk_core),
-    .rst_n(rst_n),
     .scan_en(scan_en),
     .write(frame_we),
     .write_half(frame_half),
@@ -128,6 +129,7 @@ module spc_slice
   spc_slot_valid u_slot_valid (
     .clk_core(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .pass_start(pass_start),
     .pass_slot(pass_slot),
@@ -136,7 +138,6 @@ module spc_slice
 
   // PIPES AND ACCUMULATOR LOOPS
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
-    logic               clk_gated;
     logic               issue_valid;
     logic               issue_first;
     logic               issue_last;
@@ -172,7 +173,6 @@ module spc_slice
       .kernel(kernel),
       .frame(frame),
       .coefficients(coefficients),
-      .clk_gated(clk_gated),
       .issue_valid(issue_valid),
       .issue_first(issue_first),
       .issue_last(issue_last),
@@ -187,8 +187,8 @@ module spc_slice
       .BANKS(BANKS)
     ) u_loop (
       .clk_core(clk_core),
-      .clk_gated(clk_gated),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .issue_valid(issue_valid),
       .issue_first(issue_first),
       .issue_last(issue_last),
