@@ -49,6 +49,7 @@ module spc_acc_loop #(
 
   logic        stage_valid [3:5];
   logic        stage_last [3:5];
+  logic        stage_first [3:5];
   logic        stage_use_read [3:5];
   logic        stage_complete [3:5];
   logic [5:0]  stage_slot [3:5];
@@ -100,6 +101,7 @@ module spc_acc_loop #(
 
   always_ff @(posedge clk_stage) begin
     stage_last[3] <= issue_last;
+    stage_first[3] <= issue_first;
     stage_use_read[3] <= read_issue;
     stage_complete[3] <= issue_flag;
     stage_slot[3] <= issue_slot;
@@ -107,6 +109,7 @@ module spc_acc_loop #(
     stage_pair[3] <= issue_pair;
     for (int s = 4; s <= 5; s++) begin
       stage_last[s] <= stage_last[s-1];
+      stage_first[s] <= stage_first[s-1];
       stage_use_read[s] <= stage_use_read[s-1];
       stage_complete[s] <= stage_complete[s-1];
       stage_slot[s] <= stage_slot[s-1];
@@ -119,8 +122,10 @@ module spc_acc_loop #(
   // The word of column 63 is never written back: column 0 of the next hop overwrites that slot unread.
   // A word that was read and gets two zero sums would be written back as it is, so that write is left out.
   // No write to the word can fall between its read and this stage (read_after_write below).
+  // A column after column 0 of a slot whose flag is clear adds to a lag that is dropped, and column 0 writes
+  // the word before any read, so only column 0 and columns that read the word write it back.
   assign unchanged = stage_use_read[5] && sum_low == 16'sd0 && sum_high == 16'sd0;
-  assign write_issue = stage_valid[5] && !stage_last[5] && !unchanged;
+  assign write_issue = stage_valid[5] && !stage_last[5] && (stage_first[5] || stage_use_read[5]) && !unchanged;
   assign write_bank = bank_of(stage_pair[5][0], stage_slot[5][0]);
   assign write_address = address_of(stage_set[5], stage_pair[5][2:1], stage_slot[5][5:1]);
 
@@ -235,6 +240,10 @@ module spc_acc_loop #(
       end
     end
   end
+
+  first_column_writes: assert property (@(posedge clk_core) disable iff (!rst_n)
+    stage_valid[5] && stage_first[5] && !stage_last[5] |-> write_issue)
+    else $error("column 0 of a pass left its word unwritten");
 
   read_after_write: assert property (@(posedge clk_core) disable iff (!rst_n)
     !read_meets_write)

@@ -18,7 +18,6 @@ module spc_frame_buffer (
   logic [31:0]   write_held;
   logic [7:0]    half_copy;                // one copy of the read half for each 16 bytes
   logic          clk_held;
-  logic          clk_half;
 
   // WRITE DATA
   // The word's latch is open in the high phase of the cycle after the write, so the data is held for it.
@@ -60,16 +59,12 @@ module spc_frame_buffer (
 
   // READ HALF
   // The select reaches 1,024 bits in the cycle after a pass starts, so it is held in eight copies, each
-  // driving 128 of them.
-  spc_clock_gate u_half_gate (
-    .clk(clk_core),
-    .enable(pass_start),
-    .scan_en(scan_en),
-    .clk_gated(clk_half)
-  );
-
-  always_ff @(posedge clk_half) begin
-    half_copy <= {8{pass_half}};
+  // driving 128 of them. The copies launch the shift stage, so they stay on the free-running clock rather
+  // than behind a gate of their own.
+  always_ff @(posedge clk_core) begin
+    if (pass_start) begin
+      half_copy <= {8{pass_half}};
+    end
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_select

@@ -73,7 +73,6 @@ module spc_slice
   spc_slice_ingress u_ingress (
     .clk_core(clk_core),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .bc_frame_we(bc_frame_we),
     .bc_frame_half(bc_frame_half),
     .bc_frame_beat(bc_frame_beat),
