@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 5
+THREADS ?= 8
 
 # The default builds the databases, GDS and views of both levels.
 .DEFAULT_GOAL := all

@@ -50,3 +50,5 @@ slice-16,spc_slice,GDS,0.000,0.000,0.109,0,0,544569,baseline of release 1.2: fol
 top-16,spc_top,GDS,-0.345,,0.085,0,0,314174,baseline of release 1.2: folded sources with release 1.1's flow; SIGNOFF FAIL: setup -0.345 ns into a noise bank address; 12 reset pins of the event buffer at 1.11 ns slew; a scan crossing entry that matches nothing; 179.40 mW and 268091 nJ with the slices
 timing-slice-01,spc_slice,finish,0.167,0.000,0.089,,0,,cut resistances from the LEF and routed wires extracted as sign-off extracts them; sign-off slack PASS; against sign-off at its 50 worst: setup within 0.000 ns and hold 0.034 ns; WNS at ret_value[15] where the port budget's reference register reads 0.19 ns pessimistic
 timing-top-01,spc_top,finish,0.290,0.000,0.076,,0,,as timing-slice-01 with the corner capacitance scale at the top; sign-off slack PASS; read_data[25] flow 1.002 sign-off 1.003 ns; 34 of 50 setup pairs +0.061 ns from event_ready (reference register) and the others within 0.015 ns; hold within 0.039 ns
+slice-17,spc_slice,GDS,0.000,0.000,0.099,0,0,547381,first run of the measures (A1 to A4 and the tree without buf_16) on the flow that reads timing as sign-off: 29.17 mW and 43596 nJ (goal 32.8 and 49020); every check passes but record (the figures moved from runs/signoff.csv)
+top-17,spc_top,GDS,0.000,0.000,0.008,0,0,319053,first run of the measures (T1 and K1) with slice-17: 132.07 mW and 197359 nJ with the slices (goal 152.5 and 227840); every check passes but levels and record; own flat skew 0.756 ns at slow against 0.7 (the top's gated equalizer stages late and slice 1's banks early)

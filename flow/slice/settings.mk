@@ -29,8 +29,8 @@ SLICE_SCAN := SCAN_CHAINS=8
 SLICE_GRID := STRAP_TM1_WIDTH=3.0 STRAP_TM1_PITCH=60.0 BANK_STRAP_WIDTH=2.0 BANK_STRAP_PITCH=20.16
 
 # PLACEMENT
-# The banks' clock pins are planned 0.3 ns ahead of the registers' mean.
-SLICE_PLACEMENT := PLACE_DENSITY=0.80 AREA_PER_PERIOD=20 MACRO_CLOCK_LEAD=0.3 CAP_MARGIN=0 SLEW_MARGIN=0 $(SLICE_SCAN) $(SLICE_LAYERS)
+# The banks' clock pins are planned 0.2 ns ahead of the registers' mean.
+SLICE_PLACEMENT := PLACE_DENSITY=0.80 AREA_PER_PERIOD=20 MACRO_CLOCK_LEAD=0.2 CAP_MARGIN=0 SLEW_MARGIN=0 $(SLICE_SCAN) $(SLICE_LAYERS)
 
 # CELLS FOR REPAIR
 # Repair and the tree add buffers, sizes and delay cells only. Latches, tristates, the bus keeper and the
@@ -52,11 +52,12 @@ SLICE_HOLD := LIB_FAST="$(SLICE_FAST_LIBS)" HOLD_MARGIN=0.05 BANK_HOLD_MARGIN=0.
 # CLOCK TREE
 # Leaves drive at most 8 pins, the Liberty fanout limit. The tree aims well under the grade's 0.5 ns so that
 # clock pins stay sharp at the typical corner too. The banks' clock buffers are placed at their pins and
-# clocked 0.3 ns ahead of the registers' mean. The tree is built of buffers up to sg13g2_buf_8: with
-# sg13g2_buf_16 as well it took a fifth more power for the same slew at the pins.
+# clocked 0.2 ns ahead of the registers' mean, which the routed wires took to 0.4 ns and more at 0.3. The tree
+# is built of buffers up to sg13g2_buf_8: with sg13g2_buf_16 as well it took a fifth more power for the same
+# slew at the pins.
 SLICE_CTS := CTS_CLUSTER_SIZE=8 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.3 TRUNK_LAYERS=Metal4-Metal5 \
     CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" \
-    MACRO_CLOCK_LEAD=0.3 PORT_BUFFER=sg13g2_buf_8 \
+    MACRO_CLOCK_LEAD=0.2 PORT_BUFFER=sg13g2_buf_8 \
     SETUP_MARGIN=0.1 CAP_MARGIN=0 SLEW_MARGIN=0 \
     $(SLICE_HOLD) $(SLICE_WIRES) $(SLICE_DONT_USE) $(SLICE_LAYERS)
 

@@ -362,7 +362,9 @@ foreach library $::env(LIB_SLOW) {
     if {[string match *spc_slice* [file tail $library]]} { set slice_latency [view_latency $library] }
 }
 set ::clock_tree_built 1
-proc register_mean {} { mean_clock_arrival clk_core $::balance_corner }
+# The estimates read the top's register trees earlier than the routed, extracted wires do, so the registers'
+# mean is taken later by the allowance that the settings give.
+proc register_mean {} { expr {[mean_clock_arrival clk_core $::balance_corner] + $::env(REGISTER_TREE_ALLOWANCE)} }
 proc delay_ahead {inst cell {pin A}} {
     lassign [box $inst] x y
     set new [buffer_ahead [list [$inst findITerm $pin]] $cell [list $x $y] clock_trim]
