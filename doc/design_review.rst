@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, and rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown. No requirement was eased.
+The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown, and rows P11 to P20 from a second review of the measures that changed after it, whose reviewer also had the interface notes. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,53 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - low
      - The column now says what it counts.
      - ``make power-breakdown``
+   * - P11
+     - K1 written as a compare with the hop count would skip columns again at every wrap of the 14-bit count, 131 ms apart, and corrupt 63 hops of complete lags.
+     - high
+     - The RTL already ends K1 with a flag that a start or restart clears and hop 63 sets; the plan now says so.
+     - bench runs (complete lags against the model from hop 63 on, restarts in ``enable``, ``framing``, ``resets``); the wrap itself is not simulated
+   * - P12
+     - The frame pin register's gate takes ``frame_valid`` and the event port register's gate the take, against the plan's rule that enables come from registered state.
+     - high
+     - Kept: each register loads only with its port's valid or take. The plan states it, and sign-off's port budgets judge the gates' earlier clock pins.
+     - sign-off slack and port budgets at the top (release 1.2 record)
+   * - P13
+     - The exception on ``bc_kernel`` was given for a start only, though a restart clears the flags too, and a slice cannot see starts.
+     - medium
+     - The interface notes give it for a start or restart, in terms of the slots that had no column 0 since the last ``bc_clear``.
+     - interface notes; slice bench
+   * - P14
+     - The plan left the noise banks' read skip out and also made it, and a beat without a read had no stated parity.
+     - medium
+     - The skip stays and is stated: such a beat keeps its issue and write-back cycles. The list of measures left out names only the unchanged writes.
+     - RTL assertions on both noise banks (one access a cycle); bench runs
+   * - P15
+     - ``make timing-compare-top`` fails on ``event_ready``, whose pairs read 0.061 ns apart.
+     - medium
+     - Listed in signoff/pending with the cause (the port budget's reference register, picked among all registers by sign-off's timer and among edge-triggered ones by the layout tool); CI reports it as listed.
+     - ``make timing-compare-top``
+   * - P16
+     - Hold is compared at the fast corner and in functional mode only.
+     - medium
+     - None: the comparison asked for is hold at fast. Sign-off checks hold at every corner and mode, and flat hold runs at slow and fast.
+     - sign-off slack; ``make flat-timing``
+   * - P17
+     - Mutants of the top's power measures cannot be seen at the ports and would survive.
+     - medium
+     - Sign-off replaces mutants that a proof shows change no output; the release record gives the mutant figures of both levels.
+     - sign-off mutants at both levels
+   * - P18
+     - The plan gave a reason for opening gates in reset that the interface's asynchronous reset seemed to contradict.
+     - low
+     - Reworded: the registers reset asynchronously, and the term is for a simulation that starts with the reset low.
+     - four-state check (``make xcheck``)
+   * - P19
+     - ``reg_rdata`` after a kernel store write can mix the halves of two reads, not "the last read word".
+     - low
+     - Reworded.
+     - this plan
+   * - P20
+     - The summary of savings counted T1 but not K1.
+     - low
+     - Corrected to about 44 mW at the top total.
+     - this plan

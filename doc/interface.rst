@@ -445,7 +445,7 @@ Slice ports
 Broadcast timing, as seen at the slice inputs:
 
 - ``bc_pass_start`` in cycle P, with the set, pair, slot and half, which are read in that cycle only. The column entries of column c are on ``bc_kernel`` in cycle P + c, for c from 0 to 63, and ``bc_pass_start`` is next high in cycle P + 64 or later.
-- In hop t < 63 after a start, ``bc_kernel`` holds the entries of the last column read instead of those of column c > t. The lags that such a column adds to return with ``ret_complete`` low, so the top drops them.
+- In hop t < 63 after a start or restart, ``bc_kernel`` holds the entries of the last column read instead of those of column c > t. Such a column adds to a slot that has had no column 0 since the last ``bc_clear``, and the lags of such slots return with ``ret_complete`` low, so the top drops them.
 - The top keeps (P + ``bc_pass_slot``) of the same parity for every pass, so each bank of the accumulator is read in cycles of one parity.
 - The frame buffer half a pass reads is not written from P until 8 cycles after its last column, and the flank profile is not written from P until 8 cycles after the last column.
 - ``bc_clear`` comes only when no pass has been started for 16 cycles. A lag of a pass still in flight at a clear would return with its complete flag clear.

@@ -71,7 +71,7 @@ Hop t adds column c of each kernel into slot (t - 1 - c) mod 64. Column 63 of ho
 
 in 32-bit two's complement arithmetic. A 64-bit word holds the accumulators of one pair, the lower kernel in bits 31:0. The bank of a word is {pair[0], slot[0]} and its address is {j, pair[2:1], slot[5:1]}, 512 words in each of four 512x64 banks. With two pipes, pipe p uses banks 2p and 2p+1 only.
 
-Column 0 writes the column sum and does not read. Every other column reads the word, adds the column sums and writes it back 3 cycles after the read. Within a pass the slot steps down by one a cycle, so the bank parity alternates with the cycle parity. Between the last pass of hop t and the first of hop t+1 the slot repeats, so the sequencer waits one cycle there, and after any pause it waits a cycle if the parity has moved. The 64 columns of a pass hit 64 different slots, and successive passes differ in set or group, so no read ever meets a word whose write-back is in flight. We therefore build no bypass between write-back and capture, and assertions in the RTL check that no bank sees two accesses in a cycle and that no read address equals a write address in flight.
+Column 0 writes the column sum and does not read. Every other column reads the word, adds the column sums and writes it back 3 cycles after the read. From release 1.2 two write-backs are left out: one whose two column sums are both zero, which would store the word as it was read, and any from a column after column 0 into a slot whose flag is clear, whose word is never read before its column 0 writes it again (Slot-valid and complete flag). Within a pass the slot steps down by one a cycle, so the bank parity alternates with the cycle parity. Between the last pass of hop t and the first of hop t+1 the slot repeats, so the sequencer waits one cycle there, and after any pause it waits a cycle if the parity has moved. The 64 columns of a pass hit 64 different slots, and successive passes differ in set or group, so no read ever meets a word whose write-back is in flight. We therefore build no bypass between write-back and capture, and assertions in the RTL check that no bank sees two accesses in a cycle and that no read address equals a write address in flight.
 
 Slot-valid and complete flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +317,7 @@ Pins are placed from the data flow: frames on the notch's south edge over T next
 Clocks
 ------
 
-``clk_core`` enters on the west edge. Its trunk runs on Metal4 and Metal5 at double width and spacing to a tap at the inner corner of the L, then to the top's gating cells and to each slice's clock pin, with the legs balanced to the slice pins. Each slice carries its own trunk, on the same rule, from its pin to its gating cells. The macros' clock pins are taken from higher in the tree, about 0.3 ns ahead of the registers. Skew across the hierarchy is at most 0.7 ns over every core-clock sink, of which we budget 0.4 ns for the registers of all five blocks and 0.3 ns for the early macro clocks. The tree keeps every clock pin within the grade's 0.5 ns transition at the slow corner, and IHP's fanout limit of 8. ``clk_ctrl`` has a small tree in the register port region.
+``clk_core`` enters on the west edge. Its trunk runs on Metal4 and Metal5 at double width and spacing to a tap at the inner corner of the L, then to the top's gating cells and to each slice's clock pin, with the legs balanced to the slice pins. Each slice carries its own trunk, on the same rule, from its pin to its gating cells. The macros' clock pins are taken from higher in the tree, about 0.3 ns ahead of the registers. Skew across the hierarchy is at most 0.7 ns over every core-clock sink, of which we budget 0.4 ns for the registers of all five blocks and 0.3 ns for the early macro clocks. In release 1.2 the clock gates of the power measures spread the registers over about 0.48 ns, and the macros' lead is set at the tree's stage so that the total stays under 0.7 ns: the slice's banks at 0.2 ns there, and the top's memories at 0.12 ns with its registers' mean taken 0.11 ns later than estimated, since routing moves the top's register trees and memory branches apart by about 0.3 ns. The tree keeps every clock pin within the grade's 0.5 ns transition at the slow corner, and IHP's fanout limit of 8. ``clk_ctrl`` has a small tree in the register port region.
 
 Power
 -----
@@ -449,7 +449,7 @@ Logic whose result is dropped: a column whose entry is disabled (5.9% of columns
 Measures
 ~~~~~~~~
 
-Estimates are from the baseline's tables: a gated group saves its power times the share of edges that the gate removes, with about 1.7 uW a bit of leaf buffer for each removed edge a cycle, less about 2 uW a gate. A gate's enable comes from registered state, never from a port's ready or valid, so that no port budget pays for the gate's early clock pin. Memory savings are by sign-off's model, with the per-access figure in parentheses. The slice's saving counts four times in the top's total.
+Estimates are from the baseline's tables: a gated group saves its power times the share of edges that the gate removes, with about 1.7 uW a bit of leaf buffer for each removed edge a cycle, less about 2 uW a gate. A gate's enable comes from registered state where it can. The top's frame pin register and its event port register load only with the port's own valid or take, so their gates take those from the pins, and sign-off's port budgets (3.1 ns and 3.9 ns) judge the gates' earlier clock pins. Memory savings are by sign-off's model, with the per-access figure in parentheses. The slice's saving counts four times in the top's total.
 
 .. list-table::
    :header-rows: 1
@@ -491,13 +491,13 @@ Estimates are from the baseline's tables: a gated group saves its power times th
      - 1.8 mW
      - slower edges at the clock pins, within the grade's 0.5 ns at the slow corner; skew across the hierarchy stays within 0.7 ns
 
-Together A1 to A4 and F1, F2 come to about 8.8 mW a slice (29.8 mW) and 42 mW at the top total (137 mW), against goals of 32.8 and 152.5 mW. A1 pays only in the 63 hops after a start, which are 41% of the workload's hops. Without it, as in steady operation, the slice would save about 5.2 mW (13%) and miss its goal, while the top would save about 28 mW and reach about 151.7 mW, just under its goal.
+Together A1 to A4 and F1, F2 come to about 8.8 mW a slice (29.8 mW), and with T1 and K1 to about 44 mW at the top total (136 mW), against goals of 32.8 and 152.5 mW. A1 and K1 pay only in the 63 hops after a start or restart, which are 41% of the workload's hops. Without them, as in steady operation, the slice would save about 5.2 mW (13%) and miss its goal, while the top would save about 28 mW and reach about 151.7 mW, just under its goal.
 
 We leave out:
 
 - the kernel store as two 256x32 macros, one for the entries and one for the reserved bytes (2.1 mW at the top), since it adds a macro and about 6,000 um2 in T, which has no room near the register port,
 - each 512x64 bank as two 256x64 (1.7 mW a bank per access), which adds 0.58 mm2 and takes the L over the die plan's 7 mm2,
-- the detector's unchanged-state write (0.01 mW in this workload), the noise banks' writes and reads (under 0.02 mW), and a write register for each bank's data pins (64 flops a pipe for about 0.4 mW).
+- the detector's unchanged-state write (0.01 mW in this workload), the noise banks' unchanged writes (under 0.02 mW), and a write register for each bank's data pins (64 flops a pipe for about 0.4 mW).
 
 Timing after routing
 ~~~~~~~~~~~~~~~~~~~~
@@ -513,9 +513,9 @@ T1 and the top's memory selects are made as follows, with the function at the po
 
 - Register groups that hold in most cycles sit behind their own clock gates, which open on the group's load condition: the entries of the lag buffer, the equalizer's output buffer and the skid buffer, the pin, token and broadcast data registers, the pipeline stages of the equalizer and the detector, the record register, the event buffer's pointers and port register, the request, configuration and read data registers of the register port, the event count, the hop count and the pass broadcast.
 - The capture registers at the memories load only in the cycle after a read. The kernel store's reserved bytes, which only the register port reads, load only after a register access.
-- In hop t < 63 after a start, the kernel store is not read for a column c > t. Such a column adds to a slot whose column 0 came before the start, so its lag returns without the complete flag and the detector drops it. The slices see the last column read instead.
-- A noise bank is not read for a beat of a beam that is not seeded, since the equalizer then takes the sample as the new estimate and the equalized bins are 0. A beat 31 of the same beam still in the pipeline counts as seeding it.
+- In hop t < 63 after a start or restart, the kernel store is not read for a column c > t. Such a column adds to a slot whose column 0 came before the start, so its lag returns without the complete flag and the detector drops it. The slices see the last column read instead. A flag that a start or restart clears and hop 63 sets ends this, so the 14-bit hop count's wrap does not bring it back.
+- A noise bank is not read for a beat of a beam that is not seeded, since the equalizer then takes the sample as the new estimate and the equalized bins are 0. A beat 31 of the same beam still in the pipeline counts as seeding it. Such a beat keeps its issue and write-back cycles, so the read-modify-write rule's parity holds for it. It saves about 0.02 mW in this workload.
 
-Every gate takes ``scan_en`` as its test enable, so shifting clocks every flop. A gate in front of registers with a reset value is also open in reset, because a simulation that starts in reset clears such a register only at a clock edge. The register port's control-clock registers keep their multiplexers, since the clock tree script takes every gate as a core-clock gate. The read data register now loads only when an access completes, and its next value no longer keeps the name that release 1.1's ECO needed.
+Every gate takes ``scan_en`` as its test enable, so shifting clocks every flop. A gate in front of registers with a reset value is also open in reset. The registers reset asynchronously, but a simulation that starts with the reset already low sees no reset edge, and clears them only at a clock edge that the closed gate would hold back. The register port's control-clock registers keep their multiplexers, since the clock tree script takes every gate as a core-clock gate. The read data register now loads only when an access completes, and its next value no longer keeps the name that release 1.1's ECO needed.
 
-After a write to the kernel store or a noise bank, ``reg_rdata`` shows that memory's last read word, as before, but that word can now come from another column or beat where a read was left out. The interface gives ``reg_rdata`` only after a read, so the specified function is unchanged.
+After a write to the kernel store or a noise bank, ``reg_rdata`` shows what the memory's capture registers last took, as before, but their halves can now come from different reads where a read was left out. The interface gives ``reg_rdata`` only after a read, so the specified function is unchanged.

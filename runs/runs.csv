@@ -52,3 +52,7 @@ timing-slice-01,spc_slice,finish,0.167,0.000,0.089,,0,,cut resistances from the 
 timing-top-01,spc_top,finish,0.290,0.000,0.076,,0,,as timing-slice-01 with the corner capacitance scale at the top; sign-off slack PASS; read_data[25] flow 1.002 sign-off 1.003 ns; 34 of 50 setup pairs +0.061 ns from event_ready (reference register) and the others within 0.015 ns; hold within 0.039 ns
 slice-17,spc_slice,GDS,0.000,0.000,0.099,0,0,547381,first run of the measures (A1 to A4 and the tree without buf_16) on the flow that reads timing as sign-off: 29.17 mW and 43596 nJ (goal 32.8 and 49020); every check passes but record (the figures moved from runs/signoff.csv)
 top-17,spc_top,GDS,0.000,0.000,0.008,0,0,319053,first run of the measures (T1 and K1) with slice-17: 132.07 mW and 197359 nJ with the slices (goal 152.5 and 227840); every check passes but levels and record; own flat skew 0.756 ns at slow against 0.7 (the top's gated equalizer stages late and slice 1's banks early)
+slice-18,spc_slice,finish,0.065,0.000,0.082,,0,,banks lead 0.2 ns at the tree's stage (0.3 before): flow WNS 0.065 ns from 0.162 at the bank read capture; the slice of top-18 to top-20
+top-18,spc_top,finish,0.269,0.000,0.089,,0,,with slice-18: own flat skew 0.710 ns at slow on the flow's extraction; the top's registers read 0.2 ns later than the slices' and its memories 0.54 ns ahead of them
+top-19,spc_top,finish,0.429,0.000,0.092,,0,,the top's register mean taken 0.2 ns later at the tree's stage: flat skew 0.787 ns, the slices now 0.1 ns later than the top and the equalizer's banks 0.40 ns ahead
+top-20,spc_top,finish,0.246,0.000,0.094,,0,,register mean 0.11 ns later and the memories trimmed to 0.12 ns on the estimates: flat skew 0.661 ns at slow and 0.251 at fast on the flow's extraction
