@@ -65,6 +65,10 @@ foreach net $trunk {
     keep_on_layers [get_nets [$net getName]] $::env(TRUNK_LAYERS)
 }
 
+# The clock pin is on Metal5 at the east edge. Left free, the router took the root's net 55 um along the edge on
+# Metal4 at the pin's width before turning, so that net is kept on Metal5, the pin's own layer.
+keep_on_layers [get_nets [$root getName]] $::env(CLOCK_PIN_LAYER)-$::env(CLOCK_PIN_LAYER)
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean arrival.
 read_sdc $::env(SDC)
