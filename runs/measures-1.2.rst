@@ -115,3 +115,37 @@ Our own checks on slice-17 and top-17 passed but for the flat skew: 0.756 ns at 
      - 0.661 ns (0.251 at fast)
 
 The slice's bank read capture lost the 0.1 ns of the lead (flow WNS 0.162 to 0.065 ns). Slice-18 and top-20 then went through the whole sign-off, which also renewed ``runs/signoff.csv``; the release record gives their figures.
+
+Trunk rule in the slice
+-----------------------
+
+The recording run of slice-18 and top-20 passed both sign-offs and every own check but the trunk rule in the slice:
+
+::
+
+    FAIL spc_slice/trunk/width 4 segments under double width
+        clk_core: 0.200 um wide on Metal5 at (1618.425, 435.860)
+        clk_core: 0.200 um wide on Metal4 at (1618.940, 380.420)
+        clknet_3_0__f_clk_core: 0.200 um wide on Metal5 at (1041.980, 303.140)
+    FAIL spc_slice/trunk/spacing 2 places under double spacing on 746 trunk shapes
+        clk_core 0.275 um from bc_kernel[2] on Metal4 at (1618.940, 380.420)
+
+The tree without sg13g2_buf_16 placed its root farther from the clock pin, and the router then left the pin, on Metal5 at the east edge, northward on Metal4 for 55 um at the pin's width before turning west. The trunk now reaches 99 gates instead of 68, through 33 nets. Three attempts followed, each through the slice's flow and the trunk check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - trunk check
+   * - slice-19
+     - a sg13g2_buf_16 root, as before the measures
+     - worse: the root went 60 um farther north and the pin's net ran 120 um along the edge; setup -0.094 ns
+   * - slice-20
+     - the net from the pin to the root kept on Metal5, the pin's layer
+     - the pin's net leaves westward as in release 1.1; 2 segments and 2 places left
+   * - slice-21
+     - double-pad vias (Via3_s, Via4_s) in the trunk rule
+     - no change: the router kept Via4_YX and the same wires
+
+Slice-20 is kept. What is left are two 35 nm stubs of single-width Metal5 where a double-width wire meets a Via4, whose Metal5 pad is 0.2 um tall, and one place where a signal net passes 0.216 to 0.330 um from a trunk wire on Metal5. They stand open in signoff/pending (row ``trunk_check``).

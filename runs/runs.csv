@@ -56,3 +56,6 @@ slice-18,spc_slice,finish,0.065,0.000,0.082,,0,,banks lead 0.2 ns at the tree's 
 top-18,spc_top,finish,0.269,0.000,0.089,,0,,with slice-18: own flat skew 0.710 ns at slow on the flow's extraction; the top's registers read 0.2 ns later than the slices' and its memories 0.54 ns ahead of them
 top-19,spc_top,finish,0.429,0.000,0.092,,0,,the top's register mean taken 0.2 ns later at the tree's stage: flat skew 0.787 ns, the slices now 0.1 ns later than the top and the equalizer's banks 0.40 ns ahead
 top-20,spc_top,finish,0.246,0.000,0.094,,0,,register mean 0.11 ns later and the memories trimmed to 0.12 ns on the estimates: flat skew 0.661 ns at slow and 0.251 at fast on the flow's extraction
+slice-19,spc_slice,finish,-0.094,-0.094,0.083,,0,,trunk: root buffer sg13g2_buf_16 placed farther north; the router ran the pin's net 120 um along the edge on Metal4 at single width; rejected
+slice-20,spc_slice,finish,0.009,0.000,0.083,,0,,trunk: the pin's net kept on Metal5; it leaves the pin westward, the 55 um run is gone; 2 segments (35 nm stubs at Via4) and 2 spacing places left; kept
+slice-21,spc_slice,finish,0.009,0.000,0.083,,0,,trunk: Via3_s and Via4_s in the trunk rule; routed DEF's wires unchanged, the router kept Via4_YX; rejected
