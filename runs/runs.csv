@@ -59,3 +59,5 @@ top-20,spc_top,finish,0.246,0.000,0.094,,0,,register mean 0.11 ns later and the 
 slice-19,spc_slice,finish,-0.094,-0.094,0.083,,0,,trunk: root buffer sg13g2_buf_16 placed farther north; the router ran the pin's net 120 um along the edge on Metal4 at single width; rejected
 slice-20,spc_slice,finish,0.009,0.000,0.083,,0,,trunk: the pin's net kept on Metal5; it leaves the pin westward, the 55 um run is gone; 2 segments (35 nm stubs at Via4) and 2 spacing places left; kept
 slice-21,spc_slice,finish,0.009,0.000,0.083,,0,,trunk: Via3_s and Via4_s in the trunk rule; routed DEF's wires unchanged, the router kept Via4_YX; rejected
+top-21,spc_top,GDS,0.000,,,0,0,,with slice-20 in a first release run: sign-off electrical failed on 3 pins at 1.15 ns slew at slow (a slice output buffer that hold repair at the global route sized down to sg13g2_buf_1 on a 600 um wire); the slice's sign-off passed; run stopped
+top-22,spc_top,finish,0.363,0.000,0.083,,0,,route stage repairs slew and capacitance with 10% margins beside hold on the extracted wires: sign-off electrical, slack, clocks and crossings pass; flat skew 0.648 ns at slow and 0.232 at fast

@@ -13,11 +13,12 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_EN
 # HOLD ON ROUTED WIRES
 # The global route's estimates put the upper nets of the top's register trees about 0.1 ns late at the fast
 # corner, against the memories' branch of short trims, so hold into the memories is repaired again on the
-# extracted wires.
+# extracted wires. Slew and capacitance are repaired there too: hold repair at the global route had sized a
+# slice output's buffer down to sg13g2_buf_1 on a 600 um wire, which routed at 1.15 ns.
 extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
 read_sdc $::env(SDC)
 source flow/top/hold.tcl
-repair_hold_on_routes $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+repair_all_on_routes_with_margins $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES) $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 
 check_routing_rules $reports/route_check.rpt
 set file [open $reports/route_check.rpt]
