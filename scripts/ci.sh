@@ -71,7 +71,7 @@ step slice_views make slice-abstract
 step top_flow make top
 step top_flow_check make check-flow-top
 # The flow's routed timing beside sign-off's slack check, at sign-off's 50 worst setup and hold endpoints.
-step timing_compare_slice make timing-compare-slice
+step_listed timing_compare_slice timing_compare_slice make timing-compare-slice
 step_listed timing_compare_top timing_compare_top make timing-compare-top
 step timing_compare_fails make timing-compare-fails
 step early_slice make early-slice
