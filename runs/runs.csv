@@ -62,3 +62,4 @@ slice-21,spc_slice,finish,0.009,0.000,0.083,,0,,trunk: Via3_s and Via4_s in the 
 top-21,spc_top,GDS,0.000,,,0,0,,with slice-20 in a first release run: sign-off electrical failed on 3 pins at 1.15 ns slew at slow (a slice output buffer that hold repair at the global route sized down to sg13g2_buf_1 on a 600 um wire); the slice's sign-off passed; run stopped
 top-22,spc_top,finish,0.363,0.000,0.083,,0,,route stage repairs slew and capacitance with 10% margins beside hold on the extracted wires: sign-off electrical, slack, clocks and crossings pass; flat skew 0.648 ns at slow and 0.232 at fast
 top-23,spc_top,finish,0.282,0.000,0.032,,0,,the slice outputs' buffers kept at their size by dont_touch, without the route stage's repair on extracted wires: trunks whole, but sign-off electrical fails on scan_en's tree at 1.266 ns slew at slow; not kept
+release-1.2,both,GDS,0.000,0.000,0.122,0,0,323760,make release from a clean clone of 9595fb5 with the lock compared: spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.50 mW and 44089 nJ; top with the slices 133.47 mW and 199450 nJ; own trunk check fails at both levels; exit 2
