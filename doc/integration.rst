@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.1, the slice of run slice-15 and the top of run eco-07, which the release 1.1 run rebuilt identically, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.1 differs from release 1.0 (runs slice-15 and top-15) only inside T: the register ``EVENTS``, 300 cells, a clock branch and a longer scan chain 3. ``make integration-figures VIEWS_DIR=build/eco/views`` prints the outline, pins, supply pins and clock figures again from the views of ``make eco-views``, and ``make eco-grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.2, which its release run built from commit 9595fb5, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.2 keeps the ports, the pins and the slice's outline of release 1.1. Its T is 26.4 um narrower, since T's floorplan is sized from fewer cells after the power measures, so the L's east edge moved west by that much. ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -16,11 +16,11 @@ The origin is the die's south-west corner. The outline is the bounding box less 
    * - figure
      - value
    * - bounding box
-     - (0, 0) to (4,318.080, 2,653.560) um
+     - (0, 0) to (4,291.680, 2,653.560) um
    * - notch
-     - (1,714.560, 869.400) to (4,318.080, 2,653.560) um, 2,603.520 x 1,784.160 um
+     - (1,714.560, 869.400) to (4,291.680, 2,653.560) um, 2,577.120 x 1,784.160 um
    * - area of the L
-     - 6.813 mm2
+     - 6.790 mm2
    * - ``spc_slice`` inside it
      - 1,619.520 x 854.280 um, four times
 
@@ -133,11 +133,11 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (107 nets at the top and 32 in each slice, all compliant in ``build/eco/grade_reports/trunk_*.rpt``) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (170 nets at the top and 33 in each slice, listed in ``build/reports/trunk_*.rpt``; a few segments miss the rule, see Not signed off) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
 
 The memories' clock pins are taken from higher in the tree, so they are clocked ahead of the registers on purpose. The chip must not balance its own clock against them.
 
-Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make eco-views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
+Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
 
 .. list-table::
    :header-rows: 1
@@ -147,44 +147,44 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.009 (2.865 to 3.105) ns
-     - 1.801 (1.704 to 1.858) ns
-     - 1.191 (1.120 to 1.229) ns
+     - 3.031 (2.836 to 3.118) ns
+     - 1.871 (1.745 to 1.931) ns
+     - 1.288 (1.208 to 1.334) ns
    * - slice clock pins
-     - 1.576 to 1.667 ns
-     - 0.949 to 1.001 ns
-     - 0.637 to 0.669 ns
+     - 1.531 to 1.619 ns
+     - 0.960 to 1.015 ns
+     - 0.676 to 0.717 ns
    * - slice registers
-     - 2.753 to 3.042 ns
-     - 1.661 to 1.823 ns
-     - 1.107 to 1.197 ns
+     - 2.816 to 3.238 ns
+     - 1.741 to 1.982 ns
+     - 1.183 to 1.337 ns
    * - register skew, every level
-     - 0.352 ns
-     - 0.197 ns
-     - 0.122 ns
+     - 0.422 ns
+     - 0.241 ns
+     - 0.154 ns
    * - skew with the memory clocks
-     - 0.642 ns
-     - 0.376 ns
-     - 0.243 ns
+     - 0.598 ns
+     - 0.349 ns
+     - 0.222 ns
    * - top memories ahead of the top registers' mean
-     - 0.352 to 0.542 ns
-     - 0.220 to 0.306 ns
-     - 0.143 to 0.184 ns
+     - 0.025 to 0.174 ns
+     - 0.037 to 0.092 ns
+     - 0.029 to 0.051 ns
    * - slice memories ahead of the slice registers' mean
-     - 0.301 to 0.380 ns
-     - 0.186 to 0.228 ns
-     - 0.128 to 0.150 ns
+     - 0.246 to 0.291 ns
+     - 0.154 to 0.178 ns
+     - 0.101 to 0.119 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.324 ns
-     - 0.788 ns
-     - 0.518 ns
+     - 1.441 ns
+     - 0.873 ns
+     - 0.583 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
 
 Supplies
 --------
 
-The block has one supply, VDD at 1.2 V nominal, and VSS. Its pins are the top's TopMetal2 straps, 4.0 um wide along x at a 50.4 um step (54 VDD and 53 VSS shapes). They run from 5.28 um inside the west edge to 2 um short of the notch in the west arm and to 5.28 um short of the east edge in the south arm. The two VDD straps in the channels between the slices (y = 890.0 and 1,766.0 um) end 56.58 um short of the notch. TopMetal1 straps run across them, and each slice's TopMetal1 supply pins are joined from above by 918 TopVia2 cuts a net (864 on VDD of S2 and 891 on VSS of S3).
+The block has one supply, VDD at 1.2 V nominal, and VSS. Its pins are the top's TopMetal2 straps, 4.0 um wide along x at a 50.4 um step (54 VDD and 53 VSS shapes). They run from 5.28 um inside the west edge to 2 um short of the notch in the west arm and to 5.28 um short of the east edge in the south arm. The two VDD straps in the channels between the slices (y = 890.0 and 1,766.0 um) end 56.58 um short of the notch. TopMetal1 straps run across them, and each slice's TopMetal1 supply pins are joined from above by TopVia2 cuts.
 
 TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMetal2 at their ends or through its own rings. The block's drop was solved with every strap held at the supply over its whole length, so the chip's drop up to the straps comes on top of it.
 
@@ -197,17 +197,17 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - block
      - budget
    * - VDD
-     - 0.046%
-     - 0.101%
-     - 0.147%
+     - 0.037%
+     - 0.118%
+     - 0.155%
      - 2% (1% a level)
    * - VSS
-     - 0.037%
-     - 0.095%
-     - 0.132%
+     - 0.033%
+     - 0.079%
+     - 0.112%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.436 of the grade's limit (60% of the technology LEF's), on Metal1 at the top beside release 1.1's new cells (0.328 in release 1.0).
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.614 of the grade's limit (60% of the technology LEF's), on Metal1 at the top (0.436 in release 1.1).
 
 Resets
 ------
@@ -237,12 +237,12 @@ Register port
 
 The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit word addresses and 32-bit data. ``reg_addr``, ``reg_write`` and ``reg_wdata`` are held from the rise of ``reg_req`` until ``reg_ack`` rises. Every access is made in the core domain, and the longest waits are in the interface notes. The ``ID`` register reads 0x53504331.
 
-Release 1.1 adds ``EVENTS`` at 0x00A, the number of records taken at the event port since it was last cleared, modulo 2\ :sup:`32`. A write of any value clears it, and so does ``rst_core_n``. Release 1.0 reads 0 there, and ``ID`` is the same in both releases, so the chip's own revision tells software which release it has. The interface notes say how software keeps the count without losing records.
+From release 1.1 the block has ``EVENTS`` at 0x00A, the number of records taken at the event port since it was last cleared, modulo 2\ :sup:`32`. A write of any value clears it, and so does ``rst_core_n``. Release 1.0 reads 0 there, and ``ID`` is the same in both releases, so the chip's own revision tells software which release it has. The interface notes say how software keeps the count without losing records.
 
 Scan
 ----
 
-Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain k of S0, S1, S2 and S3 and then through the top's own segment. In chains 1, 2 and 3 a lockup latch stands between the top's ``clk_core`` and ``clk_ctrl`` flops. The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains, and patterns of a single capture leave their read and write selection untested.
+Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain k of S0, S1, S2 and S3 and then through the top's own segment. In chains 0 to 3 a lockup latch stands between the top's ``clk_core`` and ``clk_ctrl`` flops. The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains, and patterns of a single capture leave their read and write selection untested.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +252,7 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - chains
      - 8
    * - flops a chain
-     - 1,354 to 1,361, and 1,396 in chain 3 (a slice's segment 268 or 269, the top's 282 to 285, and 320 in chain 3, which holds release 1.1's 37 new flops)
+     - 1,358 to 1,364 (a slice's segment 268 or 269, the top's 286 to 289)
    * - shift clock
      - 50 ns (20 MHz) on both ``clk_core`` and ``clk_ctrl``, same phase
    * - shift
@@ -262,12 +262,12 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - ``test_mode``
      - takes both reset pins past their synchronizers, so the tester drives every register's reset
 
-The chain lengths are those of the flow's scan report of run top-15, updated by the ECO stage for chain 3, and of the slice in run slice-15 (``scripts/chain_lengths.tcl``).
+The chain lengths are those of the flow's scan reports of both levels in the release run (``scripts/chain_lengths.tcl``), and the scan flush passed through all of them.
 
 Views
 -----
 
-``make eco-views`` writes release 1.1's views to ``build/eco/views/spc_top`` and ``build/eco/views/spc_slice``, the top's from the ECO's routed top and the slice's from its release 1.0 database. ``make views`` writes release 1.0's to ``build/views``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make views`` writes release 1.2's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +320,11 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 Not signed off
 --------------
 
-Release 1.1 gives SIGNOFF PASS in full sign-off runs of the slice (slice-15), of release 1.0's top (top-15) and of the ECO's configuration (eco-07), and again under the release bars. At the changed top hold at the fast corner is +0.100 ns. The project's own checks pass on the same databases: flat skew 0.681 ns at slow against 0.7, flat timing +0.075 ns setup past the borrowing latches at slow and +0.101 ns hold at fast, clock pin slew at most 0.382 ns. The following are outside what those runs and checks judged:
+Release 1.2 gives SIGNOFF PASS at both levels in its release run, under the release bars. At the top hold at the fast corner is +0.122 ns. The project's own checks pass on the same databases but the trunk rule: flat skew 0.648 ns at slow against 0.7, flat timing +0.009 ns setup past the borrowing latches at slow and +0.122 ns hold at fast, clock pin slew at most 0.280 ns. The following are outside what those runs and checks judged, or missed:
 
-- The views, the mode SDCs and the figures above are not judged by sign-off. For release 1.1 sign-off judged the hand-off GDS, with the boundary cut to the L.
+- The clock trunk rule (Metal4 and Metal5 at double width and spacing) is missed in a few places at both levels. In each slice, two 35 nm single-width stubs of Metal5 where a trunk wire meets a Via4, and a signal wire 0.216 um from a trunk wire. At the top, two short trunk segments on Metal3 (2.16 and 5.28 um), five under double width and two places 0.295 um from VDD on Metal5.
+- The L is 26.4 um narrower at the east edge than release 1.1's, at the same pins.
+- The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
-- Flat skew is 0.681 ns at the slow corner against the 0.7 ns limit, so 19 ps are in hand.
-- The memory clock lead at the top reaches 0.542 ns at the slow corner on the equalizer's banks (0.564 ns in release 1.0), against about 0.3 ns in the plan.
-- The paths into ``u_reg_core.read_data``, release 1.0's narrowest, gained a gate in release 1.1 and were repaired with 0.4 ns more margin than the rest, since the flow reads them about 0.35 ns more optimistically than sign-off.
+- Flat skew is 0.648 ns at the slow corner against the 0.7 ns limit, so 52 ps are in hand.
+- The top's memories lead its registers by 0.025 to 0.174 ns at slow, less than the plan's 0.3 ns, and the slices' banks by 0.246 to 0.291 ns.

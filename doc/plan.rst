@@ -519,3 +519,38 @@ T1 and the top's memory selects are made as follows, with the function at the po
 Every gate takes ``scan_en`` as its test enable, so shifting clocks every flop. A gate in front of registers with a reset value is also open in reset. The registers reset asynchronously, but a simulation that starts with the reset already low sees no reset edge, and clears them only at a clock edge that the closed gate would hold back. The register port's control-clock registers keep their multiplexers, since the clock tree script takes every gate as a core-clock gate. The read data register now loads only when an access completes, and its next value no longer keeps the name that release 1.1's ECO needed.
 
 After a write to the kernel store or a noise bank, ``reg_rdata`` shows what the memory's capture registers last took, as before, but their halves can now come from different reads where a read was left out. The interface gives ``reg_rdata`` only after a read, so the specified function is unchanged.
+
+Results
+~~~~~~~
+
+Release 1.2's run (record of release 1.2) gave the slice 29.50 mW and 44,089 nJ and the top with its slices 133.47 mW and 199,450 nJ at the workload, 23.6% and 25.6% under release 1.1, with SIGNOFF PASS at both levels. The estimates stand beside the measured savings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - estimated
+     - measured
+   * - A1 and A2
+     - 3.6 and 1.1 mW a slice
+     - 4.90 mW a slice together (3.64 and 1.13 by sign-off's model of the measured duties)
+   * - A3
+     - 2.6 mW a slice
+     - 2.03 mW
+   * - A4
+     - 0.44 mW a slice
+     - 1.60 mW, with the column sums that hold with the windows
+   * - F1
+     - 0.7 mW a slice
+     - 0.04 mW, not kept: the slice had no setup slack to give
+   * - F2
+     - 0.4 mW a slice
+     - 0.65 mW, with the leaves that the gates removed
+   * - T1
+     - 6.2 mW
+     - 7.8 mW
+   * - K1
+     - 1.5 mW
+     - 1.60 mW
+
+In steady operation, without A1 and K1, the slice would draw about 33.1 mW and the top with its slices about 150 mW (estimate), so the slice's goal holds only over a workload that starts the block. Three targets of release 1.1 were missed by the release: the clock trunk rule in a few places at both levels, the outline, whose T came out 26.4 um narrower because its floorplan is sized at 60% from the cells that synthesis gives, and the flow's hold at the fast corner, 0.050 to 0.051 ns more pessimistic than sign-off's on 25 of the slice's endpoints, from the slow corner's aging derate that the flow's two-corner sessions apply at the fast corner too. Holding T's width as a setting, repairing slew on routed wires without rerouting the trunks, and a derate for each corner's library are the next steps.

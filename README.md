@@ -2,84 +2,85 @@
 
 Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic monitoring processor. Sixteen beams of 128-bin log-power frames arrive on a 64-bit stream. The block equalizes each bin against a decaying noise estimate, correlates the frames of every beam against sixteen sweep kernels over 64 hops, and reports detections as 64-bit event records. It is built on IHP SG13G2 at 128 MHz as four hardened `spc_slice` partitions and the `spc_top` around them, with 20 SRAMs, closed to a long-life grade.
 
-![Routed top of release 1.1: four slices and T in the L, the notch at the north-east](doc/layout_eco.png)
+![Routed top of release 1.2: four slices and T in the L, the notch at the north-east](doc/layout_top.png)
 
-![Routed slice: banks along the north and south edges, the logic band between them](doc/layout_slice.png)
+![Routed slice of release 1.2: banks along the north and south edges, the logic band between them](doc/layout_slice.png)
 
 ## Status
 
-Release 1.1 is commit eb3f781. It adds the register `EVENTS` (0x00A), the number of records taken at the event port since it was last cleared, as an ECO on release 1.0's routed top: the change is a patch in `eco/` that make applies to a copy of the sources, and a stage on the routed top brings it in (plan, section on release 1.1; `runs/eco-1.1.rst`). Release 1.0 (commit aeec81f) is unchanged and still builds: `make` rebuilds its databases of both levels bit for bit, then the ECO. `make release`, run on a clean checkout in which the lock check compared the locked files, gave SIGNOFF PASS under the release bars for all three configurations, in 61 minutes. Its record is `runs/release-1.1.rst`.
+Release 1.2 is commit 9595fb5. It takes release 1.1's register `EVENTS` into the sources and recovers power at the workload: clock gates on the registers that hold, no memory access whose data is not used, the window registers held on a disabled column, and a clock tree without the largest buffers (plan, section on release 1.2). The flow now reads timing as sign-off does (`make timing-compare-slice`, `make timing-compare-top`). `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, in 52 minutes. Its record is `runs/release-1.2.rst`.
 
-- `spc_slice`: **SIGNOFF PASS** (release 1.0's database, untouched).
-- `spc_top`: **SIGNOFF PASS** (release 1.0's top).
-- `spc_top_eco`: **SIGNOFF PASS** (release 1.1's top), with a frozen table against release 1.0's routed top: 300 cells added, none removed, moved or resized, 774 nets rerouted. Sign-off judged the hand-off GDS itself, with its boundary cut to the L.
-- Our own checks pass on release 1.1's top: flat timing, skew, clock pin slew, summed IR drop, current density, TopMetal2 spacing, the trunk rule, the L's area, the notch left free, equivalence of the ECO's netlist with the patched RTL, the scan flush through the changed chain and the four-state reset check.
-- Weaknesses that we know of: 5 of the 36 mutants drawn in the count's logic over three draws survive (all in the stepping of its fourth byte, which needs 2^24 records, far past what a bench run reaches; listed in `signoff/pending`); scan does not test the latch arrays' read and write selection without two-cycle patterns; a read path of release 1.0 that the ECO lengthened is held by the repair's margin on those paths, which the flow reads about 0.35 ns more optimistically than sign-off.
+- `spc_slice`: **SIGNOFF PASS**, 29.50 mW and 44,089 nJ at the workload against goals of 32.8 mW and 49,020 nJ (38.6 mW and 57,674 nJ in release 1.1).
+- `spc_top`: **SIGNOFF PASS**, 133.47 mW and 199,450 nJ with the slices against goals of 152.5 mW and 227,840 nJ (179.4 mW and 268,052 nJ in release 1.1).
+- Our own checks pass but one: the trunk rule, which fails at both levels. Flat timing, flat skew (0.648 ns at slow), clock pin slew, summed IR drop, current density, TopMetal2 spacing, the L's area, the notch left free, the scan flush through all 8 chains, the four-state check and the equivalence of both levels' final netlists pass.
+- Open, each in `signoff/pending`: the trunk rule at both levels (in the slice two 35 nm single-width stubs of Metal5 at Via4 and one signal wire 0.216 um from a trunk wire, after three attempts; at the top, trunk nets rerouted by the route stage's slew repair, which a first release run needed); T 26.4 um narrower than in release 1.1, since its floorplan is sized at 60% from fewer cells; 25 hold pairs of the slice 0.050 to 0.051 ns apart between the flow and sign-off; and 4 of the 150 mutants drawn in the event count's own configuration, which need 2^25 to 2^29 records.
+- Two of the measures pay only in the 63 hops after a start or restart, which are 41% of the workload's hops: without them, as in steady operation, the slice would draw about 33.1 mW (estimate), above its goal.
+- Weaknesses that we know of: scan does not test the latch arrays' read and write selection without two-cycle patterns; sign-off's equivalence of the slice rests on random cycles for 196 of 9,863 compare points in the return FIFO's gated lanes (our own equivalence check proves the slice's netlist in full); the flow's port budget for `event_ready` counts from another reference register than sign-off's, 0.061 ns apart.
+
+Earlier releases are built from their own commits: release 1.0 from aeec81f and release 1.1 (with its ECO on release 1.0's routed top) from eb3f781, each with `make release` on a clean checkout of that commit.
 
 ## Targets and results
 
-Release 1.0's figures come from runs slice-15 and top-15, which its release rebuilt identically; release 1.1's from run eco-07 (`runs/signoff.csv`, `runs/runs.csv`), which the release 1.1 run rebuilt identically, and from our own checks on it. Only the top changed.
+Release 1.2's figures come from its release run (`runs/release-1.2.rst`, `runs/signoff.csv`); release 1.1's from its own (`runs/release-1.1.rst`).
 
-| target | specification | release 1.0 | release 1.1 |
+| target | specification | release 1.1 | release 1.2 |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack at either level; flop-to-flop worst +0.057 ns flat, the latch arrays borrowing at most 2 ns | no negative slack; flop-to-flop worst +0.075 ns flat |
-| hold at every corner | 50 ps uncertainty | slice +0.169 slow, +0.109 fast; top +0.285 slow, +0.211 typical, +0.115 fast; flat +0.261 slow, +0.101 fast | top +0.291 slow, +0.190 typical, +0.100 fast; flat +0.218 slow, +0.101 fast |
-| throughput | at most 1,152 cycles a hop | 1,025 (bench workload) | 1,025 |
-| skew over every core-clock sink | 0.7 ns | 0.690 ns at slow, 0.395 typical, 0.260 fast (flat, 20,017 sinks) | 0.681 ns at slow, 0.392 typical, 0.268 fast (flat, 20,054 sinks) |
-| clock pin transition, both modes, every corner | 0.5 ns | 0.370 ns worst over 28,696 pins | 0.382 ns worst over 28,761 pins |
-| data transition, capacitance at 80% | 1.0 ns, 80% of Liberty | met at every corner (sign-off electrical) | met |
-| static IR drop, slice plus top | 2% a rail | VDD 0.147%, VSS 0.132% | VDD 0.147%, VSS 0.132% |
-| grid current density | 60% of the LEF's limit | at most 0.328 of that share (top Metal1) | at most 0.436 (top Metal1, beside the new cells) |
+| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack; flop-to-flop worst +0.075 ns flat | no negative slack at either level; flop-to-flop worst +0.009 ns flat, the latch arrays borrowing at most 2 ns |
+| hold at every corner | 50 ps uncertainty | top +0.291 slow, +0.190 typical, +0.100 fast; flat +0.218 slow, +0.101 fast | slice +0.138, +0.174, +0.124; top +0.256, +0.216, +0.122; flat +0.186 slow, +0.122 fast |
+| throughput | at most 1,152 cycles a hop | 1,025 | 1,025 (bench workload) |
+| skew over every core-clock sink | 0.7 ns | 0.681 ns at slow, 0.392 typical, 0.268 fast | 0.648 ns at slow, 0.366 typical, 0.232 fast (flat, 20,041 sinks) |
+| clock pin transition, both modes, every corner | 0.5 ns | 0.382 ns worst over 28,761 pins | 0.280 ns worst over 29,222 pins |
+| data transition, capacitance at 80% | 1.0 ns, 80% of Liberty | met | met at every corner (sign-off electrical) |
+| static IR drop, slice plus top | 2% a rail | VDD 0.147%, VSS 0.132% | VDD 0.155%, VSS 0.112% |
+| grid current density | 60% of the LEF's limit | at most 0.436 of that share | at most 0.614 (top Metal1) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | same |
-| clock trunks | Metal4 and Metal5, double width and spacing | met on 32 slice and 107 top trunk nets | same |
-| utilization | 62% slice, 60% top | 61.6% and 60% at the floorplan, 67% at both after placement; top cells 309,577 um2 (sign-off's 87.35% of its rows) | floorplan unchanged; top cells 314,588 um2 (87.42%) |
-| channels between slices | at most 40 um | 37.80 um | same |
-| die plan | 7 mm2 | L of 6.813 mm2 (bounding box 4,318.08 x 2,653.56 um, notch 2,603.52 x 1,784.16 um) | same outline |
+| clock trunks | Metal4 and Metal5, double width and spacing | met on 32 slice and 107 top trunk nets | **not met**: slice 2 segments under double width and 2 places under double spacing of 802 shapes; top 2 segments on Metal3, 5 under double width and 2 places of 797 shapes |
+| utilization | 62% slice, 60% top | 61.6% and 60% at the floorplan | 62% and 60% at the floorplan; slice 67.5% after placement; top cells 323,760 um2 (sign-off's 88.42% of its rows) |
+| channels between slices | at most 40 um | 37.80 um | 37.80 um |
+| die plan | 7 mm2 | L of 6.813 mm2 (bounding box 4,318.08 x 2,653.56 um) | L of 6.790 mm2 (4,291.68 x 2,653.56 um): T is 26.4 um narrower, **open** against release 1.1's outline |
 | slice outline | | 1,619.52 x 854.28 um, 1.384 mm2 | same |
-| cells | about 121,000 | 4 x 28,149 + 11,468 = 124,064 at synthesis | top 11,553 at synthesis; 18,343 placed at the top (18,043 before) |
-| mutants caught | 85% and 70% | slice 30/30 and 20/20 with its own bench, 28/30 and 19/20 by the top-level bench alone; top 30/30 and 20/20 | 30/30 and 20/20; in the count's own logic 31 of 36 over three draws |
-| coverage | 90% of lines and branches | top 99.7% and 99.2%, slice 98.6% and 99.0% | 99.7% and 99.3% |
-| equivalence of the last netlists | proved | both levels proved | the ECO's netlist against the patched RTL proved; against release 1.0's RTL it fails, as it must |
-| scan | 8 chains, flushed | slice chains of 268 to 269, top chains of 1,354 to 1,361 | chain 3 1,396 (the top's segment 283 to 320), the others unchanged |
-| power at the workload | | slice 38.6 mW, top 178.9 mW with the slices (typical corner) | top 179.4 mW |
-| ECO size | own goals | | 300 cells added (at most 1,000), 0 removed (700), 0 moved (0), 774 nets rerouted (2,850) |
+| cells | about 121,000 | 4 x 28,149 + 11,553 = 124,149 at synthesis | 4 x 28,823 + 9,555 = 124,847 at synthesis |
+| power at the workload, typical corner | release 1.2: slice 32.8 mW, top with slices 152.5 mW | slice 38.6 mW, top 179.4 mW | slice 29.50 mW (-23.6%), top 133.47 mW (-25.6%) |
+| workload energy | release 1.2: 49,020 nJ and 227,840 nJ | 57,674 nJ and 268,052 nJ | 44,089 nJ and 199,450 nJ |
+| flow's timing against sign-off's, 50 worst endpoints | within 0.05 ns (own) | read data paths 0.35 ns optimistic | top within 0.019 ns setup and 0.034 ns hold; slice setup within 0.002 ns, 25 hold pairs 0.050 to 0.051 ns apart (**open**) |
+| mutants caught | 85% and 70% | 30/30 and 20/20; in the count's logic 31 of 36 | top 29/30 and 19/20, slice 28/30 and 17/20; the count's own draw 146 of 150 |
+| coverage | 90% of lines and branches | 99.7% and 99.3% | top 99.7% and 99.3%, slice 96.6% and 96.6% |
+| equivalence of the last netlists | proved | the ECO's netlist proved | both levels' final netlists proved |
+| scan | 8 chains, flushed | chain 3 1,396, the others 1,354 to 1,361 | slice chains 268 to 269, top chains 1,358 to 1,364, all flushed |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), interface notes, integration notes, design review |
+| `doc/` | the plan (specification, floorplan, clocking, the releases' changes), interface notes, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tests/` | reference model, case generator, generated cases and faulty inputs for our own checks |
-| `tb/` | the self-checking testbench, the slice's own bench, the scan flush and the four-state bench |
+| `tb/` | the self-checking testbench, the slice's own bench, the event count's own bench, the scan flush and the four-state bench |
 | `constraints/` | SDC by level and mode, and the long-life grade script |
 | `flow/` | one script a stage for each level, with its settings |
-| `scripts/` | our own checks on the layouts and the landing script |
+| `eco/` | the ECO stage's scripts (an edit on a routed top and its repair), kept for a later ECO |
+| `scripts/` | our own checks on the layouts, the power breakdown, the timing comparison and the landing script |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `eco/` | release 1.1's change: the patch on a copy of the sources, the ECO stage's scripts and its make include |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 
 ## Building and testing
 
-The project needs the sign-off command `signoff`, which is the project's sign-off, the IHP SG13G2 kit (`PDK_ROOT`), OpenROAD-flow-scripts' IHP platform (`FLOW_HOME`), KLayout, Verilator, and the four tools listed in `tools/README.rst`, which also says which tool runs each step.
+The project needs the sign-off command `signoff`, which is the project's sign-off, the IHP SG13G2 kit (`PDK_ROOT`), OpenROAD-flow-scripts' IHP platform (`FLOW_HOME`), OpenROAD, KLayout, Verilator, and the four tools listed in `tools/README.rst`, which also says which tool runs each step.
 
 The test command is
 
     make ci
 
-which runs the bench, coverage and mutants at both levels and on release 1.1's patched copy, the flow of both levels at full size through detailed routing with its checks, the ECO stage with the equivalence of its netlist, the early sign-off, and our own netlist checks, in about 17 minutes on 15 cores. `make` builds release 1.0's databases of both levels and release 1.1's top. `make signoff` rebuilds every level and the ECO, and runs the whole sign-off of the three configurations, our checks on both tops, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make eco-mutants` draws mutants in the count's logic alone, three times. Results go to `build/`, which is never committed.
+which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants, the flow of both levels at full size through detailed routing with its checks, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, equivalence and our own netlist checks, in about 17 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` draws mutants in the event count alone, three times. Results go to `build/`, which is never committed.
 
 ## Hand-off
 
-The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. Release 1.1's views are those of `make eco-views` (`build/eco/views/LEVEL/`) and its grade reports those of `make eco-grade-reports` (`build/eco/grade_reports/`), from the changed top beside the unchanged slice. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.1's databases.
+The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.2's databases.
 
 | target | builds | result |
 |---|---|---|
-| `make views` | release 1.0's views in `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | 34 s; notch free in the top's GDS and LEF |
-| `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 11 s, or 9 minutes with the sign-off ir runs that it needs; 32 and 107 trunk nets comply, worst current density 0.257 and 0.328 of the grade's limit |
-| `make eco-views` | release 1.1's views in `build/eco/views/LEVEL/`, the same kinds of file; the top's GDS with the L-cut boundary is the one that sign-off judged | notch free in the top's GDS and LEF (release 1.1 run) |
-| `make eco-grade-reports` | `build/eco/grade_reports/`, the same reports for release 1.1 | 32 and 107 trunk nets comply, worst current density 0.257 and 0.436 of the grade's limit |
+| `make views` | the views in `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | notch free in the top's GDS and LEF |
+| `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 33 slice and 170 top trunk nets, the rule missed at both levels (above); worst current density 0.260 and 0.614 of the grade's limit |
 | `make integration-figures` | outline, notch, pins, supply pins and clock latencies of both levels, for the integration notes | under 1 s after `make views` |
 | `make notch-free-fails`, `trunk-check-fails`, `current-density-fails` | each check on a faulty input from `tests/cases/layout/`, which must fail | each fails as expected |
-
