@@ -17,7 +17,7 @@ Release 1.2 is commit 9595fb5. It takes release 1.1's register `EVENTS` into the
 - Two of the measures pay only in the 63 hops after a start or restart, which are 41% of the workload's hops: without them, as in steady operation, the slice would draw about 33.1 mW (estimate), above its goal.
 - Weaknesses that we know of: scan does not test the latch arrays' read and write selection without two-cycle patterns; sign-off's equivalence of the slice rests on random cycles for 196 of 9,863 compare points in the return FIFO's gated lanes (our own equivalence check proves the slice's netlist in full); the flow's port budget for `event_ready` counts from another reference register than sign-off's, 0.061 ns apart.
 
-Earlier releases are built from their own commits: release 1.0 from aeec81f and release 1.1 (with its ECO on release 1.0's routed top) from eb3f781, each with `make release` on a clean checkout of that commit.
+Earlier releases are built from their own commits: release 1.0 from aeec81f and release 1.1 (its ECO on release 1.0's routed top) from eb3f781. `make` on a clean checkout of such a commit rebuilds that release's databases, and `make signoff` its sign-off; its `make release` compared the locked files of its day, which the current lock has replaced.
 
 ## Targets and results
 
