@@ -166,7 +166,7 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - The plan did not say where the new flops join scan; appended after the ``clk_ctrl`` flops they would need a lockup latch, and left out they would go untested.
      - medium
      - They join chain 3 between two core-clock flops of the register port, ahead of the lockup latch. The chain report and the scan flush take the new length.
-     - ``make eco-scan`` (flush through the changed chain)
+     - ``make eco-scan`` at release 1.1's commit (flush through the changed chain)
    * - E6
      - The change loads ``event_ready``, whose budget the plan did not state, with 32 more gates.
      - low
