@@ -32,18 +32,22 @@ step() {
 
 # An own check whose miss stands in signoff/pending under its key is reported, and does not fail the landing.
 listed=0
+record_listed() {
+  local name=$1 key=$2 status=$3
+  if [ "$status" -ne 0 ] && grep -q "^$key " signoff/pending; then
+    listed=$((listed + 1))
+    echo "ci: LISTED $name, open as $key in signoff/pending"
+  else
+    record "$name" "$status"
+  fi
+}
+
 step_listed() {
   local name=$1 key=$2
   shift 2
   echo "ci: start $name"
-  if "$@" > "$LOGS/$name.log" 2>&1; then
-    record "$name" 0
-  elif grep -q "^$key " signoff/pending; then
-    listed=$((listed + 1))
-    echo "ci: LISTED $name, open as $key in signoff/pending"
-  else
-    record "$name" 1
-  fi
+  "$@" > "$LOGS/$name.log" 2>&1
+  record_listed "$name" "$key" $?
 }
 
 # FUNCTION
@@ -92,13 +96,7 @@ record function_top $?
 wait $function_slice
 record function_slice $?
 wait $count_mutants
-status=$?
-if [ "$status" -ne 0 ] && grep -q "^count_mutants " signoff/pending; then
-  listed=$((listed + 1))
-  echo "ci: LISTED count_mutants, open as count_mutants in signoff/pending"
-else
-  record count_mutants "$status"
-fi
+record_listed count_mutants count_mutants $?
 
 [ "$listed" -eq 0 ] || echo "ci: $listed listed misses, each open in signoff/pending"
 echo "ci: $passed passed, $failed failed"
