@@ -31,7 +31,12 @@ set row_height [microns [$site getHeight]]
 set slice [$db findMaster spc_slice]
 set slice_width [microns [$slice getWidth]]
 set slice_height [microns [$slice getHeight]]
-set top_width [snap [expr {($cell_area / $::env(UTILIZATION) + $memory_area) / $slice_height}] $site_width]
+set sized_width [snap [expr {($cell_area / $::env(UTILIZATION) + $memory_area) / $slice_height}] $site_width]
+set top_width $sized_width
+if {[info exists ::env(TOP_REGION_WIDTH)] && $::env(TOP_REGION_WIDTH) ne ""} {
+    set top_width [snap $::env(TOP_REGION_WIDTH) $site_width]
+}
+set top_utilization [expr {$cell_area / ($top_width * $slice_height - $memory_area)}]
 
 set margin_x [snap $::env(DIE_MARGIN) $site_width]
 set margin_y [snap $::env(DIE_MARGIN) $row_height]
@@ -101,6 +106,7 @@ puts $report "notch_um [format %.2f [expr {$die_width - $notch_x}]] x [format %.
 puts $report "l_area_mm2 [format %.3f [expr {$bounding_area - $notch_area}]] die_plan_mm2 7.000"
 puts $report "slice_um [format %.2f $slice_width] x [format %.2f $slice_height]"
 puts $report "top_region_um [format %.2f $top_width] x [format %.2f $slice_height]"
+puts $report "top_region_utilization [format %.3f $top_utilization] width_at_target_um [format %.2f $sized_width]"
 puts $report "cell_area_with_scan_um2 [format %.0f $cell_area]"
 puts $report "memory_area_with_halos_um2 [format %.0f $memory_area]"
 puts $report "channel_between_slices_um [format %.2f [expr {$slice2_y - $slice0_y - $slice_height}]]"

@@ -83,7 +83,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold comes last. Design repair sharpens the edges into the memories, and after hold repair it took the delay
 # cells at their data pins back to plain buffers.
+# The slice outputs' buffers keep their size: hold repair had sized one down to sg13g2_buf_1 on a 600 um wire.
+set slice_outputs [get_cells slice_output*]
+set_dont_touch $slice_outputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_touch $slice_outputs
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

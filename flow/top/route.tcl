@@ -13,12 +13,11 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_EN
 # HOLD ON ROUTED WIRES
 # The global route's estimates put the upper nets of the top's register trees about 0.1 ns late at the fast
 # corner, against the memories' branch of short trims, so hold into the memories is repaired again on the
-# extracted wires. Slew and capacitance are repaired there too: hold repair at the global route had sized a
-# slice output's buffer down to sg13g2_buf_1 on a 600 um wire, which routed at 1.15 ns.
+# extracted wires.
 extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
 read_sdc $::env(SDC)
 source flow/top/hold.tcl
-repair_all_on_routes_with_margins $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES) $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+repair_hold_on_routes $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES)
 
 check_routing_rules $reports/route_check.rpt
 set file [open $reports/route_check.rpt]
@@ -34,6 +33,10 @@ source flow/top/hold.tcl
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
     > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/route_hold.rpt
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout > $reports/route_electrical_worst.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 
 set summary [open $reports/route_summary.rpt w]

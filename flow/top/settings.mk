@@ -11,7 +11,9 @@ TOP_SYNTH := SYNTH_EFFORT=high \
 # Metal4 (0.48 um pitch), 368 beside the two trunk legs to S2 and S3 at double width and spacing, so the 293
 # global routes that crossed the mouth of an 80.64 um channel would take 80% of them. The die margins carry no
 # wires, since every pin enters straight into rows or channels, and keep to the slice's own 5 um.
-TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=89.76 \
+# T keeps release 1.1's width, so that the outline and every pin stay where the chip has them. With release
+# 1.2's cells that is about 57% utilization, where 60% would make T 26 um narrower.
+TOP_FLOORPLAN := UTILIZATION=0.60 TOP_REGION_WIDTH=1068.48 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=89.76 \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # MACROS
