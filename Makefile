@@ -56,10 +56,11 @@ FORCE: $(GRADED_LIBS)
 
 # STAGES
 # $(call pnr_stage,DESIGN,FLOW_DIR,STAGE,INPUT,FILES,SETTINGS): STAGE.odb from INPUT (a checkpoint or a netlist),
-# rerun when FILES, SETTINGS or the input's content change.
+# rerun when FILES, SETTINGS or the input's content change. The checkpoint itself is hashed, not its DEF, which
+# leaves out the layers and rules set on nets.
 define pnr_stage
 build/$(1)/stamps/$(3).sum: $(4) $(5) FORCE
-	@$$(call hash,$$@,$(if $(filter %.odb,$(4)),$(4:.odb=.def),$(4)) $(5),$(6) $$($(1)_ENV))
+	@$$(call hash,$$@,$(4) $(5),$(6) $$($(1)_ENV))
 
 build/$(1)/$(3).odb: build/$(1)/stamps/$(3).sum
 	@mkdir -p build/$(1)/logs build/$(1)/reports
