@@ -41,19 +41,19 @@ proc grade_current_limits {tech_lef share} {
     return $limits
 }
 
+# DERATES
+# The long-life grade's 7% aging multiplies the 5% OCV on cell delays at the slow corner, macros included,
+# which is the stricter of the two readings of "over the OCV".
+proc grade_late_cell_derate {role} {
+    expr {$role eq "slow" ? 1.05 * 1.07 : 1.05}
+}
+
 # Scripts that want only the procedures above set grade_procs_only before they source this file.
 if {[info exists ::grade_procs_only]} {
     return
 }
 
-# DERATES
-# The long-life grade's 7% aging multiplies the 5% OCV on cell delays at the slow corner, macros included,
-# which is the stricter of the two readings of "over the OCV".
-if {$::env(SIGNOFF_ROLE) eq "slow"} {
-    set grade_late_cell [expr {1.05 * 1.07}]
-} else {
-    set grade_late_cell 1.05
-}
+set grade_late_cell [grade_late_cell_derate $::env(SIGNOFF_ROLE)]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay $grade_late_cell
 set_timing_derate -early -net_delay 0.95

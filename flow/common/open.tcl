@@ -15,9 +15,14 @@ if {[info exists ::env(LIB_FAST)] && $::env(LIB_FAST) ne ""} {
     foreach library $::env(LIB_SLOW) {
         read_liberty -corner slow $library
     }
+    set slow_libraries [get_libs *]
     foreach library $::env(LIB_FAST) {
         read_liberty -corner fast $library
     }
+    set fast_libraries [lmap library [get_libs *] {
+        if {$library in $slow_libraries} continue
+        get_name $library
+    }]
 } else {
     foreach library $::env(LIB_SLOW) {
         read_liberty $library
@@ -44,6 +49,14 @@ foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
 }
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# FAST CORNER DERATE
+# The SDC's late cell derate is the slow corner's, aging included, and holds for the whole session. The fast
+# corner's libraries take that corner's own, as sign-off times it, or hold into late capture clocks reads
+# 0.05 ns short there.
+foreach library [expr {[llength $corners] ? $fast_libraries : {}}] {
+    set_timing_derate -late -cell_delay [grade_late_cell_derate fast] [get_lib_cells $library/*]
+}
 
 # CUT RESISTANCE
 # The platform's RC script gives each cut a tenth of the technology LEF's resistance (2 ohm for 20 on Via1 to
