@@ -217,6 +217,16 @@ trunk-check-fails:
 	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_metal3.def,$(SLICE_MACRO_LEFS),$(CASES_DIR)/trunk.rpt) \
 	    $(PNR) scripts/trunk_check.tcl); \
 	grep -E '^clk_core .*FAIL Metal3' $(CASES_DIR)/trunk.rpt || { echo "the report does not fail the root net"; exit 1; }
+	@env $(call trunk_env,$(SLICE),$(SLICE_FINAL_DEF),$(SLICE_MACRO_LEFS)) CASE_DEF=$(CASES_DIR)/trunk_stub.def \
+	    $(PNR) tests/cases/layout/trunk_stub.tcl > $(CASES_DIR)/trunk_stub_make.log 2>&1 \
+	    || { tail -5 $(CASES_DIR)/trunk_stub_make.log; exit 1; }
+	@$(call expect_failure,$(CASES_DIR)/trunk_stub.log,^FAIL $(SLICE)/trunk/width,\
+	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_stub.def,$(SLICE_MACRO_LEFS),$(CASES_DIR)/trunk_stub.rpt) \
+	    $(PNR) scripts/trunk_check.tcl); \
+	far=$$(sed -n 's/^stub_far //p' $(CASES_DIR)/trunk_stub_make.log); \
+	test "$$(grep -c '^    clk_core: .* wide on Metal5' $(CASES_DIR)/trunk_stub.log)" = 1 \
+	    && grep -q "^    clk_core: 0.200 um wide on Metal5 at ($$far," $(CASES_DIR)/trunk_stub.log \
+	    || { echo "the stub past the wide wire is not the one root net fault on Metal5"; exit 1; }
 
 layout-checks-fail: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
     trunk-check-fails l-area-fails

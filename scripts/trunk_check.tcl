@@ -81,6 +81,7 @@ set narrow {}
 set rules {}
 set trunk_boxes {}
 set at_pins 0
+set covered 0
 # A shape is pin access if it lies within the access distance of one pin, or if it only joins two pins that
 # stand at most three access distances apart, each of its ends within that distance of one. The top's clock
 # trims stand in rows, and the router joins neighbours on Metal3.
@@ -136,6 +137,11 @@ proc add_length {net layer length} {
     set sum [expr {[dict exists $::figures $net] && [dict exists [dict get $::figures $net] $key] ? [dict get $::figures $net $key] : 0}]
     note $net $key [expr {$sum + $length}]
 }
+proc note_width {net layer width needed_width} {
+    if {![dict exists [dict get $::figures $net] width] || $width - $needed_width < [lindex [dict get $::figures $net width] 0]} {
+        note $net width [list [expr {$width - $needed_width}] $width $needed_width $layer]
+    }
+}
 proc fault {net text} {
     dict lappend ::net_faults $net $text
 }
@@ -162,6 +168,8 @@ foreach net $trunk {
             lappend rules "$label on $layer_name: [expr {$rule eq "NULL" ? "no non-default rule" : "rule [$rule getName] below double width or spacing"}]"
         }
     }
+    set wide {}
+    set thin {}
     $iterator begin $wire
     while {[$iterator next $shape]} {
         if {[$shape isVia]} {
@@ -192,19 +200,38 @@ foreach net $trunk {
         lappend trunk_boxes [list $net $layer {*}$box]
         set width [expr {min([$shape getDX], [$shape getDY])}]
         set needed_width [expr {2 * [[$shape getTechLayer] getWidth]}]
-        if {![dict exists [dict get $figures $net] width] || $width - $needed_width < [lindex [dict get $figures $net width] 0]} {
-            note $net width [list [expr {$width - $needed_width}] $width $needed_width $layer]
+        if {$width >= $needed_width} {
+            note_width $net $layer $width $needed_width
+            dict lappend wide $layer $box
+        } else {
+            lappend thin [list $layer $box $width $needed_width]
         }
-        if {$width < $needed_width} {
-            fault $net "width"
-            lappend narrow "$label: [um $width] um wide on $layer at ([um [lindex $box 0]], [um [lindex $box 1]])"
+    }
+
+    # A narrow shape wholly inside a wide shape of its net on the same layer adds no narrow metal. The router
+    # leaves such stubs, 35 nm long, where a wide segment ends on a via.
+    foreach entry $thin {
+        lassign $entry layer box width needed_width
+        lassign $box x0 y0 x1 y1
+        set inside 0
+        foreach cover [expr {[dict exists $wide $layer] ? [dict get $wide $layer] : {}}] {
+            lassign $cover cx0 cy0 cx1 cy1
+            if {$x0 >= $cx0 && $y0 >= $cy0 && $x1 <= $cx1 && $y1 <= $cy1} { set inside 1; break }
         }
+        if {$inside} {
+            incr covered
+            continue
+        }
+        note_width $net $layer $width $needed_width
+        fault $net "width"
+        lappend narrow "$label: [um $width] um wide on $layer at ([um $x0], [um $y0])"
     }
 }
 result $level/trunk/routed [expr {![llength $unrouted]}] "[llength $unrouted] of [llength $trunk] trunk nets have no wires" $unrouted
 result $level/trunk/layers [expr {![llength $off_layer]}] \
     "[llength $off_layer] segments off $trunk_layers, $at_pins within $::env(TRUNK_ACCESS) um of a pin left out" $off_layer
-result $level/trunk/width [expr {![llength $narrow]}] "[llength $narrow] segments under double width" $narrow
+result $level/trunk/width [expr {![llength $narrow]}] \
+    "[llength $narrow] segments under double width, $covered inside a double-width shape of their net left out" $narrow
 result $level/trunk/rule [expr {![llength $rules]}] "[llength $rules] trunk layers without a double-width, double-spacing rule" $rules
 
 # SPACING
