@@ -27,6 +27,15 @@ foreach port [$block getBTerms] {
         set_dont_touch [get_cells [$inst getName]]
     }
 }
+
+# CLOCK PORT BUFFER
+# A buffer beside the clock pin drives the tree, so that the trunk leaves the edge at double width. The pin's own
+# net then stays within the router's reach of the pin, where wires keep the pin's width.
+set clock_pin [[$block findBTerm clk_core] getBBox]
+insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net clk_core \
+    -location [list [microns [expr {[$clock_pin xMin] - [dbu 8.0]}]] [microns [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]]] \
+    -buffer_name clock_port -net_name clock_port
+set_dont_touch [get_cells clock_port*]
 detailed_placement
 
 # EARLY BANK CLOCK

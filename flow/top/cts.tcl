@@ -161,6 +161,9 @@ set trunk_stages [expr {max(1, int(ceil([path_length [list $port_xy $tap]] / $::
 set last [list [expr {[lindex $tap 0] * $trunk_stages / ($trunk_stages + 1.0)}] $channel_y]
 repeat_along [list $port_xy $last] [list [$tap_cell findITerm A]] $::env(TRUNK_CELL) $trunk_stages clock_trunk
 
+# A buffer at the edge takes the pin's net, so that the trunk leaves the pin's reach at double width.
+buffer_ahead [lmap iterm [$port_net getITerms] { set iterm }] $::env(TRUNK_CELL) [list 0.0 $channel_y] clock_port
+
 # MEMORY CLOCKS
 # The memories' clock pins leave the tree before it is built and get a branch of their own from the tap, which is
 # trimmed below to lead the registers' mean.

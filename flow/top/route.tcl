@@ -8,6 +8,9 @@ set reports $::env(REPORTS)
 
 # DETAILED ROUTE
 # The router cures antenna violations at its end, with the global stage's diodes already in place.
+source flow/common/pads.tcl
+set pad_covers [cover_supply_pads [split $::env(TRUNK_LAYERS) -]]
+puts "supply pads covered [llength $pad_covers]"
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
 # HOLD ON ROUTED WIRES
@@ -18,6 +21,9 @@ extract_for_timing $::env(PLATFORM_DIR)/$::env(RCX_RULES)
 read_sdc $::env(SDC)
 source flow/top/hold.tcl
 repair_hold_on_routes $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES)
+
+puts "tapered trunk nets by round: [reroute_tapered_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) 3]"
+uncover_supply_pads $pad_covers
 
 check_routing_rules $reports/route_check.rpt
 set file [open $reports/route_check.rpt]
