@@ -57,11 +57,12 @@ from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "test_mode takes both reset pins past their synchronizers, and the tester holds them released while shifting"
 
-# Four of the eight chains end on the register port's control-clock flops, as the stitch by location leaves them.
-# scan_out is false-pathed in use and only shifts at the shared 50 ns clock.
+# The chains that hold control-clock flops end on one of them, as the stitch by location leaves them: a register
+# port flop, or the control reset synchronizer's last stage. scan_out is false-pathed in use and only shifts at
+# the shared 50 ns clock.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_ctrl.*"]
+from = ["u_reg_ctrl.*", "u_ctrl_reset.*"]
 to = ["scan_out"]
 reason = "scan_out carries the last flop of its chain, which reaches it only while shifting, when both clocks share one 50 ns edge; in use the port is false-pathed"
 
