@@ -12,6 +12,23 @@ set pad_covers [cover_supply_pads [split $::env(TRUNK_LAYERS) -]]
 puts "supply pads covered [llength $pad_covers]"
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
+# TAPERED TRUNKS
+# Trunk nets that the router wrote narrower than their rule, or off their layers, away from their pins, are
+# routed again before the repairs, which come last for timing.
+puts "tapered trunk nets by round: [reroute_tapered_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) 3]"
+
+# LIMITS AT SIGN-OFF'S CAPACITANCE
+# The routed repair below extracts at nominal capacitance and takes up slew and capacitance only where they fail
+# there, while sign-off scales the slow corner's wires by 1.12. So they are repaired first on that extraction,
+# with a margin, and the changed nets routed again.
+extract_scaled $wire_scale $::env(STAGE_OUT)_limits.spef
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(DRT_END_ITER) -verbose 0
+file delete {*}[glob -nocomplain $::env(STAGE_OUT)_limits*.spef]
+
 # REPAIR ON ROUTED WIRES
 # Setup and hold are repaired once more on the extracted wires, with the setup margin again in the clocks'
 # uncertainty, past the borrowing latches. The repair extracts at nominal capacitance, 12% under sign-off's at
@@ -20,7 +37,6 @@ with_setup_margin $::env(ROUTE_SETUP_MARGIN) {
     repair_all_on_routes $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES)
 }
 
-puts "tapered trunk nets by round: [reroute_tapered_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) 3]"
 uncover_supply_pads $pad_covers
 
 check_routing_rules $reports/route_check_drc.rpt

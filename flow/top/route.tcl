@@ -13,6 +13,11 @@ set pad_covers [cover_supply_pads [split $::env(TRUNK_LAYERS) -]]
 puts "supply pads covered [llength $pad_covers]"
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
+# TAPERED TRUNKS
+# Trunk nets that the router wrote narrower than their rule, or off their layers, away from their pins, are
+# routed again before the repairs, which come last for timing.
+puts "tapered trunk nets by round: [reroute_tapered_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) 3]"
+
 # HOLD ON ROUTED WIRES
 # The global route's estimates put the upper nets of the top's register trees about 0.1 ns late at the fast
 # corner, against the memories' branch of short trims, so hold into the memories is repaired again on the
@@ -22,7 +27,6 @@ read_sdc $::env(SDC)
 source flow/top/hold.tcl
 repair_hold_on_routes $::env(HOLD_MARGIN) $::env(PLATFORM_DIR)/$::env(RCX_RULES)
 
-puts "tapered trunk nets by round: [reroute_tapered_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) 3]"
 uncover_supply_pads $pad_covers
 
 check_routing_rules $reports/route_check.rpt
