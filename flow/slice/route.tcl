@@ -44,6 +44,9 @@ set violations [llength [regexp -all -inline -line {^\s*violation type} [read [o
 
 # ROUTED TIMING
 extract_scaled $wire_scale $::env(STAGE_OUT).spef
+
+# The port budgets' reference register is picked again from the extracted clock arrivals, as sign-off does.
+read_sdc $::env(SDC)
 source flow/slice/clocks.tcl
 clock_figures $reports/route_clocks.rpt
 report_checks -path_delay max -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
