@@ -63,3 +63,32 @@ top-21,spc_top,GDS,0.000,,,0,0,,with slice-20 in a first release run: sign-off e
 top-22,spc_top,finish,0.363,0.000,0.083,,0,,route stage repairs slew and capacitance with 10% margins beside hold on the extracted wires: sign-off electrical, slack, clocks and crossings pass; flat skew 0.648 ns at slow and 0.232 at fast
 top-23,spc_top,finish,0.282,0.000,0.032,,0,,the slice outputs' buffers kept at their size by dont_touch, without the route stage's repair on extracted wires: trunks whole, but sign-off electrical fails on scan_en's tree at 1.266 ns slew at slow; not kept
 release-1.2,both,GDS,0.000,0.000,0.122,0,0,323760,make release from a clean clone of 9595fb5 with the lock compared: spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.50 mW and 44089 nJ; top with the slices 133.47 mW and 199450 nJ; own trunk check fails at both levels; exit 2
+top-24,spc_top,finish,0.373,0.000,0.079,,0,,T kept at release 1.1's width (L 6.813 mm2 again); slice output buffers held through hold repair at the global route; hold-only repair on routed wires: trunks pass and sign-off electrical passes; the slice under it came from a stale checkpoint (stamps hashed the DEF); not a release figure
+slice-22,spc_slice,finish,0.009,0.000,0.083,,0,,stage stamps hash the checkpoint: identical to slice-20 (release 1.2's slice)
+top-25,spc_top,finish,0.320,0.000,0.061,,0,,with slice-22: clock_gate_root tapered beside a VSS via pad on Metal5 (5 segments under double width and 2 places 0.215 um from VSS)
+slice-23,spc_slice,finish,0.019,0.000,0.087,,0,,fast libraries take the fast corner's late derate in two-corner sessions: timing compare passes (hold within 0.043 ns); trunk 1 segment (clock pin net 44.5 um on Metal4 at the edge) and 4 places
+top-26,spc_top,finish,0.320,0.000,0.092,,0,,with slice-23: timing compare passes (setup within 0.015 ns and hold 0.000); trunk 3 segments and 2 places beside a VSS via pad
+top-27,spc_top,finish,0.320,0.000,0.092,,0,,trunk nets first in the router's order (with timing): routed DEF's trunk faults unchanged; rejected
+slice-24,spc_slice,finish,0.158,0.000,0.090,,0,,trunk nets first and the route without timing: 6 segments and 5 places; rejected
+top-28,spc_top,finish,0.036,0.000,0.062,,0,,with slice-24, trunk nets first without timing: 1 segment; setup down to 0.036 ns; rejected
+slice-25,spc_slice,finish,-0.065,-0.065,0.071,,0,,a buffer beside the clock pin drives the trunk: 0 segments and 1 place 0.416 um from VSS; setup misses on a window path
+top-29,spc_top,finish,0.349,0.000,0.097,,0,,with slice-25: the top's clock pin net on Metal4 at single width along the west edge
+slice-26,spc_slice,finish,0.091,0.000,0.072,,0,,supply via pads on Metal4 and Metal5 covered one spacing wider while routing: 1 segment and 0 places
+top-30,spc_top,finish,0.464,0.000,0.101,,0,,with slice-26, pads covered and a buffer beside the top's clock pin: 6 segments on 3 nets and 0 places
+top-31,spc_top,finish,0.303,0.000,0.033,,0,,tapered trunk nets routed again, synchronizers first in each chain's control-clock part: 10 segments and 2.6 um on Metal3 on 2 nets; chain 3 still ends on u_ctrl_reset.released; chain order reverted
+slice-27,spc_slice,finish,0.094,0.000,0.071,,0,,tapered or off-layer trunk nets routed again up to three rounds: the one tapered net routes the same each round; 1 segment of 0.15 um at a jog's Via4 beside a cover; its recording sign-off failed electrical (slice-29)
+top-32,spc_top,finish,0.484,0.000,0.066,,0,,with slice-27: trunk check passes; crossing entry for scan_out takes u_ctrl_reset.*; the slice under it failed sign-off electrical
+slice-28,spc_slice,finish,0.082,0.000,0.067,,0,,pads covered two spacings wide: trunk check passes
+top-33,spc_top,finish,0.546,0.000,0.091,,0,,with slice-28, pads covered two spacings wide: 10 segments on 2 nets; rejected with slice-28
+top-34,spc_top,route,,,,,0,,with slice-28, pads covered one spacing wide at the top: 4 nets still tapered after three rounds of rerouting; rejected
+slice-29,spc_slice,finish,0.094,0.000,0.071,,0,,slice-27's recording sign-off failed electrical on 3 pins at 1.003 ns (slow): the routed repair extracts at nominal capacitance and repairs limits only where they fail there; here slew and capacitance are repaired again on the slow-scaled extraction after it (5% margin); 1 segment
+top-35,spc_top,finish,0.491,0.000,0.047,,0,,with slice-29: 2 trunk nets tapered after three rounds
+slice-30,spc_slice,finish,-0.035,-0.035,0.069,,0,,trunk nets routed alone first with the other nets held back as special, then the rest: 1 tapered net; setup misses; rejected
+top-36,spc_top,finish,0.392,0.000,0.064,,0,,with slice-30, trunk nets routed alone first: 2 nets tapered already in the trunks' own pass; rejected
+slice-31,spc_slice,finish,-0.054,-0.054,0.072,,0,,pad covers of the pads' own size (the router keeps double spacing from obstructions): trunk check passes; setup misses on a window selector path whose launch clock runs 0.3 ns late; rejected
+top-37,spc_top,finish,0.474,0.000,0.017,,0,,with slice-31, pad covers of the pads' own size: 1 segment and 1 place 0.417 um from VDD at a corner; rejected
+slice-32,spc_slice,finish,-0.054,-0.054,0.072,,0,,as slice-31 with the reroute of tapered trunks and the slow-scaled limit repair ahead of the routed repair: same setup miss; rejected
+top-38,spc_top,finish,0.480,0.000,0.094,,0,,with slice-32: 1 net tapered after three rounds
+top-39,spc_top,finish,0.388,0.000,-0.108,,0,,slice-29 again: routing tapered clock trunks again after the hold repair left hold at -0.108 ns; the reroute moves ahead of the repairs
+slice-33,spc_slice,finish,0.094,0.000,0.071,,0,,pad covers one spacing wide; reroute of tapered trunks, then the slow-scaled limit repair, then the routed repair: sign-off electrical and slack pass; trunk 1 segment of 0.15 um; kept
+top-40,spc_top,finish,0.405,0.000,0.077,,0,,with slice-33, reroute ahead of the hold repair: sign-off electrical, slack, clocks and crossings pass; trunk 2.16 um of Metal3 on clock_gate_root5240 near a group buffer; kept
