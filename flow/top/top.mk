@@ -41,7 +41,11 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sum
 
 # LAYOUT
 TOP_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),1_floorplan,$(TOP_DIR)/synth.v,$(TOP_COMMON) $(TOP_VIEWS) $(TOP_FLOW)/floorplan.tcl,$(TOP_FLOORPLAN)))
+
+# Every stage times the slices through their views, so a stage reruns when their content changes, even where the
+# checkpoint before it stays the same.
+TOP_COMMON += $(TOP_VIEWS)
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),1_floorplan,$(TOP_DIR)/synth.v,$(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl,$(TOP_FLOORPLAN)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),2_macros,$(TOP_DIR)/1_floorplan.odb,$(TOP_COMMON) $(TOP_FLOW)/macros.tcl,$(TOP_MACRO_PLACEMENT)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),3_pins,$(TOP_DIR)/2_macros.odb,$(TOP_COMMON) $(TOP_FLOW)/pins.tcl,$(TOP_PINS)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),4_scan,$(TOP_DIR)/3_pins.odb,$(TOP_COMMON) $(TOP_FLOW)/scan.tcl,$(TOP_SCAN)))
