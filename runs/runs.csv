@@ -92,3 +92,5 @@ top-38,spc_top,finish,0.480,0.000,0.094,,0,,with slice-32: 1 net tapered after t
 top-39,spc_top,finish,0.388,0.000,-0.108,,0,,slice-29 again: routing tapered clock trunks again after the hold repair left hold at -0.108 ns; the reroute moves ahead of the repairs
 slice-33,spc_slice,finish,0.094,0.000,0.071,,0,,pad covers one spacing wide; reroute of tapered trunks, then the slow-scaled limit repair, then the routed repair: sign-off electrical and slack pass; trunk 1 segment of 0.15 um; kept
 top-40,spc_top,finish,0.405,0.000,0.077,,0,,with slice-33, reroute ahead of the hold repair: sign-off electrical, slack, clocks and crossings pass; trunk 2.16 um of Metal3 on clock_gate_root5240 near a group buffer; kept
+release-1.2-144ef81,both,GDS,0.000,0.000,0.054,0,0,315050,make release from a clean clone of 144ef81 with the lock compared: spc_slice and spc_top SIGNOFF PASS under the release bars (slice 29.15 mW; top with the slices 131.90 mW); top trunk check passed; own flat skew 0.712 ns at slow against 0.7 and the slice's trunk check failed; its top differed from the recording run's (top-40), which had been placed against older slice views; exit 2
+top-41,spc_top,finish,0.100,0.000,0.051,,0,,every top stage hashes the slices' views; memories trimmed to a lead of 0.02 ns on the estimates (0.12 before): flat skew 0.588 ns at slow; sign-off slack and electrical pass; trunk 1 segment on clock_gate_root5296; kept

@@ -13,19 +13,19 @@ spc_slice,synth_cells,28823
 spc_slice,timed_endpoints,14034
 spc_slice,wire_length_um,2.23629e+06
 spc_top,bench_hop_cycles,1025
-spc_top,cell_area_um2,317397
+spc_top,cell_area_um2,317669
 spc_top,core_area_um2,7.09086e+06
 spc_top,die_area_um2,1.14583e+07
 spc_top,excepted_endpoints,274
 spc_top,exceptions,15
-spc_top,hold_slack_ns,0.077668
+spc_top,hold_slack_ns,0.051393
 spc_top,max_delays_ns,7.8125
 spc_top,period_ns,7.8125
-spc_top,power_mw,131.905
+spc_top,power_mw,131.907
 spc_top,setup_slack_ns,0
 spc_top,synth_cells,9555
 spc_top,timed_endpoints,14873
-spc_top,wire_length_um,1.66376e+06
+spc_top,wire_length_um,1.66473e+06
 spc_top_eco,bench_hop_cycles,1025
 spc_top_eco,cell_area_um2,314588
 spc_top_eco,core_area_um2,7.09086e+06

@@ -170,7 +170,7 @@ new faulty input, a stub that runs 2 um past the wide wire, fails it.
      - 2.16 um on Metal3, on one net
      - 0.094, 0.405 ns
 
-We keep slice-33 and top-40. The covers are obstructions over each supply via's landing pad on Metal4 and Metal5,
+We kept slice-33 and top-40 for a release run (below). The covers are obstructions over each supply via's landing pad on Metal4 and Metal5,
 one spacing wider on every side, laid before detailed routing and taken off after the last repair, so that the
 trunks keep double spacing from the pads: no run with covers one spacing wide or wider had a place under double
 spacing, against 1 to 5 places without them. Trunk nets that still have wire narrower than their rule, or off Metal4 and Metal5, away from their pins,
@@ -211,3 +211,33 @@ The top's chain 3 now ends on ``u_ctrl_reset.released``, the control reset synch
 took for a crossing into ``scan_out[3]``. Putting the synchronizers first among each chain's control-clock flops
 (top-31) did not help, since that chain's control-clock part is the synchronizer alone, so the scan output's
 crossing entry now names ``u_ctrl_reset.*`` beside ``u_reg_ctrl.*``, for the same reason.
+
+Flat skew
+---------
+
+The release run of commit 144ef81 signed off both levels, but our flat skew check failed at the slow corner, and
+its top was not top-40:
+
+.. code-block:: text
+
+   FAIL skew/func/slow_1p08V_125C 0.712 ns over 20041 sinks of clk_core (at most 0.7)
+       registers 0.515 ns over 20021 sinks (budget 0.4)
+       memories add 0.198 ns, their clocks 2.927 to 3.260 ns against the registers' 3.125 to 3.639 ns (budget 0.3)
+       earliest 2.927 u_equalizer.g_bank[0].u_bank.u_macro/A_CLK
+       latest 3.639 u_slice3/g_pipe[0].u_loop.g_bank[1].capture_word[34]$_DFF_P_/CLK
+
+Only the top's floorplan hashed the slices' timing views, and its checkpoint does not change with them, so the
+top's later stages in our build had been placed against an older slice's timing; the clean build of the release
+placed it anew. Every top stage now hashes the views. The slices' clock pin buffers made their registers later,
+and the equalizer's banks, trimmed to lead the top's registers by 0.12 ns on the estimates, led them by 0.37 ns on
+the routed wires and were the earliest sinks. Trimmed to a lead of 0.02 ns (top-41), the equalizer's banks lead by
+0.20 ns at slow in the views, the kernel store and the detector's memory now trail the registers' mean by 0.09 and
+0.08 ns, the earliest sinks are the slices' own banks, and flat skew is 0.588 ns:
+
+.. code-block:: text
+
+   PASS skew/func/slow_1p08V_125C 0.588 ns over 20041 sinks of clk_core (at most 0.7)
+       memories add 0.095 ns, their clocks 3.028 to 3.419 ns against the registers' 3.122 to 3.616 ns (budget 0.3)
+
+The top's trunks then kept one tapered wrong-way jog of 0.89 um on ``clock_gate_root5296``, which the reroute did
+not mend, where the release run's top had none.
