@@ -1,9 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 9595fb5: release 1.1's event count taken into the sources, the flow reading timing as sign-off does, and the power measures of the plan's section on release 1.2. ``make release`` ran on a clean clone of that commit in which the lock check compared the locked files (0 of 55 missing or changed), with an empty build folder, on 15 cores. It rebuilt both levels from synthesis, ran the whole sign-off of both configurations under the release bars, our own checks, the grade reports and the hand-off views, in 52 minutes. It ended with exit status 2, because our trunk check failed at both levels; every other check passed.
+Release 1.2 is commit f41c69b: release 1.1's event count taken into the sources, the flow reading timing as sign-off does, the power measures of the plan's section on release 1.2, and release 1.1's outline kept. ``make release`` ran on a clean clone of that commit in which the lock check compared the locked files (0 of 55 missing or changed), with an empty build folder, on 15 cores. It rebuilt both levels from synthesis, ran the whole sign-off of both configurations under the release bars, our own checks, the grade reports and the hand-off views, in 44 minutes. It ended with exit status 2, because our trunk check failed once at each level; every other check passed.
 
-A first release run of commit 7d94403 was stopped after the slice's sign-off had passed: the top's electrical check failed on three pins at 1.15 ns of slew at slow, behind a slice output buffer that hold repair at the global route had sized down to sg13g2_buf_1 on a 600 um wire. Commit 9595fb5 adds slew and capacitance repair on the extracted wires to the top's route stage (run top-22).
+Three release runs came before it. The first, of commit 7d94403, was stopped after the slice's sign-off had passed: the top's electrical check failed on three pins at 1.15 ns of slew, behind a slice output buffer that hold repair at the global route had sized down to sg13g2_buf_1. The second, of commit 9595fb5, signed off both levels (slice 29.50 mW, top with the slices 133.47 mW) but missed three targets of release 1.1: T came out 26.4 um narrower, the trunk rule failed at both levels (the route stage's slew repair on the extracted wires, added after the first run, had rerouted trunk nets at the top), and 25 hold pairs of the slice were 0.050 to 0.051 ns apart in the timing comparison. The third, of commit 144ef81, signed off both levels too, but our flat skew check failed at 0.712 ns, since the equalizer's banks led the top's registers by 0.37 ns once the slices had clock pin buffers. The record of the outline, derate and trunk runs gives the work between the second run and this one.
 
 Verdicts
 --------
@@ -13,49 +13,53 @@ Verdicts
    SIGNOFF PASS spc_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS spc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-   goals  spc_slice  power_mw 29.503 (at most 32.8)   workload_energy_nj 44089 (at most 49020)
-          spc_top    power_mw 133.47 (at most 152.5)  workload_energy_nj 1.9945e+05 (at most 2.2784e+05)
+   goals  spc_slice  power_mw 29.153 (at most 32.8)   workload_energy_nj 43566 (at most 49020)
+          spc_top    power_mw 131.91 (at most 152.5)  workload_energy_nj 1.9712e+05 (at most 2.2784e+05)
           spc_top    bench_hop_cycles 1025 (at most 1152)
-   record spc_slice  cell_area_um2 5.5194e+05, recorded as 5.5196e+05 (runs slice-18 and top-20 recorded)
+   record both levels within 2% of runs/signoff.csv (slice-33 and top-41 recorded)
    lock   0 of 55 locked files are missing or changed
    mutants spc_slice 28 of 30 caught, 17 of 20 in control;  spc_top 29 of 30, 19 of 20
-   coverage spc_slice 96.602 % of lines, 96.629 % of branches;  spc_top 99.706 %, 99.261 %
+   coverage spc_slice 96.6 % of lines, 96.6 % of branches;  spc_top 99.7 %, 99.3 %
    equiv  spc_slice note: not a full proof: 196 of 9863 compare points rest on 20000 random cycles
-          (u_return.g_slot[0].lanes[0][40] and 195 more)
 
 Own checks
 ----------
 
 .. code-block:: text
 
-   PASS setup/func/slow_1p08V_125C worst -0.000 ns, 0.009 ns past borrowing latches
-   PASS hold/func/slow_1p08V_125C worst 0.186 ns        PASS hold/func/fast_1p32V_m40C worst 0.122 ns
-   PASS skew/func/slow_1p08V_125C 0.648 ns over 20041 sinks of clk_core (at most 0.7)
-   PASS skew/func/typ_1p20V_25C 0.366 ns                PASS skew/func/fast_1p32V_m40C 0.232 ns
-   PASS slew/func/slow_1p08V_125C 0 of 29222 clock pins over 0.5 ns, worst 0.280 ns at u_slice0/clkbuf_2_0__f__00300_/A
-   PASS ir/VDD 0.155 % (spc_slice 0.037 + spc_top 0.118)   PASS ir/VSS 0.112 % (spc_slice 0.033 + spc_top 0.079)
-   PASS spc_slice/density/Metal1 worst 0.260 of the limit  PASS spc_top/density/Metal1 worst 0.614 of the limit
+   PASS setup/func/slow_1p08V_125C worst -0.000 ns, 0.094 ns past borrowing latches
+   PASS hold/func/slow_1p08V_125C worst 0.063 ns        PASS hold/func/fast_1p32V_m40C worst 0.051 ns
+   PASS skew/func/slow_1p08V_125C 0.588 ns over 20041 sinks of clk_core (at most 0.7)
+   PASS skew/func/typ_1p20V_25C 0.373 ns                PASS skew/func/fast_1p32V_m40C 0.265 ns
+   PASS slew/func/slow_1p08V_125C 0 of 29206 clock pins over 0.5 ns, worst 0.371 ns at u_slice1/clkbuf_3_0__f_clock_port10957/A
+   PASS ir/VDD 0.114 % (spc_slice 0.035 + spc_top 0.079)   PASS ir/VSS 0.111 % (spc_slice 0.036 + spc_top 0.074)
+   PASS spc_slice/density/Metal1 worst 0.413 of the limit  PASS spc_top/density/Metal1 worst 0.369 of the limit
    PASS tm2/spc_top 0 places under 5.0 um beside TopMetal2 wider than 5.0 um over a run of more than 50.0 um
-   FAIL spc_slice/trunk/width 2 segments under double width
-   FAIL spc_slice/trunk/spacing 2 places under double spacing on 802 trunk shapes
-   FAIL spc_top/trunk/layers 2 segments off Metal4 Metal5, 1385 within 2.0 um of a pin left out
-   FAIL spc_top/trunk/width 5 segments under double width
-   FAIL spc_top/trunk/spacing 2 places under double spacing on 797 trunk shapes
-   PASS l_area: 6.790 mm2 within the die plan's 7.000 mm2
+   FAIL spc_slice/trunk/width 1 segments under double width, 1 inside a double-width shape of their net left out
+   PASS spc_slice/trunk/spacing 0 places under double spacing on 861 trunk shapes
+   FAIL spc_top/trunk/width 1 segments under double width, 1 inside a double-width shape of their net left out
+   PASS spc_top/trunk/layers 0 segments off Metal4 Metal5, 1381 within 2.0 um of a pin left out
+   PASS spc_top/trunk/spacing 0 places under double spacing on 842 trunk shapes
+   PASS l_area: 6.813 mm2 within the die plan's 7.000 mm2
    PASS notch/gds 0 shapes of spc_top inside the notch;  PASS notch/lef 0 of 357 pin and obstruction shapes enter the notch
-   PASS notch channel: 204 wires in 374 tracks;  PASS floorplan check, 0 failed (slice utilization 0.675 after placement)
+   PASS notch channel: 210 wires in 374 tracks;  PASS floorplan check, 0 failed (slice utilization 0.675 after placement)
    scan: PASS, 8 chains (slice 268 to 269, top 1358 to 1364)
    Verdict: EQUIVALENT (exit 0), both levels' final netlists against the RTL
    xcheck: PASS, control outputs known in 557 core and 139 control cycles after reset
 
-The timing comparison on the release's databases (``make timing-compare-slice``, ``make timing-compare-top``):
+The timing comparison on the release's databases (``make timing-compare-slice``, ``make timing-compare-top``, in CI
+on the same commit):
 
 .. code-block:: text
 
-   spc_slice  setup: largest difference -0.002 ns   hold: largest difference -0.051 ns   timing-compare: FAIL, 25 faults
-   spc_top    setup: largest difference +0.019 ns   hold: largest difference -0.034 ns   timing-compare: PASS
+   spc_slice  setup: largest difference -0.001 ns   hold: largest difference -0.053 ns   timing-compare: FAIL, 6 faults
+   spc_top    setup: largest difference -0.015 ns   hold: largest difference +0.000 ns   timing-compare: PASS
 
-The slice's 25 hold pairs over 0.05 ns (0.050 to 0.051 ns) are its ingress and return registers at the fast corner, late on the free-running clock. The flow times the slow and fast corners in one session, whose late cell derate is the slow corner's 1.05 x 1.07 on the fast corner's capture clock as well, where sign-off uses 1.05. They stand open in signoff/pending. The 0.35 ns of release 1.1 on the read data paths is gone: those paths are no longer among the worst, and every setup pair is within 0.019 ns.
+The slice's six hold pairs over 0.05 ns are output ports at the fast corner (``scan_out[4]``, ``scan_out[5]``,
+``ret_kernel[0]``, ``ret_kernel[1]``, ``ret_value[3]``, ``ret_value[4]``), 0.053 ns more pessimistic in the flow.
+Their output delays count from a reference register that sign-off's SDC helper picks for each corner in a run of
+its own, where the flow's two-corner sessions pick one for both. They stand open in signoff/pending. The first
+release run's 25 pairs at 0.050 to 0.051 ns, from the slow corner's aging derate on the fast corner, are gone.
 
 Release 1.1 against release 1.2
 -------------------------------
@@ -81,39 +85,39 @@ Power at the workload, typical corner, from each level's report and ``make power
      -
    * - flops and latches
      - 9.86
-     - 7.42
+     - 7.40
      - 10.25
-     - 3.85
+     - 3.89
      -
      -
    * - clock buffers and gates
      - 4.61
-     - 4.09
+     - 3.73
      - 5.36
-     - 3.97
+     - 3.82
      -
      -
    * - data buffers and gates
      - 5.35
-     - 4.12
+     - 4.14
      - 1.92
-     - 1.82
+     - 1.77
      -
      -
    * - total
      - 38.60
-     - 29.50
+     - 29.15
      - 24.97
-     - 15.45
+     - 15.29
      - 179.37
-     - 133.47
+     - 131.91
    * - workload energy
      - 57,674 nJ
-     - 44,089 nJ
+     - 43,566 nJ
      -
      -
      - 268,052 nJ
-     - 199,450 nJ
+     - 197,118 nJ
 
 .. list-table:: Power by unit, with the logic that feeds each unit (mW)
    :header-rows: 1
@@ -123,31 +127,31 @@ Power at the workload, typical corner, from each level's report and ``make power
      - 1.2
    * - slice: four banks
      - 19.19
-     - 14.22
+     - 14.19
    * - slice: pipes (windows, column sums, counters)
      - 8.62
      - 6.93
    * - slice: clock tree
      - 4.47
-     - 3.82
+     - 3.47
    * - slice: accumulator loops
      - 3.33
      - 2.76
    * - slice: frame buffer, return FIFO, ingress, flank, slot flags
      - 2.57
-     - 1.42
+     - 1.43
    * - top: equalizer
      - 6.52
-     - 4.86
+     - 4.85
    * - top: clock tree
      - 5.32
-     - 3.81
+     - 3.66
    * - top: kernel store
      - 4.90
      - 3.10
    * - top: frame input, return arbiter, register core, detector, event buffer, sequencer, broadcast
      - 7.33
-     - 2.84
+     - 2.93
 
 .. list-table:: Each measure, estimated (plan) and measured
    :header-rows: 1
@@ -185,7 +189,7 @@ Power at the workload, typical corner, from each level's report and ``make power
      - 1.60 mW
      - the kernel store, 4.43 to 2.83 mW; its reads fell from 0.830 to 0.661 of the cycles
 
-The units also carry the flow's changes between the releases (extraction, tie trees, the tree's lead), which we did not separate. A1 and K1 save only in the 63 hops after a start or restart, 41% of the workload's hops; in steady operation the slice would draw about 33.1 mW and the top with the slices about 150 mW, by these figures (estimate).
+The units also carry the flow's changes between the releases (extraction, tie trees, the tree's lead, the clock pins' buffers), which we did not separate. The measured savings of each measure come from the measure runs on commit 9595fb5's flow, before the changes of the trunk runs, which took another 0.35 mW from each slice and 1.56 mW from the top with its slices. The top's memories now trail or lead its registers by -0.09 to 0.20 ns at slow, where the plan asks 0.3 ns of lead; sign-off's slack holds with it. A1 and K1 save only in the 63 hops after a start or restart, 41% of the workload's hops; in steady operation the slice would draw about 33.1 mW and the top with the slices about 150 mW, by these figures (estimate).
 
 .. list-table:: Timing and layout
    :header-rows: 1
@@ -198,43 +202,43 @@ The units also carry the flow's changes between the releases (extraction, tie tr
      - 0, 0, 0 ns
    * - flop-to-flop setup at slow, flat
      - +0.075 ns
-     - +0.009 ns
+     - +0.094 ns
    * - hold at slow, typical, fast, slice (sign-off)
      - +0.169, +0.181, +0.109 ns
-     - +0.138, +0.174, +0.124 ns
+     - +0.195, +0.156, +0.086 ns
    * - hold at slow, typical, fast, top (sign-off)
      - +0.291, +0.190, +0.100 ns
-     - +0.256, +0.216, +0.122 ns
+     - +0.073, +0.132, +0.051 ns
    * - hold, flat, slow and fast
      - +0.218, +0.101 ns
-     - +0.186, +0.122 ns
+     - +0.063, +0.051 ns
    * - skew, flat, slow, typical, fast
      - 0.681, 0.392, 0.268 ns
-     - 0.648, 0.366, 0.232 ns
+     - 0.588, 0.373, 0.265 ns
    * - clock pin slew, worst
      - 0.382 ns
-     - 0.280 ns
+     - 0.371 ns
    * - IR drop, slice plus top, VDD and VSS
      - 0.147%, 0.132%
-     - 0.155%, 0.112%
+     - 0.114%, 0.111%
    * - current density, worst share
      - 0.257 slice, 0.436 top (Metal1)
-     - 0.260 slice, 0.614 top (Metal1)
+     - 0.413 slice, 0.369 top (Metal1)
    * - cells at synthesis, slice and top
      - 28,149 and 11,553
      - 28,823 and 9,555
    * - cells placed, slice and top
      - 34,543 and 18,343
-     - 35,580 and 18,397
+     - 35,555 and 17,390
    * - cell area, slice and top
      - 544,569 and 314,588 um2
-     - 551,935 and 323,760 um2
+     - 549,413 and 317,669 um2
    * - sign-off's utilization of the top's rows
      - 87.42%
-     - 88.42%
+     - 87.47%
    * - the L
      - 6.813 mm2, 4,318.08 x 2,653.56 um
-     - 6.790 mm2, 4,291.68 x 2,653.56 um
+     - 6.813 mm2, 4,318.08 x 2,653.56 um
    * - scan chains, slice and top
      - 268 to 269; 1,354 to 1,361 and 1,396
      - 268 to 269; 1,358 to 1,364
@@ -242,8 +246,7 @@ The units also carry the flow's changes between the releases (extraction, tie tr
 Open
 ----
 
-- The trunk rule fails at both levels (signoff/pending, rows ``trunk_check`` and ``trunk_check_top``). In the slice, two 35 nm stubs of single-width Metal5 at Via4 and one signal wire 0.216 um from a trunk wire remain after three attempts. At the top, the route stage's repair on the extracted wires, added after the first release run, rerouted trunk nets onto Metal3 and at single width; without it the scan enable's tree missed the slew limit (run top-23).
-- The top's region came out 26.4 um narrower than release 1.1's, since the floorplan sizes it at 60% from fewer cells (row ``outline``). The ports, their edges and order, and the slice are unchanged.
-- 25 of the slice's 50 worst hold pairs read 0.050 to 0.051 ns apart between the flow and sign-off (row ``timing_compare_slice``).
+- The trunk rule fails once at each level (signoff/pending, rows ``trunk_check`` and ``trunk_check_top``): in the slice a 0.15 um tapered end of single-width Metal5 at a jog of the root trunk beside a supply via, at the top a 0.89 um tapered wrong-way jog of a gate trunk on Metal5. The record of the outline, derate and trunk runs gives the attempts.
+- 6 output port hold pairs of the slice are 0.053 ns apart between the flow and sign-off, the flow the more pessimistic (row ``timing_compare_slice``): sign-off's SDC helper picks the ports' reference register for each corner in a run of its own, the flow's two-corner sessions one register for both.
 - 4 of the 150 mutants of the event count's own draw survive (row ``count_mutants``).
-- The top's own bench runs take up to 49 s each with the clock gates, over the 40 s that sign-off's help asks; sign-off's bench, gate-level and mutant checks passed within their time.
+- Sign-off's bench check of the top notes that its runs took 42 s in all, over the 40 s above which gate-level runs and mutants slow down; both passed within their time.

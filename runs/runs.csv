@@ -62,7 +62,7 @@ slice-21,spc_slice,finish,0.009,0.000,0.083,,0,,trunk: Via3_s and Via4_s in the 
 top-21,spc_top,GDS,0.000,,,0,0,,with slice-20 in a first release run: sign-off electrical failed on 3 pins at 1.15 ns slew at slow (a slice output buffer that hold repair at the global route sized down to sg13g2_buf_1 on a 600 um wire); the slice's sign-off passed; run stopped
 top-22,spc_top,finish,0.363,0.000,0.083,,0,,route stage repairs slew and capacitance with 10% margins beside hold on the extracted wires: sign-off electrical, slack, clocks and crossings pass; flat skew 0.648 ns at slow and 0.232 at fast
 top-23,spc_top,finish,0.282,0.000,0.032,,0,,the slice outputs' buffers kept at their size by dont_touch, without the route stage's repair on extracted wires: trunks whole, but sign-off electrical fails on scan_en's tree at 1.266 ns slew at slow; not kept
-release-1.2,both,GDS,0.000,0.000,0.122,0,0,323760,make release from a clean clone of 9595fb5 with the lock compared: spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.50 mW and 44089 nJ; top with the slices 133.47 mW and 199450 nJ; own trunk check fails at both levels; exit 2
+release-1.2-9595fb5,both,GDS,0.000,0.000,0.122,0,0,323760,make release from a clean clone of 9595fb5 with the lock compared: spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.50 mW and 44089 nJ; top with the slices 133.47 mW and 199450 nJ; own trunk check fails at both levels; exit 2
 top-24,spc_top,finish,0.373,0.000,0.079,,0,,T kept at release 1.1's width (L 6.813 mm2 again); slice output buffers held through hold repair at the global route; hold-only repair on routed wires: trunks pass and sign-off electrical passes; the slice under it came from a stale checkpoint (stamps hashed the DEF); not a release figure
 slice-22,spc_slice,finish,0.009,0.000,0.083,,0,,stage stamps hash the checkpoint: identical to slice-20 (release 1.2's slice)
 top-25,spc_top,finish,0.320,0.000,0.061,,0,,with slice-22: clock_gate_root tapered beside a VSS via pad on Metal5 (5 segments under double width and 2 places 0.215 um from VSS)
@@ -94,3 +94,4 @@ slice-33,spc_slice,finish,0.094,0.000,0.071,,0,,pad covers one spacing wide; rer
 top-40,spc_top,finish,0.405,0.000,0.077,,0,,with slice-33, reroute ahead of the hold repair: sign-off electrical, slack, clocks and crossings pass; trunk 2.16 um of Metal3 on clock_gate_root5240 near a group buffer; kept
 release-1.2-144ef81,both,GDS,0.000,0.000,0.054,0,0,315050,make release from a clean clone of 144ef81 with the lock compared: spc_slice and spc_top SIGNOFF PASS under the release bars (slice 29.15 mW; top with the slices 131.90 mW); top trunk check passed; own flat skew 0.712 ns at slow against 0.7 and the slice's trunk check failed; its top differed from the recording run's (top-40), which had been placed against older slice views; exit 2
 top-41,spc_top,finish,0.100,0.000,0.051,,0,,every top stage hashes the slices' views; memories trimmed to a lead of 0.02 ns on the estimates (0.12 before): flat skew 0.588 ns at slow; sign-off slack and electrical pass; trunk 1 segment on clock_gate_root5296; kept
+release-1.2,both,GDS,0.000,0.000,0.051,0,0,317669,make release from a clean clone of f41c69b with the lock compared (0 of 55 changed): spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.15 mW and 43566 nJ; top with the slices 131.91 mW and 197118 nJ; own checks pass but the trunk rule (1 segment at each level); flat skew 0.588 ns; 44 minutes; exit 2

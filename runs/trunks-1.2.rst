@@ -228,7 +228,9 @@ its top was not top-40:
 
 Only the top's floorplan hashed the slices' timing views, and its checkpoint does not change with them, so the
 top's later stages in our build had been placed against an older slice's timing; the clean build of the release
-placed it anew. Every top stage now hashes the views. The slices' clock pin buffers made their registers later,
+placed it anew. The same holds for the tops of the runs above from top-25 on, whose placement is that of the last
+run that changed the top's own inputs, so their trunk figures are those of the layout tool's routes on such a
+placement, not of a clean build. Every top stage now hashes the views. The slices' clock pin buffers made their registers later,
 and the equalizer's banks, trimmed to lead the top's registers by 0.12 ns on the estimates, led them by 0.37 ns on
 the routed wires and were the earliest sinks. Trimmed to a lead of 0.02 ns (top-41), the equalizer's banks lead by
 0.20 ns at slow in the views, the kernel store and the detector's memory now trail the registers' mean by 0.09 and
