@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.2, which its release run built from commit 9595fb5, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.2 keeps the ports, the pins and the slice's outline of release 1.1. Its T is 26.4 um narrower, since T's floorplan is sized from fewer cells after the power measures, so the L's east edge moved west by that much. ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.2, which its release run built from commit f41c69b, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.2 keeps the outline, the ports, the pins and the slice's outline of release 1.1. ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -16,11 +16,11 @@ The origin is the die's south-west corner. The outline is the bounding box less 
    * - figure
      - value
    * - bounding box
-     - (0, 0) to (4,291.680, 2,653.560) um
+     - (0, 0) to (4,318.080, 2,653.560) um
    * - notch
-     - (1,714.560, 869.400) to (4,291.680, 2,653.560) um, 2,577.120 x 1,784.160 um
+     - (1,714.560, 869.400) to (4,318.080, 2,653.560) um, 2,603.520 x 1,784.160 um
    * - area of the L
-     - 6.790 mm2
+     - 6.813 mm2
    * - ``spc_slice`` inside it
      - 1,619.520 x 854.280 um, four times
 
@@ -133,9 +133,9 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2. Its trunk runs on Metal4 and Metal5 at double width and spacing (170 nets at the top and 33 in each slice, listed in ``build/reports/trunk_*.rpt``; a few segments miss the rule, see Not signed off) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (171 nets at the top and 36 in each slice, listed in ``build/reports/trunk_*.rpt``; one segment at each level misses the rule, see Not signed off) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
 
-The memories' clock pins are taken from higher in the tree, so they are clocked ahead of the registers on purpose. The chip must not balance its own clock against them.
+The memories' clock pins are taken from higher in the tree and trimmed against the registers' mean, so the equalizer's banks are clocked ahead of the registers, and the kernel store and the detector's memory up to 0.09 ns after their mean. The chip must not balance its own clock against them.
 
 Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
 
@@ -147,37 +147,37 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.031 (2.836 to 3.118) ns
-     - 1.871 (1.745 to 1.931) ns
-     - 1.288 (1.208 to 1.334) ns
+     - 3.017 (2.908 to 3.152) ns
+     - 1.877 (1.809 to 1.959) ns
+     - 1.304 (1.248 to 1.362) ns
    * - slice clock pins
-     - 1.531 to 1.619 ns
-     - 0.960 to 1.015 ns
-     - 0.676 to 0.717 ns
+     - 1.605 to 1.714 ns
+     - 1.007 to 1.079 ns
+     - 0.712 to 0.764 ns
    * - slice registers
-     - 2.816 to 3.238 ns
-     - 1.741 to 1.982 ns
-     - 1.183 to 1.337 ns
+     - 2.820 to 3.278 ns
+     - 1.765 to 2.067 ns
+     - 1.228 to 1.445 ns
    * - register skew, every level
-     - 0.422 ns
-     - 0.241 ns
-     - 0.154 ns
+     - 0.458 ns
+     - 0.302 ns
+     - 0.218 ns
    * - skew with the memory clocks
-     - 0.598 ns
-     - 0.349 ns
-     - 0.222 ns
+     - 0.545 ns
+     - 0.356 ns
+     - 0.253 ns
    * - top memories ahead of the top registers' mean
-     - 0.025 to 0.174 ns
-     - 0.037 to 0.092 ns
-     - 0.029 to 0.051 ns
+     - -0.090 to 0.204 ns
+     - -0.028 to 0.116 ns
+     - -0.014 to 0.068 ns
    * - slice memories ahead of the slice registers' mean
-     - 0.246 to 0.291 ns
-     - 0.154 to 0.178 ns
-     - 0.101 to 0.119 ns
+     - 0.252 to 0.273 ns
+     - 0.141 to 0.177 ns
+     - 0.081 to 0.121 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.441 ns
-     - 0.873 ns
-     - 0.583 ns
+     - 1.565 ns
+     - 0.945 ns
+     - 0.629 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
 
@@ -197,17 +197,17 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - block
      - budget
    * - VDD
-     - 0.037%
-     - 0.118%
-     - 0.155%
+     - 0.035%
+     - 0.079%
+     - 0.114%
      - 2% (1% a level)
    * - VSS
-     - 0.033%
-     - 0.079%
-     - 0.112%
+     - 0.036%
+     - 0.074%
+     - 0.111%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.614 of the grade's limit (60% of the technology LEF's), on Metal1 at the top (0.436 in release 1.1).
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.413 of the grade's limit (60% of the technology LEF's), on Metal1 in the slice (0.369 at the top; 0.436 in release 1.1).
 
 Resets
 ------
@@ -320,11 +320,10 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 Not signed off
 --------------
 
-Release 1.2 gives SIGNOFF PASS at both levels in its release run, under the release bars. At the top hold at the fast corner is +0.122 ns. The project's own checks pass on the same databases but the trunk rule: flat skew 0.648 ns at slow against 0.7, flat timing +0.009 ns setup past the borrowing latches at slow and +0.122 ns hold at fast, clock pin slew at most 0.280 ns. The following are outside what those runs and checks judged, or missed:
+Release 1.2 gives SIGNOFF PASS at both levels in its release run, under the release bars. At the top hold at the fast corner is +0.051 ns. The project's own checks pass on the same databases but the trunk rule: flat skew 0.588 ns at slow against 0.7, flat timing +0.094 ns setup past the borrowing latches at slow and +0.051 ns hold at fast, clock pin slew at most 0.371 ns. The following are outside what those runs and checks judged, or missed:
 
-- The clock trunk rule (Metal4 and Metal5 at double width and spacing) is missed in a few places at both levels. In each slice, two 35 nm single-width stubs of Metal5 where a trunk wire meets a Via4, and a signal wire 0.216 um from a trunk wire. At the top, two short trunk segments on Metal3 (2.16 and 5.28 um), five under double width and two places 0.295 um from VDD on Metal5.
-- The L is 26.4 um narrower at the east edge than release 1.1's, at the same pins.
+- The clock trunk rule (Metal4 and Metal5 at double width and spacing) is missed once at each level. In each slice, a 0.15 um tapered end of single-width Metal5 at a jog of the root trunk, beside a supply via. At the top, a 0.89 um wrong-way jog of a gate trunk at single width on Metal5, near two of the gate groups' buffers.
 - The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
-- Flat skew is 0.648 ns at the slow corner against the 0.7 ns limit, so 52 ps are in hand.
-- The top's memories lead its registers by 0.025 to 0.174 ns at slow, less than the plan's 0.3 ns, and the slices' banks by 0.246 to 0.291 ns.
+- Flat hold at the fast corner is +0.051 ns, into the event buffer's write register (u_event_fifo.push_held[42]).
+- At slow the equalizer's banks lead the top's registers by 0.20 ns, less than the plan's 0.3 ns, and the kernel store and the detector's memory trail them by up to 0.09 ns; the slices' banks lead by 0.252 to 0.273 ns.

@@ -504,7 +504,7 @@ Timing after routing
 
 Before any cell is made smaller, the flow must read timing as sign-off does. At release 1.1 it read the paths into the register block's read data register about 0.35 ns more optimistically than sign-off, and a repair margin held them.
 
-Reading sign-off's own parasitics into the flow's session brought the flow's slack of those paths to sign-off's within 0.001 ns, so the wires were the cause, not the timer, the constraints or the models. There were three faults. The platform's RC script sets every cut to a tenth of the technology LEF's resistance (2 ohm where the LEF gives 20 on Via1 to Via4), so the flow's wires had about a quarter of sign-off's resistance. The top extracted at nominal capacitance for both corners, where sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. And the layout tool's own extractor read short nets 4 to 14% heavier than the extractor that sign-off runs on the same rules. The flow now restores the LEF's cut resistances, scales the top's wires by corner as the slice's, and extracts routed wires with the open extractor that sign-off uses. ``make timing-compare-slice`` and ``make timing-compare-top`` put the flow's and sign-off's slack of sign-off's 50 worst setup endpoints at the slow corner and 50 worst hold endpoints at the fast corner side by side after routing, and fail on a pair more than 0.05 ns apart. Two causes are left. The port budget of ``event_ready`` counts from a reference register that sign-off's SDC helper picks among all registers in sign-off's timer and among edge-triggered ones in the layout tool, 0.061 ns apart; at release 1.2 those paths are no longer among the 50 worst. And the flow's stages time the slow and fast corners in one session, so the slow corner's aging derate also lengthens the fast corner's capture clocks, which reads hold about 0.05 ns more pessimistically than sign-off on late registers. The records of the comparison and of release 1.2 give the report lines.
+Reading sign-off's own parasitics into the flow's session brought the flow's slack of those paths to sign-off's within 0.001 ns, so the wires were the cause, not the timer, the constraints or the models. There were three faults. The platform's RC script sets every cut to a tenth of the technology LEF's resistance (2 ohm where the LEF gives 20 on Via1 to Via4), so the flow's wires had about a quarter of sign-off's resistance. The top extracted at nominal capacitance for both corners, where sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. And the layout tool's own extractor read short nets 4 to 14% heavier than the extractor that sign-off runs on the same rules. The flow now restores the LEF's cut resistances, scales the top's wires by corner as the slice's, and extracts routed wires with the open extractor that sign-off uses. ``make timing-compare-slice`` and ``make timing-compare-top`` put the flow's and sign-off's slack of sign-off's 50 worst setup endpoints at the slow corner and 50 worst hold endpoints at the fast corner side by side after routing, and fail on a pair more than 0.05 ns apart. Three causes were left. The port budget of ``event_ready`` counts from a reference register that sign-off's SDC helper picks among all registers in sign-off's timer and among edge-triggered ones in the layout tool, 0.061 ns apart; at release 1.2 those paths are no longer among the 50 worst. The flow's stages time the slow and fast corners in one session, so the slow corner's aging derate also lengthened the fast corner's capture clocks, about 0.05 ns of hold on late registers; the fast corner's libraries now take that corner's own derate. In such a session the SDC helper also picks one reference register for both corners where sign-off picks one for each, which reads the slice's output ports' hold 0.053 ns more pessimistically. The records of the comparison and of release 1.2 give the report lines.
 
 Measures at the top
 ~~~~~~~~~~~~~~~~~~~
@@ -523,7 +523,7 @@ After a write to the kernel store or a noise bank, ``reg_rdata`` shows what the 
 Results
 ~~~~~~~
 
-Release 1.2's run (record of release 1.2) gave the slice 29.50 mW and 44,089 nJ and the top with its slices 133.47 mW and 199,450 nJ at the workload, 23.6% and 25.6% under release 1.1, with SIGNOFF PASS at both levels. The estimates stand beside the measured savings:
+Release 1.2's run (record of release 1.2) gave the slice 29.15 mW and 43,566 nJ and the top with its slices 131.91 mW and 197,118 nJ at the workload, 24.5% and 26.5% under release 1.1, with SIGNOFF PASS at both levels. The estimates stand beside the savings measured in the measure runs:
 
 .. list-table::
    :header-rows: 1
@@ -553,4 +553,4 @@ Release 1.2's run (record of release 1.2) gave the slice 29.50 mW and 44,089 nJ 
      - 1.5 mW
      - 1.60 mW
 
-In steady operation, without A1 and K1, the slice would draw about 33.1 mW and the top with its slices about 150 mW (estimate), so the slice's goal holds only over a workload that starts the block. Three targets of release 1.1 were missed by the release: the clock trunk rule in a few places at both levels, the outline, whose T came out 26.4 um narrower because its floorplan is sized at 60% from the cells that synthesis gives, and the flow's hold at the fast corner, 0.050 to 0.051 ns more pessimistic than sign-off's on 25 of the slice's endpoints, from the slow corner's aging derate that the flow's two-corner sessions apply at the fast corner too. Holding T's width as a setting, repairing slew on routed wires without rerouting the trunks, and a derate for each corner's library are the next steps.
+In steady operation, without A1 and K1, the slice would draw about 33.1 mW and the top with its slices about 150 mW (estimate), so the slice's goal holds only over a workload that starts the block. A first release run missed three targets of release 1.1: the outline, since T's floorplan was sized at 60% from the cells that synthesis gives, the clock trunk rule in a few places at both levels, and the flow's hold at the fast corner on 25 of the slice's endpoints. T now keeps release 1.1's width as a setting (56.8% utilization at the floorplan), the fast corner's libraries take that corner's derate in the flow's two-corner sessions, and the trunks are routed with the supply vias' pads covered, a buffer beside each clock pin and a second route of tapered trunk nets. With the slices' clock pin buffers the top's memories are trimmed to a lead of 0.02 ns on the estimates, which keeps flat skew at 0.588 ns, and two of them now trail the top's registers by up to 0.09 ns at slow. One trunk segment at each level still misses the rule, and 6 output ports of the slice read hold 0.053 ns apart between the flow and sign-off, which picks the ports' reference register for each corner alone (record of the outline, derate and trunk runs).
