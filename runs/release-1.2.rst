@@ -1,6 +1,8 @@
 Release 1.2
 ===========
 
+Release 1.2 is not signed off. Sign-off passed at both levels, but our trunk check fails once at each level, and the design counts as signed off only when sign-off and every one of our checks pass. Release 1.1 (eb3f781) is the last release whose hierarchy passed sign-off and all of our checks.
+
 Release 1.2 is commit f41c69b: release 1.1's event count taken into the sources, the flow reading timing as sign-off does, the power measures of the plan's section on release 1.2, and release 1.1's outline kept. ``make release`` ran on a clean clone of that commit in which the lock check compared the locked files (0 of 55 missing or changed), with an empty build folder, on 15 cores. It rebuilt both levels from synthesis, ran the whole sign-off of both configurations under the release bars, our own checks, the grade reports and the hand-off views, in 44 minutes. It ended with exit status 2, because our trunk check failed once at each level; every other check passed.
 
 Three release runs came before it. The first, of commit 7d94403, was stopped after the slice's sign-off had passed: the top's electrical check failed on three pins at 1.15 ns of slew, behind a slice output buffer that hold repair at the global route had sized down to sg13g2_buf_1. The second, of commit 9595fb5, signed off both levels (slice 29.50 mW, top with the slices 133.47 mW) but missed three targets of release 1.1: T came out 26.4 um narrower, the trunk rule failed at both levels (the route stage's slew repair on the extracted wires, added after the first run, had rerouted trunk nets at the top), and 25 hold pairs of the slice were 0.050 to 0.051 ns apart in the timing comparison. The third, of commit 144ef81, signed off both levels too, but our flat skew check failed at 0.712 ns, since the equalizer's banks led the top's registers by 0.37 ns once the slices had clock pin buffers. The record of the outline, derate and trunk runs gives the work between the second run and this one.

@@ -8,7 +8,9 @@ Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic
 
 ## Status
 
-Release 1.2 is commit f41c69b. It takes release 1.1's register `EVENTS` into the sources and recovers power at the workload: clock gates on the registers that hold, no memory access whose data is not used, the window registers held on a disabled column, and a clock tree without the largest buffers (plan, section on release 1.2). The flow now reads timing as sign-off does (`make timing-compare-slice`, `make timing-compare-top`), and the top keeps release 1.1's outline. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars. Its record is `runs/release-1.2.rst`; two earlier release runs, of commits 9595fb5 and 144ef81, also signed off, but the first missed the outline and more of the trunk rule, and the second our flat skew limit.
+**Release 1.2 is not signed off**: sign-off passes at both levels, but the trunk rule fails once at each level, so not every one of our checks passes. Release 1.1 (eb3f781) is the last release whose hierarchy passed sign-off and all of our checks. Release 1.2.1 is the fix release for the trunk rule and is in progress.
+
+Release 1.2 is commit f41c69b. It takes release 1.1's register `EVENTS` into the sources and recovers power at the workload: clock gates on the registers that hold, no memory access whose data is not used, the window registers held on a disabled column, and a clock tree without the largest buffers (plan, section on release 1.2). The flow now reads timing as sign-off does (`make timing-compare-slice`, `make timing-compare-top`), and the top keeps release 1.1's outline. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, with our trunk check failing at both levels. Its record is `runs/release-1.2.rst`; two earlier release runs, of commits 9595fb5 and 144ef81, also signed off, but the first missed the outline and more of the trunk rule, and the second our flat skew limit.
 
 - `spc_slice`: **SIGNOFF PASS**, 29.15 mW and 43,566 nJ at the workload against goals of 32.8 mW and 49,020 nJ (38.6 mW and 57,674 nJ in release 1.1).
 - `spc_top`: **SIGNOFF PASS**, 131.91 mW and 197,118 nJ with the slices against goals of 152.5 mW and 227,840 nJ (179.4 mW and 268,052 nJ in release 1.1).
