@@ -229,6 +229,7 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 
 # CHECKS
 include tools/checks.mk
+include tools/intent.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
