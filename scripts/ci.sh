@@ -82,9 +82,14 @@ step early_slice make early-slice
 step early_top make early-top
 step floorplan_slice make check-floorplan-slice
 step floorplan_fails make check-floorplan-fails
+step_listed floorplan_top utilization_top make check-floorplan-top
 step_listed notch_channel notch_channel make notch-channel
 step l_area make l-area TOP_FINAL_DEF=build/spc_top/9_route.def
 step l_area_fails make l-area-fails TOP_FINAL_DEF=build/spc_top/9_route.def
+
+# The benches of each level beside the locked ones, on the RTL and on the surviving mutants' patches.
+step intent_benches make intent-benches
+step intent_benches_fails make intent-benches-fails
 
 # OWN CHECKS ON THE LAST NETLISTS
 step netlist_checks make checks

@@ -119,4 +119,16 @@ check-flow-top: $(TOP_DIR)/9_route.odb
 	    else echo "PASS unmatched"; fi; \
 	    if [ $$status -ne 0 ]; then echo "check-flow-top: FAIL"; exit 1; fi; echo "check-flow-top: PASS"
 
-.PHONY: early-top notch-channel check-flow-top
+# T's utilization at the floorplan and after placement, its settings and routing layers, and the scan chains.
+check-floorplan-top: $(TOP_DIR)/4_scan.odb $(TOP_DIR)/6_place.odb
+	@failed=0; \
+	env $(spc_top_ENV) $(TOP_FLOORPLAN) $(TOP_PLACEMENT) STAGE_IN=$(TOP_DIR)/4_scan.odb CHECK_STAGE=floorplan \
+	    TARGETS=$(TOP_FLOW)/targets.tcl $(PNR) scripts/check_floorplan.tcl > $(TOP_DIR)/reports/check_floorplan.rpt 2>&1 \
+	    || failed=1; \
+	env $(spc_top_ENV) $(TOP_FLOORPLAN) $(TOP_PLACEMENT) STAGE_IN=$(TOP_DIR)/6_place.odb \
+	    TARGETS=$(TOP_FLOW)/targets.tcl $(PNR) scripts/check_floorplan.tcl >> $(TOP_DIR)/reports/check_floorplan.rpt 2>&1 \
+	    || failed=1; \
+	grep -E '^(FAIL|PASS)' $(TOP_DIR)/reports/check_floorplan.rpt; \
+	exit $$failed
+
+.PHONY: early-top notch-channel check-flow-top check-floorplan-top
