@@ -24,6 +24,45 @@ proc grade_trunk_rule {} {
     return grade_trunk
 }
 
+# Near a pin the router tapers a trunk to the pin's layer and width, so such shapes are pin access and are held
+# to no layer, width or spacing. A shape is pin access if it lies within the access distance of one pin, if its
+# net only links two pins at most three distances apart (the trims of a delay line), or if it is at most three
+# distances long with each end within the distance of a pin (the top's clock trims stand in rows, and the router
+# joins neighbours on Metal3). Pins and the shape are boxes {x0 y0 x1 y1}, in the unit of the distance.
+proc grade_trunk_pin_access {pins shape access} {
+    lassign $shape x0 y0 x1 y1
+    if {[llength $pins] == 2} {
+        lassign $pins a b
+        set gap [expr {max([lindex $a 0] - [lindex $b 2], [lindex $b 0] - [lindex $a 2],
+            [lindex $a 1] - [lindex $b 3], [lindex $b 1] - [lindex $a 3])}]
+        if {$gap <= 3 * $access} { return 1 }
+    }
+    foreach pin $pins {
+        if {[grade_within_reach $pin $x0 $y0 $x1 $y1 $access]} { return 1 }
+    }
+    if {max($x1 - $x0, $y1 - $y0) > 3 * $access} { return 0 }
+    if {$x1 - $x0 > $y1 - $y0} {
+        set y [expr {($y0 + $y1) / 2}]
+        set ends [list $x0 $y $x1 $y]
+    } else {
+        set x [expr {($x0 + $x1) / 2}]
+        set ends [list $x $y0 $x $y1]
+    }
+    foreach {x y} $ends {
+        set near 0
+        foreach pin $pins {
+            if {[grade_within_reach $pin $x $y $x $y $access]} { set near 1 }
+        }
+        if {!$near} { return 0 }
+    }
+    return 1
+}
+
+proc grade_within_reach {pin x0 y0 x1 y1 access} {
+    lassign $pin px0 py0 px1 py1
+    expr {$x0 >= $px0 - $access && $x1 <= $px1 + $access && $y0 >= $py0 - $access && $y1 <= $py1 + $access}
+}
+
 # CURRENT DENSITY
 # Grid wires and cuts carry at most 60% of the technology LEF's DCCURRENTDENSITY, in mA per um or per cut.
 set grade_current_share 0.60

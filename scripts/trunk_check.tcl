@@ -82,43 +82,16 @@ set rules {}
 set trunk_boxes {}
 set at_pins 0
 set covered 0
-# A shape is pin access if it lies within the access distance of one pin, or if it only joins two pins that
-# stand at most three access distances apart, each of its ends within that distance of one. The top's clock
-# trims stand in rows, and the router joins neighbours on Metal3.
-proc within_reach {box x0 y0 x1 y1} {
-    expr {$x0 >= [$box xMin] - $::access && $x1 <= [$box xMax] + $::access
-        && $y0 >= [$box yMin] - $::access && $y1 <= [$box yMax] + $::access}
-}
+# Which shapes are pin access is the grade's rule.
+set grade_procs_only 1
+source constraints/grade.tcl
 proc near_pin {net x0 y0 x1 y1} {
-    set boxes {}
-    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
-    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-    # A net that only links two neighbouring cells, such as the trims of a delay line, is access as a whole.
-    if {[llength $boxes] == 2} {
-        lassign $boxes a b
-        set gap [expr {max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax], [$a yMin] - [$b yMax], [$b yMin] - [$a yMax])}]
-        if {$gap <= 3 * $::access} { return 1 }
-    }
-    foreach box $boxes {
-        if {[within_reach $box $x0 $y0 $x1 $y1]} { return 1 }
-    }
-    if {max($x1 - $x0, $y1 - $y0) > 3 * $::access} { return 0 }
-    if {$x1 - $x0 > $y1 - $y0} {
-        set y [expr {($y0 + $y1) / 2}]
-        set ends [list $x0 $y $x1 $y]
-    } else {
-        set x [expr {($x0 + $x1) / 2}]
-        set ends [list $x $y0 $x $y1]
-    }
-    foreach {x y} $ends {
-        set near 0
-        foreach box $boxes {
-            if {[within_reach $box $x $y $x $y]} { set near 1 }
-        }
-        if {!$near} { return 0 }
-    }
-    return 1
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [box_of [$iterm getBBox]] }
+    foreach bterm [$net getBTerms] { lappend pins [box_of [$bterm getBBox]] }
+    grade_trunk_pin_access $pins [list $x0 $y0 $x1 $y1] $::access
 }
+proc box_of {rect} { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }
 proc via_metal {via x y} {
     set found {}
     foreach box [$via getBoxes] {
