@@ -7,15 +7,22 @@ set reports $::env(REPORTS)
 
 # DETAILED ROUTE
 # The router cures antenna violations at its end, with the global stage's diodes already in place.
-source flow/common/pads.tcl
+source flow/common/trunks.tcl
 set pad_covers [cover_supply_pads [split $::env(TRUNK_LAYERS) -]]
 puts "supply pads covered [llength $pad_covers]"
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+uncover_supply_pads $pad_covers
 
-# TAPERED TRUNKS
-# Trunk nets that the router wrote narrower than their rule, or off their layers, away from their pins, are
-# routed again before the repairs, which come last for timing.
-puts "tapered trunk nets by round: [reroute_tapered_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) 3]"
+# TRUNKS
+# The router tapers a trunk net to the layer's own width at some vias and jogs beside supply vias, and keeps no
+# setting against it. Each tapered segment gets the rule's width back where there is room, and a net with one
+# left is routed again with that place blocked (flow/common/trunks.tcl). This runs once on the detailed route,
+# while there is most room, and again after the repairs, whose routing moves some trunk nets.
+file delete $reports/route_trunks.rpt
+lassign [close_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) $::env(DRT_END_ITER) $::env(TRUNK_ROUNDS) \
+    $::env(TRUNK_CROWD) $reports/route_trunks.rpt "after the detailed route"] trunk_widened trunk_left
+set trunk_wires_routed [trunk_wires]
+set pad_covers [cover_supply_pads [split $::env(TRUNK_LAYERS) -]]
 
 # LIMITS AT SIGN-OFF'S CAPACITANCE
 # The routed repair below extracts at nominal capacitance and takes up slew and capacitance only where they fail
@@ -38,6 +45,13 @@ with_setup_margin $::env(ROUTE_SETUP_MARGIN) {
 }
 
 uncover_supply_pads $pad_covers
+set moved [changed_trunks $trunk_wires_routed]
+lassign [close_trunks [split $::env(TRUNK_LAYERS) -] $::env(TRUNK_ACCESS) $::env(DRT_END_ITER) $::env(TRUNK_ROUNDS) \
+    $::env(TRUNK_CROWD) $reports/route_trunks.rpt "after the repairs, which routed [llength $moved] trunk nets again"] \
+    trunk_widened_late trunk_left
+incr trunk_widened $trunk_widened_late
+clear_trunk_blocks
+puts "trunk segments widened $trunk_widened, trunk nets moved by the repairs [llength $moved], shapes left $trunk_left"
 
 check_routing_rules $reports/route_check_drc.rpt
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $reports/route_check_drc.rpt]]]]
@@ -59,6 +73,9 @@ set antennas [check_antennas -report_file $reports/route_antenna.rpt]
 
 set summary [open $reports/route_summary.rpt w]
 puts $summary "router_violations $violations"
+puts $summary "trunk_widened $trunk_widened"
+puts $summary "trunk_left $trunk_left"
+puts $summary "trunk_nets_moved_by_repairs [llength $moved]"
 puts $summary "antenna_violations $antennas"
 puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
