@@ -450,10 +450,20 @@ proc trim_memories {} {
     }
     set memory_cells $cells
 }
+
+# The trims stand in chains, and legalized side by side their pins leave no room for the trunk rule's width and
+# spacing into each of them, so the router reaches some on Metal2 and Metal3. Every cell of the hand-built
+# trunk keeps free sites on both sides.
+proc pad_trunk_cells {} {
+    set cells [lmap inst [[ord::get_db_block] getInsts] { if {![string match clock_* [$inst getName]]} continue; $inst getName }]
+    set_placement_padding -instances $cells -left $::env(TRUNK_CELL_PADDING) -right $::env(TRUNK_CELL_PADDING)
+}
 trim_memories
+pad_trunk_cells
 detailed_placement
 estimate_parasitics -placement
 trim_memories
+pad_trunk_cells
 detailed_placement
 estimate_parasitics -placement
 puts "balance: register mean [format %.3f [register_mean]] slices [lmap slice $slices { format %.3f [arrival [$slice getName]/clk_core] }] memories [lmap iterm $memory_pins { format %.3f [arrival [[$iterm getInst] getName]/A_CLK] }] trees [lmap root $core_roots { format %.3f [tree_mean [lindex $root 0]] }]"

@@ -61,11 +61,12 @@ TOP_HOLD := LIB_FAST="$(TOP_FAST_LIBS)" HOLD_MARGIN=0.05 MEMORY_HOLD_MARGIN=0.1
 # is taken 0.11 ns later and the memories are trimmed to a lead of 0.02 ns on the estimates. With the slices'
 # clock pin buffers the equalizer's banks came out 0.37 ns ahead of the registers' mean on the routed wires at a
 # lead of 0.12, the earliest sinks of the hierarchy, and flat skew reached 0.712 ns. Leaves drive at most 8 pins,
-# the Liberty fanout limit.
+# the Liberty fanout limit. Each cell of the hand-built trunk keeps two free sites (0.96 um) on both sides, so that
+# the trunk rule's wires reach every trim's pin on Metal4 and Metal5.
 TOP_CTS := TAP_OFFSET=10.0 LEG_OFFSET=12.0 TRUNK_STEP=400 LEG_STEP=400 TRUNK_CELL=sg13g2_buf_16 \
     LEG_CELL=sg13g2_buf_16 MEMORY_CELL=sg13g2_buf_8 CTRL_CELL=sg13g2_buf_8 TRIM_CELL=sg13g2_buf_4 \
     CTS_CLUSTER_SIZE=8 TRUNK_LAYERS=Metal4-Metal5 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.15 CLOCK_TOLERANCE=0.06 MACRO_HALO=20.0 \
-    REGISTER_TREE_ALLOWANCE=0.11 \
+    REGISTER_TREE_ALLOWANCE=0.11 TRUNK_CELL_PADDING=2 \
     MACRO_CLOCK_LEAD=0.02 CAP_MARGIN=20 SLEW_MARGIN=40 SETUP_MARGIN=0.0 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
