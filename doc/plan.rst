@@ -554,3 +554,19 @@ Release 1.2's run (record of release 1.2) gave the slice 29.15 mW and 43,566 nJ 
      - 1.60 mW
 
 In steady operation, without A1 and K1, the slice would draw about 33.1 mW and the top with its slices about 150 mW (estimate), so the slice's goal holds only over a workload that starts the block. A first release run missed three targets of release 1.1: the outline, since T's floorplan was sized at 60% from the cells that synthesis gives, the clock trunk rule in a few places at both levels, and the flow's hold at the fast corner on 25 of the slice's endpoints. T now keeps release 1.1's width as a setting (56.8% utilization at the floorplan), the fast corner's libraries take that corner's derate in the flow's two-corner sessions, and the trunks are routed with the supply vias' pads covered, a buffer beside each clock pin and a second route of tapered trunk nets. With the slices' clock pin buffers the top's memories are trimmed to a lead of 0.02 ns on the estimates, which keeps flat skew at 0.588 ns, and two of them now trail the top's registers by up to 0.09 ns at slow. One trunk segment at each level still misses the rule, and 6 output ports of the slice read hold 0.053 ns apart between the flow and sign-off, which picks the ports' reference register for each corner alone (record of the outline, derate and trunk runs).
+
+Release 1.2.1: clock trunks
+---------------------------
+
+Release 1.2.1 keeps release 1.2's function, ports, outline and targets, and builds the clock trunks so that the grade's rule holds by construction. The trunk nets are those from ``clk_core`` through buffers to the top's clock gates and to each slice's clock pin, and in each slice from its pin to its gates. Away from their pins they run on Metal4 and Metal5 at double width and double spacing.
+
+Which trunk shapes count as pin access is written once, in the grade script, and both the route stage and our trunk check read it. A shape is pin access if it lies within 2 um of one pin, if its net only links two pins at most 6 um apart (the trims of a delay line), or if it is at most 6 um long with each end within 2 um of a pin.
+
+The router tapers a trunk to the layer's own width where the full width would come within its spacing of a supply via's covered landing pad or of another wire, mostly at a wrong-way jog, and it keeps no setting against tapering. Tapered segments are whole paths written without the net's rule, so the route stage finds each narrow shape's path and writes it again at the rule's width where that metal keeps double spacing from everything on its layer. A net where that does not fit is routed again with the narrow place blocked, for at most three rounds. This runs after the detailed route and again after the repairs, which reroute a few trunk nets. At the top each cell of the hand-built trunk keeps two free sites on both sides, since trims legalized side by side left no room for the rule into one trim's pin.
+
+The record of the trunk runs of release 1.2.1 gives the cause in detail, what did not work, and four runs on changed layouts (the top against release 1.1's and release 1.2's slice views, a slice placed at a lower density, and the top against that slice).
+
+Mutants that no locked bench sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's release run left four surviving mutants in the slice and two at the top. Each now fails a bench of its own level beside the locked ones (record of the mutant survivors). Four of them change only clocks or memory accesses, which no port shows, so those benches also check the power measures of release 1.2 that the ports cannot: no bank write of an unchanged word, no gated pipe clock outside a pass or in reset, and no capture register loading without a read.

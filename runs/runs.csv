@@ -95,3 +95,7 @@ top-40,spc_top,finish,0.405,0.000,0.077,,0,,with slice-33, reroute ahead of the 
 release-1.2-144ef81,both,GDS,0.000,0.000,0.054,0,0,315050,make release from a clean clone of 144ef81 with the lock compared: spc_slice and spc_top SIGNOFF PASS under the release bars (slice 29.15 mW; top with the slices 131.90 mW); top trunk check passed; own flat skew 0.712 ns at slow against 0.7 and the slice's trunk check failed; its top differed from the recording run's (top-40), which had been placed against older slice views; exit 2
 top-41,spc_top,finish,0.100,0.000,0.051,,0,,every top stage hashes the slices' views; memories trimmed to a lead of 0.02 ns on the estimates (0.12 before): flat skew 0.588 ns at slow; sign-off slack and electrical pass; trunk 1 segment on clock_gate_root5296; kept
 release-1.2,both,GDS,0.000,0.000,0.051,0,0,317669,make release from a clean clone of f41c69b with the lock compared (0 of 55 changed): spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.15 mW and 43566 nJ; top with the slices 131.91 mW and 197118 nJ; own checks pass but the trunk rule (1 segment at each level); flat skew 0.588 ns; 44 minutes; exit 2
+trunk-01,spc_top,route,0.327,0.000,0.061,,0,,placed against release 1.1's slice views; trunk stage widened 2 segments (1 after the repairs); trunk check PASS (158 nets); flow of 6bcb341
+trunk-02,spc_top,route,0.162,0.000,0.103,,0,,placed against release 1.2's slice views; trunk stage widened 1 segment; trunk check PASS (171 nets); flow of 6bcb341
+trunk-03,spc_slice,route,-0.002,-0.002,0.057,,0,,placement density 0.72 in place of 0.80; 2 places beside supply vias blocked and the root trunk routed again twice; 15 segments widened; trunk check PASS (31 nets); setup missed by 0.002 ns in the flow at this density; flow of 6bcb341
+trunk-04,spc_top,route,0.353,0.000,0.087,,0,,placed against trunk-03's slice views; 2 places blocked and routed again once; 6 segments widened; trunk check PASS (189 nets); flow of 6bcb341
