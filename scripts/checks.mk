@@ -207,16 +207,18 @@ tm2-spacing-fails:
 	grep -qF '(0.00, 6.00) to (100.00, 10.00), 4.00 um apart' $(CASES_DIR)/tm2_spacing.log \
 	    || { echo "the place is not that of the close pair"; exit 1; }
 
-# The slice's root clock net is rerouted with a 30 um Metal3 segment away from any pin.
+# A trunk net near the slice's root is rerouted with a 30 um Metal3 segment away from any pin.
 trunk-check-fails:
 	@mkdir -p $(CASES_DIR)
 	@env $(call trunk_env,$(SLICE),$(SLICE_FINAL_DEF),$(SLICE_MACRO_LEFS)) CASE_DEF=$(CASES_DIR)/trunk_metal3.def \
 	    $(PNR) tests/cases/layout/trunk_metal3.tcl > $(CASES_DIR)/trunk_metal3_make.log 2>&1 \
 	    || { tail -5 $(CASES_DIR)/trunk_metal3_make.log; exit 1; }
-	@$(call expect_failure,$(CASES_DIR)/trunk.log,^    clk_core: 30.000 um on Metal3,\
+	@net=$$(sed -n 's/^trunk_net //p' $(CASES_DIR)/trunk_metal3_make.log); \
+	$(call expect_failure,$(CASES_DIR)/trunk.log,^    [^ ]+: 30.000 um on Metal3,\
 	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_metal3.def,$(SLICE_MACRO_LEFS),$(CASES_DIR)/trunk.rpt) \
 	    $(PNR) scripts/trunk_check.tcl); \
-	grep -E '^clk_core .*FAIL Metal3' $(CASES_DIR)/trunk.rpt || { echo "the report does not fail the root net"; exit 1; }
+	grep -q "^    $$net: 30.000 um on Metal3" $(CASES_DIR)/trunk.log || { echo "the Metal3 is not on the case's net"; exit 1; }; \
+	grep -E "^$$net .*FAIL Metal3" $(CASES_DIR)/trunk.rpt || { echo "the report does not fail the net"; exit 1; }
 	@env $(call trunk_env,$(SLICE),$(SLICE_FINAL_DEF),$(SLICE_MACRO_LEFS)) CASE_DEF=$(CASES_DIR)/trunk_stub.def \
 	    $(PNR) tests/cases/layout/trunk_stub.tcl > $(CASES_DIR)/trunk_stub_make.log 2>&1 \
 	    || { tail -5 $(CASES_DIR)/trunk_stub_make.log; exit 1; }
@@ -224,15 +226,39 @@ trunk-check-fails:
 	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_stub.def,$(SLICE_MACRO_LEFS),$(CASES_DIR)/trunk_stub.rpt) \
 	    $(PNR) scripts/trunk_check.tcl); \
 	far=$$(sed -n 's/^stub_far //p' $(CASES_DIR)/trunk_stub_make.log); \
-	test "$$(grep -c '^    clk_core: .* wide on Metal5' $(CASES_DIR)/trunk_stub.log)" = 1 \
-	    && grep -q "^    clk_core: 0.200 um wide on Metal5 at ($$far," $(CASES_DIR)/trunk_stub.log \
+	net=$$(sed -n 's/^trunk_net //p' $(CASES_DIR)/trunk_stub_make.log); \
+	test "$$(grep -c "^    $$net: .* wide on Metal5" $(CASES_DIR)/trunk_stub.log)" = 1 \
+	    && grep -q "^    $$net: 0.200 um wide on Metal5 at ($$far," $(CASES_DIR)/trunk_stub.log \
 	    || { echo "the stub past the wide wire is not the one root net fault on Metal5"; exit 1; }
 
+# Two trunk nets of the routed slice get a tapered Metal5 segment each, one of them beside an obstruction, and the
+# route's widening runs on them. It must widen the first and find no room for the second, on which alone the trunk
+# check must then fail.
+trunk-widen-fails:
+	@mkdir -p $(CASES_DIR)
+	@env LEVEL_DB=$(SLICE_DIR)/9_route.odb TRUNK_ACCESS=$(TRUNK_ACCESS) TRUNK_LAYERS="$(TRUNK_LAYERS)" \
+	    CASE_REPORT=$(CASES_DIR)/trunk_taper_widen.rpt CASE_DEF=$(CASES_DIR)/trunk_taper.def \
+	    $(PNR) tests/cases/layout/trunk_taper.tcl > $(CASES_DIR)/trunk_taper_make.log 2>&1 \
+	    || { tail -5 $(CASES_DIR)/trunk_taper_make.log; exit 1; }
+	@tapered=$$(sed -n 's/^tapered //p' $(CASES_DIR)/trunk_taper_make.log); \
+	blocked=$$(sed -n 's/^blocked //p' $(CASES_DIR)/trunk_taper_make.log); \
+	grep -E "^(widened|no room) " $(CASES_DIR)/trunk_taper_widen.rpt; \
+	grep -q "^widened     $$tapered on Metal5" $(CASES_DIR)/trunk_taper_widen.rpt \
+	    || { echo "the tapered segment was not widened"; exit 1; }; \
+	test "$$(grep -c '^no room ' $(CASES_DIR)/trunk_taper_widen.rpt)" = 1 \
+	    && grep -q "^no room     $$blocked on Metal5" $(CASES_DIR)/trunk_taper_widen.rpt \
+	    || { echo "the segment beside the obstruction is not the one left"; exit 1; }; \
+	$(call expect_failure,$(CASES_DIR)/trunk_taper.log,^FAIL $(SLICE)/trunk/width 1 segments,\
+	    env $(call trunk_env,$(SLICE),$(CASES_DIR)/trunk_taper.def,$(SLICE_MACRO_LEFS),$(CASES_DIR)/trunk_taper.rpt) \
+	    $(PNR) scripts/trunk_check.tcl); \
+	grep -q "^    $$blocked: 0.200 um wide on Metal5" $(CASES_DIR)/trunk_taper.log \
+	    || { echo "the trunk check does not fail on the segment that was left"; exit 1; }
+
 layout-checks-fail: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
-    trunk-check-fails l-area-fails
+    trunk-check-fails trunk-widen-fails l-area-fails
 
 .PHONY: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
-    trunk-check-fails layout-checks-fail
+    trunk-check-fails trunk-widen-fails layout-checks-fail
 
 # TIMING AGAINST SIGN-OFF
 # The flow's routed slack of sign-off's worst endpoints, setup at the slow corner and hold at the fast one, beside

@@ -74,6 +74,9 @@ step slice_flow_check_fails make check-flow-fails-slice
 step slice_views make slice-abstract
 step top_flow make top
 step top_flow_check make check-flow-top
+# The trunk rule on both routed levels, and the trunk check and the route stage's widening on faulty inputs.
+step trunk_check make trunk-check TOP_FINAL_DEF=build/spc_top/9_route.def
+step trunk_check_fails make trunk-check-fails trunk-widen-fails
 # The flow's routed timing beside sign-off's slack check, at sign-off's 50 worst setup and hold endpoints.
 step_listed timing_compare_slice timing_compare_slice make timing-compare-slice
 step_listed timing_compare_top timing_compare_top make timing-compare-top

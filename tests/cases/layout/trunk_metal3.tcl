@@ -6,13 +6,22 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDefUnits]
 
-# The root net of the clock trunk gets the grade's rule and a wire of its own 40 um from the port toward the
-# die's middle: 60 um up Metal4 at double width, then 30 um along Metal3, away from every pin.
+# A trunk net near the root gets the grade's rule and a wire of its own 40 um from the port toward the die's
+# middle: 60 um up Metal4 at double width, then 30 um along Metal3, away from every pin.
 set grade_procs_only 1
 source constraints/grade.tcl
 set rule [$block findNonDefaultRule grade_trunk]
 if {$rule eq "NULL"} { set rule [$block findNonDefaultRule [grade_trunk_rule]] }
+# A buffer beside the clock pin takes the port's net, which then only links two pins a few um apart and is pin
+# access as a whole, so the wire goes on the first net past the buffers at the pin.
 set net [[$block findBTerm $::env(TRUNK_CLOCK)] getNet]
+while {[llength [$net getITerms]] == 1} {
+    set load [[lindex [$net getITerms] 0] getInst]
+    set outputs [lmap iterm [$load getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} break
+    set net [[lindex $outputs 0] getNet]
+}
+puts "trunk_net [$net getName]"
 $net setNonDefaultRule $rule
 if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 

@@ -6,15 +6,24 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDefUnits]
 
-# The root net of the clock trunk gets the grade's rule and a wire of its own 40 um from the port toward the
-# die's middle: 60 um up Metal4 and 40 um along Metal5 at double width, with two single-width Metal5 stubs.
+# A trunk net near the root gets the grade's rule and a wire of its own 40 um from the port toward the die's
+# middle: 60 um up Metal4 and 40 um along Metal5 at double width, with two single-width Metal5 stubs.
 # One is 35 nm long at the wide wire's start, inside its end, as the router leaves them at vias. The other runs
 # 2 um on past the wide wire's far end.
 set grade_procs_only 1
 source constraints/grade.tcl
 set rule [$block findNonDefaultRule grade_trunk]
 if {$rule eq "NULL"} { set rule [$block findNonDefaultRule [grade_trunk_rule]] }
+# A buffer beside the clock pin takes the port's net, which then only links two pins a few um apart and is pin
+# access as a whole, so the wire goes on the first net past the buffers at the pin.
 set net [[$block findBTerm $::env(TRUNK_CLOCK)] getNet]
+while {[llength [$net getITerms]] == 1} {
+    set load [[lindex [$net getITerms] 0] getInst]
+    set outputs [lmap iterm [$load getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} break
+    set net [[lindex $outputs 0] getNet]
+}
+puts "trunk_net [$net getName]"
 $net setNonDefaultRule $rule
 if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 
