@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.2, which its release run built from commit f41c69b, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.2 keeps the outline, the ports, the pins and the slice's outline of release 1.1. ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.2.1, which its release run built from commit 1ba71ea, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.2.1 keeps the outline, the ports, the pins and the slice's outline of releases 1.1 and 1.2. ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -133,9 +133,9 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (171 nets at the top and 36 in each slice, listed in ``build/reports/trunk_*.rpt``; one segment at each level misses the rule, see Not signed off) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (140 nets at the top and 36 in each slice, listed in ``build/reports/trunk_*.rpt``, all within the rule) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
 
-The memories' clock pins are taken from higher in the tree and trimmed against the registers' mean, so the equalizer's banks are clocked ahead of the registers, and the kernel store and the detector's memory up to 0.09 ns after their mean. The chip must not balance its own clock against them.
+The memories' clock pins are taken from higher in the tree and trimmed against the registers' mean, so the equalizer's banks are clocked ahead of the registers, and the kernel store and the detector's memory up to 0.17 ns after their mean. The chip must not balance its own clock against them.
 
 Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
 
@@ -147,37 +147,37 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.017 (2.908 to 3.152) ns
-     - 1.877 (1.809 to 1.959) ns
-     - 1.304 (1.248 to 1.362) ns
+     - 3.096 (2.995 to 3.202) ns
+     - 1.920 (1.831 to 1.984) ns
+     - 1.330 (1.260 to 1.383) ns
    * - slice clock pins
-     - 1.605 to 1.714 ns
-     - 1.007 to 1.079 ns
-     - 0.712 to 0.764 ns
+     - 1.616 to 1.718 ns
+     - 1.011 to 1.087 ns
+     - 0.712 to 0.772 ns
    * - slice registers
-     - 2.820 to 3.278 ns
-     - 1.765 to 2.067 ns
-     - 1.228 to 1.445 ns
+     - 2.811 to 3.246 ns
+     - 1.751 to 2.043 ns
+     - 1.213 to 1.427 ns
    * - register skew, every level
-     - 0.458 ns
-     - 0.302 ns
-     - 0.218 ns
+     - 0.435 ns
+     - 0.292 ns
+     - 0.214 ns
    * - skew with the memory clocks
-     - 0.545 ns
-     - 0.356 ns
-     - 0.253 ns
+     - 0.538 ns
+     - 0.345 ns
+     - 0.249 ns
    * - top memories ahead of the top registers' mean
-     - -0.090 to 0.204 ns
-     - -0.028 to 0.116 ns
-     - -0.014 to 0.068 ns
+     - -0.165 to 0.131 ns
+     - -0.074 to 0.072 ns
+     - -0.045 to 0.038 ns
    * - slice memories ahead of the slice registers' mean
-     - 0.252 to 0.273 ns
-     - 0.141 to 0.177 ns
-     - 0.081 to 0.121 ns
+     - 0.264 to 0.270 ns
+     - 0.152 to 0.174 ns
+     - 0.089 to 0.119 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.565 ns
-     - 0.945 ns
-     - 0.629 ns
+     - 1.609 ns
+     - 0.969 ns
+     - 0.646 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
 
@@ -198,16 +198,16 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - budget
    * - VDD
      - 0.035%
-     - 0.079%
-     - 0.114%
+     - 0.101%
+     - 0.136%
      - 2% (1% a level)
    * - VSS
      - 0.036%
-     - 0.074%
-     - 0.111%
+     - 0.069%
+     - 0.105%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.413 of the grade's limit (60% of the technology LEF's), on Metal1 in the slice (0.369 at the top; 0.436 in release 1.1).
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.435 of the grade's limit (60% of the technology LEF's), on Metal1 at the top (0.403 in the slice; 0.413 in release 1.2).
 
 Resets
 ------
@@ -267,7 +267,7 @@ The chain lengths are those of the flow's scan reports of both levels in the rel
 Views
 -----
 
-``make views`` writes release 1.2's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make views`` writes release 1.2.1's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -317,13 +317,12 @@ Views
 
 Early delays are derated by 0.95 and late net delays by 1.05 at every corner. The mode SDCs carry the slow corner's derates, so a tool that reads them at another corner must set that corner's. The timing views leave out exceptions that end on a point or pass through one, which makes them tighter, never looser. ``scan_out`` therefore keeps its timing arcs in the views although the functional SDC false-paths it.
 
-Not signed off
---------------
+What the sign-off leaves out
+----------------------------
 
-Release 1.2 gives SIGNOFF PASS at both levels in its release run, under the release bars. At the top hold at the fast corner is +0.051 ns. The project's own checks pass on the same databases but the trunk rule: flat skew 0.588 ns at slow against 0.7, flat timing +0.094 ns setup past the borrowing latches at slow and +0.051 ns hold at fast, clock pin slew at most 0.371 ns. The following are outside what those runs and checks judged, or missed:
+Release 1.2.1 gives SIGNOFF PASS at both levels in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule included: flat skew 0.568 ns at slow against 0.7, flat timing +0.094 ns setup past the borrowing latches at slow and +0.057 ns hold at fast, clock pin slew at most 0.325 ns. T's utilization at the floorplan is 0.568 against the specification's 60%, since T keeps release 1.1's width. The following are outside what those runs and checks judged:
 
-- The clock trunk rule (Metal4 and Metal5 at double width and spacing) is missed once at each level. In each slice, a 0.15 um tapered end of single-width Metal5 at a jog of the root trunk, beside a supply via. At the top, a 0.89 um wrong-way jog of a gate trunk at single width on Metal5, near two of the gate groups' buffers.
 - The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
-- Flat hold at the fast corner is +0.051 ns, into the event buffer's write register (u_event_fifo.push_held[42]).
-- At slow the equalizer's banks lead the top's registers by 0.20 ns, less than the plan's 0.3 ns, and the kernel store and the detector's memory trail them by up to 0.09 ns; the slices' banks lead by 0.252 to 0.273 ns.
+- Flat hold at the fast corner is +0.057 ns, into the frame input's capture register (u_frame_input.pin_data[7]).
+- At slow the equalizer's banks lead the top's registers by 0.13 ns, less than the plan's 0.3 ns, and the kernel store and the detector's memory trail them by up to 0.17 ns; the slices' banks lead by 0.264 to 0.270 ns.

@@ -564,6 +564,8 @@ Which trunk shapes count as pin access is written once, in the grade script, and
 
 The router tapers a trunk to the layer's own width where the full width would come within its spacing of a supply via's covered landing pad or of another wire, mostly at a wrong-way jog, and it keeps no setting against tapering. Tapered segments are whole paths written without the net's rule, so the route stage finds each narrow shape's path and writes it again at the rule's width where that metal keeps double spacing from everything on its layer. A net where that does not fit is routed again with the narrow place blocked, for at most three rounds. This runs after the detailed route and again after the repairs, which reroute a few trunk nets. At the top each cell of the hand-built trunk keeps two free sites on both sides, since trims legalized side by side left no room for the rule into one trim's pin.
 
+Release 1.2.1's run (record of release 1.2.1) gave SIGNOFF PASS at both levels with the trunk rule met on all 36 slice and 140 top trunk nets. The slice widened one tapered segment and the top two, and neither needed a second route. Power, timing, skew and the outline stayed within release 1.2's targets, and flat skew came out at 0.568 ns. T stays at 56.8% utilization at the floorplan, against 60%, to keep release 1.1's outline.
+
 The record of the trunk runs of release 1.2.1 gives the cause in detail, what did not work, and four runs on changed layouts (the top against release 1.1's and release 1.2's slice views, a slice placed at a lower density, and the top against that slice).
 
 Mutants that no locked bench sees
