@@ -1,6 +1,7 @@
 {
   "top": "spc_event_count",
   "files": [
+    "rtl/spc_clock_gate.sv",
     "rtl/spc_event_count.sv"
   ],
   "inc": [],
@@ -27,7 +28,8 @@
     "plusargs": [
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=fourth_byte"
+      "+test=fourth_byte",
+      "+test=upper_bits"
     ]
   },
   "spec": "doc/interface.rst",

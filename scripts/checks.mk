@@ -352,19 +352,34 @@ power-breakdown-fails:
 # Sign-off mutates a flattened copy of the top, where no bench of the top can take the 2^24 records that step the
 # count's fourth byte, and a second instance of the count in another bench stays unmutated. The count therefore
 # has a configuration of its own, with its own bench, and no mutant drawn in it may survive.
+# The bench's upper_bits run takes about 3 minutes in the bench check and up to an hour for one mutant in a draw,
+# so CI draws with COUNT_RUNS=short, which leaves it out. The full draw also runs the wrap run (count-wrap).
 COUNT_DIR := build/count_mutants
 COUNT_SEEDS := 1 2 3
 COUNT_JOBS ?= 4
+COUNT_RUNS ?= full
+COUNT_LONG_RUNS := +test=upper_bits
+$(if $(filter full short,$(COUNT_RUNS)),,$(error COUNT_RUNS must be full or short))
 
-$(COUNT_DIR)/spc_event_count.toml: designs/spc_event_count.json
+$(COUNT_DIR)/short/spc_event_count.json: designs/spc_event_count.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    bench["plusargs"] = [run for run in bench["plusargs"] if run not in sys.argv[3:]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(COUNT_LONG_RUNS)
+
+$(COUNT_DIR)/full/spc_event_count.toml: designs/spc_event_count.json
+$(COUNT_DIR)/short/spc_event_count.toml: $(COUNT_DIR)/short/spc_event_count.json
+$(COUNT_DIR)/%/spc_event_count.toml:
 	@mkdir -p $(@D)
 	@printf 'kind = "block"\nkit = "ihp-sg13g2"\ndesign = "%s"\n' $< > $@
 
-count-mutants: $(COUNT_DIR)/spc_event_count.toml
+count-mutants: $(COUNT_DIR)/$(COUNT_RUNS)/spc_event_count.toml $(if $(filter full,$(COUNT_RUNS)),count-wrap)
 	@mkdir -p $(COUNT_DIR)/logs
-	@signoff run $< -j $(COUNT_JOBS) --only design,bench --out build/signoff/count_bench \
+	@start=$$(date +%s); \
+	    signoff run $< -j $(COUNT_JOBS) --only design,bench --out build/signoff/count_bench \
 	    > $(COUNT_DIR)/logs/bench.log 2>&1; \
 	    grep -E '^(PASS|FAIL|ERROR) ' $(COUNT_DIR)/logs/bench.log; \
+	    echo "bench: $$(( $$(date +%s) - start )) s"; \
 	    grep -q '^SIGNOFF PARTIAL' $(COUNT_DIR)/logs/bench.log
 	@for seed in $(COUNT_SEEDS); do \
 	    start=$$(date +%s); \

@@ -62,8 +62,8 @@ signoff run signoff/spc_slice.toml -j 4 --only lock,design,bench,coverage,mutant
   --out build/signoff/ci_slice > "$LOGS/function_slice.log" 2>&1 &
 function_slice=$!
 
-# The event count's own bench and mutant draw, one seed, beside the flow as well.
-make count-mutants COUNT_SEEDS=1 > "$LOGS/count_mutants.log" 2>&1 &
+# The event count's own bench and mutant draw, one seed and without the long runs, beside the flow as well.
+make count-mutants COUNT_SEEDS=1 COUNT_RUNS=short > "$LOGS/count_mutants.log" 2>&1 &
 count_mutants=$!
 
 # FLOW

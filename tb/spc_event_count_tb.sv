@@ -34,6 +34,7 @@ module spc_event_count_tb;
   spc_event_count dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .event_valid (event_valid),
     .event_ready (event_ready),
     .clear       (clear),
@@ -53,24 +54,27 @@ module spc_event_count_tb;
   endtask
 
   // REFERENCE COUNT
-  // The count seen in a cycle holds the records taken before that cycle. A record taken in the cycle of a clear
-  // is the first one counted after it. A core reset clears the count.
-  logic [31:0] expected = 32'd0;
+  // The count seen in a cycle holds the records taken before that cycle, modulo 2^32. A record taken in the
+  // cycle of a clear is the first one counted after it. A core reset clears the count.
+  longint      records = 0;  // since the last clear or reset, never wrapped
+  logic [31:0] expected;
   logic [31:0] highest = 32'd0;
   longint      takes = 0;
   longint      clears = 0;
 
+  assign expected = records[31:0];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       if (count !== 32'd0) fail($sformatf("count %h in reset", count));
-      expected <= 32'd0;
+      records <= 0;
     end else begin
       if (count !== expected) fail($sformatf("count %h, expected %h", count, expected));
       if (count > highest) highest <= count;
       if (event_valid && event_ready) takes <= takes + 1;
       if (clear) clears <= clears + 1;
-      if (clear) expected <= {31'd0, event_valid && event_ready};
-      else if (event_valid && event_ready) expected <= expected + 32'd1;
+      if (clear) records <= longint'(event_valid && event_ready);
+      else if (event_valid && event_ready) records <= records + 1;
     end
   end
 
@@ -113,10 +117,17 @@ module spc_event_count_tb;
     idle(0);
   endtask
 
-  // Takes until the count is a few records short of target, then random traffic across it
-  task automatic approach(input logic [31:0] target, input int margin, input int cycles);
-    take_for(longint'(target) - longint'(expected) - margin);
+  // Takes until the count is a few records short of target, then random traffic across it. The target counts
+  // records since the last clear, so it can lie past the wrap.
+  task automatic approach(input longint target, input int margin, input int cycles);
+    take_for(target - records - margin);
     random_cycles(cycles, 80, 70, 0);
+  endtask
+
+  // Across every step of the fourth byte from 1 to last
+  task automatic climb(input int last);
+    for (int fourth = 1; fourth <= last; fourth++)
+      approach(longint'(fourth) << 24, 6, 24);
   endtask
 
   task automatic core_reset(input int cycles);
@@ -134,7 +145,12 @@ module spc_event_count_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    watchdog_cycles = test_name == "fourth_byte" ? 64'd17_200_000 : 64'd500_000;
+    case (test_name)
+      "fourth_byte": watchdog_cycles = 64'd17_200_000;
+      "upper_bits": watchdog_cycles = 64'd560_000_000;
+      "wrap": watchdog_cycles = 64'd4_320_000_000;
+      default: watchdog_cycles = 64'd600_000;
+    endcase
     @(negedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -154,6 +170,12 @@ module spc_event_count_tb;
         random_cycles(600, 60, 60, 0);
         clear_with_take(1'b1);
         random_cycles(300, 100, 100, 0);
+
+        // A core reset while the second byte reads 8'hFF and the first does not, then its steps again
+        approach(32'h0000_FFC0, 6, 24);
+        core_reset(2);
+        approach(32'h0000_0100, 6, 24);
+        approach(32'h0001_0000, 6, 24);
       end
 
       // From a clear to the fourth byte's first step, with random traffic across every step of the third byte
@@ -167,8 +189,34 @@ module spc_event_count_tb;
         random_cycles(1000, 90, 90, 0);
         clear_with_take(1'b1);
         random_cycles(600, 90, 90, 0);
-        take_for(70000 - longint'(expected));
+        take_for(70000 - records);
         random_cycles(200, 60, 60, 0);
+        core_reset(2);
+        random_cycles(300, 90, 90, 2);
+      end
+
+      // From a clear across the fourth byte's steps up to 0x2100_0000, so that bits 24 to 29 each read 1
+      "upper_bits": begin
+        random_cycles(1000, 70, 70, 0);
+        clear_with_take(1'b1);
+        climb(8'h21);
+        if (highest < 32'h2100_0000) fail($sformatf("the count reached only %h", highest));
+        random_cycles(1000, 90, 90, 2);
+        core_reset(2);
+        random_cycles(300, 90, 90, 2);
+      end
+
+      // From a clear across every step of the fourth byte and the wrap, and across the first steps of the
+      // second and fourth bytes after it
+      "wrap": begin
+        random_cycles(1000, 70, 70, 0);
+        clear_with_take(1'b1);
+        climb(255);
+        approach(64'h1_0000_0000, 10, 40);
+        if (records <= 64'hFFFF_FFFF) fail($sformatf("the count did not wrap, %0d records", records));
+        approach(64'h1_0001_0000, 6, 24);
+        approach(64'h1_0100_0000, 10, 40);
+        random_cycles(1000, 90, 90, 2);
         core_reset(2);
         random_cycles(300, 90, 90, 2);
       end
