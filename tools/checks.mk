@@ -189,29 +189,51 @@ xcheck-fails: $(XCHECK_BENCH) $(CHECK_RTL) tests/cases/unreset_event_valid.patch
 .PHONY: xcheck xcheck-fails
 
 # EVENT COUNT BENCH
-# Each case patches a copy of the count with one of release 1.1's surviving mutants, each of which shows only once
-# the fourth byte steps. The count's own bench must fail on every one in its fourth_byte run.
-COUNT_BENCH_CASES := count_full2_step_stuck count_full2_step_inverted count_step3_full0_stuck count_byte3_step_stuck
+# Each case patches a copy of the count with a mutant that survived a draw, and names the run of the count's own
+# bench that must fail on it.
+COUNT_BENCH_CASES := count_full2_step_stuck:fourth_byte count_full2_step_inverted:fourth_byte \
+    count_step3_full0_stuck:fourth_byte count_byte3_step_stuck:fourth_byte count_flags_unreset:random \
+    count_total25_stuck:upper_bits count_byte3_hold25_stuck:upper_bits count_byte3_add2_stuck:upper_bits \
+    count_total27_stuck:upper_bits count_byte3_add5_stuck:upper_bits
 COUNT_BENCH_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module spc_event_count_tb
+COUNT_BENCH_MODELS := tb/sg13g2_slgcp_1.sv rtl/spc_clock_gate.sv
 
-count-bench-fails: tb/spc_event_count_tb.sv rtl/spc_event_count.sv $(foreach c,$(COUNT_BENCH_CASES),tests/cases/$(c).patch)
-	@for case in $(COUNT_BENCH_CASES); do \
-	    folder=$(CHECKS_DIR)/count_bench/$$case; \
+count-bench-fails: tb/spc_event_count_tb.sv rtl/spc_event_count.sv \
+    $(foreach c,$(COUNT_BENCH_CASES),tests/cases/$(firstword $(subst :, ,$(c))).patch)
+	@for entry in $(COUNT_BENCH_CASES); do \
+	    case=$${entry%%:*}; \
+	    run=$${entry#*:}; \
+	    folder=$(COUNT_DIR)/bench_fails/$$case; \
 	    rm -rf $$folder; \
 	    mkdir -p $$folder; \
 	    cp -r rtl $$folder/; \
 	    patch -s -d $$folder -p1 < tests/cases/$$case.patch || exit 1; \
-	    $(SIM_CMD) verilate $(COUNT_BENCH_FLAGS) --Mdir $$folder/build -o bench \
-	        tb/spc_event_count_tb.sv $$folder/rtl/spc_event_count.sv > $$folder/build.log 2>&1 \
+	    $(SIM_CMD) verilate $(COUNT_BENCH_FLAGS) --Mdir $$folder/build -o bench $(COUNT_BENCH_MODELS) \
+	        $$folder/rtl/spc_event_count.sv tb/spc_event_count_tb.sv > $$folder/build.log 2>&1 \
 	        || { tail -n 20 $$folder/build.log; exit 1; }; \
-	    $$folder/build/bench +test=fourth_byte +period_ns=7.8125 > $$folder/run.log 2>&1; \
+	    $$folder/build/bench +test=$$run +seed=1 +period_ns=7.8125 > $$folder/run.log 2>&1; \
 	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$folder/run.log | tail -n 1); \
-	    echo "$$case: $$(grep -m 1 '^ERROR' $$folder/run.log) $$last"; \
+	    echo "$$case, $$run: $$(grep -m 1 '^ERROR' $$folder/run.log) $$last"; \
 	    case "$$last" in "BENCH FAIL"*) ;; *) echo "count-bench-fails: the bench passed $$case"; exit 1;; esac; \
 	done
 	@echo "count-bench-fails: the bench failed on every case, as expected"
 
-.PHONY: count-bench-fails
+# The wrap run takes the count past 2^32 records in 4.3 x 10^9 cycles, about 50 minutes here, beyond the 10
+# minutes that sign-off gives a run, so it runs on a build of its own.
+count-wrap: tb/spc_event_count_tb.sv rtl/spc_event_count.sv
+	@rm -rf $(COUNT_DIR)/wrap
+	@mkdir -p $(COUNT_DIR)/wrap
+	@$(SIM_CMD) verilate $(COUNT_BENCH_FLAGS) --Mdir $(COUNT_DIR)/wrap/build -o bench $(COUNT_BENCH_MODELS) \
+	    rtl/spc_event_count.sv tb/spc_event_count_tb.sv > $(COUNT_DIR)/wrap/build.log 2>&1 \
+	    || { tail -n 20 $(COUNT_DIR)/wrap/build.log; exit 1; }
+	@start=$$(date +%s); \
+	    $(COUNT_DIR)/wrap/build/bench +test=wrap +seed=1 +period_ns=7.8125 > $(COUNT_DIR)/wrap/run.log 2>&1; \
+	    grep -E '^(ERROR|wrap:|BENCH)' $(COUNT_DIR)/wrap/run.log | head -n 12; \
+	    echo "count-wrap: $$(( $$(date +%s) - start )) s"; \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $(COUNT_DIR)/wrap/run.log | tail -n 1); \
+	    [ "$$last" = "BENCH PASS" ]
+
+.PHONY: count-bench-fails count-wrap
 
 checks: equiv-slice equiv-top scan-slice scan-top xcheck
 checks-fail: equiv-fails scan-fails xcheck-fails
