@@ -45,8 +45,9 @@ count's bench at 0.30 to 0.34 us, so the bench's own checks add little. The runs
 
 With a mutant on, the netlist recomputes a 150-bit select for every use of a mutant bit. A mutant that fails near
 the end of a run therefore meets the time limit before it fails, and sign-off calls it hung, which counts as
-caught. The wrap takes 4.3 x 10^9 cycles, about 25 minutes in the bench check, so no run of sign-off can reach
-it. A mutant that shows only at 2^31 records would need about three hours in a draw.
+caught. The wrap takes 4.3 x 10^9 cycles. The bench check stopped it at 10 minutes, and the same build run by
+hand passed it in 1,709 s, so no run of sign-off can reach it. A mutant that shows only at 2^31 records would need
+about three hours in a draw.
 
 The bench
 ---------
@@ -79,7 +80,7 @@ clear, so they can lie past the wrap. Between targets the bench takes one record
      - from a clear across every step of the fourth byte and the wrap, then across 0x0001_0000 and 0x0100_0000
        after it, and a core reset
      - 4,311,749,422
-     - not in sign-off
+     - stopped at 600 s (1,709 s by hand)
 
 ``make count-wrap`` builds the bench with the simulator and runs ``+test=wrap`` on its own, since it runs past the
 bench check's limit. It passed in 3,137 s on a loaded machine (the simulator runs this bench at 0.6 to 0.7 us a
