@@ -74,7 +74,7 @@ The test command is
 
     make ci
 
-which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, in about 18 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about two hours). Results go to `build/`, which is never committed.
+which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, in about 18 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about three hours). Results go to `build/`, which is never committed.
 
 ## Hand-off
 
