@@ -345,14 +345,23 @@ proc tapered_segment {net name box} {
 
 # Writes the net's wire again, path by path, with the net's rule on the paths given by index.
 proc rule_segments {net indices} {
-    set paths [wire_paths $net]
     set rule [$net getNonDefaultRule]
+    set paths {}
+    set index 0
+    foreach path [wire_paths $net] {
+        if {$index in $indices} { lset path 2 [$rule getLayerRule [lindex $path 0]] }
+        lappend paths $path
+        incr index
+    }
+    write_wire $net $paths
+}
+
+# Writes a net's wire from paths as wire_paths gives them.
+proc write_wire {net paths} {
     set encoder [odb::dbWireEncoder]
     $encoder begin [$net getWire]
-    set index 0
     foreach path $paths {
         lassign $path layer type layer_rule steps
-        if {$index in $indices} { set layer_rule [$rule getLayerRule $layer] }
         if {$layer_rule eq "NULL"} {
             $encoder newPath $layer $type
         } else {
@@ -367,7 +376,6 @@ proc rule_segments {net indices} {
                 RECT { $encoder addRect {*}[lrange $step 1 4] }
             }
         }
-        incr index
     }
     $encoder end
 }

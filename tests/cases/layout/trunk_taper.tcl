@@ -35,28 +35,8 @@ if {[llength $chosen] != 2} { error "no two trunk nets with a long Metal5 segmen
 
 proc taper {net index} {
     set paths [wire_paths $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [$net getWire]
-    set count 0
-    foreach path $paths {
-        lassign $path layer type rule steps
-        if {$count == $index || $rule eq "NULL"} {
-            $encoder newPath $layer $type
-        } else {
-            $encoder newPath $layer $type $rule
-        }
-        foreach step $steps {
-            switch [lindex $step 0] {
-                POINT { $encoder addPoint [lindex $step 1] [lindex $step 2] }
-                POINT_EXT { $encoder addPoint {*}[lrange $step 1 3] }
-                VIA { $encoder addVia [lindex $step 1] }
-                TECH_VIA { $encoder addTechVia [lindex $step 1] }
-                RECT { $encoder addRect {*}[lrange $step 1 4] }
-            }
-        }
-        incr count
-    }
-    $encoder end
+    lset paths $index 2 NULL
+    write_wire $net $paths
 }
 
 foreach entry $chosen {
