@@ -365,9 +365,7 @@ foreach library $::env(LIB_SLOW) {
     if {[string match *spc_slice* [file tail $library]]} { set slice_latency [view_latency $library] }
 }
 set ::clock_tree_built 1
-# The estimates read the top's register trees earlier than the routed, extracted wires do, so the registers'
-# mean is taken later by the allowance that the settings give.
-proc register_mean {} { expr {[mean_clock_arrival clk_core $::balance_corner] + $::env(REGISTER_TREE_ALLOWANCE)} }
+proc register_mean {} { mean_clock_arrival clk_core $::balance_corner }
 proc delay_ahead {inst cell {pin A}} {
     lassign [box $inst] x y
     set new [buffer_ahead [list [$inst findITerm $pin]] $cell [list $x $y] clock_trim]
@@ -415,11 +413,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # Top against slices
-# A trim moves the gap by more than the tolerance, so the loop ends once the gap changes sign.
+# The slices' registers are set later than the top's estimated mean by the allowance that the settings give, so
+# that both levels' registers centre on each other in flat timing. A trim moves the gap by more than the
+# tolerance, so the loop ends once the gap changes sign.
 set last_gap 0.0
 for {set round 0} {$round < 16} {incr round} {
     set legs_mean [expr {[tcl::mathop::+ {*}[lmap slice $slices { arrival [$slice getName]/clk_core }]] / 4.0}]
-    set gap [expr {$legs_mean + $slice_latency - [register_mean]}]
+    set gap [expr {$legs_mean + $slice_latency - [register_mean] - $::env(REGISTER_TREE_ALLOWANCE)}]
     if {abs($gap) <= $tolerance || $gap * $last_gap < 0} break
     set last_gap $gap
     if {$gap > 0} {
@@ -432,18 +432,37 @@ for {set round 0} {$round < 16} {incr round} {
 # Memories
 # Trims stand on top of each other until they are legalized, which moves the arrivals, so the memories are
 # trimmed twice, before and after legalizing.
+# The branch's long runs are routed on Metal4 and Metal5, at about a third of the resistance of the platform's
+# wire estimate, which read the equalizer's banks 0.22 ns late. The branch is estimated as signal wires, so the
+# memories' arrivals are read with Metal4's own values for both kinds of wire.
+proc memory_arrivals {} {
+    foreach corner [expr {[llength $::corners] ? $::corners : {{}}}] {
+        set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        set_wire_rc -signal -layer Metal4 {*}$option
+        set_wire_rc -clock -layer Metal4 {*}$option
+    }
+    estimate_parasitics -placement
+    set times [lmap iterm $::memory_pins { arrival [[$iterm getInst] getName]/A_CLK }]
+    if {[llength $::corners]} {
+        foreach corner $::corners {
+            scale_estimates [dict get $::env(WIRE_CAP_SCALES) $corner] $corner
+        }
+    } else {
+        scale_estimates $::wire_scale
+    }
+    estimate_parasitics -placement
+    return $times
+}
 proc trim_memories {} {
     upvar #0 memory_pins memory_pins memory_cells memory_cells memory_root memory_root tolerance tolerance
     set target [expr {[register_mean] - $::env(MACRO_CLOCK_LEAD)}]
     for {set round 0} {$round < 12} {incr round} {
-        set latest [tcl::mathfunc::max {*}[lmap iterm $memory_pins { arrival [[$iterm getInst] getName]/A_CLK }]]
-        if {$latest >= $target - $tolerance} break
+        if {[tcl::mathfunc::max {*}[memory_arrivals]] >= $target - $tolerance} break
         set memory_root [delay_ahead $memory_root $::env(TRIM_CELL)]
     }
     set cells {}
-    foreach iterm $memory_pins cell $memory_cells {
-        set pin [[$iterm getInst] getName]/A_CLK
-        for {set round 0} {$round < 6 && [arrival $pin] < $target - $tolerance} {incr round} {
+    foreach index [lsearch -all $memory_pins *] cell $memory_cells {
+        for {set round 0} {$round < 6 && [lindex [memory_arrivals] $index] < $target - $tolerance} {incr round} {
             set cell [delay_ahead $cell $::env(TRIM_CELL)]
         }
         lappend cells $cell
@@ -466,7 +485,7 @@ trim_memories
 pad_trunk_cells
 detailed_placement
 estimate_parasitics -placement
-puts "balance: register mean [format %.3f [register_mean]] slices [lmap slice $slices { format %.3f [arrival [$slice getName]/clk_core] }] memories [lmap iterm $memory_pins { format %.3f [arrival [[$iterm getInst] getName]/A_CLK] }] trees [lmap root $core_roots { format %.3f [tree_mean [lindex $root 0]] }]"
+puts "balance: register mean [format %.3f [register_mean]] slices [lmap slice $slices { format %.3f [arrival [$slice getName]/clk_core] }] memories [lmap time [memory_arrivals] { format %.3f $time }] trees [lmap root $core_roots { format %.3f [tree_mean [lindex $root 0]] }]"
 
 # TRUNK RULE
 # Every net from clk_core to the slices' pins and to the top's clock gates gets the grade's trunk rule and keeps
@@ -536,8 +555,7 @@ foreach slice $slices {
     set at [arrival [$slice getName]/clk_core]
     puts $summary "leg [$slice getName] pin [format %.3f $at] with_view [format %.3f [expr {$at + $slice_latency}]]"
 }
-foreach iterm $memory_pins {
-    set at [arrival [[$iterm getInst] getName]/A_CLK]
+foreach iterm $memory_pins at [memory_arrivals] {
     puts $summary "memory [[$iterm getInst] getName] [format %.3f $at] lead [format %.3f [expr {$mean - $at}]]"
 }
 set times [lmap pin [all_registers -clock clk_core -edge_triggered -clock_pins] {

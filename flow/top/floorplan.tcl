@@ -31,11 +31,9 @@ set row_height [microns [$site getHeight]]
 set slice [$db findMaster spc_slice]
 set slice_width [microns [$slice getWidth]]
 set slice_height [microns [$slice getHeight]]
-set sized_width [snap [expr {($cell_area / $::env(UTILIZATION) + $memory_area) / $slice_height}] $site_width]
+# The width is rounded down to a site, so that utilization is never under the target.
+set sized_width [expr {floor(($cell_area / $::env(UTILIZATION) + $memory_area) / $slice_height / $site_width + 1e-6) * $site_width}]
 set top_width $sized_width
-if {[info exists ::env(TOP_REGION_WIDTH)] && $::env(TOP_REGION_WIDTH) ne ""} {
-    set top_width [snap $::env(TOP_REGION_WIDTH) $site_width]
-}
 set top_utilization [expr {$cell_area / ($top_width * $slice_height - $memory_area)}]
 
 set margin_x [snap $::env(DIE_MARGIN) $site_width]

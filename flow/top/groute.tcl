@@ -88,6 +88,58 @@ set slice_outputs [get_cells slice_output*]
 set_dont_touch $slice_outputs
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unset_dont_touch $slice_outputs
+
+# SCAN AND TEST TREES
+# These trees carry no timing in use, and repair sizes their buffers to the global route's estimate, which the
+# routed wires exceeded by half again and more: a buffer of the smallest size was read at 0.63 ns here and at
+# 1.26 ns on its 810 um route. Each driver in them is sized up until every load is within the slew that the
+# settings give.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+proc case_tree_drivers {ports} {
+    set drivers {}
+    set nets [lmap port $ports { [[ord::get_db_block] findBTerm $port] getNet }]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+                lappend drivers $inst
+                lappend next [output_net $inst]
+            }
+        }
+        set nets $next
+    }
+    return $drivers
+}
+proc load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+set sized 0
+foreach inst [case_tree_drivers {scan_en test_mode}] {
+    while {[load_slew $inst] > $::env(CASE_TREE_SLEW)} {
+        set master [[$inst getMaster] getName]
+        regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size
+        set bigger "${kind}_[expr {$size * 2}]"
+        if {[$db findMaster $bigger] eq "NULL" || $size >= 8} break
+        replace_cell [$inst getName] $bigger
+        incr sized
+    }
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "scan and test tree drivers sized up $sized"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -146,7 +198,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/groute_hold.rpt
 report_checks -path_delay max -to [get_pins u_slice3/bc_*] -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $reports/groute_broadcast_s3.rpt
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout > $reports/groute_electrical_worst.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts $summary "wns [sta::format_time [setup_wns] 3]"
 puts $summary "tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"

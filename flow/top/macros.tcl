@@ -26,19 +26,28 @@ set kernels [memories u_kernel_store.*]
 set state [memories u_detector.*]
 
 # The memories stand in one column with a channel of rows on either side, since no upright layer crosses a memory
-# and every upright wire of T runs in those channels. The channel next to S1 is the wider, because S1's pins face
-# it. Their pins face the logic: noise bank 0 down and noise bank 1 up onto the equalizer
-# between them, the kernel store down onto the sequencer, and the detector state up from the south edge.
+# and every upright wire of T runs in those channels. The column's west halo lines up with the east edge of the
+# notch-side channel, so the wires between T and the legs to S2 and S3 run straight on down the west channel,
+# beside S0's pins. The east channel, which takes S1's pins, gets the rest of T's width. Their pins face the
+# logic: noise bank 0 down and noise bank 1 up onto the equalizer between them, the kernel store down onto the
+# sequencer, and the detector state up from the south edge.
+source flow/top/outline.tcl
+set notch_x [microns [lindex [dict get [level_outline $block] notch] 0]]
 set halo $::env(MACRO_HALO)
 set memory_height [microns [[$noise0 getMaster] getHeight]]
 set free [expr {($top_y1 - $top_y0) - 4 * $memory_height - 3 * $halo}]
 set equalizer_band [expr {$::env(EQUALIZER_SHARE) * $free}]
+set column_width [microns [[$noise0 getMaster] getWidth]]
+set east [expr {$notch_x + $halo + $column_width}]
+set east_channel [expr {$top_x1 - $east - $halo}]
+if {$east_channel < $::env(EAST_CHANNEL_MIN)} {
+    error "macros: the east channel is [format %.2f $east_channel] um, under $::env(EAST_CHANNEL_MIN) um"
+}
 proc place_east {inst east y orient} {
     set width [microns [[$inst getMaster] getWidth]]
     place_macro -macro_name [$inst getName] -location [list [expr {$east - $width}] $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
-set east [expr {$top_x1 - $halo - $::env(EAST_CHANNEL)}]
 set y [expr {$top_y1 - $halo - $memory_height}]
 place_east $noise0 $east $y R0
 set y [expr {$y - $equalizer_band - $memory_height}]
@@ -76,6 +85,7 @@ foreach inst [list $noise0 $noise1 $kernels $state] {
 
 # REPORT
 set report [open $::env(REPORTS)/macros.rpt w]
+puts $report [format "channels_um west %.2f east %.2f" [expr {$notch_x - $top_x0}] $east_channel]
 foreach inst [list $noise0 $noise1 $kernels $state] {
     puts $report [format "%-40s %-3s %.2f %.2f" [$inst getName] [$inst getOrient] {*}[lrange [box $inst] 0 1]]
 }

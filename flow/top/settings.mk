@@ -6,22 +6,21 @@ TOP_SYNTH := SYNTH_EFFORT=high \
 
 # FLOORPLAN
 # T is sized for 60% utilization of what its memories and their halos leave free, with flops at their scan
-# twins' area. Channels between slices are at most 40 um. The one beside the notch carries the broadcast, the
-# returns of S2 and S3, scan, resets, test and the clock. At 89.76 um it has 374 upright tracks on Metal2 and
-# Metal4 (0.48 um pitch), 368 beside the two trunk legs to S2 and S3 at double width and spacing, so the 293
-# global routes that crossed the mouth of an 80.64 um channel would take 80% of them. The die margins carry no
-# wires, since every pin enters straight into rows or channels, and keep to the slice's own 5 um.
-# T keeps release 1.1's width, so that the outline and every pin stay where the chip has them. With release
-# 1.2's cells that is about 57% utilization, where 60% would make T 26 um narrower.
-TOP_FLOORPLAN := UTILIZATION=0.60 TOP_REGION_WIDTH=1068.48 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=89.76 \
+# twins' area, and its width is rounded down to a site. Channels between slices are at most 40 um. The one
+# beside the notch carries the broadcast, the returns of S2 and S3, scan, resets, test and the clock. At 89.76 um
+# it has 374 upright tracks on Metal2 and Metal4 (0.48 um pitch), 368 beside the two trunk legs to S2 and S3 at
+# double width and spacing, so the 293 global routes that crossed the mouth of an 80.64 um channel would take 80%
+# of them. The die margins carry no wires, since every pin enters straight into rows or channels, and keep to
+# the slice's own 5 um.
+TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=89.76 \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # MACROS
-# The channel of rows between the memories and S1 takes S1's pins and half of T's upright wires. At 100 to 120 um
-# the global route overflowed at the kernel store's south-east corner, and at 140 um in the narrower west channel.
-# With the lower slices of the second freeze T is 38 um wider and 110 um lower, 130 um overflowed at that corner
-# again, and 150 um routes.
-TOP_MACRO_PLACEMENT := MACRO_HALO=20.0 EQUALIZER_SHARE=0.4 EAST_CHANNEL=150.0
+# The memory column's west halo lines up with the notch-side channel, and the channel of rows between the
+# column and S1 takes the rest of T's width. In release 1.2.1 that channel carried up to 356 upright global
+# routes on Metal2 and Metal4 at the kernel store, which fill 80% of its tracks at 107 um. Below 110 um the stage
+# stops.
+TOP_MACRO_PLACEMENT := MACRO_HALO=20.0 EQUALIZER_SHARE=0.4 EAST_CHANNEL_MIN=110.0
 
 # PINS
 TOP_PINS := EDGE_PIN_LAYERS="Metal2 Metal4" EDGE_PIN_PITCH=0.96 SIDE_PIN_LAYERS="Metal3 Metal5" SIDE_PIN_PITCH=1.26
@@ -35,8 +34,9 @@ TOP_SCAN := LATCH_ARRAYS="u_event_fifo.entry*"
 TOP_GRID := STRAP_TM1_WIDTH=2.2 STRAP_TM1_PITCH=50.4 STRAP_TM2_WIDTH=4.0 STRAP_TM2_PITCH=50.4
 
 # PLACEMENT
-# Each slice output gets a buffer at its pin.
-TOP_PLACEMENT := PLACE_DENSITY=0.70 SLICE_OUTPUT_BUFFER=sg13g2_buf_4 SCAN_CHAINS=8 MACRO_HALO=20.0 MACRO_CLOCK_LEAD=0.3 CAP_MARGIN=20 SLEW_MARGIN=0 SETUP_MARGIN=0.0 \
+# Each slice output gets a buffer at its pin, and the memories' clocks are taken at the lead that the tree gives
+# them.
+TOP_PLACEMENT := PLACE_DENSITY=0.70 SLICE_OUTPUT_BUFFER=sg13g2_buf_4 SCAN_CHAINS=8 MACRO_HALO=20.0 MACRO_CLOCK_LEAD=0.1 CAP_MARGIN=20 SLEW_MARGIN=0 SETUP_MARGIN=0.0 \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # CELLS FOR REPAIR
@@ -55,27 +55,28 @@ TOP_WIRES := WIRE_CAP_SCALES="slow 1.12 typical 1.0 fast 0.88" RCX_RULES=rcx_pat
 TOP_HOLD := LIB_FAST="$(TOP_FAST_LIBS)" HOLD_MARGIN=0.05 MEMORY_HOLD_MARGIN=0.1
 
 # CLOCK TREE
-# The trunk and the legs to the slices are repeated every 400 um at most. The memories' clocks are to lead the
-# registers' mean by 0.3 ns on the routed wires. Against those, the tree's estimates read the top's register trees
-# about 0.24 ns early and its memory branches about 0.06 ns late (runs top-17 to top-20), so the registers' mean
-# is taken 0.11 ns later and the memories are trimmed to a lead of 0.02 ns on the estimates. With the slices'
-# clock pin buffers the equalizer's banks came out 0.37 ns ahead of the registers' mean on the routed wires at a
-# lead of 0.12, the earliest sinks of the hierarchy, and flat skew reached 0.712 ns. Leaves drive at most 8 pins,
-# the Liberty fanout limit. Each cell of the hand-built trunk keeps two free sites (0.96 um) on both sides, so that
-# the trunk rule's wires reach every trim's pin on Metal4 and Metal5.
+# The trunk and the legs to the slices are repeated every 400 um at most. The memories' clocks lead the top's
+# registers' mean by 0.1 ns on the routed wires, and their branch is estimated on Metal4's values, which read
+# within 0.05 ns of the routed wires, so the trims aim at that lead directly. The slices' registers are set
+# 0.15 ns later than the top's estimated mean, since the top's register trees read 0.05 to 0.15 ns later on the
+# routed wires and flat timing takes late arrivals where the balance takes the middle of early and late. Without
+# that the top's trees were the latest sinks of the hierarchy and flat skew reached 0.769 ns (run outline-05).
+# Leaves drive at most 8 pins, the Liberty fanout limit. Each cell of the hand-built trunk keeps two free sites
+# (0.96 um) on both sides, so that the trunk rule's wires reach every trim's pin on Metal4 and Metal5.
 TOP_CTS := TAP_OFFSET=10.0 LEG_OFFSET=12.0 TRUNK_STEP=400 LEG_STEP=400 TRUNK_CELL=sg13g2_buf_16 \
     LEG_CELL=sg13g2_buf_16 MEMORY_CELL=sg13g2_buf_8 CTRL_CELL=sg13g2_buf_8 TRIM_CELL=sg13g2_buf_4 \
     CTS_CLUSTER_SIZE=8 TRUNK_LAYERS=Metal4-Metal5 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.15 CLOCK_TOLERANCE=0.06 MACRO_HALO=20.0 \
-    REGISTER_TREE_ALLOWANCE=0.11 TRUNK_CELL_PADDING=2 \
-    MACRO_CLOCK_LEAD=0.02 CAP_MARGIN=20 SLEW_MARGIN=40 SETUP_MARGIN=0.0 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
+    REGISTER_TREE_ALLOWANCE=0.15 TRUNK_CELL_PADDING=2 \
+    MACRO_CLOCK_LEAD=0.1 CAP_MARGIN=20 SLEW_MARGIN=40 SETUP_MARGIN=0.0 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # GLOBAL ROUTE
 # Capacity is cut most on Metal2 and Metal3, where pin access crowds the detailed router, but far less than in the
 # slice, since every upright wire between T's north and south halves shares the channels beside the memories.
-# Repair here keeps 30% of the slew limit in hand, which extraction takes.
+# Repair here keeps 30% of the slew limit in hand, which extraction takes. The drivers of the scan and test trees,
+# which have no timing in use, keep their loads within 40% of the grade's 1.0 ns.
 TOP_GROUTE := GRT_ADJUSTMENTS="Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.05" ANTENNA_CELL=sg13g2_antennanp \
-    ANTENNA_MARGIN=10 CAP_MARGIN=20 SLEW_MARGIN=30 SETUP_MARGIN=0.05 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
+    ANTENNA_MARGIN=10 CAP_MARGIN=20 SLEW_MARGIN=30 CASE_TREE_SLEW=0.4 SETUP_MARGIN=0.05 $(TOP_HOLD) $(TOP_WIRES) $(TOP_DONT_USE) \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # DETAILED ROUTE
