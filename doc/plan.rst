@@ -504,7 +504,7 @@ Timing after routing
 
 Before any cell is made smaller, the flow must read timing as sign-off does. At release 1.1 it read the paths into the register block's read data register about 0.35 ns more optimistically than sign-off, and a repair margin held them.
 
-Reading sign-off's own parasitics into the flow's session brought the flow's slack of those paths to sign-off's within 0.001 ns, so the wires were the cause, not the timer, the constraints or the models. There were three faults. The platform's RC script sets every cut to a tenth of the technology LEF's resistance (2 ohm where the LEF gives 20 on Via1 to Via4), so the flow's wires had about a quarter of sign-off's resistance. The top extracted at nominal capacitance for both corners, where sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. And the layout tool's own extractor read short nets 4 to 14% heavier than the extractor that sign-off runs on the same rules. The flow now restores the LEF's cut resistances, scales the top's wires by corner as the slice's, and extracts routed wires with the open extractor that sign-off uses. ``make timing-compare-slice`` and ``make timing-compare-top`` put the flow's and sign-off's slack of sign-off's 50 worst setup endpoints at the slow corner and 50 worst hold endpoints at the fast corner side by side after routing, and fail on a pair more than 0.05 ns apart. Three causes were left. The port budget of ``event_ready`` counts from a reference register that sign-off's SDC helper picks among all registers in sign-off's timer and among edge-triggered ones in the layout tool, 0.061 ns apart; at release 1.2 those paths are no longer among the 50 worst. The flow's stages time the slow and fast corners in one session, so the slow corner's aging derate also lengthened the fast corner's capture clocks, about 0.05 ns of hold on late registers; the fast corner's libraries now take that corner's own derate. In such a session the SDC helper also picks one reference register for both corners where sign-off picks one for each, which reads the slice's output ports' hold 0.053 ns more pessimistically. The records of the comparison and of release 1.2 give the report lines.
+Reading sign-off's own parasitics into the flow's session brought the flow's slack of those paths to sign-off's within 0.001 ns, so the wires were the cause, not the timer, the constraints or the models. There were three faults. The platform's RC script sets every cut to a tenth of the technology LEF's resistance (2 ohm where the LEF gives 20 on Via1 to Via4), so the flow's wires had about a quarter of sign-off's resistance. The top extracted at nominal capacitance for both corners, where sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. And the layout tool's own extractor read short nets 4 to 14% heavier than the extractor that sign-off runs on the same rules. The flow now restores the LEF's cut resistances, scales the top's wires by corner as the slice's, and extracts routed wires with the open extractor that sign-off uses. ``make timing-compare-slice`` and ``make timing-compare-top`` put the flow's and sign-off's slack of sign-off's 50 worst setup endpoints at the slow corner and 50 worst hold endpoints at the fast corner side by side after routing, and fail on a pair more than 0.05 ns apart. Three causes were left. The port budget of ``event_ready`` counts from a reference register that sign-off's SDC helper picks among all registers in sign-off's timer and among edge-triggered ones in the layout tool, 0.061 ns apart; at release 1.2 those paths are no longer among the 50 worst. The flow's stages time the slow and fast corners in one session, so the slow corner's aging derate also lengthened the fast corner's capture clocks, about 0.05 ns of hold on late registers; the fast corner's libraries now take that corner's own derate. The slice's output ports read 0.06 ns more pessimistic on hold and 0.21 ns on setup in the flow, since the layout tool times an output delay against its reference register as a capture clock (the late arrival for hold and the early one for setup, less the credit for a shared clock path) and sign-off's timer takes the arrival on the data's side with no credit. The flow's side of the comparison is written one corner a session, as sign-off runs, so that the SDC helper picks the reference register for each corner, but that choice accounts for only 0.007 ns. The records of the comparison and of release 1.2 give the report lines.
 
 Measures at the top
 ~~~~~~~~~~~~~~~~~~~

@@ -279,23 +279,55 @@ signoff_slack = signoff run signoff/$(1).toml --only slack -j $(COMPARE_JOBS) --
     > $(CHECKS_DIR)/signoff_slack_$(1).log 2>&1; echo "sign-off's slack check of $(1) ended with status $$?"; \
     grep -E '^(PASS|FAIL|SIGNOFF)' $(CHECKS_DIR)/signoff_slack_$(1).log
 
-timing-compare-slice: $(SLICE_DIR)/10_finish.odb
+# Flow endpoints by corner
+# The finish stage times both corners in one session, where the SDC helper picks one reference register for the
+# port budgets of both. Sign-off runs a session a corner, so the flow's side of the comparison is written the same
+# way, from the finished database and the finish stage's SPEF at that corner's scale. The comparison takes setup
+# from the slow corner's report and hold from the fast one's.
+# $(call corner_endpoints,LEVEL_DIR): the recipe's end for reports/endpoints_CORNER.rpt
+corner_endpoints = THREADS=$(CHECK_THREADS) LIB_FAST= SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(call flat_role,$*) \
+    STAGE_IN=$< ENDPOINT_SPEF=$(1)/10_finish_$(call flat_role,$*).spef ENDPOINT_REPORT=$@ \
+    $(PNR) flow/common/endpoints.tcl > $(1)/logs/endpoints_$*.log 2>&1 || { tail -20 $(1)/logs/endpoints_$*.log; exit 1; }
+
+$(SLICE_DIR)/reports/endpoints_%.rpt: $(SLICE_DIR)/10_finish.odb flow/common/endpoints.tcl
+	@echo "$(SLICE): endpoints at $*"
+	@env $(spc_slice_ENV) $(SLICE_FINISH) \
+	    LIB_SLOW="$(call cell_lib,$*) $(foreach m,$(SLICE_MACROS),$(call memory_lib,$(m),$*))" \
+	    $(call corner_endpoints,$(SLICE_DIR))
+
+top_slice_lib = $(if $(findstring fast,$(1)),$(TOP_SLICE_FAST_LIB),$(TOP_SLICE_LIB))
+
+$(TOP_DIR)/reports/endpoints_%.rpt: $(TOP_DIR)/10_finish.odb $(SLICE_VIEWS) flow/common/endpoints.tcl
+	@echo "$(TOP): endpoints at $*"
+	@env $(spc_top_ENV) $(TOP_FINISH) \
+	    LIB_SLOW="$(call cell_lib,$*) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),$*)) $(call top_slice_lib,$*)" \
+	    $(call corner_endpoints,$(TOP_DIR))
+
+# $(call compared_endpoints,LEVEL_DIR)
+compared_endpoints = $(1)/reports/endpoints_$(COMPARE_SLOW).rpt $(1)/reports/endpoints_$(COMPARE_FAST).rpt
+merge_endpoints = { grep '^setup' $(word 1,$^) && grep '^hold' $(word 2,$^); } > $@
+
+$(SLICE_DIR)/reports/corner_endpoints.rpt: $(call compared_endpoints,$(SLICE_DIR))
+	@$(merge_endpoints)
+
+$(TOP_DIR)/reports/corner_endpoints.rpt: $(call compared_endpoints,$(TOP_DIR))
+	@$(merge_endpoints)
+
+timing-compare-slice: $(SLICE_DIR)/reports/corner_endpoints.rpt
 	@mkdir -p $(CHECKS_DIR)
 	@$(call signoff_slack,$(SLICE))
-	@$(call timing_compare,$(SLICE_DIR)/reports/finish_endpoints.rpt,$(SIGNOFF_RUNS)/$(SLICE).compare) \
-	    | tee $(CHECKS_DIR)/timing_compare_$(SLICE).log
+	@$(call timing_compare,$<,$(SIGNOFF_RUNS)/$(SLICE).compare) | tee $(CHECKS_DIR)/timing_compare_$(SLICE).log
 
-timing-compare-top: $(TOP_DIR)/10_finish.odb $(SLICE_VIEWS)
+timing-compare-top: $(TOP_DIR)/reports/corner_endpoints.rpt
 	@mkdir -p $(CHECKS_DIR)
 	@$(call signoff_slack,$(TOP))
-	@$(call timing_compare,$(TOP_DIR)/reports/finish_endpoints.rpt,$(SIGNOFF_RUNS)/$(TOP).compare) \
-	    | tee $(CHECKS_DIR)/timing_compare_$(TOP).log
+	@$(call timing_compare,$<,$(SIGNOFF_RUNS)/$(TOP).compare) | tee $(CHECKS_DIR)/timing_compare_$(TOP).log
 
 # On the slice's last comparison: its worst setup endpoint moved by 0.1 ns in a copy of the flow's report, and
 # sign-off's fast report cut short.
-timing-compare-fails:
+timing-compare-fails: $(SLICE_DIR)/reports/corner_endpoints.rpt
 	@mkdir -p $(CASES_DIR)
-	@pin=$$($(CHECK_PYTHON) tests/cases/layout/timing_moved.py $(SLICE_DIR)/reports/finish_endpoints.rpt \
+	@pin=$$($(CHECK_PYTHON) tests/cases/layout/timing_moved.py $< \
 	    $(SIGNOFF_RUNS)/$(SLICE).compare/timing/func/$(COMPARE_SLOW)/sta.tsv $(CASES_DIR)/endpoints_moved.rpt 0.1) \
 	    || exit 1; echo "moved $$pin"; \
 	$(call expect_failure,$(CASES_DIR)/timing_moved.log,^FAIL setup .*apart,\
@@ -303,7 +335,7 @@ timing-compare-fails:
 	grep -qF "FAIL setup $$pin:" $(CASES_DIR)/timing_moved.log || { echo "the moved pair is not the one named"; exit 1; }
 	@head -n 5000 $(SIGNOFF_RUNS)/$(SLICE).compare/timing/func/$(COMPARE_FAST)/sta.tsv > $(CASES_DIR)/fast_cut.tsv
 	@$(call expect_failure,$(CASES_DIR)/timing_cut.log,^FAIL .*cut short,\
-	    $(call timing_compare,$(SLICE_DIR)/reports/finish_endpoints.rpt,$(SIGNOFF_RUNS)/$(SLICE).compare,,$(CASES_DIR)/fast_cut.tsv))
+	    $(call timing_compare,$<,$(SIGNOFF_RUNS)/$(SLICE).compare,,$(CASES_DIR)/fast_cut.tsv))
 
 .PHONY: timing-compare-slice timing-compare-top timing-compare-fails
 

@@ -2,7 +2,7 @@ import argparse
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("flow", help="the flow's endpoint report (finish_endpoints.rpt)")
+parser.add_argument("flow", help="the flow's endpoint report, setup and hold lines (corner_endpoints.rpt)")
 parser.add_argument("slow", help="sign-off's sta.tsv of the functional mode at the slow corner")
 parser.add_argument("fast", help="sign-off's sta.tsv of the functional mode at the fast corner")
 parser.add_argument("--count", type=int, default=50)
