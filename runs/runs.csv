@@ -100,3 +100,4 @@ trunk-02,spc_top,route,0.162,0.000,0.103,,0,,placed against release 1.2's slice 
 trunk-03,spc_slice,route,-0.002,-0.002,0.057,,0,,placement density 0.72 in place of 0.80; 2 places beside supply vias blocked and the root trunk routed again twice; 15 segments widened; trunk check PASS (31 nets); setup missed by 0.002 ns in the flow at this density; flow of 6bcb341
 trunk-04,spc_top,route,0.353,0.000,0.087,,0,,placed against trunk-03's slice views; 2 places blocked and routed again once; 6 segments widened; trunk check PASS (189 nets); flow of 6bcb341
 release-1.2.1,both,GDS,0.000,0.000,0.057,0,0,316540,make release from a clean clone of 1ba71ea with the lock compared (0 of 55 changed): spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.16 mW and 43570 nJ; top with the slices 131.72 mW and 196841 nJ; trunk check PASS at both levels (36 and 140 nets); flat skew 0.568 ns; own checks pass but T's utilization at the floorplan (0.568; listed); 45 minutes; exit 2
+count-proof-1.3,spc_event_count,proof,,,,,,,make count-proof: clear_held never reset (mutants 103 and 96 of the count's own draw) gives the RTL's count in every cycle from reset with scan_en low; proved by k-induction (smtbmc z3; 4 s) and by PDR (abc pdr; 4 s) with the registers' equality as invariants; make count-proof-fails fails on mutant 97 of seed 3 at step 2; the draw's table lists the proved kind apart

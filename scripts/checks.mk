@@ -405,7 +405,7 @@ $(COUNT_DIR)/%/spc_event_count.toml:
 	@mkdir -p $(@D)
 	@printf 'kind = "block"\nkit = "ihp-sg13g2"\ndesign = "%s"\n' $< > $@
 
-count-mutants: $(COUNT_DIR)/$(COUNT_RUNS)/spc_event_count.toml $(if $(filter full,$(COUNT_RUNS)),count-wrap)
+count-mutants: $(COUNT_DIR)/$(COUNT_RUNS)/spc_event_count.toml $(if $(filter full,$(COUNT_RUNS)),count-wrap) count-proof
 	@mkdir -p $(COUNT_DIR)/logs
 	@start=$$(date +%s); \
 	    signoff run $< -j $(COUNT_JOBS) --only design,bench --out build/signoff/count_bench \
@@ -420,13 +420,60 @@ count-mutants: $(COUNT_DIR)/$(COUNT_RUNS)/spc_event_count.toml $(if $(filter ful
 	    grep -E '^(PASS|FAIL|ERROR) ' $(COUNT_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
 	    echo "seed $$seed: $$(( $$(date +%s) - start )) s"; \
 	done
-	@python3 scripts/count_mutant_table.py $(foreach s,$(COUNT_SEEDS),build/signoff/count_mutants_$(s)/mutants/mutants.csv)
+	@python3 scripts/count_mutant_table.py --proofs $(COUNT_PROOF_DIR) \
+	    $(foreach s,$(COUNT_SEEDS),build/signoff/count_mutants_$(s)/mutants/mutants.csv)
 
-# The case holds the count's rows of the top's draw with seed 2 and every other module kept, where mutant 98
-# survived.
+# The first case holds the count's rows of the top's draw with seed 2 and every other module kept, where mutant 98
+# survived. The second holds rows of the count's own draw with seed 1, where mutant 103 is the kind that
+# count-proof proves equivalent, beside proof folders that end undecided and bounded.
 count-mutants-fails:
 	@mkdir -p $(CASES_DIR)
 	@$(call expect_failure,$(CASES_DIR)/count_mutants.log,^survived in .*mutant 98: rtl/spc_event_count.sv,\
 	    python3 scripts/count_mutant_table.py tests/cases/count_mutants_survivor.csv)
+	@$(call expect_failure,$(CASES_DIR)/count_mutants_unproved.log,^survived in .*mutant 103: .*clear_held is never reset,\
+	    python3 scripts/count_mutant_table.py --proofs tests/cases/count_proof_unproved tests/cases/count_mutants_unproved.csv)
 
 .PHONY: count-mutants count-mutants-fails
+
+# EVENT COUNT PROOF
+# A case patches a copy of the count with one mutant, and the proof compares that copy with the count in every
+# cycle from a reset. The survivor's case must be proved in prove mode by k-induction and by PDR. The case of a
+# mutant that the bench catches must fail with a counterexample in which the counts differ.
+COUNT_PROOF_DIR := build/count_proof
+COUNT_PROOF_SBY := formal/spc_event_count_proof.sby
+COUNT_PROOF_SURVIVOR := count_clear_held_unreset
+COUNT_PROOF_CAUGHT := count_gate_open
+
+# $(call count_mutant_copy,CASE): fails unless the patch applies and changes the count
+count_mutant_copy = rm -rf $(COUNT_PROOF_DIR)/$(1) && mkdir -p $(COUNT_PROOF_DIR)/$(1) && cp -r rtl $(COUNT_PROOF_DIR)/$(1)/ \
+    && patch -s -d $(COUNT_PROOF_DIR)/$(1) -p1 < tests/cases/$(1).patch \
+    && ! cmp -s rtl/spc_event_count.sv $(COUNT_PROOF_DIR)/$(1)/rtl/spc_event_count.sv \
+    || { echo "no mutant from tests/cases/$(1).patch"; exit 1; }
+
+# $(call count_proof_lines,TASK): the solver's verdict lines
+count_proof_lines = grep -E 'summary: (engine_0|successful|  failed)|DONE' $(COUNT_PROOF_DIR)/$(1).log | sed 's/^SBY .*\] //'
+
+count-proof:
+	@mkdir -p $(COUNT_PROOF_DIR)
+	@$(call count_mutant_copy,$(COUNT_PROOF_SURVIVOR))
+	@for task in survivor survivor_pdr; do \
+	    start=$$(date +%s); \
+	    rm -f $(COUNT_PROOF_DIR)/$$task/status; \
+	    sby -f -d $(COUNT_PROOF_DIR)/$$task $(COUNT_PROOF_SBY) $$task > $(COUNT_PROOF_DIR)/$$task.log 2>&1; \
+	    $(call count_proof_lines,$$task); \
+	    echo "$$task: $$(( $$(date +%s) - start )) s"; \
+	    grep -q '^PASS' $(COUNT_PROOF_DIR)/$$task/status && grep -qx 'mode prove' $(COUNT_PROOF_DIR)/$$task/config.sby \
+	        || { echo "count-proof: FAIL, $$task proved nothing"; exit 1; }; \
+	done
+	@echo "count-proof: PASS, $(COUNT_PROOF_SURVIVOR) gives the count's output in every cycle from reset, with scan_en low"
+
+count-proof-fails:
+	@mkdir -p $(COUNT_PROOF_DIR)
+	@$(call count_mutant_copy,$(COUNT_PROOF_CAUGHT))
+	@start=$$(date +%s); \
+	$(call expect_failure,$(COUNT_PROOF_DIR)/caught.log,summary: +failed assertion spc_event_count_miter.count_equal .* step [0-9]+,\
+	    sby -f -d $(COUNT_PROOF_DIR)/caught $(COUNT_PROOF_SBY) caught); \
+	$(call count_proof_lines,caught); \
+	echo "caught: $$(( $$(date +%s) - start )) s"
+
+.PHONY: count-proof count-proof-fails

@@ -62,6 +62,11 @@ signoff run signoff/spc_slice.toml -j 4 --only lock,design,bench,coverage,mutant
   --out build/signoff/ci_slice > "$LOGS/function_slice.log" 2>&1 &
 function_slice=$!
 
+# The proof that the count's surviving mutant kind changes no output, and its failure on a caught mutant. They run
+# before the draw starts, since the draw runs the proof again in the same folders.
+step count_proof make count-proof
+step count_proof_fails make count-proof-fails
+
 # The event count's own bench and mutant draw, one seed and without the long runs, beside the flow as well.
 make count-mutants COUNT_SEEDS=1 COUNT_RUNS=short > "$LOGS/count_mutants.log" 2>&1 &
 count_mutants=$!

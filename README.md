@@ -14,7 +14,7 @@ Release 1.2.1 is commit 1ba71ea. It keeps release 1.2's function, ports, outline
 - `spc_top`: **SIGNOFF PASS**, 131.72 mW and 196,841 nJ with the slices against goals of 152.5 mW and 227,840 nJ.
 - Every other own check passes, the trunk rule included (36 slice and 140 top trunk nets, no segment under double width or spacing, none off Metal4 and Metal5): flat timing, flat skew (0.568 ns at slow), clock pin slew, summed IR drop, current density, TopMetal2 spacing, the L's area (6.813 mm2, release 1.1's outline), the notch left free, the scan flush through all 8 chains, the four-state check, the equivalence of both levels' final netlists and the benches for release 1.2's surviving mutants. The hierarchy is signed off at the long-life grade with trunks and current density within limit.
 - One own check stands open, as decided for this release: the top's floorplan check reads T's utilization at the floorplan as 0.568 against the specification's 60% (0.638 after placement), since T keeps release 1.1's width so that the outline and every pin stay where the chip has them (`utilization_top` in `signoff/pending`).
-- Also open in `signoff/pending`: 4 output port hold pairs of the slice 0.067 ns apart between the flow and sign-off, from the reference register that sign-off picks for each corner alone; and in the event count's own draw one mutant kind, its clear register never reset, which no input shows (every mutant of the count's fourth byte is now caught, with a bench run to 0x2100_0000 records and a run past the wrap at 2^32).
+- Also open in `signoff/pending`: 4 output port hold pairs of the slice 0.067 ns apart between the flow and sign-off, from the reference register that sign-off picks for each corner alone; and the event count's own draw. Every mutant of the count's fourth byte is now caught, with a bench run to 0x2100_0000 records and a run past the wrap at 2^32, and the one kind that survived, its clear register never reset, is proved to change no output with `scan_en` low, as in use (`make count-proof`, `runs/count-proof-1.3.rst`). The full draw has not been run again since that proof, and CI's short draw can leave one mutant of the fourth byte alive under load.
 - Release 1.2 (f41c69b) passed sign-off at both levels but not our trunk check, once at each level, so it was not signed off; release 1.1 (eb3f781) was the release before it that passed sign-off and all of our checks.
 - Two of the power measures pay only in the 63 hops after a start or restart, which are 41% of the workload's hops: without them, as in steady operation, the slice would draw about 33.1 mW (estimate), above its goal.
 - Weaknesses that we know of: scan does not test the latch arrays' read and write selection without two-cycle patterns; sign-off's equivalence of the slice rests on random cycles for 196 of 9,863 compare points in the return FIFO's gated lanes (our own equivalence check proves the slice's netlist in full); the flow's repairs at both corners in one session judge the output ports' hold against one reference register for both corners; six of the release's mutants survive the locked benches and are caught only by the benches beside them (`runs/mutant-survivors-1.2.1.rst`).
@@ -45,7 +45,7 @@ Release 1.2.1's figures come from its release run of commit 1ba71ea (`runs/relea
 | power at the workload, typical corner | release 1.2: slice 32.8 mW, top with slices 152.5 mW | slice 29.15 mW, top 131.91 mW | slice 29.16 mW, top 131.72 mW |
 | workload energy | release 1.2: 49,020 nJ and 227,840 nJ | 43,566 nJ and 197,118 nJ | 43,570 nJ and 196,841 nJ |
 | flow's timing against sign-off's, 50 worst endpoints | within 0.05 ns (own) | top within 0.015 ns; slice 6 output port hold pairs 0.053 ns apart | top within 0.019 ns setup and 0.000 ns hold; slice setup within 0.001 ns, 4 output port hold pairs 0.067 ns apart (**open**) |
-| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | the same; each of the six survivors fails a bench beside the locked ones; the count's own full draw 142 of 144 caught or hung, the 2 survivors a clear register without reset |
+| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | the same; each of the six survivors fails a bench beside the locked ones; the count's own full draw 142 of 144 caught or hung, the 2 survivors a clear register without reset, proved equivalent |
 | coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 96.6% and 96.6% | the same |
 | equivalence of the last netlists | proved | both levels' final netlists proved | both levels' final netlists proved |
 | scan | 8 chains, flushed | slice chains 268 to 269, top chains 1,358 to 1,364 | the same, all flushed |
@@ -74,7 +74,7 @@ The test command is
 
     make ci
 
-which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, in about 18 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about three hours). Results go to `build/`, which is never committed.
+which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants and the proof of its surviving mutant kind, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, in about 18 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about three hours). `make count-proof` proves that the count's unreset clear mutant gives the count's output in every cycle from reset with `scan_en` low (8 s), and `make count-proof-fails` shows the same proof failing on a mutant that the bench catches. Results go to `build/`, which is never committed.
 
 ## Hand-off
 
