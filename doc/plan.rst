@@ -284,7 +284,7 @@ Two banks side by side set the width, 2 x 784.48 um plus the gap and margins, 1,
 Top
 ~~~
 
-The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it in the west arm, and S1 is at the east end of the south arm, mirrored (MY) so that its pins face T. The top's own region T lies between S0 and S1. The notch is the north-east rectangle above T and S1 and east of S2 and S3. It holds no rows, cells or wires. T is as high as a slice and as wide as its cells need at 60% of the area that its memories and halos leave free.
+The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it in the west arm, and S1 is at the east end of the south arm, mirrored (MY) so that its pins face T. The top's own region T lies between S0 and S1. The notch is the north-east rectangle above T and S1 and east of S2 and S3. It holds no rows, cells or wires. T is as high as a slice and as wide as its cells need at 60% of the area that its memories and halos leave free, rounded down to a site so that utilization is never under 60%. With release 1.2's cells, flops counted at their scan twins' area, that is 237,808 um2 of cells beside 493,793 um2 of memories and halos, and a width of 1,041.60 um.
 
 .. list-table::
    :header-rows: 1
@@ -292,13 +292,13 @@ The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it 
    * - figure
      - value
    * - bounding box
-     - 4,318.08 x 2,653.56 um, 11.458 mm2
+     - 4,291.20 x 2,653.56 um, 11.387 mm2
    * - notch
-     - 2,603.52 x 1,784.16 um, from (1,714.56, 869.40)
+     - 2,576.64 x 1,784.16 um, from (1,714.56, 869.40)
    * - L area
-     - 6.813 mm2
+     - 6.790 mm2
    * - T
-     - 1,068.48 x 854.28 um
+     - 1,041.60 x 854.28 um
    * - channels between slices
      - 37.80 um
    * - notch-side channel
@@ -306,7 +306,9 @@ The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it 
    * - die margins
      - 5.28 um east and west, 7.56 um north and south
 
-The L is within the die plan's 7 mm2 and its own budget of 6.9 mm2. The four slices take 5.534 mm2, T 0.913 mm2, and the channels and margins 0.366 mm2.
+The L is within the die plan's 7 mm2 and its own budget of 6.9 mm2. The four slices take 5.534 mm2, T 0.890 mm2, and the channels and margins 0.366 mm2.
+
+T's memories stand in one column, since no upright layer crosses a memory and every upright wire of T runs in the channels of rows on either side of it. The column's west halo lines up with the east edge of the notch-side channel, so the wires between T and the legs to S2 and S3 run straight on down the west channel, beside S0's pins, which is 89.76 um wide. The east channel, between the column and S1, takes S1's pins and the rest of T's width, 127.36 um. Level with the middle of each memory the global route (run outline-06) puts up to 253 upright wires on Metal2 and Metal4 through the west channel, beside the north noise bank (68% of its 374 tracks), and up to 419 through the east one, beside the south noise bank (79% of 530). Release 1.2.1's wider T had 241 (61%) and 436 (70%) there. The macro stage stops if the east channel falls under 125 um, where those 419 wires would take over 80% of its tracks.
 
 The notch-side channel carries the broadcast, the returns of S2 and S3, the scan chains, the reset and test inputs, and the clock trunk. Its width is set by the routes through its mouth, level with S2's south edge, on the upright layers Metal2 and Metal4. At a first width of 80.64 um the placement put 209 wires through the mouth, and the global route 293 guides on 336 tracks (87%), more than the detailed router should be asked to fill. We size the channel so that the guides take at most 80% of the tracks left beside the trunk's two legs to S2 and S3, whose double width and spacing on Metal4 take 3 tracks each: 293 guides need 367 tracks, 373 with the legs, which at two layers of 0.48 um pitch is 89.76 um. The strip that rows keep clear along the notch's edge is routing space and counts. At that width the placement counts 205 wires (55%) and the global route 237 guides (63%). The first freeze had 96 um, sized for half the tracks at placement.
 
@@ -317,7 +319,7 @@ Pins are placed from the data flow: frames on the notch's south edge over T next
 Clocks
 ------
 
-``clk_core`` enters on the west edge. Its trunk runs on Metal4 and Metal5 at double width and spacing to a tap at the inner corner of the L, then to the top's gating cells and to each slice's clock pin, with the legs balanced to the slice pins. Each slice carries its own trunk, on the same rule, from its pin to its gating cells. The macros' clock pins are taken from higher in the tree, about 0.3 ns ahead of the registers. Skew across the hierarchy is at most 0.7 ns over every core-clock sink, of which we budget 0.4 ns for the registers of all five blocks and 0.3 ns for the early macro clocks. In release 1.2 the clock gates of the power measures spread the registers over about 0.48 ns, and the macros' lead is set at the tree's stage so that the total stays under 0.7 ns: the slice's banks at 0.2 ns there, and the top's memories at 0.12 ns with its registers' mean taken 0.11 ns later than estimated, since routing moves the top's register trees and memory branches apart by about 0.3 ns. The tree keeps every clock pin within the grade's 0.5 ns transition at the slow corner, and IHP's fanout limit of 8. ``clk_ctrl`` has a small tree in the register port region.
+``clk_core`` enters on the west edge. Its trunk runs on Metal4 and Metal5 at double width and spacing to a tap at the inner corner of the L, then to the top's gating cells and to each slice's clock pin, with the legs balanced to the slice pins. Each slice carries its own trunk, on the same rule, from its pin to its gating cells. The macros' clock pins are taken from higher in the tree, ahead of the registers. Skew across the hierarchy is at most 0.7 ns over every core-clock sink, of which we budget 0.4 ns for the registers of all five blocks and 0.3 ns for the early macro clocks. In release 1.2 the clock gates of the power measures spread the registers over about 0.48 ns, so the macros' lead is set at the tree's stage to keep the total under 0.7 ns: the slice's banks at 0.2 ns there, and the top's memories at 0.1 ns on the routed wires. The top's memory branch is estimated with Metal4's resistance, where its long runs are routed, and the slices' registers are balanced 0.15 ns after the top's estimated mean, since the top's register trees read 0.05 to 0.15 ns later on the routed wires and flat timing takes late arrivals. The registers of both levels then centre on each other in flat timing (means of 3.380 and 3.391 ns at slow). The tree keeps every clock pin within the grade's 0.5 ns transition at the slow corner, and IHP's fanout limit of 8. ``clk_ctrl`` has a small tree in the register port region.
 
 Power
 -----
@@ -572,3 +574,46 @@ Mutants that no locked bench sees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2's release run left four surviving mutants in the slice and two at the top. Each now fails a bench of its own level beside the locked ones (record of the mutant survivors). Four of them change only clocks or memory accesses, which no port shows, so those benches also check the power measures of release 1.2 that the ports cannot: no bank write of an unchanged word, no gated pipe clock outside a pass or in reset, and no capture register loading without a read.
+
+Release 1.3: T at 60%
+---------------------
+
+Release 1.3 keeps the function, the slice and every target, and derives the outline again so that T meets the specification's 60% utilization at the floorplan. Release 1.2.1 held release 1.1's width of 1,068.48 um, so that the outline and every pin stayed where the chip had them, and release 1.2's power measures had removed cells from T, which left it at 56.8%.
+
+T's width now follows from its cells: 237,808 um2 of cells at 60%, beside 493,793 um2 of memories and halos, over the slice's height of 854.28 um, rounded down to a site, is 1,041.60 um, 26.88 um narrower. Only what follows from that width changes. S1 and the notch's east end move 26.88 um west, and the die's east edge with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1
+     - release 1.3
+   * - T
+     - 1,068.48 x 854.28 um
+     - 1,041.60 x 854.28 um
+   * - T's utilization at the floorplan
+     - 0.568
+     - 0.600
+   * - bounding box
+     - 4,318.08 x 2,653.56 um, 11.458 mm2
+     - 4,291.20 x 2,653.56 um, 11.387 mm2
+   * - L area
+     - 6.813 mm2
+     - 6.790 mm2
+   * - notch
+     - 2,603.52 x 1,784.16 um from (1,714.56, 869.40)
+     - 2,576.64 x 1,784.16 um from (1,714.56, 869.40)
+   * - S1's origin
+     - (2,693.28, 7.56)
+     - (2,666.40, 7.56)
+   * - channels between slices, notch-side channel
+     - 37.80 um, 89.76 um
+     - the same
+
+Every top pin keeps its place. The frames enter on the notch's south edge from its inner corner, the register port and events on T's south edge from S0's east edge, and the clocks, resets and scan on the west edge, and none of those edges moved. For chip integration the notch, and with it the room for the beamformer's FFT memories, is 26.88 um narrower, and the block's east edge lies 26.88 um further west.
+
+The channels beside T's memory column are derived again for the narrower T (floorplan section): the west one lines up with the notch-side channel and the east one takes the rest, 127.36 um against release 1.2.1's 149.82 um.
+
+The top's memories now lead the top's registers' mean by 0.1 ns on the routed wires, where release 1.2.1 had them up to 0.2 ns behind. Two causes kept them late. The placement estimate read their branch's long runs, routed on Metal4 and Metal5, with the platform's wire resistance, about 0.22 ns late at the equalizer's banks, so the branch is now estimated with Metal4's values. And the allowance that set the slices' registers later than the top's also moved the memories' target, so it now applies to the slices' balance alone. We did not keep the earlier lead of 0.3 ns. With it the top's memories became the earliest sinks of the hierarchy and flat skew reached 0.674 ns, within 0.026 ns of the limit (run outline-08), while the routed slack does not ask for it: the kernel store's read path, the top's worst setup path, keeps 0.371 ns at slow with a lead of 0.1 ns, and kept 0.265 ns with the memories 0.2 ns behind.
+
+A branch of the scan enable's tree in the narrower T runs 810 um from a buffer of the smallest size, which the global route's estimate read at 0.63 ns and the routed wires at 1.26 ns, over the 1.0 ns limit. The scan and test trees carry no timing in use, so at global route every driver in them is sized up until each load is within 0.4 ns.
