@@ -111,6 +111,24 @@ notch-free-fails: $(TOP_VIEWS_DIR)/$(TOP).gds $(TOP_VIEWS_DIR)/$(TOP).lef
 	@$(call expect_failure,$(CASES_DIR)/notch_lef.log,^FAIL notch/lef 1 of,\
 	    $(PYTHON) scripts/notch_free.py $(TOP_VIEWS_DIR)/$(TOP).outline $(TOP_VIEWS_DIR)/$(TOP).gds $(CASES_DIR)/notch_obstruction.lef)
 
+# PINS AGAINST AN EARLIER RELEASE
+# Every pin of the earlier release's LEF must keep its edge, its layers and its order along the edge; the pins
+# that moved are listed. The earlier LEF is built from that release's commit: make pin-compare OLD_LEF=FILE.
+pin-compare: $(TOP_VIEWS_DIR)/$(TOP).lef
+	@test -n "$(OLD_LEF)" || { echo "pin-compare: name the earlier release's LEF as OLD_LEF"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,$(CHECKS_DIR)/pin_compare.log,$(CHECK_PYTHON) scripts/pin_compare.py $(OLD_LEF) $<)
+	@grep -E '^(outline|moved|[0-9]+ pins)' $(CHECKS_DIR)/pin_compare.log
+
+# A copy of the LEF with two frame data pins traded along the notch's edge.
+pin-compare-fails: $(TOP_VIEWS_DIR)/$(TOP).lef
+	@mkdir -p $(CASES_DIR)
+	@$(CHECK_PYTHON) tests/cases/layout/pins_swapped.py $< $(CASES_DIR)/pins_swapped.lef
+	@$(call expect_failure,$(CASES_DIR)/pin_compare.log,^FAIL order/y=869.400 changes at frame_data,\
+	    $(CHECK_PYTHON) scripts/pin_compare.py $< $(CASES_DIR)/pins_swapped.lef)
+
+.PHONY: pin-compare pin-compare-fails
+
 views: $(VIEWS) notch-free
 	@for level in $(SLICE) $(TOP); do echo "$(VIEWS_DIR)/$$level:"; ls $(VIEWS_DIR)/$$level | grep -v '\.log$$' | column -c 110; done
 
