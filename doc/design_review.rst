@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown, and rows P11 to P20 from a second review of the measures that changed after it, whose reviewer also had the interface notes. No requirement was eased.
+The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown, rows P11 to P20 from a second review of the measures that changed after it, whose reviewer also had the interface notes, and rows T1 to T8 from the review of release 1.3's outline and clocks, whose reviewer had the requirements and the plan. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -291,4 +291,44 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - The summary of savings counted T1 but not K1.
      - low
      - Corrected to about 44 mW at the top total.
+     - this plan
+   * - T1
+     - Release 1.3 moves the die's east edge, S1 and the notch's east end 26.88 um west, so a chip floorplan built on release 1.2.1's abstract no longer fits.
+     - high
+     - The outline is no target of the specification, which asks for the L within 7 mm2 (6.790 mm2). The plan says so, and the integration notes give the new outline, what the chip must change, and that no pin moved.
+     - ``make pin-compare`` against release 1.2.1's LEF, ``make l-area``, ``make notch-free``, integration notes
+   * - T2
+     - T's width is rounded down (60.05%) and the slice's band up (61.93%), so one check reading 60% and 62% as a bound fails one of them.
+     - medium
+     - Both levels are judged as bands, stated in the plan: T 60% to 62% at the floorplan, the slice planned at 62%, and both 60% to 68% after placement.
+     - ``make check-floorplan-top``, ``make check-floorplan-slice``
+   * - T3
+     - At 60% T is back at release 1.1's density, and the plan gave no utilization after placement.
+     - medium
+     - Reported: 0.676 after placement, within the check's 0.68, and the routed top has no router violation.
+     - ``make check-floorplan-top``, run outline-06
+   * - T4
+     - 419 guides at 80% need 125.76 um, but the macro stage stopped only under 125 um.
+     - low
+     - The stop is at 126 um.
+     - macro stage
+   * - T5
+     - Registers spread 0.48 ns against their 0.4 ns share, and the plan gave no flat skew for release 1.3.
+     - medium
+     - Reported: 0.528 ns at slow, registers 0.432 ns and memories 0.096 ns. The slice and its banks' lead are release 1.2.1's.
+     - ``make skew``, run outline-06
+   * - T6
+     - With the memories' target against the estimated mean, routed lateness of the register trees would give a lead of 0.15 to 0.25 ns, and no slack into the memories was given.
+     - low
+     - The routed mean reads within 0.05 ns of the estimate, and the routed leads are 0.05 to 0.12 ns. The memories' inputs keep 1.24 ns of setup and 0.12 ns of hold, both reported.
+     - run outline-06, sign-off slack
+   * - T7
+     - The estimate read one net at half its routed slew, and only the scan and test trees got a fix, so a data net, the broadcast to S3 among them, could route over 1.0 ns.
+     - medium
+     - No fix beyond the trees: sign-off's electrical check covers every routed net at every corner (worst data transition 0.87 ns), and the broadcast to S3 keeps 1.25 ns of setup.
+     - sign-off electrical and slack
+   * - T8
+     - The area budget still derived T at 1,068.48 um and kept a reserve of 0.09 mm2.
+     - low
+     - Release 1.3's width, L and reserve (0.110 mm2, four rows a slice) are added.
      - this plan

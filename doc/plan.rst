@@ -257,7 +257,9 @@ The outline follows from the flat netlists:
 - T: 251,222 um2 at 60% plus 493,793 um2 of memories and halos, at the slice's height, is 1,068.48 um wide (0.913 mm2).
 - L: 4 x 1.384 + 0.913 mm2, with 0.366 mm2 of channels and margins, is 6.813 mm2, in a bounding box of 4,318.08 x 2,653.56 um.
 
-The tree, repair and hold cells come after the floorplan and fill the band, not the outline. If a band must grow, each row of 3.78 um in the slices adds 0.025 mm2 to the L, so the 0.09 mm2 between 6.813 and 6.9 mm2 is three rows a slice.
+Release 1.2's power measures took T's cells to 237,808 um2, so from release 1.3 T is 1,041.60 um wide (0.890 mm2) and the L 6.790 mm2 in a bounding box of 4,291.20 x 2,653.56 um. T's width is derived again whenever its cells or the slice's height change.
+
+The tree, repair and hold cells come after the floorplan and fill the band, not the outline. If a band must grow, each row of 3.78 um in the slices adds 0.025 mm2 to the L, so the 0.09 mm2 between 6.813 and 6.9 mm2 is three rows a slice. From release 1.3 the 0.110 mm2 below 6.9 mm2 is four rows a slice, or three if T's width is derived again with them.
 
 Timing budget
 -------------
@@ -308,7 +310,7 @@ The die is an L. S0 is at the south-west corner, S2 and S3 are stacked above it 
 
 The L is within the die plan's 7 mm2 and its own budget of 6.9 mm2. The four slices take 5.534 mm2, T 0.890 mm2, and the channels and margins 0.366 mm2.
 
-T's memories stand in one column, since no upright layer crosses a memory and every upright wire of T runs in the channels of rows on either side of it. The column's west halo lines up with the east edge of the notch-side channel, so the wires between T and the legs to S2 and S3 run straight on down the west channel, beside S0's pins, which is 89.76 um wide. The east channel, between the column and S1, takes S1's pins and the rest of T's width, 127.36 um. Level with the middle of each memory the global route (run outline-06) puts up to 253 upright wires on Metal2 and Metal4 through the west channel, beside the north noise bank (68% of its 374 tracks), and up to 419 through the east one, beside the south noise bank (79% of 530). Release 1.2.1's wider T had 241 (61%) and 436 (70%) there. The macro stage stops if the east channel falls under 125 um, where those 419 wires would take over 80% of its tracks.
+T's memories stand in one column, since no upright layer crosses a memory and every upright wire of T runs in the channels of rows on either side of it. The column's west halo lines up with the east edge of the notch-side channel, so the wires between T and the legs to S2 and S3 run straight on down the west channel, beside S0's pins, which is 89.76 um wide. The east channel, between the column and S1, takes S1's pins and the rest of T's width, 127.36 um. Level with the middle of each memory the global route (run outline-06) puts up to 253 upright wires on Metal2 and Metal4 through the west channel, beside the north noise bank (68% of its 374 tracks), and up to 419 through the east one, beside the south noise bank (79% of 530). Release 1.2.1's wider T had 241 (61%) and 436 (70%) there. The macro stage stops if the east channel falls under 126 um, where those 419 wires would take over 80% of its tracks.
 
 The notch-side channel carries the broadcast, the returns of S2 and S3, the scan chains, the reset and test inputs, and the clock trunk. Its width is set by the routes through its mouth, level with S2's south edge, on the upright layers Metal2 and Metal4. At a first width of 80.64 um the placement put 209 wires through the mouth, and the global route 293 guides on 336 tracks (87%), more than the detailed router should be asked to fill. We size the channel so that the guides take at most 80% of the tracks left beside the trunk's two legs to S2 and S3, whose double width and spacing on Metal4 take 3 tracks each: 293 guides need 367 tracks, 373 with the legs, which at two layers of 0.48 um pitch is 89.76 um. The strip that rows keep clear along the notch's edge is routing space and counts. At that width the placement counts 205 wires (55%) and the global route 237 guides (63%). The first freeze had 96 um, sized for half the tracks at placement.
 
@@ -578,7 +580,7 @@ Release 1.2's release run left four surviving mutants in the slice and two at th
 Release 1.3: T at 60%
 ---------------------
 
-Release 1.3 keeps the function, the slice and every target, and derives the outline again so that T meets the specification's 60% utilization at the floorplan. Release 1.2.1 held release 1.1's width of 1,068.48 um, so that the outline and every pin stayed where the chip had them, and release 1.2's power measures had removed cells from T, which left it at 56.8%.
+Release 1.3 keeps the function, the slice and every target of the specification, and derives the outline again so that T meets the specification's 60% utilization at the floorplan. The outline is not a target of the specification, which asks only that the L stay within the die plan's 7 mm2, so chip integration takes the new one from the integration notes. Release 1.2.1 held release 1.1's width of 1,068.48 um, so that the outline and every pin stayed where the chip had them, and release 1.2's power measures had removed cells from T, which left it at 56.8%.
 
 T's width now follows from its cells: 237,808 um2 of cells at 60%, beside 493,793 um2 of memories and halos, over the slice's height of 854.28 um, rounded down to a site, is 1,041.60 um, 26.88 um narrower. Only what follows from that width changes. S1 and the notch's east end move 26.88 um west, and the die's east edge with them.
 
@@ -616,4 +618,8 @@ The channels beside T's memory column are derived again for the narrower T (floo
 
 The top's memories now lead the top's registers' mean by 0.1 ns on the routed wires, where release 1.2.1 had them up to 0.2 ns behind. Two causes kept them late. The placement estimate read their branch's long runs, routed on Metal4 and Metal5, with the platform's wire resistance, about 0.22 ns late at the equalizer's banks, so the branch is now estimated with Metal4's values. And the allowance that set the slices' registers later than the top's also moved the memories' target, so it now applies to the slices' balance alone. We did not keep the earlier lead of 0.3 ns. With it the top's memories became the earliest sinks of the hierarchy and flat skew reached 0.674 ns, within 0.026 ns of the limit (run outline-08), while the routed slack does not ask for it: the kernel store's read path, the top's worst setup path, keeps 0.371 ns at slow with a lead of 0.1 ns, and kept 0.265 ns with the memories 0.2 ns behind.
 
-A branch of the scan enable's tree in the narrower T runs 810 um from a buffer of the smallest size, which the global route's estimate read at 0.63 ns and the routed wires at 1.26 ns, over the 1.0 ns limit. The scan and test trees carry no timing in use, so at global route every driver in them is sized up until each load is within 0.4 ns.
+Utilization is judged as a band at both levels. T's width is rounded down to a site, so its floorplan check holds it between 60% and 62% (0.600), and after placement between 60% and 68% (0.676). The slice's band is its own, planned at 62% and held to 60% to 68% after placement, and stays release 1.2.1's.
+
+Flat skew across the hierarchy is 0.528 ns at slow on the flow's extraction (run outline-06): the registers of both levels spread over 0.432 ns and the memories add 0.096 ns, the slices' banks being the earliest sinks. The routed leads of the top's memories are 0.05 to 0.12 ns, measured against the routed mean of the top's registers, which the estimate reads within 0.05 ns, though single register trees read up to 0.15 ns later. The memories' inputs keep 1.24 ns of setup slack at slow and 0.12 ns of hold at fast in sign-off's timing.
+
+A branch of the scan enable's tree in the narrower T runs 810 um from a buffer of the smallest size, which the global route's estimate read at 0.63 ns and the routed wires at 1.26 ns, over the 1.0 ns limit. The scan and test trees carry no timing in use, so at global route every driver in them is sized up until each load is within 0.4 ns. Every other net is repaired at global route to 70% of the limit, and sign-off's electrical check holds every net of the routed top within the limits at every corner, with the worst data transition at 0.87 ns. The broadcast to S3 keeps 1.25 ns of setup slack.

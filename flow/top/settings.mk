@@ -18,8 +18,8 @@ TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NO
 # MACROS
 # The memory column's west halo lines up with the notch-side channel, and the channel of rows between the
 # column and S1 takes the rest of T's width. Its 419 upright global routes beside the south noise bank would take
-# over 80% of its tracks below 125 um, where the stage stops.
-TOP_MACRO_PLACEMENT := MACRO_HALO=20.0 EQUALIZER_SHARE=0.4 EAST_CHANNEL_MIN=125.0
+# over 80% of its tracks below 126 um, where the stage stops.
+TOP_MACRO_PLACEMENT := MACRO_HALO=20.0 EQUALIZER_SHARE=0.4 EAST_CHANNEL_MIN=126.0
 
 # PINS
 TOP_PINS := EDGE_PIN_LAYERS="Metal2 Metal4" EDGE_PIN_PITCH=0.96 SIDE_PIN_LAYERS="Metal3 Metal5" SIDE_PIN_PITCH=1.26
