@@ -90,7 +90,7 @@ step early_slice make early-slice
 step early_top make early-top
 step floorplan_slice make check-floorplan-slice
 step floorplan_fails make check-floorplan-fails
-step_listed floorplan_top utilization_top make check-floorplan-top
+step floorplan_top make check-floorplan-top
 step_listed notch_channel notch_channel make notch-channel
 step l_area make l-area TOP_FINAL_DEF=build/spc_top/9_route.def
 step l_area_fails make l-area-fails TOP_FINAL_DEF=build/spc_top/9_route.def
