@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.2.1, which its release run built from commit 1ba71ea, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.2.1 keeps the outline, the ports, the pins and the slice's outline of releases 1.1 and 1.2. ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.3, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.3 keeps the ports, every pin and the slice of release 1.2.1, and its outline is 26.88 um narrower (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -16,15 +16,20 @@ The origin is the die's south-west corner. The outline is the bounding box less 
    * - figure
      - value
    * - bounding box
-     - (0, 0) to (4,318.080, 2,653.560) um
+     - (0, 0) to (4,291.200, 2,653.560) um
    * - notch
-     - (1,714.560, 869.400) to (4,318.080, 2,653.560) um, 2,603.520 x 1,784.160 um
+     - (1,714.560, 869.400) to (4,291.200, 2,653.560) um, 2,576.640 x 1,784.160 um
    * - area of the L
-     - 6.813 mm2
+     - 6.790 mm2
    * - ``spc_slice`` inside it
      - 1,619.520 x 854.280 um, four times
 
 The LEF draws the L on the OVERLAP layer and its obstructions cover Metal1 to TopMetal2 over the L only. The GDS boundary (189/4) is the same L. We draw no metal fill in the block.
+
+What changed for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 1.2.1 only the east part of the outline moved. T, the top's region between S0 and S1, is 1,041.60 um wide instead of 1,068.48 um, so S1, the die's east edge and the notch's east end lie 26.88 um further west. The origin, the height, the notch's inner corner (1,714.560, 869.400), the west arm and every pin are unchanged: ``make pin-compare`` against release 1.2.1's LEF finds all 234 signal pins with the same shapes, layers and order on their edges, and the supply pins are the same straps, those of the south arm 26.88 um shorter. The chip must place the new LEF and GDS, move whatever abuts the block's east edge, and plan the notch, and with it the room for the beamformer's FFT memories, 26.88 um narrower (2,576.64 um instead of 2,603.52 um). A chip that keeps the old outline takes release 1.2.1, rebuilt from commit 1ba71ea.
 
 Pins
 ----
@@ -133,9 +138,9 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (140 nets at the top and 36 in each slice, listed in ``build/reports/trunk_*.rpt``, all within the rule) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (188 nets at the top and 36 in each slice, listed in ``build/reports/trunk_*.rpt``, all within the rule) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
 
-The memories' clock pins are taken from higher in the tree and trimmed against the registers' mean, so the equalizer's banks are clocked ahead of the registers, and the kernel store and the detector's memory up to 0.17 ns after their mean. The chip must not balance its own clock against them.
+The memories' clock pins are taken from a branch of their own and trimmed to lead the top registers' mean by about 0.1 ns. The chip must not balance its own clock against them.
 
 Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
 
@@ -147,37 +152,37 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.096 (2.995 to 3.202) ns
-     - 1.920 (1.831 to 1.984) ns
-     - 1.330 (1.260 to 1.383) ns
+     - 3.083 (2.923 to 3.214) ns
+     - 1.909 (1.802 to 1.981) ns
+     - 1.319 (1.228 to 1.377) ns
    * - slice clock pins
-     - 1.616 to 1.718 ns
-     - 1.011 to 1.087 ns
-     - 0.712 to 0.772 ns
+     - 1.649 to 1.717 ns
+     - 1.026 to 1.071 ns
+     - 0.720 to 0.757 ns
    * - slice registers
-     - 2.811 to 3.246 ns
-     - 1.751 to 2.043 ns
-     - 1.213 to 1.427 ns
+     - 2.844 to 3.245 ns
+     - 1.766 to 2.027 ns
+     - 1.221 to 1.412 ns
    * - register skew, every level
-     - 0.435 ns
-     - 0.292 ns
-     - 0.214 ns
+     - 0.401 ns
+     - 0.261 ns
+     - 0.191 ns
    * - skew with the memory clocks
-     - 0.538 ns
-     - 0.345 ns
-     - 0.249 ns
+     - 0.489 ns
+     - 0.314 ns
+     - 0.226 ns
    * - top memories ahead of the top registers' mean
-     - -0.165 to 0.131 ns
-     - -0.074 to 0.072 ns
-     - -0.045 to 0.038 ns
+     - 0.061 to 0.131 ns
+     - 0.067 to 0.099 ns
+     - 0.043 to 0.077 ns
    * - slice memories ahead of the slice registers' mean
      - 0.264 to 0.270 ns
      - 0.152 to 0.174 ns
      - 0.089 to 0.119 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.609 ns
-     - 0.969 ns
-     - 0.646 ns
+     - 1.560 ns
+     - 0.945 ns
+     - 0.631 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
 
@@ -198,16 +203,16 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - budget
    * - VDD
      - 0.035%
-     - 0.101%
-     - 0.136%
+     - 0.088%
+     - 0.123%
      - 2% (1% a level)
    * - VSS
      - 0.036%
-     - 0.069%
-     - 0.105%
+     - 0.068%
+     - 0.104%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.435 of the grade's limit (60% of the technology LEF's), on Metal1 at the top (0.403 in the slice; 0.413 in release 1.2).
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.403 of the grade's limit (60% of the technology LEF's), on Metal1 in the slice (0.369 on Metal1 at the top; 0.435 in release 1.2.1).
 
 Resets
 ------
@@ -267,7 +272,7 @@ The chain lengths are those of the flow's scan reports of both levels in the rel
 Views
 -----
 
-``make views`` writes release 1.2.1's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make views`` writes release 1.3's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +325,9 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 What the sign-off leaves out
 ----------------------------
 
-Release 1.2.1 gives SIGNOFF PASS at both levels in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule included: flat skew 0.568 ns at slow against 0.7, flat timing +0.094 ns setup past the borrowing latches at slow and +0.057 ns hold at fast, clock pin slew at most 0.325 ns. T's utilization at the floorplan is 0.568 against the specification's 60%, since T keeps release 1.1's width. The following are outside what those runs and checks judged:
+Release 1.3 gives SIGNOFF PASS at both levels in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule and T's utilization included: flat skew 0.528 ns at slow against 0.7, flat timing +0.094 ns setup past the borrowing latches at slow and +0.035 ns hold at fast, clock pin slew at most 0.325 ns, T at 0.600 at the floorplan. The following are outside what those runs and checks judged:
 
 - The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
-- Flat hold at the fast corner is +0.057 ns, into the frame input's capture register (u_frame_input.pin_data[7]).
-- At slow the equalizer's banks lead the top's registers by 0.13 ns, less than the plan's 0.3 ns, and the kernel store and the detector's memory trail them by up to 0.17 ns; the slices' banks lead by 0.264 to 0.270 ns.
+- Flat hold at the fast corner is +0.035 ns, at the ``event_data`` output ports against their 0.0 ns budget, and +0.048 ns at slow. The chip's capturing register must be clocked no later than the block's register latency at that corner.
+- At slow the top's memories lead the top's registers by 0.061 to 0.131 ns, as the plan's 0.1 ns asks, and the slices' banks lead theirs by 0.264 to 0.270 ns.

@@ -101,3 +101,11 @@ trunk-03,spc_slice,route,-0.002,-0.002,0.057,,0,,placement density 0.72 in place
 trunk-04,spc_top,route,0.353,0.000,0.087,,0,,placed against trunk-03's slice views; 2 places blocked and routed again once; 6 segments widened; trunk check PASS (189 nets); flow of 6bcb341
 release-1.2.1,both,GDS,0.000,0.000,0.057,0,0,316540,make release from a clean clone of 1ba71ea with the lock compared (0 of 55 changed): spc_slice and spc_top SIGNOFF PASS under the release bars; slice 29.16 mW and 43570 nJ; top with the slices 131.72 mW and 196841 nJ; trunk check PASS at both levels (36 and 140 nets); flat skew 0.568 ns; own checks pass but T's utilization at the floorplan (0.568; listed); 45 minutes; exit 2
 count-proof-1.3,spc_event_count,proof,,,,,,,make count-proof: clear_held never reset (mutants 103 and 96 of the count's own draw) gives the RTL's count in every cycle from reset with scan_en low; proved by k-induction (smtbmc z3; 4 s) and by PDR (abc pdr; 4 s) with the registers' equality as invariants; make count-proof-fails fails on mutant 97 of seed 3 at step 2; the draw's table lists the proved kind apart
+outline-01,spc_top,GDS,0.265,0.000,0.041,0,0,,T's width derived from its cells at 60% and rounded down to a site (1041.60 um; floorplan 0.600; placed 0.676); memory column's west halo on the notch-side channel (west 89.76 um; east 127.36 um); global route no overflow; trunks widened 11 and none left; memories routed 0.20 ns behind the registers' mean (kernel store and detector) and 0.08 ahead (equalizer); sign-off electrical failed: 1.166 ns slew on the scan enable's 810 um branch from a buf_1
+outline-02,spc_top,GDS,0.328,0.000,0.045,0,0,,memories' lead 0.1 ns and the registers' allowance 0.02 ns; the memory branch read with Metal4's clock wire values had no effect (the branch is estimated as signal wires): equalizer banks 0.40 ns ahead on the routed wires
+outline-03,spc_top,GDS,0.403,0.000,0.060,0,0,,memory branch estimated with Metal4's signal and clock wire values (within 0.05 ns of the routed wires; routed leads 0.04 to 0.10 ns); scan and test tree drivers sized at global route to 0.4 ns (20 drivers); sign-off electrical PASS
+outline-04,spc_top,GDS,0.353,0.000,0.095,0,0,,as outline-03 with the placement's memory latency at 0.1 ns and no registers' allowance: trunk stage left 2 Metal3 stretches on the tap net (2.36 and 3.80 um); flat skew 0.598 ns; not kept
+outline-05,spc_top,GDS,0.280,0.000,0.086,0,0,,as outline-04 with the placement's memory latency at 0.3 ns: trunks pass but flat skew 0.769 ns at slow (top registers' mean 3.538 ns against the slices' 3.359 ns in flat timing; latest u_equalizer.s3_estimate); not kept
+outline-06,spc_top,GDS,0.371,0.000,0.056,0,0,,the slices' registers balanced 0.15 ns after the top's estimated mean and the memories' target from the mean alone; placement memory latency 0.1 ns: flat skew 0.528 ns (registers' means 3.380 and 3.391 ns); routed leads 0.05 to 0.12 ns; trunks pass (188 nets); kept (commit fabcfc7)
+outline-07,spc_top,GDS,0.345,0.000,0.096,0,0,,as outline-06 with the placement's memory latency at 0.3 ns: flat skew 0.562 ns; not kept, since the placement should see the lead that the tree gives
+outline-08,spc_top,GDS,0.526,0.000,0.097,0,0,,as outline-06 with the memories' lead at 0.3 ns (placement and tree): routed leads 0.26 to 0.37 ns; flat skew 0.674 ns with the top's memories the earliest sinks; kernel store read path 0.526 ns; not kept
