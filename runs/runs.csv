@@ -109,3 +109,4 @@ outline-05,spc_top,GDS,0.280,0.000,0.086,0,0,,as outline-04 with the placement's
 outline-06,spc_top,GDS,0.371,0.000,0.056,0,0,,the slices' registers balanced 0.15 ns after the top's estimated mean and the memories' target from the mean alone; placement memory latency 0.1 ns: flat skew 0.528 ns (registers' means 3.380 and 3.391 ns); routed leads 0.05 to 0.12 ns; trunks pass (188 nets); kept (commit fabcfc7)
 outline-07,spc_top,GDS,0.345,0.000,0.096,0,0,,as outline-06 with the placement's memory latency at 0.3 ns: flat skew 0.562 ns; not kept, since the placement should see the lead that the tree gives
 outline-08,spc_top,GDS,0.526,0.000,0.097,0,0,,as outline-06 with the memories' lead at 0.3 ns (placement and tree): routed leads 0.26 to 0.37 ns; flat skew 0.674 ns with the top's memories the earliest sinks; kernel store read path 0.526 ns; not kept
+count-short-1.3,spc_event_count,mutants,,,,,,,make count-mutants COUNT_SEEDS=1 COUNT_RUNS=short with fourth_byte run on to 0x0400_0000 (67.2 million cycles): mutant 20 (bit 25) caught at cycle 33558059 in 160 to 176 s of a 247 to 315 s limit where it hung before; mutants 5 10 11 21 caught instead of hung; 47 caught and 103 proved or hung; draw 536 to 558 s (293 s before); bench check 25 to 35 s

@@ -146,7 +146,7 @@ module spc_event_count_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
-      "fourth_byte": watchdog_cycles = 64'd17_200_000;
+      "fourth_byte": watchdog_cycles = 64'd68_000_000;
       "upper_bits": watchdog_cycles = 64'd560_000_000;
       "wrap": watchdog_cycles = 64'd4_320_000_000;
       default: watchdog_cycles = 64'd600_000;
@@ -178,14 +178,17 @@ module spc_event_count_tb;
         approach(32'h0001_0000, 6, 24);
       end
 
-      // From a clear to the fourth byte's first step, with random traffic across every step of the third byte
+      // From a clear across every step of the third byte and the fourth byte's steps up to 0x0400_0000, with
+      // random traffic across each. A mutant that shows only at 2^25 records fails halfway through, so in a
+      // mutant draw it fails well within its time limit rather than hanging.
       "fourth_byte": begin
         random_cycles(1000, 70, 70, 0);
         clear_with_take(1'b1);
         for (int third = 1; third < 256; third++)
           approach({8'd0, 8'(third), 16'd0}, 6, 24);
-        approach(32'h0100_0000, 10, 40);
-        if (highest < 32'h0100_0000) fail($sformatf("the count reached only %h", highest));
+        for (int fourth = 1; fourth <= 4; fourth++)
+          approach(longint'(fourth) << 24, 10, 40);
+        if (highest < 32'h0400_0000) fail($sformatf("the count reached only %h", highest));
         random_cycles(1000, 90, 90, 0);
         clear_with_take(1'b1);
         random_cycles(600, 90, 90, 0);
