@@ -193,7 +193,7 @@ xcheck-fails: $(XCHECK_BENCH) $(CHECK_RTL) tests/cases/unreset_event_valid.patch
 # bench that must fail on it.
 COUNT_BENCH_CASES := count_full2_step_stuck:fourth_byte count_full2_step_inverted:fourth_byte \
     count_step3_full0_stuck:fourth_byte count_byte3_step_stuck:fourth_byte count_flags_unreset:random \
-    count_total25_stuck:upper_bits count_byte3_hold25_stuck:upper_bits count_byte3_add2_stuck:upper_bits \
+    count_total25_stuck:fourth_byte count_byte3_hold25_stuck:fourth_byte count_byte3_add2_stuck:fourth_byte \
     count_total27_stuck:upper_bits count_byte3_add5_stuck:upper_bits
 COUNT_BENCH_FLAGS := --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module spc_event_count_tb
 COUNT_BENCH_MODELS := tb/sg13g2_slgcp_1.sv rtl/spc_clock_gate.sv
