@@ -623,3 +623,5 @@ Utilization is judged as a band at both levels. T's width is rounded down to a s
 Flat skew across the hierarchy is 0.528 ns at slow on the flow's extraction (run outline-06): the registers of both levels spread over 0.432 ns and the memories add 0.096 ns, the slices' banks being the earliest sinks. The routed leads of the top's memories are 0.05 to 0.12 ns, measured against the routed mean of the top's registers, which the estimate reads within 0.05 ns, though single register trees read up to 0.15 ns later. The memories' inputs keep 1.24 ns of setup slack at slow and 0.12 ns of hold at fast in sign-off's timing.
 
 A branch of the scan enable's tree in the narrower T runs 810 um from a buffer of the smallest size, which the global route's estimate read at 0.63 ns and the routed wires at 1.26 ns, over the 1.0 ns limit. The scan and test trees carry no timing in use, so at global route every driver in them is sized up until each load is within 0.4 ns. Every other net is repaired at global route to 70% of the limit, and sign-off's electrical check holds every net of the routed top within the limits at every corner, with the worst data transition at 0.87 ns. The broadcast to S3 keeps 1.25 ns of setup slack.
+
+Release 1.3's run (record of release 1.3) gave SIGNOFF PASS at both levels under the release bars, and every check of ours passed on the same databases, T's utilization among them: 0.600 at the floorplan and 0.676 after placement. Flat skew is 0.528 ns at slow, the top with the slices draws 132.04 mW at the workload, and the trunk rule holds on 36 slice and 188 top trunk nets.
