@@ -140,5 +140,27 @@ Not checked
 -----------
 
 - The proof holds with ``scan_en`` at 0 only, and reads the testbench's model of the gating cell.
-- The full draw (``make count-mutants``, about three hours) was not run again.
 - The top's draw, where the count is inlined as ``u_reg_core.u_event_count``, is not matched against the proof.
+
+Full draw
+---------
+
+``make count-mutants`` (seeds 1 to 3, the upper_bits run to 0x2100_0000, count-wrap past 2^32 and count-proof) ran
+on commit 9774b19, in 164 minutes:
+
+.. code-block:: text
+
+   draw                                 drawn count caught replaced proved survived
+   build/signoff/count_mutants_1           50    48     38       10      0        0
+   build/signoff/count_mutants_2           50    48     44        4      0        0
+   build/signoff/count_mutants_3           50    48     42        5      1        0
+   equivalent in build/signoff/count_mutants_3/mutants/mutants.csv: mutant 96: rtl/spc_event_count.sv:23: clear_held is never reset, proved by make count-proof
+   count_mutant_table: PASS, every mutant drawn in the count was caught or proved equivalent
+
+Mutant 103 of seed 1 hung this time ("replaced"), which sign-off counts as caught. The draw ran with the bench as
+it was before its fourth_byte run went on to 0x0400_0000 records (record of the short draw of release 1.3). That
+change leaves every check up to 0x0100_0000 in place, cycle for cycle, and only adds checks after it, so a mutant
+that the longer run lets through also passed the shorter one, and the draw's result of no survivor holds for the
+current bench. Its hung counts may differ, since a longer run gives a slow mutant more time to hang. The open item
+``count_mutants`` leaves ``signoff/pending``.
+

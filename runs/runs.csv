@@ -111,3 +111,4 @@ outline-07,spc_top,GDS,0.345,0.000,0.096,0,0,,as outline-06 with the placement's
 outline-08,spc_top,GDS,0.526,0.000,0.097,0,0,,as outline-06 with the memories' lead at 0.3 ns (placement and tree): routed leads 0.26 to 0.37 ns; flat skew 0.674 ns with the top's memories the earliest sinks; kernel store read path 0.526 ns; not kept
 count-short-1.3,spc_event_count,mutants,,,,,,,make count-mutants COUNT_SEEDS=1 COUNT_RUNS=short with fourth_byte run on to 0x0400_0000 (67.2 million cycles): mutant 20 (bit 25) caught at cycle 33558059 in 160 to 176 s of a 247 to 315 s limit where it hung before; mutants 5 10 11 21 caught instead of hung; 47 caught and 103 proved or hung; draw 536 to 558 s (293 s before); bench check 25 to 35 s
 release-1.3,both,GDS,0.000,0.000,0.056,0,0,321181,make release from a clean clone of b396e74 with the lock compared (0 of 55 changed): spc_slice and spc_top SIGNOFF PASS under the release bars; every own check passed (exit 0); T 0.600 at the floorplan and 0.676 placed; slice 29.16 mW and 43570 nJ; top with the slices 132.04 mW and 197315 nJ; flat skew 0.528 ns; trunk check PASS (36 and 188 nets); slice GDS and views identical to release 1.2.1's; 38 minutes
+count-full-1.3,spc_event_count,mutants,,,,,,,make count-mutants on commit 9774b19 (seeds 1 to 3 with upper_bits; count-wrap; count-proof): 144 mutants in the count; 124 caught; 19 hung; 1 proved equivalent (mutant 96; clear_held never reset); 0 survived; 164 minutes

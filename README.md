@@ -15,8 +15,8 @@ Release 1.3 is commit b396e74, the signed-off release. It keeps the function, th
 - Every own check passes: T's utilization (0.600 at the floorplan, 0.676 after placement), the trunk rule (36 slice and 188 top trunk nets), flat timing, flat skew (0.528 ns at slow), clock pin slew, summed IR drop, current density, TopMetal2 spacing, the L's area (6.790 mm2), the notch left free, the scan flush through all 8 chains, the four-state check, the equivalence of both levels' final netlists and the benches for release 1.2's surviving mutants. The hierarchy is signed off at the long-life grade, at every target of the specification, with trunks and current density within limit.
 - For chip integration the notch, and with it the room for the beamformer's FFT memories, is 26.88 um narrower, and no pin moved (`make pin-compare` against release 1.2.1's LEF; integration notes, section on the outline).
 - The top's memories now lead its registers by 0.06 to 0.13 ns at slow. The plan's lead is now 0.1 ns instead of 0.3 ns, since at 0.3 ns flat skew reached 0.674 ns and the routed slack does not need it.
-- Open in `signoff/pending`: 4 output port hold pairs of the slice 0.060 ns apart between the flow and sign-off, from how the layout tool times an output delay against its reference register, which only a change to the slice's repairs would close (`runs/timing-compare-corners.rst`); and the event count's own draw, see below.
-- The event count's surviving mutant kind, its clear register never reset, is proved to give the count's output in every cycle from reset with `scan_en` low (`make count-proof`, k-induction and PDR, `runs/count-proof-1.3.rst`). With `scan_en` free the proof fails at the first edge after a reset, which is scan shift, where the count has no function.
+- Open in `signoff/pending`: 4 output port hold pairs of the slice 0.060 ns apart between the flow and sign-off, from how the layout tool times an output delay against its reference register, which only a change to the slice's repairs would close (`runs/timing-compare-corners.rst`).
+- The event count's surviving mutant kind, its clear register never reset, is proved to give the count's output in every cycle from reset with `scan_en` low (`make count-proof`, k-induction and PDR), and the count's full draw leaves no other survivor (`runs/count-proof-1.3.rst`). With `scan_en` free the proof fails at the first edge after a reset, which is scan shift, where the count has no function.
 - Two of the power measures pay only in the 63 hops after a start or restart, which are 41% of the workload's hops: without them, as in steady operation, the slice would draw about 33.1 mW (estimate), above its goal.
 - Weaknesses that we know of: scan does not test the latch arrays' read and write selection without two-cycle patterns; sign-off's equivalence of the slice rests on random cycles for 196 of 9,863 compare points in the return FIFO's gated lanes (our own equivalence check proves the slice's netlist in full); the flow's repairs read the slice's output ports' hold 0.06 ns more pessimistically than sign-off; six of release 1.2's mutants survive the locked benches and are caught only by the benches beside them (`runs/mutant-survivors-1.2.1.rst`).
 
