@@ -130,4 +130,4 @@ Open
 - A fault that shows at 2^26 fails at the end of fourth_byte and may hang there. In the full draw, faults at 2^27
   and above still pass fourth_byte, now four times as long, before upper_bits, and may hang in it as mutant 20 did
   in the last full draw. Sign-off counts either as caught.
-- The full draw has not been run with the changed bench. Seeds 2 and 3 were not drawn short.
+- The full draw has not been run with the changed bench; its last run, with the shorter fourth_byte, is in the record of the count's proof. Seeds 2 and 3 were not drawn short.
