@@ -8,7 +8,7 @@ Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic
 
 ## Status
 
-Release 1.3 is commit b396e74, the signed-off release. It keeps the function, the ports, every pin and the slice of release 1.2.1, and derives the outline again so that T, the top's region between the slices, meets the specification's 60% utilization: T is 1,041.60 um wide instead of 1,068.48 um, so S1, the die's east edge and the notch's east end move 26.88 um west (plan, section on release 1.3; `runs/outline-1.3.rst`). The top was laid out again on it. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, and every one of our checks passed. Its record is `runs/release-1.3.rst`.
+Release 1.3 is commit b396e74, the signed-off release. It keeps the function, the ports, every pin and the slice of release 1.2.1, and derives the outline again so that T, the top's region between the slices, meets the specification's 60% utilization: T is 1,041.60 um wide instead of 1,068.48 um, so S1, the die's east edge and the notch's east end move 26.88 um west (plan, section on release 1.3; `runs/outline-1.3.rst`). The top was laid out again on it. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, and every one of our checks passed. Its record is `runs/release-1.3.rst`. The commits after it change records, documents, the layout picture, and the event count's own bench and draw, which no part of the release run builds or checks.
 
 - `spc_slice`: **SIGNOFF PASS**, 29.16 mW and 43,570 nJ at the workload against goals of 32.8 mW and 49,020 nJ. Its GDS, LEF and views are release 1.2.1's.
 - `spc_top`: **SIGNOFF PASS**, 132.04 mW and 197,315 nJ with the slices against goals of 152.5 mW and 227,840 nJ.
