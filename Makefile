@@ -107,7 +107,7 @@ $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),3_pins,$(SLICE_DIR)/2_macros.odb,
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),4_scan,$(SLICE_DIR)/3_pins.odb,$(SLICE_COMMON) $(SLICE_FLOW)/scan.tcl,$(SLICE_SCAN)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),5_grid,$(SLICE_DIR)/4_scan.odb,$(SLICE_COMMON) $(SLICE_FLOW)/grid.tcl,$(SLICE_GRID)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),6_place,$(SLICE_DIR)/5_grid.odb,$(SLICE_COMMON) $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl,$(SLICE_PLACEMENT)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_CTS)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl flow/common/ties.tcl,$(SLICE_CTS)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),8_groute,$(SLICE_DIR)/7_cts.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_GROUTE)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),9_route,$(SLICE_DIR)/8_groute.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/route.tcl flow/common/trunks.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_ROUTE)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),10_finish,$(SLICE_DIR)/9_route.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/finish.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_FINISH)))

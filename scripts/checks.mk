@@ -437,8 +437,9 @@ count-mutants-fails:
 
 # EVENT COUNT PROOF
 # A case patches a copy of the count with one mutant, and the proof compares that copy with the count in every
-# cycle from a reset. The survivor's case must be proved in prove mode by k-induction and by PDR. The case of a
-# mutant that the bench catches must fail with a counterexample in which the counts differ.
+# cycle from a reset. The survivor's case must be proved in prove mode by k-induction and by PDR, which
+# scripts/proof_passed.py judges here and in the draw's table. The case of a mutant that the bench catches must
+# fail with a counterexample in which the counts differ, and must not pass that test.
 COUNT_PROOF_DIR := build/count_proof
 COUNT_PROOF_SBY := formal/spc_event_count_proof.sby
 COUNT_PROOF_SURVIVOR := count_clear_held_unreset
@@ -462,8 +463,7 @@ count-proof:
 	    sby -f -d $(COUNT_PROOF_DIR)/$$task $(COUNT_PROOF_SBY) $$task > $(COUNT_PROOF_DIR)/$$task.log 2>&1; \
 	    $(call count_proof_lines,$$task); \
 	    echo "$$task: $$(( $$(date +%s) - start )) s"; \
-	    grep -q '^PASS' $(COUNT_PROOF_DIR)/$$task/status && grep -qx 'mode prove' $(COUNT_PROOF_DIR)/$$task/config.sby \
-	        || { echo "count-proof: FAIL, $$task proved nothing"; exit 1; }; \
+	    python3 scripts/proof_passed.py $(COUNT_PROOF_DIR)/$$task || { echo "count-proof: FAIL, $$task proved nothing"; exit 1; }; \
 	done
 	@echo "count-proof: PASS, $(COUNT_PROOF_SURVIVOR) gives the count's output in every cycle from reset, with scan_en low"
 
@@ -474,6 +474,7 @@ count-proof-fails:
 	$(call expect_failure,$(COUNT_PROOF_DIR)/caught.log,summary: +failed assertion spc_event_count_miter.count_equal .* step [0-9]+,\
 	    sby -f -d $(COUNT_PROOF_DIR)/caught $(COUNT_PROOF_SBY) caught); \
 	$(call count_proof_lines,caught); \
-	echo "caught: $$(( $$(date +%s) - start )) s"
+	echo "caught: $$(( $$(date +%s) - start )) s"; \
+	! python3 scripts/proof_passed.py $(COUNT_PROOF_DIR)/caught || { echo "count-proof-fails: the caught mutant's proof counts as passed"; exit 1; }
 
 .PHONY: count-proof count-proof-fails

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from proof_passed import proof_passed
+
 # Lines of the count, and the count's lines in the register core of the top
 COUNT_LOGIC = ("rtl/spc_event_count.sv", "events", "read_kept")
 
@@ -21,26 +23,12 @@ parser.add_argument("tables", nargs="+", metavar="MUTANTS_CSV")
 arguments = parser.parse_args()
 
 
-def proof_passed(task):
-    if not arguments.proofs:
-        return False
-    folder = os.path.join(arguments.proofs, task)
-    try:
-        with open(os.path.join(folder, "status")) as status:
-            verdict = status.read().split()
-        with open(os.path.join(folder, "config.sby")) as config:
-            options = [line.strip() for line in config]
-    except OSError:
-        return False
-    return verdict[:1] == ["PASS"] and "mode prove" in options
-
-
 def proved(change):
     match = re.match(r"([^:]+):\d+: (.*)$", change)
-    if not match:
+    if not match or not arguments.proofs:
         return False
     tasks = EQUIVALENT.get((match.group(1), match.group(2)))
-    return tasks is not None and all(proof_passed(task) for task in tasks)
+    return tasks is not None and all(proof_passed(os.path.join(arguments.proofs, task)) for task in tasks)
 
 
 survivors = []

@@ -14,6 +14,17 @@ proc scale_estimates {scale {corner ""}} {
     close $file
 }
 
+# Each loaded corner's estimates at its own scale, or the session's scale with one corner.
+proc corner_estimates {} {
+    if {![llength $::corners]} {
+        scale_estimates $::wire_scale
+        return
+    }
+    foreach corner $::corners {
+        scale_estimates [dict get $::env(WIRE_CAP_SCALES) $corner] $corner
+    }
+}
+
 proc write_scaled {source scale spef} {
     set file [open $source]
     set text [read $file]
@@ -63,10 +74,4 @@ proc extract_scaled {scale spef} {
     file delete $raw
 }
 
-if {[llength $corners]} {
-    foreach corner $corners {
-        scale_estimates [dict get $::env(WIRE_CAP_SCALES) $corner] $corner
-    }
-} else {
-    scale_estimates $wire_scale
-}
+corner_estimates

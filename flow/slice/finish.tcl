@@ -117,7 +117,6 @@ corner_slacks $summary wns max
 corner_slacks $summary hold_wns min
 close $summary
 report_design_area >> $reports/finish_summary.rpt
-endpoint_slacks $reports/finish_endpoints.rpt
 
 source flow/common/save.tcl
 write_verilog $::env(STAGE_OUT).v

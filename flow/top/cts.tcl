@@ -443,31 +443,32 @@ proc memory_arrivals {} {
     }
     estimate_parasitics -placement
     set times [lmap iterm $::memory_pins { arrival [[$iterm getInst] getName]/A_CLK }]
-    if {[llength $::corners]} {
-        foreach corner $::corners {
-            scale_estimates [dict get $::env(WIRE_CAP_SCALES) $corner] $corner
-        }
-    } else {
-        scale_estimates $::wire_scale
-    }
+    corner_estimates
     estimate_parasitics -placement
     return $times
 }
 proc trim_memories {} {
-    upvar #0 memory_pins memory_pins memory_cells memory_cells memory_root memory_root tolerance tolerance
+    upvar #0 memory_cells memory_cells memory_root memory_root tolerance tolerance
     set target [expr {[register_mean] - $::env(MACRO_CLOCK_LEAD)}]
     for {set round 0} {$round < 12} {incr round} {
         if {[tcl::mathfunc::max {*}[memory_arrivals]] >= $target - $tolerance} break
         set memory_root [delay_ahead $memory_root $::env(TRIM_CELL)]
     }
-    set cells {}
-    foreach index [lsearch -all $memory_pins *] cell $memory_cells {
-        for {set round 0} {$round < 6 && [lindex [memory_arrivals] $index] < $target - $tolerance} {incr round} {
-            set cell [delay_ahead $cell $::env(TRIM_CELL)]
+
+    # One trim a round for each memory still short
+    for {set round 0} {$round < 6} {incr round} {
+        set short 0
+        set cells {}
+        foreach cell $memory_cells time [memory_arrivals] {
+            if {$time < $target - $tolerance} {
+                set cell [delay_ahead $cell $::env(TRIM_CELL)]
+                incr short
+            }
+            lappend cells $cell
         }
-        lappend cells $cell
+        set memory_cells $cells
+        if {!$short} break
     }
-    set memory_cells $cells
 }
 
 # The trims stand in chains, and legalized side by side their pins leave no room for the trunk rule's width and

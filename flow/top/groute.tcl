@@ -99,23 +99,6 @@ proc output_net {inst} {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
     }
 }
-proc case_tree_drivers {ports} {
-    set drivers {}
-    set nets [lmap port $ports { [[ord::get_db_block] findBTerm $port] getNet }]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
-                lappend drivers $inst
-                lappend next [output_net $inst]
-            }
-        }
-        set nets $next
-    }
-    return $drivers
-}
 proc load_slew {inst} {
     set worst 0.0
     foreach iterm [[output_net $inst] getITerms] {
@@ -128,10 +111,10 @@ proc load_slew {inst} {
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
 set sized 0
-foreach inst [case_tree_drivers {scan_en test_mode}] {
+lassign [buffer_trees [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]] case_drivers
+foreach inst $case_drivers {
     while {[load_slew $inst] > $::env(CASE_TREE_SLEW)} {
-        set master [[$inst getMaster] getName]
-        regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size
+        if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} break
         set bigger "${kind}_[expr {$size * 2}]"
         if {[$db findMaster $bigger] eq "NULL" || $size >= 8} break
         replace_cell [$inst getName] $bigger
