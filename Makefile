@@ -106,7 +106,8 @@ $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),2_macros,$(SLICE_DIR)/1_floorplan
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),3_pins,$(SLICE_DIR)/2_macros.odb,$(SLICE_COMMON) $(SLICE_FLOW)/pins.tcl,$(SLICE_PINS)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),4_scan,$(SLICE_DIR)/3_pins.odb,$(SLICE_COMMON) $(SLICE_FLOW)/scan.tcl,$(SLICE_SCAN)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),5_grid,$(SLICE_DIR)/4_scan.odb,$(SLICE_COMMON) $(SLICE_FLOW)/grid.tcl,$(SLICE_GRID)))
-$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),6_place,$(SLICE_DIR)/5_grid.odb,$(SLICE_COMMON) $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl,$(SLICE_PLACEMENT)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),5_spares,$(SLICE_DIR)/5_grid.odb,$(SLICE_COMMON) $(SLICE_FLOW)/spares.tcl flow/common/spares.tcl,$(SLICE_SPARES)))
+$(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),6_place,$(SLICE_DIR)/5_spares.odb,$(SLICE_COMMON) $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl,$(SLICE_PLACEMENT)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),7_cts,$(SLICE_DIR)/6_place.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl flow/common/ties.tcl,$(SLICE_CTS)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),8_groute,$(SLICE_DIR)/7_cts.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/groute.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_GROUTE)))
 $(eval $(call pnr_stage,$(SLICE),$(SLICE_FLOW),9_route,$(SLICE_DIR)/8_groute.odb,$(SLICE_COMMON) $(SLICE_FAST_LIBS) $(SLICE_FLOW)/route.tcl flow/common/trunks.tcl $(SLICE_FLOW)/clocks.tcl flow/common/wires.tcl,$(SLICE_ROUTE)))
@@ -131,6 +132,7 @@ slice-macros: $(SLICE_DIR)/2_macros.odb
 slice-pins: $(SLICE_DIR)/3_pins.odb
 slice-scan: $(SLICE_DIR)/4_scan.odb
 slice-grid: $(SLICE_DIR)/5_grid.odb
+slice-spares: $(SLICE_DIR)/5_spares.odb
 slice-place: $(SLICE_DIR)/6_place.odb
 slice-cts: $(SLICE_DIR)/7_cts.odb
 slice-groute: $(SLICE_DIR)/8_groute.odb
@@ -138,7 +140,7 @@ slice-route: $(SLICE_DIR)/9_route.odb
 slice-finish: $(SLICE_DIR)/10_finish.odb
 slice-gds: $(SLICE_GDS)
 slice: slice-finish
-.PHONY: slice slice-synth slice-floorplan slice-macros slice-pins slice-scan slice-grid slice-place slice-cts slice-groute slice-route slice-finish slice-gds
+.PHONY: slice slice-synth slice-floorplan slice-macros slice-pins slice-scan slice-grid slice-spares slice-place slice-cts slice-groute slice-route slice-finish slice-gds
 
 # Views of the routed slice for the top: one LEF, and Liberty for each corner from its own session, since a
 # session with several corners gives every view the slow clock-to-output. The final stage's fast corner is

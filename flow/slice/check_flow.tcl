@@ -36,9 +36,21 @@ proc check {name script} {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# Unclocked register pins count only where no tie cell holds them: the spare flops' clocks are tied low.
 check constrained {
     set text [slurp $reports/finish_check_setup.rpt]
-    set warnings [regexp -all -inline -line {^Warning:.*$} $text]
+    set tied [split [string trim [slurp $reports/finish_tied_clocks.rpt]] \n]
+    set warnings {}
+    foreach warning [lrange [split [regsub -all -line {^Warning:} $text \x01] \x01] 1 end] {
+        set lines [split [string trim $warning] \n]
+        set head [lindex $lines 0]
+        if {[regexp {unclocked register/latch pins} $head]} {
+            set open [lmap line [lrange $lines 1 end] { expr {[string trim $line] in $tied ? [continue] : [string trim $line]} }]
+            if {![llength $open]} continue
+            set head "[llength $open] unclocked register/latch pins not held by a tie cell, [lindex $open 0] first"
+        }
+        lappend warnings "Warning: $head"
+    }
     verdict constrained [expr {![llength $warnings]}] \
         [expr {[llength $warnings] ? [join $warnings "; "] : "check_setup is clean"}]
 }

@@ -17,7 +17,7 @@ proc clock_arrival {pin} {
 proc clock_figures {file} {
     set registers {}
     set banks {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock clk_core -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_clock_gate]} continue
         set arrival [clock_arrival $pin]

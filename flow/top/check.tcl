@@ -13,11 +13,26 @@ proc verdict {name count text} {
 }
 
 # CONSTRAINTS
+# Unclocked register pins count only where no tie cell holds them: the spare flops' clocks are tied low.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $reports/check_setup.rpt
 set file [open $reports/check_setup.rpt]
-set warnings [regexp -all -line {^Warning} [read $file]]
+set text [read $file]
 close $file
-verdict constraints $warnings "warnings from check_setup (unconstrained endpoints, unclocked pins, loops)"
+set warnings 0
+foreach warning [lrange [split [regsub -all -line {^Warning:} $text \x01] \x01] 1 end] {
+    set lines [split [string trim $warning] \n]
+    if {[regexp {unclocked register/latch pins} [lindex $lines 0]]} {
+        foreach line [lrange $lines 1 end] {
+            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins [string trim $line]]] -filter "direction == output"]
+            if {![llength $driver] || [get_property [get_cells -of_objects $driver] ref_name] ni {sg13g2_tielo sg13g2_tiehi}} {
+                incr warnings
+            }
+        }
+    } else {
+        incr warnings
+    }
+}
+verdict constraints $warnings "warnings from check_setup (unconstrained endpoints, unclocked pins not held by a tie cell, loops)"
 
 # MACROS
 # Each block and memory is fixed, inside the core, on the manufacturing grid and clear of every other.

@@ -32,6 +32,12 @@ TOP_SCAN := LATCH_ARRAYS="u_event_fifo.entry*"
 # TopMetal2 straps stay under 5 um wide, so TM2.bR never asks for more than their own spacing.
 TOP_GRID := STRAP_TM1_WIDTH=2.2 STRAP_TM1_PITCH=50.4 STRAP_TM2_WIDTH=4.0 STRAP_TM2_PITCH=50.4
 
+# SPARES
+# The same groups as the slice's, within reach of every row of T, the leg and the channels. The hand-built
+# clock's places are kept clear of them.
+TOP_TRUNK_PLACES := TAP_OFFSET=10.0 LEG_OFFSET=12.0
+TOP_SPARES := SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=sg13g2_tielo SPARE_REACH=150.0 $(TOP_TRUNK_PLACES)
+
 # PLACEMENT
 # Each slice output gets a buffer at its pin, and the memories' clocks are taken at the lead that the tree gives
 # them.
@@ -62,7 +68,7 @@ TOP_HOLD := LIB_FAST="$(TOP_FAST_LIBS)" HOLD_MARGIN=0.05 MEMORY_HOLD_MARGIN=0.1
 # that the top's trees were the latest sinks of the hierarchy and flat skew reached 0.769 ns (run outline-05).
 # Leaves drive at most 8 pins, the Liberty fanout limit. Each cell of the hand-built trunk keeps two free sites
 # (0.96 um) on both sides, so that the trunk rule's wires reach every trim's pin on Metal4 and Metal5.
-TOP_CTS := TAP_OFFSET=10.0 LEG_OFFSET=12.0 TRUNK_STEP=400 LEG_STEP=400 TRUNK_CELL=sg13g2_buf_16 \
+TOP_CTS := $(TOP_TRUNK_PLACES) TRUNK_STEP=400 LEG_STEP=400 TRUNK_CELL=sg13g2_buf_16 \
     LEG_CELL=sg13g2_buf_16 MEMORY_CELL=sg13g2_buf_8 CTRL_CELL=sg13g2_buf_8 TRIM_CELL=sg13g2_buf_4 \
     CTS_CLUSTER_SIZE=8 TRUNK_LAYERS=Metal4-Metal5 CTS_MAX_SLEW=0.2 CTS_MAX_SKEW=0.15 CLOCK_TOLERANCE=0.06 MACRO_HALO=20.0 \
     REGISTER_TREE_ALLOWANCE=0.15 TRUNK_CELL_PADDING=2 \

@@ -50,7 +50,8 @@ $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),2_macros,$(TOP_DIR)/1_floorplan.odb,$
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),3_pins,$(TOP_DIR)/2_macros.odb,$(TOP_COMMON) $(TOP_FLOW)/pins.tcl,$(TOP_PINS)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),4_scan,$(TOP_DIR)/3_pins.odb,$(TOP_COMMON) $(TOP_FLOW)/scan.tcl,$(TOP_SCAN)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),5_grid,$(TOP_DIR)/4_scan.odb,$(TOP_COMMON) $(TOP_FLOW)/grid.tcl,$(TOP_GRID)))
-$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),6_place,$(TOP_DIR)/5_grid.odb,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl,$(TOP_PLACEMENT)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),5_spares,$(TOP_DIR)/5_grid.odb,$(TOP_COMMON) $(TOP_FLOW)/spares.tcl $(TOP_FLOW)/outline.tcl flow/common/spares.tcl,$(TOP_SPARES)))
+$(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),6_place,$(TOP_DIR)/5_spares.odb,$(TOP_COMMON) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/stitch.tcl,$(TOP_PLACEMENT)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),7_cts,$(TOP_DIR)/6_place.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl flow/common/ties.tcl,$(TOP_CTS)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),8_groute,$(TOP_DIR)/7_cts.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl flow/common/ties.tcl,$(TOP_GROUTE)))
 $(eval $(call pnr_stage,$(TOP),$(TOP_FLOW),9_route,$(TOP_DIR)/8_groute.odb,$(TOP_COMMON) $(TOP_FAST_LIBS) $(TOP_FLOW)/route.tcl flow/common/trunks.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl,$(TOP_ROUTE)))
@@ -62,6 +63,7 @@ top-macros: $(TOP_DIR)/2_macros.odb
 top-pins: $(TOP_DIR)/3_pins.odb
 top-scan: $(TOP_DIR)/4_scan.odb
 top-grid: $(TOP_DIR)/5_grid.odb
+top-spares: $(TOP_DIR)/5_spares.odb
 top-place: $(TOP_DIR)/6_place.odb
 # The routed top as one GDS, with the kit's cells, the memories and the slices merged in.
 TOP_GDS := $(TOP_DIR)/$(TOP).gds

@@ -1,0 +1,43 @@
+source flow/common/open.tcl
+source flow/common/spares.tcl
+source flow/top/outline.tcl
+
+# REGIONS
+# T, the leg beside the notch that leads to S2 and S3, and the channels between S0 and S2 and between S2 and S3.
+proc corners {inst} {
+    set box [[[ord::get_db_block] findInst $inst] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+lassign [corners u_slice0] - top_y0 top_x0 top_y1
+lassign [corners u_slice1] top_x1
+lassign [corners u_slice2] - slice2_y0 - slice2_y1
+lassign [corners u_slice3] - slice3_y0
+lassign [dict get [level_outline $block] die] die_x0 - - die_y1
+set notch_x [lindex [dict get [level_outline $block] notch] 0]
+set regions [list \
+    [list $top_x0 $top_y0 $top_x1 $top_y1] \
+    [list $top_x0 $top_y1 $notch_x $die_y1] \
+    [list $die_x0 $top_y1 $top_x0 $slice2_y0] \
+    [list $die_x0 $slice2_y1 $top_x0 $slice3_y0]]
+
+# KEEP-OUTS
+# The clock trunk and the control clock's repeaters run along the channel between S0 and S2 at its middle, the
+# legs up T's west edge, and the roots stand by the tap at T's north-west corner.
+set channel_y [expr {($top_y1 + $slice2_y0) / 2}]
+set tap_x [expr {$top_x0 + [dbu $::env(TAP_OFFSET)]}]
+set leg_x [expr {$top_x0 + [dbu $::env(LEG_OFFSET)]}]
+set keepouts [list \
+    [list $die_x0 [expr {$channel_y - [dbu 15.0]}] [expr {$tap_x + [dbu 30.0]}] [expr {$channel_y + [dbu 10.0]}]] \
+    [list [expr {$leg_x - [dbu 10.0]}] $top_y0 [expr {$leg_x + [dbu 20.0]}] $die_y1] \
+    [list $top_x0 [expr {$top_y1 - [dbu 20.0]}] [expr {$tap_x + [dbu 30.0]}] $top_y1]]
+
+set groups [place_spares $regions $keepouts]
+global_connect
+
+# REPORT
+set report [open $::env(REPORTS)/spares.rpt w]
+puts $report "spare_groups $groups"
+puts $report "spare_misses [llength $spare_misses]"
+close $report
+
+source flow/common/save.tcl
