@@ -25,10 +25,12 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # CELL AND BLOCK LAYOUTS
-# A slice's GDS holds its own copies of the kit's cells, which are the same as the top's, so cells of one name
-# merge into one.
+# A slice's GDS holds its own copies of the kit's cells, and the memories' files share some cell names. By default
+# a cell read again gets its shapes added a second time, so each later copy takes the earlier one's place.
+load = db.LoadLayoutOptions()
+load.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cell_gds + block_gds:
-    layout.read(path)
+    layout.read(path, load)
 
 # CHECKS
 # Every cell that the DEF places must have a layout, and only the design stays on top.
@@ -43,5 +45,8 @@ slices = [inst for inst in top.each_inst() if inst.cell.name == "spc_slice"]
 if len(slices) != 4 or slices[0].cell.is_empty():
     sys.exit(f"expected four slices with a layout, found {len(slices)}")
 
-layout.write(gds_file)
+# No time stamps, so that the same database always streams to the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"{gds_file}: {top.name}, {len(list(top.called_cells()))} cells, {len(slices)} slices")
