@@ -233,6 +233,7 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 include tools/checks.mk
 include tools/intent.mk
 include scripts/checks.mk
+include scripts/base_layers.mk
 include scripts/handoff.mk
 
 # LANDING CHECKS
