@@ -1,19 +1,21 @@
 # INTENT BENCHES
 # A bench of each level beside the locked ones, for inputs that the top never drives so and for the power
-# measures' gates and skipped writes, which no port shows.
+# measures' gates and skipped writes, which no port shows, and a bench of the top's metal revision register.
 INTENT_DIR := build/intent
 INTENT_THREADS ?= 2
 INTENT_SEEDS := 1 2
 INTENT_PERIOD_NS := 7.8125
-INTENT_BENCHES := spc_slice_intent_tb spc_top_intent_tb
-INTENT_MODELS = tb/sg13g2_slgcp_1.sv $(foreach m,$(MEMORIES),$(SRAM_DIR)/verilog/$(m).v) \
-    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+INTENT_BENCHES := spc_slice_intent_tb spc_top_intent_tb spc_revision_tb
+INTENT_MODELS = tb/sg13g2_slgcp_1.sv tb/sg13g2_tiehi.sv tb/sg13g2_tielo.sv \
+    $(foreach m,$(MEMORIES),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 INTENT_FLAGS := --binary --timing -j $(INTENT_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
-# Each case patches a copy of the RTL with one of release 1.2's surviving mutants.
+# Each case of a level patches a copy of the RTL with one of release 1.2's surviving mutants. The revision's
+# cases give the register a nonzero value, or let a write to it set CTRL.ENABLE.
 INTENT_SLICE_CASES := acc_unchanged_stuck ingress_flank_we_unreset frame_half_copy_stuck pipe1_active_unreset
 INTENT_TOP_CASES := core_alive_stuck noise_capture_gate_open
-INTENT_CASES := $(INTENT_SLICE_CASES) $(INTENT_TOP_CASES)
+INTENT_REVISION_CASES := revision_metal_bit revision_write_enable
+INTENT_CASES := $(INTENT_SLICE_CASES) $(INTENT_TOP_CASES) $(INTENT_REVISION_CASES)
 
 # $(call intent_run,FOLDER,BENCH,RTL_FILES,EXTRA_FLAGS) builds BENCH in FOLDER and runs it once a seed, leaving
 # the last BENCH line of each run in FOLDER/seedN.verdict. A bench that cannot be built stops the target.
@@ -42,14 +44,16 @@ intent-benches: $(foreach b,$(INTENT_BENCHES),tb/$(b).sv) $(SLICE_RTL)
 	            echo "intent-benches: $$bench failed on the RTL"; exit 1; fi; \
 	    done; \
 	done
-	@echo "intent-benches: both benches passed on the RTL"
+	@echo "intent-benches: every bench passed on the RTL"
 
 # The cases are built without the RTL's assertions, so that every failure is the bench's own. Each bench must
-# fail on each of its level's cases in every seed.
+# fail on each of its own cases in every seed.
 intent-benches-fails: $(foreach b,$(INTENT_BENCHES),tb/$(b).sv) $(SLICE_RTL) \
     $(foreach c,$(INTENT_CASES),tests/cases/$(c).patch)
 	@for case in $(INTENT_CASES); do \
-	    case " $(INTENT_TOP_CASES) " in *" $$case "*) bench=spc_top_intent_tb;; *) bench=spc_slice_intent_tb;; esac; \
+	    bench=spc_slice_intent_tb; \
+	    case " $(INTENT_TOP_CASES) " in *" $$case "*) bench=spc_top_intent_tb;; esac; \
+	    case " $(INTENT_REVISION_CASES) " in *" $$case "*) bench=spc_revision_tb;; esac; \
 	    folder=$(INTENT_DIR)/cases/$$case; \
 	    rm -rf $$folder; \
 	    mkdir -p $$folder; \
