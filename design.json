@@ -24,6 +24,7 @@
     "rtl/spc_reset_sync.sv",
     "rtl/spc_return_arbiter.sv",
     "rtl/spc_return_fifo.sv",
+    "rtl/spc_revision.sv",
     "rtl/spc_sequencer.sv",
     "rtl/spc_slice_ingress.sv",
     "rtl/spc_slot_valid.sv",

@@ -177,6 +177,8 @@ An access is performed in one core cycle. When ``reg_req`` and ``reg_ack`` were 
 
 Software that must not miss a record reads ``EVENTS`` as a free-running count and takes the difference of two reads modulo 2\ :sup:`32`, and clears it only at start-up: a read followed by a clearing write loses the records taken between the two accesses. The count wraps after 2\ :sup:`32` records, which takes at least 2\ :sup:`34` core cycles (about 134 s), since at most one record leaves per lag and a hop of 256 lags takes at least 1,024 cycles. A core reset clears the count. Software tells that from ``CTRL.ENABLE``, which reads 0 after a core reset, and a read of ``EVENTS`` is trusted as a difference only if ``CTRL.ENABLE`` read 1 before and after it. A clearing write in flight at ``rst_ctrl_n`` may or may not be performed (see Resets), so it is written again after that reset.
 
+``REVISION`` reads the metal revision of the block in ``METAL``, which is 0 in release 1.4. Writes to it are acknowledged and change nothing. Release 1.3 and earlier read 0 here and ignore writes, as at an unmapped address. Each bit of ``METAL`` has both a low and a high tie cell placed, and is wired to one of them, so a change of the metal and via layers alone can flip any bit.
+
 .. list-table:: Register map
    :header-rows: 1
 
@@ -240,6 +242,11 @@ Software that must not miss a record reads ``EVENTS`` as a free-running count an
      - RO, W clears
      - 0
      - records taken at the event port since the last clear, modulo 2\ :sup:`32`. A write of any value clears it. From release 1.1; release 1.0 reads 0 here and ignores writes
+   * - 0x00B
+     - ``REVISION``
+     - RO
+     - 0
+     - bits 7:0 ``METAL``, the metal revision. Bits 31:8 read 0
    * - 0x200 to 0x3FF
      - kernel store
      - RW

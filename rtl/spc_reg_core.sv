@@ -50,6 +50,7 @@ module spc_reg_core (
 );
 
   localparam logic [31:0] IDENTITY = 32'h5350_4331;
+  localparam logic [7:0] METAL = 8'h00;
   localparam int CONFIGS = 5;
   localparam logic [8:0] CONFIG_ADDR [CONFIGS] = '{9'h004, 9'h005, 9'h006, 9'h007, 9'h008};
 
@@ -84,6 +85,7 @@ module spc_reg_core (
   logic        clk_request;
   logic        clk_read;
   logic [CONFIGS-1:0] clk_config;  // THR_ON, THR_OFF, MIN_HOPS, FLANK_LO, FLANK_HI
+  logic [7:0]  metal;
 
   // REQUEST SYNCHRONIZER
   spc_sync u_request_sync (
@@ -100,6 +102,13 @@ module spc_reg_core (
   assign state_space = addr[11:9] == 3'b100;
   assign memory_space = kernel_space || noise_space || state_space;
 
+  // METAL REVISION
+  spc_revision #(
+    .METAL(METAL)
+  ) u_revision (
+    .metal(metal)
+  );
+
   // CONTROL READ
   always_comb begin
     control_rdata = 32'd0;
@@ -115,6 +124,7 @@ module spc_reg_core (
         9'h007: control_rdata = flank_low;
         9'h008: control_rdata = flank_high;
         9'h009: control_rdata = {18'd0, hops_started};
+        9'h00B: control_rdata = {24'd0, metal};
         default: control_rdata = 32'd0;
       endcase
     end

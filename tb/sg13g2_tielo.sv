@@ -1,0 +1,8 @@
+// Functional model of the kit's low tie cell for simulation.
+module sg13g2_tielo (
+  output logic L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
