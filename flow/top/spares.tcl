@@ -32,12 +32,36 @@ set keepouts [list \
     [list $top_x0 [expr {$top_y1 - [dbu 20.0]}] [expr {$tap_x + [dbu 30.0]}] $top_y1]]
 
 set groups [place_spares $regions $keepouts]
+
+# METAL REVISION
+# Each bit's two tie cells stand side by side in one run of T's row nearest the register port's pins, fixed and
+# kept with their nets, so that a change of metal and vias alone moves a bit from one cell to the other.
+set revision [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match u_reg_core.u_revision.* [$inst getName]] ? $inst : [continue]}
+}]]
+if {[llength $revision] != 16} { error "spares: [llength $revision] revision tie cells, not 16" }
+set ports [lmap port [$block getBTerms] { expr {[string match reg_* [$port getName]] ? $port : [continue]} }]
+set x [expr {[tcl::mathop::+ {*}[lmap port $ports { lindex [$port getFirstPinLocation] 1 }]] / [llength $ports]}]
+set y [expr {[tcl::mathop::+ {*}[lmap port $ports { lindex [$port getFirstPinLocation] 2 }]] / [llength $ports]}]
+set spare_width [expr {[tcl::mathop::+ {*}[lmap inst $revision { [$inst getMaster] getWidth }]] + 2 * $site_width}]
+lassign [nearest_place [free_runs [taken_boxes $keepouts]] $x $y] row left
+set x [expr {$left + $site_width}]
+foreach inst $revision {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    [[$inst getFirstOutput] getNet] setDoNotTouch 1
+    incr x [[$inst getMaster] getWidth]
+}
+
 global_connect
 
 # REPORT
 set report [open $::env(REPORTS)/spares.rpt w]
 puts $report "spare_groups $groups"
 puts $report "spare_misses [llength $spare_misses]"
+puts $report [format "revision_run %.2f %.2f" [microns [lindex [[lindex $revision 0] getLocation] 0]] [microns [lindex [[lindex $revision 0] getLocation] 1]]]
 close $report
 
 source flow/common/save.tcl
