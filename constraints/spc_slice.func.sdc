@@ -33,6 +33,14 @@ source constraints/grade.tcl
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
+# Output budgets are given against the registers' mean clock arrival as a number, not against a reference
+# register. The layout tool times a reference register's clock pin as a capture clock (for hold its late arrival
+# less the clock path shared with the launch) and sign-off's timer takes the arrival on the data's side, which put
+# every output 0.06 ns apart on hold at the fast corner and 0.21 ns on setup at the slow one. A session with both
+# corners takes the slow corner's mean for setup and the fast corner's for hold.
+set setup_mean [mean_clock_arrival clk_core slow]
+set hold_mean [mean_clock_arrival clk_core fast]
+
 # Broadcast
 set broadcast [get_ports {bc_*}]
 set_input_delay {*}$core -max 6.25 $broadcast
@@ -44,8 +52,8 @@ set_input_delay {*}$core -min 0.1 $broadcast
 set_input_delay {*}$core -max 5.0 [get_ports ret_ready]
 set_input_delay {*}$core -min 0.1 [get_ports ret_ready]
 set return [get_ports {ret_valid ret_value[*] ret_complete ret_kernel[*] ret_set[*] ret_slot[*]}]
-set_output_delay {*}$core -max 6.25 $return
-set_output_delay {*}$core -min 0.0 $return
+set_output_delay -clock clk_core -max [expr {6.25 - $setup_mean}] $return
+set_output_delay -clock clk_core -min [expr {0.0 - $hold_mean}] $return
 
 # Reset
 # rst_n comes from the top's reset synchronizer and reaches some 4,800 flops here, so the slice keeps 4.6875 ns
@@ -58,5 +66,5 @@ set_input_delay {*}$core -min 0.1 [get_ports rst_n]
 # flop of its chain, so both take the broadcast's and the return's budgets.
 set_input_delay {*}$core -max 6.25 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.1 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 6.25 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -max [expr {6.25 - $setup_mean}] [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min [expr {0.0 - $hold_mean}] [get_ports {scan_out[*]}]
