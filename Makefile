@@ -234,6 +234,7 @@ include tools/checks.mk
 include tools/intent.mk
 include scripts/checks.mk
 include scripts/base_layers.mk
+include scripts/spares.mk
 include scripts/handoff.mk
 
 # LANDING CHECKS

@@ -196,101 +196,21 @@ if {[judged pins]} {
 }
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in port, flop by flop from Q to the next SCD, to its scan_out port. Repair
-# may have put buffers or inverters on the way, so each step follows the net through cells of one input and one
-# output.
-proc buffered_nets {net} {
-    set found [list $net]
-    for {set i 0} {$i < [llength $found]} {incr i} {
-        foreach iterm [[lindex $found $i] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set outputs [lmap pin [$inst getITerms] { if {![$pin isOutputSignal]} continue; set pin }]
-            set inputs [lmap pin [$inst getITerms] { if {![$pin isInputSignal]} continue; set pin }]
-            if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
-            set next [[lindex $outputs 0] getNet]
-            if {$next ne "NULL" && $next ni $found} { lappend found $next }
-        }
-    }
-    return $found
-}
-
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { dict set scan_flops [$inst getName] 0 }
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
+set scan_flops [scan_flop_names $block]
 set lengths {}
 for {set chain 0} {$chain < [target scan_chains]} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set end [$block findBTerm "scan_out\[$chain\]"]
-    if {$port eq "NULL" || $end eq "NULL" || [$port getNet] eq "NULL"} {
+    set trace [trace_chain $block $chain scan_flops]
+    if {![dict get $trace ported]} {
         result chain/$chain 0 "no scan_in or scan_out port for it"
         continue
     }
-    set net [$port getNet]
-    set length 0
-    set reached 0
-    set problem ""
-    set passed {}
-    while {1} {
-        set nets [buffered_nets $net]
-        if {[$end getNet] in $nets} {
-            set reached 1
-            break
-        }
-        # A hardened block's chain is a segment of its own, from its scan_in pin to its scan_out pin.
-        # A lockup latch between clock domains passes the chain from D to Q.
-        set next {}
-        set blocks {}
-        set lockups {}
-        foreach tree_net $nets {
-            foreach iterm [$tree_net getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SCD"} { lappend next [$iterm getInst] }
-                if {$pin eq "D" && [string match scan_lockup_* [[$iterm getInst] getName]]} { lappend lockups [$iterm getInst] }
-                if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-                    lappend blocks [list [$iterm getInst] $bit]
-                }
-            }
-        }
-        if {[llength $next] + [llength $blocks] + [llength $lockups] != 1} {
-            set problem ", [expr {[llength $next] + [llength $blocks] + [llength $lockups]}] scan inputs after flop $length"
-            break
-        }
-        if {[llength $lockups]} {
-            set net [[[lindex $lockups 0] findITerm Q] getNet]
-            continue
-        }
-        if {[llength $blocks]} {
-            lassign [lindex $blocks 0] inst bit
-            if {[$inst getName] in $passed} {
-                set problem ", a loop through [$inst getName]"
-                break
-            }
-            lappend passed [$inst getName]
-            set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
-            if {$net eq "NULL"} {
-                set problem ", [$inst getName] scan_out\[$bit\] is open"
-                break
-            }
-            continue
-        }
-        set next [lindex $next 0]
-        if {[dict get $scan_flops [$next getName]]} {
-            set problem ", a loop at [$next getName]"
-            break
-        }
-        dict set scan_flops [$next getName] 1
-        incr length
-        set net [[$next findITerm Q] getNet]
-        if {$net eq "NULL"} {
-            set problem ", [$next getName] has no Q net"
-            break
-        }
-    }
+    set length [dict get $trace length]
+    set reached [dict get $trace reached]
+    set passed [dict get $trace blocks]
     lappend lengths $length
     set through [expr {[llength $passed] ? " and [llength $passed] blocks" : ""}]
-    result chain/$chain $reached "$length flops$through[expr {$reached ? {} : ", does not reach scan_out$problem"}]"
+    result chain/$chain $reached "$length flops$through[expr {$reached ? {} : ", does not reach scan_out[dict get $trace problem]"}]"
 }
 set missing [llength [lmap {name seen} $scan_flops { if {$seen} continue; set name }]]
 result chains/coverage [expr {$missing == 0 && [dict size $scan_flops] > 0}] "[dict size $scan_flops] scan flops, $missing in no chain"
