@@ -256,7 +256,8 @@ signoff:
 	$(MAKE) slice-gds slice-abstract top-gds
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	$(MAKE) -k layout-checks checks intent-benches check-floorplan-slice check-floorplan-top notch-channel grade-reports views
+	$(MAKE) -k layout-checks checks intent-benches check-floorplan-slice check-floorplan-top check-spares-slice check-spares-top \
+	    base-layers notch-channel grade-reports views
 
 # RELEASE
 # The whole sign-off under the release bars, under which nothing may stand open. A release run compares its

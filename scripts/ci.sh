@@ -94,6 +94,13 @@ step floorplan_top make check-floorplan-top
 step_listed notch_channel notch_channel make notch-channel
 step l_area make l-area TOP_FINAL_DEF=build/spc_top/9_route.def
 step l_area_fails make l-area-fails TOP_FINAL_DEF=build/spc_top/9_route.def
+# The spare groups of both levels, and the check on a faulty copy.
+step spares_slice make check-spares-slice
+step spares_top make check-spares-top
+step spares_fails make check-spares-fails
+# Both levels' GDS and the digests of their base layers, and the compare on a copy with one base layer changed.
+step base_layers make slice-gds top-gds base-layers
+step base_layers_fails make base-layers-fails
 
 # The benches of each level beside the locked ones, on the RTL and on the surviving mutants' patches.
 step intent_benches make intent-benches
