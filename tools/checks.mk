@@ -101,7 +101,8 @@ SCAN_MEMORIES = $(foreach m,$(MEMORIES),$(SRAM_DIR)/verilog/$(m).v) $(SRAM_DIR)/
 SCAN_BENCH := tb/scan_tb.sv tb/sg13g2_slgcp_1.sv
 SCAN_SIM_FLAGS := --binary --timing -j $(CHECK_THREADS) --x-initial unique --x-assign unique \
     -Wno-fatal -Wno-lint -Wno-style --top-module scan_tb
-scan_flops = $$(grep -cE '^\s*sg13g2_sdf[a-z0-9_]*\s' $(1))
+# Spare flops are scan twins out of the chains.
+scan_flops = $$(grep -E '^\s*sg13g2_sdf[a-z0-9_]*\s' $(1) | grep -cvE '^\s*\S+\s+spare_')
 slice_count = $$(grep -cE '^\s*$(SLICE)\s' $(TOP_NETLIST))
 
 $(SCAN_MODELS): $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
