@@ -34,6 +34,14 @@ set slice_height [microns [$slice getHeight]]
 # The width is rounded down to a site, so that utilization is never under the target.
 set sized_width [expr {floor(($cell_area / $::env(UTILIZATION) + $memory_area) / $slice_height / $site_width + 1e-6) * $site_width}]
 set top_width $sized_width
+
+# A released outline can be kept as long as it leaves T at or above the target: the chip's floorplan takes it.
+if {[info exists ::env(TOP_WIDTH)]} {
+    if {$::env(TOP_WIDTH) > $sized_width + 1e-6} {
+        error "floorplan: T's kept width of $::env(TOP_WIDTH) um is over [format %.2f $sized_width] um, under the target utilization"
+    }
+    set top_width $::env(TOP_WIDTH)
+}
 set top_utilization [expr {$cell_area / ($top_width * $slice_height - $memory_area)}]
 
 set margin_x [snap $::env(DIE_MARGIN) $site_width]

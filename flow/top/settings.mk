@@ -11,8 +11,9 @@ TOP_SYNTH := SYNTH_EFFORT=high \
 # it has 374 upright tracks on Metal2 and Metal4 (0.48 um pitch), 368 beside the two trunk legs to S2 and S3 at
 # double width and spacing, so the 293 global routes that crossed the mouth of an 80.64 um channel would take 80%
 # of them. The die margins carry no wires, since every pin enters straight into rows or channels, and keep to
-# the slice's own 5 um.
-TOP_FLOORPLAN := UTILIZATION=0.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=89.76 \
+# the slice's own 5 um. From release 1.4 T keeps release 1.3's width of 1,041.60 um, which the chip takes: the
+# revision register's tie cells would widen it by one site.
+TOP_FLOORPLAN := UTILIZATION=0.60 TOP_WIDTH=1041.60 MACRO_HALO=20.0 DIE_MARGIN=5.0 CHANNEL=40.0 NOTCH_CHANNEL=89.76 \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
 # MACROS
