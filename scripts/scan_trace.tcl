@@ -35,11 +35,11 @@ proc buffered_path {via net} {
     list $nets $cells
 }
 
-# Every scan flop of the block by name, none of them passed yet
+# Every scan flop of the block by name, none of them passed yet. Spare flops are kept out of the chains.
 proc scan_flop_names {block} {
     set flops {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { dict set flops [$inst getName] 0 }
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { dict set flops [$inst getName] 0 }
     }
     return $flops
 }

@@ -336,9 +336,11 @@ foreach group $groups {
 verdict load "$outputs spare outputs drive nothing"
 
 # SCAN NETS
-# The nets of scan flops' data and enable pins, of the scan ports and of the scan pins of hardened blocks
+# The nets of the design's scan flops' data and enable pins, of the scan ports and of the scan pins of hardened
+# blocks. A spare scan flop's own scan pins are on its group's tie, which the tie check covers.
 set scan_nets {}
 foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]]} continue
     set master [$inst getMaster]
     set scan_flop [expr {[$master findMTerm SCD] ne "NULL"}]
     if {!$scan_flop && ![$master isBlock]} continue

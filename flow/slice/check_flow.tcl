@@ -36,7 +36,7 @@ proc check {name script} {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# Unclocked register pins count only where no tie cell holds them: the spare flops' clocks are tied low.
+# Unclocked register pins count unless they are spare flops' clocks, which their group's tie cell holds low.
 check constrained {
     set text [slurp $reports/finish_check_setup.rpt]
     set tied [split [string trim [slurp $reports/finish_tied_clocks.rpt]] \n]
@@ -47,7 +47,7 @@ check constrained {
         if {[regexp {unclocked register/latch pins} $head]} {
             set open [lmap line [lrange $lines 1 end] { expr {[string trim $line] in $tied ? [continue] : [string trim $line]} }]
             if {![llength $open]} continue
-            set head "[llength $open] unclocked register/latch pins not held by a tie cell, [lindex $open 0] first"
+            set head "[llength $open] unclocked register/latch pins other than tied spare clocks, [lindex $open 0] first"
         }
         lappend warnings "Warning: $head"
     }

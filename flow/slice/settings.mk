@@ -31,7 +31,7 @@ SLICE_GRID := STRAP_TM1_WIDTH=3.0 STRAP_TM1_PITCH=60.0 BANK_STRAP_WIDTH=2.0 BANK
 # SPARES
 # Groups of spare cells for a later fix in metal alone, each within reach of every cell of the band.
 SPARE_GROUP := sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_xor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
-    sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_dfrbp_1 1 sg13g2_tiehi 1
+    sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1 sg13g2_tiehi 1
 SLICE_SPARES := SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=sg13g2_tielo SPARE_REACH=150.0
 
 # PLACEMENT

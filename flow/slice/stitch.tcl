@@ -5,7 +5,8 @@
 set chains $::env(SCAN_CHAINS)
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    # Spare flops stay out of the chains.
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [$inst isDoNotTouch]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
 }

@@ -1,7 +1,7 @@
 # FLOORPLAN TARGETS
 # Utilization is the cells' area over the rows, which the banks and their halos leave free. The flow plans 62%
 # for the function's cells, and repair may add up to six points by the end of placement. The spare groups add
-# their own 0.84 points on top, so the bound after placement is 0.69.
+# their own 0.9 points on top, so the bound after placement is 0.689.
 set targets {
     settings {
         UTILIZATION 0.62
@@ -9,7 +9,7 @@ set targets {
         PIN_SIDE east
         SCAN_CHAINS 8
     }
-    utilization {0.60 0.69}
+    utilization {0.60 0.689}
     macro_halo 10.0
     macros {
         {*g_sram?0?* R0 north west}

@@ -13,7 +13,7 @@ proc verdict {name count text} {
 }
 
 # CONSTRAINTS
-# Unclocked register pins count only where no tie cell holds them: the spare flops' clocks are tied low.
+# Unclocked register pins count unless they are spare flops' clocks, which their group's tie cell holds low.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $reports/check_setup.rpt
 set file [open $reports/check_setup.rpt]
 set text [read $file]
@@ -24,7 +24,8 @@ foreach warning [lrange [split [regsub -all -line {^Warning:} $text \x01] \x01] 
     if {[regexp {unclocked register/latch pins} [lindex $lines 0]]} {
         foreach line [lrange $lines 1 end] {
             set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins [string trim $line]]] -filter "direction == output"]
-            if {![llength $driver] || [get_property [get_cells -of_objects $driver] ref_name] ni {sg13g2_tielo sg13g2_tiehi}} {
+            if {![string match spare_* [string trim $line]] || ![llength $driver]
+                || [get_property [get_cells -of_objects $driver] ref_name] ni {sg13g2_tielo sg13g2_tiehi}} {
                 incr warnings
             }
         }
@@ -32,7 +33,7 @@ foreach warning [lrange [split [regsub -all -line {^Warning:} $text \x01] \x01] 
         incr warnings
     }
 }
-verdict constraints $warnings "warnings from check_setup (unconstrained endpoints, unclocked pins not held by a tie cell, loops)"
+verdict constraints $warnings "warnings from check_setup (unconstrained endpoints, unclocked pins other than tied spare clocks, loops)"
 
 # MACROS
 # Each block and memory is fixed, inside the core, on the manufacturing grid and clear of every other.

@@ -40,7 +40,7 @@ proc source_cell {net} {
 # ends on it.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend flops $inst }
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![$inst isDoNotTouch]} { lappend flops $inst }
 }
 set second_of {}
 foreach inst $flops {
