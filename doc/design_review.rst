@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown, rows P11 to P20 from a second review of the measures that changed after it, whose reviewer also had the interface notes, and rows T1 to T8 from the review of release 1.3's outline and clocks, whose reviewer had the requirements and the plan. No requirement was eased.
+The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown, rows P11 to P20 from a second review of the measures that changed after it, whose reviewer also had the interface notes, rows T1 to T8 from the review of release 1.3's outline and clocks, whose reviewer had the requirements and the plan, and rows U1 to U11 from the review of release 1.4's spare cells, metal revision and slice output constraints, whose reviewer had the requirements and the plan. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -331,4 +331,59 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - The area budget still derived T at 1,068.48 um and kept a reserve of 0.09 mm2.
      - low
      - Release 1.3's width, L and reserve (0.110 mm2, four rows a slice) are added.
+     - this plan
+   * - U1
+     - The reach was measured to a group's nearest point, but the spare that a fix takes can stand 46 um further, and at the bound of 150 um a fix with a mux select and an inverter misses a path of 1 ns of slack by 0.14 ns. No transition was given for a x1 spare driving the fix's wire.
+     - high
+     - The plan now counts the group's length: at the bound a one-spare fix is 0.01 ns short of 1 ns, and from the measured greatest distance (120 and 121 um) it takes 0.96 ns, so one spare fits a path of 1 ns and two in series need 1.06 ns. The transition at 340 um is about 0.5 ns.
+     - ``make check-spares-slice``, ``make check-spares-top`` (greatest distance)
+   * - U2
+     - The fallback for paths under 1 ns, splitting them with the spare flop, cannot serve the accumulator loops (an even read-to-write distance breaks the memories' parity rule) or the 128-bit and 64-bit window and sum buses.
+     - high
+     - The claim is gone. The plan names the paths that take no metal fix beyond their slack (ingress pin registers, accumulator loops, window and sum registers, output ports) and says that such a fix needs the base layers.
+     - this plan
+   * - U3
+     - A two-corner session reads output hold at slow and output setup at fast 0.8 ns too easy, and CI reads only those sessions, so a loss there would land unseen.
+     - medium
+     - Stated in the plan: those checks are judged by sign-off's slack check at each corner alone in ``make signoff`` and the release run, where release 1.4 keeps them. The mean's definition (midway between early and late) and the ideal-clock case before the tree are given.
+     - sign-off slack in the release run
+   * - U4
+     - Counted at the floorplan, the spares put the slice at 62.6%, over the specification's 62%, and the placed bounds were rounded up beyond the spares' share.
+     - medium
+     - The outline is release 1.3's and stays, so the 62% and 60% remain the function's cells' planned utilization, which the plan now says. The bounds are the spares' share exactly: 0.689 (slice) and 0.696 (T).
+     - ``make check-floorplan-slice``, ``make check-floorplan-top``
+   * - U5
+     - The rule for clocking a spare flop took any leaf with fewer than 8 pins, gated ones too, gave distances from lattice points, and named no hold check; groups in the leg and channels lie beside trunk nets only.
+     - medium
+     - The rule now takes an ungated leaf for a free-running bit and a leaf behind the unit's own gate for a gated one, with hold timed at fast and the group's buffer or an inverter pair as delay where needed. The leaf figures are marked as estimates from lattice points, and the leg's and channels' flops are said to need a leaf of T or a slice edge within reach.
+     - this plan
+   * - U6
+     - Buffering the broadcast to S3 again cannot be done with one sg13g2_buf_4 a group: the broadcast is at least 64 nets.
+     - medium
+     - The fix table now says a few nets of the broadcast, never the whole bus.
+     - this plan
+   * - U7
+     - The cost of leaving spare flops out of scan was not stated, and a spare flop with no scan twin could never join a chain.
+     - low
+     - The spare flop is now the chains' scan twin, sg13g2_sdfrbpq_1, with SCD and SCE tied, so a fix can stitch it into the nearest chain in metal. Until then the plan states the loss: the flop and what it alone controls in capture go untested by scan.
+     - ``make check-spares-slice``, ``make check-spares-top`` (chains and scan nets), ``make scan-slice``, ``make scan-top``
+   * - U8
+     - Passing every clock pin tied to a constant in the landing check would also pass a functional flop whose clock is tied by mistake.
+     - low
+     - The checks pass an unclocked pin only where it is a spare flop's clock and a tie cell drives it.
+     - ``make check-flow-slice``, ``make check-flow-top``
+   * - U9
+     - Every metal revision changes Metal1, Via1 and Metal2 at the revision pair, even a fix that lies only on higher metal.
+     - low
+     - Accepted and stated: every spare's pins are on Metal1 too, so nearly every fix changes those layers anyway.
+     - this plan
+   * - U10
+     - The base-layer digest was not said to be of geometry, nor on which GDS.
+     - low
+     - The plan says it digests geometry by layer and datatype, cell by cell with every placement, on the hand-off GDS, which has no fill of its own.
+     - ``make base-layers``, ``make base-layers-fails``
+   * - U11
+     - The slice's endpoints under 1 ns added up to 618 of 672.
+     - low
+     - The other 54 are the output ports, whose budget leaves them under 1 ns by design; the plan lists them.
      - this plan

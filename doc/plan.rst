@@ -508,7 +508,7 @@ Timing after routing
 
 Before any cell is made smaller, the flow must read timing as sign-off does. At release 1.1 it read the paths into the register block's read data register about 0.35 ns more optimistically than sign-off, and a repair margin held them.
 
-Reading sign-off's own parasitics into the flow's session brought the flow's slack of those paths to sign-off's within 0.001 ns, so the wires were the cause, not the timer, the constraints or the models. There were three faults. The platform's RC script sets every cut to a tenth of the technology LEF's resistance (2 ohm where the LEF gives 20 on Via1 to Via4), so the flow's wires had about a quarter of sign-off's resistance. The top extracted at nominal capacitance for both corners, where sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. And the layout tool's own extractor read short nets 4 to 14% heavier than the extractor that sign-off runs on the same rules. The flow now restores the LEF's cut resistances, scales the top's wires by corner as the slice's, and extracts routed wires with the open extractor that sign-off uses. ``make timing-compare-slice`` and ``make timing-compare-top`` put the flow's and sign-off's slack of sign-off's 50 worst setup endpoints at the slow corner and 50 worst hold endpoints at the fast corner side by side after routing, and fail on a pair more than 0.05 ns apart. Three causes were left. The port budget of ``event_ready`` counts from a reference register that sign-off's SDC helper picks among all registers in sign-off's timer and among edge-triggered ones in the layout tool, 0.061 ns apart; at release 1.2 those paths are no longer among the 50 worst. The flow's stages time the slow and fast corners in one session, so the slow corner's aging derate also lengthened the fast corner's capture clocks, about 0.05 ns of hold on late registers; the fast corner's libraries now take that corner's own derate. The slice's output ports read 0.06 ns more pessimistic on hold and 0.21 ns on setup in the flow, since the layout tool times an output delay against its reference register as a capture clock (the late arrival for hold and the early one for setup, less the credit for a shared clock path) and sign-off's timer takes the arrival on the data's side with no credit. The flow's side of the comparison is written one corner a session, as sign-off runs, so that the SDC helper picks the reference register for each corner, but that choice accounts for only 0.007 ns. The records of the comparison and of release 1.2 give the report lines.
+Reading sign-off's own parasitics into the flow's session brought the flow's slack of those paths to sign-off's within 0.001 ns, so the wires were the cause, not the timer, the constraints or the models. There were three faults. The platform's RC script sets every cut to a tenth of the technology LEF's resistance (2 ohm where the LEF gives 20 on Via1 to Via4), so the flow's wires had about a quarter of sign-off's resistance. The top extracted at nominal capacitance for both corners, where sign-off scales it by 1.12 at the slow corner and 0.88 at the fast one. And the layout tool's own extractor read short nets 4 to 14% heavier than the extractor that sign-off runs on the same rules. The flow now restores the LEF's cut resistances, scales the top's wires by corner as the slice's, and extracts routed wires with the open extractor that sign-off uses. ``make timing-compare-slice`` and ``make timing-compare-top`` put the flow's and sign-off's slack of sign-off's 50 worst setup endpoints at the slow corner and 50 worst hold endpoints at the fast corner side by side after routing, and fail on a pair more than 0.05 ns apart. Three causes were left. The port budget of ``event_ready`` counts from a reference register that sign-off's SDC helper picks among all registers in sign-off's timer and among edge-triggered ones in the layout tool, 0.061 ns apart; at release 1.2 those paths are no longer among the 50 worst. The flow's stages time the slow and fast corners in one session, so the slow corner's aging derate also lengthened the fast corner's capture clocks, about 0.05 ns of hold on late registers; the fast corner's libraries now take that corner's own derate. The slice's output ports read 0.06 ns more pessimistic on hold and 0.21 ns on setup in the flow, since the layout tool times an output delay against its reference register as a capture clock (the late arrival for hold and the early one for setup, less the credit for a shared clock path) and sign-off's timer takes the arrival on the data's side with no credit. The flow's side of the comparison is written one corner a session, as sign-off runs, so that the SDC helper picks the reference register for each corner, but that choice accounts for only 0.007 ns. The records of the comparison and of release 1.2 give the report lines. Release 1.4 closes the last cause in the slice's constraints (section on the slice's output constraints).
 
 Measures at the top
 ~~~~~~~~~~~~~~~~~~~
@@ -625,3 +625,269 @@ Flat skew across the hierarchy is 0.528 ns at slow on the flow's extraction (run
 A branch of the scan enable's tree in the narrower T runs 810 um from a buffer of the smallest size, which the global route's estimate read at 0.63 ns and the routed wires at 1.26 ns, over the 1.0 ns limit. The scan and test trees carry no timing in use, so at global route every driver in them is sized up until each load is within 0.4 ns. Every other net is repaired at global route to 70% of the limit, and sign-off's electrical check holds every net of the routed top within the limits at every corner, with the worst data transition at 0.87 ns. The broadcast to S3 keeps 1.25 ns of setup slack.
 
 Release 1.3's run (record of release 1.3) gave SIGNOFF PASS at both levels under the release bars, and every check of ours passed on the same databases, T's utilization among them: 0.600 at the floorplan and 0.676 after placement. Flat skew is 0.528 ns at slow, the top with the slices draws 132.04 mW at the workload, and the trunk rule holds on 36 slice and 188 top trunk nets.
+
+Release 1.4: spare cells and the metal revision
+-----------------------------------------------
+
+Release 1.4 puts spare cells and a metal revision register into the base layers of both levels. A fault found after the chip's all-layer tape-out can then be fixed in the metal and via layers alone, and software can tell a chip with the fix from one without. The function at the ports, release 1.3's outline (the L, T's width of 1,041.60 um and the slice's outline) and every pin stay as they are. The spares are placed by the layout flow and are not in the RTL. They drive nothing, so no port or register of the RTL sees them.
+
+Fixes in metal
+~~~~~~~~~~~~~~
+
+A metal fix rewires cells that are already placed and takes spare cells near them. We plan for these kinds of fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - example in this block
+     - spare cells taken
+   * - an enable gains a term
+     - the detector's lag issue (``issue``) also waits while ``sweep_request`` is high
+     - sg13g2_nand2_1 and sg13g2_inv_2 for an AND, sg13g2_nor2_1 and sg13g2_inv_2 for an OR, or one sg13g2_a21oi_1 or sg13g2_o21ai_1 where the term joins an AND-OR
+   * - an enable loses a term
+     - the register file clears ``FRAME_ERR`` on a write of 1 even while a framing error is reported (``wdata[0] && !frame_error`` loses its second term)
+     - the group's sg13g2_tiehi on the input that is dropped
+   * - a compare moves
+     - the detector's hop count saturates at a value other than 255 (``count == 8'd255``)
+     - an sg13g2_inv_2 for each compare input whose sense changes, or an sg13g2_xor2_1 where the sense depends on another signal
+   * - a pipeline or state bit is added
+     - a stage bit after ``stage_valid[5]`` holds the kernel-pair pipe's clock gate (``clock_enable``) open one cycle longer, in the same way as the column stages of the accumulator loop
+     - the sg13g2_sdfrbpq_1, with an sg13g2_o21ai_1, or sg13g2_nor2_1 and sg13g2_inv_2, to join its output to the enable
+   * - a mux select changes
+     - the equalizer takes a lane's bank select (``s2_lane_bank[k]``) or the seeded choice (``beam_seeded``) from another signal, or gates it
+     - the sg13g2_mux2_1 for a choice between two sources, an sg13g2_a21oi_1 or sg13g2_o21ai_1 where the select gains a term
+   * - a long net is buffered again
+     - one net of the broadcast to S3 around the notch, or of a slice's copies of the read half
+     - the sg13g2_buf_4 of each group along the run, or an inverter pair. A bus takes a group for each net and stage, so the 12 groups of the leg can buffer a few nets of the broadcast again, never the whole bus
+
+A group holds enough for one or two such fixes. A larger fix takes cells from the next groups as well, 150 um away.
+
+Spare group
+~~~~~~~~~~~
+
+Both levels use the same group of 13 spares in one row, with an sg13g2_tielo that ties every input of the group. Width and area are the kit's LEF figures and leakage the graded typical Liberty's at 1.20 V and 25 C, each for one cell, and the last row is the whole group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+     - area (um2)
+     - leakage (pW)
+   * - sg13g2_inv_2
+     - 2
+     - 1.92
+     - 7.26
+     - 126.0
+   * - sg13g2_nand2_1
+     - 2
+     - 1.92
+     - 7.26
+     - 81.2
+   * - sg13g2_nor2_1
+     - 2
+     - 1.92
+     - 7.26
+     - 82.9
+   * - sg13g2_xor2_1
+     - 1
+     - 3.84
+     - 14.52
+     - 184.8
+   * - sg13g2_a21oi_1
+     - 1
+     - 2.40
+     - 9.07
+     - 114.5
+   * - sg13g2_o21ai_1
+     - 1
+     - 2.40
+     - 9.07
+     - 126.6
+   * - sg13g2_mux2_1
+     - 1
+     - 4.80
+     - 18.14
+     - 246.3
+   * - sg13g2_buf_4
+     - 1
+     - 3.84
+     - 14.52
+     - 337.4
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - 16.80
+     - 63.50
+     - 720.8
+   * - sg13g2_tiehi
+     - 1
+     - 1.92
+     - 7.26
+     - 58.1
+   * - sg13g2_tielo (the group's tie)
+     - 1
+     - 1.92
+     - 7.26
+     - 57.8
+   * - group
+     - 14
+     - 49.44 (103 sites)
+     - 186.9
+     - 2,426.6
+
+A group leaks 2.43 nW, and a slice's 33 groups 80 nW, nothing beside the 132 mW that the block draws at the workload. Spares do not switch and have no clock, so that is all they draw.
+
+The tielo drives the 27 inputs of the group, about 88 fF of pin capacitance by the slow Liberty, within the graded limit of 0.24 pF. The timer leaves a tie's constant output out of the fanout check, so these loads do not count against the Liberty's limit of 8. The spares' outputs are left open.
+
+The groups are placed as fixed cells after the power grid and before global placement, after the scan stage has swapped the design's flops, and the chain stitching at placement passes over don't-touch flops, so no spare joins a chain. Every cell of a group is don't-touch from then on, which keeps it through repair and the clock tree. The flow's removal of buffer trees behind tie cells must leave the groups alone, since the spare inverters and the spare buffer have their inputs on the tie and would be taken as such a tree.
+
+Reach and lattice
+~~~~~~~~~~~~~~~~~
+
+Every standard cell of a level lies within 150 um of a group of the same level, measured as Manhattan distance from the cell's centre to the nearest point of the group. A slice's groups serve only its own cells, and the top's cells take the top's groups.
+
+The reach comes from the wire that a fix can add within one period at the slow corner. The fix runs from its logic to a group and back, so it adds up to twice the reach (2R) of wire, which we take as driven by a x1 spare.
+
+- Sign-off's wire at slow is the platform's estimate of 0.173 fF/um scaled by 1.12, so 0.194 fF/um, at 2.07 ohm/um.
+- An sg13g2_nand2_1 at a typical input slew of 0.16 ns (the median at the x1 cells' inputs in release 1.3's slice) slows by 4.8 ps/fF rising and 7.1 ps/fF falling in the slow Liberty. With the grade's cell derate of 1.05 x 1.07 the falling edge takes 8.0 ps/fF.
+- 2R of wire therefore adds 8.0 x 0.194 x 2R ps for the drive and 1.05 x 0.5 x 2.07 x 0.194 x (2R)\ :sup:`2` fs in the wire itself, with the SDC's late net derate of 1.05. At R = 150 um that is 0.46 ns and 0.02 ns.
+
+A fix must fit a path with 1 ns of setup slack at slow. The spare's own delay takes its share first. An sg13g2_mux2_1 at the typical slew and load (0.16 ns and 9.1 fF, the medians of release 1.3's slice) takes 0.25 ns from a data input and 0.32 ns from its select, 0.28 and 0.36 ns derated. The 0.64 ns that are left would reach 2R = 393 um of wire on the falling edge.
+
+The reach is measured to the nearest point of a group, and the spare that a fix takes can stand at the group's far end, 49.44 um further. At the bound of 150 um a fix therefore adds up to 2 x 199 = 399 um of wire, 0.65 ns at slow with the derate, and with the mux select 1.01 ns: the bound alone leaves such a fix 0.01 ns short of a path with 1 ns of slack. The lattice keeps every cell well inside the bound, and the spare check measures the greatest distance on the routed layout: 120 um in the slice and 121 um at the top. From there the worst case is 2 x 170 = 340 um of wire, 0.55 ns, and with the mux select and the 0.05 ns by which the flow's timing may differ from sign-off's, 0.96 ns. So a fix of one spare fits a path with 1 ns of setup slack from every cell as built, and a fix of two spares in series (an sg13g2_inv_2 adds 0.10 ns derated) needs 1.06 ns. At 340 um an sg13g2_nand2_1 drives about 70 fF, with a transition of about 0.5 ns at slow, within the grade's 1.0 ns and the graded capacitance limit of 0.24 pF.
+
+Groups stand on a square lattice of at most 150 um pitch over each region, offset half a pitch from its edges, which keeps every point of the region within 75 + 75 = 150 um of a lattice point. A lattice point that falls on a memory or a keep-out moves to the nearest free run of row. The flow then samples every row of the region every 10 um and puts a further group at the nearest free run to any sample that is still beyond the reach, so the reach holds for every place where the placer can put a cell.
+
+Release 1.3's routed databases give the share of endpoints that keep 1 ns of setup slack at slow (the flow's endpoint report of each level at the slow corner, on the finish stage's extraction, one line per endpoint). Scan inputs and resets keep ample slack, and the latches that borrow read zero, so the table also gives the share among the data pins of flops, clock gates, memories and ports, and at the top the slices' pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup endpoints
+     - with 1 ns or more
+     - data endpoints without latches
+     - with 1 ns or more
+   * - ``spc_slice``
+     - 7,017
+     - 4,289 (61%)
+     - 2,596
+     - 1,924 (74%)
+   * - ``spc_top``
+     - 7,466
+     - 6,374 (85%)
+     - 3,394
+     - 3,326 (98%)
+
+In the slice the 672 data endpoints under 1 ns are the ingress pin registers (none of 86 keep 1 ns), the accumulator loops (258 of 553 fall short), the pipes' window and sum registers (274 of 928 fall short) and the 54 output ports, whose budget of 6.25 ns from the mean clock leaves them under 1 ns by design. These paths take no metal fix that adds delay beyond their slack. An added stage in an accumulator loop would make its read-to-write distance even, which the memories' parity rule forbids, and the window and sum registers are buses of 128 and 64 bits that one spare flop a group cannot split. A fix there that needs more than its slack needs the base layers.
+
+The groups of each level:
+
+- Slice: the logic band is about 1,607 x 431 um between the banks, so an 11 x 3 lattice gives 33 groups and 6,167 um2. That is 1.42% of the 433,290 um2 of cells (flops at their scan twins' area) at the floorplan, and about 1.1% of the cells in the finished slice.
+- Top: groups on the lattice over T's rows outside the memories' halos, one column along the notch-side channel (89.76 um wide) from T's north edge to the die's north edge, 1,784.16 um, and one row in each channel between S0 and S2 and between S2 and S3 (37.80 um high, 1,619.52 um long), clear of the clock trunk's rows, the legs' column and the tap. T's lattice has 7 x 6 = 42 points. Those on the memories move to the nearest free row, where most lie within half a pitch of a group already placed and are dropped, and the row sampling fills the channels beside the memories. The flow places 33 groups in T (6,167 um2, 1.56% of T's free area), 12 in the leg and 11 in each channel, 67 groups and 12,522 um2 in all. A cell in the channels between slices lies at most 75 um along and 33 um across from a group.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is the scan twin that the chains use, an sg13g2_sdfrbpq_1. Its CLK, D, SCD, SCE and RESET_B are on the group's tielo, so it is held in reset with Q at 0. It is off the clock tree, so it draws no clock power and adds no sink for the tree to balance. The timer's setup check lists its clock pin as unclocked, and the flow's landing checks pass such a pin only where it belongs to a spare flop and a tie cell drives it.
+
+A fix clocks a spare flop by moving its CLK to a leaf net of ``clk_core`` within reach that drives fewer than 8 pins, the Liberty fanout limit that the tree is built to. For a bit of a free-running unit that must be an ungated leaf, and for a bit of a gated unit (the pipes behind ``clk_gated``, the captures, slot flags, frame write and window registers of release 1.2, the top's gated registers) a leaf behind that unit's own gate. RESET_B goes to the unit's reset net and D to the logic. The fix then times hold at the fast corner for the flop's D and for the leaf's other sinks, and where it misses, the group's buffer or an inverter pair goes into the D path as delay. Groups in the leg and in the channels between slices lie beside trunk nets, which no fix may tap, so their flops serve only with a leaf of T or a slice's edge within reach. Release 1.3 had 345 leaves with fewer than 8 pins of 631 in the slice and 211 of 479 at the top, with the nearest at a median of 19 um (slice) and 11 um (top) from a lattice point, gated and ungated together (estimate, taken before the groups were placed). The CLK pin adds about 3 fF, and about 7 fF with 20 um of wire, which slows the leaf at slow, derated, by 5 ps behind an sg13g2_buf_8 (most of the slice's leaves), 7 ps behind an sg13g2_inv_8 (most of the top's), 10 ps behind an sg13g2_buf_4 and 18 ps behind an sg13g2_buf_2. Flat skew is measured again on each metal revision against the limit of 0.7 ns.
+
+The spare flops stay out of the scan chains: the chain stitching passes over them and their SCD and SCE are tied. The 8 chains, their lengths (268 to 269 flops in a slice, 1,358 to 1,365 from ``scan_in`` to ``scan_out``) and the shift test through each of them stay as in release 1.3. A fix can stitch a spare flop into the nearest chain in metal, its SCD from one flop's Q and its Q to the next flop's SCD, with SCE on the enable of scan, and the chain is then one flop longer. Until a fix does so, the flop that it adds and the logic that the flop alone controls in capture are not tested by scan, which production test must then cover with a functional pattern. We accept that because a fix adds few flops.
+
+Utilization
+~~~~~~~~~~~
+
+The specification's 62% in the slices and 60% at the top stay the planned utilization of the function's cells. They size the slice's logic band and T's width as before, so the outline does not move. The floorplan checks read the design before the groups are placed, and the spares count on top of the function's cells in the placed utilization. Counted at the floorplan, the spares would put the slice at 62.6%, over the specification's 62%. The outline is release 1.3's and stays, since the chip's floorplan takes it, and the spares serve no function of this release, so the 62% and 60% stay the function's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - T
+   * - function's cells at the floorplan
+     - 433,290 of 702,279 um2, 0.617
+     - 237,808 of 396,025 um2, 0.600
+   * - spares
+     - 33 groups, 6,167 um2, 0.9 points
+     - 33 groups, 6,167 um2, 1.6 points
+   * - with the spares at the floorplan
+     - 0.626
+     - 0.616
+   * - release 1.3 after placement
+     - 0.675 of 693,333 um2
+     - 0.676
+   * - release 1.4 after placement
+     - 0.680
+     - 0.689
+
+The placed bands of release 1.3, 0.60 to 0.68 at both levels, allowed six points (slice) and eight points (T) of repair over the planned 62% and 60%. Repair adds no spares, so each upper bound moves up by the level's spare share over its placed area: 0.689 for the slice (0.68 + 0.0089) and 0.696 for T (0.68 + 0.0156). The lower bound stays. A bound holds only while the level's global route at that utilization leaves no gcell edge short of its real tracks on any layer, and the detailed route then ends without a violation. The flow gives the global route a reduced share of each layer's tracks (35% on Metal2 and 50% on Metal3 in the slice, 95% at the top), and going over that share is allowed where real tracks remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, final
+     - slice, release 1.3
+     - slice, release 1.4
+     - top, release 1.3
+     - top, release 1.4
+   * - placed utilization
+     - 0.675
+     - 0.680
+     - 0.676
+     - 0.689
+   * - gcell edges short of real tracks
+     - 0
+     - 0
+     - 0
+     - 0
+   * - edges over the reduced share (tracks)
+     - 594 (679)
+     - 2,589 (2,940)
+     - 1 (1)
+     - 1 (1)
+   * - tightest gcell, share of what detailed routing can fill
+     - 100%
+     - 104%
+     - 116%
+     - 114%
+
+The slice's edges over the reduced share grew with the new output constraints (the section on the slice's output constraints below), which moved the timing-driven placement: with the spares and release 1.3's constraints the same count was 548 edges. Both levels routed with no violation.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The register port gains one register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - value
+     - fields
+   * - 0x00B
+     - ``REVISION``
+     - RO
+     - 0 in release 1.4
+     - bits 7:0 ``METAL``, the metal revision, bits 31:8 read 0
+
+Each metal revision sets ``METAL`` to its own number, so software reads ``REVISION`` to tell a fixed chip from one without. Release 1.3 has no register at 0x00B and reads 0 there too, so the function at the ports is unchanged until a metal revision sets a bit.
+
+Each bit of ``METAL`` is driven by a pair of tie cells, an sg13g2_tielo and an sg13g2_tiehi, placed side by side behind an RTL wrapper. The bit's net leaves from the tielo in release 1.4, and the tiehi's output is left open. Synthesis and repair keep both cells of each pair. The pairs stand in T beside the register port, and any metal fix, in a slice or at the top, flips at least one of them.
+
+Flipping a bit moves its net from one cell's output pin to the other's. Both pins are on Metal1, so the change is in Metal1, Via1 and Metal2 at the pair, and in the router's wire of the bit's net above them as needed. No base layer changes. Every metal revision therefore changes those three layers, even one whose fix lies only on higher metal. We accept that, since every spare's pins are on Metal1 too and nearly every fix takes a spare.
+
+Base layers
+~~~~~~~~~~~
+
+The base layers are the layers that the kit's layer table lists below Metal1: Substrate, Activ, GatPoly, PolyRes, NWell, nBuLay, PWell, pSD, nSD, SalBlock, ThickGateOx and Cont. Of these the GDS of both levels hold Activ, GatPoly, Cont, pSD and NWell. Metal1 to TopMetal2 and the vias between them are the layers that a fix may change. Marker layers (DigiBnd, SRAM, Recog.diode, TEXT, prBoundary) are neither and are not held. A script of ours digests each base layer of the slice's GDS and of the top's GDS, which holds the four slices, and the release record keeps the digests, so that a later metal-only change is held to them. The digest is of geometry, not bytes: for each layer and datatype, every shape of every cell, normalized, with every placement of that cell in the top cell's coordinates, so that the same layout streamed again gives the same digest. It is taken on the hand-off GDS. The block draws no fill of its own, and the filler cells are standard cells whose shapes are digested with the rest.
+
+Slice output constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 left the slice's output ports 0.06 ns apart on hold between the layout tool's timer and sign-off's. Both gave the output budgets against a reference register, and the layout tool times that register's clock pin as a capture clock (its late arrival for hold, less the clock path shared with the launch), where sign-off's timer takes the early arrival with no credit. Release 1.4 gives the same budgets, 0.0 to 6.25 ns after the registers' mean clock arrival, as numbers against the clock edge: the mean is taken at each corner by sign-off's own helper, so both timers read the same required time and no budget moves. The mean is midway between the early and the late arrival, over the registers' clock pins. Before the clock tree is built the clocks are ideal and the mean is 0, so the budgets read 6.25 ns and 0.0 ns against the clock edge as before. A session of the flow with both corners loaded takes the slow corner's mean for setup and the fast corner's for hold, which are the checks it repairs. Such a session reads output hold at slow and output setup at fast about 0.8 ns easier than they are, and so do the landing checks, which read the flow's sessions. Those two checks are judged by sign-off's slack check, which times each mode at each corner alone, in ``make signoff`` and the release run. On release 1.3's database they kept 0.27 ns and 1.0 ns, and release 1.4's record gives them again. The shift mode's constraints keep their output budgets against a reference register. The flow and the timing comparison time the functional mode only, so the two timers' difference does not arise there, and sign-off's slack check judges shift at each corner. The remaining difference between the timers is 0.006 ns, since sign-off's mean also counts the frame buffer's latches.
