@@ -335,7 +335,7 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
    * - U1
      - The reach was measured to a group's nearest point, but the spare that a fix takes can stand 46 um further, and at the bound of 150 um a fix with a mux select and an inverter misses a path of 1 ns of slack by 0.14 ns. No transition was given for a x1 spare driving the fix's wire.
      - high
-     - The plan now counts the group's length: at the bound a one-spare fix is 0.01 ns short of 1 ns, and from the measured greatest distance (120 and 121 um) it takes 0.96 ns, so one spare fits a path of 1 ns and two in series need 1.06 ns. The transition at 340 um is about 0.5 ns.
+     - The plan now counts the group's length: at the bound a one-spare fix is 0.01 ns short of 1 ns, and from the measured greatest distance (118 and 119 um) it takes 0.96 ns, so one spare fits a path of 1 ns and two in series need 1.06 ns. The transition at 340 um is about 0.5 ns.
      - ``make check-spares-slice``, ``make check-spares-top`` (greatest distance)
    * - U2
      - The fallback for paths under 1 ns, splitting them with the spare flop, cannot serve the accumulator loops (an even read-to-write distance breaks the memories' parity rule) or the 128-bit and 64-bit window and sum buses.

@@ -756,7 +756,7 @@ The reach comes from the wire that a fix can add within one period at the slow c
 
 A fix must fit a path with 1 ns of setup slack at slow. The spare's own delay takes its share first. An sg13g2_mux2_1 at the typical slew and load (0.16 ns and 9.1 fF, the medians of release 1.3's slice) takes 0.25 ns from a data input and 0.32 ns from its select, 0.28 and 0.36 ns derated. The 0.64 ns that are left would reach 2R = 393 um of wire on the falling edge.
 
-The reach is measured to the nearest point of a group, and the spare that a fix takes can stand at the group's far end, 49.44 um further. At the bound of 150 um a fix therefore adds up to 2 x 199 = 399 um of wire, 0.65 ns at slow with the derate, and with the mux select 1.01 ns: the bound alone leaves such a fix 0.01 ns short of a path with 1 ns of slack. The lattice keeps every cell well inside the bound, and the spare check measures the greatest distance on the routed layout: 120 um in the slice and 121 um at the top. From there the worst case is 2 x 170 = 340 um of wire, 0.55 ns, and with the mux select and the 0.05 ns by which the flow's timing may differ from sign-off's, 0.96 ns. So a fix of one spare fits a path with 1 ns of setup slack from every cell as built, and a fix of two spares in series (an sg13g2_inv_2 adds 0.10 ns derated) needs 1.06 ns. At 340 um an sg13g2_nand2_1 drives about 70 fF, with a transition of about 0.5 ns at slow, within the grade's 1.0 ns and the graded capacitance limit of 0.24 pF.
+The reach is measured to the nearest point of a group, and the spare that a fix takes can stand at the group's far end, 49.44 um further. At the bound of 150 um a fix therefore adds up to 2 x 199 = 399 um of wire, 0.65 ns at slow with the derate, and with the mux select 1.01 ns: the bound alone leaves such a fix 0.01 ns short of a path with 1 ns of slack. The lattice keeps every cell well inside the bound, and the spare check measures the greatest distance on the routed layout: 118 um in the slice and 119 um at the top. From there the worst case is 2 x 170 = 340 um of wire, 0.55 ns, and with the mux select and the 0.05 ns by which the flow's timing may differ from sign-off's, 0.96 ns. So a fix of one spare fits a path with 1 ns of setup slack from every cell as built, and a fix of two spares in series (an sg13g2_inv_2 adds 0.10 ns derated) needs 1.06 ns. At 340 um an sg13g2_nand2_1 drives about 70 fF, with a transition of about 0.5 ns at slow, within the grade's 1.0 ns and the graded capacitance limit of 0.24 pF.
 
 Groups stand on a square lattice of at most 150 um pitch over each region, offset half a pitch from its edges, which keeps every point of the region within 75 + 75 = 150 um of a lattice point. A lattice point that falls on a memory or a keep-out moves to the nearest free run of row. The flow then samples every row of the region every 10 um and puts a further group at the nearest free run to any sample that is still beyond the reach, so the reach holds for every place where the placer can put a cell.
 
@@ -821,8 +821,8 @@ The specification's 62% in the slices and 60% at the top stay the planned utiliz
      - 0.675 of 693,333 um2
      - 0.676
    * - release 1.4 after placement
-     - 0.680
-     - 0.689
+     - 0.681
+     - 0.690
 
 The placed bands of release 1.3, 0.60 to 0.68 at both levels, allowed six points (slice) and eight points (T) of repair over the planned 62% and 60%. Repair adds no spares, so each upper bound moves up by the level's spare share over its placed area: 0.689 for the slice (0.68 + 0.0089) and 0.696 for T (0.68 + 0.0156). The lower bound stays. A bound holds only while the level's global route at that utilization leaves no gcell edge short of its real tracks on any layer, and the detailed route then ends without a violation. The flow gives the global route a reduced share of each layer's tracks (35% on Metal2 and 50% on Metal3 in the slice, 95% at the top), and going over that share is allowed where real tracks remain.
 
@@ -836,9 +836,9 @@ The placed bands of release 1.3, 0.60 to 0.68 at both levels, allowed six points
      - top, release 1.4
    * - placed utilization
      - 0.675
-     - 0.680
+     - 0.681
      - 0.676
-     - 0.689
+     - 0.690
    * - gcell edges short of real tracks
      - 0
      - 0
@@ -846,16 +846,16 @@ The placed bands of release 1.3, 0.60 to 0.68 at both levels, allowed six points
      - 0
    * - edges over the reduced share (tracks)
      - 594 (679)
-     - 2,589 (2,940)
+     - 632 (633)
      - 1 (1)
      - 1 (1)
    * - tightest gcell, share of what detailed routing can fill
      - 100%
-     - 104%
+     - 98%
      - 116%
-     - 114%
+     - 113%
 
-The slice's edges over the reduced share grew with the new output constraints (the section on the slice's output constraints below), which moved the timing-driven placement: with the spares and release 1.3's constraints the same count was 548 edges. Both levels routed with no violation.
+The count of edges over the reduced share moves with the timing-driven placement: across the slice's layouts in release 1.4's runs it ranged from 548 to 2,589 edges, always with free tracks and no router violation. Both kept layouts routed with no violation.
 
 Metal revision
 ~~~~~~~~~~~~~~
