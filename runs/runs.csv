@@ -112,3 +112,9 @@ outline-08,spc_top,GDS,0.526,0.000,0.097,0,0,,as outline-06 with the memories' l
 count-short-1.3,spc_event_count,mutants,,,,,,,make count-mutants COUNT_SEEDS=1 COUNT_RUNS=short with fourth_byte run on to 0x0400_0000 (67.2 million cycles): mutant 20 (bit 25) caught at cycle 33558059 in 160 to 176 s of a 247 to 315 s limit where it hung before; mutants 5 10 11 21 caught instead of hung; 47 caught and 103 proved or hung; draw 536 to 558 s (293 s before); bench check 25 to 35 s
 release-1.3,both,GDS,0.000,0.000,0.056,0,0,321181,make release from a clean clone of b396e74 with the lock compared (0 of 55 changed): spc_slice and spc_top SIGNOFF PASS under the release bars; every own check passed (exit 0); T 0.600 at the floorplan and 0.676 placed; slice 29.16 mW and 43570 nJ; top with the slices 132.04 mW and 197315 nJ; flat skew 0.528 ns; trunk check PASS (36 and 188 nets); slice GDS and views identical to release 1.2.1's; 38 minutes
 count-full-1.3,spc_event_count,mutants,,,,,,,make count-mutants on commit 9774b19 (seeds 1 to 3 with upper_bits; count-wrap; count-proof): 144 mutants in the count; 124 caught; 19 hung; 1 proved equivalent (mutant 96; clear_held never reset); 0 survived; 164 minutes
+spares-01,spc_slice,clock tree,,,,,,,33 spare groups placed; the tie-tree walk stopped on the spare tiehi's open output and would have removed spare inverters and buffers; the walk now passes over kept cells
+spares-02,spc_slice,clock tree,,,,,,,clock figures stopped on a spare flop's tied clock (no arrival of clk_core); figures now over the registers of clk_core
+spares-03,both,GDS,0.109,0.000,0.080,0,0,,slice 33 and top 67 groups through the final stage; landing checks failed on the spare flops' unclocked pins (33 and 67); placed utilization 0.680 and 0.689 over 0.68; top GDS found with 194 of 300 cells holding their shapes two or three times
+spares-04,spc_slice,GDS,0.179,0.000,0.086,0,0,546500,output budgets as numbers against the clock edge; sign-off of the slice passed every check but the record (wire length 2.34 m against 2.24 m)
+spares-05,spc_top,GDS,0.354,0.000,0.063,0,0,,REVISION's 16 tie cells kept and fixed side by side; T's derived width grew one site to 1042.08 um; T now keeps 1041.60 um (0.601)
+spares-06,both,GDS,0.012,0.000,0.049,0,0,,spare flop sg13g2_sdfrbpq_1 with scan pins tied; reach 118.41 um (slice) and 119.13 um (top) of 150; placed utilization 0.681 and T 0.690; global route 0 edges short of tracks; equivalence and scan flush pass at both levels
