@@ -29,6 +29,13 @@ The LEF draws the L on the OVERLAP layer and its obstructions cover Metal1 to To
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.4 keeps release 1.3's outline, every pin and the supply straps. What the chip sees change:
+
+- ``REVISION`` at 0x00B reads the block's metal revision, 0 in release 1.4 (see Register port). Release 1.3 reads 0 there too.
+- Both levels hold spare cells for a later fix in metal and vias alone: 33 groups in each slice and 67 at the top, 13 spares and a tie cell each, 4 x 6,167 + 12,522 = 37,190 um2 in all. They appear in the GDS, the netlists and the SPEF as instances named ``spare_G_CELL_K`` and ``spare_G_tie``, with every input on their group's tie cell and every output open. They leak about 0.45 uW at the typical corner (75 nW a slice, 151 nW at the top), and switch nothing.
+- A later metal revision changes only metal and via layers. The release record gives the digest of each base layer of both levels' GDS, which such a revision must keep.
+- The top's GDS held two or three copies of the shapes of most kit and memory cells, from the way the slices' and memories' layouts were merged. The geometry was the same; the file now holds each cell once.
+
 Against release 1.2.1 only the east part of the outline moved. T, the top's region between S0 and S1, is 1,041.60 um wide instead of 1,068.48 um, so S1, the die's east edge and the notch's east end lie 26.88 um further west. The origin, the height, the notch's inner corner (1,714.560, 869.400), the west arm and every pin are unchanged: ``make pin-compare`` against release 1.2.1's LEF finds all 234 signal pins with the same shapes, layers and order on their edges, and the supply pins are the same straps, those of the south arm 26.88 um shorter. The chip must place the new LEF and GDS, move whatever abuts the block's east edge, and plan the notch, and with it the room for the beamformer's FFT memories, 26.88 um narrower (2,576.64 um instead of 2,603.52 um). A chip that keeps the old outline takes release 1.2.1, rebuilt from commit 1ba71ea.
 
 Pins
@@ -241,6 +248,8 @@ Register port
 -------------
 
 The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit word addresses and 32-bit data. ``reg_addr``, ``reg_write`` and ``reg_wdata`` are held from the rise of ``reg_req`` until ``reg_ack`` rises. Every access is made in the core domain, and the longest waits are in the interface notes. The ``ID`` register reads 0x53504331.
+
+From release 1.4 the block has ``REVISION`` at 0x00B, whose bits 7:0 give the metal revision: 0 in release 1.4, and each later revision made in metal and vias alone sets its own number. Earlier releases read 0 there as an unmapped address. Writes to it are ignored.
 
 From release 1.1 the block has ``EVENTS`` at 0x00A, the number of records taken at the event port since it was last cleared, modulo 2\ :sup:`32`. A write of any value clears it, and so does ``rst_core_n``. Release 1.0 reads 0 there, and ``ID`` is the same in both releases, so the chip's own revision tells software which release it has. The interface notes say how software keeps the count without losing records.
 
