@@ -57,12 +57,13 @@ from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "test_mode takes both reset pins past their synchronizers, and the tester holds them released while shifting"
 
-# The chains that hold control-clock flops end on one of them, as the stitch by location leaves them: a register
-# port flop, or the control reset synchronizer's last stage. scan_out is false-pathed in use and only shifts at
-# the shared 50 ns clock.
+# The chains that hold control-clock flops end on one of them, as the stitch by location leaves them. In release
+# 1.4's layout chains 0 and 1 end on register port flops; release 1.3's also ended one on the control reset
+# synchronizer's last stage, which then needs its own name here. scan_out is false-pathed in use and only shifts
+# at the shared 50 ns clock.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_ctrl.*", "u_ctrl_reset.*"]
+from = ["u_reg_ctrl.*"]
 to = ["scan_out"]
 reason = "scan_out carries the last flop of its chain, which reaches it only while shifting, when both clocks share one 50 ns edge; in use the port is false-pathed"
 
