@@ -1,31 +1,31 @@
 name,figure,value
 spc_slice,bench_hop_cycles,1025
-spc_slice,cell_area_um2,549431
+spc_slice,cell_area_um2,555039
 spc_slice,core_area_um2,693333
 spc_slice,die_area_um2,1.38352e+06
 spc_slice,excepted_endpoints,0
 spc_slice,exceptions,6
-spc_slice,hold_slack_ns,0.086931
+spc_slice,hold_slack_ns,0.073342
 spc_slice,period_ns,7.8125
-spc_slice,power_mw,29.1561
+spc_slice,power_mw,29.5104
 spc_slice,setup_slack_ns,0
 spc_slice,synth_cells,28823
 spc_slice,timed_endpoints,14034
-spc_slice,wire_length_um,2.23624e+06
+spc_slice,wire_length_um,2.37188e+06
 spc_top,bench_hop_cycles,1025
-spc_top,cell_area_um2,321181
+spc_top,cell_area_um2,326857
 spc_top,core_area_um2,7.01994e+06
 spc_top,die_area_um2,1.1387e+07
-spc_top,excepted_endpoints,274
+spc_top,excepted_endpoints,270
 spc_top,exceptions,15
-spc_top,hold_slack_ns,0.055631
+spc_top,hold_slack_ns,0.049537
 spc_top,max_delays_ns,7.8125
 spc_top,period_ns,7.8125
-spc_top,power_mw,132.039
+spc_top,power_mw,133.13
 spc_top,setup_slack_ns,0
-spc_top,synth_cells,9555
-spc_top,timed_endpoints,14873
-spc_top,wire_length_um,1.65763e+06
+spc_top,synth_cells,9571
+spc_top,timed_endpoints,14869
+spc_top,wire_length_um,1.64535e+06
 spc_top_eco,bench_hop_cycles,1025
 spc_top_eco,cell_area_um2,314588
 spc_top_eco,core_area_um2,7.09086e+06
