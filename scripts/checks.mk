@@ -164,6 +164,16 @@ flat-timing-fails: $(GRADED_LIBS)
 	    env $(call flat_env,$(CASE_CORNER),func) SLICE_SPEF=$(CASES_DIR)/data_pin.spef $(PNR) scripts/flat_timing.tcl); \
 	grep -qF "$$register/D" $(CASES_DIR)/flat_timing.log || { echo "no failing path ends at the fault"; exit 1; }
 
+# One loaded net of the slice loses its parasitics, which the flat hierarchy must report, apart from the open
+# outputs that it leaves out.
+flat-parasitics-fails: $(GRADED_LIBS)
+	@mkdir -p $(CASES_DIR)
+	@net=$$($(CHECK_PYTHON) tests/cases/layout/spef_drop_net.py $(SLICE_PARASITICS)/$(CASE_CORNER).spef \
+	    $(CASES_DIR)/dropped_net.spef) || exit 1; echo "no parasitics on $$net"; \
+	$(call expect_failure,$(CASES_DIR)/flat_parasitics.log,^FAIL parasitics [1-4] driven nets,\
+	    env $(call flat_env,$(CASE_CORNER),func) SLICE_SPEF=$(CASES_DIR)/dropped_net.spef SKEW_CLOCK=clk_core SKEW_LIMIT=$(SKEW_LIMIT) \
+	    SKEW_REGISTERS=$(SKEW_REGISTERS) SKEW_MACROS=$(SKEW_MACROS) $(PNR) scripts/clock_skew.tcl)
+
 # A register's clock pin in the slice gets a 0.5 Mohm resistor in front of it, which makes it late and slow.
 $(CASES_DIR)/clock_pin.spef: FORCE
 	@mkdir -p $(@D)
@@ -254,10 +264,10 @@ trunk-widen-fails:
 	grep -q "^    $$blocked: 0.200 um wide on Metal5" $(CASES_DIR)/trunk_taper.log \
 	    || { echo "the trunk check does not fail on the segment that was left"; exit 1; }
 
-layout-checks-fail: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
+layout-checks-fail: flat-timing-fails flat-parasitics-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
     trunk-check-fails trunk-widen-fails l-area-fails
 
-.PHONY: flat-timing-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
+.PHONY: flat-timing-fails flat-parasitics-fails skew-fails clock-slew-fails ir-sum-fails current-density-fails tm2-spacing-fails \
     trunk-check-fails trunk-widen-fails layout-checks-fail
 
 # TIMING AGAINST SIGN-OFF

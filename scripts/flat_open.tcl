@@ -45,10 +45,28 @@ foreach block $blocks {
     read_spef -path [get_full_name $block] $::env(SLICE_SPEF)
 }
 
-# A driven net that neither file annotates would be timed as an ideal wire.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+# A driven net that neither file annotates would be timed as an ideal wire. An output left open, a spare's or
+# an unused revision tie cell's, drives no load and needs none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
     puts "FAIL input/annotation unreadable report: $annotation"
+    exit 1
+}
+set unannotated 0
+set open_outputs 0
+foreach line [lrange [split [string trim $annotation] \n] 1 end] {
+    if {[string trim $line] eq "" || [string match Found* [string trim $line]]} continue
+    set pin [get_pins -quiet [string trim $line]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] && (![llength $net] || ([llength [get_pins -quiet -of_objects $net]] == 1
+        && ![llength [get_ports -quiet -of_objects $net]]))} {
+        incr open_outputs
+    } else {
+        incr unannotated
+    }
+}
+if {$unannotated + $open_outputs != $listed} {
+    puts "FAIL input/annotation read [expr {$unannotated + $open_outputs}] of $listed unannotated drivers"
     exit 1
 }
 
@@ -68,4 +86,4 @@ if {$propagated} {
 }
 puts "flat $::env(TOP_DESIGN) with [llength $blocks] blocks, $::env(SIGNOFF_MODE) at $::env(SIGNOFF_CORNER),\
  clocks $::env(FLAT_CLOCKS)"
-result parasitics [expr {$unannotated == 0}] "$unannotated driven nets without parasitics"
+result parasitics [expr {$unannotated == 0}] "$unannotated driven nets without parasitics, $open_outputs open outputs"
