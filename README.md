@@ -2,54 +2,52 @@
 
 Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic monitoring processor. Sixteen beams of 128-bin log-power frames arrive on a 64-bit stream. The block equalizes each bin against a decaying noise estimate, correlates the frames of every beam against sixteen sweep kernels over 64 hops, and reports detections as 64-bit event records. It is built on IHP SG13G2 at 128 MHz as four hardened `spc_slice` partitions and the `spc_top` around them, with 20 SRAMs, closed to a long-life grade.
 
-![Routed top of release 1.3: four slices and T in the L, the notch at the north-east](doc/layout_top.png)
+![Routed top of release 1.4: four slices and T in the L, the notch at the north-east](doc/layout_top.png)
 
-![Routed slice of releases 1.2.1 and 1.3: banks along the north and south edges, the logic band between them](doc/layout_slice.png)
+![Routed slice of release 1.4: banks along the north and south edges, the logic band between them](doc/layout_slice.png)
 
 ## Status
 
-Release 1.3 is commit b396e74, the signed-off release. It keeps the function, the ports, every pin and the slice of release 1.2.1, and derives the outline again so that T, the top's region between the slices, meets the specification's 60% utilization: T is 1,041.60 um wide instead of 1,068.48 um, so S1, the die's east edge and the notch's east end move 26.88 um west (plan, section on release 1.3; `runs/outline-1.3.rst`). The top was laid out again on it. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, and every one of our checks passed. Its record is `runs/release-1.3.rst`. The commits after it change records, documents, the layout picture, and the event count's own bench and draw, which no part of the release run builds or checks.
+Release 1.4 is commit RELEASE_COMMIT, the signed-off release. It puts spare cells and a metal revision register into the base layers of both levels, so that a fault found after the chip's tape-out can be fixed in the metal and via layers alone and software can tell a fixed chip from one without. The function at the ports, release 1.3's outline (the L, T's width of 1,041.60 um, the slice's outline) and every pin are unchanged. The plan's section on release 1.4 derives the spares, and `runs/spares-1.4.rst` records the runs that placed them. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, and every one of our checks passed. Its record is `runs/release-1.4.rst`, with the base-layer digests that a later metal-only change is held to.
 
-- `spc_slice`: **SIGNOFF PASS**, 29.16 mW and 43,570 nJ at the workload against goals of 32.8 mW and 49,020 nJ. Its GDS, LEF and views are release 1.2.1's.
-- `spc_top`: **SIGNOFF PASS**, 132.04 mW and 197,315 nJ with the slices against goals of 152.5 mW and 227,840 nJ.
-- Every own check passes: T's utilization (0.600 at the floorplan, 0.676 after placement), the trunk rule (36 slice and 188 top trunk nets), flat timing, flat skew (0.528 ns at slow), clock pin slew, summed IR drop, current density, TopMetal2 spacing, the L's area (6.790 mm2), the notch left free, the scan flush through all 8 chains, the four-state check, the equivalence of both levels' final netlists and the benches for release 1.2's surviving mutants. The hierarchy is signed off at the long-life grade, at every target of the specification, with trunks and current density within limit.
-- For chip integration the notch, and with it the room for the beamformer's FFT memories, is 26.88 um narrower, and no pin moved (`make pin-compare` against release 1.2.1's LEF; integration notes, section on the outline).
-- The top's memories now lead its registers by 0.06 to 0.13 ns at slow. The plan's lead is now 0.1 ns instead of 0.3 ns, since at 0.3 ns flat skew reached 0.674 ns and the routed slack does not need it.
-- Open in `signoff/pending`: 4 output port hold pairs of the slice 0.060 ns apart between the flow and sign-off, from how the layout tool times an output delay against its reference register, which only a change to the slice's repairs would close (`runs/timing-compare-corners.rst`).
-- The event count's surviving mutant kind, its clear register never reset, is proved to give the count's output in every cycle from reset with `scan_en` low (`make count-proof`, k-induction and PDR), and the count's full draw leaves no other survivor (`runs/count-proof-1.3.rst`). With `scan_en` free the proof fails at the first edge after a reset, which is scan shift, where the count has no function.
-- Two of the power measures pay only in the 63 hops after a start or restart, which are 41% of the workload's hops: without them, as in steady operation, the slice would draw about 33.1 mW (estimate), above its goal.
-- Weaknesses that we know of: scan does not test the latch arrays' read and write selection without two-cycle patterns; sign-off's equivalence of the slice rests on random cycles for 196 of 9,863 compare points in the return FIFO's gated lanes (our own equivalence check proves the slice's netlist in full); the flow's repairs read the slice's output ports' hold 0.06 ns more pessimistically than sign-off; six of release 1.2's mutants survive the locked benches and are caught only by the benches beside them (`runs/mutant-survivors-1.2.1.rst`).
+- `spc_slice`: **SIGNOFF PASS**, 29.51 mW and 44,100 nJ at the workload against goals of 32.8 mW and 49,020 nJ.
+- `spc_top`: **SIGNOFF PASS**, 133.13 mW and 198,946 nJ with the slices against goals of 152.5 mW and 227,840 nJ.
+- Spares: 33 groups in each slice and 67 at the top, each of 13 spares (inverters, NAND, NOR, XOR, AOI, OAI, a mux, a buffer, a scan flop and a tie-high) with every input on the group's tie cell and every output open. Every cell lies within 118.41 um (slice) and 119.13 um (top) of a group, against the plan's reach of 150 um. They take 1.1% of the slice's cell area and 4.0% of the top's, and leak about 0.45 uW at the typical corner in all (`make check-spares-slice`, `make check-spares-top`).
+- `REVISION` at 0x00B reads the metal revision, 0 in release 1.4. Each of its 8 bits is driven by one of a pair of tie cells placed side by side, so that a change of Metal1, Via1 and Metal2 at the pair flips it (interface notes).
+- `make base-layers` digests every layer below Metal1 of both levels' GDS, the top's with the slices in it. The top's GDS now holds each cell once: before, the merge had added the shapes of most kit and memory cells two or three times over, with the same geometry.
+- The slice's output budgets are given as numbers against the registers' mean clock arrival, so the layout tool and sign-off time them alike: `make timing-compare-slice` now passes (setup within 0.001 ns, hold within 0.001 ns), and nothing stands open in `signoff/pending`.
+- Every own check passes: utilization (slice 0.681 and T 0.690 after placement, against bounds that take the spares' share, 0.689 and 0.696), the trunk rule (67 slice and 143 top trunk nets), flat timing, flat skew (0.554 ns at slow), clock pin slew (0.405 ns), summed IR drop, current density, TopMetal2 spacing, the L's area (6.790 mm2), the notch left free, the scan flush through all 8 chains, the four-state check, the equivalence of both levels' final netlists, the spare check and the benches beside the locked ones, the new one for `REVISION` among them.
+- Weaknesses that we know of: flat setup keeps only 0.012 ns past the borrowing latches at slow (0.094 ns in release 1.3); a metal fix that needs more delay than its path's slack cannot be made in the accumulator loops, the window and sum registers or the ingress pin registers (plan, section on release 1.4); scan does not test the latch arrays' read and write selection; sign-off's equivalence of the slice rests on random cycles for 196 of its compare points; six of release 1.2's mutants survive the locked benches and are caught only by the benches beside them.
 
-Earlier releases are built from their own commits: release 1.0 from aeec81f, release 1.1 (its ECO on release 1.0's routed top) from eb3f781, release 1.2 from f41c69b and release 1.2.1 from 1ba71ea. `make` on a clean checkout of such a commit rebuilds that release's databases, and `make signoff` its sign-off; its `make release` compared the locked files of its day. A chip that keeps the outline of releases 1.1 to 1.2.1 takes release 1.2.1: `git checkout 1ba71ea`, link `build` to an empty folder, and `make signoff` rebuilds its databases, views and sign-off, signed off in `runs/release-1.2.1.rst` (T at 56.8% utilization there).
+Earlier releases are built from their own commits: release 1.0 from aeec81f, release 1.1 from eb3f781, release 1.2 from f41c69b, release 1.2.1 from 1ba71ea and release 1.3 from b396e74. `make` on a clean checkout of such a commit rebuilds that release's databases, and `make signoff` its sign-off; its `make release` compared the locked files of its day. Release 1.3 is rebuilt with `git checkout b396e74`, `build` linked to an empty folder and `make signoff`, signed off in `runs/release-1.3.rst`; it has no spares and no `REVISION` register, and the same outline and pins.
 
 ## Targets and results
 
-Release 1.3's figures come from its release run of commit b396e74 (`runs/release-1.3.rst`); release 1.2.1's from its own (`runs/release-1.2.1.rst`).
+Release 1.4's figures come from its release run of commit RELEASE_COMMIT (`runs/release-1.4.rst`); release 1.3's from its own (`runs/release-1.3.rst`).
 
-| target | specification | release 1.2.1 | release 1.3 |
+| target | specification | release 1.3 | release 1.4 |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack at either level; flop-to-flop worst +0.094 ns flat, the latch arrays borrowing at most 2 ns | the same |
-| hold at every corner | 50 ps uncertainty | slice +0.195, +0.156, +0.087; top +0.116, +0.158, +0.057; flat +0.088 slow, +0.057 fast | slice the same; top +0.105, +0.131, +0.056; flat +0.048 slow, +0.035 fast |
+| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack at either level; flop-to-flop worst +0.094 ns flat, the latch arrays borrowing at most 2 ns | no negative slack at either level; +0.012 ns flat past the borrowing latches |
+| hold at every corner | 50 ps uncertainty | slice +0.195, +0.156, +0.087; top +0.105, +0.131, +0.056; flat +0.048 slow, +0.035 fast | slice +0.172, +0.124, +0.073; top +0.111, +0.104, +0.050; flat +0.090 slow, +0.049 fast |
 | throughput | at most 1,152 cycles a hop | 1,025 (bench workload) | the same |
-| skew over every core-clock sink | 0.7 ns | 0.568 ns at slow, 0.362 typical, 0.262 fast (flat, 20,041 sinks) | 0.528 ns at slow, 0.330 typical, 0.238 fast |
-| clock pin transition, both modes, every corner | 0.5 ns | 0.325 ns worst over 29,132 pins | 0.325 ns worst over 29,252 pins |
+| skew over every core-clock sink | 0.7 ns | 0.528 ns at slow, 0.330 typical, 0.238 fast (flat) | 0.554 ns at slow, 0.311 typical, 0.196 fast (flat, 20,039 sinks) |
+| clock pin transition, both modes, every corner | 0.5 ns | 0.325 ns worst over 29,252 pins | 0.405 ns worst over 30,652 pins |
 | data transition, capacitance at 80% | 1.0 ns, 80% of Liberty | met at every corner (sign-off electrical) | the same |
-| static IR drop, slice plus top | 2% a rail | VDD 0.136%, VSS 0.105% | VDD 0.123%, VSS 0.104% |
-| grid current density | 60% of the LEF's limit | at most 0.435 (top Metal1) | at most 0.403 (slice Metal1), 0.369 at the top |
+| static IR drop, slice plus top | 2% a rail | VDD 0.123%, VSS 0.104% | VDD 0.132%, VSS 0.116% |
+| grid current density | 60% of the LEF's limit | at most 0.403 (slice Metal1), 0.369 at the top | at most 0.347 (top Metal1), 0.205 in the slice |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | the same |
-| clock trunks | Metal4 and Metal5, double width and spacing | met on 36 slice and 140 top trunk nets (820 and 781 shapes) | met on 36 slice and 188 top trunk nets (820 and 845 shapes) |
-| utilization | 62% slice, 60% top | slice 62% at the floorplan, 67.5% after placement; T 56.8% at the floorplan (open), 63.8% after placement | slice the same; T 60.0% at the floorplan, 67.6% after placement |
+| clock trunks | Metal4 and Metal5, double width and spacing | met on 36 slice and 188 top trunk nets (820 and 845 shapes) | met on 67 slice and 143 top trunk nets (781 and 786 shapes) |
+| utilization | 62% slice, 60% top | slice 62% at the floorplan, 67.5% after placement; T 60.0% and 67.6% | the function's cells as before (T 60.1% at the floorplan); after placement with the spares slice 68.1%, T 69.0% |
 | channels between slices | at most 40 um | 37.80 um | the same |
-| die plan | 7 mm2 | L of 6.813 mm2 (4,318.08 x 2,653.56 um) | L of 6.790 mm2 (4,291.20 x 2,653.56 um), notch 2,576.64 x 1,784.16 um, the same 236 pins |
-| slice outline | | 1,619.52 x 854.28 um, 1.384 mm2 | the same |
-| cells | about 121,000 | 4 x 28,823 + 9,555 = 124,847 at synthesis | the same |
-| power at the workload, typical corner | release 1.2: slice 32.8 mW, top with slices 152.5 mW | slice 29.16 mW, top 131.72 mW | slice 29.16 mW, top 132.04 mW |
-| workload energy | release 1.2: 49,020 nJ and 227,840 nJ | 43,570 nJ and 196,841 nJ | 43,570 nJ and 197,315 nJ |
-| flow's timing against sign-off's, 50 worst endpoints | within 0.05 ns (own) | top within 0.019 ns; slice 4 output port hold pairs 0.067 ns apart (open) | top within 0.017 ns setup and 0.000 ns hold; slice 4 output port hold pairs 0.060 ns apart (**open**) |
-| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | the same (release run); the count's surviving kind proved equivalent |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 96.6% and 96.6% | the same |
+| die plan | 7 mm2 | L of 6.790 mm2 (4,291.20 x 2,653.56 um), notch 2,576.64 x 1,784.16 um, 236 pins | the same outline and pins |
+| cells | about 121,000 | 4 x 28,823 + 9,555 = 124,847 at synthesis | 4 x 28,823 + 9,571 = 124,863 at synthesis; spares 4 x 462 + 938 placed |
+| power at the workload, typical corner | release 1.2: slice 32.8 mW, top with slices 152.5 mW | slice 29.16 mW, top 132.04 mW | slice 29.51 mW, top 133.13 mW |
+| workload energy | release 1.2: 49,020 nJ and 227,840 nJ | 43,570 nJ and 197,315 nJ | 44,100 nJ and 198,946 nJ |
+| flow's timing against sign-off's, 50 worst endpoints | within 0.05 ns (own) | top within 0.017 ns; slice 4 output port hold pairs 0.060 ns apart (open) | slice within 0.001 ns, top within 0.014 ns |
+| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | top 29/30 and 19/20, slice 29/30 and 18/20 |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 96.6% and 96.6% | top 99.7% and 99.3%, slice 98.5% and 98.9% |
 | equivalence of the last netlists | proved | both levels' final netlists proved | the same |
-| scan | 8 chains, flushed | slice chains 268 to 269, top chains 1,358 to 1,364 | slice the same, top chains 1,358 to 1,365, all flushed |
+| scan | 8 chains, flushed | slice chains 268 to 269, top chains 1,358 to 1,365 | slice the same, top chains 1,359 to 1,363, all flushed; spares out of the chains |
 
 ## Layout of the repository
 
@@ -75,16 +73,16 @@ The test command is
 
     make ci
 
-which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants and the proof of its surviving mutant kind, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, in about 18 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about three hours). `make count-proof` proves that the count's unreset clear mutant gives the count's output in every cycle from reset with `scan_en` low (8 s), and `make count-proof-fails` shows the same proof failing on a mutant that the bench catches. Results go to `build/`, which is never committed.
+which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants and the proof of its surviving mutant kind, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the spare check of both levels and on a faulty copy, both levels' GDS with their base-layer digests and the digest compare on a changed copy, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, in about 17 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about three hours). `make count-proof` proves that the count's unreset clear mutant gives the count's output in every cycle from reset with `scan_en` low (8 s), and `make count-proof-fails` shows the same proof failing on a mutant that the bench catches. `make check-spares-slice` and `make check-spares-top` report each level's spares and hold them to the plan, and `make base-layers` writes the digests of both levels' base layers, which `make base-layers-compare BASE=DIR` holds a later GDS to. Results go to `build/`, which is never committed.
 
 ## Hand-off
 
-The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.3's databases.
+The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.4's databases.
 
 | target | builds | result |
 |---|---|---|
 | `make views` | the views in `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | notch free in the top's GDS and LEF |
-| `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 36 slice and 188 top trunk nets, all within the rule; worst current density 0.403 and 0.369 of the grade's limit |
+| `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 67 slice and 143 top trunk nets, all within the rule; worst current density 0.205 and 0.347 of the grade's limit |
 | `make integration-figures` | outline, notch, pins, supply pins and clock latencies of both levels, for the integration notes | under 1 s after `make views` |
-| `make pin-compare OLD_LEF=FILE` | every pin of an earlier release's top LEF against this one's: edge, layers, order along the edge, and the pins that moved | against release 1.2.1: 234 signal pins, none moved |
+| `make pin-compare OLD_LEF=FILE` | every pin of an earlier release's top LEF against this one's: edge, layers, order along the edge, and the pins that moved | against release 1.3: 234 signal pins, none moved |
 | `make notch-free-fails`, `trunk-check-fails`, `trunk-widen-fails`, `current-density-fails`, `pin-compare-fails` | each check, and the route stage's trunk widening, on a faulty input from `tests/cases/layout/`, which must fail | each fails as expected |
