@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.3, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.3 keeps the ports, every pin and the slice of release 1.2.1, and its outline is 26.88 um narrower (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.4, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.4 keeps release 1.3's outline, ports and pins, and adds spare cells and the ``REVISION`` register (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -145,9 +145,9 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (188 nets at the top and 36 in each slice, listed in ``build/reports/trunk_*.rpt``, all within the rule) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (143 nets at the top and 67 in each slice, listed in ``build/reports/trunk_*.rpt``, all within the rule) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
 
-The memories' clock pins are taken from a branch of their own and trimmed to lead the top registers' mean by about 0.1 ns. The chip must not balance its own clock against them.
+The memories' clock pins are taken from a branch of their own and trimmed to lead the top registers' mean by 0.1 ns on the flow's estimates. On the routed wires the detector state and kernel store lead it by 0.06 to 0.07 ns at slow and the equalizer's two banks trail it by 0.04 ns. The chip must not balance its own clock against them.
 
 Latencies are from the clock pin, midway between early and late arrival, at each corner's session of ``make views``. Skew is over the registers of all five blocks, and again with the memories' early clock pins counted.
 
@@ -159,37 +159,37 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.083 (2.923 to 3.214) ns
-     - 1.909 (1.802 to 1.981) ns
-     - 1.319 (1.228 to 1.377) ns
+     - 3.206 (3.039 to 3.311) ns
+     - 1.984 (1.875 to 2.052) ns
+     - 1.374 (1.303 to 1.424) ns
    * - slice clock pins
-     - 1.649 to 1.717 ns
-     - 1.026 to 1.071 ns
-     - 0.720 to 0.757 ns
+     - 1.618 to 1.716 ns
+     - 1.017 to 1.086 ns
+     - 0.721 to 0.772 ns
    * - slice registers
-     - 2.844 to 3.245 ns
-     - 1.766 to 2.027 ns
-     - 1.221 to 1.412 ns
+     - 3.008 to 3.465 ns
+     - 1.877 to 2.140 ns
+     - 1.305 to 1.460 ns
    * - register skew, every level
-     - 0.401 ns
-     - 0.261 ns
-     - 0.191 ns
+     - 0.457 ns
+     - 0.265 ns
+     - 0.157 ns
    * - skew with the memory clocks
-     - 0.489 ns
-     - 0.314 ns
-     - 0.226 ns
+     - 0.512 ns
+     - 0.296 ns
+     - 0.186 ns
    * - top memories ahead of the top registers' mean
-     - 0.061 to 0.131 ns
-     - 0.067 to 0.099 ns
-     - 0.043 to 0.077 ns
+     - -0.043 to 0.069 ns
+     - -0.063 to 0.064 ns
+     - -0.069 to 0.048 ns
    * - slice memories ahead of the slice registers' mean
-     - 0.264 to 0.270 ns
-     - 0.152 to 0.174 ns
-     - 0.089 to 0.119 ns
+     - 0.205 to 0.228 ns
+     - 0.130 to 0.133 ns
+     - 0.079 to 0.088 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.560 ns
-     - 0.945 ns
-     - 0.631 ns
+     - 1.291 ns
+     - 0.783 ns
+     - 0.526 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
 
@@ -209,17 +209,17 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - block
      - budget
    * - VDD
-     - 0.035%
-     - 0.088%
-     - 0.123%
+     - 0.038%
+     - 0.094%
+     - 0.132%
      - 2% (1% a level)
    * - VSS
-     - 0.036%
-     - 0.068%
-     - 0.104%
+     - 0.041%
+     - 0.075%
+     - 0.116%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.403 of the grade's limit (60% of the technology LEF's), on Metal1 in the slice (0.369 on Metal1 at the top; 0.435 in release 1.2.1).
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.347 of the grade's limit (60% of the technology LEF's), on Metal1 at the top (0.205 on Metal1 in the slice; 0.403 in release 1.3's slice).
 
 Resets
 ------
@@ -281,7 +281,7 @@ The chain lengths are those of the flow's scan reports of both levels in the rel
 Views
 -----
 
-``make views`` writes release 1.3's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make views`` writes release 1.4's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -334,9 +334,11 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 What the sign-off leaves out
 ----------------------------
 
-Release 1.3 gives SIGNOFF PASS at both levels in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule and T's utilization included: flat skew 0.528 ns at slow against 0.7, flat timing +0.094 ns setup past the borrowing latches at slow and +0.035 ns hold at fast, clock pin slew at most 0.325 ns, T at 0.600 at the floorplan. The following are outside what those runs and checks judged:
+Release 1.4 gives SIGNOFF PASS at both levels in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule, T's utilization and the spares included: flat skew 0.554 ns at slow against 0.7, flat timing +0.012 ns setup past the borrowing latches at slow and +0.049 ns hold at fast, clock pin slew at most 0.405 ns, T at 0.601 at the floorplan. The following are outside what those runs and checks judged:
 
 - The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
-- Flat hold at the fast corner is +0.035 ns, at the ``event_data`` output ports against their 0.0 ns budget, and +0.048 ns at slow. The chip's capturing register must be clocked no later than the block's register latency at that corner.
-- At slow the top's memories lead the top's registers by 0.061 to 0.131 ns, as the plan's 0.1 ns asks, and the slices' banks lead theirs by 0.264 to 0.270 ns.
+- Flat hold at the fast corner is +0.049 ns, inside the top, and +0.090 ns at slow, at the ``event_data`` output ports against their 0.0 ns budget. The chip's capturing register must be clocked no later than the block's register latency at that corner.
+- Flat setup keeps +0.012 ns past the borrowing latches at slow.
+- At slow the top's detector state and kernel store lead the top's registers by 0.059 to 0.069 ns and the equalizer's banks trail them by 0.042 to 0.043 ns, short of the plan's 0.1 ns lead on the routed wires; the slices' banks lead theirs by 0.205 to 0.228 ns.
+- The spares are not exercised by any check beyond the spare check: no metal fix has been made with them.
