@@ -266,7 +266,7 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - chains
      - 8
    * - flops a chain
-     - 1,358 to 1,364 (a slice's segment 268 or 269, the top's 286 to 289)
+     - 1,359 to 1,363 (a slice's segment 268 or 269, the top's 287 to 290)
    * - shift clock
      - 50 ns (20 MHz) on both ``clk_core`` and ``clk_ctrl``, same phase
    * - shift
@@ -276,7 +276,7 @@ Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain
    * - ``test_mode``
      - takes both reset pins past their synchronizers, so the tester drives every register's reset
 
-The chain lengths are those of the flow's scan reports of both levels in the release run (``scripts/chain_lengths.tcl``), and the scan flush passed through all of them.
+The chain lengths are those of the flow's scan reports of both levels in the release run (``scripts/chain_lengths.tcl``), and the scan flush passed through all of them. The spare flops are scan flops with their scan pins tied, outside every chain; a metal fix can stitch one in.
 
 Views
 -----
