@@ -44,8 +44,8 @@ Release 1.4's figures come from its release run of commit RELEASE_COMMIT (`runs/
 | power at the workload, typical corner | release 1.2: slice 32.8 mW, top with slices 152.5 mW | slice 29.16 mW, top 132.04 mW | slice 29.51 mW, top 133.13 mW |
 | workload energy | release 1.2: 49,020 nJ and 227,840 nJ | 43,570 nJ and 197,315 nJ | 44,100 nJ and 198,946 nJ |
 | flow's timing against sign-off's, 50 worst endpoints | within 0.05 ns (own) | top within 0.017 ns; slice 4 output port hold pairs 0.060 ns apart (open) | slice within 0.001 ns, top within 0.014 ns |
-| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | top 29/30 and 19/20, slice 29/30 and 18/20 |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 96.6% and 96.6% | top 99.7% and 99.3%, slice 98.5% and 98.9% |
+| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | the same (release run) |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 96.6% and 96.6% | the same |
 | equivalence of the last netlists | proved | both levels' final netlists proved | the same |
 | scan | 8 chains, flushed | slice chains 268 to 269, top chains 1,358 to 1,365 | slice the same, top chains 1,359 to 1,363, all flushed; spares out of the chains |
 
