@@ -891,3 +891,8 @@ Slice output constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 left the slice's output ports 0.06 ns apart on hold between the layout tool's timer and sign-off's. Both gave the output budgets against a reference register, and the layout tool times that register's clock pin as a capture clock (its late arrival for hold, less the clock path shared with the launch), where sign-off's timer takes the early arrival with no credit. Release 1.4 gives the same budgets, 0.0 to 6.25 ns after the registers' mean clock arrival, as numbers against the clock edge: the mean is taken at each corner by sign-off's own helper, so both timers read the same required time and no budget moves. The mean is midway between the early and the late arrival, over the registers' clock pins. Before the clock tree is built the clocks are ideal and the mean is 0, so the budgets read 6.25 ns and 0.0 ns against the clock edge as before. A session of the flow with both corners loaded takes the slow corner's mean for setup and the fast corner's for hold, which are the checks it repairs. Such a session reads output hold at slow and output setup at fast about 0.8 ns easier than they are, and so do the landing checks, which read the flow's sessions. Those two checks are judged by sign-off's slack check, which times each mode at each corner alone, in ``make signoff`` and the release run. On release 1.3's database they kept 0.27 ns and 1.0 ns, and release 1.4's record gives them again. The shift mode's constraints keep their output budgets against a reference register. The flow and the timing comparison time the functional mode only, so the two timers' difference does not arise there, and sign-off's slack check judges shift at each corner. The remaining difference between the timers is 0.006 ns, since sign-off's mean also counts the frame buffer's latches.
+
+Release 1.4's results
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's run (record of release 1.4) gave SIGNOFF PASS at both levels under the release bars, with nothing open, and every check of ours passed on the same databases. The spares lie within 118.41 um (slice) and 119.13 um (top) of every cell, the slice is at 0.681 and T at 0.690 after placement, and the flow's timing agrees with sign-off's within 0.001 ns in the slice and 0.014 ns at the top. Flat setup keeps 0.012 ns past the borrowing latches, flat hold 0.049 ns at fast, flat skew is 0.554 ns at slow, and the top with the slices draws 133.13 mW at the workload.

@@ -118,3 +118,4 @@ spares-03,both,GDS,0.109,0.000,0.080,0,0,,slice 33 and top 67 groups through the
 spares-04,spc_slice,GDS,0.179,0.000,0.086,0,0,546500,output budgets as numbers against the clock edge; sign-off of the slice passed every check but the record (wire length 2.34 m against 2.24 m)
 spares-05,spc_top,GDS,0.354,0.000,0.063,0,0,,REVISION's 16 tie cells kept and fixed side by side; T's derived width grew one site to 1042.08 um; T now keeps 1041.60 um (0.601)
 spares-06,both,GDS,0.012,0.000,0.049,0,0,,spare flop sg13g2_sdfrbpq_1 with scan pins tied; reach 118.41 um (slice) and 119.13 um (top) of 150; placed utilization 0.681 and T 0.690; global route 0 edges short of tracks; equivalence and scan flush pass at both levels
+release-1.4,both,GDS,0.000,0.000,0.050,0,0,326857,make release from a clean clone of 871a67a with the lock compared (LOCK PASS): spc_slice and spc_top SIGNOFF PASS under the release bars; every own check passed (exit 0); spares 33 groups a slice and 67 at the top within 118.41 and 119.13 um of every cell; T 0.601 at the floorplan and 0.690 placed; slice 0.681 placed; slice 29.51 mW and 44100 nJ; top with the slices 133.13 mW and 198946 nJ; flat skew 0.554 ns; clock pin slew 0.405 ns; trunk check PASS (67 and 143 nets); 43 minutes

@@ -8,7 +8,7 @@ Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic
 
 ## Status
 
-Release 1.4 is commit RELEASE_COMMIT, the signed-off release. It puts spare cells and a metal revision register into the base layers of both levels, so that a fault found after the chip's tape-out can be fixed in the metal and via layers alone and software can tell a fixed chip from one without. The function at the ports, release 1.3's outline (the L, T's width of 1,041.60 um, the slice's outline) and every pin are unchanged. The plan's section on release 1.4 derives the spares, and `runs/spares-1.4.rst` records the runs that placed them. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, and every one of our checks passed. Its record is `runs/release-1.4.rst`, with the base-layer digests that a later metal-only change is held to.
+Release 1.4 is commit 871a67a, the signed-off release. It puts spare cells and a metal revision register into the base layers of both levels, so that a fault found after the chip's tape-out can be fixed in the metal and via layers alone and software can tell a fixed chip from one without. The function at the ports, release 1.3's outline (the L, T's width of 1,041.60 um, the slice's outline) and every pin are unchanged. The plan's section on release 1.4 derives the spares, and `runs/spares-1.4.rst` records the runs that placed them. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, and every one of our checks passed. Its record is `runs/release-1.4.rst`, with the base-layer digests that a later metal-only change is held to.
 
 - `spc_slice`: **SIGNOFF PASS**, 29.51 mW and 44,100 nJ at the workload against goals of 32.8 mW and 49,020 nJ.
 - `spc_top`: **SIGNOFF PASS**, 133.13 mW and 198,946 nJ with the slices against goals of 152.5 mW and 227,840 nJ.
@@ -23,7 +23,7 @@ Earlier releases are built from their own commits: release 1.0 from aeec81f, rel
 
 ## Targets and results
 
-Release 1.4's figures come from its release run of commit RELEASE_COMMIT (`runs/release-1.4.rst`); release 1.3's from its own (`runs/release-1.3.rst`).
+Release 1.4's figures come from its release run of commit 871a67a (`runs/release-1.4.rst`); release 1.3's from its own (`runs/release-1.3.rst`).
 
 | target | specification | release 1.3 | release 1.4 |
 |---|---|---|---|
