@@ -61,9 +61,8 @@ proc free_runs {boxes} {
     return $runs
 }
 
-# The free place for a group nearest a point, by Manhattan distance from the group's centre.
-proc nearest_place {runs x y} {
-    upvar #0 spare_width width
+# The free place for a run of cells of a width nearest a point, by Manhattan distance from the run's centre.
+proc nearest_place {runs x y width} {
     set best {}
     set best_cost {}
     foreach run $runs {
@@ -141,7 +140,7 @@ proc place_spares {regions keepouts} {
             for {set column 0} {$column < $columns} {incr column} {
                 set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}]
                 set y [expr {$y0 + ($line + 0.5) * ($y1 - $y0) / $lines}]
-                set place [nearest_place [free_runs [taken_boxes $keepouts]] [expr {round($x)}] [expr {round($y)}]]
+                set place [nearest_place [free_runs [taken_boxes $keepouts]] [expr {round($x)}] [expr {round($y)}] $::spare_width]
                 if {$place eq ""} continue
                 lassign $place row left
                 set box [$row getBBox]
@@ -164,7 +163,7 @@ proc place_spares {regions keepouts} {
             for {set x $x0} {$x <= $x1} {incr x $step} {
                 if {![inside_regions $regions $x $y] || [group_distance $x $y] <= $reach} continue
                 if {[list $x $y] in $::spare_misses} continue
-                set place [nearest_place [free_runs [taken_boxes $keepouts]] $x $y]
+                set place [nearest_place [free_runs [taken_boxes $keepouts]] $x $y $::spare_width]
                 if {$place eq ""} { error "spares: no free place for a group near [microns $x] [microns $y]" }
                 place_group $group {*}$place
                 incr group

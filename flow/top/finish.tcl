@@ -38,17 +38,6 @@ report_checks -path_delay max -to [get_pins u_slice3/bc_*] -format full_clock_ex
     -digits 3 > $reports/finish_broadcast_s3.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/finish_hold.rpt
 check_setup -verbose > $reports/finish_check_setup.rpt
-
-# The spare flops' clock pins, held by their group's tie cell, which the timer lists as unclocked.
-set tied [open $reports/finish_tied_clocks.rpt w]
-foreach pin [all_registers -clock_pins] {
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-        if {[string match spare_* [get_full_name $pin]] && [get_property [get_cells -of_objects $driver] ref_name] in {sg13g2_tielo sg13g2_tiehi}} {
-            puts $tied [get_full_name $pin]
-        }
-    }
-}
-close $tied
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_electrical.rpt
 report_clock_skew > $reports/finish_clocks.rpt
 report_clock_latency -include_internal_latency >> $reports/finish_clocks.rpt

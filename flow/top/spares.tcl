@@ -4,16 +4,13 @@ source flow/top/outline.tcl
 
 # REGIONS
 # T, the leg beside the notch that leads to S2 and S3, and the channels between S0 and S2 and between S2 and S3.
-proc corners {inst} {
-    set box [[[ord::get_db_block] findInst $inst] getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-lassign [corners u_slice0] - top_y0 top_x0 top_y1
-lassign [corners u_slice1] top_x1
-lassign [corners u_slice2] - slice2_y0 - slice2_y1
-lassign [corners u_slice3] - slice3_y0
-lassign [dict get [level_outline $block] die] die_x0 - - die_y1
-set notch_x [lindex [dict get [level_outline $block] notch] 0]
+lassign [box_corners [[$block findInst u_slice0] getBBox]] - top_y0 top_x0 top_y1
+lassign [box_corners [[$block findInst u_slice1] getBBox]] top_x1
+lassign [box_corners [[$block findInst u_slice2] getBBox]] - slice2_y0 - slice2_y1
+lassign [box_corners [[$block findInst u_slice3] getBBox]] - slice3_y0
+set outline [level_outline $block]
+lassign [dict get $outline die] die_x0 - - die_y1
+set notch_x [lindex [dict get $outline notch] 0]
 set regions [list \
     [list $top_x0 $top_y0 $top_x1 $top_y1] \
     [list $top_x0 $top_y1 $notch_x $die_y1] \
@@ -43,8 +40,8 @@ if {[llength $revision] != 16} { error "spares: [llength $revision] revision tie
 set ports [lmap port [$block getBTerms] { expr {[string match reg_* [$port getName]] ? $port : [continue]} }]
 set x [expr {[tcl::mathop::+ {*}[lmap port $ports { lindex [$port getFirstPinLocation] 1 }]] / [llength $ports]}]
 set y [expr {[tcl::mathop::+ {*}[lmap port $ports { lindex [$port getFirstPinLocation] 2 }]] / [llength $ports]}]
-set spare_width [expr {[tcl::mathop::+ {*}[lmap inst $revision { [$inst getMaster] getWidth }]] + 2 * $site_width}]
-lassign [nearest_place [free_runs [taken_boxes $keepouts]] $x $y] row left
+set width [expr {[tcl::mathop::+ {*}[lmap inst $revision { [$inst getMaster] getWidth }]] + 2 * $site_width}]
+lassign [nearest_place [free_runs [taken_boxes $keepouts]] $x $y $width] row left
 set x [expr {$left + $site_width}]
 foreach inst $revision {
     $inst setOrient [$row getOrient]
