@@ -25,11 +25,12 @@ if {![llength $files]} { missing current_csv $::env(IR_DIR)/NET.current.csv }
 # SHAPES
 # Boxes of the net on each layer, in buckets of 20 um, from its special wires, the metal of its vias and the
 # supply pins of its cells and macros. Vias keep their cut count, and their node is anywhere within their metal.
+# A box is the grid's own or a pin of an instance.
 set bucket [expr {20 * $units}]
-proc add_box {kind layer x0 y0 x1 y1 {cuts 0}} {
+proc add_box {kind layer x0 y0 x1 y1 {cuts 0} {owner grid}} {
     global shapes bucket
     set id [llength $::boxes]
-    lappend ::boxes [list $x0 $y0 $x1 $y1 $cuts]
+    lappend ::boxes [list $x0 $y0 $x1 $y1 $cuts $owner]
     for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
         for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
             dict lappend shapes $kind,$layer,$bx,$by $id
@@ -91,7 +92,7 @@ proc load_net {net} {
     foreach iterm [$net getITerms] {
         foreach entry [$iterm getGeometries] {
             lassign $entry layer rect
-            add_box wire [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+            add_box wire [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 0 pin
         }
     }
     foreach bterm [$net getBTerms] {
@@ -136,6 +137,24 @@ proc nearest_via {layer p0 p1} {
     }
     return $best
 }
+# The narrow side of the narrowest grid box on the layer that the segment's span overlaps, or 0
+proc crossed_width {layer p0 p1} {
+    global shapes bucket
+    lassign [concat $p0 $p1] x0 y0 x1 y1
+    set width 0
+    foreach point [list $p0 $p1] {
+        set key wire,$layer,[expr {[lindex $point 0] / $bucket}],[expr {[lindex $point 1] / $bucket}]
+        if {![dict exists $shapes $key]} continue
+        foreach id [dict get $shapes $key] {
+            lassign [lindex $::boxes $id] bx0 by0 bx1 by1 - owner
+            if {$owner ne "grid" || $bx1 < min($x0, $x1) || $bx0 > max($x0, $x1) || $by1 < min($y0, $y1) \
+                || $by0 > max($y0, $y1)} continue
+            set narrow [expr {min($bx1 - $bx0, $by1 - $by0)}]
+            if {!$width || $narrow < $width} { set width $narrow }
+        }
+    }
+    return $width
+}
 proc narrowest {ids} {
     set widest 0
     foreach id $ids {
@@ -171,6 +190,7 @@ foreach file $files {
         continue
     }
     set rows 0
+    set on_pins 0
     set unmatched {}
     while {[gets $input line] >= 0} {
         lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
@@ -185,11 +205,13 @@ foreach file $files {
         set where "$net_name ($x0, $y0)"
         if {$layer0 eq $layer1} {
             set width 0
+            set on_grid 0
             set first [matching wire $layer0 {*}$p0]
             set second [matching wire $layer0 {*}$p1]
             foreach id $first {
                 if {$id ni $second} continue
-                lassign [lindex $::boxes $id] bx0 by0 bx1 by1
+                lassign [lindex $::boxes $id] bx0 by0 bx1 by1 - owner
+                if {$owner eq "grid"} { set on_grid 1 }
                 if {[lindex $p0 1] == [lindex $p1 1] && [lindex $p0 0] != [lindex $p1 0]} {
                     set across [expr {$by1 - $by0}]
                 } elseif {[lindex $p0 0] == [lindex $p1 0] && [lindex $p0 1] != [lindex $p1 1]} {
@@ -198,6 +220,16 @@ foreach file $files {
                     set across [expr {min($bx1 - $bx0, $by1 - $by0)}]
                 }
                 set width [expr {max($width, $across)}]
+            }
+            # The solver joins each cell's supply pin to the rail at nodes on the pin's fingers, and the rail's
+            # current from one cell to the next passes through them. A segment that only pins hold, across a grid
+            # wire, is that current, which flows in the wire, so it takes the wire's width where that is wider.
+            if {!$on_grid} {
+                set crossed [crossed_width $layer0 $p0 $p1]
+                if {$crossed > $width} {
+                    set width $crossed
+                    incr on_pins
+                }
             }
             # A segment across two rectangles of one pin polygon takes the narrower of the two.
             if {!$width && [llength $first] && [llength $second]} {
@@ -235,7 +267,7 @@ foreach file $files {
     }
     close $input
     result $level/segments/$net_name [expr {$rows > 0 && ![llength $unmatched]}] \
-        "[expr {$rows - [llength $unmatched]}] of $rows segments found in the layout"
+        "[expr {$rows - [llength $unmatched]}] of $rows segments found in the layout, $on_pins of them on pins across the grid"
     foreach line [lrange $unmatched 0 4] { puts "    not found: $line" }
 }
 
