@@ -112,20 +112,32 @@ notch-free-fails: $(TOP_VIEWS_DIR)/$(TOP).gds $(TOP_VIEWS_DIR)/$(TOP).lef
 	    $(PYTHON) scripts/notch_free.py $(TOP_VIEWS_DIR)/$(TOP).outline $(TOP_VIEWS_DIR)/$(TOP).gds $(CASES_DIR)/notch_obstruction.lef)
 
 # PINS AGAINST AN EARLIER RELEASE
-# Every pin of the earlier release's LEF must keep its edge, its layers and its order along the edge; the pins
-# that moved are listed. The earlier LEF is built from that release's commit: make pin-compare OLD_LEF=FILE.
-pin-compare: $(TOP_VIEWS_DIR)/$(TOP).lef
-	@test -n "$(OLD_LEF)" || { echo "pin-compare: name the earlier release's LEF as OLD_LEF"; exit 1; }
+# Every pin of the earlier release's LEFs must keep its edge, its layers, its direction and its order along the
+# edge; the pins that moved are listed. The top's pins may move along their edge, but the top routes to the slice's
+# pins in four places, so every slice pin, supply straps included, must keep its shapes exactly. The earlier LEFs
+# are built from that release's commit: make pin-compare OLD_LEF=FILE OLD_SLICE_LEF=FILE.
+pin-compare: $(TOP_VIEWS_DIR)/$(TOP).lef $(SLICE_VIEWS_DIR)/$(SLICE).lef
+	@test -n "$(OLD_LEF)" || { echo "pin-compare: name the earlier release's top LEF as OLD_LEF"; exit 1; }
+	@test -n "$(OLD_SLICE_LEF)" || { echo "pin-compare: name the earlier release's slice LEF as OLD_SLICE_LEF"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_check,$(CHECKS_DIR)/pin_compare.log,$(CHECK_PYTHON) scripts/pin_compare.py $(OLD_LEF) $<)
-	@grep -E '^(outline|moved|[0-9]+ pins)' $(CHECKS_DIR)/pin_compare.log
+	@failed=0; \
+	$(call run_check,$(CHECKS_DIR)/pin_compare_$(TOP).log,$(CHECK_PYTHON) scripts/pin_compare.py $(OLD_LEF) $<) || failed=1; \
+	grep -E '^(outline|moved|[0-9]+ pins)' $(CHECKS_DIR)/pin_compare_$(TOP).log; \
+	$(call run_check,$(CHECKS_DIR)/pin_compare_$(SLICE).log,\
+	    $(CHECK_PYTHON) scripts/pin_compare.py --exact $(OLD_SLICE_LEF) $(word 2,$^)) || failed=1; \
+	grep -E '^(outline|[0-9]+ pins)' $(CHECKS_DIR)/pin_compare_$(SLICE).log; \
+	exit $$failed
 
-# A copy of the LEF with two frame data pins traded along the notch's edge.
-pin-compare-fails: $(TOP_VIEWS_DIR)/$(TOP).lef
+# A copy of the top's LEF with two frame data pins traded along the notch's edge, and a copy of the slice's LEF
+# with one pin moved along its edge, in its place in the order.
+pin-compare-fails: $(TOP_VIEWS_DIR)/$(TOP).lef $(SLICE_VIEWS_DIR)/$(SLICE).lef
 	@mkdir -p $(CASES_DIR)
 	@$(CHECK_PYTHON) tests/cases/layout/pins_swapped.py $< $(CASES_DIR)/pins_swapped.lef
 	@$(call expect_failure,$(CASES_DIR)/pin_compare.log,^FAIL order/y=869.400 changes at frame_data,\
 	    $(CHECK_PYTHON) scripts/pin_compare.py $< $(CASES_DIR)/pins_swapped.lef)
+	@$(CHECK_PYTHON) tests/cases/layout/pin_moved.py $(word 2,$^) $(CASES_DIR)/pin_moved.lef
+	@$(call expect_failure,$(CASES_DIR)/pin_compare_$(SLICE).log,^FAIL moved bc_clear x=,\
+	    $(CHECK_PYTHON) scripts/pin_compare.py --exact $(word 2,$^) $(CASES_DIR)/pin_moved.lef)
 
 .PHONY: pin-compare pin-compare-fails
 

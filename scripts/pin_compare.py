@@ -3,36 +3,56 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--exact", action="store_true",
+                    help="every pin, supply pins included, must keep its shapes, so a pin that moved fails")
 parser.add_argument("old", help="LEF of the earlier release")
 parser.add_argument("new", help="LEF of this release")
 args = parser.parse_args()
 
 
+# A block without an OVERLAP outline is the rectangle of its SIZE at its ORIGIN.
+def read_outline(path, text):
+    overlap = re.search(r"LAYER\s+OVERLAP\s*;(.*?)(?=LAYER|END)", text, re.S)
+    if overlap:
+        rects = re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", overlap.group(1))
+        if rects:
+            return [tuple(float(value) for value in box) for box in rects]
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        sys.exit(f"FAIL input {path}: no outline on the OVERLAP layer and no SIZE")
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", text, re.M)
+    x0, y0 = (-float(origin.group(1)), -float(origin.group(2))) if origin else (0.0, 0.0)
+    return [(x0, y0, x0 + float(size.group(1)), y0 + float(size.group(2)))]
+
+
+# Each pin's direction, whether it is a supply, and its ports, each a list of (layer, rectangle).
 def read_lef(path):
     text = open(path).read()
-    overlap = re.search(r"LAYER\s+OVERLAP\s*;(.*?)(?=LAYER|END)", text, re.S)
-    if not overlap:
-        sys.exit(f"FAIL input {path}: no outline on the OVERLAP layer")
-    outline = [tuple(float(value) for value in box) for box in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", overlap.group(1))]
-    if not outline:
-        sys.exit(f"FAIL input {path}: no outline on the OVERLAP layer")
+    outline = read_outline(path, text)
     pins = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
-        if re.search(r"USE\s+(POWER|GROUND)", body):
+        supply = bool(re.search(r"USE\s+(POWER|GROUND)", body))
+        if supply and not args.exact:
             continue
-        shapes = []
+        direction = re.search(r"DIRECTION\s+(\S+)", body)
+        ports = []
         layer = None
         for line in body.splitlines():
+            if re.match(r"\s*PORT\b", line):
+                ports.append([])
+                layer = None
             found = re.match(r"\s*LAYER\s+(\S+)", line)
             if found:
                 layer = found.group(1)
             found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
-            if found:
-                shapes.append((layer, tuple(float(value) for value in found.groups())))
+            if found and ports:
+                ports[-1].append((layer, tuple(float(value) for value in found.groups())))
+        shapes = [shape for port in ports for shape in port]
         if not shapes:
             sys.exit(f"FAIL input {path}: pin {name} has no shape")
-        pins[name] = shapes
-    if not pins:
+        pins[name] = {"direction": direction.group(1) if direction else "INOUT", "supply": supply, "ports": ports,
+                      "shapes": shapes}
+    if not any(not pin["supply"] for pin in pins.values()):
         sys.exit(f"FAIL input {path}: no signal pins")
     return outline, pins
 
@@ -86,16 +106,35 @@ common = sorted(set(old_pins) & set(new_pins))
 moved = 0
 sides = {}
 for name in common:
-    old_edge, old_at = edge(old_pins[name][0], old_outline)
-    new_edge, new_at = edge(new_pins[name][0], new_outline)
-    layers = ({layer for layer, box in old_pins[name]}, {layer for layer, box in new_pins[name]})
+    old, new = old_pins[name], new_pins[name]
+    if old["direction"] != new["direction"]:
+        print(f"FAIL pin/{name} {old['direction']} -> {new['direction']}")
+        failures += 1
+    layers = ({layer for layer, box in old["shapes"]}, {layer for layer, box in new["shapes"]})
+
+    # Supply pins are straps across the block, on no one edge.
+    if old["supply"] or new["supply"]:
+        if old["supply"] != new["supply"] or old["ports"] != new["ports"]:
+            moved += 1
+            print(f"FAIL changed {name} {len(old['shapes'])} shapes on {sorted(layers[0])} -> "
+                  f"{len(new['shapes'])} on {sorted(layers[1])}")
+            failures += 1
+        continue
+
+    old_edge, old_at = edge(old["shapes"][0], old_outline)
+    new_edge, new_at = edge(new["shapes"][0], new_outline)
     if old_edge != new_edge or layers[0] != layers[1]:
         print(f"FAIL pin/{name} {old_edge} on {sorted(layers[0])} -> {new_edge} on {sorted(layers[1])}")
         failures += 1
         continue
-    if old_pins[name] != new_pins[name]:
+    if old["ports"] != new["ports"]:
         moved += 1
-        print(f"moved {name} {new_edge} {old_at:.3f} -> {new_at:.3f} um")
+        change = f"{'moved' if old_at != new_at else 'changed'} {name} {new_edge} {old_at:.3f} -> {new_at:.3f} um"
+        if args.exact:
+            print(f"FAIL {change}")
+            failures += 1
+        else:
+            print(change)
     sides.setdefault(new_edge, []).append((old_at, new_at, name))
 
 # Pins keep their order along each edge.
