@@ -17,6 +17,9 @@ parser.add_argument("--table", required=True, help="the kit's KLayout layer prop
 parser.add_argument("--cell", help="root cell, the single top cell by default")
 parser.add_argument("--out", help="file for the digest lines")
 parser.add_argument("--compare", help="recorded digest file to hold the GDS to")
+parser.add_argument("--all-layers", action="store_true", help="digest every layer, metals and markers too")
+parser.add_argument("--may-change", nargs="*", default=[],
+                    help="with --all-layers: kit layer names whose digests may differ from the record")
 arguments = parser.parse_args()
 if arguments.out and arguments.compare and os.path.abspath(arguments.out) == os.path.abspath(arguments.compare):
     parser.error("--out and --compare name the same file")
@@ -99,19 +102,26 @@ if outside:
     layout.delete_cells(outside)
 
 # Layers present
-base_layers = []
+# The base layers alone, or with --all-layers every layer that holds a shape, for the list of masks that a change
+# makes again.
+held_layers = []
 other_layers = []
 for layer in layout.layer_indexes():
     info = layout.get_info(layer)
     if not any(not layout.cell(index).shapes(layer).is_empty() for index in cells):
         continue
-    if info.layer in base_numbers:
-        base_layers.append((info.layer, info.datatype, layer))
+    if info.layer in base_numbers or arguments.all_layers:
+        held_layers.append((info.layer, info.datatype, layer))
     elif info.layer not in metal_numbers:
         other_layers.append(f"{kit_name(info.layer, info.datatype)} {info.layer}/{info.datatype}")
-base_layers.sort()
-if not base_layers:
+held_layers.sort()
+if not any(number in base_numbers for number, _, _ in held_layers):
     fail(f"{root.name} in {arguments.gds} has no shapes on a base layer")
+unknown = set(arguments.may_change) - set(layer_names)
+if unknown:
+    fail(f"--may-change names layers that the layer table lacks: {' '.join(sorted(unknown))}")
+if arguments.may_change and not arguments.all_layers:
+    fail("--may-change needs --all-layers")
 
 
 # CELL DIGESTS
@@ -137,7 +147,7 @@ def shape_text(shape):
 
 
 carriers = {}
-for number, datatype, layer in base_layers:
+for number, datatype, layer in held_layers:
     for index in cells:
         shapes = [shape_text(shape) for shape in layout.cell(index).shapes(layer).each()]
         shapes = sorted(text for text in shapes if text is not None)
@@ -203,7 +213,7 @@ for index in targets:
 # A layer's digest runs over its cell digests in order, each with the sorted placements of every cell of that
 # content. Any change of a flat shape changes it, and so would the same shapes held in differently divided cells.
 lines = []
-for number, datatype, layer in base_layers:
+for number, datatype, layer in held_layers:
     groups = {}
     count = 0
     polygons = 0
@@ -228,7 +238,8 @@ total_count = sum(int(line.split()[2]) for line in lines)
 lines.append(f"{'total':<20} {'-':>7} {total_count:>10} {total}")
 
 # REPORT
-header = [f"# {root.name}: {len(base_layers)} base layers, {len(targets)} cells with base shapes, "
+kind = "layers" if arguments.all_layers else "base layers"
+header = [f"# {root.name}: {len(held_layers)} {kind}, {len(targets)} cells with {'shapes' if arguments.all_layers else 'base shapes'}, "
           f"{sum(len(block) for block in rows.values())} placements"]
 if other_layers:
     header.append(f"# not held, neither base nor metal: {', '.join(sorted(other_layers))}")
@@ -254,22 +265,39 @@ with open(arguments.compare) as stream:
             fail(f"{arguments.compare} can't be read: '{line.strip()}'")
         recorded[fields[1]] = (fields[0], int(fields[2]), fields[3])
 if not recorded:
-    fail(f"{arguments.compare} records no base layer")
+    fail(f"{arguments.compare} records no layer")
 
 current = {line.split()[1]: (line.split()[0], int(line.split()[2]), line.split()[3]) for line in lines[:-1]}
 differences = []
+changed = []
 for key in sorted(set(recorded) | set(current), key=lambda text: tuple(int(part) for part in text.split("/"))):
     if key not in current:
-        differences.append(f"{recorded[key][0]} {key}: recorded with {recorded[key][1]} shapes, not in the GDS")
+        line = f"{recorded[key][0]} {key}: recorded with {recorded[key][1]} shapes, not in the GDS"
     elif key not in recorded:
-        differences.append(f"{current[key][0]} {key}: {current[key][1]} shapes in the GDS, not recorded")
+        line = f"{current[key][0]} {key}: {current[key][1]} shapes in the GDS, not recorded"
     elif current[key][1:] != recorded[key][1:]:
-        differences.append(f"{current[key][0]} {key}: {current[key][1]} shapes, recorded {recorded[key][1]}, "
-                           f"digest {current[key][2][:12]}, recorded {recorded[key][2][:12]}")
+        line = (f"{current[key][0]} {key}: {current[key][1]} shapes, recorded {recorded[key][1]}, "
+                f"digest {current[key][2][:12]}, recorded {recorded[key][2][:12]}")
+    else:
+        continue
+    name = (current.get(key) or recorded[key])[0]
+    if name.split(".")[0] in arguments.may_change:
+        changed.append(line)
+    else:
+        differences.append(line)
 layers = len(set(recorded) | set(current))
+check = "masks" if arguments.all_layers else "base"
+if arguments.all_layers:
+    print(f"{len(changed)} of {layers} layers changed, each among those that may change:")
+    for line in changed:
+        print(f"    {line}")
 if differences:
-    print(f"FAIL base/{root.name} {len(differences)} of {layers} base layers differ from {arguments.compare}")
+    print(f"FAIL {check}/{root.name} {len(differences)} of {layers} {kind} differ from {arguments.compare}")
     for line in differences:
         print(f"    {line}")
     sys.exit(1)
-print(f"PASS base/{root.name} {layers} base layers as recorded in {arguments.compare}")
+if arguments.all_layers:
+    print(f"PASS {check}/{root.name} {layers - len(changed)} of {layers} layers as recorded in {arguments.compare}, "
+          f"the others among {' '.join(arguments.may_change)}")
+else:
+    print(f"PASS {check}/{root.name} {layers} base layers as recorded in {arguments.compare}")
