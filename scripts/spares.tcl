@@ -18,6 +18,9 @@ foreach name {SPARE_REACH SPARE_GROUP_ROWS SPARE_GROUP_WIDTH} {
 set reach $::env(SPARE_REACH)
 set tie_master $::env(SPARE_TIE)
 
+# Spares that a metal fix has taken, by name
+set taken [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : {}}]
+
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -271,6 +274,7 @@ set inputs 0
 foreach group $groups {
     foreach spare [expr {[dict exists $spares $group] ? [dict get $spares $group] : {}}] {
         set inst [lindex $spare 0]
+        if {[$inst getName] in $taken} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             incr inputs
@@ -320,6 +324,7 @@ verdict tie_loads "every tie net loads its group's spares alone"
 set outputs 0
 foreach group $groups {
     foreach spare [expr {[dict exists $spares $group] ? [dict get $spares $group] : {}}] {
+        if {[[lindex $spare 0] getName] in $taken} continue
         foreach iterm [[lindex $spare 0] getITerms] {
             if {![$iterm isOutputSignal]} continue
             incr outputs
@@ -334,6 +339,39 @@ foreach group $groups {
     }
 }
 verdict load "$outputs spare outputs drive nothing"
+
+# TAKEN SPARES
+# A taken spare has every input off its group's tie and an output that drives a load. Its pins are listed.
+foreach name $taken {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $spare_names $name] || [string match *_tie $name]} {
+        result taken/$name 0 "is not a spare of $design"
+        continue
+    }
+    set group [dict get $spare_names $name]
+    set pins {}
+    set problems {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} {
+            lappend problems "$pin open"
+            continue
+        }
+        lappend pins "$pin [display [$net getName]]"
+        if {[$iterm isInputSignal]} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [is_tie [$driver getInst]] && [group_of [$driver getInst]] eq $group} {
+                    lappend problems "$pin still on the group's tie"
+                }
+            }
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            lappend problems "$pin drives nothing"
+        }
+    }
+    result taken/$name [expr {![llength $problems]}] "group $group, [join [concat $problems $pins] {, }]"
+}
 
 # SCAN NETS
 # The nets of the design's scan flops' data and enable pins, of the scan ports and of the scan pins of hardened
@@ -358,8 +396,10 @@ foreach port [$block getBTerms] {
         dict set scan_nets [$port getNet] "port [$port getName]"
     }
 }
+# A taken spare is logic and may read a flop's output that also feeds the next flop of a chain.
 foreach group $groups {
     foreach inst [dict get $group_cells $group] {
+        if {[$inst getName] in $taken} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
             set net [$iterm getNet]
@@ -392,7 +432,10 @@ foreach chain $chains {
     }
     foreach net [lsort -unique [dict get $trace nets]] {
         foreach iterm [$net getITerms] {
-            if {[dict exists $spare_names [[$iterm getInst] getName]]} { lappend met "[pin_name $iterm] on [display [$net getName]]" }
+            set name [[$iterm getInst] getName]
+            if {[dict exists $spare_names $name] && ($name ni $taken || ![$iterm isInputSignal])} {
+                lappend met "[pin_name $iterm] on [display [$net getName]]"
+            }
         }
     }
     set met [lsort -unique $met]
