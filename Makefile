@@ -228,6 +228,7 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 
 # TOP
 -include flow/top/top.mk
+-include eco/eco.mk
 
 # CHECKS
 include tools/checks.mk

@@ -1,0 +1,197 @@
+# RELEASE 1.5 ECO
+# Release 1.4's sources and flow stay as they are, so that make still builds its databases. The change stands as
+# a patch that is applied to a copy of the sources in build/eco/src; that copy is synthesized for equivalence,
+# and the ECO stage makes the change in the metal and via layers of release 1.4's routed top.
+ECO_PATCH := eco/restart.patch
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BASE := design.json $(wildcard rtl/*.sv tb/*.sv) model/spc_model.py tests/gen_cases.py \
+    $(wildcard tests/cases/*.hex tests/cases/*.patch) tests/cases/README.rst
+
+# SOURCES
+# The copy's design.json names the copy's files, and its bench reads the copy's cases, which the patched
+# generator writes again.
+$(ECO_DIR)/stamps/src.sum: $(ECO_PATCH) $(ECO_BASE) eco/sources.py FORCE
+	@$(call hash,$@,$(ECO_PATCH) $(ECO_BASE) eco/sources.py,)
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src.sum
+	@echo "eco: sources"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_DIR)/logs
+	@cp -r --parents $(ECO_BASE) $(ECO_SRC)/
+	@patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	@cd $(ECO_SRC) && python3 tests/gen_cases.py > ../logs/gen_cases.log 2>&1 || { tail -20 ../logs/gen_cases.log; exit 1; }
+	@python3 eco/sources.py $(ECO_SRC)
+
+eco-sources: $(ECO_SRC)/design.json
+.PHONY: eco-sources
+
+# SYNTHESIS
+# The patched RTL with the settings of the top's own synthesis. Its netlist is what the ECO's equivalence
+# compares the changed top with.
+ECO_RTL = $(ECO_SRC)/rtl/spc_pkg.sv $(filter-out %/spc_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+
+$(ECO_DIR)/stamps/synth.sum: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(TOP_SDC) FORCE
+	@$(call hash,$@,$(ECO_SRC)/design.json $(ECO_RTL) tools/synth.tcl tools/tools.mk $(TOP_SDC),$(TOP_SYNTH) $(spc_top_ENV))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "eco: synthesis"
+	@env $(spc_top_ENV) LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))" \
+	    $(TOP_SYNTH) SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_BLACKBOXES=$(SLICE) \
+	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
+	    $(SYNTH) > $(@D)/logs/0_synth.log 2>&1 || { tail -20 $(@D)/logs/0_synth.log; exit 1; }
+
+eco-synth: $(ECO_DIR)/synth.v
+.PHONY: eco-synth
+
+# METAL STAGE
+# One stage on release 1.4's routed and filled top: the edits on existing gates and spares, then the router on
+# the touched nets, on the top's signal layers.
+eco_ENV = $(spc_top_ENV)
+ECO_START := $(TOP_DIR)/10_finish
+ECO_METAL := TRUNK_LAYERS=Metal4-Metal5 DRT_END_ITER=64 $(TOP_HOLD) $(TOP_WIRES) \
+    SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
+
+$(eval $(call pnr_stage,eco,eco,1_metal,$(ECO_START).odb,$(TOP_COMMON) $(TOP_FAST_LIBS) eco/metal.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl flow/common/trunks.tcl,$(ECO_METAL)))
+
+ECO_FINAL := $(ECO_DIR)/1_metal
+ECO_GDS := $(ECO_DIR)/$(TOP).gds
+
+$(ECO_GDS): $(ECO_FINAL).odb $(TOP_FLOW)/gds.py $(SLICE_GDS)
+	@echo "eco: GDS"
+	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)" \
+	    CELL_GDS="$(TOP_CELL_GDS)" BLOCK_GDS="$(SLICE_GDS)" $(PYTHON) $(TOP_FLOW)/gds.py $(ECO_FINAL).def \
+	    $(@:.gds=.tmp.gds) $(PLATFORM_DIR)/sg13g2.lyt > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	@mv $(@:.gds=.tmp.gds) $@
+
+eco-metal: $(ECO_FINAL).odb
+eco-gds: $(ECO_GDS)
+eco: eco-gds
+.PHONY: eco-metal eco-gds eco
+
+# SPARES TAKEN
+# The spares that the edits take, and the spare check on the changed top: the taken ones are listed with their
+# pins, every other spare is held to the plan as before. The check must fail on release 1.4's top, where the
+# named spares still sit on their tie.
+ECO_SPARES_TAKEN := spare_23_xor2_1_0 spare_23_a21oi_1_0
+ECO_CHECKS := $(ECO_DIR)/checks
+
+eco-spares: $(ECO_FINAL).odb $(SPARE_LIB)
+	@mkdir -p $(ECO_CHECKS)/spares
+	@$(call run_check,$(ECO_CHECKS)/spares.log,\
+	    env $(call spare_env,$(spc_top_ENV),$(TOP_SPARES)) SPARES_TAKEN="$(ECO_SPARES_TAKEN)" STAGE_IN=$< \
+	    REPORTS=$(ECO_CHECKS)/spares $(PNR) scripts/spares.tcl)
+
+eco-spares-fails: $(ECO_START).odb $(SPARE_LIB)
+	@mkdir -p $(CASES_DIR)/eco_spares
+	@$(call expect_failure,$(CASES_DIR)/eco_spares.log,^FAIL taken/spare_23_xor2_1_0 .*still on the group.s tie,\
+	    env $(call spare_env,$(spc_top_ENV),$(TOP_SPARES)) SPARES_TAKEN="$(ECO_SPARES_TAKEN)" STAGE_IN=$< \
+	    REPORTS=$(CASES_DIR)/eco_spares $(PNR) scripts/spares.tcl)
+
+.PHONY: eco-spares eco-spares-fails
+
+# MASKS
+# The changed top's GDS and the slice's keep release 1.4's base layers, as its record gives them. Every layer of
+# release 1.4's top GDS is digested again beside the changed one, and the layers that differ must lie among the
+# metals and vias that the ECO may change: they are the masks to be made again.
+ECO_BASE_RECORD := runs/base-layers-1.4
+ECO_MAY_CHANGE := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+eco-base-layers: $(ECO_GDS) $(SLICE_GDS)
+	@$(MAKE) --no-print-directory base-layers-compare BASE=$(ECO_BASE_RECORD) TOP_BASE_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO_CHECKS)
+
+eco-masks: $(ECO_GDS) $(TOP_GDS)
+	@mkdir -p $(ECO_CHECKS)
+	@$(call base_layers,$(TOP),$(TOP_GDS)) --all-layers --out $(ECO_CHECKS)/layers_release_1.4.txt > $(ECO_CHECKS)/layers_start.log 2>&1 \
+	    || { tail -5 $(ECO_CHECKS)/layers_start.log; exit 1; }
+	@$(call run_check,$(ECO_CHECKS)/masks.log,\
+	    $(call base_layers,$(TOP),$(ECO_GDS)) --all-layers --compare $(ECO_CHECKS)/layers_release_1.4.txt \
+	    --may-change $(ECO_MAY_CHANGE))
+
+# The slice's every layer is recorded, then held against a copy with one square added on Metal2, which may
+# change, and one with a square added on TopMetal1, which must fail on TopMetal1 alone.
+eco-masks-fails: $(SLICE_GDS)
+	@mkdir -p $(CASES_DIR)
+	@$(PYTHON) tests/cases/layout/layer_square.py $(SLICE_GDS) $(BASE_LAYER_TABLE) Metal2.drawing $(CASES_DIR)/masks_metal2.gds
+	@$(PYTHON) tests/cases/layout/layer_square.py $(SLICE_GDS) $(BASE_LAYER_TABLE) TopMetal1.drawing $(CASES_DIR)/masks_topmetal1.gds
+	@$(call base_layers,$(SLICE),$(SLICE_GDS)) --all-layers --out $(CASES_DIR)/masks_$(SLICE).txt > $(CASES_DIR)/masks_record.log \
+	    || { cat $(CASES_DIR)/masks_record.log; exit 1; }
+	@$(call run_check,$(CASES_DIR)/masks_metal2.log,\
+	    $(call base_layers,$(SLICE),$(CASES_DIR)/masks_metal2.gds) --all-layers --compare $(CASES_DIR)/masks_$(SLICE).txt \
+	    --may-change $(ECO_MAY_CHANGE)) && grep -q '^    Metal2.drawing ' $(CASES_DIR)/masks_metal2.log \
+	    && echo "passed with Metal2 listed as changed, as expected" || { echo "Metal2 is not listed as changed"; exit 1; }
+	@$(call expect_failure,$(CASES_DIR)/masks_topmetal1.log,^FAIL masks/$(SLICE) 1 of,\
+	    $(call base_layers,$(SLICE),$(CASES_DIR)/masks_topmetal1.gds) --all-layers --compare $(CASES_DIR)/masks_$(SLICE).txt \
+	    --may-change $(ECO_MAY_CHANGE)); \
+	grep -A1 '^FAIL masks' $(CASES_DIR)/masks_topmetal1.log | grep -q '^    TopMetal1.drawing ' \
+	    || { echo "the failure does not name TopMetal1.drawing"; exit 1; }
+
+.PHONY: eco-base-layers eco-masks eco-masks-fails
+
+# CHECKS ON THE CHANGED TOP
+# Our own checks, pointed at the ECO's netlist, layout, patched RTL and sign-off run. The slice's inputs are its
+# release 1.4 run and database, which the ECO leaves as they are. The scan chains are release 1.4's.
+ECO_SIGNED := build/signoff/spc_top_eco
+ECO_VIEWS_DIR := build/views
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS) GRADE_REPORTS=build/reports TOP_SIGNED=$(ECO_SIGNED) \
+    TOP_FINAL_DEF=$(ECO_FINAL).def TOP_FINAL_GDS=$(ECO_VIEWS_DIR)/$(TOP)/$(TOP).gds \
+    TOP_SIGNOFF_CONFIG=signoff/spc_top_eco.toml
+
+eco-equiv: $(ECO_FINAL).odb $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory equiv-top TOP_NETLIST=$(ECO_FINAL).v CHECK_RTL="$(ECO_RTL)" CHECKS_DIR=$(ECO_CHECKS)
+
+# The same proof must fail with release 1.4's routed top against the patched RTL.
+eco-equiv-fails: $(ECO_START).odb $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory equiv-top TOP_NETLIST=$(ECO_START).v CHECK_RTL="$(ECO_RTL)" \
+	    CHECKS_DIR=$(CASES_DIR)/eco_equiv > $(CASES_DIR)/eco_equiv.log 2>&1; status=$$?; \
+	    grep -E 'Verdict|exit' $(CASES_DIR)/eco_equiv.log; \
+	    if [ $$status -ne 0 ] && grep -q 'NOT-EQUIVALENT' $(CASES_DIR)/eco_equiv.log; then echo "failed on release 1.4's top, as expected"; \
+	    else echo "did not fail on release 1.4's top"; exit 1; fi
+
+eco-scan: $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory scan-top TOP_NETLIST=$(ECO_FINAL).v CHECKS_DIR=$(ECO_CHECKS)
+
+eco-xcheck: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory xcheck CHECK_RTL="$(ECO_RTL)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv CHECKS_DIR=$(ECO_CHECKS)
+
+eco-checks: eco-equiv eco-scan eco-xcheck eco-spares eco-base-layers eco-masks
+
+# The layout checks and grade reports on the changed top, from its sign-off run and hand-off GDS.
+eco-layout-checks: $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory -k layout-checks $(ECO_CHECK_SETTINGS)
+
+.PHONY: eco-equiv eco-equiv-fails eco-scan eco-xcheck eco-checks eco-layout-checks
+
+# HAND-OFF VIEWS AND PICTURE
+# Release 1.5's views come from the changed top beside the unchanged slice, in the same folder as before.
+ECO_VIEW_SETTINGS = VIEWS_DIR=$(ECO_VIEWS_DIR) TOP_ROUTED=$(ECO_FINAL) TOP_ROUTED_GDS=$(ECO_GDS)
+
+eco-views: $(ECO_GDS)
+	$(MAKE) --no-print-directory views $(ECO_VIEW_SETTINGS)
+
+eco-picture: $(ECO_GDS) flow/common/picture.py
+	@QT_QPA_PLATFORM=offscreen $(PYTHON) flow/common/picture.py $< $(PLATFORM_DIR)/sg13g2.lyp doc/layout_top.png 1200 740 \
+	    > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: eco-views eco-picture
+
+# MUTANTS IN THE CHANGED LOGIC
+# Sign-off's draw over the whole design seldom lands in the few changed lines, so these runs keep every module
+# but the two changed ones free of mutants and draw three times, each with its own seed.
+ECO_CHANGED_MODULES := spc_frame_input spc_equalizer
+ECO_MUTANT_MODULES = $(filter-out $(ECO_CHANGED_MODULES),$(shell sed -n 's/^module \([a-z0-9_]*\).*/\1/p' rtl/*.sv))
+ECO_MUTANT_SEEDS ?= 1 2 3
+
+$(ECO_DIR)/mutants.toml: signoff/$(TOP)_eco.toml eco/eco.mk
+	@mkdir -p $(@D)
+	@{ cat $<; for module in $(ECO_MUTANT_MODULES); do \
+	    printf '\n[[mutants.keep]]\nmodule = "%s"\nreason = "the draw is held to the modules that the ECO changed"\n' $$module; \
+	    done; } > $@
+
+eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json
+	@for seed in $(ECO_MUTANT_SEEDS); do \
+	    signoff run $< -j 4 --only mutants --seed $$seed --out build/signoff/eco_mutants_$$seed > $(ECO_DIR)/logs/mutants_$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) ' $(ECO_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
+	done
+
+.PHONY: eco-mutants
