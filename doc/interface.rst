@@ -132,7 +132,7 @@ A framing error is one of:
 - a beat with ``frame_first`` high that is not beat 0 of beam 0. ``STATUS.FRAME_ERR`` is set, the hop in progress is abandoned, and this beat starts a new hop as beat 0 of beam 0.
 - beat 0 of beam 0 with ``frame_first`` low. ``STATUS.FRAME_ERR`` is set, the hop in progress is abandoned, and beats are dropped until the next ``frame_first``.
 
-When a hop is abandoned, every beam set (four frames, see the plan) whose last beat was taken before the error is still correlated and its results are delivered. The set being loaded is discarded. Noise estimates keep the updates of every beat taken. The correlation then restarts as described under Start below.
+When a hop is abandoned, every beam set (four frames, see the plan) whose last beat was taken before the error is still correlated and its results are delivered. The set being loaded is discarded. Noise estimates keep the updates of every beat taken, and from release 1.5 every beam's seeded flag is cleared, so each beam's next complete frame seeds its estimates again. The correlation then restarts as described under Start below.
 
 Event stream
 ~~~~~~~~~~~~
@@ -177,7 +177,7 @@ An access is performed in one core cycle. When ``reg_req`` and ``reg_ack`` were 
 
 Software that must not miss a record reads ``EVENTS`` as a free-running count and takes the difference of two reads modulo 2\ :sup:`32`, and clears it only at start-up: a read followed by a clearing write loses the records taken between the two accesses. The count wraps after 2\ :sup:`32` records, which takes at least 2\ :sup:`34` core cycles (about 134 s), since at most one record leaves per lag and a hop of 256 lags takes at least 1,024 cycles. A core reset clears the count. Software tells that from ``CTRL.ENABLE``, which reads 0 after a core reset, and a read of ``EVENTS`` is trusted as a difference only if ``CTRL.ENABLE`` read 1 before and after it. A clearing write in flight at ``rst_ctrl_n`` may or may not be performed (see Resets), so it is written again after that reset.
 
-``REVISION`` reads the metal revision of the block in ``METAL``, which is 0 in release 1.4. Writes to it are acknowledged and change nothing. Release 1.3 and earlier read 0 here and ignore writes, as at an unmapped address. Each bit of ``METAL`` has both a low and a high tie cell placed, and is wired to one of them, so a change of the metal and via layers alone can flip any bit.
+``REVISION`` reads the metal revision of the block in ``METAL``, which is 0 in release 1.4 and 1 in release 1.5. Writes to it are acknowledged and change nothing. Release 1.3 and earlier read 0 here and ignore writes, as at an unmapped address. Each bit of ``METAL`` has both a low and a high tie cell placed, and is wired to one of them, so a change of the metal and via layers alone can flip any bit.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -319,7 +319,11 @@ A start happens when ``CTRL.ENABLE`` rises, and a restart after a framing error.
 2. The slot-valid flags of the slices are cleared, the detector state is swept to zero (256 cycles), and the hop count is set to 0.
 3. Loading continues: after ``CTRL.ENABLE`` rises, from the next ``frame_first``. After a framing error, as that error says.
 
-A start also clears every beam's seeded flag, so the first complete frame of each beam seeds its estimates. A restart keeps them. A detection that is active at a start or restart ends without an end record. The first complete correlation, and so the first possible record, comes at hop 63 after the start.
+A start clears every beam's seeded flag, and from release 1.5 so does a restart. Release 1.4 and earlier keep the flags at a restart. After the flags are cleared, the first complete frame of each beam seeds its estimates: its beats give equalized bins of 0 and write their samples as the estimates, and its beat 31 sets the beam's flag. A frame that a further framing error cuts short sets no flag.
+
+Beats taken before a framing error are equalized in stream order with the flags as they stand, so a beat 31 taken just before the error can set a flag that the restart then clears. On an early ``frame_first`` the beat that restarts the hop is taken after the flags are cleared: it is beat 0 of beam 0 of the new hop and is equalized as a beat of a beam that is not seeded. After a missing ``frame_first`` the flags are cleared when the error is found, before any beat of the next hop. A core reset clears the flags too.
+
+A detection that is active at a start or restart ends without an end record. The first complete correlation, and so the first possible record, comes at hop 63 after the start.
 
 ``CTRL.ENABLE`` is sampled as each beat reaches the framing check, a few cycles after the pins. When it falls, the set being loaded is discarded and later beats are dropped. Sets already loaded are correlated and their records delivered.
 

@@ -23,7 +23,7 @@ The estimate N of beam b and bin i is 16 bits. Four estimates share a 64-bit wor
 - if beam b is not seeded: the equalized bin e = 0 and the new estimate N' = x.
 - otherwise: d = x - N as a 17-bit signed number, e = d >> ``SHIFT`` (arithmetic) clamped to 0 to 255, and N' = N + (d >> ``ALPHA``) (arithmetic, rounding down).
 
-N' always lies between N and x, so it fits in 16 bits. Each beam has a seeded flag, cleared by a core reset and by a start. It is set when beat 31 of a frame of that beam has been equalized while the flag was clear. A frame cut short by a framing error therefore leaves the flag clear, and the next frame of the beam seeds every bin again.
+N' always lies between N and x, so it fits in 16 bits. Each beam has a seeded flag, cleared by a core reset, by a start and, from release 1.5, by a restart after a framing error. It is set when beat 31 of a frame of that beam has been equalized while the flag was clear. A frame cut short by a framing error therefore leaves the flag clear, and the next frame of the beam seeds every bin again. The beat that restarts a hop on an early ``frame_first`` is equalized after the flags are cleared, as a beat of a beam that is not seeded (release 1.5).
 
 Read-modify-write rule
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -896,3 +896,125 @@ Release 1.4's results
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.4's run (record of release 1.4) gave SIGNOFF PASS at both levels under the release bars, with nothing open, and every check of ours passed on the same databases. The spares lie within 118.41 um (slice) and 119.13 um (top) of every cell, the slice is at 0.681 and T at 0.690 after placement, and the flow's timing agrees with sign-off's within 0.001 ns in the slice and 0.014 ns at the top. Flat setup keeps 0.012 ns past the borrowing latches, flat hold 0.049 ns at fast, flat skew is 0.554 ns at slow, and the top with the slices draws 133.13 mW at the workload.
+
+Release 1.5: a restart clears the seeded flags
+----------------------------------------------
+
+Release 1.4 keeps every beam's seeded flag at a restart after a framing error, so the noise estimates keep the updates of the beats taken in the abandoned hop. A framing error shows that beats were lost or added before it, so those beats can have been taken at the wrong beam and bin, and the estimates' slow decay carries the error into many hops. From release 1.5 a restart clears every flag, as a start does, and each beam's next complete frame seeds its estimates again. The interface notes give the behaviour (Frame stream, and Start, restart and enable). ``REVISION`` reads 1.
+
+Release 1.4's base layers have gone to the chip's all-layer tape-out, so release 1.5 changes only metal and via layers. It is an ECO on release 1.4's routed top as make rebuilds it. Release 1.4's sources, flow and sign-off stay as they are, and the change of RTL, model, case generator, cases and benches is ``eco/restart.patch``, which make applies to a copy of the sources in ``build/eco/src``. The slice is not touched: its release 1.4 database, views and sign-off stand under the changed top.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+- The frame input sets ``token_seed_clear`` on both restart tokens: the beat that restarts a hop on an early ``frame_first``, and the marker of a missing ``frame_first``. A start's marker already carries it.
+- The equalizer takes a beat as seeded only when its beam's flag is set and the beat carries no seed clear (``beam_seeded = seeded[s2_beam] && !s2_seed_clear``). The flags are cleared when the token leaves stage 2, as for a start, so every beat ahead of it has already been equalized with the flags as they stood.
+- ``METAL`` is 1.
+
+The issue stage is unchanged. A beat behind the restarting token may still read its bank because its beam's flag is set at issue. It is then taken as unseeded at stage 2, where the flags are already clear, and the read's word is not used. The bank's parity rule and hazard check see the same reads and write-backs as in release 1.4.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - early ``frame_first`` while earlier beats are at issue, in stage 1, 2 or 3, or in the output buffer
+     - the earlier beats are equalized with the flags as they stand. The restarting beat reaches stage 2 behind them, clears all 16 flags and is equalized as unseeded: bins 0, and its samples written as beam 0's estimates for bins 0 to 3
+   * - a restart while beat 31 of a seeding frame of beam b is in the pipeline
+     - beat 31 sets b's flag at stage 2, and the restart clears it again one or more cycles later. b's next complete frame seeds its estimates
+   * - a missing ``frame_first`` right after beat 31 of a seeding frame
+     - as above. The marker clears the flags and no beat follows it until the next ``frame_first``
+   * - two framing errors in a row (an early ``frame_first`` at the beat after a restarting beat)
+     - each restarting beat clears the flags and is equalized as unseeded. The second waits at issue while the first one's write-back of word 0 of bank 0 is in stage 2, as in release 1.4
+   * - a framing error in the first hop after a start
+     - the flags are clear from the start, and those set by beams completed since are cleared again
+   * - a core reset at any of these points
+     - the flags and the pipeline are reset at once, and beats are dropped until the next ``frame_first``. The noise banks are undefined, and no beam reads them before its first complete frame has seeded it
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+The patched RTL's synthesis, compared with release 1.4's final netlist, maps each RTL change onto one rewiring at release 1.4's gates. Names are those of release 1.4's routed top. Distances are between cell centres, Manhattan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release 1.4's gates
+     - edit
+     - spare taken
+   * - seed clear on a restart
+     - ``token_seed_clear``'s D is net ``_06717_``, a NOR2 (``_12890_``) of the token load and the held or enable value. The framing error's next value is net ``_06647_`` (NOR3 ``_12820_``), which runs through ``load_slew5102`` as ``net5103`` and ``rebuffer3452`` to ``frame_error``'s D
+     - the flop's D takes ``_06717_`` XOR ``net5103``. The two are never high together, since the error needs a loaded beat and a loaded beat clears the old value, so the XOR is the OR of the RTL
+     - group 23, ``sg13g2_xor2_1`` at (2582.40, 504.63) um: 56.4 um from the flop, 47.9 um from ``_12890_`` and 46.8 um from ``load_slew5102``
+   * - the restarting beat is not seeded
+     - the mux of the flags by ``s2_beam`` ends in a NAND2 (``_07050_``) of nets ``_00867_`` and ``_00876_``, giving ``beam_seeded`` as net ``_00877_``. It drives the datapath's buffer ``_09677_`` (behind it the 64 estimate and 32 bin selects) and the flags' own update (NOR3 ``_09678_``, which already takes ``s2_seed_clear``)
+     - an AOI of ``_00867_``, ``_00876_`` and ``s2_seed_clear`` gives ``beam_seeded && !s2_seed_clear`` to ``_09677_``. ``_00877_`` keeps the flags' update, where a seed clear overrides it
+     - group 23, ``sg13g2_a21oi_1`` at (2585.52, 504.63) um: 16.7 um from ``s2_seed_clear``'s flop, 23.8 um from ``_09677_`` and 41 um from the NAND's drivers
+   * - ``METAL`` bit 0
+     - the register read mux's ``_10846_`` (an a221oi) takes the bit at A2 from the pair's tielo
+     - A2 moves to the pair's tiehi, beside it at (1669.92, 9.45) um. The bit's net runs 1,092 um from the pair to the gate
+     - none
+
+No other cell changes, and no repair is needed (timing below). The edits touch 11 nets: the five that gain an input of a spare (``_06717_``, which also loses the flop's D, ``net5103``, ``_00867_``, ``_00876_`` and ``s2_seed_clear``), ``_00877_``, group 23's tie net, the two new nets from the spares' outputs and the bit's two tie nets. Each is routed again from scratch on the top's signal layers. The ECO's goals hold cells added, removed, moved and resized at 0 and the nets rerouted at 17, the 11 with half again for neighbours that the router must move, set before the ECO's first sign-off run.
+
+The layers that each edit touches, from the routed result:
+
+- the seed clear: Metal1 to Metal4 and Via1 to Via3 (``_06717_`` and ``net5103`` reach Metal4),
+- the unseeded beat: Metal1 to Metal4 and Via1 to Via3 (``_00867_`` and ``s2_seed_clear`` reach Metal4),
+- ``METAL`` bit 0: Metal1 to Metal5 and Via1 to Via4, since the bit's 1,092 um net ran on Metal5 and runs there again.
+
+The router moved four nets that the edits do not touch: two bits of ``reg_wdata`` beside the revision pair and ``u_equalizer.s2_bank`` beside group 23, on Metal2 and Metal3, and a jog of one clock trunk net on Metal4. Nine masks are made again: Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, their vias and every base layer stay.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reports each changed connection's worst paths on the extracted wires, with the grade's derate, before the edits and after routing (setup and hold slack in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slow setup, 1.4 / 1.5
+     - slow hold, 1.4 / 1.5
+     - fast setup, 1.4 / 1.5
+     - fast hold, 1.4 / 1.5
+   * - into ``token_seed_clear``
+     - 3.445 / 2.615
+     - 0.775 / 1.035
+     - 6.053 / 5.784
+     - 0.276 / 0.368
+   * - into ``frame_error`` (``net5103`` gains a load)
+     - 2.697 / 2.661
+     - 1.295 / 1.315
+     - 5.809 / 5.794
+     - 0.461 / 0.472
+   * - flags to the datapath (``s3_estimate``, ``s3_bins``)
+     - 1.383 / 1.153
+     - 1.135 / 0.931
+     - 5.291 / 5.218
+     - 0.430 / 0.347
+   * - ``s2_seed_clear`` to the datapath (new)
+     - none / 2.308
+     - none / 0.931
+     - none / 5.638
+     - none / 0.347
+   * - flags to their own update
+     - 4.358 / 4.206
+     - 1.206 / 1.289
+     - 6.399 / 6.354
+     - 0.480 / 0.507
+
+The revision bit's tie cells drive a constant, which is not timed. Sign-off's slack check of the changed top judges every mode at each corner alone.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own configuration, ``signoff/spc_top_eco.toml``, with the top's locked limits and the rest of the top's configuration. Its design is the patched copy, and its equivalence compares the changed top with the patched RTL's synthesis. Its [frozen] table holds the ports, pins, pin order, outline, placement, clock tree and base layers to release 1.4's routed top, and TopVia1, TopMetal1, TopVia2 and TopMetal2 with them. Metal1 to Metal5 and Via1 to Via4 may change. No exception is taken. Our own checks run on the changed top as on release 1.4's, and three more hold it to release 1.4:
+
+- the base-layer digests of the changed top's GDS with the slices merged, and of the slice's, equal release 1.4's record (``runs/base-layers-1.4``),
+- every layer of both tops' GDS is digested, and the layers that differ must lie among Metal1 to Metal5 and Via1 to Via4. They are listed as the masks to be made again,
+- the spare check names the two spares taken, with their pins, and holds every other spare to the plan as before.
