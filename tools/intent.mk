@@ -17,13 +17,17 @@ INTENT_TOP_CASES := core_alive_stuck noise_capture_gate_open
 INTENT_REVISION_CASES := revision_metal_bit revision_write_enable
 INTENT_CASES := $(INTENT_SLICE_CASES) $(INTENT_TOP_CASES) $(INTENT_REVISION_CASES)
 
+# The sources whose benches, RTL and cases are run: the checkout's own, or a patched copy of them.
+INTENT_SOURCES ?= .
+INTENT_RTL = $(addprefix $(INTENT_SOURCES)/,$(SLICE_RTL))
+
 # $(call intent_run,FOLDER,BENCH,RTL_FILES,EXTRA_FLAGS) builds BENCH in FOLDER and runs it once a seed, leaving
 # the last BENCH line of each run in FOLDER/seedN.verdict. A bench that cannot be built stops the target.
 define intent_run
 	rm -rf $(1); \
 	mkdir -p $(1); \
 	$(SIM_CMD) verilate $(INTENT_FLAGS) $(4) --top-module $(2) --Mdir $(1)/build -o bench \
-	    tb/$(2).sv $(INTENT_MODELS) $(3) > $(1)/build.log 2>&1 \
+	    $(INTENT_SOURCES)/tb/$(2).sv $(INTENT_MODELS) $(3) > $(1)/build.log 2>&1 \
 	    || { tail -n 20 $(1)/build.log; exit 1; }; \
 	for seed in $(INTENT_SEEDS); do \
 	    $(1)/build/bench +seed=$$seed +period_ns=$(INTENT_PERIOD_NS) > $(1)/seed$$seed.log 2>&1; \
@@ -32,10 +36,10 @@ define intent_run
 endef
 
 # The clean RTL keeps its assertions, so that they too hold under the benches' inputs.
-intent-benches: $(foreach b,$(INTENT_BENCHES),tb/$(b).sv) $(SLICE_RTL)
+intent-benches: $(foreach b,$(INTENT_BENCHES),$(INTENT_SOURCES)/tb/$(b).sv) $(INTENT_RTL)
 	@for bench in $(INTENT_BENCHES); do \
 	    folder=$(INTENT_DIR)/clean/$$bench; \
-	    $(call intent_run,$$folder,$$bench,$(SLICE_RTL),); \
+	    $(call intent_run,$$folder,$$bench,$(INTENT_RTL),); \
 	    for seed in $(INTENT_SEEDS); do \
 	        summary=$$(grep -E '^(slice|top): ' $$folder/seed$$seed.log); \
 	        echo "$$bench seed $$seed: $$summary $$(cat $$folder/seed$$seed.verdict)"; \
@@ -48,8 +52,8 @@ intent-benches: $(foreach b,$(INTENT_BENCHES),tb/$(b).sv) $(SLICE_RTL)
 
 # The cases are built without the RTL's assertions, so that every failure is the bench's own. Each bench must
 # fail on each of its own cases in every seed.
-intent-benches-fails: $(foreach b,$(INTENT_BENCHES),tb/$(b).sv) $(SLICE_RTL) \
-    $(foreach c,$(INTENT_CASES),tests/cases/$(c).patch)
+intent-benches-fails: $(foreach b,$(INTENT_BENCHES),$(INTENT_SOURCES)/tb/$(b).sv) $(INTENT_RTL) \
+    $(foreach c,$(INTENT_CASES),$(INTENT_SOURCES)/tests/cases/$(c).patch)
 	@for case in $(INTENT_CASES); do \
 	    bench=spc_slice_intent_tb; \
 	    case " $(INTENT_TOP_CASES) " in *" $$case "*) bench=spc_top_intent_tb;; esac; \
@@ -57,8 +61,8 @@ intent-benches-fails: $(foreach b,$(INTENT_BENCHES),tb/$(b).sv) $(SLICE_RTL) \
 	    folder=$(INTENT_DIR)/cases/$$case; \
 	    rm -rf $$folder; \
 	    mkdir -p $$folder; \
-	    cp -r rtl $$folder/; \
-	    patch -s -d $$folder -p1 < tests/cases/$$case.patch || exit 1; \
+	    cp -r $(INTENT_SOURCES)/rtl $$folder/; \
+	    patch -s -d $$folder -p1 < $(INTENT_SOURCES)/tests/cases/$$case.patch || exit 1; \
 	    $(call intent_run,$$folder/run,$$bench,$(addprefix $$folder/,$(SLICE_RTL)),--no-assert); \
 	    for seed in $(INTENT_SEEDS); do \
 	        first=$$(grep -m 1 '^ERROR' $$folder/run/seed$$seed.log); \
