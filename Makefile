@@ -248,17 +248,21 @@ all: slice-gds slice-abstract top-gds
 .PHONY: all
 
 # SIGN-OFF
-# Every level from its sources to GDS, the whole sign-off run of each configuration (the slice first, since the
-# top's check of levels needs its pass), then our own checks on the results. A miss of any of them fails the target.
+# Every level from its sources to GDS, release 1.4's top and release 1.5's ECO on it, the whole sign-off run of
+# each configuration (the slice first, since the tops' check of levels needs its pass), then our own checks on the
+# results. Release 1.4's grade reports go to build/reports/release-1.4, and the hand-off views, grade reports and
+# picture are release 1.5's. A miss of any of them fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) slice-gds slice-abstract top-gds
+	$(MAKE) slice-gds slice-abstract top-gds eco-gds
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	$(MAKE) -k layout-checks checks intent-benches check-floorplan-slice check-floorplan-top check-spares-slice check-spares-top \
-	    base-layers notch-channel grade-reports views
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNED)
+	$(MAKE) -k layout-checks GRADE_REPORTS=build/reports/release-1.4 checks intent-benches check-floorplan-slice \
+	    check-floorplan-top check-spares-slice check-spares-top base-layers notch-channel; first=$$?; \
+	    $(MAKE) -k eco-checks eco-intent-benches eco-views eco-layout-checks eco-picture; exit $$(( first | $$? ))
 
 # RELEASE
 # The whole sign-off under the release bars, under which nothing may stand open. A release run compares its

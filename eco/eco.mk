@@ -10,7 +10,7 @@ ECO_BASE := design.json $(wildcard rtl/*.sv tb/*.sv) model/spc_model.py tests/ge
 
 # SOURCES
 # The copy's design.json names the copy's files, and its bench reads the copy's cases, which the patched
-# generator writes again.
+# generator writes again and must write as the patch gives them.
 $(ECO_DIR)/stamps/src.sum: $(ECO_PATCH) $(ECO_BASE) eco/sources.py FORCE
 	@$(call hash,$@,$(ECO_PATCH) $(ECO_BASE) eco/sources.py,)
 
@@ -19,7 +19,11 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src.sum
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_DIR)/logs
 	@cp -r --parents $(ECO_BASE) $(ECO_SRC)/
 	@patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	@cp -r $(ECO_SRC)/tests/cases $(ECO_DIR)/patched_cases
 	@cd $(ECO_SRC) && python3 tests/gen_cases.py > ../logs/gen_cases.log 2>&1 || { tail -20 ../logs/gen_cases.log; exit 1; }
+	@diff -rq $(ECO_DIR)/patched_cases $(ECO_SRC)/tests/cases \
+	    || { echo "eco: the patch's cases differ from what its generator writes"; exit 1; }
+	@rm -rf $(ECO_DIR)/patched_cases
 	@python3 eco/sources.py $(ECO_SRC)
 
 eco-sources: $(ECO_SRC)/design.json
@@ -91,13 +95,17 @@ eco-spares-fails: $(ECO_START).odb $(SPARE_LIB)
 .PHONY: eco-spares eco-spares-fails
 
 # MASKS
-# The changed top's GDS and the slice's keep release 1.4's base layers, as its record gives them. Every layer of
+# Release 1.4's GDS as make rebuilds it, the changed top's GDS with the slices merged, and the slice's keep
+# release 1.4's base layers, as its record gives them. Every layer of
 # release 1.4's top GDS is digested again beside the changed one, and the layers that differ must lie among the
 # metals and vias that the ECO may change: they are the masks to be made again.
 ECO_BASE_RECORD := runs/base-layers-1.4
 ECO_MAY_CHANGE := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
-eco-base-layers: $(ECO_GDS) $(SLICE_GDS)
+eco-base-layers: $(ECO_GDS) $(TOP_GDS) $(SLICE_GDS)
+	@echo "release 1.4, $(TOP_GDS):"
+	@$(MAKE) --no-print-directory base-layers-compare BASE=$(ECO_BASE_RECORD) CHECKS_DIR=$(ECO_CHECKS)/release_1.4
+	@echo "release 1.5, $(ECO_GDS):"
 	@$(MAKE) --no-print-directory base-layers-compare BASE=$(ECO_BASE_RECORD) TOP_BASE_GDS=$(ECO_GDS) CHECKS_DIR=$(ECO_CHECKS)
 
 eco-masks: $(ECO_GDS) $(TOP_GDS)
@@ -154,13 +162,20 @@ eco-scan: $(ECO_FINAL).odb
 eco-xcheck: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory xcheck CHECK_RTL="$(ECO_RTL)" XCHECK_BENCH=$(ECO_SRC)/tb/xcheck_tb.sv CHECKS_DIR=$(ECO_CHECKS)
 
+# The benches beside the locked ones, on the patched copy: the revision bench reads 1 there.
+eco-intent-benches: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory intent-benches INTENT_SOURCES=$(ECO_SRC) INTENT_DIR=$(ECO_DIR)/intent
+
+eco-intent-benches-fails: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory intent-benches-fails INTENT_SOURCES=$(ECO_SRC) INTENT_DIR=$(ECO_DIR)/intent
+
 eco-checks: eco-equiv eco-scan eco-xcheck eco-spares eco-base-layers eco-masks
 
 # The layout checks and grade reports on the changed top, from its sign-off run and hand-off GDS.
 eco-layout-checks: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory -k layout-checks $(ECO_CHECK_SETTINGS)
 
-.PHONY: eco-equiv eco-equiv-fails eco-scan eco-xcheck eco-checks eco-layout-checks
+.PHONY: eco-equiv eco-equiv-fails eco-scan eco-xcheck eco-intent-benches eco-intent-benches-fails eco-checks eco-layout-checks
 
 # HAND-OFF VIEWS AND PICTURE
 # Release 1.5's views come from the changed top beside the unchanged slice, in the same folder as before.

@@ -47,13 +47,15 @@ proc edit_pin {inst_name pin net_name} {
 
 # CHANGED PATHS
 # The worst setup and hold path of each changed connection at both corners, before the edits and after routing.
-# The revision bit's tie cells drive constants, which are not timed.
+# The revision bit's tie cells drive constants, which are not timed, but the bit's value opens or closes the
+# other arcs of the read mux's gate that it enters.
 set changed_paths {
     seed_clear_next {-to {u_frame_input.token_seed_clear$_DFFE_PP0P_/D}}
     framing_error_next {-to {u_frame_input.frame_error$_DFF_PP0_/D}}
     seeded_to_datapath {-through _09677_/A}
     seeded_to_flags {-through _09678_/C}
     seed_clear_to_datapath {-from {u_equalizer.s2_seed_clear$_DFF_P_/CLK} -through _09677_/A}
+    revision_read_mux {-through _10846_/Y}
 }
 proc changed_paths {file title} {
     set report [open $file w]
@@ -116,15 +118,46 @@ foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: nets routed again [llength $names]: [join $names { }]"
+# The wires of every other net, so that those which the router redraws can be put back
+set others {}
+foreach net [$block getNets] {
+    if {$net in $touched || [$net getWire] eq "NULL" || [$net isSpecial]} continue
+    dict set others [$net getName] [wire_paths $net]
+}
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set pad_covers [cover_supply_pads [split $::env(TRUNK_LAYERS) -]]
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 uncover_supply_pads $pad_covers
 
-check_routing_rules $reports/eco_route_check.rpt
-set file [open $reports/eco_route_check.rpt]
-set violations [regexp -all -line {^violation type} [read $file]]
-close $file
+proc routing_violations {report} {
+    check_routing_rules $report
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
+
+# NETS THE ROUTER REDREW
+# Besides making way for the new wires, the router redraws some wires far from every edit, such as a jog of a
+# clock trunk. Each net that it changed gets its release 1.4 wire back, and keeps it where the check stays clean.
+set moved {}
+set restored {}
+dict for {name paths} $others {
+    set net [$block findNet $name]
+    set routed [wire_paths $net]
+    if {$routed eq $paths} continue
+    write_wire $net $paths
+    if {[routing_violations $reports/eco_restore_check.rpt]} {
+        write_wire $net $routed
+        lappend moved $name
+    } else {
+        lappend restored $name
+    }
+}
+puts "eco: redrawn nets put back [llength $restored]: [join $restored { }]"
+puts "eco: nets moved to make way [llength $moved]: [join $moved { }]"
+
+set violations [routing_violations $reports/eco_route_check.rpt]
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 
 # CELLS AGAIN
@@ -158,6 +191,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "nets_routed_again [llength $names]"
+puts $summary "nets_moved_to_make_way [llength $moved]"
+puts $summary "nets_put_back [llength $restored]"
 puts $summary "router_violations $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "wns [sta::format_time [setup_wns] 3]"
