@@ -245,7 +245,7 @@ Software that must not miss a record reads ``EVENTS`` as a free-running count an
    * - 0x00B
      - ``REVISION``
      - RO
-     - 0
+     - 1 (release 1.5), 0 (release 1.4)
      - bits 7:0 ``METAL``, the metal revision. Bits 31:8 read 0
    * - 0x200 to 0x3FF
      - kernel store
@@ -293,7 +293,7 @@ Each register access to a memory goes through a request register in the core dom
      - 2 ``clk_core`` cycles
    * - noise banks
      - the equalizer's read-modify-write of each beat
-     - new beats are held back, updates in flight finish, then the access is made. A write takes effect for the next beat of that word. A read returns the estimate after every update of beats issued before it.
+     - new beats are held back, updates in flight finish, then the access is made. A write takes effect for the next beat of that word, unless the word's beam is not seeded then: that beat ignores the written estimate and writes its own sample over it. A beam is not seeded after a core reset, a start and, from release 1.5, a restart, until beat 31 of its first complete frame. A read returns the estimate after every update of beats issued before it.
      - 8 ``clk_core`` cycles
    * - detector state
      - the detector's read-modify-write of each value

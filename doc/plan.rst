@@ -911,7 +911,7 @@ The change in the RTL
 - The equalizer takes a beat as seeded only when its beam's flag is set and the beat carries no seed clear (``beam_seeded = seeded[s2_beam] && !s2_seed_clear``). The flags are cleared when the token leaves stage 2, as for a start, so every beat ahead of it has already been equalized with the flags as they stood.
 - ``METAL`` is 1.
 
-The issue stage is unchanged. A beat behind the restarting token may still read its bank because its beam's flag is set at issue. It is then taken as unseeded at stage 2, where the flags are already clear, and the read's word is not used. The bank's parity rule and hazard check see the same reads and write-backs as in release 1.4.
+The issue stage is unchanged. A beat behind the restarting token may still read its bank because its beam's flag is set at issue. It is then taken as unseeded at stage 2, where the flags are already clear, and the read's word is not used. A beat that issues after the clear does not read, as after a start. The write-backs are those of release 1.4, and the reads are the same or fewer, so the bank's parity rule and hazard check hold as before. The intent bench's counts of bank reads can differ from release 1.4's on runs with framing errors.
 
 Cases
 ~~~~~
@@ -932,7 +932,7 @@ Cases
    * - a framing error in the first hop after a start
      - the flags are clear from the start, and those set by beams completed since are cleared again
    * - a core reset at any of these points
-     - the flags and the pipeline are reset at once, and beats are dropped until the next ``frame_first``. The noise banks are undefined, and no beam reads them before its first complete frame has seeded it
+     - the flags, the pipeline and ``CTRL.ENABLE`` are reset at once, so no half-done restart survives it. Beats are dropped until ``CTRL.ENABLE`` is set again, which is a start, and then until the next ``frame_first``. The noise banks are undefined, and no beam reads them before its first complete frame has seeded it. ``REVISION`` reads 1 throughout
 
 Gates and spares
 ~~~~~~~~~~~~~~~~
@@ -959,7 +959,7 @@ The patched RTL's synthesis, compared with release 1.4's final netlist, maps eac
      - A2 moves to the pair's tiehi, beside it at (1669.92, 9.45) um. The bit's net runs 1,092 um from the pair to the gate
      - none
 
-No other cell changes, and no repair is needed (timing below). The edits touch 11 nets: the five that gain an input of a spare (``_06717_``, which also loses the flop's D, ``net5103``, ``_00867_``, ``_00876_`` and ``s2_seed_clear``), ``_00877_``, group 23's tie net, the two new nets from the spares' outputs and the bit's two tie nets. Each is routed again from scratch on the top's signal layers. The ECO's goals hold cells added, removed, moved and resized at 0 and the nets rerouted at 17, the 11 with half again for neighbours that the router must move, set before the ECO's first sign-off run.
+No other cell changes, and no repair is needed (timing below). The edits touch 11 nets: the five that gain an input of a spare (``_06717_``, which also loses the flop's D, ``net5103``, ``_00867_``, ``_00876_`` and ``s2_seed_clear``), ``_00877_``, group 23's tie net, the two new nets from the spares' outputs and the bit's two tie nets. Each is routed again from scratch on the top's signal layers. The ECO's goals hold cells added, removed, moved and resized at 0 and the nets rerouted at 17, the 11 with half again for neighbours that the router must move, set before the ECO's first sign-off run. The stage gives 13.
 
 The layers that each edit touches, from the routed result:
 
@@ -967,7 +967,9 @@ The layers that each edit touches, from the routed result:
 - the unseeded beat: Metal1 to Metal4 and Via1 to Via3 (``_00867_`` and ``s2_seed_clear`` reach Metal4),
 - ``METAL`` bit 0: Metal1 to Metal5 and Via1 to Via4, since the bit's 1,092 um net ran on Metal5 and runs there again.
 
-The router moved four nets that the edits do not touch: two bits of ``reg_wdata`` beside the revision pair and ``u_equalizer.s2_bank`` beside group 23, on Metal2 and Metal3, and a jog of one clock trunk net on Metal4. Nine masks are made again: Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, their vias and every base layer stay.
+The router also redraws four nets that the edits do not touch. Two of them, a jog of a clock trunk net on Metal4 far from every edit and ``reg_wdata[17]``, get their release 1.4 wires back, and the stage checks that the layout stays clean after each. The other two are moved to make way and keep the router's wire: ``reg_wdata[23]``, whose Metal2 wire crosses the tiehi's pin, and ``u_equalizer.s2_bank`` beside group 23, both on Metal2 and Metal3. No clock net changes.
+
+Nine masks are made again: Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, their vias and every base layer stay. The router routes a changed net whole, and ``net5103`` had wire on Metal4 and the bit's net on Metal4 and Metal5, so those layers change whatever the new wires take. Only Metal5 and Via4 could be kept, by a hand-drawn access at the pair that leaves the bit's upper wire in place and still moves ``reg_wdata[23]``. We keep the router's result, as release 1.4's plan foresaw for a flip.
 
 Timing of the changed paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1007,8 +1009,13 @@ The ECO stage reports each changed connection's worst paths on the extracted wir
      - 1.206 / 1.289
      - 6.399 / 6.354
      - 0.480 / 0.507
+   * - through the read mux's gate that takes the bit (``read_data``)
+     - 3.357 / 3.357
+     - 1.041 / 1.041
+     - 6.087 / 6.085
+     - 0.386 / 0.386
 
-The revision bit's tie cells drive a constant, which is not timed. Sign-off's slack check of the changed top judges every mode at each corner alone.
+The revision bit's tie cells drive a constant, which is not timed, but the bit's value opens or closes the other arcs of the gate that it enters. With the bit at 1 the address decode's arc through that gate is open, and the worst path through the gate keeps its slack. The moved nets ``reg_wdata[23]`` and ``s2_bank`` are not in the table: sign-off's slack check and our flat timing judge the whole changed top, every mode at each corner alone.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
