@@ -29,7 +29,14 @@ The LEF draws the L on the OVERLAP layer and its obstructions cover Metal1 to To
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 keeps release 1.3's outline, every pin and the supply straps. What the chip sees change:
+Release 1.5 is metal revision 1 of release 1.4. It is made in the metal and via layers alone, on release 1.4's base layers, which stay exactly as taped out. What the chip sees change:
+
+- After a framing error the block clears every beam's seeded flag, as it does at a start, so each beam's next complete frame seeds its noise estimates again. The beat that restarts a hop on an early ``frame_first`` is equalized as a beat of a beam that is not seeded, so its bins read 0. Release 1.4 kept the flags at a restart (interface notes, Frame stream and Start, restart and enable).
+- ``REVISION`` at 0x00B reads 1.
+- Nine masks are made again: Metal1 to Metal5 and Via1 to Via4. Every base layer (Activ, GatPoly, Cont, pSD, NWell), TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as in release 1.4. The slice is unchanged in every layer.
+- Outline, pins, supply straps, cells and their places, and the clock tree are release 1.4's. Two spare cells of group 23 in T now carry logic.
+
+Release 1.4 keeps release 1.3's outline, every pin and the supply straps. What the chip saw change with it:
 
 - ``REVISION`` at 0x00B reads the block's metal revision, 0 in release 1.4 (see Register port). Release 1.3 reads 0 there too.
 - Both levels hold spare cells for a later fix in metal and vias alone: 33 groups in each slice and 67 at the top, 13 spares and a tie cell each, 4 x 6,167 + 12,522 = 37,190 um2 in all. They appear in the GDS, the netlists and the SPEF as instances named ``spare_G_CELL_K`` and ``spare_G_tie``, with every input on their group's tie cell and every output open. They leak about 0.45 uW at the typical corner (75 nW a slice, 151 nW at the top), and switch nothing.
@@ -249,7 +256,7 @@ Register port
 
 The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit word addresses and 32-bit data. ``reg_addr``, ``reg_write`` and ``reg_wdata`` are held from the rise of ``reg_req`` until ``reg_ack`` rises. Every access is made in the core domain, and the longest waits are in the interface notes. The ``ID`` register reads 0x53504331.
 
-From release 1.4 the block has ``REVISION`` at 0x00B, whose bits 7:0 give the metal revision: 0 in release 1.4, and each later revision made in metal and vias alone sets its own number. Earlier releases read 0 there as an unmapped address. Writes to it are ignored.
+From release 1.4 the block has ``REVISION`` at 0x00B, whose bits 7:0 give the metal revision: 0 in release 1.4 and 1 in release 1.5, and each later revision made in metal and vias alone sets its own number. Earlier releases read 0 there as an unmapped address. Writes to it are ignored.
 
 From release 1.1 the block has ``EVENTS`` at 0x00A, the number of records taken at the event port since it was last cleared, modulo 2\ :sup:`32`. A write of any value clears it, and so does ``rst_core_n``. Release 1.0 reads 0 there, and ``ID`` is the same in both releases, so the chip's own revision tells software which release it has. The interface notes say how software keeps the count without losing records.
 

@@ -6,7 +6,7 @@ ECO_PATCH := eco/restart.patch
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_BASE := design.json $(wildcard rtl/*.sv tb/*.sv) model/spc_model.py tests/gen_cases.py \
-    $(wildcard tests/cases/*.hex tests/cases/*.patch) tests/cases/README.rst
+    $(sort $(shell find tests/cases -maxdepth 1 -type f))
 
 # SOURCES
 # The copy's design.json names the copy's files, and its bench reads the copy's cases, which the patched
@@ -192,9 +192,13 @@ eco-picture: $(ECO_GDS) flow/common/picture.py
 
 # MUTANTS IN THE CHANGED LOGIC
 # Sign-off's draw over the whole design seldom lands in the few changed lines, so these runs keep every module
-# but the two changed ones free of mutants and draw three times, each with its own seed.
-ECO_CHANGED_MODULES := spc_frame_input spc_equalizer
-ECO_MUTANT_MODULES = $(filter-out $(ECO_CHANGED_MODULES),$(shell sed -n 's/^module \([a-z0-9_]*\).*/\1/p' rtl/*.sv))
+# but the two changed ones free of mutants and draw three times, each with its own seed. The verdict is whether
+# every mutant in the changed logic is caught; sign-off's bars are printed, and are not the verdict of a draw
+# held to two units.
+# The top's own instances other than the two changed units. Keeping a module keeps what it instantiates, and
+# the top's own lines cannot be kept.
+ECO_MUTANT_MODULES := spc_broadcast spc_clock_gate spc_detector spc_sram_256x64 spc_event_fifo spc_kernel_store \
+    spc_reg_core spc_reg_ctrl spc_reset_sync spc_return_arbiter spc_sequencer spc_slice
 ECO_MUTANT_SEEDS ?= 1 2 3
 
 $(ECO_DIR)/mutants.toml: signoff/$(TOP)_eco.toml eco/eco.mk
@@ -203,10 +207,24 @@ $(ECO_DIR)/mutants.toml: signoff/$(TOP)_eco.toml eco/eco.mk
 	    printf '\n[[mutants.keep]]\nmodule = "%s"\nreason = "the draw is held to the modules that the ECO changed"\n' $$module; \
 	    done; } > $@
 
-eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json
-	@for seed in $(ECO_MUTANT_SEEDS); do \
-	    signoff run $< -j 4 --only mutants --seed $$seed --out build/signoff/eco_mutants_$$seed > $(ECO_DIR)/logs/mutants_$$seed.log 2>&1; \
-	    grep -E '^(PASS|FAIL|ERROR) ' $(ECO_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
-	done
+# Every mutant of the draws that lies on a line that the patch adds, or in the logic of the two changed signals,
+# must be caught.
+ECO_CHANGED_SIGNALS := u_frame_input.token_seed_clear u_equalizer.beam_seeded
 
-.PHONY: eco-mutants
+eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json eco/changed_mutants.py
+	@failed=0; for seed in $(ECO_MUTANT_SEEDS); do \
+	    signoff run $< -j 4 --only mutants --seed $$seed --out build/signoff/eco_mutants_$$seed > $(ECO_DIR)/logs/mutants_$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(ECO_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
+	    test -s build/signoff/eco_mutants_$$seed/mutants/mutants.csv || { echo "seed $$seed: no mutant table"; failed=1; }; \
+	done; \
+	python3 eco/changed_mutants.py $(ECO_PATCH) --signals $(ECO_CHANGED_SIGNALS) \
+	    --tables $(foreach s,$(ECO_MUTANT_SEEDS),build/signoff/eco_mutants_$(s)/mutants/mutants.csv) || failed=1; \
+	exit $$failed
+
+# The check must fail on a table in which a mutant on a changed line survived, and name that mutant alone.
+eco-mutants-fails: eco/changed_mutants.py tests/cases/eco/changed_survivor.csv
+	@mkdir -p $(CASES_DIR)
+	@$(call expect_failure,$(CASES_DIR)/eco_mutants.log,^FAIL mutants/changed 1 of 2 ,\
+	    python3 eco/changed_mutants.py $(ECO_PATCH) --signals $(ECO_CHANGED_SIGNALS) --tables tests/cases/eco/changed_survivor.csv)
+
+.PHONY: eco-mutants eco-mutants-fails
