@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown, rows P11 to P20 from a second review of the measures that changed after it, whose reviewer also had the interface notes, rows T1 to T8 from the review of release 1.3's outline and clocks, whose reviewer had the requirements and the plan, and rows U1 to U11 from the review of release 1.4's spare cells, metal revision and slice output constraints, whose reviewer had the requirements and the plan. No requirement was eased.
+The plan was reviewed twice by reviewers who had only the requirements and the plan. Each row gives the failing case they showed, its severity, what we changed, and the test or run that covers it. Rows O1 to B5 are from the first review, rows R1 to R6 from the second, rows V1 to V8 from the review of the second freeze (latch arrays, window selector stage, area budget and the resized floorplan), rows E1 to E10 from the review of release 1.1's event count, whose reviewer had the requirements, the plan and the interface notes, rows P1 to P10 from the review of release 1.2's section on power, whose reviewer had the requirements, the plan and the baseline's power breakdown, rows P11 to P20 from a second review of the measures that changed after it, whose reviewer also had the interface notes, rows T1 to T8 from the review of release 1.3's outline and clocks, whose reviewer had the requirements and the plan, rows U1 to U11 from the review of release 1.4's spare cells, metal revision and slice output constraints, whose reviewer had the requirements and the plan, and rows W1 to W8 from the review of release 1.5's metal-only change, whose reviewer had the requirements, the plan and the interface notes. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +387,43 @@ The plan was reviewed twice by reviewers who had only the requirements and the p
      - low
      - The other 54 are the output ports, whose budget leaves them under 1 ns by design; the plan lists them.
      - this plan
+   * - W1
+     - The router redrew a jog of a clock trunk net on Metal4 that no edit touched, and moved two other nets. A moved jog shifts the clock at every sink below it, where flat setup keeps 0.012 ns, and the table of changed paths leaves the moved nets out.
+     - medium
+     - The ECO stage keeps every other net's wire aside and puts it back wherever the router redrew it and the layout stays clean: the trunk jog and ``reg_wdata[17]`` get their release 1.4 wires back, and no clock net changes. The two nets moved to make way (``reg_wdata[23]``, ``u_equalizer.s2_bank``) are judged with the whole top.
+     - ECO stage report (nets put back and moved), [frozen] clock tree, trunk check, flat timing and skew on the changed top, sign-off slack
+   * - W2
+     - Moving ``METAL`` bit 0 to 1 opens the address decode's arc through the read mux's gate that takes it, which the constant 0 had closed, and the table did not time it.
+     - low
+     - The ECO stage times every path through that gate before and after: 3.357 ns setup at slow and 0.386 ns hold at fast, unchanged.
+     - ECO stage's changed-path report, sign-off slack
+   * - W3
+     - Nine masks are made again, where a flip of the bit at its pair and new wires on Metal1 to Metal4 would need seven.
+     - low
+     - None. The router routes a changed net whole, and ``net5103`` and the bit's net already had wire on Metal4 and Metal5, so those layers change whatever the new wires take. A hand-drawn access at the pair would keep only Metal5 and Via4, and ``reg_wdata[23]`` must move for the tiehi's pin in any case. The plan states it.
+     - ``make eco-masks``
+   * - W4
+     - The plan said the banks see the same reads as in release 1.4, but a beat that issues after the clear, behind a restarting beat, no longer reads.
+     - low
+     - The plan now says the reads are the same or fewer and the write-backs the same, so the parity rule and hazard check hold.
+     - bench run ``restart`` (two restarts in a row, restarts behind beats in each stage), RTL assertions on the banks
+   * - W5
+     - An estimate written through the register port while its beam is not seeded is overwritten by that beam's next beat, which after a restart software cannot time.
+     - low
+     - The interface notes say so for every time a beam is not seeded: after a core reset, a start and, from release 1.5, a restart.
+     - bench run ``restart`` (an estimate of beam 1 written after a restart reads back as beat 20's sample; release 1.4's RTL returns the written value blended)
+   * - W6
+     - The XOR in place of the RTL's OR is argued from the two inputs never being high together, not proven, and sign-off's equivalence compares with the patched RTL's synthesis.
+     - low
+     - Our equivalence check proves the ECO's final netlist against the patched RTL itself, and sign-off's rtl check compares it with the patched RTL too. The same proof fails on release 1.4's routed top.
+     - ``make eco-equiv``, ``make eco-equiv-fails``, sign-off equiv and rtl of the ECO's configuration
+   * - W7
+     - The register map gave ``REVISION``'s value as 0 while the text says release 1.5 reads 1.
+     - low
+     - The map gives 1 for release 1.5 and 0 for release 1.4.
+     - revision bench (reads 1 after both resets and after writes to it, in both seeds)
+   * - W8
+     - The plan's row for a core reset said beats are dropped until the next ``frame_first``, but ``CTRL.ENABLE`` is reset too.
+     - low
+     - The row now says that beats are dropped until ``CTRL.ENABLE`` is set again, which is a start, and then until the next ``frame_first``.
+     - bench run ``restart`` (three core resets, each followed by a start)
