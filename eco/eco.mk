@@ -150,6 +150,7 @@ eco-equiv: $(ECO_FINAL).odb $(ECO_SRC)/design.json
 
 # The same proof must fail with release 1.4's routed top against the patched RTL.
 eco-equiv-fails: $(ECO_START).odb $(ECO_SRC)/design.json
+	@mkdir -p $(CASES_DIR)
 	@$(MAKE) --no-print-directory equiv-top TOP_NETLIST=$(ECO_START).v CHECK_RTL="$(ECO_RTL)" \
 	    CHECKS_DIR=$(CASES_DIR)/eco_equiv > $(CASES_DIR)/eco_equiv.log 2>&1; status=$$?; \
 	    grep -E 'Verdict|exit' $(CASES_DIR)/eco_equiv.log; \
