@@ -27,16 +27,16 @@ spc_top,synth_cells,9571
 spc_top,timed_endpoints,14869
 spc_top,wire_length_um,1.64535e+06
 spc_top_eco,bench_hop_cycles,1025
-spc_top_eco,cell_area_um2,314588
-spc_top_eco,core_area_um2,7.09086e+06
-spc_top_eco,die_area_um2,1.14583e+07
-spc_top_eco,excepted_endpoints,272
+spc_top_eco,cell_area_um2,326857
+spc_top_eco,core_area_um2,7.01994e+06
+spc_top_eco,die_area_um2,1.1387e+07
+spc_top_eco,excepted_endpoints,270
 spc_top_eco,exceptions,15
-spc_top_eco,hold_slack_ns,0.1004
+spc_top_eco,hold_slack_ns,0.053977
 spc_top_eco,max_delays_ns,7.8125
 spc_top_eco,period_ns,7.8125
-spc_top_eco,power_mw,179.374
+spc_top_eco,power_mw,133.13
 spc_top_eco,setup_slack_ns,0
-spc_top_eco,synth_cells,11553
-spc_top_eco,timed_endpoints,14783
-spc_top_eco,wire_length_um,1.79803e+06
+spc_top_eco,synth_cells,9750
+spc_top_eco,timed_endpoints,14869
+spc_top_eco,wire_length_um,1.64556e+06

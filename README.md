@@ -59,7 +59,7 @@ Release 1.4's figures come from its release run of commit 871a67a (`runs/release
 | `tb/` | the self-checking testbench, the slice's own bench, the event count's own bench, the scan flush and the four-state bench |
 | `constraints/` | SDC by level and mode, and the long-life grade script |
 | `flow/` | one script a stage for each level, with its settings |
-| `eco/` | the ECO stage's scripts (an edit on a routed top and its repair), kept for a later ECO |
+| `eco/` | release 1.5's ECO: the patch of RTL, model, case generator, cases and benches, the metal-only stage on release 1.4's routed top, and their make targets |
 | `scripts/` | our own checks on the layouts, the power breakdown, the timing comparison and the landing script |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -73,7 +73,7 @@ The test command is
 
     make ci
 
-which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants and the proof of its surviving mutant kind, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the spare check of both levels and on a faulty copy, both levels' GDS with their base-layer digests and the digest compare on a changed copy, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, in about 17 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and runs the whole sign-off of both configurations, our checks, the grade reports and the hand-off views; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about three hours). `make count-proof` proves that the count's unreset clear mutant gives the count's output in every cycle from reset with `scan_en` low (8 s), and `make count-proof-fails` shows the same proof failing on a mutant that the bench catches. `make check-spares-slice` and `make check-spares-top` report each level's spares and hold them to the plan, and `make base-layers` writes the digests of both levels' base layers, which `make base-layers-compare BASE=DIR` holds a later GDS to. Results go to `build/`, which is never committed.
+which runs the bench, coverage and mutants at both levels, the event count's own bench with one draw of its mutants and the proof of its surviving mutant kind, the benches beside the locked ones for release 1.2's surviving mutants, the flow of both levels at full size through detailed routing with its checks, the trunk check on both routed levels and on its faulty inputs, the spare check of both levels and on a faulty copy, both levels' GDS with their base-layer digests and the digest compare on a changed copy, the comparison of the flow's routed timing with sign-off's at both levels, the early sign-off, both levels' floorplan checks, equivalence and our own netlist checks, and for release 1.5's ECO the patched copy's bench, coverage and a mutant draw held to the changed units, the ECO stage through detailed routing on release 1.4's routed top, its equivalence with the patched RTL, its spares, base layers and changed masks, in about 25 minutes on 15 cores. `make` builds the databases and GDS of both levels and the slice's timing views. `make signoff` rebuilds every level and release 1.5's ECO on release 1.4's top, and runs the whole sign-off of the three configurations (`spc_slice`, `spc_top`, `spc_top_eco`), our checks on both tops, the grade reports and the hand-off views, which are release 1.5's; `make release` does the same under sign-off's release bars, against the figures that a recording run (`make signoff SIGNOFF_FLAGS=--record`) left in `runs/signoff.csv`. `make power-breakdown` tables each level's sign-off power by group, unit and kind of cell, and `make count-mutants` runs the event count's bench past 2^32 records and draws mutants in the count alone, three times (about three hours). `make count-proof` proves that the count's unreset clear mutant gives the count's output in every cycle from reset with `scan_en` low (8 s), and `make count-proof-fails` shows the same proof failing on a mutant that the bench catches. `make check-spares-slice` and `make check-spares-top` report each level's spares and hold them to the plan, and `make base-layers` writes the digests of both levels' base layers, which `make base-layers-compare BASE=DIR` holds a later GDS to. Results go to `build/`, which is never committed.
 
 ## Hand-off
 
