@@ -13,6 +13,7 @@ arguments = parser.parse_args()
 
 # Lines that the patch adds or changes in the RTL, by file and line number in the patched file
 changed = set()
+added = []
 path = None
 line = 0
 with open(arguments.patch) as stream:
@@ -25,6 +26,9 @@ with open(arguments.patch) as stream:
             line = int(re.match(r"@@ -\d+(?:,\d+)? \+(\d+)", text).group(1))
         elif path and text.startswith("+"):
             changed.add((path, line))
+            code = text[1:].strip().rstrip(";")
+            if code and not code.startswith("//"):
+                added.append(code)
             line += 1
         elif path and text.startswith(" "):
             line += 1
@@ -37,14 +41,16 @@ for table in arguments.tables:
     try:
         with open(table) as stream:
             for row in csv.DictReader(stream):
+                # A change without a file and line is placed by the source text that it quotes.
                 place = re.match(r"(?:.*/)?(rtl/[\w.]+):(\d+):", row["change"])
-                if not place:
-                    print(f"FAIL mutants/input {table}: no place in '{row['change']}'")
-                    sys.exit(1)
-                key = (place.group(1), int(place.group(2)))
+                if place:
+                    on_line = (place.group(1), int(place.group(2))) in changed
+                else:
+                    quoted = re.findall(r"'([^']*(?:'[bdh][^']*)?)'", row["change"])
+                    on_line = any(len(text) >= 4 and (text in code or code in text) for text in quoted for code in added)
                 logic = any(f"logic of {signal}" in row["change"] or f" {signal} " in row["change"]
                             for signal in arguments.signals)
-                if key in changed or logic:
+                if on_line or logic:
                     rows.append((table, row["number"], row["verdict"], row["run"], row["change"]))
     except (OSError, KeyError) as error:
         print(f"FAIL mutants/input {table} can't be read: {error}")

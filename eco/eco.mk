@@ -222,6 +222,40 @@ eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json eco/changed_mutants.
 	    --tables $(foreach s,$(ECO_MUTANT_SEEDS),build/signoff/eco_mutants_$(s)/mutants/mutants.csv) || failed=1; \
 	exit $$failed
 
+# MUTANTS ON THE CHANGED LINES
+# The draws seldom land on the lines that the patch adds, so each of these lines, and the clear that they feed, is
+# mutated by hand (tests/cases/eco/line_*.patch on the patched copy). The top's bench is built on the clean copy
+# and on each mutant, and its restart run must pass on the first and fail on every mutant.
+ECO_LINE_MUTANTS := $(sort $(wildcard tests/cases/eco/line_*.patch))
+ECO_LINE_DIR := $(ECO_DIR)/line_mutants
+ECO_BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --no-assert
+
+# $(call eco_bench_run,FOLDER,RTL_ROOT): the restart run's last BENCH line in FOLDER/verdict
+define eco_bench_run
+	mkdir -p $(1); \
+	$(SIM_CMD) verilate $(ECO_BENCH_FLAGS) --top-module spc_tb --Mdir $(1)/build -o bench $(ECO_SRC)/tb/spc_tb.sv \
+	    $(INTENT_MODELS) $(addprefix $(2)/,$(SLICE_RTL)) > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; \
+	$(1)/build/bench +test=restart +cases=$(ECO_SRC)/tests/cases/ +period_ns=7.8125 > $(1)/restart.log 2>&1; \
+	grep -E '^BENCH (PASS|FAIL)' $(1)/restart.log | tail -n 1 > $(1)/verdict
+endef
+
+eco-line-mutants: $(ECO_SRC)/design.json $(ECO_LINE_MUTANTS)
+	@rm -rf $(ECO_LINE_DIR)
+	@$(call eco_bench_run,$(ECO_LINE_DIR)/clean,$(ECO_SRC)); \
+	    echo "clean: $$(cat $(ECO_LINE_DIR)/clean/verdict)"; \
+	    grep -q '^BENCH PASS' $(ECO_LINE_DIR)/clean/verdict || { echo "eco-line-mutants: the restart run fails on the clean copy"; exit 1; }
+	@survivors=0; for case in $(ECO_LINE_MUTANTS); do \
+	    name=$$(basename $$case .patch); folder=$(ECO_LINE_DIR)/$$name; \
+	    mkdir -p $$folder/src && cp -r $(ECO_SRC)/rtl $$folder/src/ && patch -s -d $$folder/src -p1 < $$case || exit 1; \
+	    $(call eco_bench_run,$$folder/run,$$folder/src); \
+	    echo "$$name: $$(grep -m 1 '^ERROR' $$folder/run/restart.log) $$(cat $$folder/run/verdict)"; \
+	    grep -q '^BENCH FAIL' $$folder/run/verdict || survivors=$$((survivors + 1)); \
+	done; \
+	if [ $$survivors -eq 0 ]; then echo "eco-line-mutants: the restart run caught every mutant of the changed lines"; \
+	else echo "eco-line-mutants: $$survivors mutants of the changed lines survived"; exit 1; fi
+
+.PHONY: eco-line-mutants
+
 # The check must fail on a table in which a mutant on a changed line survived, and name that mutant alone.
 eco-mutants-fails: eco/changed_mutants.py tests/cases/eco/changed_survivor.csv
 	@mkdir -p $(CASES_DIR)

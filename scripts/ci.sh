@@ -96,6 +96,7 @@ step eco_equiv_fails make eco-equiv-fails
 step eco_spares make eco-spares
 step eco_spares_fails make eco-spares-fails
 step eco_mutants_fails make eco-mutants-fails
+step eco_line_mutants make eco-line-mutants
 # The trunk rule on both routed levels, and the trunk check and the route stage's widening on faulty inputs.
 step trunk_check make trunk-check TOP_FINAL_DEF=build/spc_top/9_route.def
 step trunk_check_fails make trunk-check-fails trunk-widen-fails
