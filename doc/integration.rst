@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.4, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.4 keeps release 1.3's outline, ports and pins, and adds spare cells and the ``REVISION`` register (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.5, the ECO's top beside release 1.4's slice, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.5 keeps release 1.4's outline, ports, pins, cells and clock tree, and changes the function at a restart and ``REVISION`` (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -226,7 +226,7 @@ TopMetal2 is the kit's top metal, so the chip's grid joins the straps in TopMeta
      - 0.116%
      - 2% (1% a level)
 
-The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.347 of the grade's limit (60% of the technology LEF's), on Metal1 at the top (0.205 on Metal1 in the slice; 0.403 in release 1.3's slice).
+The block uses under a tenth of the 2% static drop that the specification allows a rail. These come from the ir check of each level's full sign-off run, summed by ``make ir-sum``. The worst grid current density is 0.299 of the grade's limit (60% of the technology LEF's), on Metal1 at the top, and 0.195 on Metal1 in the slice. Release 1.4's record gave 0.347 and 0.205, and release 1.3's 0.403 in the slice, read on cells' pin fingers where the current runs in the rail; the check now takes the rail's width there (release 1.3's slice 0.238 so).
 
 Resets
 ------
@@ -288,7 +288,7 @@ The chain lengths are those of the flow's scan reports of both levels in the rel
 Views
 -----
 
-``make views`` writes release 1.4's views to ``build/views/spc_top`` and ``build/views/spc_slice``. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make signoff`` writes release 1.5's views to ``build/views/spc_top`` and ``build/views/spc_slice`` (``make eco-views``), and ``make views`` alone writes release 1.4's. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1

@@ -1025,3 +1025,8 @@ The ECO has its own configuration, ``signoff/spc_top_eco.toml``, with the top's 
 - the base-layer digests of the changed top's GDS with the slices merged, and of the slice's, equal release 1.4's record (``runs/base-layers-1.4``),
 - every layer of both tops' GDS is digested, and the layers that differ must lie among Metal1 to Metal5 and Via1 to Via4. They are listed as the masks to be made again,
 - the spare check names the two spares taken, with their pins, and holds every other spare to the plan as before.
+
+Release 1.5's results
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's run (record of release 1.5) gave SIGNOFF PASS for the slice, release 1.4's top and the ECO's top under the release bars, with nothing open, and every check of ours passed on the same databases. Release 1.4's databases came out with the routed DEFs and base-layer digests of release 1.4's record. The ECO added, removed, resized and moved no cell and rerouted 13 nets, took two spares of group 23, and changed nine masks, Metal1 to Metal5 and Via1 to Via4. Its top keeps release 1.4's figures: flat setup 0.012 ns past the borrowing latches, flat skew 0.554 ns at slow, clock pin slew 0.405 ns and 133.13 mW at the workload. Top hold at fast rose from 0.050 to 0.054 ns on a scan link under the revision bit's routed net.

@@ -119,3 +119,9 @@ spares-04,spc_slice,GDS,0.179,0.000,0.086,0,0,546500,output budgets as numbers a
 spares-05,spc_top,GDS,0.354,0.000,0.063,0,0,,REVISION's 16 tie cells kept and fixed side by side; T's derived width grew one site to 1042.08 um; T now keeps 1041.60 um (0.601)
 spares-06,both,GDS,0.012,0.000,0.049,0,0,,spare flop sg13g2_sdfrbpq_1 with scan pins tied; reach 118.41 um (slice) and 119.13 um (top) of 150; placed utilization 0.681 and T 0.690; global route 0 edges short of tracks; equivalence and scan flush pass at both levels
 release-1.4,both,GDS,0.000,0.000,0.050,0,0,326857,make release from a clean clone of 871a67a with the lock compared (LOCK PASS): spc_slice and spc_top SIGNOFF PASS under the release bars; every own check passed (exit 0); spares 33 groups a slice and 67 at the top within 118.41 and 119.13 um of every cell; T 0.601 at the floorplan and 0.690 placed; slice 0.681 placed; slice 29.51 mW and 44100 nJ; top with the slices 133.13 mW and 198946 nJ; flat skew 0.554 ns; clock pin slew 0.405 ns; trunk check PASS (67 and 143 nets); 43 minutes
+eco-01,spc_top,ECO route,0.000,0.000,0.054,0,0,326857,release 1.5 edits on release 1.4's routed top (group 23 XOR and AOI; METAL bit 0 on its tiehi); 11 nets routed from scratch; frozen 15 nets rerouted including a clock trunk jog 750 um from any edit; sign-off without the function group passed every check it ran
+eco-02,spc_top,ECO route,-1.135,-7.968,-0.066,0,90171,326857,session routing layers Metal2-Metal3: every wire above Metal3 counted as a fault; dropped
+eco-03,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,touched nets held to Metal2-Metal3: 17 nets rerouted; Metal4 Metal5 Via3 Via4 still change with the old wires; dropped
+eco-04,spc_top,ECO route,0.000,0.000,0.054,0,0,326857,redrawn nets put back where the check stays clean (trunk jog and reg_wdata[17]); 13 nets changed; no clock net changes
+eco-05,spc_top,ECO route,0.000,0.000,0.054,0,0,326857,eco-04 with the read mux gate in the changed-path report; same DEF; recording sign-off of spc_top_eco SIGNOFF PASS with 13 nets rerouted
+release-1.5,both,GDS,0.000,0.000,0.054,0,0,326857,make release from a clean clone of ae726a2 with the lock compared (LOCK PASS): spc_slice spc_top and spc_top_eco SIGNOFF PASS under the release bars; every own check passed (exit 0); release 1.4's DEFs and base layers as recorded; ECO 0 cells added removed resized or moved and 13 nets rerouted; 9 masks changed; flat skew 0.554 ns; clock pin slew 0.405 ns; 133.13 mW; 77 minutes

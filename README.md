@@ -8,46 +8,47 @@ Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic
 
 ## Status
 
-Release 1.4 is commit 871a67a, the signed-off release. It puts spare cells and a metal revision register into the base layers of both levels, so that a fault found after the chip's tape-out can be fixed in the metal and via layers alone and software can tell a fixed chip from one without. The function at the ports, release 1.3's outline (the L, T's width of 1,041.60 um, the slice's outline) and every pin are unchanged. The plan's section on release 1.4 derives the spares, and `runs/spares-1.4.rst` records the runs that placed them. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for both levels under the release bars, and every one of our checks passed. Its record is `runs/release-1.4.rst`, with the base-layer digests that a later metal-only change is held to.
+Release 1.5 is commit ae726a2, the signed-off release: metal revision 1 of release 1.4, on release 1.4's base layers. A restart after a framing error now clears every beam's seeded flag, as a start does, so each beam's next complete frame seeds its noise estimates again, and `REVISION` reads 1 (interface notes). Release 1.4's base layers had gone to the chip's tape-out, so the change is an ECO in the metal and via layers alone: `eco/metal.tcl` rewires two spare cells of group 23 and one gate input on release 1.4's routed top as make rebuilds it, and `eco/restart.patch` carries the change of RTL, model, case generator, cases and benches, which make applies to a copy of the sources. The plan's section on release 1.5 maps the change onto release 1.4's gates, and `runs/eco-1.5.rst` records the ECO's runs. `make release`, run on a clean checkout in which the lock check compared the locked files, with an empty build folder, gave SIGNOFF PASS for all three configurations under the release bars, and every one of our checks passed. Its record is `runs/release-1.5.rst`.
 
-- `spc_slice`: **SIGNOFF PASS**, 29.51 mW and 44,100 nJ at the workload against goals of 32.8 mW and 49,020 nJ.
-- `spc_top`: **SIGNOFF PASS**, 133.13 mW and 198,946 nJ with the slices against goals of 152.5 mW and 227,840 nJ.
-- Spares: 33 groups in each slice and 67 at the top, each of 13 spares (inverters, NAND, NOR, XOR, AOI, OAI, a mux, a buffer, a scan flop and a tie-high) with every input on the group's tie cell and every output open. Every cell lies within 118.41 um (slice) and 119.13 um (top) of a group, against the plan's reach of 150 um. They take 1.1% of the slice's cell area and 4.0% of the top's, and leak about 0.45 uW at the typical corner in all (`make check-spares-slice`, `make check-spares-top`).
-- `REVISION` at 0x00B reads the metal revision, 0 in release 1.4. Each of its 8 bits is driven by one of a pair of tie cells placed side by side, so that a change of Metal1, Via1 and Metal2 at the pair flips it (interface notes).
-- `make base-layers` digests every layer below Metal1 of both levels' GDS, the top's with the slices in it. The top's GDS now holds each cell once: before, the merge had added the shapes of most kit and memory cells two or three times over, with the same geometry.
-- The slice's output budgets are given as numbers against the registers' mean clock arrival, so the layout tool and sign-off time them alike: `make timing-compare-slice` now passes (setup within 0.001 ns, hold within 0.001 ns), and nothing stands open in `signoff/pending`.
-- Every own check passes: utilization (slice 0.681 and T 0.690 after placement, against bounds that take the spares' share, 0.689 and 0.696), the trunk rule (67 slice and 143 top trunk nets), flat timing, flat skew (0.554 ns at slow), clock pin slew (0.405 ns), summed IR drop, current density, TopMetal2 spacing, the L's area (6.790 mm2), the notch left free, the scan flush through all 8 chains, the four-state check, the equivalence of both levels' final netlists, the spare check and the benches beside the locked ones, the new one for `REVISION` among them.
-- Weaknesses that we know of: flat setup keeps only 0.012 ns past the borrowing latches at slow (0.094 ns in release 1.3); a metal fix that needs more delay than its path's slack cannot be made in the accumulator loops, the window and sum registers or the ingress pin registers (plan, section on release 1.4); scan does not test the latch arrays' read and write selection; sign-off's equivalence of the slice rests on random cycles for 196 of its compare points; six of release 1.2's mutants survive the locked benches and are caught only by the benches beside them.
+- `spc_slice`: **SIGNOFF PASS**, release 1.4's slice, unchanged in every layer.
+- `spc_top`: **SIGNOFF PASS**, release 1.4's top, which make still builds exactly (routed DEF SHA-256 as in release 1.4's record) and whose GDS gives release 1.4's base-layer digests.
+- `spc_top_eco`: **SIGNOFF PASS**, release 1.5's top. Its [frozen] table holds ports, pins, pin order, outline, placement, clock tree, base layers and the top metals to release 1.4's routed top: 0 cells added, removed, resized or moved, 13 nets rerouted against the bound of 17 set from the plan. Equivalence with the patched RTL is proved, by sign-off and by our own check.
+- Spares taken: `spare_23_xor2_1_0` and `spare_23_a21oi_1_0`, 17 to 56 um from the gates they join. Every other spare is as in release 1.4 (`make eco-spares`).
+- Masks made again: Metal1 to Metal5 and Via1 to Via4. Every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 equal release 1.4's, and the base-layer digests of the changed top (slices merged) and of the slice equal release 1.4's record (`runs/base-layers-1.4`, `make eco-base-layers eco-masks`).
+- The patched bench passes, with a new run `restart` that fails on release 1.4's RTL. Every mutant of three draws held to the changed units that lies in the changed logic is caught, and so are seven mutants of the changed lines made by hand (`make eco-mutants`, `make eco-line-mutants`).
+- Every own check passes on both tops: flat timing (0.012 ns past the borrowing latches at slow, hold 0.090 ns and 0.054 ns), flat skew (0.554 ns), clock pin slew (0.405 ns), summed IR drop (0.132% and 0.116%), current density (0.299 of the limit), TopMetal2 spacing, the trunk rule (143 top nets, untouched), the L's area (6.790 mm2), the notch left free, the scan flush through all 8 chains, the four-state check on the patched RTL, the spare check and the benches beside the locked ones on the patched copy (the revision bench reads 1). The changed paths keep 1.153 ns of setup at slow and 0.347 ns of hold at fast on the flow's extraction.
+- Weaknesses that we know of: flat setup keeps only 0.012 ns past the borrowing latches at slow; the equalizer's beat-31 read bypass and its hazard stall no longer change any output in release 1.5, since only a restarting beat can follow its own beam's beat 31 or its own word that closely and it is taken as unseeded, so their mutants survive the held draws and no test can catch them, and one of the three held draws falls under sign-off's mutant bar (24 of 30) on those and on other survivors outside the changed logic, listed in the release record; a metal fix that needs more delay than its path's slack cannot be made in the accumulator loops, the window and sum registers or the ingress pin registers; scan does not test the latch arrays' read and write selection; sign-off's equivalence of the slice rests on random cycles for 196 of its compare points; six of release 1.2's mutants survive the locked benches and are caught only by the benches beside them.
 
-Earlier releases are built from their own commits: release 1.0 from aeec81f, release 1.1 from eb3f781, release 1.2 from f41c69b, release 1.2.1 from 1ba71ea and release 1.3 from b396e74. `make` on a clean checkout of such a commit rebuilds that release's databases, and `make signoff` its sign-off; its `make release` compared the locked files of its day. Release 1.3 is rebuilt with `git checkout b396e74`, `build` linked to an empty folder and `make signoff`, signed off in `runs/release-1.3.rst`; it has no spares and no `REVISION` register, and the same outline and pins.
+Release 1.4 is commit 871a67a, and main still builds it: `make` on a clean checkout builds release 1.4's databases of both levels, and `make signoff` signs them off beside release 1.5's ECO, which it builds on them. Release 1.4's own record is `runs/release-1.4.rst`. Earlier releases are built from their own commits: release 1.0 from aeec81f, release 1.1 from eb3f781, release 1.2 from f41c69b, release 1.2.1 from 1ba71ea and release 1.3 from b396e74. `make` on a clean checkout of such a commit rebuilds that release's databases, and `make signoff` its sign-off; its `make release` compared the locked files of its day.
 
 ## Targets and results
 
-Release 1.4's figures come from its release run of commit 871a67a (`runs/release-1.4.rst`); release 1.3's from its own (`runs/release-1.3.rst`).
+Release 1.5's figures come from its release run of commit ae726a2 (`runs/release-1.5.rst`), in which release 1.4's databases were rebuilt and signed off beside it; release 1.4's from its own release run of commit 871a67a (`runs/release-1.4.rst`). Current density is given for both by the corrected check (`runs/current-density-1.4.rst`).
 
-| target | specification | release 1.3 | release 1.4 |
+| target | specification | release 1.4 | release 1.5 |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack at either level; flop-to-flop worst +0.094 ns flat, the latch arrays borrowing at most 2 ns | no negative slack at either level; +0.012 ns flat past the borrowing latches |
-| hold at every corner | 50 ps uncertainty | slice +0.195, +0.156, +0.087; top +0.105, +0.131, +0.056; flat +0.048 slow, +0.035 fast | slice +0.172, +0.124, +0.073; top +0.111, +0.104, +0.050; flat +0.090 slow, +0.049 fast |
+| core clock at slow, 1.08 V, 125 C, derate 1.05 x 1.07 | 7.8125 ns | no negative slack at either level; +0.012 ns flat past the borrowing latches | the same; the changed paths keep 1.153 ns at slow |
+| hold at every corner | 50 ps uncertainty | slice +0.172, +0.124, +0.073; top +0.111, +0.104, +0.050; flat +0.090 slow, +0.049 fast | slice the same; top +0.111, +0.112, +0.054; flat +0.090 slow, +0.054 fast |
 | throughput | at most 1,152 cycles a hop | 1,025 (bench workload) | the same |
-| skew over every core-clock sink | 0.7 ns | 0.528 ns at slow, 0.330 typical, 0.238 fast (flat) | 0.554 ns at slow, 0.311 typical, 0.196 fast (flat, 20,039 sinks) |
-| clock pin transition, both modes, every corner | 0.5 ns | 0.325 ns worst over 29,252 pins | 0.405 ns worst over 30,652 pins |
+| skew over every core-clock sink | 0.7 ns | 0.554 ns at slow, 0.311 typical, 0.196 fast (flat, 20,039 sinks) | the same |
+| clock pin transition, both modes, every corner | 0.5 ns | 0.405 ns worst over 30,652 pins | the same |
 | data transition, capacitance at 80% | 1.0 ns, 80% of Liberty | met at every corner (sign-off electrical) | the same |
-| static IR drop, slice plus top | 2% a rail | VDD 0.123%, VSS 0.104% | VDD 0.132%, VSS 0.116% |
-| grid current density | 60% of the LEF's limit | at most 0.403 (slice Metal1), 0.369 at the top | at most 0.347 (top Metal1), 0.205 in the slice |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | the same |
-| clock trunks | Metal4 and Metal5, double width and spacing | met on 36 slice and 188 top trunk nets (820 and 845 shapes) | met on 67 slice and 143 top trunk nets (781 and 786 shapes) |
-| utilization | 62% slice, 60% top | slice 62% at the floorplan, 67.5% after placement; T 60.0% and 67.6% | the function's cells as before (T 60.1% at the floorplan); after placement with the spares slice 68.1%, T 69.0% |
+| static IR drop, slice plus top | 2% a rail | VDD 0.132%, VSS 0.116% | the same |
+| grid current density | 60% of the LEF's limit | at most 0.299 (top Metal1), 0.195 in the slice (the release's own record read 0.347 and 0.205 on pin fingers) | the same |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 line over 5 um wide | the same, TopMetal2 unchanged |
+| clock trunks | Metal4 and Metal5, double width and spacing | met on 67 slice and 143 top trunk nets (781 and 786 shapes) | the same; no clock net changed |
+| utilization | 62% slice, 60% top | T 60.1% at the floorplan; after placement slice 68.1%, T 69.0% | the same cells in the same places |
 | channels between slices | at most 40 um | 37.80 um | the same |
 | die plan | 7 mm2 | L of 6.790 mm2 (4,291.20 x 2,653.56 um), notch 2,576.64 x 1,784.16 um, 236 pins | the same outline and pins |
-| cells | about 121,000 | 4 x 28,823 + 9,555 = 124,847 at synthesis | 4 x 28,823 + 9,571 = 124,863 at synthesis; spares 4 x 462 + 938 placed |
-| power at the workload, typical corner | release 1.2: slice 32.8 mW, top with slices 152.5 mW | slice 29.16 mW, top 132.04 mW | slice 29.51 mW, top 133.13 mW |
-| workload energy | release 1.2: 49,020 nJ and 227,840 nJ | 43,570 nJ and 197,315 nJ | 44,100 nJ and 198,946 nJ |
-| flow's timing against sign-off's, 50 worst endpoints | within 0.05 ns (own) | top within 0.017 ns; slice 4 output port hold pairs 0.060 ns apart (open) | slice within 0.001 ns, top within 0.014 ns |
-| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | the same (release run) |
-| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 96.6% and 96.6% | the same |
-| equivalence of the last netlists | proved | both levels' final netlists proved | the same |
-| scan | 8 chains, flushed | slice chains 268 to 269, top chains 1,358 to 1,365 | slice the same, top chains 1,359 to 1,363, all flushed; spares out of the chains |
+| cells | about 121,000 | 4 x 28,823 + 9,571 = 124,863 at synthesis; spares 4 x 462 + 938 placed | the same cells; 2 spares of the top carry logic |
+| power at the workload, typical corner | release 1.2: slice 32.8 mW, top with slices 152.5 mW | slice 29.51 mW, top 133.13 mW | the same |
+| workload energy | release 1.2: 49,020 nJ and 227,840 nJ | 44,100 nJ and 198,946 nJ | 44,100 nJ and 198,947 nJ |
+| flow's timing against sign-off's, 50 worst endpoints | within 0.05 ns (own) | slice within 0.001 ns, top within 0.014 ns | compared on release 1.4's databases only |
+| mutants caught | 85% and 70% | top 29/30 and 19/20, slice 28/30 and 17/20 | the patched top 29/30 and 19/20; every mutant of the held draws in the changed logic caught |
+| coverage | 90% of lines and branches | top 99.7% and 99.3%, slice 96.6% and 96.6% | patched top 99.7% and 99.3% |
+| equivalence of the last netlists | proved | both levels' final netlists proved | the ECO's final netlist proved against the patched RTL |
+| scan | 8 chains, flushed | slice chains 268 to 269, top chains 1,359 to 1,363, all flushed | the same chains, flushed on the ECO's netlist |
+| metal-only change | base layers kept | - | 0 cells added, removed, resized or moved; 13 nets rerouted (bound 17); base-layer digests equal release 1.4's; 9 masks changed (Metal1 to Metal5, Via1 to Via4) |
 
 ## Layout of the repository
 
@@ -77,11 +78,11 @@ which runs the bench, coverage and mutants at both levels, the event count's own
 
 ## Hand-off
 
-The views and reports for chip integration are built from the routed databases that the flow leaves (`make top-gds`, or `make signoff`), and never rebuild them. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.4's databases.
+The views and reports for chip integration are built from the routed databases that the flow leaves, and never rebuild them. They are release 1.5's: `make signoff` builds them with `make eco-views` from the ECO's routed top beside the unchanged slice, and writes the grade reports of both into `build/reports` (release 1.4's into `build/reports/release-1.4`). `make views` alone builds release 1.4's. The integration notes (`doc/integration.rst`) say what the views hold and give the figures of release 1.5's databases.
 
 | target | builds | result |
 |---|---|---|
-| `make views` | the views in `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | notch free in the top's GDS and LEF |
+| `make eco-views`, `make views` | release 1.5's or release 1.4's views in `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | notch free in the top's GDS and LEF |
 | `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 67 slice and 143 top trunk nets, all within the rule; worst current density 0.205 and 0.347 of the grade's limit |
 | `make integration-figures` | outline, notch, pins, supply pins and clock latencies of both levels, for the integration notes | under 1 s after `make views` |
 | `make pin-compare OLD_LEF=FILE OLD_SLICE_LEF=FILE` | every pin of an earlier release's top and slice LEFs against this one's: edge, layers, direction, order along the edge, and the pins that moved; a slice pin must also keep its shapes exactly, supply straps included | release 1.4 against release 1.3: top 234 signal pins, slice 153 signal and 2 supply pins, none moved |
