@@ -83,7 +83,7 @@ The views and reports for chip integration are built from the routed databases t
 | target | builds | result |
 |---|---|---|
 | `make eco-views`, `make views` | release 1.5's or release 1.4's views in `build/views/LEVEL/`: DEF, database, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists with and without supply pins, the SDC of each mode, and the notch check | notch free in the top's GDS and LEF |
-| `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 67 slice and 143 top trunk nets, all within the rule; worst current density 0.205 and 0.347 of the grade's limit |
+| `make grade-reports` | `build/reports/trunk_LEVEL.rpt` and `current_density_LEVEL.rpt`, one line a trunk net or grid layer | 67 slice and 143 top trunk nets, all within the rule; worst current density 0.195 (slice) and 0.299 (top) of the grade's limit, release 1.5 |
 | `make integration-figures` | outline, notch, pins, supply pins and clock latencies of both levels, for the integration notes | under 1 s after `make views` |
 | `make pin-compare OLD_LEF=FILE OLD_SLICE_LEF=FILE` | every pin of an earlier release's top and slice LEFs against this one's: edge, layers, direction, order along the edge, and the pins that moved; a slice pin must also keep its shapes exactly, supply straps included | release 1.4 against release 1.3: top 234 signal pins, slice 153 signal and 2 supply pins, none moved |
 | `make notch-free-fails`, `trunk-check-fails`, `trunk-widen-fails`, `current-density-fails`, `pin-compare-fails` | each check, and the route stage's trunk widening, on a faulty input from `tests/cases/layout/`, which must fail | each fails as expected |
