@@ -2,7 +2,7 @@
 
 Peipus-SPC is the edge-enhanced spectrogram correlator of a towed-array acoustic monitoring processor. Sixteen beams of 128-bin log-power frames arrive on a 64-bit stream. The block equalizes each bin against a decaying noise estimate, correlates the frames of every beam against sixteen sweep kernels over 64 hops, and reports detections as 64-bit event records. It is built on IHP SG13G2 at 128 MHz as four hardened `spc_slice` partitions and the `spc_top` around them, with 20 SRAMs, closed to a long-life grade.
 
-![Routed top of release 1.4: four slices and T in the L, the notch at the north-east](doc/layout_top.png)
+![Routed top of release 1.5 (release 1.4 with metal revision 1): four slices and T in the L, the notch at the north-east](doc/layout_top.png)
 
 ![Routed slice of release 1.4: banks along the north and south edges, the logic band between them](doc/layout_slice.png)
 
