@@ -151,11 +151,9 @@ eco-equiv: $(ECO_FINAL).odb $(ECO_SRC)/design.json
 # The same proof must fail with release 1.4's routed top against the patched RTL.
 eco-equiv-fails: $(ECO_START).odb $(ECO_SRC)/design.json
 	@mkdir -p $(CASES_DIR)
-	@$(MAKE) --no-print-directory equiv-top TOP_NETLIST=$(ECO_START).v CHECK_RTL="$(ECO_RTL)" \
-	    CHECKS_DIR=$(CASES_DIR)/eco_equiv > $(CASES_DIR)/eco_equiv.log 2>&1; status=$$?; \
-	    grep -E 'Verdict|exit' $(CASES_DIR)/eco_equiv.log; \
-	    if [ $$status -ne 0 ] && grep -q 'NOT-EQUIVALENT' $(CASES_DIR)/eco_equiv.log; then echo "failed on release 1.4's top, as expected"; \
-	    else echo "did not fail on release 1.4's top"; exit 1; fi
+	@$(call expect_failure,$(CASES_DIR)/eco_equiv.log,NOT-EQUIVALENT,\
+	    $(MAKE) --no-print-directory equiv-top TOP_NETLIST=$(ECO_START).v CHECK_RTL="$(ECO_RTL)" CHECKS_DIR=$(CASES_DIR)/eco_equiv); \
+	    grep -E 'Verdict|exit' $(CASES_DIR)/eco_equiv.log
 
 eco-scan: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory scan-top TOP_NETLIST=$(ECO_FINAL).v CHECKS_DIR=$(ECO_CHECKS)
@@ -228,7 +226,7 @@ eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json eco/changed_mutants.
 # and on each mutant, and its restart run must pass on the first and fail on every mutant.
 ECO_LINE_MUTANTS := $(sort $(wildcard tests/cases/eco/line_*.patch))
 ECO_LINE_DIR := $(ECO_DIR)/line_mutants
-ECO_BENCH_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --no-assert
+ECO_BENCH_FLAGS = $(INTENT_FLAGS) --no-assert
 
 # $(call eco_bench_run,FOLDER,RTL_ROOT): the restart run's last BENCH line in FOLDER/verdict
 define eco_bench_run
