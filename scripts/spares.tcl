@@ -399,9 +399,10 @@ foreach port [$block getBTerms] {
 # A taken spare is logic and may read a flop's output that also feeds the next flop of a chain.
 foreach group $groups {
     foreach inst [dict get $group_cells $group] {
-        if {[$inst getName] in $taken} continue
+        set logic [expr {[$inst getName] in $taken}]
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            if {$logic && [$iterm isInputSignal]} continue
             set net [$iterm getNet]
             if {$net ne "NULL" && [dict exists $scan_nets $net]} {
                 fault scan [pin_name $iterm] "is on [display [$net getName]] with [dict get $scan_nets $net]"
