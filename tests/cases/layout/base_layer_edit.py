@@ -2,6 +2,7 @@ import re
 import sys
 
 import klayout.db as db
+from layer_square import free_square
 
 # Two copies of a level's GDS. The unchanged one has its instance arrays written as single instances, and time
 # stamps, so that only its bytes differ. The edited one has a 1 um Activ square added to the top cell at the
@@ -34,19 +35,7 @@ layout.read(source)
 top = layout.top_cell()
 activ = layout.layer(*activ_source[0])
 neighbours = [layer for layer in layout.layer_indexes() if layout.get_info(layer).layer in neighbour_numbers]
-extent = top.dbbox()
-square = None
-y = extent.bottom + 10
-while square is None and y < extent.top - 10:
-    x = extent.left + 10
-    while x < extent.right - 10:
-        candidate = db.DBox(x, y, x + 1, y + 1)
-        search = candidate.enlarged(1, 1).to_itype(layout.dbu)
-        if all(top.begin_shapes_rec_touching(layer, search).at_end() for layer in neighbours):
-            square = candidate
-            break
-        x += 10
-    y += 10
+square = free_square(layout, top, neighbours)
 if square is None:
     sys.exit(f"{source}: no free place for the Activ square in {top.name}")
 top.shapes(activ).insert(square)
