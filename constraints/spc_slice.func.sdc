@@ -56,7 +56,7 @@ set_output_delay -clock clk_core -max [expr {6.25 - $setup_mean}] $return
 set_output_delay -clock clk_core -min [expr {0.0 - $hold_mean}] $return
 
 # Reset
-# rst_n comes from the top's reset synchronizer and reaches some 4,800 flops here, so the slice keeps 4.6875 ns
+# rst_n comes from the top's reset synchronizer and reaches some 2,100 flops here, so the slice keeps 4.6875 ns
 # (60%) for its reset tree and the top 3.125 ns for the run to the pin.
 set_input_delay {*}$core -max 3.125 [get_ports rst_n]
 set_input_delay {*}$core -min 0.1 [get_ports rst_n]

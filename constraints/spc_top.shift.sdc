@@ -55,7 +55,7 @@ set_output_delay {*}$ctrl -max 10.0 $ctrl_out
 set_output_delay {*}$ctrl -min 0.0 $ctrl_out
 
 # REGISTER PORT CROSSING
-# While shifting, the crossing's D paths are closed by scan_en, and the chains cross from clk_ctrl to clk_core only
+# While shifting, the crossing's D paths are closed by scan_en, and the chains cross from clk_core to clk_ctrl only
 # through the lockup latches, which stay timed. Hold between the domains' flops is therefore not checked; setup
 # keeps the bound of the shared 50 ns period.
 set ctrl_flops [all_registers -clock clk_ctrl -edge_triggered]

@@ -6,7 +6,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 weigh_period_over_area $::env(AREA_PER_PERIOD)
 
 # EARLY BANK CLOCK
-# The banks' clock pins will be taken from higher in the tree, 0.3 ns ahead of the registers' mean. Until the
+# The banks' clock pins will be taken from higher in the tree, 0.2 ns ahead of the registers' mean. Until the
 # tree is built that lead stands here as a pin latency, which only the flow reads.
 set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *] \
     -filter "name == A_CLK"]
