@@ -243,13 +243,13 @@ Both resets are active low, assert asynchronously and are released through a two
      - 4 ``clk_ctrl`` periods (125 ns), both clocks running
      - the core domain, the slices and every FIFO
    * - ``rst_ctrl_n``
-     - 2 ``clk_ctrl`` periods (62.5 ns)
+     - 20 ``clk_ctrl`` periods (625 ns), both clocks running
      - the register port
    * - both
      - the longer of the two
      - the whole block, to its power-up state
 
-The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. ``frame_ready`` and ``event_valid`` stay low until two cycles after the core reset is released. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
+The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
 
 Register port
 -------------

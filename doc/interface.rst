@@ -123,14 +123,14 @@ Top ports
 Frame stream
 ~~~~~~~~~~~~
 
-A hop is one frame of each of the 16 beams, beam 0 first, 32 beats a beam. Beat i of a frame carries bins 4i to 4i+3, bin 4i in bits 15:0. ``frame_first`` is high on beat 0 of beam 0 and low on every other beat. The beamformer may leave any gap between beats, and may hold ``frame_valid`` while ``frame_ready`` is low. ``frame_ready`` is low while the core domain is in reset and for the two cycles after, and otherwise falls only under backpressure.
+A hop is one frame of each of the 16 beams, beam 0 first, 32 beats a beam. Beat i of a frame carries bins 4i to 4i+3, bin 4i in bits 15:0. ``frame_first`` is high on beat 0 of beam 0 and low on every other beat. The beamformer may leave any gap between beats, and may hold ``frame_valid`` while ``frame_ready`` is low. ``frame_ready`` is low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises, and otherwise falls only under backpressure.
 
-After a core reset, and after ``CTRL.ENABLE`` rises, the block drops beats until one with ``frame_first`` high. That beat is beat 0 of beam 0 of the first hop. While ``CTRL.ENABLE`` is low, beats are taken and dropped.
+After a core reset, and after ``CTRL.ENABLE`` rises, the block drops beats until one with ``frame_first`` high. That beat is beat 0 of beam 0 of the first hop. While ``CTRL.ENABLE`` is low, beats are taken and dropped, and no framing error is reported.
 
 A framing error is one of:
 
 - a beat with ``frame_first`` high that is not beat 0 of beam 0. ``STATUS.FRAME_ERR`` is set, the hop in progress is abandoned, and this beat starts a new hop as beat 0 of beam 0.
-- beat 0 of beam 0 with ``frame_first`` low. ``STATUS.FRAME_ERR`` is set, the hop in progress is abandoned, and beats are dropped until the next ``frame_first``.
+- beat 0 of beam 0 with ``frame_first`` low. ``STATUS.FRAME_ERR`` is set, the hop in progress is abandoned, and this beat and the beats after it are dropped until the next ``frame_first``.
 
 When a hop is abandoned, every beam set (four frames, see the plan) whose last beat was taken before the error is still correlated and its results are delivered. The set being loaded is discarded. Noise estimates keep the updates of every beat taken, and from release 1.5 every beam's seeded flag is cleared, so each beam's next complete frame seeds its estimates again. The correlation then restarts as described under Start below.
 
@@ -167,11 +167,11 @@ A record, once offered, stays offered and unchanged until it is taken. Records o
 Register port
 ~~~~~~~~~~~~~
 
-The port is a four-phase handshake on ``clk_ctrl``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and may raise it again only after ``reg_ack`` has fallen. For a read, ``reg_rdata`` is valid from the cycle in which ``reg_ack`` rises until it falls. Every access is performed in the core domain, and ``reg_ack`` rises only after it has been performed.
+The port is a four-phase handshake on ``clk_ctrl``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and may raise it again only after ``reg_ack`` has fallen. For a read, ``reg_rdata`` is valid from the cycle in which ``reg_ack`` rises until it falls. Every access is performed in the core domain, and ``reg_ack`` rises only after it has been performed. It rises within four ``clk_ctrl`` cycles after the cycle that performs the access.
 
-Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
+Addresses are word addresses. Unmapped addresses read 0 and ignore writes. Bits outside a register's fields read 0 and ignore writes.
 
-An access is performed in one core cycle. When ``reg_req`` and ``reg_ack`` were low at the last four rising ``clk_ctrl`` edges and ``rst_core_n`` rose at least four ``clk_ctrl`` cycles before, the request is taken at the first rising ``clk_ctrl`` edge at which ``reg_req`` is high. It is then performed in the core cycle that ends with the fourth rising ``clk_core`` edge after that edge: two edges pass the synchronizer, one captures the request and the fourth ends the cycle that performs it. A metastable synchronizer can add one cycle in silicon. In simulation it adds none, as long as no ``clk_core`` edge falls at the instant of the ``clk_ctrl`` edge.
+An access is performed in one core cycle. When ``reg_req`` and ``reg_ack`` were low at the last four rising ``clk_ctrl`` edges and ``rst_core_n`` and ``rst_ctrl_n`` rose at least four ``clk_ctrl`` cycles before, the request is taken at the first rising ``clk_ctrl`` edge at which ``reg_req`` is high. It is then performed in the core cycle that ends with the fourth rising ``clk_core`` edge after that edge: two edges pass the synchronizer, one captures the request and the fourth ends the cycle that performs it. A metastable synchronizer can add one cycle in silicon. In simulation it adds none, as long as no ``clk_core`` edge falls at the instant of the ``clk_ctrl`` edge.
 
 ``EVENTS`` counts the core cycles in which ``event_valid`` and ``event_ready`` are both high, that is, the records taken, each counted in the cycle that ends with the edge that takes it. It counts whatever is taken, also while ``CTRL.ENABLE`` is low, and records of a detection that a start or restart ends without an end record are counted as taken, so the count need not be even. It is cleared by a write and by ``rst_core_n``. A start or a restart leaves it as it is.
 
@@ -201,7 +201,7 @@ Software that must not miss a record reads ``EVENTS`` as a free-running count an
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``FRAME_ERR`` (sticky, write 1 to clear), bit 1 ``RUNNING`` (RO, a hop has started since the last start), bit 2 ``IDLE`` (RO, no pass in flight, no lag in the return path or the detector, and no record waiting; loaded sets that wait for their passes do not count)
+     - bit 0 ``FRAME_ERR`` (sticky, write 1 to clear), bit 1 ``RUNNING`` (RO, a hop has started since the last start or restart), bit 2 ``IDLE`` (RO, no pass in flight, no lag in the return path or the detector, and no record waiting; loaded sets that wait for their passes do not count)
    * - 0x003
      - ``EQ``
      - RW
@@ -236,7 +236,7 @@ Software that must not miss a record reads ``EVENTS`` as a free-running count an
      - ``HOP``
      - RO
      - 0
-     - bits 13:0, hops started since the last start, so it reads t + 1 during hop t
+     - bits 13:0, hops started since the last start or restart, so it reads t + 1 during hop t
    * - 0x00A
      - ``EVENTS``
      - RO, W clears
@@ -269,7 +269,7 @@ Memory windows are 64-bit words seen as two 32-bit halves, half 0 being bits 31:
 
 - Kernel store word {g, c} holds column c of kernels 4g to 4g+3. Kernel 4g+k uses bits 16k+15:16k: bits 6:0 the contour bin, bit 7 the enable, bits 15:8 reserved (stored and read back, not used).
 - Noise estimate of beam b, bin 4i+k is bits 16k+15:16k of word {b, i}.
-- Detector state of beam b, kernel k is word {b, k}. Half 1 has 16 bits, and bits 31:16 read 0. The layout is given in the plan. A phase value of 3, which only a register write can make, acts as idle. A write during the clearing sweep can be overwritten by the sweep.
+- Detector state of beam b, kernel k is word {b, k}. Half 1 has 16 bits, and bits 31:16 read 0. The layout is given in the plan. Bits 47:42 keep what a write stores until the detector changes the word, which clears them. A phase value of 3, which only a register write can make, acts as idle. A write during the clearing sweep can be overwritten by the sweep.
 
 Requests that meet on one resource
 ----------------------------------
@@ -338,9 +338,9 @@ Resets
      - effect
    * - ``rst_core_n`` alone
      - 4 ``clk_ctrl`` periods (125 ns), both clocks running
-     - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low until two cycles after the release. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. A register access in flight is either acknowledged as performed before the reset, or is performed again after the release and then acknowledged, so a write can be performed twice. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request still high then counts as in flight.
+     - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. A register access in flight is either acknowledged as performed before the reset, or is performed again after the release and then acknowledged, so a write can be performed twice. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request still high then counts as in flight.
    * - ``rst_ctrl_n`` alone
-     - 2 ``clk_ctrl`` periods (62.5 ns)
+     - 20 ``clk_ctrl`` periods (625 ns), both clocks running
      - ``reg_ack`` falls and the register port returns to idle. The master must lower ``reg_req`` while ``rst_ctrl_n`` is low. An access in flight is performed or not, and is never acknowledged. The core domain, frames, events and ``EVENTS`` are not affected.
    * - both
      - the longer of the two

@@ -105,7 +105,7 @@ The detector keeps 48 bits of state for each beam and kernel in a 256x48 memory 
      - none
    * - arming
      - v >= ``THR_OFF``
-     - count + 1; active once the count reaches ``MIN_HOPS``; peak max(peak, v)
+     - count + 1; active once the count is ``MIN_HOPS`` or more; peak max(peak, v)
      - start when it becomes active
    * - arming
      - v < ``THR_OFF``
@@ -120,7 +120,7 @@ The detector keeps 48 bits of state for each beam and kernel in a 256x48 memory 
      - idle, 0, 0
      - end
 
-The count saturates at 255. A start record carries the count as its duration and v as its value, and an end record the count and the peak. Comparisons are signed. The state memory obeys the read-modify-write rule, so it takes at most one lag every two cycles, which is twice the rate a hop needs. After every start and restart a sweep writes zero to all 256 words before the first pass.
+The count saturates at 255. A start record carries the count as its duration and v as its value, and an end record the count and the peak held before that lag. Comparisons are signed. The state memory obeys the read-modify-write rule, so it takes at most one lag every two cycles, which is twice the rate a hop needs. After every start and restart a sweep writes zero to all 256 words before the first pass.
 
 Records go into a 16-entry event buffer and out through registers at the event port. The detector takes a lag only when the FIFO has room for every record that the lags in flight can make. A full FIFO holds the detector, the return FIFOs then fill, the sequencer stops at a pass boundary, the frame buffers fill, the equalizer stops and ``frame_ready`` falls.
 
