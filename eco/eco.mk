@@ -56,7 +56,7 @@ ECO_START := $(TOP_DIR)/10_finish
 ECO_METAL := TRUNK_LAYERS=Metal4-Metal5 DRT_END_ITER=64 $(TOP_HOLD) $(TOP_WIRES) \
     SIGNAL_LAYERS=Metal2-Metal5 CLOCK_LAYERS=Metal2-Metal5
 
-$(eval $(call pnr_stage,eco,eco,1_metal,$(ECO_START).odb,$(TOP_COMMON) $(TOP_FAST_LIBS) eco/metal.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl flow/common/trunks.tcl,$(ECO_METAL)))
+$(eval $(call pnr_stage,eco,eco,1_metal,$(ECO_START).odb,$(TOP_COMMON) $(TOP_FAST_LIBS) eco/metal.tcl eco/begin.tcl eco/end.tcl $(TOP_FLOW)/hold.tcl flow/common/wires.tcl flow/common/trunks.tcl,$(ECO_METAL)))
 
 ECO_FINAL := $(ECO_DIR)/1_metal
 ECO_GDS := $(ECO_DIR)/$(TOP).gds
