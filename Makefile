@@ -229,6 +229,40 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 # TOP
 -include flow/top/top.mk
 -include eco/eco.mk
+# TOP FLOORPLAN CASES
+# Copies of the placed top with frame_valid moved onto the east edge and with the kernel store turned to MX. The
+# check must run and fail on each, naming the pin and the memory.
+TOP_FLOORPLAN_CASES := moved_frame_pin:pin/frame_valid turned_memory:macro/u_kernel_store.u_store.u_macro
+check_top_floorplan = env $(spc_top_ENV) $(TOP_FLOORPLAN) $(TOP_PLACEMENT) STAGE_IN=$(1) TARGETS=$(TOP_FLOW)/targets.tcl \
+    $(PNR) scripts/check_floorplan.tcl
+
+check-floorplan-fails-top: $(TOP_DIR)/6_place.odb
+	@mkdir -p build/tests
+	@missed=0; for case in $(TOP_FLOORPLAN_CASES); do name=$${case%%:*}; fault=$${case#*:}; \
+	    env $(spc_top_ENV) STAGE_IN=$< STAGE_OUT=build/tests/$$name $(PNR) tests/cases/$$name.tcl \
+	        > build/tests/$$name.log 2>&1 || { tail -5 build/tests/$$name.log; exit 1; }; \
+	    $(call check_top_floorplan,build/tests/$$name.odb) > build/tests/check_$$name.log 2>&1; \
+	    status=$$?; grep '^FAIL' build/tests/check_$$name.log; \
+	    if [ $$status -ne 0 ] && grep -qF "FAIL $$fault " build/tests/check_$$name.log; \
+	    then echo "check failed on $$fault ($$name), as expected"; \
+	    else echo "check did not fail on $$fault ($$name)"; missed=1; fi; done; exit $$missed
+
+# A copy of the placed top with the first lockup latch bypassed, so that a clk_core flop feeds a clk_ctrl flop's
+# scan input directly. The check must fail on that chain and name both flops.
+check-lockup-fails: $(TOP_DIR)/6_place.odb
+	@mkdir -p build/tests
+	@env $(spc_top_ENV) STAGE_IN=$< STAGE_OUT=build/tests/bypassed_lockup $(PNR) tests/cases/bypassed_lockup.tcl \
+	    > build/tests/bypassed_lockup.log 2>&1 || { tail -5 build/tests/bypassed_lockup.log; exit 1; }
+	@read -r chain first second <<< "$$(sed -n 's/^bypassed_lockup: chain //p' build/tests/bypassed_lockup.log)"; \
+	    $(call check_top_floorplan,build/tests/bypassed_lockup.odb) > build/tests/check_bypassed_lockup.log 2>&1; \
+	    status=$$?; grep '^FAIL' build/tests/check_bypassed_lockup.log; \
+	    line=$$(grep "^FAIL chain/$$chain " build/tests/check_bypassed_lockup.log); \
+	    if [ $$status -ne 0 ] && [ -n "$$chain" ] && [[ "$$line" == *"$$first hands over to "*"$$second without a lockup latch"* ]]; \
+	    then echo "check failed on chain $$chain between $$first and $$second, as expected"; \
+	    else echo "check did not fail on the bypassed lockup latch of chain $$chain"; exit 1; fi
+
+.PHONY: check-floorplan-fails-top check-lockup-fails
+
 
 # CHECKS
 include tools/checks.mk

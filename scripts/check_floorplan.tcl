@@ -102,7 +102,28 @@ lassign [target utilization] least most
 result utilization [expr {$utilization >= $least && $utilization <= $most}] \
     "[format %.3f $utilization] $where after placement, target $least to $most"
 
+# OUTLINE
+# The die less the notch, where the level has one. The notch's blockage is the outline's and no keep-out.
+source [file join [file dirname [info script]] .. flow top outline.tcl]
+if {[catch {level_outline $block} outline]} {
+    result outline 0 $outline
+    set outline [dict create die [box_corners [$block getDieArea]] notch {}]
+}
+set notch [dict get $outline notch]
+
 # MACROS AND KEEP-OUTS
+# Where the targets name a region, the memories in it keep their halo by the rows cut from it, and the macros
+# outside it (the slices at the top) keep none. Elsewhere a placement blockage holds each halo.
+proc overlaps {box area} {
+    lassign $area x0 y0 x1 y1
+    expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
+}
+proc inside_region {box} {
+    lassign [region_box] x0 y0 x1 y1
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
 if {[judged macros]} {
     set core [$block getCoreArea]
     set halo [expr {round([target macro_halo] * [$block getDefUnits])}]
@@ -131,6 +152,31 @@ if {[judged macros]} {
         # Halo
         set want [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
             [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+        if {[judged region] && ![inside_region $box]} {
+            set near 0
+            foreach blockage [$block getBlockages] {
+                set keep_out [$blockage getBBox]
+                if {[box_corners $keep_out] eq $notch} continue
+                set within [expr {[$keep_out xMin] >= [$box xMin] && [$keep_out yMin] >= [$box yMin] &&
+                    [$keep_out xMax] <= [$box xMax] && [$keep_out yMax] <= [$box yMax]}]
+                if {[overlaps $keep_out $want] && !$within} { incr near }
+            }
+            set own [expr {[$inst getHalo] ne "NULL"}]
+            result halo/$name [expr {!$near && !$own}] \
+                "outside T, [expr {$own ? {a halo of its own} : {no halo}}] and $near keep-outs within [target macro_halo] um"
+            continue
+        }
+        set intruders 0
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] isBlock]} continue
+            if {[overlaps [$other getBBox] $want]} { incr intruders }
+        }
+        if {[judged region]} {
+            set entering [lmap row [$block getRows] { if {![overlaps [$row getBBox] $want]} continue; $row getName }]
+            result halo/$name [expr {![llength $entering] && $intruders == 0}] \
+                "[llength $entering] rows[expr {[llength $entering] ? " ([lindex $entering 0] first)" : ""}] and $intruders cells inside the [target macro_halo] um halo"
+            continue
+        }
         set covered 0
         foreach blockage [$block getBlockages] {
             set keep_out [$blockage getBBox]
@@ -139,24 +185,45 @@ if {[judged macros]} {
                 set covered 1
             }
         }
-        set intruders 0
-        foreach other [$block getInsts] {
-            if {[[$other getMaster] isBlock]} continue
-            set cell [$other getBBox]
-            if {[$cell xMax] > [lindex $want 0] && [$cell xMin] < [lindex $want 2] &&
-                [$cell yMax] > [lindex $want 1] && [$cell yMin] < [lindex $want 3]} {
-                incr intruders
-            }
-        }
         result halo/$name [expr {$covered && $intruders == 0}] \
             "keep-out [expr {$covered ? {present} : {missing}}], $intruders cells inside the [target macro_halo] um halo"
-}
-
+    }
 }
 
 # PINS
+# A pin's side is the outline edge that its shapes lie nearest. The pin placer may leave a shape just inside the
+# outline (the top's stand 0.64 um in), so an edge counts within 1.0 um of the shape. Where the die has a notch,
+# its two inner edges are the notch side.
+proc side_text {side} { expr {$side eq "notch" ? "the notch's inner edges" : "the $side edge"} }
+proc nearest_edges {edges box} {
+    set nearest Inf
+    set sides {}
+    foreach {side segment} $edges {
+        lassign $segment x0 y0 x1 y1
+        set dx [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0)}]
+        set dy [expr {max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set sides {}
+        }
+        if {$distance == $nearest} { lappend sides $side }
+    }
+    list $nearest [lsort -unique $sides]
+}
 if {[judged pins]} {
-    set die [$block getDieArea]
+    set reach 1.0
+    lassign [dict get $outline die] die_x0 die_y0 die_x1 die_y1
+    if {[llength $notch]} {
+        lassign $notch notch_x notch_y
+        set edges [list south [list $die_x0 $die_y0 $die_x1 $die_y0] east [list $die_x1 $die_y0 $die_x1 $notch_y] \
+            notch [list $notch_x $notch_y $die_x1 $notch_y] notch [list $notch_x $notch_y $notch_x $die_y1] \
+            north [list $die_x0 $die_y1 $notch_x $die_y1] west [list $die_x0 $die_y0 $die_x0 $die_y1]]
+    } else {
+        set edges [list south [list $die_x0 $die_y0 $die_x1 $die_y0] east [list $die_x1 $die_y0 $die_x1 $die_y1] \
+            north [list $die_x0 $die_y1 $die_x1 $die_y1] west [list $die_x0 $die_y0 $die_x0 $die_y1]]
+    }
+    puts "pins: a shape is on the outline edge it lies nearest, within $reach um"
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         set kind [$bterm getSigType]
@@ -179,9 +246,16 @@ if {[judged pins]} {
             foreach shape [$pin getBoxes] {
                 set layer [[$shape getTechLayer] getName]
                 if {$layer ni $allowed} { lappend problems "on $layer" }
-                set on_side [dict get [list east [expr {[$shape xMax] == [$die xMax]}] west [expr {[$shape xMin] == [$die xMin]}] \
-                    north [expr {[$shape yMax] == [$die yMax]}] south [expr {[$shape yMin] == [$die yMin]}]] $side]
-                if {!$on_side} { lappend problems "not on the $side edge" }
+                set inside [expr {[$shape xMin] >= $die_x0 && [$shape yMin] >= $die_y0 && [$shape xMax] <= $die_x1 &&
+                    [$shape yMax] <= $die_y1 && !([llength $notch] && [$shape xMax] > $notch_x && [$shape yMax] > $notch_y)}]
+                if {!$inside} { lappend problems "outside the outline" }
+                lassign [nearest_edges $edges $shape] distance sides
+                set distance [expr {$distance / [$block getDefUnits]}]
+                if {$distance > $reach} {
+                    lappend problems "[format %.2f $distance] um from [side_text [lindex $sides 0]], the nearest"
+                } elseif {$side ni $sides} {
+                    lappend problems "on [side_text [lindex $sides 0]], not on [side_text $side]"
+                }
             }
         }
         if {[llength $problems]} {
@@ -191,11 +265,13 @@ if {[judged pins]} {
         }
     }
     dict for {side count} [expr {[info exists pins_passed] ? $pins_passed : {}}] {
-        result pins/$side 1 "$count signal pins on the $side edge, on their layers"
+        result pins/$side 1 "$count signal pins on [side_text $side], on their layers"
     }
 }
 
 # SCAN CHAINS
+# The shift constraints drop hold between the two clocks' flops, which holds only while every hand-over between
+# them passes a lockup latch.
 source [file join [file dirname [info script]] scan_trace.tcl]
 set scan_flops [scan_flop_names $block]
 set lengths {}
@@ -210,7 +286,11 @@ for {set chain 0} {$chain < [target scan_chains]} {incr chain} {
     set passed [dict get $trace blocks]
     lappend lengths $length
     set through [expr {[llength $passed] ? " and [llength $passed] blocks" : ""}]
-    result chain/$chain $reached "$length flops$through[expr {$reached ? {} : ", does not reach scan_out[dict get $trace problem]"}]"
+    set domains [chain_handovers $trace]
+    foreach handover [dict get $domains handovers] { append through ", $handover" }
+    foreach problem [dict get $domains problems] { append through ", $problem" }
+    result chain/$chain [expr {$reached && ![llength [dict get $domains problems]]}] \
+        "$length flops$through[expr {$reached ? {} : ", does not reach scan_out[dict get $trace problem]"}]"
 }
 set missing [llength [lmap {name seen} $scan_flops { if {$seen} continue; set name }]]
 result chains/coverage [expr {$missing == 0 && [dict size $scan_flops] > 0}] "[dict size $scan_flops] scan flops, $missing in no chain"

@@ -109,6 +109,8 @@ step early_top make early-top
 step floorplan_slice make check-floorplan-slice
 step floorplan_fails make check-floorplan-fails
 step floorplan_top make check-floorplan-top
+step floorplan_fails_top make check-floorplan-fails-top
+step lockup_fails make check-lockup-fails
 step_listed notch_channel notch_channel make notch-channel
 step l_area make l-area TOP_FINAL_DEF=build/spc_top/9_route.def
 step l_area_fails make l-area-fails TOP_FINAL_DEF=build/spc_top/9_route.def

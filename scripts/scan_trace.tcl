@@ -134,3 +134,114 @@ proc trace_chain {block chain flops_name} {
     dict set trace blocks $passed
     return $trace
 }
+
+# CLOCK DOMAINS
+# The clock port that NET comes from, past buffers, inverters and clock gates (a cell with a CLK input and no Q),
+# or "" with the reason in WHY_NAME.
+proc clock_port {net why_name} {
+    upvar 1 $why_name why
+    set seen {}
+    while {$net ne "NULL"} {
+        if {$net in $seen} {
+            set why "a loop at [$net getName]"
+            return ""
+        }
+        lappend seen $net
+        foreach term [$net getBTerms] {
+            if {[$term getIoType] eq "INPUT"} { return [$term getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            set why "[$net getName] has no driver"
+            return ""
+        }
+        set master [$driver getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] eq "NULL"} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        set inputs [lmap pin [$driver getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+        if {[llength $inputs] != 1} {
+            set why "it comes from [$driver getName] ([$master getName])"
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    set why "a clock input is open"
+    return ""
+}
+
+# The clock port of a flop or latch, or of a hardened block's one clock pin.
+proc scan_domain {inst why_name} {
+    upvar 1 $why_name why
+    if {[[$inst getMaster] isBlock]} {
+        set pins [lmap iterm [$inst getITerms] { if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue; set iterm }]
+        if {[llength $pins] != 1} {
+            set why "it has [llength $pins] clock pins"
+            return ""
+        }
+        set pin [lindex $pins 0]
+    } else {
+        foreach name {CLK GATE_N GATE} {
+            if {[set pin [$inst findITerm $name]] ne "NULL"} break
+        }
+        if {$pin eq "NULL"} {
+            set why "it has no clock pin"
+            return ""
+        }
+    }
+    if {[$pin getNet] eq "NULL"} {
+        set why "its [[$pin getMTerm] getName] is open"
+        return ""
+    }
+    clock_port [$pin getNet] why
+}
+
+# HAND-OVERS
+# Where a traced chain passes from a flop or block on one clock to one on another, a lockup latch on the first
+# one's clock must lie between them. The result is a dict: handovers (each one passed through a latch) and
+# problems (hand-overs without one, and clocks that can't be traced).
+proc chain_handovers {trace} {
+    set result [dict create handovers {} problems {}]
+    set last ""
+    set latch ""
+    foreach inst [dict get $trace cells] {
+        set master [$inst getMaster]
+        set name [string map {\\ {}} [$inst getName]]
+        if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
+            set kind [expr {[$master isBlock] ? "block" : "flop"}]
+        } elseif {[string match scan_lockup_* $name]} {
+            set kind latch
+        } else {
+            continue
+        }
+        set domain [scan_domain $inst why]
+        if {$domain eq ""} {
+            dict lappend result problems "the clock of $kind $name is not traced to a port, since $why"
+            continue
+        }
+        if {$kind eq "latch"} {
+            set latch [list $name $domain]
+            continue
+        }
+        if {$last ne ""} {
+            lassign $last last_kind last_name last_domain
+            if {$domain ne $last_domain} {
+                set pair "$last_domain $last_kind $last_name hands over to $domain $kind $name"
+                if {$latch eq ""} {
+                    dict lappend result problems "$pair without a lockup latch"
+                } elseif {[lindex $latch 1] ne $last_domain} {
+                    dict lappend result problems "$pair through [lindex $latch 0] on [lindex $latch 1]"
+                } else {
+                    dict lappend result handovers "$last_domain to $domain through [lindex $latch 0]"
+                }
+            }
+        }
+        set last [list $kind $name $domain]
+        set latch ""
+    }
+    return $result
+}

@@ -102,7 +102,7 @@ reason = "the top's own flops become scan flops after the floorplan and are stit
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a chain hands over from clk_ctrl flops to clk_core flops"
+reason = "lockup latches on the last clk_core flop's clock, where a chain hands over from its clk_core flops to its clk_ctrl flops"
 
 # POWER
 # Release 1.2 is to take power and workload energy, the slices included, at least 15% below release 1.1's
