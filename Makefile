@@ -229,6 +229,7 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 # TOP
 -include flow/top/top.mk
 -include eco/eco.mk
+
 # TOP FLOORPLAN CASES
 # Copies of the placed top with frame_valid moved onto the east edge and with the kernel store turned to MX. The
 # check must run and fail on each, naming the pin and the memory.
@@ -271,6 +272,7 @@ include scripts/checks.mk
 include scripts/base_layers.mk
 include scripts/spares.mk
 include scripts/handoff.mk
+include scripts/capacitance.mk
 
 # LANDING CHECKS
 # The test command: function at both levels beside the flow, then the checks on its databases.
