@@ -21,13 +21,15 @@ INTENT_CASES := $(INTENT_SLICE_CASES) $(INTENT_TOP_CASES) $(INTENT_REVISION_CASE
 INTENT_SOURCES ?= .
 INTENT_RTL = $(addprefix $(INTENT_SOURCES)/,$(SLICE_RTL))
 
+# $(call sim_build,FOLDER,TOP,FILES,EXTRA_FLAGS) builds a simulation of TOP as FOLDER/build/bench.
+sim_build = $(SIM_CMD) verilate $(INTENT_FLAGS) $(4) --top-module $(2) --Mdir $(1)/build -o bench $(3)
+
 # $(call intent_run,FOLDER,BENCH,RTL_FILES,EXTRA_FLAGS) builds BENCH in FOLDER and runs it once a seed, leaving
 # the last BENCH line of each run in FOLDER/seedN.verdict. A bench that cannot be built stops the target.
 define intent_run
 	rm -rf $(1); \
 	mkdir -p $(1); \
-	$(SIM_CMD) verilate $(INTENT_FLAGS) $(4) --top-module $(2) --Mdir $(1)/build -o bench \
-	    $(INTENT_SOURCES)/tb/$(2).sv $(INTENT_MODELS) $(3) > $(1)/build.log 2>&1 \
+	$(call sim_build,$(1),$(2),$(INTENT_SOURCES)/tb/$(2).sv $(INTENT_MODELS) $(3),$(4)) > $(1)/build.log 2>&1 \
 	    || { tail -n 20 $(1)/build.log; exit 1; }; \
 	for seed in $(INTENT_SEEDS); do \
 	    $(1)/build/bench +seed=$$seed +period_ns=$(INTENT_PERIOD_NS) > $(1)/seed$$seed.log 2>&1; \
