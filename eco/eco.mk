@@ -226,13 +226,12 @@ eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json eco/changed_mutants.
 # and on each mutant, and its restart run must pass on the first and fail on every mutant.
 ECO_LINE_MUTANTS := $(sort $(wildcard tests/cases/eco/line_*.patch))
 ECO_LINE_DIR := $(ECO_DIR)/line_mutants
-ECO_BENCH_FLAGS = $(INTENT_FLAGS) --no-assert
 
 # $(call eco_bench_run,FOLDER,RTL_ROOT): the restart run's last BENCH line in FOLDER/verdict
 define eco_bench_run
 	mkdir -p $(1); \
-	$(SIM_CMD) verilate $(ECO_BENCH_FLAGS) --top-module spc_tb --Mdir $(1)/build -o bench $(ECO_SRC)/tb/spc_tb.sv \
-	    $(INTENT_MODELS) $(addprefix $(2)/,$(SLICE_RTL)) > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; \
+	$(call sim_build,$(1),spc_tb,$(ECO_SRC)/tb/spc_tb.sv $(INTENT_MODELS) $(addprefix $(2)/,$(SLICE_RTL)),--no-assert) \
+	    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; \
 	$(1)/build/bench +test=restart +cases=$(ECO_SRC)/tests/cases/ +period_ns=7.8125 > $(1)/restart.log 2>&1; \
 	grep -E '^BENCH (PASS|FAIL)' $(1)/restart.log | tail -n 1 > $(1)/verdict
 endef
