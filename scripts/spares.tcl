@@ -18,8 +18,15 @@ foreach name {SPARE_REACH SPARE_GROUP_ROWS SPARE_GROUP_WIDTH} {
 set reach $::env(SPARE_REACH)
 set tie_master $::env(SPARE_TIE)
 
-# Spares that a metal fix has taken, by name
-set taken [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : {}}]
+# Spares that a metal fix has taken, by name. NAME:PIN,PIN names inputs that the fix leaves on the group's tie
+# as a constant, such as a flop's scan pins while it stays out of the chains.
+set taken {}
+set tied_pins {}
+foreach entry [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : {}}] {
+    lassign [split $entry :] name pins
+    lappend taken $name
+    dict set tied_pins $name [split $pins ,]
+}
 
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -361,10 +368,19 @@ foreach name $taken {
         }
         lappend pins "$pin [display [$net getName]]"
         if {[$iterm isInputSignal]} {
+            set on_tie 0
             foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && [is_tie [$driver getInst]] && [group_of [$driver getInst]] eq $group} {
-                    lappend problems "$pin still on the group's tie"
+                set source [$driver getInst]
+                if {[$driver isOutputSignal] && [is_tie $source] && [$source getName] ni $taken
+                    && [group_of $source] eq $group} {
+                    set on_tie 1
                 }
+            }
+            set held [expr {$pin in [dict get $tied_pins $name]}]
+            if {$on_tie && !$held} {
+                lappend problems "$pin still on the group's tie"
+            } elseif {$held && !$on_tie} {
+                lappend problems "$pin is to stay on the group's tie"
             }
         } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
             lappend problems "$pin drives nothing"
