@@ -229,6 +229,7 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 # TOP
 -include flow/top/top.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 
 # TOP FLOORPLAN CASES
 # Copies of the placed top with frame_valid moved onto the east edge and with the kernel store turned to MX. The
@@ -284,21 +285,24 @@ all: slice-gds slice-abstract top-gds
 .PHONY: all
 
 # SIGN-OFF
-# Every level from its sources to GDS, release 1.4's top and release 1.5's ECO on it, the whole sign-off run of
-# each configuration (the slice first, since the tops' check of levels needs its pass), then our own checks on the
-# results. Release 1.4's grade reports go to build/reports/release-1.4, and the hand-off views, grade reports and
-# picture are release 1.5's. A miss of any of them fails the target.
+# Every level from its sources to GDS, release 1.4's top, release 1.5's ECO on it and release 1.6's on that, the
+# whole sign-off run of the slice, release 1.4's top and release 1.6's top (the slice first, since the tops' check
+# of levels needs its pass), then our own checks on the results. Release 1.4's grade reports go to
+# build/reports/release-1.4, and the hand-off views, grade reports and picture are release 1.6's. A miss of any of
+# them fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) slice-gds slice-abstract top-gds eco-gds eco-synth
+	$(MAKE) slice-gds slice-abstract top-gds eco2-gds eco2-synth
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNED)
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNED)
 	$(MAKE) -k layout-checks GRADE_REPORTS=build/reports/release-1.4 checks intent-benches check-floorplan-slice \
-	    check-floorplan-top check-spares-slice check-spares-top base-layers notch-channel; first=$$?; \
-	    $(MAKE) -k eco-checks eco-intent-benches eco-views eco-layout-checks eco-picture; exit $$(( first | $$? ))
+	    check-floorplan-top check-spares-slice check-spares-top base-layers notch-channel check-capacitance-slice \
+	    check-capacitance-top; first=$$?; \
+	    $(MAKE) -k eco2-checks eco2-intent-benches eco2-views eco2-layout-checks eco2-picture eco2-capacitance; \
+	    exit $$(( first | $$? ))
 
 # RELEASE
 # The whole sign-off under the release bars, under which nothing may stand open. A release run compares its
