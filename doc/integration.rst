@@ -29,7 +29,15 @@ The LEF draws the L on the OVERLAP layer and its obstructions cover Metal1 to To
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is metal revision 1 of release 1.4. It is made in the metal and via layers alone, on release 1.4's base layers, which stay exactly as taped out. What the chip sees change:
+Release 1.6 is metal revision 2 of release 1.4, made on release 1.5's metal. It is made in the metal and via layers alone, on release 1.4's base layers, which stay exactly as taped out. What the chip sees change against release 1.5:
+
+- A write of 0 and then 1 to ``CTRL`` is a start also while beats wait at the frame port, behind event backpressure or a restart's drain. Release 1.5 and 1.4 missed that start and went on with the old hop count, detector state and slot-valid flags (interface notes, Start, restart and enable).
+- A register write whose request is high while ``rst_core_n`` is low, in flight when the reset came or raised during it, is acknowledged after the release but not performed: the block reads its address instead. ``CTRL.ENABLE`` so reads 0 after every core reset until software writes it again. A request raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises is served normally (interface notes, Resets). Release 1.5 and 1.4 performed such a write again after the release.
+- ``REVISION`` at 0x00B reads 2.
+- Nine masks are made again against release 1.5: Metal1 to Metal5 and Via1 to Via4. Every base layer (Activ, GatPoly, Cont, pSD, NWell), TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as in release 1.4 and 1.5. The slice is unchanged in every layer.
+- Outline, pins, supply straps, cells and their places are release 1.4's. Nine more spare cells carry logic, five of group 23 and four of group 0 in T, among them two spare flops that now hang on clock leaves: one ``clk_core`` leaf in the frame input and one ``clk_ctrl`` leaf at the register port. The clock trunks are unchanged.
+
+Release 1.5 is metal revision 1 of release 1.4. What the chip saw change with it:
 
 - After a framing error the block clears every beam's seeded flag, as it does at a start, so each beam's next complete frame seeds its noise estimates again. The beat that restarts a hop on an early ``frame_first`` is equalized as a beat of a beam that is not seeded, so its bins read 0. Release 1.4 kept the flags at a restart (interface notes, Frame stream and Start, restart and enable).
 - ``REVISION`` at 0x00B reads 1.
@@ -249,21 +257,21 @@ Both resets are active low, assert asynchronously and are released through a two
      - the longer of the two
      - the whole block, to its power-up state
 
-The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
+The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. From release 1.6 a write whose request is high while ``rst_core_n`` is low is acknowledged after the release without being performed, so a write meant to follow a core reset is raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
 
 Register port
 -------------
 
 The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit word addresses and 32-bit data. ``reg_addr``, ``reg_write`` and ``reg_wdata`` are held from the rise of ``reg_req`` until ``reg_ack`` rises. Every access is made in the core domain, and the longest waits are in the interface notes. The ``ID`` register reads 0x53504331.
 
-From release 1.4 the block has ``REVISION`` at 0x00B, whose bits 7:0 give the metal revision: 0 in release 1.4 and 1 in release 1.5, and each later revision made in metal and vias alone sets its own number. Earlier releases read 0 there as an unmapped address. Writes to it are ignored.
+From release 1.4 the block has ``REVISION`` at 0x00B, whose bits 7:0 give the metal revision: 0 in release 1.4, 1 in release 1.5 and 2 in release 1.6, and each later revision made in metal and vias alone sets its own number. Earlier releases read 0 there as an unmapped address. Writes to it are ignored.
 
 From release 1.1 the block has ``EVENTS`` at 0x00A, the number of records taken at the event port since it was last cleared, modulo 2\ :sup:`32`. A write of any value clears it, and so does ``rst_core_n``. Release 1.0 reads 0 there, and ``ID`` is the same in both releases, so the chip's own revision tells software which release it has. The interface notes say how software keeps the count without losing records.
 
 Scan
 ----
 
-Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain k of S0, S1, S2 and S3 and then through the top's own segment. In chains 0 to 3 a lockup latch stands between the top's ``clk_core`` and ``clk_ctrl`` flops. The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains, and patterns of a single capture leave their read and write selection untested.
+Scan has 8 chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through chain k of S0, S1, S2 and S3 and then through the top's own segment. In chains 0 and 1 a lockup latch stands between the top's ``clk_core`` and ``clk_ctrl`` flops, where the chain hands over from the first to the second. The latch arrays (the slice's frame buffer and the top's event buffer) are not in the chains, and patterns of a single capture leave their read and write selection untested.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +296,7 @@ The chain lengths are those of the flow's scan reports of both levels in the rel
 Views
 -----
 
-``make signoff`` writes release 1.5's views to ``build/views/spc_top`` and ``build/views/spc_slice`` (``make eco-views``), and ``make views`` alone writes release 1.4's. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make signoff`` writes release 1.6's views to ``build/views/spc_top`` and ``build/views/spc_slice`` (``make eco2-views``), and ``make views`` alone writes release 1.4's. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1

@@ -338,7 +338,7 @@ Resets
      - effect
    * - ``rst_core_n`` alone
      - 4 ``clk_ctrl`` periods (125 ns), both clocks running
-     - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. A register access in flight is either acknowledged as performed before the reset, or is performed again after the release and then acknowledged, so a write can be performed twice. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request still high then counts as in flight.
+     - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request that is high while ``rst_core_n`` is low, whether it was in flight when the reset came or was raised during it, is acknowledged after the release, and a write among them is not performed after the release: the block reads its address instead, and ``reg_rdata`` then holds that read's value. A write performed before the reset came is undone by it like every other register, so ``CTRL.ENABLE`` reads 0 after every core reset until software writes it after the release. The core domain leaves reset at the second rising ``clk_core`` edge after ``rst_core_n`` rises, and a write is performed only when a rising ``clk_ctrl`` edge comes after that and before ``reg_req`` rises. A request raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises is therefore served normally, and one raised sooner may be taken as a read.
    * - ``rst_ctrl_n`` alone
      - 20 ``clk_ctrl`` periods (625 ns), both clocks running
      - ``reg_ack`` falls and the register port returns to idle. The master must lower ``reg_req`` while ``rst_ctrl_n`` is low. An access in flight is performed or not, and is never acknowledged. The core domain, frames, events and ``EVENTS`` are not affected.
@@ -346,7 +346,7 @@ Resets
      - the longer of the two
      - as each alone. The block is in its power-up state.
 
-A request raised in the first ``clk_ctrl`` cycle after a reset ends is served normally. It waits, without a time limit, until the core domain is out of reset.
+A request raised in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is served normally once the core domain is out of reset, and after ``rst_core_n`` rises the ``rst_core_n`` row says when a request is served. A request raised while the core domain is in reset waits, without a time limit, until it is out of reset.
 
 Slice ports
 -----------

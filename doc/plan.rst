@@ -1030,3 +1030,134 @@ Release 1.5's results
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5's run (record of release 1.5) gave SIGNOFF PASS for the slice, release 1.4's top and the ECO's top under the release bars, with nothing open, and every check of ours passed on the same databases. Release 1.4's databases came out with the routed DEFs and base-layer digests of release 1.4's record. The ECO added, removed, resized and moved no cell and rerouted 13 nets, took two spares of group 23, and changed nine masks, Metal1 to Metal5 and Via1 to Via4. Its top keeps release 1.4's figures: flat setup 0.012 ns past the borrowing latches, flat skew 0.554 ns at slow, clock pin slew 0.405 ns and 133.13 mW at the workload. Top hold at fast rose from 0.050 to 0.054 ns on a scan link under the revision bit's routed net.
+
+Release 1.6: enable behind held beats, and writes across a core reset
+---------------------------------------------------------------------
+
+Release 1.5 has two faults, both also in release 1.4, which release 1.6 mends as metal revision 2 of release 1.4's base layers, made on release 1.5's routed top. ``REVISION`` reads 2.
+
+- A write of 0 and then 1 to ``CTRL`` while beats wait behind backpressure or a restart's drain gives no start. The frame input turns an edge of ``CTRL.ENABLE`` into a marker only when its token register is free, and compares ``CTRL.ENABLE`` with the value last sent. While the equalizer holds the token, a fall and a rise pass unseen, so neither the fall's marker nor the start's goes out, and the stream goes on with the old hop count, detector state and slot-valid flags.
+- A write in flight at a core reset is performed again after it. The core reset forces the control side idle, a request still high is launched again, and a write of 1 to ``CTRL`` then sets ``CTRL.ENABLE`` on a kernel store that is undefined, with nothing at the ports to tell software of the reset.
+
+The interface notes give the behaviour that both mends keep: a start whenever ``CTRL.ENABLE`` rises (Start, restart and enable), and the ``rst_core_n`` row of Resets for a request across a core reset. As in release 1.5, release 1.4's sources, flow and sign-off stay as they are. The change of RTL, model, case generator, cases and benches is ``eco/enable_replay.patch``, which make applies after ``eco/restart.patch`` to a copy of the sources in ``build/eco2/src``. The slice is not touched.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+- The frame input keeps a fall of ``CTRL.ENABLE`` pending in a new flop, ``enable_fall``, set while the token register is held, the last marker was a start and ``CTRL.ENABLE`` is low. The marker logic reads ``enable_level = enable && !enable_fall`` in place of ``enable``. When the register frees, the pending fall goes out as the abandon marker, and a rise behind it gives the start marker in the next free cycle, exactly as with the stream idle. The flop clears when the register is free.
+- The control side takes a request that was high while the core domain was in reset as a read. A new flop, ``request_fresh``, is cleared by the core reset and set at a ``clk_ctrl`` edge at which ``reg_req`` is low, and the hold register takes ``reg_write && request_fresh`` at launch. A request that was in flight when the reset came, or was raised during it, stays high until its acknowledge, so it finds ``request_fresh`` clear and performs a read of its address. Every write that a replay could perform is so kept out, and a read has no effect beyond its data.
+- ``METAL`` is 2.
+
+A request raised during a core reset is taken as a read as well, since software that raised it before the release cannot have seen the reset. The core domain leaves reset at the second rising ``clk_core`` edge after ``rst_core_n`` rises, and a write is performed when a ``clk_ctrl`` edge comes after that and before ``reg_req`` rises. A request raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises is therefore served normally, and one raised sooner may be taken as a read. The access timing after a core reset needs four cycles anyway (interface notes, Register port).
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+Each change maps onto release 1.5's gates as below. Names are those of release 1.5's routed top, and distances are between cell centres, Manhattan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release 1.5's gates
+     - edit
+     - spares taken
+   * - pending fall of ``CTRL.ENABLE``
+     - ``CTRL.ENABLE`` reaches the frame input through ``rebuffer1731`` as ``net1732``, which feeds four gates alone: the compare with ``enable_seen`` (``_07899_``, an XNOR) and the next values of ``token_seed_clear`` (``_07903_``), ``token_start`` (``_09785_``) and ``token_abandon`` (``_12889_``). ``token_free`` is net ``_01727_`` (NAND2B ``_07900_``)
+     - a flop holds ``enable_fall``, clocked from ``enable_seen``'s ungated leaf and reset with the frame input. A mux gives ``enable_level``, ``net1732`` or the tie's 0, to the four gates. A NOR of ``_01727_`` and ``enable_level``, a NAND with ``enable_seen`` and an inverter give the flop's next value
+     - group 23: ``sg13g2_sdfrbpq_1`` (47.8 um from ``enable_seen``'s flop, 32.8 um from leaf buffer ``clkbuf_leaf_24_clock_top_root5294``, which drove 4 pins), ``sg13g2_mux2_1`` (100.8 um from ``rebuffer1731``, 50 to 71 um from the four gates), ``sg13g2_nor2_1`` (11.5 um from ``_07900_``), ``sg13g2_nand2_1``, ``sg13g2_inv_2``
+   * - a request's age
+     - ``hold_write``'s D is an AOI22 (``remap8032``) and inverter of ``launch``, ``net113`` (``reg_write`` behind ``input113``) and ``hold_write``. ``reg_req`` is ``net80`` behind ``input80``. The core reset reaches the register port through the core reset's buffer tree
+     - a flop holds ``request_fresh`` on leaf ``clknet_leaf_0_clock_ctrl_root5296`` (7 pins), reset by the core reset's ``net3555``, whose buffer drove three pins (``net3663`` beside the flop already drove eight, the fanout limit). An inverter and a NAND with ``net80`` give its next value ``request_fresh || !reg_req``, and a mux selects ``net113`` or the tie's 0 for the AOI's ``reg_write`` input
+     - group 0: ``sg13g2_sdfrbpq_1`` (65.8 um from ``input80``, 98.2 um from its leaf buffer), ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_mux2_1`` (67.3 um from ``remap8032``, 129.5 um from ``input113``)
+   * - ``METAL`` is 2
+     - the read mux's ``_10846_`` takes bit 0 from its pair's tiehi since release 1.5, and ``_10890_`` takes bit 1 from its pair's tielo
+     - ``_10846_``'s A2 goes back to the tielo and ``_10890_``'s A2 moves to the tiehi. Each bit's net runs about 1,090 um from its pair
+     - none
+
+The two flops stay out of the scan chains, as the spare flops' plan gives: their scan pins stay on the tie, and each mux's unused input is the tie's 0. Until a fix stitches them in, production test must cover the pending fall and the request's age with a functional pattern. ``request_fresh`` is clocked from a leaf of the register port's hold registers. The core reset clears it asynchronously, and a release close to a ``clk_ctrl`` edge only decides whether it is set at that edge or the next, both before the alive synchronizer lets a request launch.
+
+No other cell changes, and no repair is needed (timing below). The edits touch 24 nets, which are routed again from scratch on the top's signal layers: 11 for the pending fall (the four new nets in group 23 and the flop's output, ``net1732``, ``_01727_``, ``enable_seen``, the reset net ``net3613``, the clock leaf and the group's tie net), 9 for the request's age (four new nets, ``net80``, ``net113``, ``net3555``, the clock leaf and group 0's tie net) and the four tie nets of the two revision bits. The ECO's goals hold cells added, removed, moved and resized at 0 and the nets rerouted at 36, the 24 with half again for neighbours that the router must move, set before the ECO's first sign-off run.
+
+The layers that each edit touches, from the routed result: the pending fall and the request's age each reach Metal5 and Via4, since ``net1732``, the clock leaves and ``net80`` and ``net113`` had wire on Metal4 or Metal5, and the two revision bits' nets run on Metal5 as before. The new nets inside each group stay on Metal1 to Metal3. The router also redraws two nets that the edits do not touch: a jog of the clock trunk net ``clock_top_common5295`` gets its release 1.5 wire back, and ``reg_wdata[24]`` beside group 0 is moved to make way. Two clock leaf nets change, those that gain a spare flop, and the clock trunks do not.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``CTRL`` written 0 and then 1, 0 to 500 core cycles apart, while ``event_ready`` is held low and a beat waits at the pins
+     - the fall waits in ``enable_fall`` until the equalizer takes the token, then the abandon marker and the start marker go out: the hop count starts at 0, the detector state is swept, the slot-valid flags are cleared and the held beats are dropped until the next ``frame_first``. The records after the start are those of a start made with the stream idle
+   * - the same writes 20 to 120 cycles after an early ``frame_first``, while the beats behind it wait for the restart's drain
+     - as above. The restart's own markers leave first, so the start follows the restart and ``HOP`` counts from the start
+   * - a write of 0 and then 1 with the stream idle or flowing
+     - as in release 1.5: the register is free within a cycle, so ``enable_fall`` never holds a fall for more than that cycle
+   * - a write of 1 to ``CTRL`` whose request is high when ``rst_core_n`` falls, 0 to 3 ``clk_ctrl`` cycles after it rose, also while enabled
+     - after the release the access is acknowledged as a read, and ``CTRL.ENABLE`` reads 0. So does a ``THR_ON`` write, which leaves the register at its reset value
+   * - a write raised during the core reset, in any of its ``clk_ctrl`` cycles
+     - acknowledged after the release and not performed
+   * - a write raised two or three ``clk_ctrl`` cycles after ``rst_core_n`` rises
+     - performed
+   * - a write raised in the first or second ``clk_ctrl`` cycle after the release
+     - performed exactly when a ``clk_ctrl`` edge comes between the core domain leaving reset (the second rising ``clk_core`` edge after ``rst_core_n`` rises) and the request's rise
+   * - ``rst_ctrl_n`` alone, or a request outside any core reset
+     - as in release 1.5: ``request_fresh`` stays set
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reports each changed connection's worst paths on the extracted wires, with the grade's derate, before the edits and after routing (setup and hold slack in ns; none where the path does not exist yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slow setup, 1.5 / 1.6
+     - slow hold, 1.5 / 1.6
+     - fast setup, 1.5 / 1.6
+     - fast hold, 1.5 / 1.6
+   * - through ``enable_level`` into the marker and framing registers
+     - none / 2.313
+     - none / 0.947
+     - none / 5.612
+     - none / 0.347
+   * - into ``enable_fall``
+     - none / 3.730
+     - none / 0.742
+     - none / 6.152
+     - none / 0.269
+   * - from ``enable_fall``
+     - none / 2.905
+     - none / 0.947
+     - none / 5.796
+     - none / 0.347
+   * - into ``request_fresh`` (``clk_ctrl``)
+     - none / 15.770
+     - none / 0.529
+     - none / 16.597
+     - none / 0.257
+   * - into ``hold_write`` (``clk_ctrl``)
+     - 13.810 / 13.702
+     - 0.359 / 0.645
+     - 15.874 / 15.841
+     - 0.208 / 0.301
+   * - through the read mux's gates that take bits 0 and 1 (``read_data``)
+     - 3.357 / 3.357, 3.569 / 3.301
+     - 1.041 / 1.041, 1.012 / 1.002
+     - 6.085 / 6.087, 6.178 / 6.062
+     - 0.386 / 0.386, 0.376 / 0.373
+
+The flops' CLK pins load their leaves a little more, and sign-off's slack check and our flat timing and skew checks judge the whole changed top, every mode at each corner alone.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own configuration, ``signoff/spc_top_eco2.toml``, with the top's locked limits and the rest of the top's configuration. Its design is the release 1.6 copy, and its equivalence compares the changed top with that copy's synthesis. Its [frozen] table holds the ports, pins, pin order, outline, placement, clock tree and base layers to release 1.5's routed top, and TopVia1, TopMetal1, TopVia2 and TopMetal2 with them, and lists the two spare flops that join clock leaves as the clock tree's only changes. A [[crossing]] entry of its own gives the reason for the core reset's clear of ``request_fresh``. ``make signoff`` signs off the slice, release 1.4's top and release 1.6's top. Release 1.5's configuration and its checks (``signoff/spc_top_eco.toml``, the ``eco-*`` targets of ``eco/eco.mk`` other than its stage) stay in the tree for commit ae726a2, and make still builds release 1.5's routed top as release 1.6's start, whose DEF digest ``make eco2-start`` holds to release 1.5's record. Our own checks run on the changed top as on release 1.4's, and hold it to release 1.4 and 1.5:
+
+- the base-layer digests of the changed top's GDS with the slices merged, and of the slice's, equal release 1.4's record (``runs/base-layers-1.4``),
+- every layer of the changed top's and release 1.5's GDS is digested, and the layers that differ must lie among Metal1 to Metal5 and Via1 to Via4. They are listed as the masks to be made again,
+- the spare check names the eleven spares taken, with their pins and the pins that stay on the tie, and holds every other spare to the plan,
+- the capacitance check holds every driver within 80% of its Liberty limit at the three corners.
