@@ -325,7 +325,7 @@ Beats taken before a framing error are equalized in stream order with the flags 
 
 A detection that is active at a start or restart ends without an end record. The first complete correlation, and so the first possible record, comes at hop 63 after the start.
 
-``CTRL.ENABLE`` is sampled as each beat reaches the framing check, a few cycles after the pins. When it falls, the set being loaded is discarded and later beats are dropped. Sets already loaded are correlated and their records delivered.
+``CTRL.ENABLE`` is sampled as each beat reaches the framing check, a few cycles after the pins. When it falls, the set being loaded is discarded and later beats are dropped. Sets already loaded are correlated and their records delivered. While beats wait at the framing check under backpressure or a restart's drain, a fall of ``CTRL.ENABLE`` is kept until they move on, so a fall and a rise in that time still make a start, and the waiting beats are dropped until the next ``frame_first``.
 
 Resets
 ------

@@ -125,3 +125,6 @@ eco-03,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,touched nets held to Metal
 eco-04,spc_top,ECO route,0.000,0.000,0.054,0,0,326857,redrawn nets put back where the check stays clean (trunk jog and reg_wdata[17]); 13 nets changed; no clock net changes
 eco-05,spc_top,ECO route,0.000,0.000,0.054,0,0,326857,eco-04 with the read mux gate in the changed-path report; same DEF; recording sign-off of spc_top_eco SIGNOFF PASS with 13 nets rerouted
 release-1.5,both,GDS,0.000,0.000,0.054,0,0,326857,make release from a clean clone of ae726a2 with the lock compared (LOCK PASS): spc_slice spc_top and spc_top_eco SIGNOFF PASS under the release bars; every own check passed (exit 0); release 1.4's DEFs and base layers as recorded; ECO 0 cells added removed resized or moved and 13 nets rerouted; 9 masks changed; flat skew 0.554 ns; clock pin slew 0.405 ns; 133.13 mW; 77 minutes
+eco2-01,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,release 1.6 edits on release 1.5's routed top: group 23 flop mux NOR NAND inverter for the pending fall of enable; request_before (group 0 flop on its tiehi) and request_fresh (group 1 flop); both METAL bits; 28 nets routed from scratch; equivalence proved; the bench found a write raised in the last clk_ctrl cycle of a core reset performed; dropped
+eco2-02,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,request_fresh alone in group 0 set at an edge with reg_req low; reset on net3663; sign-off without the function group: fanout 9 of 8 on rebuffer3662 and the reset crossing into request_fresh not a synchronizer
+eco2-03,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,reset on net3555 and the crossing listed as other with its reason; 24 nets routed again; reg_wdata[24] moved; trunk jog put back; 0 router and antenna violations; sign-off design check: 14 bench runs of at most 12

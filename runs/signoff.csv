@@ -40,3 +40,17 @@ spc_top_eco,setup_slack_ns,0
 spc_top_eco,synth_cells,9750
 spc_top_eco,timed_endpoints,14869
 spc_top_eco,wire_length_um,1.64556e+06
+spc_top_eco2,bench_hop_cycles,1025
+spc_top_eco2,cell_area_um2,326857
+spc_top_eco2,core_area_um2,7.01994e+06
+spc_top_eco2,die_area_um2,1.1387e+07
+spc_top_eco2,excepted_endpoints,272
+spc_top_eco2,exceptions,15
+spc_top_eco2,hold_slack_ns,0.049636
+spc_top_eco2,max_delays_ns,7.8125
+spc_top_eco2,period_ns,7.8125
+spc_top_eco2,power_mw,133.14
+spc_top_eco2,setup_slack_ns,0
+spc_top_eco2,synth_cells,9776
+spc_top_eco2,timed_endpoints,14877
+spc_top_eco2,wire_length_um,1.64616e+06
