@@ -154,7 +154,7 @@ record_listed count_mutants count_mutants $?
 wait $function_eco2
 record function_eco2 $?
 wait $eco2_mutants
-record eco2_mutants $?
+record_listed eco2_mutants eco2_mutants $?
 
 [ "$listed" -eq 0 ] || echo "ci: $listed listed misses, each open in signoff/pending"
 echo "ci: $passed passed, $failed failed"
