@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.5, the ECO's top beside release 1.4's slice, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.5 keeps release 1.4's outline, ports, pins, cells and clock tree, and changes the function at a restart and ``REVISION`` (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.6, the changed top beside release 1.4's slice, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.6 keeps release 1.4's outline, ports, pins, cells and clock trunks, and changes the function at a start behind held beats, at a core reset during a register write, and ``REVISION`` (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -160,7 +160,7 @@ The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on ever
 Clocks
 ------
 
-``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (143 nets at the top and 67 in each slice, listed in ``build/reports/trunk_*.rpt``, all within the rule) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 87 registers.
+``clk_core`` enters on Metal3 at the west edge, y = 872.550 um, in the channel between S0 and S2, and drives a buffer beside the pin. From that buffer its trunk runs on Metal4 and Metal5 at double width and spacing (143 nets at the top and 67 in each slice, listed in ``build/reports/trunk_*.rpt``, all within the rule) to a tap at the L's inner corner, then to the top's gating cells and to the four slices' clock pins, where a buffer beside each slice's pin starts the slice's own trunk. ``clk_ctrl`` enters on Metal5 beside it and feeds only the register port's 88 registers.
 
 The memories' clock pins are taken from a branch of their own and trimmed to lead the top registers' mean by 0.1 ns on the flow's estimates. On the routed wires the detector state and kernel store lead it by 0.06 to 0.07 ns at slow and the equalizer's two banks trail it by 0.04 ns. The chip must not balance its own clock against them.
 
@@ -174,7 +174,7 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.206 (3.039 to 3.311) ns
+     - 3.206 (3.040 to 3.311) ns
      - 1.984 (1.875 to 2.052) ns
      - 1.374 (1.303 to 1.424) ns
    * - slice clock pins
@@ -202,8 +202,8 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - 0.130 to 0.133 ns
      - 0.079 to 0.088 ns
    * - ``clk_ctrl`` registers, mean
-     - 1.291 ns
-     - 0.783 ns
+     - 1.293 ns
+     - 0.784 ns
      - 0.526 ns
 
 The skew limit is 0.7 ns over every core-clock sink. These figures add each slice's own tree to its pin's arrival. ``make skew`` measures the same thing flat, from sign-off's parasitics of both levels, and its figure is the one that binds.
@@ -349,11 +349,11 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 What the sign-off leaves out
 ----------------------------
 
-Release 1.4 gives SIGNOFF PASS at both levels in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule, T's utilization and the spares included: flat skew 0.554 ns at slow against 0.7, flat timing +0.012 ns setup past the borrowing latches at slow and +0.049 ns hold at fast, clock pin slew at most 0.405 ns, T at 0.601 at the floorplan. The following are outside what those runs and checks judged:
+Release 1.6 gives SIGNOFF PASS for the slice and the changed top in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule, the spares and the capacitance at 80% of the Liberty limits included: flat skew 0.554 ns at slow against 0.7, flat timing +0.012 ns setup past the borrowing latches at slow and +0.049 ns hold at fast, clock pin slew at most 0.405 ns, T at 0.601 at the floorplan. The following are outside what those runs and checks judged:
 
 - The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
 - Flat hold at the fast corner is +0.049 ns, inside the top, and +0.090 ns at slow, at the ``event_data`` output ports against their 0.0 ns budget. The chip's capturing register must be clocked no later than the block's register latency at that corner.
 - Flat setup keeps +0.012 ns past the borrowing latches at slow.
 - At slow the top's detector state and kernel store lead the top's registers by 0.059 to 0.069 ns and the equalizer's banks trail them by 0.042 to 0.043 ns, short of the plan's 0.1 ns lead on the routed wires; the slices' banks lead theirs by 0.205 to 0.228 ns.
-- The spares are not exercised by any check beyond the spare check: no metal fix has been made with them.
+- The spares that no metal revision has taken are exercised by no check beyond the spare check. The two spare flops that release 1.6 uses are outside the scan chains, so scan does not test the pending fall of ``CTRL.ENABLE`` or a request's age.

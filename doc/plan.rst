@@ -1161,3 +1161,8 @@ The ECO has its own configuration, ``signoff/spc_top_eco2.toml``, with the top's
 - every layer of the changed top's and release 1.5's GDS is digested, and the layers that differ must lie among Metal1 to Metal5 and Via1 to Via4. They are listed as the masks to be made again,
 - the spare check names the eleven spares taken, with their pins and the pins that stay on the tie, and holds every other spare to the plan,
 - the capacitance check holds every driver within 80% of its Liberty limit at the three corners.
+
+Release 1.6's results
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's run (record of release 1.6) gave SIGNOFF PASS for the slice, release 1.4's top and the changed top under the release bars, and every check of ours passed on the same databases. Release 1.4's and release 1.5's routed DEFs came out as their records give them. The ECO added, removed, resized and moved no cell, rerouted 25 nets against the bound of 36, took nine spares of groups 23 and 0, and changed nine masks against release 1.5, Metal1 to Metal5 and Via1 to Via4. The changed top keeps release 1.5's figures but one: flat setup 0.012 ns past the borrowing latches, flat skew 0.554 ns at slow, clock pin slew 0.405 ns and 133.14 mW at the workload, while top hold at fast fell from 0.054 to 0.050 ns on the scan link under the revision bits' nets. No driver is loaded past 80% of its Liberty limit at any corner; the worst is 69.8% at slow, a revision bit's tie cell. The two new scenarios are parts of the bench's ``enable`` and ``restart`` runs, since the bench allows 12 runs. Of three held mutant draws over the two changed units, 5 of 18 mutants in the changed logic survive, each without effect on an output by reading, and stand open.

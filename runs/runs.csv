@@ -128,3 +128,5 @@ release-1.5,both,GDS,0.000,0.000,0.054,0,0,326857,make release from a clean clon
 eco2-01,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,release 1.6 edits on release 1.5's routed top: group 23 flop mux NOR NAND inverter for the pending fall of enable; request_before (group 0 flop on its tiehi) and request_fresh (group 1 flop); both METAL bits; 28 nets routed from scratch; equivalence proved; the bench found a write raised in the last clk_ctrl cycle of a core reset performed; dropped
 eco2-02,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,request_fresh alone in group 0 set at an edge with reg_req low; reset on net3663; sign-off without the function group: fanout 9 of 8 on rebuffer3662 and the reset crossing into request_fresh not a synchronizer
 eco2-03,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,reset on net3555 and the crossing listed as other with its reason; 24 nets routed again; reg_wdata[24] moved; trunk jog put back; 0 router and antenna violations; sign-off design check: 14 bench runs of at most 12
+eco2-04,spc_top,ECO route,0.000,0.000,0.050,0,0,326857,eco2-03's layout with the new scenarios folded into the enable and restart runs (12 bench runs); recording sign-off of spc_top_eco2 SIGNOFF PASS with 25 nets rerouted (bound 36); a first full run had failed LVS on a GDS of eco2-01 left in the build folder
+release-1.6,both,GDS,0.000,0.000,0.050,0,0,326857,make release from a clean clone of b6e9b2c with the lock compared (LOCK PASS): spc_slice spc_top and spc_top_eco2 SIGNOFF PASS under the release bars; every own check passed (383 PASS lines; exit 0); release 1.4 and 1.5 DEFs as recorded; ECO 0 cells added removed resized or moved and 25 nets rerouted; 9 masks changed against release 1.5; capacitance worst 69.8% of the Liberty limit (top slow); flat skew 0.554 ns; clock pin slew 0.405 ns; 133.14 mW; 75 minutes
