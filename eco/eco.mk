@@ -10,21 +10,26 @@ ECO_BASE := design.json $(wildcard rtl/*.sv tb/*.sv) model/spc_model.py tests/ge
 
 # SOURCES
 # The copy's design.json names the copy's files, and its bench reads the copy's cases, which the patched
-# generator writes again and must write as the patch gives them.
-$(ECO_DIR)/stamps/src.sum: $(ECO_PATCH) $(ECO_BASE) eco/sources.py FORCE
-	@$(call hash,$@,$(ECO_PATCH) $(ECO_BASE) eco/sources.py,)
+# generator writes again and must write as the patches give them.
+# $(call eco_sources,DIR,PATCHES): the copy DIR/src, with PATCHES applied in order
+define eco_sources
+$(1)/stamps/src.sum: $(2) $$(ECO_BASE) eco/sources.py FORCE
+	@$$(call hash,$$@,$(2) $$(ECO_BASE) eco/sources.py,)
 
-$(ECO_SRC)/design.json: $(ECO_DIR)/stamps/src.sum
-	@echo "eco: sources"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_DIR)/logs
-	@cp -r --parents $(ECO_BASE) $(ECO_SRC)/
-	@patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	@cp -r $(ECO_SRC)/tests/cases $(ECO_DIR)/patched_cases
-	@cd $(ECO_SRC) && python3 tests/gen_cases.py > ../logs/gen_cases.log 2>&1 || { tail -20 ../logs/gen_cases.log; exit 1; }
-	@diff -rq $(ECO_DIR)/patched_cases $(ECO_SRC)/tests/cases \
-	    || { echo "eco: the patch's cases differ from what its generator writes"; exit 1; }
-	@rm -rf $(ECO_DIR)/patched_cases
-	@python3 eco/sources.py $(ECO_SRC)
+$(1)/src/design.json: $(1)/stamps/src.sum
+	@echo "$(notdir $(1)): sources"
+	@rm -rf $(1)/src && mkdir -p $(1)/src $(1)/logs
+	@cp -r --parents $$(ECO_BASE) $(1)/src/
+	@for patch in $(2); do patch -d $(1)/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; done
+	@cp -r $(1)/src/tests/cases $(1)/patched_cases
+	@cd $(1)/src && python3 tests/gen_cases.py > ../logs/gen_cases.log 2>&1 || { tail -20 ../logs/gen_cases.log; exit 1; }
+	@diff -rq $(1)/patched_cases $(1)/src/tests/cases \
+	    || { echo "$(notdir $(1)): the patched cases differ from what the patched generator writes"; exit 1; }
+	@rm -rf $(1)/patched_cases
+	@python3 eco/sources.py $(1)/src
+endef
+
+$(eval $(call eco_sources,$(ECO_DIR),$(ECO_PATCH)))
 
 eco-sources: $(ECO_SRC)/design.json
 .PHONY: eco-sources
@@ -34,16 +39,21 @@ eco-sources: $(ECO_SRC)/design.json
 # compares the changed top with.
 ECO_RTL = $(ECO_SRC)/rtl/spc_pkg.sv $(filter-out %/spc_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
 
-$(ECO_DIR)/stamps/synth.sum: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk $(TOP_SDC) FORCE
-	@$(call hash,$@,$(ECO_SRC)/design.json $(ECO_RTL) tools/synth.tcl tools/tools.mk $(TOP_SDC),$(TOP_SYNTH) $(spc_top_ENV))
+# $(call eco_synth,DIR,RTL_VARIABLE): DIR/synth.v from the copy's RTL, which the variable names once the copy exists
+define eco_synth
+$(1)/stamps/synth.sum: $(1)/src/design.json tools/synth.tcl tools/tools.mk $$(TOP_SDC) FORCE
+	@$$(call hash,$$@,$(1)/src/design.json $$($(2)) tools/synth.tcl tools/tools.mk $$(TOP_SDC),$$(TOP_SYNTH) $$(spc_top_ENV))
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@echo "eco: synthesis"
-	@env $(spc_top_ENV) LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))" \
-	    $(TOP_SYNTH) SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_BLACKBOXES=$(SLICE) \
-	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
-	    $(SYNTH) > $(@D)/logs/0_synth.log 2>&1 || { tail -20 $(@D)/logs/0_synth.log; exit 1; }
+$(1)/synth.v: $(1)/stamps/synth.sum
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@echo "$(notdir $(1)): synthesis"
+	@env $$(spc_top_ENV) LIB_SLOW="$$(call cell_lib,slow_1p08V_125C) $$(foreach m,$$(TOP_MACROS),$$(call memory_lib,$$(m),slow_1p08V_125C))" \
+	    $$(TOP_SYNTH) SYNTH_TOP=$$(TOP) SYNTH_FILES="$$($(2))" SYNTH_BLACKBOXES=$$(SLICE) \
+	    SYNTH_NETLIST=$$@ SYNTH_REPORTS=$$(@D)/reports \
+	    $$(SYNTH) > $$(@D)/logs/0_synth.log 2>&1 || { tail -20 $$(@D)/logs/0_synth.log; exit 1; }
+endef
+
+$(eval $(call eco_synth,$(ECO_DIR),ECO_RTL))
 
 eco-synth: $(ECO_DIR)/synth.v
 .PHONY: eco-synth
@@ -61,12 +71,17 @@ $(eval $(call pnr_stage,eco,eco,1_metal,$(ECO_START).odb,$(TOP_COMMON) $(TOP_FAS
 ECO_FINAL := $(ECO_DIR)/1_metal
 ECO_GDS := $(ECO_DIR)/$(TOP).gds
 
-$(ECO_GDS): $(ECO_FINAL).odb $(TOP_FLOW)/gds.py $(SLICE_GDS)
-	@echo "eco: GDS"
-	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)" \
-	    CELL_GDS="$(TOP_CELL_GDS)" BLOCK_GDS="$(SLICE_GDS)" $(PYTHON) $(TOP_FLOW)/gds.py $(ECO_FINAL).def \
-	    $(@:.gds=.tmp.gds) $(PLATFORM_DIR)/sg13g2.lyt > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
-	@mv $(@:.gds=.tmp.gds) $@
+# $(call eco_gds,DIR,FINAL): DIR's GDS from the stage's DEF FINAL.def, with the slices merged
+define eco_gds
+$(1)/$$(TOP).gds: $(2).odb $$(TOP_FLOW)/gds.py $$(SLICE_GDS)
+	@echo "$(notdir $(1)): GDS"
+	@LEF_FILES="$$(TECH_LEF) $$(CELL_LEFS) $$(foreach m,$$(TOP_MACROS),$$(call memory_lef,$$(m))) $$(TOP_SLICE_LEF)" \
+	    CELL_GDS="$$(TOP_CELL_GDS)" BLOCK_GDS="$$(SLICE_GDS)" $$(PYTHON) $$(TOP_FLOW)/gds.py $(2).def \
+	    $$(@:.gds=.tmp.gds) $$(PLATFORM_DIR)/sg13g2.lyt > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+	@mv $$(@:.gds=.tmp.gds) $$@
+endef
+
+$(eval $(call eco_gds,$(ECO_DIR),$(ECO_FINAL)))
 
 eco-metal: $(ECO_FINAL).odb
 eco-gds: $(ECO_GDS)

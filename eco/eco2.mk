@@ -6,20 +6,7 @@ ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 
 # SOURCES
-$(ECO2_DIR)/stamps/src.sum: $(ECO2_PATCHES) $(ECO_BASE) eco/sources.py FORCE
-	@$(call hash,$@,$(ECO2_PATCHES) $(ECO_BASE) eco/sources.py,)
-
-$(ECO2_SRC)/design.json: $(ECO2_DIR)/stamps/src.sum
-	@echo "eco2: sources"
-	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) $(ECO2_DIR)/logs
-	@cp -r --parents $(ECO_BASE) $(ECO2_SRC)/
-	@for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	@cp -r $(ECO2_SRC)/tests/cases $(ECO2_DIR)/patched_cases
-	@cd $(ECO2_SRC) && python3 tests/gen_cases.py > ../logs/gen_cases.log 2>&1 || { tail -20 ../logs/gen_cases.log; exit 1; }
-	@diff -rq $(ECO2_DIR)/patched_cases $(ECO2_SRC)/tests/cases \
-	    || { echo "eco2: the patches' cases differ from what their generator writes"; exit 1; }
-	@rm -rf $(ECO2_DIR)/patched_cases
-	@python3 eco/sources.py $(ECO2_SRC)
+$(eval $(call eco_sources,$(ECO2_DIR),$(ECO2_PATCHES)))
 
 eco2-sources: $(ECO2_SRC)/design.json
 .PHONY: eco2-sources
@@ -27,16 +14,7 @@ eco2-sources: $(ECO2_SRC)/design.json
 # SYNTHESIS
 ECO2_RTL = $(ECO2_SRC)/rtl/spc_pkg.sv $(filter-out %/spc_pkg.sv,$(wildcard $(ECO2_SRC)/rtl/*.sv))
 
-$(ECO2_DIR)/stamps/synth.sum: $(ECO2_SRC)/design.json tools/synth.tcl tools/tools.mk $(TOP_SDC) FORCE
-	@$(call hash,$@,$(ECO2_SRC)/design.json $(ECO2_RTL) tools/synth.tcl tools/tools.mk $(TOP_SDC),$(TOP_SYNTH) $(spc_top_ENV))
-
-$(ECO2_DIR)/synth.v: $(ECO2_DIR)/stamps/synth.sum
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@echo "eco2: synthesis"
-	@env $(spc_top_ENV) LIB_SLOW="$(call cell_lib,slow_1p08V_125C) $(foreach m,$(TOP_MACROS),$(call memory_lib,$(m),slow_1p08V_125C))" \
-	    $(TOP_SYNTH) SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO2_RTL)" SYNTH_BLACKBOXES=$(SLICE) \
-	    SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
-	    $(SYNTH) > $(@D)/logs/0_synth.log 2>&1 || { tail -20 $(@D)/logs/0_synth.log; exit 1; }
+$(eval $(call eco_synth,$(ECO2_DIR),ECO2_RTL))
 
 eco2-synth: $(ECO2_DIR)/synth.v
 .PHONY: eco2-synth
@@ -59,12 +37,7 @@ $(eval $(call pnr_stage,eco2,eco,1_metal2,$(ECO2_START).odb,$(TOP_COMMON) $(TOP_
 ECO2_FINAL := $(ECO2_DIR)/1_metal2
 ECO2_GDS := $(ECO2_DIR)/$(TOP).gds
 
-$(ECO2_GDS): $(ECO2_FINAL).odb $(TOP_FLOW)/gds.py $(SLICE_GDS)
-	@echo "eco2: GDS"
-	@LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(call memory_lef,$(m))) $(TOP_SLICE_LEF)" \
-	    CELL_GDS="$(TOP_CELL_GDS)" BLOCK_GDS="$(SLICE_GDS)" $(PYTHON) $(TOP_FLOW)/gds.py $(ECO2_FINAL).def \
-	    $(@:.gds=.tmp.gds) $(PLATFORM_DIR)/sg13g2.lyt > $(ECO2_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO2_DIR)/logs/gds.log; exit 1; }
-	@mv $(@:.gds=.tmp.gds) $@
+$(eval $(call eco_gds,$(ECO2_DIR),$(ECO2_FINAL)))
 
 eco2-metal: $(ECO2_FINAL).odb
 eco2-gds: $(ECO2_GDS)
