@@ -346,7 +346,7 @@ Resets
      - the longer of the two
      - as each alone. The block is in its power-up state.
 
-A request raised in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is served normally once the core domain is out of reset, and after ``rst_core_n`` rises the ``rst_core_n`` row says when a request is served. A request raised while the core domain is in reset waits, without a time limit, until it is out of reset.
+A request raised in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is served normally when ``rst_core_n`` is high. One raised while ``rst_core_n`` is low waits, without a time limit, until the core domain is out of reset, and is then acknowledged as the ``rst_core_n`` row says.
 
 Slice ports
 -----------
