@@ -230,6 +230,7 @@ check-flow-fails-slice: $(SLICE_DIR)/10_finish.odb $(SLICE_FLOW)/check_flow.tcl
 -include flow/top/top.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 
 # TOP FLOORPLAN CASES
 # Copies of the placed top with frame_valid moved onto the east edge and with the kernel store turned to MX. The
@@ -285,23 +286,23 @@ all: slice-gds slice-abstract top-gds
 .PHONY: all
 
 # SIGN-OFF
-# Every level from its sources to GDS, release 1.4's top, release 1.5's ECO on it and release 1.6's on that, the
-# whole sign-off run of the slice, release 1.4's top and release 1.6's top (the slice first, since the tops' check
-# of levels needs its pass), then our own checks on the results. Release 1.4's grade reports go to
-# build/reports/release-1.4, and the hand-off views, grade reports and picture are release 1.6's. A miss of any of
-# them fails the target.
+# Every level from its sources to GDS, release 1.4's top, release 1.5's ECO on it, release 1.6's on that and
+# release 1.7's on release 1.6's, the whole sign-off run of the slice, release 1.4's top and release 1.7's top (the
+# slice first, since the tops' check of levels needs its pass), then our own checks on the results. Release 1.4's
+# grade reports go to build/reports/release-1.4, and the hand-off views, grade reports and picture are release
+# 1.7's. A miss of any of them fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) slice-gds slice-abstract top-gds eco2-gds eco2-synth
+	$(MAKE) slice-gds slice-abstract top-gds eco3-gds eco3-synth
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(SLICE)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNED)
+	signoff run signoff/$(TOP)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNED)
 	$(MAKE) -k layout-checks GRADE_REPORTS=build/reports/release-1.4 checks intent-benches check-floorplan-slice \
 	    check-floorplan-top check-spares-slice check-spares-top base-layers notch-channel check-capacitance-slice \
 	    check-capacitance-top; first=$$?; \
-	    $(MAKE) -k eco2-checks eco2-intent-benches eco2-views eco2-layout-checks eco2-picture eco2-capacitance; \
+	    $(MAKE) -k eco2-start eco3-checks eco3-intent-benches eco3-views eco3-layout-checks eco3-picture eco3-capacitance; \
 	    exit $$(( first | $$? ))
 
 # RELEASE

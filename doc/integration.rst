@@ -3,7 +3,7 @@ Peipus-SPC integration notes
 
 Peipus-SPC is handed to chip integration as one hard block, ``spc_top``, which holds the four ``spc_slice`` partitions. The block is an L whose north-east notch is left to the beamformer's FFT memories. These notes give what the chip needs to place, connect, time and test it. The ports' behaviour is in the interface notes and the timing budgets are derived in the plan.
 
-Every figure below was measured on the routed databases of release 1.6, the changed top beside release 1.4's slice, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.6 keeps release 1.4's outline, ports, pins, cells and clock trunks, and changes the function at a start behind held beats, at a core reset during a register write, and ``REVISION`` (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
+Every figure below was measured on the routed databases of release 1.7, the changed top beside release 1.4's slice, with the current grade script (aging 1.05 x 1.07 on the slow corner's late cell delays). Release 1.7 keeps release 1.4's outline, ports, pins, cells and clock trunks, and changes the function at edges of ``CTRL.ENABLE`` behind held beats, at a register write around a core reset, and ``REVISION`` (see What changed for the chip). ``make integration-figures`` prints the outline, pins, supply pins and clock figures again from the views of ``make views``, and ``make grade-reports`` gives the trunk and current density reports.
 
 Outline
 -------
@@ -29,10 +29,19 @@ The LEF draws the L on the OVERLAP layer and its obstructions cover Metal1 to To
 What changed for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 is metal revision 2 of release 1.4, made on release 1.5's metal. It is made in the metal and via layers alone, on release 1.4's base layers, which stay exactly as taped out. What the chip sees change against release 1.5:
+Release 1.7 is metal revision 3 of release 1.4, made on release 1.6's metal. It is made in the metal and via layers alone, on release 1.4's base layers, which stay exactly as taped out. What the chip sees change against release 1.6:
+
+- Every edge of ``CTRL.ENABLE`` written while beats wait at the frame port takes effect in order when they move on. A write of 0, 1 and 0 to ``CTRL`` in that time is a start followed by a discard, as with the stream idle. Release 1.6 lost the rise and kept the old hop count and detector state (interface notes, Start, restart and enable).
+- A register write raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high is performed, wherever the release falls in the ``clk_ctrl`` period. Release 1.6 acknowledged such a write without performing it when ``rst_core_n`` had risen less than about two ``clk_core`` periods before that edge. A request that is high while ``rst_core_n`` is low is still acknowledged after the release without being performed (interface notes, Resets).
+- ``rst_core_n`` now also clears a flag of the register port in the ``clk_ctrl`` domain directly, under the same 7.8125 ns bound from the pin as the core reset's synchronizer.
+- ``REVISION`` at 0x00B reads 3.
+- MASKS_17
+- Outline, pins, supply straps, cells and their places are release 1.4's. Seven more spare cells carry logic, four of group 16, two of group 23 and a buffer of group 10 in T, among them one spare flop that now hangs on the ``clk_core`` leaf of the frame input. The clock trunks are unchanged.
+
+Release 1.6 is metal revision 2 of release 1.4, made on release 1.5's metal. It is made in the metal and via layers alone, on release 1.4's base layers, which stay exactly as taped out. What the chip saw change against release 1.5:
 
 - A write of 0 and then 1 to ``CTRL`` is a start also while beats wait at the frame port, behind event backpressure or a restart's drain. Release 1.5 and 1.4 missed that start and went on with the old hop count, detector state and slot-valid flags (interface notes, Start, restart and enable).
-- A register write whose request is high while ``rst_core_n`` is low, in flight when the reset came or raised during it, is acknowledged after the release but not performed: the block reads its address instead. ``CTRL.ENABLE`` so reads 0 after every core reset until software writes it again. A request raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises is served normally (interface notes, Resets). Release 1.5 and 1.4 performed such a write again after the release.
+- A register write whose request is high while ``rst_core_n`` is low, in flight when the reset came or raised during it, is acknowledged after the release but not performed: the block reads its address instead. ``CTRL.ENABLE`` so reads 0 after every core reset until software writes it again. Release 1.5 and 1.4 performed such a write again after the release.
 - ``REVISION`` at 0x00B reads 2.
 - Nine masks are made again against release 1.5: Metal1 to Metal5 and Via1 to Via4. Every base layer (Activ, GatPoly, Cont, pSD, NWell), TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as in release 1.4 and 1.5. The slice is unchanged in every layer.
 - Outline, pins, supply straps, cells and their places are release 1.4's. Nine more spare cells carry logic, five of group 23 and four of group 0 in T, among them two spare flops that now hang on clock leaves: one ``clk_core`` leaf in the frame input and one ``clk_ctrl`` leaf at the register port. The clock trunks are unchanged.
@@ -152,7 +161,7 @@ Each budget is counted from the clock's mean arrival at the block's own register
      - 10.0 ns max, 0.0 ns min
    * - ``rst_core_n``, ``rst_ctrl_n``
      -
-     - 7.8125 ns from the pin to the synchronizers, no hold check
+     - 7.8125 ns from the pin to the synchronizers and the register port's request flag, no hold check
      - input delay 10.0 ns on the pin's own clock
 
 The block was closed with ``sg13g2_buf_4`` driving every input and 20 fF on every output. The hand-off SDC leaves the drivers out and keeps the loads.
@@ -239,7 +248,7 @@ The block uses under a tenth of the 2% static drop that the specification allows
 Resets
 ------
 
-Both resets are active low, assert asynchronously and are released through a two-flop synchronizer in their own clock domain. The core reset reaches the slices as ``rst_n``.
+Both resets are active low, assert asynchronously and are released through a two-flop synchronizer in their own clock domain. The core reset reaches the slices as ``rst_n``. ``rst_core_n`` also clears the register port's request flag at once, which judges whether a write raised around a core reset is performed.
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +266,14 @@ Both resets are active low, assert asynchronously and are released through a two
      - the longer of the two
      - the whole block, to its power-up state
 
-The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. From release 1.6 a write whose request is high while ``rst_core_n`` is low is acknowledged after the release without being performed, so a write meant to follow a core reset is raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
+The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. A write whose request is high while ``rst_core_n`` is low is acknowledged after the release without being performed, so a write meant to follow a core reset is raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high, that is, 4 ns or more after the pin rises. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
 
 Register port
 -------------
 
 The port is a four-phase request and acknowledge on ``clk_ctrl``, with 12-bit word addresses and 32-bit data. ``reg_addr``, ``reg_write`` and ``reg_wdata`` are held from the rise of ``reg_req`` until ``reg_ack`` rises. Every access is made in the core domain, and the longest waits are in the interface notes. The ``ID`` register reads 0x53504331.
 
-From release 1.4 the block has ``REVISION`` at 0x00B, whose bits 7:0 give the metal revision: 0 in release 1.4, 1 in release 1.5 and 2 in release 1.6, and each later revision made in metal and vias alone sets its own number. Earlier releases read 0 there as an unmapped address. Writes to it are ignored.
+From release 1.4 the block has ``REVISION`` at 0x00B, whose bits 7:0 give the metal revision: 0 in release 1.4, 1 in release 1.5, 2 in release 1.6 and 3 in release 1.7, and each later revision made in metal and vias alone sets its own number. Earlier releases read 0 there as an unmapped address. Writes to it are ignored.
 
 From release 1.1 the block has ``EVENTS`` at 0x00A, the number of records taken at the event port since it was last cleared, modulo 2\ :sup:`32`. A write of any value clears it, and so does ``rst_core_n``. Release 1.0 reads 0 there, and ``ID`` is the same in both releases, so the chip's own revision tells software which release it has. The interface notes say how software keeps the count without losing records.
 

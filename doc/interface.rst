@@ -177,7 +177,7 @@ An access is performed in one core cycle. When ``reg_req`` and ``reg_ack`` were 
 
 Software that must not miss a record reads ``EVENTS`` as a free-running count and takes the difference of two reads modulo 2\ :sup:`32`, and clears it only at start-up: a read followed by a clearing write loses the records taken between the two accesses. The count wraps after 2\ :sup:`32` records, which takes at least 2\ :sup:`34` core cycles (about 134 s), since at most one record leaves per lag and a hop of 256 lags takes at least 1,024 cycles. A core reset clears the count. Software tells that from ``CTRL.ENABLE``, which reads 0 after a core reset, and a read of ``EVENTS`` is trusted as a difference only if ``CTRL.ENABLE`` read 1 before and after it. A clearing write in flight at ``rst_ctrl_n`` may or may not be performed (see Resets), so it is written again after that reset.
 
-``REVISION`` reads the metal revision of the block in ``METAL``, which is 0 in release 1.4 and 1 in release 1.5. Writes to it are acknowledged and change nothing. Release 1.3 and earlier read 0 here and ignore writes, as at an unmapped address. Each bit of ``METAL`` has both a low and a high tie cell placed, and is wired to one of them, so a change of the metal and via layers alone can flip any bit.
+``REVISION`` reads the metal revision of the block in ``METAL``, which is 0 in release 1.4, 1 in release 1.5, 2 in release 1.6 and 3 in release 1.7. Writes to it are acknowledged and change nothing. Release 1.3 and earlier read 0 here and ignore writes, as at an unmapped address. Each bit of ``METAL`` has both a low and a high tie cell placed, and is wired to one of them, so a change of the metal and via layers alone can flip any bit.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -325,7 +325,7 @@ Beats taken before a framing error are equalized in stream order with the flags 
 
 A detection that is active at a start or restart ends without an end record. The first complete correlation, and so the first possible record, comes at hop 63 after the start.
 
-``CTRL.ENABLE`` is sampled as each beat reaches the framing check, a few cycles after the pins. When it falls, the set being loaded is discarded and later beats are dropped. Sets already loaded are correlated and their records delivered. While beats wait at the framing check under backpressure or a restart's drain, a fall of ``CTRL.ENABLE`` is kept until they move on, so a fall and a rise in that time still make a start, and the waiting beats are dropped until the next ``frame_first``.
+``CTRL.ENABLE`` is sampled as each beat reaches the framing check, a few cycles after the pins. When it falls, the set being loaded is discarded and later beats are dropped. Sets already loaded are correlated and their records delivered. While beats wait at the framing check under backpressure or a restart's drain, every edge of ``CTRL.ENABLE`` in that time takes effect in order when they move on, so a fall and a rise in that time still make a start, a rise and a fall a start followed by the fall's discard, and the waiting beats are dropped until the next ``frame_first``.
 
 Resets
 ------
@@ -338,7 +338,7 @@ Resets
      - effect
    * - ``rst_core_n`` alone
      - 4 ``clk_ctrl`` periods (125 ns), both clocks running
-     - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request that is high while ``rst_core_n`` is low, whether it was in flight when the reset came or was raised during it, is acknowledged after the release, and a write among them is not performed after the release: the block reads its address instead, and ``reg_rdata`` then holds that read's value. A write performed before the reset came is undone by it like every other register, so ``CTRL.ENABLE`` reads 0 after every core reset until software writes it after the release. The core domain leaves reset at the second rising ``clk_core`` edge after ``rst_core_n`` rises, and a write is performed only when a rising ``clk_ctrl`` edge comes after that and before ``reg_req`` rises. A request raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises is therefore served normally, and one raised sooner may be taken as a read.
+     - Every core register, the slices' logic and all FIFOs go to their reset values at once. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The contents of the kernel store, the noise banks and the detector state are undefined afterwards: the kernel store must be written again before ``CTRL.ENABLE`` is set. No access is acknowledged while the core domain is in reset, and a ``reg_ack`` that is high when the reset comes falls at once. A request that is high while ``rst_core_n`` is low, whether it was in flight when the reset came or was raised during it, is acknowledged after the release, and a write among them is not performed after the release: the block reads its address instead, and ``reg_rdata`` then holds that read's value. A write performed before the reset came is undone by it like every other register, so ``CTRL.ENABLE`` reads 0 after every core reset until software writes it after the release. A write is performed only when a rising ``clk_ctrl`` edge at which ``rst_core_n`` is high comes before ``reg_req`` rises, so a request raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high is served normally, wherever the release falls in the ``clk_ctrl`` period. An edge finds ``rst_core_n`` high once the pin has been high for 4 ns, the path to the register port and its recovery time at the slow corner; an edge closer to the release may count as one before it.
    * - ``rst_ctrl_n`` alone
      - 20 ``clk_ctrl`` periods (625 ns), both clocks running
      - ``reg_ack`` falls and the register port returns to idle. The master must lower ``reg_req`` while ``rst_ctrl_n`` is low. An access in flight is performed or not, and is never acknowledged. The core domain, frames, events and ``EVENTS`` are not affected.

@@ -1048,7 +1048,7 @@ The change in the RTL
 - The control side takes a request that was high while the core domain was in reset as a read. A new flop, ``request_fresh``, is cleared by the core reset and set at a ``clk_ctrl`` edge at which ``reg_req`` is low, and the hold register takes ``reg_write && request_fresh`` at launch. A request that was in flight when the reset came, or was raised during it, stays high until its acknowledge, so it finds ``request_fresh`` clear and performs a read of its address. Every write that a replay could perform is so kept out, and a read has no effect beyond its data.
 - ``METAL`` is 2.
 
-A request raised during a core reset is taken as a read as well, since software that raised it before the release cannot have seen the reset. The core domain leaves reset at the second rising ``clk_core`` edge after ``rst_core_n`` rises, and a write is performed when a ``clk_ctrl`` edge comes after that and before ``reg_req`` rises. A request raised two ``clk_ctrl`` cycles or more after ``rst_core_n`` rises is therefore served normally, and one raised sooner may be taken as a read. The access timing after a core reset needs four cycles anyway (interface notes, Register port).
+A request raised during a core reset is taken as a read as well, since software that raised it before the release cannot have seen the reset. A request raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high is served normally, which needs ``request_fresh`` cleared by the pin itself, as release 1.7 makes it.
 
 Gates and spares
 ~~~~~~~~~~~~~~~~
@@ -1075,7 +1075,7 @@ Each change maps onto release 1.5's gates as below. Names are those of release 1
      - ``_10846_``'s A2 goes back to the tielo and ``_10890_``'s A2 moves to the tiehi. Each bit's net runs about 1,090 um from its pair
      - none
 
-The two flops stay out of the scan chains, as the spare flops' plan gives: their scan pins stay on the tie, and each mux's unused input is the tie's 0. Until a fix stitches them in, production test must cover the pending fall and the request's age with a functional pattern. ``request_fresh`` is clocked from a leaf of the register port's hold registers. The core reset clears it asynchronously, and a release close to a ``clk_ctrl`` edge only decides whether it is set at that edge or the next, both before the alive synchronizer lets a request launch.
+The two flops stay out of the scan chains, as the spare flops' plan gives: their scan pins stay on the tie, and each mux's unused input is the tie's 0. Until a fix stitches them in, production test must cover the pending fall and the request's age with a functional pattern. ``request_fresh`` is clocked from a leaf of the register port's hold registers, and cleared asynchronously by the reset (release 1.7 takes the pin's net for the core reset's).
 
 No other cell changes, and no repair is needed (timing below). The edits touch 24 nets, which are routed again from scratch on the top's signal layers: 11 for the pending fall (the four new nets in group 23 and the flop's output, ``net1732``, ``_01727_``, ``enable_seen``, the reset net ``net3613``, the clock leaf and the group's tie net), 9 for the request's age (four new nets, ``net80``, ``net113``, ``net3555``, the clock leaf and group 0's tie net) and the four tie nets of the two revision bits. The ECO's goals hold cells added, removed, moved and resized at 0 and the nets rerouted at 36, the 24 with half again for neighbours that the router must move, set before the ECO's first sign-off run.
 
@@ -1099,10 +1099,8 @@ Cases
      - after the release the access is acknowledged as a read, and ``CTRL.ENABLE`` reads 0. So does a ``THR_ON`` write, which leaves the register at its reset value
    * - a write raised during the core reset, in any of its ``clk_ctrl`` cycles
      - acknowledged after the release and not performed
-   * - a write raised two or three ``clk_ctrl`` cycles after ``rst_core_n`` rises
+   * - a write raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high, in the first, second or third ``clk_ctrl`` cycle after the release, at any point of the release in the ``clk_ctrl`` period
      - performed
-   * - a write raised in the first or second ``clk_ctrl`` cycle after the release
-     - performed exactly when a ``clk_ctrl`` edge comes between the core domain leaving reset (the second rising ``clk_core`` edge after ``rst_core_n`` rises) and the request's rise
    * - ``rst_ctrl_n`` alone, or a request outside any core reset
      - as in release 1.5: ``request_fresh`` stays set
 
@@ -1155,7 +1153,7 @@ The flops' CLK pins load their leaves a little more, and sign-off's slack check 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
-The ECO has its own configuration, ``signoff/spc_top_eco2.toml``, with the top's locked limits and the rest of the top's configuration. Its design is the release 1.6 copy, and its equivalence compares the changed top with that copy's synthesis. Its [frozen] table holds the ports, pins, pin order, outline, placement, clock tree and base layers to release 1.5's routed top, and TopVia1, TopMetal1, TopVia2 and TopMetal2 with them, and lists the two spare flops that join clock leaves as the clock tree's only changes. A [[crossing]] entry of its own gives the reason for the core reset's clear of ``request_fresh``. ``make signoff`` signs off the slice, release 1.4's top and release 1.6's top. Release 1.5's configuration and its checks (``signoff/spc_top_eco.toml``, the ``eco-*`` targets of ``eco/eco.mk`` other than its stage) stay in the tree for commit ae726a2, and make still builds release 1.5's routed top as release 1.6's start, whose DEF digest ``make eco2-start`` holds to release 1.5's record. Our own checks run on the changed top as on release 1.4's, and hold it to release 1.4 and 1.5:
+The ECO has its own configuration, ``signoff/spc_top_eco2.toml``, with the top's locked limits and the rest of the top's configuration. Its design is the release 1.6 copy, and its equivalence compares the changed top with that copy's synthesis. Its [frozen] table holds the ports, pins, pin order, outline, placement, clock tree and base layers to release 1.5's routed top, and TopVia1, TopMetal1, TopVia2 and TopMetal2 with them, and lists the two spare flops that join clock leaves as the clock tree's only changes. A [[crossing]] entry of its own gives the reason for the core reset's clear of ``request_fresh``. Release 1.5's configuration and its checks (``signoff/spc_top_eco.toml``, the ``eco-*`` targets of ``eco/eco.mk`` other than its stage) stay in the tree for commit ae726a2, and make still builds release 1.5's routed top as release 1.6's start, whose DEF digest ``make eco2-start`` holds to release 1.5's record. Our own checks run on the changed top as on release 1.4's, and hold it to release 1.4 and 1.5:
 
 - the base-layer digests of the changed top's GDS with the slices merged, and of the slice's, equal release 1.4's record (``runs/base-layers-1.4``),
 - every layer of the changed top's and release 1.5's GDS is digested, and the layers that differ must lie among Metal1 to Metal5 and Via1 to Via4. They are listed as the masks to be made again,
@@ -1166,3 +1164,126 @@ Release 1.6's results
 ~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.6's run (record of release 1.6) gave SIGNOFF PASS for the slice, release 1.4's top and the changed top under the release bars, and every check of ours passed on the same databases. Release 1.4's and release 1.5's routed DEFs came out as their records give them. The ECO added, removed, resized and moved no cell, rerouted 25 nets against the bound of 36, took nine spares of groups 23 and 0, and changed nine masks against release 1.5, Metal1 to Metal5 and Via1 to Via4. The changed top keeps release 1.5's figures but one: flat setup 0.012 ns past the borrowing latches, flat skew 0.554 ns at slow, clock pin slew 0.405 ns and 133.14 mW at the workload, while top hold at fast fell from 0.054 to 0.050 ns on the scan link under the revision bits' nets. No driver is loaded past 80% of its Liberty limit at any corner; the worst is 69.8% at slow, a revision bit's tie cell. The two new scenarios are parts of the bench's ``enable`` and ``restart`` runs, since the bench allows 12 runs. Of three held mutant draws over the two changed units, 5 of 18 mutants in the changed logic survive, each without effect on an output by reading, and stand open.
+
+Release 1.7: every edge of enable in order, and a write just after a core reset
+-------------------------------------------------------------------------------
+
+Each of release 1.6's two mends leaves a fault, which release 1.7 mends as metal revision 3 of release 1.4's base layers, made on release 1.6's routed top. ``REVISION`` reads 3.
+
+- A write of 0, 1 and 0 to ``CTRL`` while beats wait gives no start at the rise. The pending fall masks ``CTRL.ENABLE``, so a rise behind it is not seen, and when ``CTRL.ENABLE`` falls again before the token register frees, only the abandon marker goes out. A rise while an abandon marker waits in the register, followed by a fall before it leaves, is lost the same way.
+- A write raised in the first ``clk_ctrl`` cycle after ``rst_core_n`` rises can be acknowledged and not performed. The core's synchronized reset, which rises at the second rising ``clk_core`` edge after the pin, clears ``request_fresh``, so a ``clk_ctrl`` edge before that sees ``reg_req`` low but cannot set the flag, and the next edge finds the request high.
+
+The interface notes give the behaviour that both mends keep: every edge of ``CTRL.ENABLE`` behind waiting beats takes effect in order (Start, restart and enable), and a request raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high is served normally (Resets). The change of RTL, model, case generator, cases and benches is ``eco/release_edges.patch``, which make applies after ``eco/restart.patch`` and ``eco/enable_replay.patch`` to a copy of the sources in ``build/eco3/src``. The slice is not touched.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+- The frame input keeps a rise of ``CTRL.ENABLE`` pending in a new flop, ``enable_rise``, beside ``enable_fall``. The marker logic reads ``enable_level = !enable_fall && (enable_rise || enable)``: a pending fall as 0, then a pending rise as 1, then ``CTRL.ENABLE``. The flop's next value is ``(enable_rise || enable) && (enable_fall || (!enable_seen && !token_free))``, so a rise is kept while a fall is pending, or while the token register is held behind an abandon marker, and the flop clears once its start marker is loaded. ``enable_fall`` keeps its logic. A run of edges while the register is held gives its markers in order as it frees, and two edges beyond the last pending rise leave the outcome as it is.
+- ``request_fresh`` is cleared by ``rst_core_n`` itself (a new port of the register port, ``core_rst_pin_n``) instead of the core's synchronized reset. It is low exactly while the request must be kept from writing, and the first ``clk_ctrl`` edge that finds the pin high and ``reg_req`` low sets it.
+- ``METAL`` is 3.
+
+The pin's release is asynchronous to ``clk_ctrl``. A release within the flop's recovery window of an edge only decides whether that edge or the next is the first to set the flag, and the flag is read only at a launch, which waits for the alive synchronizer to pass the core domain's release. In silicon an edge finds ``rst_core_n`` high once the pin has been high for 4 ns, the path from the pin to the flag with its recovery time at the slow corner (3.94 ns, without the ``clk_ctrl`` tree's latency, which only helps).
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+Each change maps onto release 1.6's gates as below. Names are those of release 1.6's routed top, and distances are between cell centres, Manhattan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - release 1.6's gates
+     - edit
+     - spares taken
+   * - pending rise of ``CTRL.ENABLE``
+     - group 23's mux gives ``enable_level`` from ``net1732`` (``CTRL.ENABLE``) and the pending fall ``eco_enable_fall``. ``token_free`` is ``_01727_``, and ``enable_seen``'s flop hangs on ``clknet_leaf_24_clock_top_root5294`` with the pending fall's
+     - a flop holds ``enable_rise`` on the same leaf, reset by the core reset's ``net3562``, whose buffer drove three pins. A NOR of the flop and ``net1732`` gives ``!(enable_rise || enable)``, and an inverter feeds its inverse to the mux in place of ``net1732``. A NOR of ``enable_seen`` and ``_01727_``, an AOI21 with both AND inputs on it and the pending fall on B1, which serves as a NOR, and a NOR of both give the flop's next value
+     - group 16: ``sg13g2_sdfrbpq_1`` (121.3 um from the leaf buffer, 40.9 um from ``rebuffer3561``), two ``sg13g2_nor2_1`` (51.5 um from ``rebuffer1731``), ``sg13g2_a21oi_1``. Group 23: ``sg13g2_inv_2``, ``sg13g2_nor2_1`` (13.1 um from ``_07900_``, 21.2 um from ``enable_seen``'s flop). The groups lie 140 um apart
+   * - a request's age from the pin
+     - ``request_fresh`` (group 0's flop) is reset by the core reset's ``net3555``. ``rst_core_n`` reaches the core reset synchronizer's flops and its test mux as ``net3753``, behind ``rebuffer3752``, about 440 um north of group 0
+     - the flop's reset moves to ``net3753`` through group 10's buffer, which repeats it on the way, so ``rebuffer3752`` drives a short branch
+     - group 10: ``sg13g2_buf_4`` (131.9 um from ``rebuffer3752``, 307.2 um from group 0's flop)
+   * - ``METAL`` is 3
+     - the read mux's ``_10846_`` takes bit 0 from its pair's tielo since release 1.6, and ``_10890_`` bit 1 from its pair's tiehi
+     - ``_10846_``'s A2 moves to the tiehi
+     - none
+
+The new flop stays out of the scan chains, as release 1.6's two do: its scan pins stay on the tie. Until a fix stitches them in, production test must cover the pending edges and the request's age with a functional pattern.
+
+Group 23's OAI21 with its tiehi would serve as well, but the tiehi's output is open in release 1.6, and sign-off counts a cell with no connection at the start as added when the edit connects it. No other cell changes, and no repair is needed (timing below). The edits touch 20 nets, which are routed again from scratch on the top's signal layers: 14 for the pending rise (the six new nets, ``net1732``, ``_01727_``, ``enable_seen``, the pending fall, the reset net ``net3562``, the clock leaf and the tie nets of groups 16 and 23), 4 for the request's age (``net3753``, the new branch, ``net3555`` and group 10's tie net) and the two tie nets of revision bit 0. The ECO's goals hold cells added, removed, moved and resized at 0 and the nets rerouted at 30, the 20 with half again for neighbours that the router must move, set before the ECO's first sign-off run.
+
+The router moves three nets that the edits do not touch to make way (``_02497_``, ``reg_wdata[17]`` and ``u_reg_core.u_event_count.total[18]``) and puts five redrawn ones back as they were, so 23 nets change. The pending rise's nets between the two groups, the clock leaf, ``net1732`` and the reset branch from ``net3753`` reach Metal4 or Metal5; the new nets inside each group stay on Metal1 to Metal3. One clock leaf net changes, the one that gains the spare flop, and the clock trunks do not.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``CTRL`` written 0, 1 and 0, each write 0 to 500 core cycles after the one before, while ``event_ready`` is held low and a beat waits at the pins
+     - when the equalizer takes the token, the abandon, start and abandon markers go out in that order: ``HOP`` reads 0, ``STATUS`` 0x4 and the detector state is swept, as when the three writes are made with the stream idle, and the beats are dropped while disabled
+   * - ``CTRL`` written 0 and then 1 in the same conditions, or behind a restart's drain
+     - as in release 1.6: a start
+   * - a write raised just after the first rising ``clk_ctrl`` edge after ``rst_core_n`` rises, the release at eight core phases and four places in the ``clk_ctrl`` period, or just after the second edge
+     - performed. A release less than 0.5 ns before the edge is not judged in simulation
+   * - a write in flight at a core reset, or raised during it
+     - as in release 1.6: acknowledged after the release and not performed
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reports each changed connection's worst paths on the extracted wires, with the grade's derate, before the edits and after routing (setup and hold slack in ns; none where the path does not exist yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slow setup, 1.6 / 1.7
+     - slow hold, 1.6 / 1.7
+     - fast setup, 1.6 / 1.7
+     - fast hold, 1.6 / 1.7
+   * - through ``enable_level`` into the marker and framing registers
+     - 2.313 / 1.748
+     - 0.947 / 1.181
+     - 5.612 / 5.428
+     - 0.347 / 0.420
+   * - into ``enable_rise``
+     - none / 2.932
+     - none / 0.879
+     - none / 5.898
+     - none / 0.308
+   * - from ``enable_rise``
+     - none / 2.234
+     - none / 0.981
+     - none / 5.586
+     - none / 0.337
+   * - into ``enable_fall``
+     - 3.730 / 3.689
+     - 0.742 / 0.767
+     - 6.152 / 6.135
+     - 0.269 / 0.279
+   * - into ``request_fresh``'s reset (recovery against the 7.8125 ns bound)
+     - 5.906 / 3.871
+     - none / none
+     - 7.112 / 6.352
+     - none / none
+   * - from ``request_fresh`` (``clk_ctrl``)
+     - 29.601 / 29.602
+     - 0.726 / 0.726
+     - 30.484 / 30.484
+     - 0.260 / 0.260
+   * - through the read mux's gate that takes bit 0 (``read_data``)
+     - 3.357 / 3.357
+     - 1.041 / 1.042
+     - 6.087 / 6.085
+     - 0.386 / 0.386
+
+The reset pins have no hold check (constraints), so the reset path has no hold slack.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own configuration, ``signoff/spc_top_eco3.toml``, like release 1.6's: its design is the release 1.7 copy, its [frozen] table holds the top to release 1.6's routed top and lists the spare flop that joins a clock leaf, and a [[crossing]] entry gives the reason for the pin's clear of ``request_fresh``. The top's entry for the raw resets names the synchronizers they reach. ``make signoff`` signs off the slice, release 1.4's top and release 1.7's top. Release 1.6's configuration and its checks (``signoff/spc_top_eco2.toml``, the ``eco2-*`` targets of ``eco/eco2.mk`` other than its stage and ``eco2-start``) stay in the tree for commit 9c8b19f, and make still builds release 1.6's routed top as release 1.7's start, whose DEF digest ``make eco3-start`` holds to release 1.6's record. Our own checks hold the changed top to release 1.4's base layers and list the masks that differ from release 1.6's GDS, as for release 1.6.

@@ -21,7 +21,7 @@ $(1)/src/design.json: $(1)/stamps/src.sum
 	@rm -rf $(1)/src && mkdir -p $(1)/src $(1)/logs
 	@cp -r --parents $$(ECO_BASE) $(1)/src/
 	@for patch in $(2); do patch -d $(1)/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; done
-	@cp -r $(1)/src/tests/cases $(1)/patched_cases
+	@rm -rf $(1)/patched_cases && cp -r $(1)/src/tests/cases $(1)/patched_cases
 	@cd $(1)/src && python3 tests/gen_cases.py > ../logs/gen_cases.log 2>&1 || { tail -20 ../logs/gen_cases.log; exit 1; }
 	@diff -rq $(1)/patched_cases $(1)/src/tests/cases \
 	    || { echo "$(notdir $(1)): the patched cases differ from what the patched generator writes"; exit 1; }

@@ -62,13 +62,13 @@ signoff run signoff/spc_slice.toml -j 4 --only lock,design,bench,coverage,mutant
   --out build/signoff/ci_slice > "$LOGS/function_slice.log" 2>&1 &
 function_slice=$!
 
-# Release 1.6's patched copy: its bench and coverage, and the mutant draw held to the changed modules.
-step eco2_sources make eco2-sources
-signoff run signoff/spc_top_eco2.toml -j 2 --only design,bench,coverage \
-  --out build/signoff/ci_eco2 > "$LOGS/function_eco2.log" 2>&1 &
-function_eco2=$!
-make eco2-mutants ECO2_MUTANT_SEEDS=1 > "$LOGS/eco2_mutants.log" 2>&1 &
-eco2_mutants=$!
+# Release 1.7's patched copy: its bench and coverage, and the mutant draw held to the changed modules.
+step eco3_sources make eco3-sources
+signoff run signoff/spc_top_eco3.toml -j 2 --only design,bench,coverage \
+  --out build/signoff/ci_eco3 > "$LOGS/function_eco3.log" 2>&1 &
+function_eco3=$!
+make eco3-mutants ECO3_MUTANT_SEEDS=1 > "$LOGS/eco3_mutants.log" 2>&1 &
+eco3_mutants=$!
 
 # The proof that the count's surviving mutant kind changes no output, and its failure on a caught mutant. They run
 # before the draw starts, since the draw runs the proof again in the same folders.
@@ -87,19 +87,21 @@ step slice_flow_check_fails make check-flow-fails-slice
 step slice_views make slice-abstract
 step top_flow make top
 step top_flow_check make check-flow-top
-# Release 1.5's ECO on release 1.4's routed and filled top, which must give release 1.5's routed top, then release
-# 1.6's on it through detailed routing, its equivalence with the patched RTL (and the same proof failing on release
-# 1.5's top), its spares and the mutants of its changed lines.
+# Release 1.5's ECO on release 1.4's routed and filled top and release 1.6's on it, which must give release 1.5's
+# and release 1.6's routed tops, then release 1.7's on that through detailed routing, its equivalence with the
+# patched RTL (and the same proof failing on release 1.6's top), its spares and the mutants of its changed lines.
 step top_finish make top-finish
 step eco_metal make eco-metal
 step eco2_start make eco2-start
 step eco2_metal make eco2-metal
-step eco2_equiv make eco2-equiv
-step eco2_equiv_fails make eco2-equiv-fails
-step eco2_spares make eco2-spares
-step eco2_spares_fails make eco2-spares-fails
-step eco2_mutants_fails make eco2-mutants-fails
-step eco2_line_mutants make eco2-line-mutants
+step eco3_start make eco3-start
+step eco3_metal make eco3-metal
+step eco3_equiv make eco3-equiv
+step eco3_equiv_fails make eco3-equiv-fails
+step eco3_spares make eco3-spares
+step eco3_spares_fails make eco3-spares-fails
+step eco3_mutants_fails make eco3-mutants-fails
+step eco3_line_mutants make eco3-line-mutants
 # The trunk rule on both routed levels, and the trunk check and the route stage's widening on faulty inputs.
 step trunk_check make trunk-check TOP_FINAL_DEF=build/spc_top/9_route.def
 step trunk_check_fails make trunk-check-fails trunk-widen-fails
@@ -124,21 +126,21 @@ step spares_fails make check-spares-fails
 # Both levels' GDS and the digests of their base layers, and the compare on a copy with one base layer changed.
 step base_layers make slice-gds top-gds base-layers
 step base_layers_fails make base-layers-fails
-# Release 1.6's GDS against release 1.4's recorded base layers, and the masks that it changes from release 1.5's.
-step eco2_base_layers make eco2-base-layers eco2-masks
+# Release 1.7's GDS against release 1.4's recorded base layers, and the masks that it changes from release 1.6's.
+step eco3_base_layers make eco3-base-layers eco3-masks
 step eco_masks_fails make eco-masks-fails
 # Every driver's load within the grade's share of its Liberty limit at each corner, on both levels and the
 # changed top, and the check on faulty Liberty.
 step capacitance_slice make check-capacitance-slice
 step capacitance_top make check-capacitance-top
-step capacitance_eco2 make eco2-capacitance
+step capacitance_eco3 make eco3-capacitance
 step capacitance_fails make check-capacitance-fails
 
 # The benches of each level beside the locked ones, on the RTL and on the surviving mutants' patches.
 step intent_benches make intent-benches
 step intent_benches_fails make intent-benches-fails
-step eco2_intent_benches make eco2-intent-benches
-step eco2_intent_benches_fails make eco2-intent-benches-fails
+step eco3_intent_benches make eco3-intent-benches
+step eco3_intent_benches_fails make eco3-intent-benches-fails
 
 # OWN CHECKS ON THE LAST NETLISTS
 step netlist_checks make checks
@@ -151,10 +153,10 @@ wait $function_slice
 record function_slice $?
 wait $count_mutants
 record_listed count_mutants count_mutants $?
-wait $function_eco2
-record function_eco2 $?
-wait $eco2_mutants
-record_listed eco2_mutants eco2_mutants $?
+wait $function_eco3
+record function_eco3 $?
+wait $eco3_mutants
+record_listed eco3_mutants eco3_mutants $?
 
 [ "$listed" -eq 0 ] || echo "ci: $listed listed misses, each open in signoff/pending"
 echo "ci: $passed passed, $failed failed"

@@ -36,6 +36,7 @@ lib = { slow = "$slice/views/spc_slice_slow_1p08V_125C.lib", typical = "$slice/v
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ctrl_n"]
+to = ["u_core_reset.*", "u_ctrl_reset.*"]
 modes = ["func"]
 reason = "outside pins; each asserts at once and is released through its own two-flop reset synchronizer"
 
