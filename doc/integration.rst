@@ -35,7 +35,7 @@ Release 1.7 is metal revision 3 of release 1.4, made on release 1.6's metal. It 
 - A register write raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high is performed, wherever the release falls in the ``clk_ctrl`` period. Release 1.6 acknowledged such a write without performing it when ``rst_core_n`` had risen less than about two ``clk_core`` periods before that edge. A request that is high while ``rst_core_n`` is low is still acknowledged after the release without being performed (interface notes, Resets).
 - ``rst_core_n`` now also clears a flag of the register port in the ``clk_ctrl`` domain directly, under the same 7.8125 ns bound from the pin as the core reset's synchronizer.
 - ``REVISION`` at 0x00B reads 3.
-- MASKS_17
+- Nine masks are made again against release 1.6: Metal1 to Metal5 and Via1 to Via4. Every base layer (Activ, GatPoly, Cont, pSD, NWell), TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as in release 1.4. The slice is unchanged in every layer.
 - Outline, pins, supply straps, cells and their places are release 1.4's. Seven more spare cells carry logic, four of group 16, two of group 23 and a buffer of group 10 in T, among them one spare flop that now hangs on the ``clk_core`` leaf of the frame input. The clock trunks are unchanged.
 
 Release 1.6 is metal revision 2 of release 1.4, made on release 1.5's metal. It is made in the metal and via layers alone, on release 1.4's base layers, which stay exactly as taped out. What the chip saw change against release 1.5:
@@ -183,8 +183,8 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - typical
      - fast
    * - top registers, mean (range)
-     - 3.206 (3.040 to 3.311) ns
-     - 1.984 (1.875 to 2.052) ns
+     - 3.206 (3.039 to 3.311) ns
+     - 1.984 (1.874 to 2.052) ns
      - 1.374 (1.303 to 1.424) ns
    * - slice clock pins
      - 1.618 to 1.716 ns
@@ -196,7 +196,7 @@ Latencies are from the clock pin, midway between early and late arrival, at each
      - 1.305 to 1.460 ns
    * - register skew, every level
      - 0.457 ns
-     - 0.265 ns
+     - 0.266 ns
      - 0.157 ns
    * - skew with the memory clocks
      - 0.512 ns
@@ -305,7 +305,7 @@ The chain lengths are those of the flow's scan reports of both levels in the rel
 Views
 -----
 
-``make signoff`` writes release 1.6's views to ``build/views/spc_top`` and ``build/views/spc_slice`` (``make eco2-views``), and ``make views`` alone writes release 1.4's. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
+``make signoff`` writes release 1.7's views to ``build/views/spc_top`` and ``build/views/spc_slice`` (``make eco3-views``), and ``make views`` alone writes release 1.4's. They are built from the routed databases that the flow left, and each corner is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -358,11 +358,11 @@ Early delays are derated by 0.95 and late net delays by 1.05 at every corner. Th
 What the sign-off leaves out
 ----------------------------
 
-Release 1.6 gives SIGNOFF PASS for the slice and the changed top in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule, the spares and the capacitance at 80% of the Liberty limits included: flat skew 0.554 ns at slow against 0.7, flat timing +0.012 ns setup past the borrowing latches at slow and +0.049 ns hold at fast, clock pin slew at most 0.405 ns, T at 0.601 at the floorplan. The following are outside what those runs and checks judged:
+Release 1.7 gives SIGNOFF PASS for the slice and the changed top in its release run, under the release bars, and the project's own checks pass on the same databases, the trunk rule, the spares and the capacitance at 80% of the Liberty limits included: flat skew 0.554 ns at slow against 0.7, flat timing +0.012 ns setup past the borrowing latches at slow and +0.049 ns hold at fast, clock pin slew at most 0.405 ns, T at 0.601 at the floorplan. The following are outside what those runs and checks judged:
 
 - The views, the mode SDCs and the figures above are not judged by sign-off.
 - The grid's current densities hold each level's supply pins at the supply, so the top's TopMetal2 straps and the slice's TopMetal1 pins read no current, and the chip's feed sets theirs. In the top's solution the slices draw nothing, since their timing views carry no power, so the TopVia2 cuts onto the slices' pins are not judged with the slices' current.
 - Flat hold at the fast corner is +0.049 ns, inside the top, and +0.090 ns at slow, at the ``event_data`` output ports against their 0.0 ns budget. The chip's capturing register must be clocked no later than the block's register latency at that corner.
 - Flat setup keeps +0.012 ns past the borrowing latches at slow.
 - At slow the top's detector state and kernel store lead the top's registers by 0.059 to 0.069 ns and the equalizer's banks trail them by 0.042 to 0.043 ns, short of the plan's 0.1 ns lead on the routed wires; the slices' banks lead theirs by 0.205 to 0.228 ns.
-- The spares that no metal revision has taken are exercised by no check beyond the spare check. The two spare flops that release 1.6 uses are outside the scan chains, so scan does not test the pending fall of ``CTRL.ENABLE`` or a request's age.
+- The spares that no metal revision has taken are exercised by no check beyond the spare check. The three spare flops that releases 1.6 and 1.7 use are outside the scan chains, so scan does not test the pending fall and rise of ``CTRL.ENABLE`` or a request's age.

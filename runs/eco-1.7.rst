@@ -129,3 +129,25 @@ copy, and runs the bench that judges it. The clean copy passes all three judges,
    line_rise_kept_without_fall (enable): ERROR 5032925052 ns: read 0x009 gave 00000040, expected 00000000 (mask ffffffff)
    line_request_fresh_synchronized (intent): ERROR cycle 134718: 10 of 64 judged writes raised soon after a core release not performed
    eco3-line-mutants: every mutant of the changed lines was caught
+
+Mutant draws in the changed logic
+---------------------------------
+
+``make eco3-mutants`` draws three times in the two changed units, every other module kept (the memory wrapper is no
+longer named among the kept modules, since the flattened draw holds no instance of it, which sign-off's mutant check
+reported as a failed item in release 1.6's draws as well). Of 14 mutants in the changed logic, 10 are caught and 4
+survive, each without effect on an output by reading (``signoff/pending``, ``eco3_mutants``):
+
+.. code-block:: text
+
+   eco3_mutants_2 16 survived: spc_frame_input.sv:162: u_frame_input.enable_rise is never reset
+   eco3_mutants_3 90 survived: spc_frame_input.sv:180: u_frame_input.token_free stuck at 0 in '!token_free', in the logic of u_frame_input.enable_rise
+   eco3_mutants_3 92 survived: spc_frame_input.sv:191: u_frame_input.enable_level stuck at 1 in '!enable_level', in the logic of u_frame_input.token_abandon
+   eco3_mutants_3 99 survived: spc_frame_input.sv:162: u_frame_input.enable_rise is never reset
+
+For the unreset flag a sequence was tried in a scratch copy of the ``enable`` case: a core reset behind a pending
+rise, a read of ``STATUS`` at once after the release, then two hops of beats and reads of ``CTRL``, ``HOP`` and
+``STATUS``. Release 1.7 and the mutant both passed it, since the start marker that the unreset flag gives is followed
+at once by the abandon marker of ``CTRL.ENABLE`` at 0, with no beat between. A write and read of the detector state
+after the release, which might show the start's sweep, cannot be judged: the model holds the state undefined after a
+core reset, as the interface notes do. The sequence was not kept.

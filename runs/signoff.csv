@@ -54,3 +54,17 @@ spc_top_eco2,setup_slack_ns,0
 spc_top_eco2,synth_cells,9776
 spc_top_eco2,timed_endpoints,14877
 spc_top_eco2,wire_length_um,1.64616e+06
+spc_top_eco3,bench_hop_cycles,1025
+spc_top_eco3,cell_area_um2,326857
+spc_top_eco3,core_area_um2,7.01994e+06
+spc_top_eco3,die_area_um2,1.1387e+07
+spc_top_eco3,excepted_endpoints,272
+spc_top_eco3,exceptions,15
+spc_top_eco3,hold_slack_ns,0.049481
+spc_top_eco3,max_delays_ns,7.8125
+spc_top_eco3,period_ns,7.8125
+spc_top_eco3,power_mw,133.147
+spc_top_eco3,setup_slack_ns,0
+spc_top_eco3,synth_cells,9745
+spc_top_eco3,timed_endpoints,14881
+spc_top_eco3,wire_length_um,1.64719e+06
