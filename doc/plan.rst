@@ -1287,3 +1287,8 @@ Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO has its own configuration, ``signoff/spc_top_eco3.toml``, like release 1.6's: its design is the release 1.7 copy, its [frozen] table holds the top to release 1.6's routed top and lists the spare flop that joins a clock leaf, and a [[crossing]] entry gives the reason for the pin's clear of ``request_fresh``. The top's entry for the raw resets names the synchronizers they reach. ``make signoff`` signs off the slice, release 1.4's top and release 1.7's top. Release 1.6's configuration and its checks (``signoff/spc_top_eco2.toml``, the ``eco2-*`` targets of ``eco/eco2.mk`` other than its stage and ``eco2-start``) stay in the tree for commit 9c8b19f, and make still builds release 1.6's routed top as release 1.7's start, whose DEF digest ``make eco3-start`` holds to release 1.6's record. Our own checks hold the changed top to release 1.4's base layers and list the masks that differ from release 1.6's GDS, as for release 1.6.
+
+Release 1.7's results
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's run (record of release 1.7) gave SIGNOFF PASS for the slice, release 1.4's top and the changed top under the release bars, and every check of ours passed on the same databases. Release 1.4's, release 1.5's and release 1.6's routed DEFs came out as their records give them. The ECO added, removed, resized and moved no cell, rerouted 23 nets against the bound of 30, took seven spares of groups 16, 23 and 10, and changed nine masks against release 1.6, Metal1 to Metal5 and Via1 to Via4. The changed top keeps release 1.6's figures: flat setup 0.012 ns past the borrowing latches, flat skew 0.554 ns at slow, clock pin slew 0.405 ns, top hold at fast 0.049 ns, and 133.15 mW at the workload. No driver is loaded past 80% of its Liberty limit at any corner; the worst is 69.8% at slow, a revision bit's tie cell. The new sequences are parts of the bench's ``enable`` run, and the top's intent bench judges the writes after a core release. Of three held mutant draws over the two changed units, 4 of 14 mutants in the changed logic survive and stand open: two kinds without effect on an output by reading, and the pending rise never reset, which only a detector state write just after a core reset behind a pending rise could show, and which the model, holding that state undefined after a reset, cannot judge.

@@ -136,7 +136,7 @@ Mutant draws in the changed logic
 ``make eco3-mutants`` draws three times in the two changed units, every other module kept (the memory wrapper is no
 longer named among the kept modules, since the flattened draw holds no instance of it, which sign-off's mutant check
 reported as a failed item in release 1.6's draws as well). Of 14 mutants in the changed logic, 10 are caught and 4
-survive, each without effect on an output by reading (``signoff/pending``, ``eco3_mutants``):
+survive (``signoff/pending``, ``eco3_mutants``):
 
 .. code-block:: text
 
@@ -149,5 +149,10 @@ For the unreset flag a sequence was tried in a scratch copy of the ``enable`` ca
 rise, a read of ``STATUS`` at once after the release, then two hops of beats and reads of ``CTRL``, ``HOP`` and
 ``STATUS``. Release 1.7 and the mutant both passed it, since the start marker that the unreset flag gives is followed
 at once by the abandon marker of ``CTRL.ENABLE`` at 0, with no beat between. A write and read of the detector state
-after the release, which might show the start's sweep, cannot be judged: the model holds the state undefined after a
-core reset, as the interface notes do. The sequence was not kept.
+after the release, which might show the start's sweep, cannot be judged: the model holds every word undefined after a
+core reset and does not define one from the writes of its two halves. The interface notes allow a sweep to
+overwrite a write made during it, so such a write just after the release is where the unreset flag would show, and
+the mutant stands as a gap of the tests rather than as one without effect. The sequence was not kept. The other two
+kinds change no output by reading: the ``token_free`` mutant sets the flag also in the cycle in which a start
+marker loads and clears it in the next, while ``CTRL.ENABLE`` is 1 and cannot fall before another register write,
+and the abandon flag stuck at 0 is release 1.6's survivor of that kind.

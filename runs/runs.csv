@@ -132,3 +132,4 @@ eco2-04,spc_top,ECO route,0.000,0.000,0.050,0,0,326857,eco2-03's layout with the
 release-1.6,both,GDS,0.000,0.000,0.050,0,0,326857,make release from a clean clone of b6e9b2c with the lock compared (LOCK PASS): spc_slice spc_top and spc_top_eco2 SIGNOFF PASS under the release bars; every own check passed (383 PASS lines; exit 0); release 1.4 and 1.5 DEFs as recorded; ECO 0 cells added removed resized or moved and 25 nets rerouted; 9 masks changed against release 1.5; capacitance worst 69.8% of the Liberty limit (top slow); flat skew 0.554 ns; clock pin slew 0.405 ns; 133.14 mW; 75 minutes
 eco3-01,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,release 1.7 edits on release 1.6's routed top: group 16 flop and two NORs and group 23 inverter NOR OAI21 and tiehi for the pending rise of enable; request_fresh reset from the rst_core_n pin's net3753 through group 10's buffer; METAL bit 0 on its tiehi; 21 nets routed from scratch; equivalence proved; crossing of the pin into request_fresh first taken by the top's raw-reset entry (now held to the synchronizers); sign-off goals: 1 cell added (the tiehi whose output was open at the start)
 eco3-02,spc_top,ECO route,0.000,0.000,0.049,0,0,326857,group 16's AOI21 with both AND inputs joined serves as the NOR in place of group 23's OAI21 and tiehi; 20 nets routed again; 0 router and antenna violations; sign-off frozen 0 cells changed and 23 nets rerouted (bound 30); equivalence and spare check pass; 20 of 20 hand-made line mutants caught; 4 of 14 drawn mutants in the changed logic survive (open)
+release-1.7,both,GDS,0.000,0.000,0.049,0,0,326857,make release from a clean clone of 2fb3de1 with the lock compared (LOCK PASS): spc_slice spc_top and spc_top_eco3 SIGNOFF PASS under the release bars; every own check passed (391 PASS lines; exit 0); release 1.4 1.5 and 1.6 DEFs as recorded; ECO 0 cells added removed resized or moved and 23 nets rerouted; 9 masks changed against release 1.6; capacitance worst 69.8% of the Liberty limit (top slow); flat skew 0.554 ns; clock pin slew 0.405 ns; 133.15 mW; 75 minutes
