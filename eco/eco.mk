@@ -215,25 +215,38 @@ ECO_MUTANT_MODULES := spc_broadcast spc_clock_gate spc_detector spc_sram_256x64 
     spc_reg_core spc_reg_ctrl spc_reset_sync spc_return_arbiter spc_sequencer spc_slice
 ECO_MUTANT_SEEDS ?= 1 2 3
 
-$(ECO_DIR)/mutants.toml: signoff/$(TOP)_eco.toml eco/eco.mk
+# $(call eco_mutant_keep,MODULES): the recipe of a draw's configuration, the prerequisite's with every one of
+# MODULES kept
+define eco_mutant_keep
 	@mkdir -p $(@D)
-	@{ cat $<; for module in $(ECO_MUTANT_MODULES); do \
+	@{ cat $<; for module in $(1); do \
 	    printf '\n[[mutants.keep]]\nmodule = "%s"\nreason = "the draw is held to the modules that the ECO changed"\n' $$module; \
 	    done; } > $@
+endef
+
+$(ECO_DIR)/mutants.toml: signoff/$(TOP)_eco.toml eco/eco.mk
+	$(call eco_mutant_keep,$(ECO_MUTANT_MODULES))
 
 # Every mutant of the draws that lies on a line that the patch adds, or in the logic of the two changed signals,
 # must be caught.
 ECO_CHANGED_SIGNALS := u_frame_input.token_seed_clear u_equalizer.beam_seeded
 
-eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json eco/changed_mutants.py
-	@failed=0; for seed in $(ECO_MUTANT_SEEDS); do \
-	    signoff run $< -j 4 --only mutants --seed $$seed --out build/signoff/eco_mutants_$$seed > $(ECO_DIR)/logs/mutants_$$seed.log 2>&1; \
-	    grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(ECO_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
-	    test -s build/signoff/eco_mutants_$$seed/mutants/mutants.csv || { echo "seed $$seed: no mutant table"; failed=1; }; \
+# $(call eco_mutant_draws,NAME,DIR,SEEDS,PATCH,SIGNALS): the recipe of the draws, one a seed into
+# build/signoff/NAME_mutants_SEED, with the prerequisite as configuration and each lot's log in DIR/logs, then the
+# changed logic's mutants of every table, judged against PATCH and SIGNALS
+define eco_mutant_draws
+	@failed=0; for seed in $(3); do \
+	    signoff run $< -j 4 --only mutants --seed $$seed --out build/signoff/$(1)_mutants_$$seed > $(2)/logs/mutants_$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(2)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
+	    test -s build/signoff/$(1)_mutants_$$seed/mutants/mutants.csv || { echo "seed $$seed: no mutant table"; failed=1; }; \
 	done; \
-	python3 eco/changed_mutants.py $(ECO_PATCH) --signals $(ECO_CHANGED_SIGNALS) \
-	    --tables $(foreach s,$(ECO_MUTANT_SEEDS),build/signoff/eco_mutants_$(s)/mutants/mutants.csv) || failed=1; \
+	python3 eco/changed_mutants.py $(4) --signals $(5) \
+	    --tables $(foreach s,$(3),build/signoff/$(1)_mutants_$(s)/mutants/mutants.csv) || failed=1; \
 	exit $$failed
+endef
+
+eco-mutants: $(ECO_DIR)/mutants.toml $(ECO_SRC)/design.json eco/changed_mutants.py
+	$(call eco_mutant_draws,eco,$(ECO_DIR),$(ECO_MUTANT_SEEDS),$(ECO_PATCH),$(ECO_CHANGED_SIGNALS))
 
 # MUTANTS ON THE CHANGED LINES
 # The draws seldom land on the lines that the patch adds, so each of these lines, and the clear that they feed, is
@@ -275,3 +288,50 @@ eco-mutants-fails: eco/changed_mutants.py tests/cases/eco/changed_survivor.csv
 	    python3 eco/changed_mutants.py $(ECO_PATCH) --signals $(ECO_CHANGED_SIGNALS) --tables tests/cases/eco/changed_survivor.csv)
 
 .PHONY: eco-mutants eco-mutants-fails
+
+# MUTANTS ON THE CHANGED LINES OF LATER REVISIONS
+# From release 1.6 each hand-made mutant is judged by the bench that its lines feed: the request's age by the top's
+# intent bench, the pending edges of enable by the top bench's enable run, and the rest by its restart run.
+ECO_LINE_JOBS := 4
+
+# $(call eco_line_run,FOLDER,RTL_ROOT,JUDGE,SOURCES): JUDGE is restart, enable or intent; the bench and cases are
+# those of the copy SOURCES, and FOLDER/verdict gets the run's last BENCH line.
+define eco_line_run
+	mkdir -p $(1); \
+	if [ $(3) = intent ]; then top=spc_top_intent_tb; args="+seed=1 +period_ns=$(INTENT_PERIOD_NS)"; \
+	else top=spc_tb; args="+test=$(3) +cases=$(4)/tests/cases/ +period_ns=$(INTENT_PERIOD_NS)"; fi; \
+	$(call sim_build,$(1),$$top,$(4)/tb/$$top.sv $(INTENT_MODELS) $(addprefix $(2)/,$(SLICE_RTL)),--no-assert) \
+	    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; \
+	$(1)/build/bench $$args > $(1)/run.log 2>&1; \
+	grep -E '^BENCH (PASS|FAIL)' $(1)/run.log | tail -n 1 > $(1)/verdict
+endef
+
+eco_line_judge = case $$(basename $(1)) in line_request_*) echo intent;; line_enable_*|line_rise_*) echo enable;; \
+    *) echo restart;; esac
+
+# $(call eco_line_mutants,NAME,SOURCES,MUTANTS,DIR): the recipe that builds the clean copy SOURCES and each of
+# MUTANTS on it in DIR, and fails unless the clean copy passes all three judges and every mutant fails its own
+define eco_line_mutants
+	@rm -rf $(4)
+	@for judge in restart enable intent; do \
+	    ( $(call eco_line_run,$(4)/clean/$$judge,$(2),$$judge,$(2)) ) & \
+	done; wait; \
+	for judge in restart enable intent; do \
+	    echo "clean, $$judge: $$(cat $(4)/clean/$$judge/verdict 2>/dev/null)"; \
+	    grep -q '^BENCH PASS' $(4)/clean/$$judge/verdict 2>/dev/null \
+	        || { echo "$(1)-line-mutants: the clean copy fails $$judge"; exit 1; }; \
+	done
+	@for case in $(3); do \
+	    name=$$(basename $$case .patch); folder=$(4)/$$name; judge=$$($(call eco_line_judge,$$case)); \
+	    mkdir -p $$folder/src && cp -r $(2)/rtl $$folder/src/ && patch -s -d $$folder/src -p1 < $$case || exit 1; \
+	    ( $(call eco_line_run,$$folder/run,$$folder/src,$$judge,$(2)) ) & \
+	    while [ $$(jobs -rp | wc -l) -ge $(ECO_LINE_JOBS) ]; do wait -n; done; \
+	done; wait; \
+	survivors=0; for case in $(3); do \
+	    name=$$(basename $$case .patch); folder=$(4)/$$name; judge=$$($(call eco_line_judge,$$case)); \
+	    echo "$$name ($$judge): $$(grep -m 1 '^ERROR' $$folder/run/run.log) $$(cat $$folder/run/verdict 2>/dev/null)"; \
+	    grep -q '^BENCH FAIL' $$folder/run/verdict 2>/dev/null || survivors=$$((survivors + 1)); \
+	done; \
+	if [ $$survivors -eq 0 ]; then echo "$(1)-line-mutants: every mutant of the changed lines was caught"; \
+	else echo "$(1)-line-mutants: $$survivors mutants of the changed lines survived"; exit 1; fi
+endef

@@ -149,20 +149,10 @@ ECO2_CHANGED_SIGNALS := u_frame_input.enable_fall u_frame_input.enable_level u_r
     u_reg_ctrl.hold_write
 
 $(ECO2_DIR)/mutants.toml: signoff/$(TOP)_eco2.toml eco/eco2.mk
-	@mkdir -p $(@D)
-	@{ cat $<; for module in $(ECO2_MUTANT_MODULES); do \
-	    printf '\n[[mutants.keep]]\nmodule = "%s"\nreason = "the draw is held to the modules that the ECO changed"\n' $$module; \
-	    done; } > $@
+	$(call eco_mutant_keep,$(ECO2_MUTANT_MODULES))
 
 eco2-mutants: $(ECO2_DIR)/mutants.toml $(ECO2_SRC)/design.json eco/changed_mutants.py
-	@failed=0; for seed in $(ECO2_MUTANT_SEEDS); do \
-	    signoff run $< -j 4 --only mutants --seed $$seed --out build/signoff/eco2_mutants_$$seed > $(ECO2_DIR)/logs/mutants_$$seed.log 2>&1; \
-	    grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(ECO2_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
-	    test -s build/signoff/eco2_mutants_$$seed/mutants/mutants.csv || { echo "seed $$seed: no mutant table"; failed=1; }; \
-	done; \
-	python3 eco/changed_mutants.py eco/enable_replay.patch --signals $(ECO2_CHANGED_SIGNALS) \
-	    --tables $(foreach s,$(ECO2_MUTANT_SEEDS),build/signoff/eco2_mutants_$(s)/mutants/mutants.csv) || failed=1; \
-	exit $$failed
+	$(call eco_mutant_draws,eco2,$(ECO2_DIR),$(ECO2_MUTANT_SEEDS),eco/enable_replay.patch,$(ECO2_CHANGED_SIGNALS))
 
 # The check must fail on a table in which a mutant on a line that release 1.6's patch adds survived.
 eco2-mutants-fails: eco/changed_mutants.py tests/cases/eco2/changed_survivor.csv
@@ -180,44 +170,8 @@ eco2-mutants-fails: eco/changed_mutants.py tests/cases/eco2/changed_survivor.csv
 # pass all three. Four mutants run at a time.
 ECO2_LINE_MUTANTS := $(sort $(wildcard tests/cases/eco/line_*.patch)) $(sort $(wildcard tests/cases/eco2/line_*.patch))
 ECO2_LINE_DIR := $(ECO2_DIR)/line_mutants
-ECO2_LINE_JOBS := 4
-
-# $(call eco2_line_run,FOLDER,RTL_ROOT,JUDGE): JUDGE is restart, enable or intent; FOLDER/verdict gets the
-# run's last BENCH line.
-define eco2_line_run
-	mkdir -p $(1); \
-	if [ $(3) = intent ]; then top=spc_top_intent_tb; args="+seed=1 +period_ns=$(INTENT_PERIOD_NS)"; \
-	else top=spc_tb; args="+test=$(3) +cases=$(ECO2_SRC)/tests/cases/ +period_ns=$(INTENT_PERIOD_NS)"; fi; \
-	$(call sim_build,$(1),$$top,$(ECO2_SRC)/tb/$$top.sv $(INTENT_MODELS) $(addprefix $(2)/,$(SLICE_RTL)),--no-assert) \
-	    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; \
-	$(1)/build/bench $$args > $(1)/run.log 2>&1; \
-	grep -E '^BENCH (PASS|FAIL)' $(1)/run.log | tail -n 1 > $(1)/verdict
-endef
-
-eco2_line_judge = case $(1) in *eco2/line_request_*) echo intent;; *eco2/line_enable_*) echo enable;; *) echo restart;; esac
 
 eco2-line-mutants: $(ECO2_SRC)/design.json $(ECO2_LINE_MUTANTS)
-	@rm -rf $(ECO2_LINE_DIR)
-	@for judge in restart enable intent; do \
-	    ( $(call eco2_line_run,$(ECO2_LINE_DIR)/clean/$$judge,$(ECO2_SRC),$$judge) ) & \
-	done; wait; \
-	for judge in restart enable intent; do \
-	    echo "clean, $$judge: $$(cat $(ECO2_LINE_DIR)/clean/$$judge/verdict 2>/dev/null)"; \
-	    grep -q '^BENCH PASS' $(ECO2_LINE_DIR)/clean/$$judge/verdict 2>/dev/null \
-	        || { echo "eco2-line-mutants: the clean copy fails $$judge"; exit 1; }; \
-	done
-	@for case in $(ECO2_LINE_MUTANTS); do \
-	    name=$$(basename $$case .patch); folder=$(ECO2_LINE_DIR)/$$name; judge=$$($(call eco2_line_judge,$$case)); \
-	    mkdir -p $$folder/src && cp -r $(ECO2_SRC)/rtl $$folder/src/ && patch -s -d $$folder/src -p1 < $$case || exit 1; \
-	    ( $(call eco2_line_run,$$folder/run,$$folder/src,$$judge) ) & \
-	    while [ $$(jobs -rp | wc -l) -ge $(ECO2_LINE_JOBS) ]; do wait -n; done; \
-	done; wait; \
-	survivors=0; for case in $(ECO2_LINE_MUTANTS); do \
-	    name=$$(basename $$case .patch); folder=$(ECO2_LINE_DIR)/$$name; judge=$$($(call eco2_line_judge,$$case)); \
-	    echo "$$name ($$judge): $$(grep -m 1 '^ERROR' $$folder/run/run.log) $$(cat $$folder/run/verdict 2>/dev/null)"; \
-	    grep -q '^BENCH FAIL' $$folder/run/verdict 2>/dev/null || survivors=$$((survivors + 1)); \
-	done; \
-	if [ $$survivors -eq 0 ]; then echo "eco2-line-mutants: every mutant of the changed lines was caught"; \
-	else echo "eco2-line-mutants: $$survivors mutants of the changed lines survived"; exit 1; fi
+	$(call eco_line_mutants,eco2,$(ECO2_SRC),$(ECO2_LINE_MUTANTS),$(ECO2_LINE_DIR))
 
 .PHONY: eco2-line-mutants

@@ -148,20 +148,10 @@ ECO3_MUTANT_SEEDS ?= 1 2 3
 ECO3_CHANGED_SIGNALS := u_frame_input.enable_rise u_frame_input.enable_level u_reg_ctrl.request_fresh
 
 $(ECO3_DIR)/mutants.toml: signoff/$(TOP)_eco3.toml eco/eco3.mk
-	@mkdir -p $(@D)
-	@{ cat $<; for module in $(ECO3_MUTANT_MODULES); do \
-	    printf '\n[[mutants.keep]]\nmodule = "%s"\nreason = "the draw is held to the modules that the ECO changed"\n' $$module; \
-	    done; } > $@
+	$(call eco_mutant_keep,$(ECO3_MUTANT_MODULES))
 
 eco3-mutants: $(ECO3_DIR)/mutants.toml $(ECO3_SRC)/design.json eco/changed_mutants.py
-	@failed=0; for seed in $(ECO3_MUTANT_SEEDS); do \
-	    signoff run $< -j 4 --only mutants --seed $$seed --out build/signoff/eco3_mutants_$$seed > $(ECO3_DIR)/logs/mutants_$$seed.log 2>&1; \
-	    grep -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(ECO3_DIR)/logs/mutants_$$seed.log | sed "s/^/seed $$seed: /"; \
-	    test -s build/signoff/eco3_mutants_$$seed/mutants/mutants.csv || { echo "seed $$seed: no mutant table"; failed=1; }; \
-	done; \
-	python3 eco/changed_mutants.py $(ECO3_PATCH) --signals $(ECO3_CHANGED_SIGNALS) \
-	    --tables $(foreach s,$(ECO3_MUTANT_SEEDS),build/signoff/eco3_mutants_$(s)/mutants/mutants.csv) || failed=1; \
-	exit $$failed
+	$(call eco_mutant_draws,eco3,$(ECO3_DIR),$(ECO3_MUTANT_SEEDS),$(ECO3_PATCH),$(ECO3_CHANGED_SIGNALS))
 
 # The check must fail on a table in which a mutant on a line that release 1.7's patch adds survived.
 eco3-mutants-fails: eco/changed_mutants.py tests/cases/eco3/changed_survivor.csv
@@ -183,45 +173,8 @@ ECO3_LINE_NAMES := $(sort $(notdir $(wildcard tests/cases/eco/line_*.patch tests
 ECO3_LINE_MUTANTS := $(foreach name,$(ECO3_LINE_NAMES),$(firstword $(wildcard tests/cases/eco3/$(name) \
     tests/cases/eco2/$(name) tests/cases/eco/$(name))))
 ECO3_LINE_DIR := $(ECO3_DIR)/line_mutants
-ECO3_LINE_JOBS := 4
-
-# $(call eco3_line_run,FOLDER,RTL_ROOT,JUDGE): JUDGE is restart, enable or intent; FOLDER/verdict gets the
-# run's last BENCH line.
-define eco3_line_run
-	mkdir -p $(1); \
-	if [ $(3) = intent ]; then top=spc_top_intent_tb; args="+seed=1 +period_ns=$(INTENT_PERIOD_NS)"; \
-	else top=spc_tb; args="+test=$(3) +cases=$(ECO3_SRC)/tests/cases/ +period_ns=$(INTENT_PERIOD_NS)"; fi; \
-	$(call sim_build,$(1),$$top,$(ECO3_SRC)/tb/$$top.sv $(INTENT_MODELS) $(addprefix $(2)/,$(SLICE_RTL)),--no-assert) \
-	    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; \
-	$(1)/build/bench $$args > $(1)/run.log 2>&1; \
-	grep -E '^BENCH (PASS|FAIL)' $(1)/run.log | tail -n 1 > $(1)/verdict
-endef
-
-eco3_line_judge = case $$(basename $(1)) in line_request_*) echo intent;; line_enable_*|line_rise_*) echo enable;; \
-    *) echo restart;; esac
 
 eco3-line-mutants: $(ECO3_SRC)/design.json $(ECO3_LINE_MUTANTS)
-	@rm -rf $(ECO3_LINE_DIR)
-	@for judge in restart enable intent; do \
-	    ( $(call eco3_line_run,$(ECO3_LINE_DIR)/clean/$$judge,$(ECO3_SRC),$$judge) ) & \
-	done; wait; \
-	for judge in restart enable intent; do \
-	    echo "clean, $$judge: $$(cat $(ECO3_LINE_DIR)/clean/$$judge/verdict 2>/dev/null)"; \
-	    grep -q '^BENCH PASS' $(ECO3_LINE_DIR)/clean/$$judge/verdict 2>/dev/null \
-	        || { echo "eco3-line-mutants: the clean copy fails $$judge"; exit 1; }; \
-	done
-	@for case in $(ECO3_LINE_MUTANTS); do \
-	    name=$$(basename $$case .patch); folder=$(ECO3_LINE_DIR)/$$name; judge=$$($(call eco3_line_judge,$$case)); \
-	    mkdir -p $$folder/src && cp -r $(ECO3_SRC)/rtl $$folder/src/ && patch -s -d $$folder/src -p1 < $$case || exit 1; \
-	    ( $(call eco3_line_run,$$folder/run,$$folder/src,$$judge) ) & \
-	    while [ $$(jobs -rp | wc -l) -ge $(ECO3_LINE_JOBS) ]; do wait -n; done; \
-	done; wait; \
-	survivors=0; for case in $(ECO3_LINE_MUTANTS); do \
-	    name=$$(basename $$case .patch); folder=$(ECO3_LINE_DIR)/$$name; judge=$$($(call eco3_line_judge,$$case)); \
-	    echo "$$name ($$judge): $$(grep -m 1 '^ERROR' $$folder/run/run.log) $$(cat $$folder/run/verdict 2>/dev/null)"; \
-	    grep -q '^BENCH FAIL' $$folder/run/verdict 2>/dev/null || survivors=$$((survivors + 1)); \
-	done; \
-	if [ $$survivors -eq 0 ]; then echo "eco3-line-mutants: every mutant of the changed lines was caught"; \
-	else echo "eco3-line-mutants: $$survivors mutants of the changed lines survived"; exit 1; fi
+	$(call eco_line_mutants,eco3,$(ECO3_SRC),$(ECO3_LINE_MUTANTS),$(ECO3_LINE_DIR))
 
 .PHONY: eco3-line-mutants
