@@ -64,7 +64,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets assert asynchronously and reach only their synchronizers. The bound holds the assertion to one core period from the pin, and there is no hold relation to any clock.
+# Both resets assert asynchronously at every register that they clear. The bound holds the assertion to one core period from the pin, and there is no hold relation to any clock.
 set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]
 

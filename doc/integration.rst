@@ -266,7 +266,7 @@ Both resets are active low, assert asynchronously and are released through a two
      - the longer of the two
      - the whole block, to its power-up state
 
-The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. A write whose request is high while ``rst_core_n`` is low is acknowledged after the release without being performed, so a write meant to follow a core reset is raised after the first rising ``clk_ctrl`` edge at which ``rst_core_n`` is high, that is, 4 ns or more after the pin rises. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
+The order of release is free. A register request raised after ``rst_ctrl_n`` is released waits until the core domain is out of reset. A write whose request is high while ``rst_core_n`` is low is acknowledged after the release without being performed, so a write meant to follow a core reset is raised after the first rising ``clk_ctrl`` edge that comes 4 ns or more after ``rst_core_n`` rises. ``frame_ready`` and ``event_valid`` are low while ``rst_core_n`` is low and at the first two rising ``clk_core`` edges after it rises. The memories' contents are undefined after a core reset, so the kernel store must be written again before ``CTRL.ENABLE`` is set.
 
 Register port
 -------------

@@ -346,7 +346,7 @@ Resets
      - the longer of the two
      - as each alone. The block is in its power-up state.
 
-A request raised in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is served normally when ``rst_core_n`` is high. One raised while ``rst_core_n`` is low waits, without a time limit, until the core domain is out of reset, and is then acknowledged as the ``rst_core_n`` row says.
+A request raised in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is served normally when a rising ``clk_ctrl`` edge at which ``rst_core_n`` is high comes before it. Any other waits, without a time limit, until the core domain is out of reset, and is then acknowledged as the ``rst_core_n`` row says.
 
 Slice ports
 -----------
